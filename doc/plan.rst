@@ -1,0 +1,409 @@
+Plan
+====
+
+``bmu`` is the multi-link power-save buffer manager of a Wi-Fi 7 access point. The host DMA writes each
+station's MPDUs once into a 48 KB frame store. When the station wakes on one of the three links (2.4, 5 and
+6 GHz), the block sends the station's MPDUs on the waking link, keeps them in a 64-MPDU window per station and
+TID until they are acknowledged or released, and retries the unacknowledged ones on the link that owns them,
+also after an EMLSR link switch. The block is one flat level on ASAP7 with 21 SRAM macros and runs from one
+1.0 GHz core clock, ``clk_core``. This document is the specification: it gives the structure, the pipelines
+and their budgets, the floorplan and the clocking. What you see at the ports and registers is in the
+interface document, which this one does not repeat.
+
+Sizes
+-----
+
+=======================  ==============================================================================
+Item                     Value
+=======================  ==============================================================================
+Stations, TIDs, queues   32 stations x 8 TIDs = 256 queues, queue q = station x 8 + TID
+Cells                    384 cells of 128 bytes (four 256-bit beats), 48 KB
+Cell id                  ``{pair[6:0], class[1:0]}``, class 0 to 2
+Window                   64 MPDUs per queue, SN modulo 4096
+Links                    3, each with a 128-bit TX port and a 96-bit event port
+``STAGE_DEPTH``          egress staging per link in 256-bit beats, 2 to 8, chosen at synthesis
+=======================  ==============================================================================
+
+Normal operation
+----------------
+
+MPDUs in. The ingress writer registers each host beat, decodes the header and admits the MPDU or discards it
+(interface, Admission). An admitted MPDU takes its cells from the free list. The header becomes beat 0 of the
+first cell and the payload follows, four beats to a cell. Beats go to the frame store's write buffer, and a
+cell is enqueued on its queue only after all its beats are written. The queue counts an MPDU as complete when
+its last cell is enqueued, and only complete MPDUs are ever started by a link.
+
+Queues. A queue is one chain of cells in the next-pointer memory. The in-flight part runs from the in-flight
+head (IH) to the cell before the pending head (PH), and the pending part from PH to the tail. Every enqueue
+onto a non-empty chain links the new cell to the tail, even when the pending part is empty, and the cell count
+covers every linked cell. A dequeue moves one MPDU from the pending part to the in-flight part by moving PH
+past it, and unlinks nothing. A release frees cells from IH once their MPDUs are acknowledged or dropped.
+
+The next-pointer entry of a cell holds the next cell together with that next cell's last-cell-of-MPDU flag
+and its number of valid beats. A walk therefore knows how many beats to read from a cell before it reads the
+cell, and an enqueue writes exactly one next-pointer entry (the link from the old tail). The information for
+IH sits in the tails word and that for PH in the heads word.
+
+Waking. A wake event on link L marks the station awake on L, and the wake steering reads L's station map row.
+It chooses a TID that the map allows on L, that has work, whose owner is nobody or L, that is not already
+chosen (its claim-pending flag), and that has no release work waiting in the linker. Retry work comes before
+new work. The choice sets the claim-pending flag in the same cycle, so the claim cannot fail, and the window
+tracker records the claim (owner = L) with top priority. An idle link also scans the stations that are awake
+on it and have work, one map row per free map cycle, so that MPDUs that arrive for an awake station are sent
+without another wake.
+
+Reading. The link reader has one read context per link. A new burst starts at PH and sends complete MPDUs,
+taking each from the queue's complete count as it starts it. A retry burst starts at IH, which is then the
+first cell of the MPDU at the window start, and walks the in-flight part, sending every MPDU whose bitmap bit
+is clear and following the pointers through the acknowledged ones without reading them. The claim's write
+cycle delivers the bitmap to the context, which needs it only from the second MPDU on, since the MPDU at the
+window start is unacknowledged by definition. The reader issues at most one frame-store read a cycle, for a
+link with a free staging entry, round-robin, and a waking link's first read has strict priority.
+
+Egress. Each egress stages ``STAGE_DEPTH`` beats, splits each 256-bit beat into two 128-bit TX beats and puts
+the retry count into the TX header.
+
+Acknowledgment. A block-ack from the owner is merged into the window bitmap, the window start moves to the
+first unacknowledged SN, and the MPDUs passed are released to the free list one cell per linker slot. A
+completion reports each move. When no MPDU is left in flight and no burst of the TID runs, the owner is
+cleared. When holes remain, the TID's retry is armed.
+
+Units
+-----
+
+======================  ===============  =======  ==============================================================
+Unit                    Module           Region   Contents
+======================  ===============  =======  ==============================================================
+Ingress writer          ``bmu_ingress``  west     Input register, header decode, admission (expected SN per TID,
+                                                  station cell counts and limits), cell cutting
+Control                 ``bmu_csr``      west     Registers, table access, MBIST control and status,
+                                                  completion stream
+Frame store             ``bmu_frame_store`` centre Six banks of two macros with collars, four-beat write buffer
+                                                  with two write lanes, bank arbitration, read register per
+                                                  bank, read spine to the east register
+MBIST controller        ``bmu_mbist``    spine    March C- on all 21 macros at once, result per group
+Cell linker             ``bmu_linker``   east     Free list, 256 queues, complete-MPDU counts, lookups, walks,
+                                                  release engine, initialization of the pointer memories
+Link reader             ``bmu_reader``   east     Three read contexts, retry bitmaps, credits, beat selection
+Egress                  ``bmu_egress``   east     One per link: staging FIFO, 256-to-128 serializer, TX header
+Event receiver          ``bmu_event_rx`` east     One per link: event register, decode, block-ack and release FIFO
+Wake steering           ``bmu_wake``     east     Station maps, awake flags, map lookups, TID choice
+Window tracker          ``bmu_window``   east     Operation arbiter, two-cycle release loop, shadows, flags,
+                                                  window completions
+Wrappers                ``bmu_sram_*``,           One SRAM wrapper per macro type with its collar, the ICG, the
+                        ``bmu_clock_gate``,       test clock mux and the reset synchronizer
+                        ``bmu_clock_mux``,
+                        ``bmu_reset_sync``
+======================  ===============  =======  ==============================================================
+
+The write buffer sits in the frame store and not in the ingress, because choosing two writes that avoid the
+bank of this cycle's read needs the read request and the buffer in one place within one cycle.
+
+Memories
+--------
+
+===================  ======================  =====  ====================================================
+Function             Macro                   Count  Word
+===================  ======================  =====  ====================================================
+Frame store          ``fakeram_256x128``     12     half of a 256-bit beat; bank b's low macro holds bits
+                                                    127:0
+Next pointers        ``fakeregfile_128x64``  2      three cells a row, 21 bits each, of which bits 11:0
+                                                    hold the next cell's id, last flag and beat count; copy
+                                                    A serves allocation and release, copy B walks and
+                                                    dequeues, both are written alike
+Queue heads          ``fakeregfile_64x64``   1      four queues a row, 16 bits each: PH valid and PH
+                                                    information
+Tails and counts     ``fakeregfile_128x64``  1      two queues a row, 32 bits each: cell count, tail,
+                                                    IH information
+Window bitmaps       ``fakeram_256x64``      1      one queue a row, bit SN mod 64
+Window state         ``fakeram7_256x32``     1      window start, owner, retry count, MPDUs in flight,
+                                                    MPDUs still to free
+Station maps         ``fakeram_32x46``       3      one per link, one station a row: TID mask of the link
+===================  ======================  =====  ====================================================
+
+Beat j of cell ``{p, k}`` lies in bank ``(4k + j) mod 6`` at row ``2p + (4k + j) div 6``. Consecutive beats
+of a cell sit in consecutive banks, and the three cells of a pair fill rows 2p and 2p + 1 of all six banks.
+
+Station cell limits are held in flops beside the admission logic, which needs them in the header's cycle,
+and not in the station-map rows. The expected SN of each TID (12 bits x 256) is also held in flops there.
+
+ASAP7 ships only a stub model of the ``fakeram7`` macros and a model with the wrong ports for the register
+files, so the project has one behavioural model per macro type with plain writes. The macros have a
+typical Liberty view only, so every timing figure that rests on them is an estimate.
+
+Cell linker
+-----------
+
+The linker works in slots of two cycles, c0 and c1. In each slot it can allocate one cell, enqueue one cell,
+dequeue one MPDU and release one cell, twice the host's cell rate, so an MPDU's partial last cell costs the
+host nothing. Every pointer memory uses its read port and its write port in both cycles of a slot. Each
+operation owns fixed port cycles, reads in one cycle and writes in the next, and takes a same-row write of
+the same cycle by forwarding, because a register file returns the old word when a row is read and written
+in one cycle.
+
+===========  =====================  =====================  =====================  =====================
+Memory       Read c0                Read c1                Write c0               Write c1
+===========  =====================  =====================  =====================  =====================
+Next A       allocation (next of    release (next of IH)   release (append to     enqueue (link from
+             the free head)                                the free tail)         the old tail)
+Next B       walk                   dequeue (next of the   release (as A)         enqueue (as A)
+                                    MPDU's last cell), or
+                                    walk when idle
+Heads        lookup                 lookup                 dequeue (new PH)       enqueue (PH when the
+                                                                                  pending part is empty)
+Tails        enqueue, or lookup     release, or lookup     release (IH, count)    enqueue (tail, count)
+===========  =====================  =====================  =====================  =====================
+
+Demand against supply in one slot, with one of each operation and three walking links:
+
+===========  ===================  ====================  ===================  ====================
+Memory       Reads needed         Reads available       Writes needed        Writes available
+===========  ===================  ====================  ===================  ====================
+Next A       2                    2                     2                    2
+Next B       1 dequeue + walks    2                     2                    2
+Heads        lookups              2                     2                    2
+Tails        2 + lookups          2                     2                    2
+===========  ===================  ====================  ===================  ====================
+
+Walks need one read a cell. The three links together read at most one beat a cycle, which is half a cell
+a slot, so copy B's spare read covers them with room for the walks through acknowledged MPDUs. A lookup
+(the first cell of a new context) takes any read cycle of the heads or tails memory, ahead of every other
+operation, so three wakes in one cycle look up at edges 3, 4 and 5. A lookup that takes the tails read of an
+enqueue or a release delays that operation by one slot. Enqueue and release requests wait in short FIFOs, and
+at twice the host's cell rate the linker catches up in the following slots.
+
+The complete-MPDU count and a pending-valid flag per queue are flops in the linker, because the steering reads
+every TID's work at once and an enqueue must know in its own slot whether the pending part is empty.
+
+Same-queue cases in one slot, with E an enqueue of cell c, D a dequeue of the MPDU ending at cell m, and R a
+release of cell IH (the order of effect in a slot is E, then D, then R):
+
+=================================  ===================  ============================================================
+Queue before the slot              Operations           Result
+=================================  ===================  ============================================================
+Empty                              E                    tail = IH = PH = c, count 1
+Pending empty, in flight > 1 cell  E                    link tail to c, tail = PH = c, count + 1
+Pending empty, in flight = 1 cell  E and R (IH = tail)  link tail to c, IH = PH = tail = c, count unchanged; the
+                                                        new cell is forwarded as IH and nothing is lost
+Pending empty, in flight = 1 cell  R                    count 0, queue empty
+Pending one MPDU, nothing after    D                    PH invalid (pending part empty)
+Pending one MPDU, nothing after    E and D              link m to c, PH = c (E comes first, so D sees the cell)
+Pending several MPDUs              D                    PH = next of m, read from copy B with forwarding
+Any                                D and R              independent: R works below PH, D at PH
+=================================  ===================  ============================================================
+
+This table follows the same-queue cases of the linked-list engine reference (Link-List Engine, queue pointer
+and descriptor update: empty, single-cell and non-empty queue), with two differences. A cell is never passed
+through without being linked, because a dequeued cell stays in flight, and the free-list append of a release
+has its own write cycle, so it can never meet a link write on one port.
+
+Window tracker
+--------------
+
+The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle
+and writes them in its second, so the arbiter admits one operation every other cycle. The order of priority
+is claims and drops, burst ends, block-acks and releases from the three event receivers in link order, and
+table accesses from the control block. The window start, owner and MPDUs in flight of every queue are also
+held in shadow flops, written in the same cycle as the memory, and an assertion checks every row read against
+them.
+
+====================  ====================================================================================
+Operation             Write cycle
+====================  ====================================================================================
+Claim (link L)        owner = L; for a retry, retry count + 1 and the bitmap goes to L's context
+Drop                  the MPDUs in flight are released, window start = last SN sent + 1, retry count 0,
+                      owner cleared, kind 3 completion
+Burst end             MPDUs in flight + new MPDUs sent; owed MPDUs released; claim-pending cleared; owner
+                      cleared when nothing is in flight or a release arrived during the burst
+Block-ack             merge, advance, release, kind 2 completion; owner cleared when nothing is in flight and
+                      no burst runs; retry armed when holes remain; the context stopped when the window start
+                      passes its current MPDU
+Release               owner cleared and retry armed, or, during the owner's burst, the burst stopped at its next
+                      MPDU boundary
+Table access          read the state word, or set window start (and the expected SN) on an empty queue
+====================  ====================================================================================
+
+While a retry burst runs on a TID, a block-ack frees MPDUs only up to the start of the MPDU that the burst is
+sending and adds the rest to the MPDUs still to free, which the burst's end releases. A new burst sends MPDUs
+past the last SN sent, which only its burst end adds to the MPDUs in flight, so a block-ack never frees a cell
+that a new burst can still read.
+
+Release loop path
+^^^^^^^^^^^^^^^^^
+
+Everything that depends only on the event and the window start is formed in the read cycle from the shadow
+flops: the block-ack bitmap rotated to window positions (in the event receiver), the mask of positions whose SN
+lies both in the block-ack's range and in the window, and the mask of MPDUs in flight. In the write cycle the
+loop merges the bitmap, finds the first clear bit at or after the window start with two masked priority
+encoders (positions from the window start up, then from 0), adds the distance into the window start with
+only the carry going into the upper bits, clears the passed bits and forms both words.
+
+==================================================  =========
+Budget at SS, 1.0 ns                                ps
+==================================================  =========
+Period                                              1,000
+Setup uncertainty                                   -30
+Bitmap macro clock to output (218 ps + 10%)         -240
+Macro setup                                         -50
+Collar input mux                                    -40
+Left for logic and wire                             640
+Merge and mask (2 levels)                           60
+Two 64-bit priority encoders and select             200
+12-bit window add, carry into bits 11:6 only        90
+Passed-bit clear mask and write word                100
+Wire, 40 to 80 um                                   50
+Planned total                                       500
+==================================================  =========
+
+Table writes (window start) are held in a register ahead of the write-data mux, so their hold buffers sit off
+the loop.
+
+Wake latency
+------------
+
+Edge 0 is the edge at which the wake event is accepted. The first TX beat must be valid by edge 10.
+
+====  ========================================================================================
+Edge  Step
+====  ========================================================================================
+0     Event register
+1     Station map row captured by its macro
+2     TID chosen from map, awake flag, work, owner shadow and claim-pending flags; claim-pending set
+3     Lookup of PH (heads) or IH (tails) captured by the macro; the claim enters the loop
+4     First cell in the reader's read-request register
+5     Frame-store address captured by the bank
+6     Bank read register
+7     East register at the end of the spine
+8     TX header in the egress output register, tvalid high
+====  ========================================================================================
+
+Three wakes accepted in one cycle choose in link order in the same cycle. Their lookups take edges 3, 4 and
+5 (one read a cycle on each pointer memory, lookups ahead of everything else), their first frame-store reads
+go out at edges 5, 6 and 7, and their TX headers are valid at edges 8, 9 and 10. The worst case has no cycle in
+hand, so no stage may be added to this path. A station that wakes on two links one cycle apart is served by
+both when it has two TIDs with work; the second link skips the TID the first one chose. A full completion
+stream never delays a claim.
+
+Frame store and egress credit
+-----------------------------
+
+Each bank does one access a cycle, and the read has priority. The write buffer holds four beats and issues any
+two of them whose banks the read does not use in that cycle, oldest first. A read blocks one bank a cycle, so
+at most one buffered beat waits, and the others pass it. This matters with two links draining in step: with
+``STAGE_DEPTH`` 2 they alternate, the read stays on each bank for two cycles, and an in-order writer would
+trail it at one beat every two cycles.
+
+The reader issues a read for link L only when L's staging has a free entry, counting reads in flight. From a
+staging pop to the refilled entry the loop is four cycles, so a depth of 2 keeps one link at its full half beat
+a cycle, and three links can take one and a half beats a cycle against the store's one.
+
+Throughput
+----------
+
+With all three links draining, one 256-bit beat enters and one leaves the frame store every cycle, 32 GB/s each
+way. The testbench measures both on a sustained workload of mixed short and long MPDUs as
+``FIGURE host_in_gbps`` and ``FIGURE link_out_gbps``, counting frame-store beats, the worst wake latency seen as
+``FIGURE wake_to_tx_cycles``, and the BIST run as ``FIGURE mbist_cycles``.
+
+Clocks, reset and test
+----------------------
+
+``clk_core`` enters on the north edge and reaches the root in the middle of the spine, where
+``bmu_clock_mux`` selects ``test_clk`` while ``test_mode`` is high. Macros and flops hang on one tree. Clock gates
+are ``bmu_clock_gate`` instances of the kit's ICG, with the test enable driven by ``test_scan_en``, on the
+staging FIFOs and other wide register groups.
+
+Every flop has a synchronous reset, because ASAP7's scan flops have no asynchronous one. ``bmu_reset_sync``
+retimes ``rst_core_n``, holds it released while ``test_mode`` is high, and feeds a pipelined reset tree of two
+stages to each region. After reset the linker writes its 128 pointer rows, the window tracker its 256 rows and
+the steering its 32 map rows, all at once. No port accepts a transfer until the last of them ends. In ``mbist``
+mode the collars hold the macros, so the initialization is skipped and only the register path opens.
+
+==========  ===========  ==============  ===============  ===========
+Mode        test_mode    test_scan_en    test_mbist_en    Clock
+==========  ===========  ==============  ===============  ===========
+func        0            0               0                clk_core
+mbist       0            0               1                clk_core
+shift       1            1               0                test_clk
+==========  ===========  ==============  ===============  ===========
+
+``test_mode`` and ``test_mbist_en`` are static during a test and change only while ``rst_core_n`` is low, so a
+mode is always entered and left through reset.
+
+MBIST. With ``test_mbist_en`` high, each collar's input muxes give the macro to ``bmu_mbist``. One March C-
+engine, {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}, drives one registered request to
+all 21 collars. Each collar ignores addresses beyond its depth, expands the background bit across the word,
+checks the read data one cycle after a read, and keeps a sticky fail flag. The run takes 10 x 256 operations
+and a few cycles of flush, about 2,570 cycles, against the limit of 12,000. The collars add a mux at each macro
+input and a comparator on each output, and no register on a functional path.
+
+Scan. Every flop but the reset synchronizer's is replaced by ``SDFHx1`` and stitched into 16 chains of equal
+length (within 5%), ordered by location after global placement, the MBIST logic included.
+
+Floorplan
+---------
+
+The outline is a rectangle with width to height 1.5 to 1, sized for 52% utilization (cells, taps and macros
+over the core) at the first synthesis. The macros take 19,188 um2 (12 x 16.72 x 84.0 for the frame store, and
+1,035 um2 for the other nine). With A the synthesized cell area, the core area is ``(19,188 + A) / 0.52`` and
+its height ``sqrt(area / 1.5)``. For about 7,700 um2 of cells that is about 280 x 186 um. The run record gives
+the figures of each synthesis.
+
+The frame store sits in the middle. Its north row of three banks is flush with the core's north edge and its
+south row with the south edge, which leaves an 18 um spine between the two 84 um rows. In each bank the left
+macro is mirrored (MY) and the right one is not (R0), so both pin edges face a 10 um collar channel that holds
+the collars, the bank write muxes and the bank read register. Three banks of 2 x 16.72 + 10 um take about
+134 um. The two write lanes and the read bus run east and west on M6 over the two macro rows (about 1,300
+free M6 tracks a row) and drop into each collar channel on M5 and M7 over the macros beside it. The spine keeps
+the remaining west-to-east control nets, the MBIST controller and the clock root, because its 18 um give fewer
+than 900 usable horizontal tracks.
+
+The west strip (about 45 um) holds the ingress writer and the control block beside the host pins. The east strip
+(about 100 um) holds the linker's four register files and the window and station-map macros in two columns
+beside the frame store, pins facing east, then the reader, the steering, the event receivers and the three
+egress units, each beside its link's pins.
+
+========  =========================================================================================
+Edge      Pins
+========  =========================================================================================
+West      ``s_axis_host_*``, ``m_axis_cpl_*``
+East      link 0 (TX, then events), link 1, link 2, from north to south
+South     ``test_*``
+North     ``clk_core``, ``rst_core_n``, centred
+========  =========================================================================================
+
+Signals use M1 to M7. Every third M7 track over the whole block is kept free for the SoC's radio control bus,
+as routing blockages alone, which the global router also counts. The power grid has M1 and M2 followpins, M5
+straps that also reach the macros' M4 rails, and a mesh on M8 and M9 with the block's supply pins on M9. M7
+carries no strap, and the via stacks from M5 to M8 are single-column and land only on the block's own M7
+tracks, so no reserved track carries a via. Static IR drop is judged with every macro active at 6 mW for each
+256x128 and 3 mW for each other macro.
+
+Rules
+-----
+
+1. The owner of a TID changes only in the loop's write cycle, together with its shadow. A TID whose
+   claim-pending flag is set is chosen by no other link, so a recorded claim never fails.
+2. While a retry burst runs on a TID, the loop frees only up to the start of the burst's current MPDU and adds
+   the rest to the MPDUs still to free. The burst stops at its next MPDU boundary when a block-ack, a release
+   or a drop has moved past it, and its burst end frees what is owed. No cell is freed while a link can read
+   it.
+3. An enqueue, a dequeue and a release of one queue in one slot follow the case table above.
+4. A block-ack or release from a link that does not own the TID changes nothing. A block-ack bit outside the
+   current window is ignored. Both are counted.
+5. A retry keeps its SN and raises the retry count. Past the configured limit the unacknowledged MPDUs are
+   dropped, freed as in rule 2, and reported.
+6. While ``test_mbist_en`` is high, the ingress accepts register packets only and answers every other packet
+   with an error completion, and the event and TX ports accept and send nothing.
+7. The window tracker has its own completion FIFO. When it has no free entry, the arbiter holds only the
+   operations that write a completion (advancing block-acks and drops). Claims, burst ends, releases and table
+   accesses go on, and each event receiver keeps block-acks and releases in a FIFO of four, so wakes and
+   dozes pass a held block-ack. No event is ever dropped.
+8. An MPDU is admitted only with the TID's expected SN. A discarded MPDU does not move it, so a queue never
+   has a gap in its SNs and a release by count always frees the right MPDUs.
+9. A link starts only a complete MPDU. The reader takes one from the queue's complete count before it reads
+   it, so an MPDU that the host is still writing is never sent.
+10. Full acknowledgment clears the owner in the loop's write cycle when no burst of the TID runs, and
+    otherwise in the burst-end update, so a TID never stays owned by a link that has nothing in flight.
+11. A retry is offered only when the linker has no release work for the TID, so a retry always starts from
+    the cell at the window start.
