@@ -1,0 +1,358 @@
+// Link reader context
+
+module bmu_reader_context
+  import bmu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_scan_en,
+
+  input  logic         start_valid,
+  input  queue_t       start_queue,
+  input  logic         start_retry,
+  input  sn_t          start_sn,
+  input  logic [6:0]   start_inflight,
+  input  logic         start_wake,
+  input  logic         bitmap_valid,
+  input  logic [63:0]  bitmap,
+  input  logic [3:0]   bitmap_retry,
+  input  logic         stop,
+  input  logic [31:0]  awake,
+  input  logic [255:0] new_work,
+  input  logic [6:0]   burst_limit,
+
+  input  logic         look_done,
+  input  cell_info_t   look_info,
+  input  logic         walk_done,
+  input  cell_info_t   walk_info,
+  input  logic         deq_accept,
+  input  logic         deq_done,
+  input  logic         be_accept,
+  input  logic         grant,
+
+  output logic         read_request,
+  output logic         read_priority,
+  output cell_t        read_cell,
+  output logic [1:0]   read_beat,
+  output beat_side_t   read_side,
+
+  output logic         take_valid,
+  output logic         walk_valid,
+  output cell_t        walk_cell,
+  output logic         deq_valid,
+  output cell_t        deq_cell,
+  output logic         deq_continuing,
+
+  output logic         ctx_active,
+  output queue_t       ctx_queue,
+  output logic         ctx_retry,
+  output sn_t          ctx_sn,
+  output logic         be_valid,
+  output logic [6:0]   be_sent,
+  output logic         link_busy
+);
+
+  typedef enum logic [1:0] {
+    CONTEXT_IDLE,
+    CONTEXT_LOOK,
+    CONTEXT_RUN,
+    CONTEXT_DRAIN
+  } context_state_t;
+
+  context_state_t state;
+  logic           wake;
+  logic           first_read;
+  logic [6:0]     window_left;
+  logic [6:0]     limit_left;
+  cell_info_t     current;
+  logic           current_first;
+  logic           current_done;
+  logic           skipping;
+  logic [1:0]     beat;
+  cell_info_t     following;
+  logic           following_valid;
+  logic           walk_wait;
+  logic [63:0]    acked;
+  logic           acked_valid;
+  logic           acked_clk;
+  logic [3:0]     retry_count;
+  logic           stop_seen;
+  logic           awake_q;
+  logic           work_q;
+  logic           take_settle;
+  logic [2:0]     deq_outstanding;
+
+  logic           begin_burst;
+  logic           look_now;
+  cell_info_t     read_info;
+  logic [1:0]     read_index;
+  logic           read_header;
+  logic           cell_end;
+  logic           boundary;
+  logic           advance;
+  logic           work_known;
+  logic           more_after;
+  sn_t            next_sn;
+  logic           next_acked;
+  logic           stop_new;
+  logic           stop_retry;
+  logic           decide_new;
+  logic           end_new;
+  logic           continue_new;
+  logic           decide_retry;
+  logic           skip_next;
+  logic           send_next;
+  logic           end_retry;
+  logic           start_mpdu;
+
+  assign begin_burst = (state == CONTEXT_IDLE) && start_valid;
+  assign ctx_active = state != CONTEXT_IDLE;
+  assign link_busy = ctx_active || start_valid;
+
+  // Select the beat to read, the first cell straight from the lookup
+  assign look_now = (state == CONTEXT_LOOK) && look_done;
+  assign read_info = look_now ? look_info : current;
+  assign read_index = look_now ? 2'd0 : beat;
+  assign read_header = current_first && (read_index == 2'd0);
+  assign cell_end = read_index == read_info.beats;
+
+  // A retry header waits for the claim's retry count
+  assign read_request = (look_now || ((state == CONTEXT_RUN) && !current_done && !skipping))
+                     && !(ctx_retry && read_header && !acked_valid && !bitmap_valid);
+  assign read_priority = wake && first_read;
+  assign read_cell = read_info.id;
+  assign read_beat = read_index;
+  assign read_side.first = read_header;
+  assign read_side.last = read_info.last && cell_end;
+  assign read_side.retry = (read_header && ctx_retry) ? (acked_valid ? retry_count : bitmap_retry) : 4'd0;
+
+  // The work flag lags a take by two cycles
+  assign work_known = !take_valid && !take_settle;
+  assign more_after = ctx_retry ? (window_left != 7'd0) : (work_q && work_known);
+
+  // Walk to the following cell once the current one is known
+  assign walk_valid = (state == CONTEXT_RUN) && !following_valid && !walk_wait && (!current.last || more_after);
+  assign walk_cell = current.id;
+
+  // Decide at each MPDU boundary
+  assign boundary = (state == CONTEXT_RUN) && current_done && current.last;
+  assign advance = (state == CONTEXT_RUN) && current_done && !current.last && following_valid;
+  assign next_sn = ctx_sn + 12'd1;
+  assign next_acked = acked[next_sn[5:0]];
+  assign stop_new = stop_seen || !awake_q || (limit_left == 7'd0) || (window_left == 7'd0) || !work_q;
+  assign stop_retry = stop_seen || !awake_q || (window_left == 7'd0);
+  assign decide_new = boundary && !ctx_retry && !deq_valid && work_known;
+  assign end_new = decide_new && stop_new;
+  assign continue_new = decide_new && !stop_new && following_valid;
+  assign decide_retry = boundary && ctx_retry && (stop_retry || (following_valid && acked_valid));
+  assign skip_next = decide_retry && !stop_retry && next_acked;
+  assign send_next = decide_retry && !stop_retry && !next_acked && (limit_left != 7'd0);
+  assign end_retry = decide_retry && !skip_next && !send_next;
+  assign start_mpdu = continue_new || send_next || skip_next;
+
+  // Burst end once every dequeue is done
+  assign be_valid = (state == CONTEXT_DRAIN) && !deq_valid && (deq_outstanding == 3'd0) && !walk_wait
+                 && (!ctx_retry || acked_valid);
+
+  // Step the context
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= CONTEXT_IDLE;
+    end else begin
+      case (state)
+        CONTEXT_IDLE:
+          if (start_valid)
+            state <= CONTEXT_LOOK;
+        CONTEXT_LOOK:
+          if (look_done)
+            state <= CONTEXT_RUN;
+        CONTEXT_RUN:
+          if (end_new || end_retry)
+            state <= CONTEXT_DRAIN;
+        default:
+          if (be_accept)
+            state <= CONTEXT_IDLE;
+      endcase
+    end
+  end
+
+  // Load the burst and count its MPDUs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_queue <= '0;
+      ctx_retry <= 1'b0;
+      ctx_sn <= '0;
+      be_sent <= '0;
+    end else if (begin_burst) begin
+      ctx_queue <= start_queue;
+      ctx_retry <= start_retry;
+      ctx_sn <= start_sn;
+      be_sent <= {6'd0, !start_retry};
+    end else if (start_mpdu) begin
+      ctx_sn <= next_sn;
+      if (continue_new)
+        be_sent <= be_sent + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_burst) begin
+      wake <= start_wake;
+      window_left <= start_retry ? start_inflight - 7'd1 : 7'd63 - start_inflight;
+      limit_left <= burst_limit - 7'd1;
+    end else if (start_mpdu) begin
+      window_left <= window_left - 7'd1;
+      if (!skip_next)
+        limit_left <= limit_left - 7'd1;
+    end
+  end
+
+  // Take each new MPDU before its first read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      take_settle <= 1'b0;
+    end else begin
+      take_valid <= (begin_burst && !start_retry) || continue_new;
+      take_settle <= take_valid;
+    end
+  end
+
+  // Dequeue each new MPDU after its last read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deq_valid <= 1'b0;
+      deq_outstanding <= '0;
+    end else begin
+      if (end_new || continue_new)
+        deq_valid <= 1'b1;
+      else if (deq_accept)
+        deq_valid <= 1'b0;
+      deq_outstanding <= deq_outstanding + 3'(deq_accept) - 3'(deq_done);
+    end
+    if (end_new || continue_new) begin
+      deq_cell <= current.id;
+      deq_continuing <= continue_new;
+    end
+  end
+
+  // Follow the chain one cell at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_read <= 1'b0;
+      current_first <= 1'b0;
+      current_done <= 1'b0;
+      skipping <= 1'b0;
+      following_valid <= 1'b0;
+      walk_wait <= 1'b0;
+    end else begin
+      walk_wait <= (walk_wait || walk_valid) && !walk_done;
+      if (walk_done)
+        following_valid <= 1'b1;
+      if (begin_burst) begin
+        first_read <= 1'b1;
+        current_first <= 1'b1;
+        current_done <= 1'b0;
+        skipping <= 1'b0;
+        following_valid <= 1'b0;
+      end
+      if (grant) begin
+        first_read <= 1'b0;
+        if (!cell_end) begin
+          current_done <= 1'b0;
+        end else if (!read_info.last && following_valid && !look_now) begin
+          current_first <= 1'b0;
+          current_done <= 1'b0;
+          following_valid <= 1'b0;
+        end else begin
+          current_done <= 1'b1;
+        end
+      end
+      if (advance) begin
+        current_first <= 1'b0;
+        current_done <= skipping;
+        following_valid <= 1'b0;
+      end
+      if (start_mpdu) begin
+        current_first <= 1'b1;
+        current_done <= skip_next;
+        skipping <= skip_next;
+        following_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_done)
+      following <= walk_info;
+    if (look_now) begin
+      current <= look_info;
+      beat <= 2'd0;
+    end
+    if (grant) begin
+      if (!cell_end) begin
+        beat <= read_index + 2'd1;
+      end else if (!read_info.last && following_valid && !look_now) begin
+        current <= following;
+        beat <= 2'd0;
+      end
+    end
+    if (advance || start_mpdu) begin
+      current <= following;
+      beat <= 2'd0;
+    end
+  end
+
+  // Keep the claim's bitmap and retry count
+  bmu_clock_gate u_acked_gate (
+    .clk         (clk),
+    .enable      (bitmap_valid),
+    .test_enable (test_scan_en),
+    .gated_clk   (acked_clk)
+  );
+
+  always_ff @(posedge acked_clk) begin
+    acked <= bitmap;
+    retry_count <= bitmap_retry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || begin_burst)
+      acked_valid <= 1'b0;
+    else if (bitmap_valid)
+      acked_valid <= 1'b1;
+  end
+
+  // Sample the station's awake flag, the queue's work and stop requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awake_q <= 1'b0;
+      work_q <= 1'b0;
+      stop_seen <= 1'b0;
+    end else begin
+      awake_q <= awake[ctx_queue[7:3]];
+      work_q <= new_work[ctx_queue];
+      if (state == CONTEXT_IDLE)
+        stop_seen <= 1'b0;
+      else if (stop)
+        stop_seen <= 1'b1;
+    end
+  end
+
+  // Check the handshakes
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start_valid && (state != CONTEXT_IDLE)))
+        else $error("reader: start while the context is busy");
+      assert (!(bitmap_valid && !(ctx_active && ctx_retry)))
+        else $error("reader: bitmap without a retry burst");
+      assert (!(grant && !read_request))
+        else $error("reader: read granted without a request");
+      assert (!(deq_done && (deq_outstanding == 3'd0)))
+        else $error("reader: dequeue done without one outstanding");
+      assert (!(walk_done && !walk_wait))
+        else $error("reader: walk done without one outstanding");
+    end
+  end
+
+endmodule
