@@ -1,0 +1,59 @@
+# bmu build and check targets
+
+SHELL := /bin/bash
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
+SIGNOFF_CORES ?= 8
+KIT_CELLS := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: help lint bench mutants coverage function early check-floorplan model model-check depths ci signoff
+
+help:
+	@echo "targets: lint bench mutants function synth floorplan scan pdn place early check-floorplan"
+	@echo "         model model-check depths ci signoff"
+
+include flow/flow.mk
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  --top-module bmu $(RTL) tb/macros/*.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
+
+# Run the bench on the RTL through signoff
+bench:
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
+
+function:
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
+
+check-floorplan: check
+
+# Protocol models, outside CI
+model:
+	bash formal/run_models.sh
+
+# Reference model against a traced bench run
+model-check:
+	$(PYTHON_EXE) scripts/model_check.py
+
+# Throughput at STAGE_DEPTH 2 and 8
+depths:
+	bash scripts/check_stage_depth.sh
+
+# What CI runs
+ci:
+	bash scripts/ci.sh
+
+# Every check, from a clean checkout
+signoff: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --out build/signoff/bmu

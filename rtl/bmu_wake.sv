@@ -1,0 +1,391 @@
+// Wake steering
+
+module bmu_wake (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mbist_en,
+  input  bmu_pkg::bist_req_t     bist_req,
+  output logic                   bist_fail,
+  output logic                   init_done,
+
+  input  logic [2:0]             wake_valid,
+  input  logic [2:0]             doze_valid,
+  input  logic [2:0][4:0]        event_station,
+
+  input  logic                   map_valid,
+  input  logic                   map_write,
+  input  logic [1:0]             map_link,
+  input  logic [4:0]             map_station,
+  input  logic [7:0]             map_wdata,
+  output logic                   map_done,
+  output logic [7:0]             map_rdata,
+
+  input  logic [255:0][1:0]      owner,
+  input  bmu_pkg::sn_t [255:0]   wstart,
+  input  logic [255:0][6:0]      inflight,
+  input  logic [255:0]           tid_busy,
+  input  logic [255:0]           retry_ready,
+  input  logic [255:0]           retry_exhausted,
+  input  logic [255:0]           new_work,
+  input  logic [255:0]           rel_busy,
+  input  logic [2:0]             link_busy,
+
+  output logic [2:0]             choose_valid,
+  output bmu_pkg::queue_t [2:0]  choose_queue,
+  output logic [2:0]             choose_retry,
+  output logic [2:0]             choose_drop,
+  input  logic [2:0]             choose_ready,
+
+  output logic [2:0]             start_valid,
+  output bmu_pkg::queue_t [2:0]  start_queue,
+  output logic [2:0]             start_retry,
+  output bmu_pkg::sn_t [2:0]     start_sn,
+  output logic [2:0][6:0]        start_inflight,
+  output logic [2:0]             start_wake,
+  output logic [2:0][31:0]       awake
+);
+
+  // Inclusive prefix OR and lowest set bit over 32 stations
+  function automatic logic [31:0] prefix_or(input logic [31:0] value);
+    logic [31:0] result;
+    result = value;
+    result = result | (result << 1);
+    result = result | (result << 2);
+    result = result | (result << 4);
+    result = result | (result << 8);
+    result = result | (result << 16);
+    return result;
+  endfunction
+
+  function automatic logic [31:0] first_set(input logic [31:0] value);
+    return value & ~(prefix_or(value) << 1);
+  endfunction
+
+  function automatic logic [4:0] encode32(input logic [31:0] hot);
+    logic [4:0] index;
+    index = '0;
+    for (int i = 0; i < 32; i++)
+      if (hot[i])
+        index = index | 5'(i);
+    return index;
+  endfunction
+
+  logic [4:0]        init_row;
+  logic [255:0]      queue_busy;
+  logic [255:0]      queue_retry;
+  logic [255:0]      queue_new;
+  logic [31:0]       station_work;
+  logic [2:0]        fail;
+  logic [2:0][7:0]   chosen_tids;
+  logic [2:0][4:0]   look_station;
+  logic [2:0]        look_valid;
+  logic [2:0]        table_look;
+  logic [2:0]        table_read;
+  logic [2:0][7:0]   map_tids;
+  logic              table_busy;
+  logic [2:0][4:0]   fetch_station;
+
+  // Initialize the maps after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_row <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_row <= init_row + 5'd1;
+      if (init_row == 5'd31)
+        init_done <= 1'b1;
+    end
+  end
+
+  // Form the work of every queue
+  for (genvar q = 0; q < 256; q++) begin : g_queue
+    assign queue_busy[q] = tid_busy[q] | rel_busy[q];
+    assign queue_retry[q] = retry_ready[q] & (inflight[q] != 7'd0);
+    assign queue_new[q] = new_work[q] & ~inflight[q][6];
+  end
+
+  for (genvar s = 0; s < 32; s++) begin : g_station
+    assign station_work[s] = |((queue_retry[s*8 +: 8] | queue_new[s*8 +: 8]) & ~queue_busy[s*8 +: 8]);
+  end
+
+  // A table access holds until its completion has been seen
+  assign table_busy = |table_look | map_done;
+
+  for (genvar link = 0; link < 3; link++) begin : g_map
+    logic          map_ce;
+    logic          map_we;
+    logic [4:0]    map_addr;
+    logic [45:0]   map_wdata_row;
+    logic [45:0]   map_row;
+    logic          wake_go;
+    logic          scan_go;
+    logic          table_go;
+    logic          table_request;
+    logic          link_idle;
+    logic [31:0]   scan_candidates;
+    logic [31:0]   scan_upper;
+    logic [31:0]   scan_pick;
+    logic          scan_valid;
+    logic [31:0]   scan_hot;
+    logic [4:0]    scan_station;
+    logic [31:0]   scan_above;
+    logic          scan_last;
+    logic [31:0]   fetch_select;
+    logic [7:0]    fetch_busy;
+    logic [7:0]    fetch_retry;
+    logic [7:0]    fetch_new;
+    logic [7:0]    fetch_exhausted;
+    logic [7:0][1:0] fetch_owner;
+    logic [7:0]    fetch_owner_ok;
+    logic [31:0]   look_select;
+    logic          look_wake;
+    logic [7:0]    look_retry;
+    logic [7:0]    look_new;
+    logic [7:0]    look_exhausted;
+    logic          awake_now;
+    logic          gate;
+    logic [7:0][11:0] pick_wstart;
+    logic [7:0][6:0]  pick_inflight;
+    logic [7:0]    recent_next;
+    logic [7:0]    recent;
+    logic [2:0]    same_next;
+    logic [2:0]    same;
+    logic [7:0]    taken;
+    logic [15:0]   candidates;
+    logic [15:0]   first;
+    logic [7:0]    tid_hot;
+    logic [2:0]    tid;
+    logic          is_retry;
+    logic          is_drop;
+    logic [11:0]   sel_wstart;
+    logic [11:0]   sel_next;
+    logic [6:0]    sel_inflight;
+
+    // Station map of this link
+    bmu_sram_32x46 u_map (
+      .clk           (clk),
+      .test_mbist_en (test_mbist_en),
+      .ce            (map_ce),
+      .we            (map_we),
+      .addr          (map_addr),
+      .wdata         (map_wdata_row),
+      .rdata         (map_row),
+      .bist_req      (bist_req),
+      .bist_fail     (fail[link])
+    );
+
+    assign map_tids[link] = map_row[7:0];
+
+    // Pick the next awake station with work, round robin, one cycle ahead of its lookup
+    assign scan_candidates = awake[link] & station_work;
+    assign scan_upper = scan_candidates & scan_above;
+    assign scan_pick = (scan_upper != '0) ? first_set(scan_upper) : first_set(scan_candidates);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        scan_valid <= 1'b0;
+      else
+        scan_valid <= (scan_candidates != '0) & ~scan_go;
+    end
+
+    always_ff @(posedge clk) begin
+      scan_hot <= scan_pick;
+      scan_station <= encode32(scan_pick);
+    end
+
+    // Choose the map access: wake, then scan, then table
+    assign link_idle = ~link_busy[link] & choose_ready[link];
+    assign table_request = map_valid & (map_link == 2'(link)) & ~table_busy;
+    assign wake_go = init_done & wake_valid[link];
+    assign scan_go = init_done & ~wake_go & scan_valid & link_idle & ~look_valid[link]
+                   & ~(table_request & scan_last);
+    assign table_go = init_done & ~wake_go & ~scan_go & table_request;
+
+    assign map_ce = ~init_done | wake_go | scan_go | table_go;
+    assign map_we = ~init_done | (table_go & map_write);
+
+    assign fetch_station[link] = map_addr;
+
+    always_comb begin
+      if (!init_done)
+        map_addr = init_row;
+      else if (wake_go)
+        map_addr = event_station[link];
+      else if (scan_go)
+        map_addr = scan_station;
+      else
+        map_addr = map_station;
+    end
+
+    assign map_wdata_row = init_done ? {38'd0, map_wdata} : {38'd0, 8'hFF};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        look_valid[link] <= 1'b0;
+        table_look[link] <= 1'b0;
+        table_read[link] <= 1'b0;
+        scan_above <= '1;
+        scan_last <= 1'b0;
+      end else begin
+        look_valid[link] <= wake_go | scan_go;
+        table_look[link] <= table_go;
+        table_read[link] <= table_go & ~map_write;
+        if (scan_go)
+          scan_above <= ~prefix_or(scan_hot);
+        scan_last <= scan_go;
+      end
+    end
+
+    // Take the station's TID flags while its map row is read
+    always_comb begin
+      for (int s = 0; s < 32; s++)
+        fetch_select[s] = (map_addr == 5'(s));
+      fetch_busy = '0;
+      fetch_retry = '0;
+      fetch_new = '0;
+      fetch_exhausted = '0;
+      fetch_owner = '0;
+      for (int s = 0; s < 32; s++) begin
+        fetch_busy = fetch_busy | ({8{fetch_select[s]}} & queue_busy[s*8 +: 8]);
+        fetch_retry = fetch_retry | ({8{fetch_select[s]}} & queue_retry[s*8 +: 8]);
+        fetch_new = fetch_new | ({8{fetch_select[s]}} & queue_new[s*8 +: 8]);
+        fetch_exhausted = fetch_exhausted | ({8{fetch_select[s]}} & retry_exhausted[s*8 +: 8]);
+        fetch_owner = fetch_owner | ({16{fetch_select[s]}} & owner[s*8 +: 8]);
+      end
+      for (int t = 0; t < 8; t++)
+        fetch_owner_ok[t] = (fetch_owner[t] == 2'd0) | (fetch_owner[t] == 2'(link + 1));
+    end
+
+    // Note the TIDs of the station chosen in this cycle, which the snapshot cannot show yet
+    always_comb begin
+      recent_next = '0;
+      for (int other = 0; other < 3; other++)
+        if (choose_valid[other] && choose_queue[other][7:3] == map_addr)
+          recent_next[choose_queue[other][2:0]] = 1'b1;
+      for (int other = 0; other < 3; other++)
+        same_next[other] = (fetch_station[other] == map_addr);
+    end
+
+    always_ff @(posedge clk) begin
+      look_station[link] <= map_addr;
+      look_select <= fetch_select;
+      recent <= recent_next;
+      same <= same_next;
+      look_wake <= wake_go;
+      look_retry <= fetch_owner_ok & ~fetch_busy & fetch_retry;
+      look_new <= fetch_owner_ok & ~fetch_busy & fetch_new;
+      look_exhausted <= fetch_exhausted;
+    end
+
+    // Awake flags
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        awake[link] <= '0;
+      else
+        for (int s = 0; s < 32; s++) begin
+          if (wake_valid[link] && event_station[link] == 5'(s))
+            awake[link][s] <= 1'b1;
+          else if (doze_valid[link] && event_station[link] == 5'(s))
+            awake[link][s] <= 1'b0;
+        end
+    end
+
+    // Window start and MPDUs in flight of the station's TIDs
+    always_comb begin
+      pick_wstart = '0;
+      pick_inflight = '0;
+      awake_now = 1'b0;
+      for (int s = 0; s < 32; s++) begin
+        pick_wstart = pick_wstart | ({96{look_select[s]}} & wstart[s*8 +: 8]);
+        pick_inflight = pick_inflight | ({56{look_select[s]}} & inflight[s*8 +: 8]);
+        awake_now = awake_now | (look_select[s] & awake[link][s]);
+      end
+    end
+
+    // Mask the TIDs that lower links choose in this cycle
+    always_comb begin
+      taken = '0;
+      for (int lower = 0; lower < link; lower++)
+        if (same[lower])
+          taken = taken | chosen_tids[lower];
+    end
+
+    // Choose a TID, retry before new
+    assign gate = look_valid[link] & awake_now & link_idle;
+    assign candidates[7:0] = {8{gate}} & map_tids[link] & look_retry & ~recent & ~taken;
+    assign candidates[15:8] = {8{gate}} & map_tids[link] & look_new & ~recent & ~taken;
+
+    always_comb begin
+      for (int i = 0; i < 16; i++)
+        first[i] = candidates[i] & ~|(candidates & ((16'd1 << i) - 16'd1));
+    end
+
+    assign tid_hot = first[7:0] | first[15:8];
+    assign is_retry = |first[7:0];
+    assign is_drop = |(first[7:0] & look_exhausted);
+    assign chosen_tids[link] = tid_hot;
+
+    always_comb begin
+      tid = '0;
+      sel_wstart = '0;
+      sel_next = '0;
+      sel_inflight = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (tid_hot[t])
+          tid = tid | 3'(t);
+        sel_wstart = sel_wstart | ({12{tid_hot[t]}} & pick_wstart[t]);
+        sel_next = sel_next | ({12{tid_hot[t]}} & (pick_wstart[t] + 12'(pick_inflight[t])));
+        sel_inflight = sel_inflight | ({7{tid_hot[t]}} & pick_inflight[t]);
+      end
+    end
+
+    assign choose_valid[link] = |tid_hot;
+    assign choose_queue[link] = {look_station[link], tid};
+    assign choose_retry[link] = is_retry;
+    assign choose_drop[link] = is_drop;
+
+    // Start the reader
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        start_valid[link] <= 1'b0;
+      else
+        start_valid[link] <= (|tid_hot) & ~is_drop;
+    end
+
+    always_ff @(posedge clk) begin
+      if (|tid_hot) begin
+        start_queue[link] <= {look_station[link], tid};
+        start_retry[link] <= is_retry;
+        start_sn[link] <= is_retry ? sel_wstart : sel_next;
+        start_inflight[link] <= sel_inflight;
+        start_wake[link] <= look_wake;
+      end
+    end
+
+    // Check the choice against the window's ready
+    always_ff @(posedge clk) begin
+      if (rst_n)
+        assert (!(choose_valid[link] && !choose_ready[link])) else $error("wake: choice without a free claim register");
+    end
+  end
+
+  assign bist_fail = |fail;
+
+  // Return table reads
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      map_done <= 1'b0;
+    else
+      map_done <= |table_look;
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_read[0])
+      map_rdata <= map_tids[0];
+    else if (table_read[1])
+      map_rdata <= map_tids[1];
+    else if (table_read[2])
+      map_rdata <= map_tids[2];
+  end
+
+endmodule

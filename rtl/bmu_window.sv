@@ -1,0 +1,1063 @@
+// Window tracker
+
+module bmu_window (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_scan_en,
+  input  logic                   test_mbist_en,
+  input  bmu_pkg::bist_req_t     bist_req,
+  output logic                   bist_fail,
+  output logic                   init_done,
+
+  input  logic [2:0]             choose_valid,
+  input  bmu_pkg::queue_t [2:0]  choose_queue,
+  input  logic [2:0]             choose_retry,
+  input  logic [2:0]             choose_drop,
+  output logic [2:0]             choose_ready,
+
+  output logic [255:0][1:0]      owner,
+  output bmu_pkg::sn_t [255:0]   wstart,
+  output logic [255:0][6:0]      inflight,
+  output logic [255:0]           tid_busy,
+  output logic [255:0]           retry_ready,
+  output logic [255:0]           retry_exhausted,
+
+  input  logic [2:0]             ctx_active,
+  input  bmu_pkg::queue_t [2:0]  ctx_queue,
+  input  logic [2:0]             ctx_retry,
+  input  bmu_pkg::sn_t [2:0]     ctx_sn,
+  input  logic [2:0]             be_valid,
+  input  bmu_pkg::queue_t [2:0]  be_queue,
+  input  logic [2:0]             be_retry,
+  input  logic [2:0][6:0]        be_sent,
+  output logic [2:0]             be_accept,
+  output logic                   bitmap_valid,
+  output logic [1:0]             bitmap_link,
+  output logic [63:0]            bitmap,
+  output logic [3:0]             bitmap_retry,
+  output logic [2:0]             stop,
+
+  input  logic [2:0]             op_valid,
+  input  logic [2:0]             op_release,
+  input  bmu_pkg::queue_t [2:0]  op_queue,
+  input  bmu_pkg::sn_t [2:0]     op_ssn,
+  input  logic [2:0][63:0]       op_bitmap,
+  output logic [2:0]             op_accept,
+
+  output logic                   rel_valid,
+  output bmu_pkg::queue_t        rel_queue,
+  output logic [6:0]             rel_mpdus,
+  input  logic                   rel_ready,
+
+  input  logic                   tab_valid,
+  input  logic                   tab_write,
+  input  bmu_pkg::queue_t        tab_queue,
+  input  bmu_pkg::sn_t           tab_wdata,
+  input  logic                   query_busy,
+  output logic                   tab_done,
+  output logic [31:0]            tab_rdata,
+  output logic [3:0]             tab_status,
+
+  output logic                   wcpl_valid,
+  output logic [63:0]            wcpl_data,
+  input  logic                   wcpl_ready,
+  output logic                   ba_ignored_pulse,
+  output logic                   ba_outside_pulse,
+  input  logic [3:0]             retry_limit
+);
+
+  // Operation kinds
+  localparam logic [2:0] OP_CLAIM   = 3'd0;
+  localparam logic [2:0] OP_DROP    = 3'd1;
+  localparam logic [2:0] OP_END     = 3'd2;
+  localparam logic [2:0] OP_ACK     = 3'd3;
+  localparam logic [2:0] OP_RELEASE = 3'd4;
+  localparam logic [2:0] OP_READ    = 3'd5;
+  localparam logic [2:0] OP_WRITE   = 3'd6;
+
+  // Sources in priority order: claim registers, burst ends, event operations, table
+  localparam int SOURCES = 10;
+  localparam int SRC_END = 3;
+  localparam int SRC_OP  = 6;
+  localparam int SRC_TAB = 9;
+
+  // Shadow row: {retry_exhausted, owner, inflight, wstart}
+  typedef struct packed {
+    logic       exhausted;
+    logic [1:0] owner;
+    logic [6:0] inflight;
+    logic [11:0] wstart;
+  } shadow_t;
+
+  // State word: {owed, inflight, retry, owner, wstart}
+  typedef struct packed {
+    logic [6:0]  owed;
+    logic [6:0]  inflight;
+    logic [3:0]  retry;
+    logic [1:0]  owner;
+    logic [11:0] wstart;
+  } state_t;
+
+  // Completion entry: kind 3 flag, queue, SN, count
+  typedef struct packed {
+    logic        dropped;
+    logic [7:0]  queue_id;
+    logic [11:0] sn;
+    logic [6:0]  count;
+  } completion_t;
+
+  // First set bit over two laps of positions
+  function automatic logic [127:0] prefix_or128(input logic [127:0] value);
+    logic [127:0] result;
+    result = value;
+    result = result | (result << 1);
+    result = result | (result << 2);
+    result = result | (result << 4);
+    result = result | (result << 8);
+    result = result | (result << 16);
+    result = result | (result << 32);
+    result = result | (result << 64);
+    return result;
+  endfunction
+
+  // Index of the first set bit, found per group of eight and then across the groups
+  function automatic logic [6:0] first_index128(input logic [127:0] value);
+    logic [15:0]      group_any;
+    logic [15:0][2:0] group_index;
+    logic [15:0]      group_first;
+    logic [6:0]       index;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |value[g*8 +: 8];
+      group_index[g] = 3'd0;
+      for (int i = 7; i >= 0; i--)
+        if (value[g*8 + i])
+          group_index[g] = 3'(i);
+    end
+    for (int g = 0; g < 16; g++)
+      group_first[g] = group_any[g] & ~|(group_any & ((16'd1 << g) - 16'd1));
+    index = '0;
+    for (int g = 0; g < 16; g++)
+      if (group_first[g])
+        index = index | {4'(g), group_index[g]};
+    return index;
+  endfunction
+
+  // Seven-bit sum with a parallel-prefix carry, for the late operands of the write cycle
+  function automatic logic [6:0] add7(input logic [6:0] a, input logic [6:0] b, input logic carry_in);
+    logic [6:0] generate_bits;
+    logic [6:0] propagate_bits;
+    logic [6:0] g;
+    logic [6:0] p;
+    logic [6:0] carry;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    g = generate_bits;
+    p = propagate_bits;
+    for (int span = 1; span < 7; span = span * 2)
+      for (int i = 6; i >= span; i--) begin
+        g[i] = g[i] | (p[i] & g[i - span]);
+        p[i] = p[i] & p[i - span];
+      end
+    carry[0] = carry_in;
+    for (int i = 1; i < 7; i++)
+      carry[i] = g[i - 1] | (p[i - 1] & carry_in);
+    return propagate_bits ^ carry;
+  endfunction
+
+  // Circular run of positions from one position up to, not including, another; equal ends mean all
+  function automatic logic [63:0] circular_run(input logic [5:0] from, input logic [5:0] to);
+    logic [63:0] from_mask;
+    logic [63:0] to_mask;
+    from_mask = at_or_above(from);
+    to_mask = at_or_above(to);
+    if (from < to)
+      return from_mask & ~to_mask;
+    else
+      return from_mask | ~to_mask;
+  endfunction
+
+  function automatic logic [63:0] at_or_above(input logic [5:0] position);
+    logic [63:0] mask;
+    for (int i = 0; i < 64; i++)
+      mask[i] = (6'(i) >= position);
+    return mask;
+  endfunction
+
+  logic              init_busy;
+  logic [7:0]        init_row;
+
+  shadow_t           shadow [256];
+  logic [255:0]      busy_flag;
+  logic [255:0]      ready_flag;
+  logic [255:0]      blocked;
+  logic              early_valid;
+  bmu_pkg::queue_t   early_queue;
+  logic [255:0]      release_waiting;
+
+  logic [2:0]        claim_valid;
+  bmu_pkg::queue_t [2:0] claim_queue;
+  logic [2:0]        claim_retry;
+  logic [2:0]        claim_drop;
+  logic [2:0]        burst_active;
+  bmu_pkg::queue_t [2:0] burst_queue;
+  logic [2:0]        burst_retry;
+  logic [2:0]        release_seen;
+  logic [SOURCES-1:0] hold;
+  logic              table_settle;
+
+  // Pipeline registers (L lookup, R read, W write)
+  logic [SOURCES-1:0] candidate;
+  logic [SOURCES-1:0] in_pipe;
+  logic [SOURCES-1:0] grant;
+  logic              admit;
+  logic              admit_direct;
+  logic [3:0]        admit_source;
+  logic [2:0]        admit_kind;
+  logic [1:0]        admit_link;
+  bmu_pkg::queue_t   admit_queue;
+  bmu_pkg::sn_t      admit_sn;
+  logic              admit_retry;
+
+  logic              l_valid;
+  logic [3:0]        l_source;
+  logic [2:0]        l_kind;
+  logic [1:0]        l_link;
+  bmu_pkg::queue_t   l_queue;
+  bmu_pkg::sn_t      l_sn;
+  logic              l_retry;
+  shadow_t           l_row;
+
+  logic              r_valid;
+  logic [3:0]        r_source;
+  logic [2:0]        r_kind;
+  logic [1:0]        r_link;
+  bmu_pkg::queue_t   r_queue;
+  bmu_pkg::sn_t      r_sn;
+  logic              r_retry;
+  logic              r_looked;
+  shadow_t           r_row;
+  logic [11:0]       r_distance;
+  logic [11:0]       r_next;
+  logic              r_ctx_hit;
+  logic [11:0]       r_ctx_distance;
+
+  logic              w_valid;
+  logic [3:0]        w_source;
+  logic [2:0]        w_kind;
+  logic [1:0]        w_link;
+  bmu_pkg::queue_t   w_queue;
+  bmu_pkg::sn_t      w_sn;
+  logic              w_retry;
+  logic              w_looked;
+  shadow_t           w_row;
+  logic [11:0]       w_next;
+  logic              w_owner_ok;
+  logic [63:0]       w_acked;
+  logic              w_outside;
+  logic              w_advance;
+  logic [6:0]        w_limit;
+  logic [6:0]        w_limit_end;
+  logic [6:0]        w_window_end;
+  logic [5:0]        w_upper_next;
+  logic [5:0]        w_limit_to;
+  logic              w_limit_on;
+  logic              w_retry_burst;
+  logic              w_burst_link;
+  logic              w_burst_any;
+  logic              w_abort;
+
+  // Read-cycle terms
+  logic              r_owner_ok;
+  logic              r_burst_link;
+  logic              r_retry_burst;
+  logic              r_burst_any;
+  logic [6:0]        r_limit;
+  logic [5:0]        r_limit_to;
+  logic [5:0]        r_ctx_position;
+  logic [5:0]        r_low;
+  logic              r_range_low;
+  logic              r_range_high;
+  logic              r_overlap;
+  logic              r_case_start;
+  logic              r_case_wrap;
+  logic              r_case_late;
+  logic [5:0]        r_from;
+  logic [5:0]        r_to;
+  logic [63:0]       r_mask;
+  logic [63:0]       r_bits;
+  logic              r_advance;
+  logic              r_needs_completion;
+  logic              r_needs_release;
+  logic              r_abort;
+
+  // Write-cycle terms
+  logic              w_fire;
+  state_t            state_read;
+  logic [63:0]       bitmap_read;
+  logic [63:0]       merged;
+  logic [63:0]       upper;
+  logic [63:0]       sentinel;
+  logic [127:0]      search;
+  logic [127:0]      search_prefix;
+  logic [63:0]       window_mask;
+  logic [63:0]       limit_mask;
+  logic [6:0]        reach;
+  logic [63:0]       passed;
+  logic [6:0]        advanced;
+  logic [6:0]        left;
+  logic [6:0]        left_low;
+  logic              all_acked;
+  logic              past_limit;
+  logic [6:0]        owed_base;
+  logic [6:0]        owed_ack;
+  logic [6:0]        freed;
+  logic [11:0]       start_ack;
+  logic [6:0]        inflight_end;
+  logic              table_ok;
+  logic              state_write;
+  logic              bitmap_write;
+  state_t            state_new;
+  logic [63:0]       bitmap_new;
+  shadow_t           row_new;
+  logic              ready_write;
+  logic              ready_new;
+  logic              release_push;
+  logic [6:0]        release_count;
+  logic              completion_push;
+  completion_t       completion_new;
+
+  // Memories
+  logic              state_ce;
+  logic              state_we;
+  logic              bitmap_ce;
+  logic              bitmap_we;
+  logic [7:0]        memory_addr;
+  state_t            state_wdata;
+  logic [63:0]       bitmap_wdata;
+  logic [31:0]       state_rdata;
+  logic              state_fail;
+  logic              bitmap_fail;
+
+  // Completion FIFO
+  localparam int CPL_ENTRIES = 7;
+  completion_t       cpl_entry [CPL_ENTRIES];
+  logic [2:0]        cpl_head;
+  logic [2:0]        cpl_tail;
+  logic [2:0]        cpl_fill;
+  logic              cpl_out_valid;
+  completion_t       cpl_out;
+  logic [3:0]        cpl_count;
+  logic              cpl_full;
+  logic              cpl_out_free;
+  logic              cpl_bypass;
+  logic              cpl_buffer_push;
+  logic              cpl_buffer_pop;
+  logic              bitmap_clk;
+
+  // Initialize both memories and the shadows after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_row <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_row <= init_row + 8'd1;
+      if (init_row == 8'd255)
+        init_done <= 1'b1;
+    end
+  end
+
+  assign init_busy = ~init_done;
+
+  // Claim registers and burst records
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_valid <= '0;
+      burst_active <= '0;
+    end else begin
+      for (int link = 0; link < 3; link++) begin
+        if (choose_valid[link])
+          claim_valid[link] <= 1'b1;
+        else if (w_fire && w_source == 4'(link))
+          claim_valid[link] <= 1'b0;
+        if (choose_valid[link] && !choose_drop[link])
+          burst_active[link] <= 1'b1;
+        else if (w_fire && w_kind == OP_END && w_link == 2'(link))
+          burst_active[link] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < 3; link++)
+      if (choose_valid[link]) begin
+        claim_queue[link] <= choose_queue[link];
+        claim_retry[link] <= choose_retry[link];
+        claim_drop[link] <= choose_drop[link];
+        burst_queue[link] <= choose_queue[link];
+        burst_retry[link] <= choose_retry[link] & ~choose_drop[link];
+      end
+  end
+
+  assign choose_ready = ~claim_valid & ~burst_active;
+
+  // Claim-pending flags
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      busy_flag <= '0;
+    else
+      for (int q = 0; q < 256; q++) begin
+        if ((choose_valid[0] && choose_queue[0] == 8'(q)) ||
+            (choose_valid[1] && choose_queue[1] == 8'(q)) ||
+            (choose_valid[2] && choose_queue[2] == 8'(q)))
+          busy_flag[q] <= 1'b1;
+        else if (w_fire && (w_kind == OP_END || w_kind == OP_DROP) && w_queue == 8'(q))
+          busy_flag[q] <= 1'b0;
+      end
+  end
+
+  // Block the steering on a queue that the loop is working on, from lookup to write
+  assign early_valid = l_valid | r_valid;
+  assign early_queue = l_valid ? l_queue : r_queue;
+
+  always_comb begin
+    for (int q = 0; q < 256; q++) begin
+      blocked[q] = (early_valid && early_queue == 8'(q)) || (w_valid && w_queue == 8'(q));
+      release_waiting[q] = rel_valid && rel_queue == 8'(q);
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 256; q++) begin
+      owner[q] = shadow[q].owner;
+      wstart[q] = shadow[q].wstart;
+      inflight[q] = shadow[q].inflight;
+      retry_exhausted[q] = shadow[q].exhausted;
+    end
+  end
+
+  assign tid_busy = busy_flag | blocked;
+
+  // Offer no retry while a release for the queue still waits here
+  always_comb begin
+    for (int q = 0; q < 256; q++)
+      retry_ready[q] = ready_flag[q] & ~release_waiting[q];
+  end
+
+  // Arbitrate: one operation every other cycle
+  always_comb begin
+    in_pipe = '0;
+    if (l_valid)
+      in_pipe[l_source] = 1'b1;
+    if (r_valid)
+      in_pipe[r_source] = 1'b1;
+    if (w_valid)
+      in_pipe[w_source] = 1'b1;
+  end
+
+  always_comb begin
+    for (int link = 0; link < 3; link++) begin
+      candidate[link] = claim_valid[link] & ~(r_valid & (r_queue == claim_queue[link]));
+      candidate[SRC_END + link] = be_valid[link] & ~(r_valid & (r_queue == be_queue[link]));
+      candidate[SRC_OP + link] = op_valid[link] & ~(r_valid & (r_queue == op_queue[link]));
+    end
+    candidate[SRC_TAB] = tab_valid & ~tab_done & ~table_settle & ~(r_valid & (r_queue == tab_queue));
+    candidate = candidate & ~in_pipe & ~hold & {SOURCES{init_done & ~l_valid}};
+    for (int i = 0; i < SOURCES; i++)
+      grant[i] = candidate[i] & ~|(candidate & ((SOURCES'(1) << i) - SOURCES'(1)));
+  end
+
+  assign admit = |grant;
+
+  // A claim needs no shadow lookup, so it goes straight to the read cycle when that is free
+  assign admit_direct = |(grant[2:0] & ~claim_drop) & ~r_valid;
+
+  always_comb begin
+    admit_source = '0;
+    admit_kind = OP_CLAIM;
+    admit_link = '0;
+    admit_queue = '0;
+    admit_sn = '0;
+    admit_retry = 1'b0;
+    for (int link = 0; link < 3; link++) begin
+      if (grant[link]) begin
+        admit_source = 4'(link);
+        admit_kind = claim_drop[link] ? OP_DROP : OP_CLAIM;
+        admit_link = 2'(link);
+        admit_queue = claim_queue[link];
+        admit_retry = claim_retry[link];
+      end
+      if (grant[SRC_END + link]) begin
+        admit_source = 4'(SRC_END + link);
+        admit_kind = OP_END;
+        admit_link = 2'(link);
+        admit_queue = be_queue[link];
+        admit_retry = be_retry[link];
+      end
+      if (grant[SRC_OP + link]) begin
+        admit_source = 4'(SRC_OP + link);
+        admit_kind = op_release[link] ? OP_RELEASE : OP_ACK;
+        admit_link = 2'(link);
+        admit_queue = op_queue[link];
+        admit_sn = op_ssn[link];
+      end
+    end
+    if (grant[SRC_TAB]) begin
+      admit_source = 4'(SRC_TAB);
+      admit_kind = tab_write ? OP_WRITE : OP_READ;
+      admit_queue = tab_queue;
+      admit_sn = tab_wdata;
+    end
+  end
+
+  // Lookup cycle: shadow row of the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      l_valid <= 1'b0;
+    else
+      l_valid <= admit & ~admit_direct;
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      l_source <= admit_source;
+      l_kind <= admit_kind;
+      l_link <= admit_link;
+      l_queue <= admit_queue;
+      l_sn <= admit_sn;
+      l_retry <= admit_retry;
+    end
+  end
+
+  assign l_row = shadow[l_queue];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      r_valid <= 1'b0;
+    else
+      r_valid <= l_valid | admit_direct;
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit_direct) begin
+      r_looked <= 1'b0;
+      r_source <= admit_source;
+      r_kind <= admit_kind;
+      r_link <= admit_link;
+      r_queue <= admit_queue;
+      r_retry <= admit_retry;
+    end else if (l_valid) begin
+      r_looked <= 1'b1;
+      r_source <= l_source;
+      r_kind <= l_kind;
+      r_link <= l_link;
+      r_queue <= l_queue;
+      r_retry <= l_retry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l_valid) begin
+      r_sn <= l_sn;
+      r_row <= l_row;
+      r_distance <= l_row.wstart - l_sn;
+      r_next <= l_row.wstart + 12'(l_row.inflight);
+      r_ctx_hit <= ctx_active[l_link] & ctx_retry[l_link] & (ctx_queue[l_link] == l_queue);
+      r_ctx_distance <= ctx_sn[l_link] - l_row.wstart;
+      r_ctx_position <= ctx_sn[l_link][5:0];
+    end
+  end
+
+  // Read cycle: ownership, burst, free limit and block-ack mask
+  assign r_owner_ok = (r_row.owner == 2'(r_link) + 2'd1);
+  assign r_burst_link = burst_active[r_link] & (burst_queue[r_link] == r_queue);
+  assign r_retry_burst = r_burst_link & burst_retry[r_link];
+  assign r_burst_any = |(burst_active & {burst_queue[2] == r_queue, burst_queue[1] == r_queue,
+                                         burst_queue[0] == r_queue});
+
+  // A retry burst bounds the free to its current MPDU, else nothing is bounded
+  always_comb begin
+    if (!r_retry_burst)
+      r_limit = 7'd64;
+    else if (r_ctx_hit && r_ctx_distance[11:7] == 5'd0 && r_ctx_distance[6:0] <= r_row.inflight)
+      r_limit = r_ctx_distance[6:0];
+    else
+      r_limit = 7'd0;
+  end
+
+  // Last position the free may not pass: the burst's current MPDU, or the window start
+  assign r_limit_to = (r_limit == 7'd0) ? (r_low + 6'd1) : (r_ctx_position + 6'd1);
+
+  // Positions whose SN lies in the block-ack range and in the window
+  assign r_low = r_row.wstart[5:0];
+  assign r_range_low = (r_distance[11:6] == 6'd0);
+  assign r_range_high = (r_distance[11:6] == 6'd63);
+  assign r_overlap = ({1'b0, r_row.inflight} + 8'(r_distance[5:0])) > 8'd64;
+  assign r_case_start = r_range_low & ~r_overlap & (r_row.inflight != 7'd0);
+  assign r_case_wrap = r_range_low & r_overlap;
+  assign r_case_late = r_range_high & r_overlap;
+  assign r_from = r_case_late ? r_sn[5:0] : r_low;
+  assign r_to = r_case_wrap ? r_sn[5:0] : r_next[5:0];
+
+  always_comb begin
+    logic [63:0] from_mask;
+    logic [63:0] to_mask;
+    from_mask = at_or_above(r_from);
+    to_mask = at_or_above(r_to);
+    if (r_case_start && r_row.inflight[6])
+      r_mask = '1;
+    else if (!(r_case_start || r_case_wrap || r_case_late))
+      r_mask = '0;
+    else if (r_from >= r_to)
+      r_mask = from_mask | ~to_mask;
+    else
+      r_mask = from_mask & ~to_mask;
+  end
+
+  assign r_bits = op_bitmap[r_link];
+  assign r_advance = (r_kind == OP_ACK) & r_owner_ok & (r_row.inflight != 7'd0) & r_range_low & r_bits[r_low];
+
+  // Hold an operation whose completion or release has no room
+  assign r_needs_completion = r_advance | ((r_kind == OP_DROP) & (r_row.inflight != 7'd0));
+  assign r_needs_release = r_needs_completion | ((r_kind == OP_END) & burst_retry[r_link]);
+  assign r_abort = (r_needs_completion & cpl_full) | (r_needs_release & rel_valid & ~rel_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      w_valid <= 1'b0;
+    else
+      w_valid <= r_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_valid) begin
+      w_source <= r_source;
+      w_kind <= r_kind;
+      w_link <= r_link;
+      w_queue <= r_queue;
+      w_sn <= r_sn;
+      w_retry <= r_retry;
+      w_looked <= r_looked;
+      w_row <= r_row;
+      w_next <= r_next;
+      w_owner_ok <= r_owner_ok;
+      w_acked <= r_bits & r_mask;
+      w_outside <= |(r_bits & ~r_mask);
+      w_advance <= r_advance;
+      w_limit <= r_limit;
+      w_limit_end <= 7'(r_low) + r_limit;
+      w_window_end <= 7'(r_low) + r_row.inflight;
+      w_upper_next <= r_row.wstart[11:6] + 6'd1;
+      w_limit_to <= r_limit_to;
+      w_limit_on <= r_retry_burst & ~r_limit[6];
+      w_retry_burst <= r_retry_burst;
+      w_burst_link <= r_burst_link;
+      w_burst_any <= r_burst_any;
+      w_abort <= r_abort;
+    end
+  end
+
+  // Write cycle: merge, find the first unacknowledged SN, advance and clear
+  assign w_fire = w_valid & ~w_abort;
+  assign state_read = state_t'(state_rdata);
+
+  assign merged = bitmap_read | w_acked;
+  // Search the first clear bit from the window start over two laps: positions at or above the
+  // start, then the lower positions plus 64, with a stop one full lap on. The index found is the
+  // new start's position plus 64 when it wrapped.
+  assign upper = at_or_above(w_row.wstart[5:0]);
+  assign sentinel = 64'd1 << w_row.wstart[5:0];
+  assign search = {(~merged & ~upper) | sentinel, ~merged & upper};
+  assign search_prefix = prefix_or128(search);
+  assign reach = first_index128(search);
+
+  always_comb begin
+    for (int i = 0; i < 64; i++)
+      passed[i] = upper[i] ? ~search_prefix[i] : ~search_prefix[64 + i];
+  end
+
+  assign start_ack = {reach[6] ? w_upper_next : w_row.wstart[11:6], reach[5:0]};
+  assign advanced = add7(reach, ~7'(w_row.wstart[5:0]), 1'b1);
+  // MPDUs left in flight; 64 only when the window was full and did not move
+  assign left_low = add7({1'b0, w_window_end[5:0]}, {1'b1, ~reach[5:0]}, 1'b1);
+  assign left = {w_row.inflight[6] & ~w_advance, left_low[5:0]};
+
+  // Everything in flight acknowledged, found beside the search
+  always_comb begin
+    if (w_row.inflight == 7'd0)
+      window_mask = '0;
+    else
+      window_mask = circular_run(w_row.wstart[5:0], w_next[5:0]);
+  end
+
+  assign all_acked = &(merged | ~window_mask);
+
+  // MPDUs past the retry burst's current one are owed until its end
+  assign limit_mask = circular_run(w_row.wstart[5:0], w_limit_to);
+  assign past_limit = w_limit_on & (&(merged | ~limit_mask));
+  assign owed_base = state_read.owed - w_limit_end;
+  assign owed_ack = past_limit ? add7(reach, owed_base, 1'b0) : state_read.owed;
+  assign freed = past_limit ? w_limit : advanced;
+
+  assign inflight_end = w_row.inflight + be_sent[w_link];
+  assign table_ok = (w_row.inflight == 7'd0) & ~query_busy;
+
+  always_comb begin
+    state_write = 1'b0;
+    bitmap_write = 1'b0;
+    ready_write = 1'b0;
+    ready_new = 1'b0;
+    state_new = state_read;
+    bitmap_new = bitmap_read;
+    case (w_kind)
+      OP_CLAIM: begin
+        state_write = 1'b1;
+        state_new.owner = 2'(w_link) + 2'd1;
+        if (w_retry) begin
+          state_new.retry = (state_read.retry == 4'd15) ? 4'd15 : state_read.retry + 4'd1;
+          ready_write = 1'b1;
+        end
+      end
+      OP_DROP: begin
+        state_write = 1'b1;
+        bitmap_write = 1'b1;
+        state_new.wstart = w_next;
+        state_new.inflight = '0;
+        state_new.retry = '0;
+        state_new.owner = '0;
+        bitmap_new = '0;
+        ready_write = 1'b1;
+      end
+      OP_END: begin
+        state_write = 1'b1;
+        state_new.inflight = inflight_end;
+        state_new.owed = '0;
+        if (inflight_end == 7'd0 || release_seen[w_link])
+          state_new.owner = '0;
+        ready_write = release_seen[w_link] & (inflight_end != 7'd0);
+        ready_new = 1'b1;
+      end
+      OP_ACK: begin
+        state_write = w_owner_ok;
+        bitmap_write = w_owner_ok;
+        state_new.wstart = start_ack;
+        state_new.inflight = left;
+        state_new.owed = owed_ack;
+        if (w_advance)
+          state_new.retry = '0;
+        if (all_acked && !w_burst_any)
+          state_new.owner = '0;
+        bitmap_new = merged & ~passed;
+        ready_write = w_owner_ok;
+        ready_new = ~all_acked;
+      end
+      OP_RELEASE: begin
+        state_write = w_owner_ok & ~w_burst_link;
+        state_new.owner = '0;
+        ready_write = w_owner_ok & ~w_burst_link;
+        ready_new = (w_row.inflight != 7'd0);
+      end
+      OP_WRITE: begin
+        state_write = table_ok;
+        bitmap_write = table_ok;
+        state_new.wstart = w_sn;
+        state_new.retry = '0;
+        bitmap_new = '0;
+        ready_write = table_ok;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign row_new.wstart = state_new.wstart;
+  assign row_new.inflight = state_new.inflight;
+  assign row_new.owner = state_new.owner;
+  assign row_new.exhausted = (state_new.retry >= retry_limit);
+
+  // Memory ports: read in R, write in W, rows cleared during initialization
+  assign memory_addr = init_busy ? init_row : (w_valid ? w_queue : r_queue);
+  assign state_we = init_busy | (w_fire & state_write);
+  assign bitmap_we = init_busy | (w_fire & bitmap_write);
+  assign state_ce = state_we | r_valid;
+  assign bitmap_ce = bitmap_we | r_valid;
+  assign state_wdata = init_busy ? '0 : state_new;
+  assign bitmap_wdata = init_busy ? '0 : bitmap_new;
+
+  bmu_sram_256x64 u_bitmap (
+    .clk           (clk),
+    .test_mbist_en (test_mbist_en),
+    .ce            (bitmap_ce),
+    .we            (bitmap_we),
+    .addr          (memory_addr),
+    .wdata         (bitmap_wdata),
+    .rdata         (bitmap_read),
+    .bist_req      (bist_req),
+    .bist_fail     (bitmap_fail)
+  );
+
+  bmu_sram_256x32 u_state (
+    .clk           (clk),
+    .test_mbist_en (test_mbist_en),
+    .ce            (state_ce),
+    .we            (state_we),
+    .addr          (memory_addr),
+    .wdata         (state_wdata),
+    .rdata         (state_rdata),
+    .bist_req      (bist_req),
+    .bist_fail     (state_fail)
+  );
+
+  assign bist_fail = state_fail | bitmap_fail;
+
+  // Shadow rows, written with the state memory
+  for (genvar q = 0; q < 256; q++) begin : g_row
+    logic    row_clk;
+    shadow_t row;
+
+    bmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (init_busy ? (init_row == 8'(q)) : (w_fire && state_write && w_queue == 8'(q))),
+      .test_enable (test_scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= init_busy ? '0 : row_new;
+    end
+
+    assign shadow[q] = row;
+  end
+
+  // Retry flags
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_flag <= '0;
+    else if (w_fire && ready_write)
+      ready_flag[w_queue] <= ready_new;
+  end
+
+  // Check every row read against its shadow
+  always_ff @(posedge clk) begin
+    if (rst_n && w_valid) begin
+      assert (state_read.wstart == shadow[w_queue].wstart) else $error("window: wstart shadow differs for queue %0d", w_queue);
+      assert (state_read.owner == shadow[w_queue].owner) else $error("window: owner shadow differs for queue %0d", w_queue);
+      assert (state_read.inflight == shadow[w_queue].inflight)
+        else $error("window: inflight shadow differs for queue %0d", w_queue);
+      if (w_looked)
+        assert (state_read.wstart == w_row.wstart && state_read.owner == w_row.owner
+                && state_read.inflight == w_row.inflight)
+          else $error("window: lookup of queue %0d is stale", w_queue);
+    end
+  end
+
+  // Link flags: stop, release during a burst, holds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop <= '0;
+      release_seen <= '0;
+    end else if (w_fire) begin
+      for (int link = 0; link < 3; link++)
+        if (w_link == 2'(link)) begin
+          if (w_kind == OP_END) begin
+            stop[link] <= 1'b0;
+            release_seen[link] <= 1'b0;
+          end
+          if (w_kind == OP_ACK && w_owner_ok && w_retry_burst && past_limit)
+            stop[link] <= 1'b1;
+          if (w_kind == OP_RELEASE && w_owner_ok && w_burst_link) begin
+            stop[link] <= 1'b1;
+            release_seen[link] <= 1'b1;
+          end
+        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold <= '0;
+    else if (w_valid && w_abort)
+      hold[w_source] <= 1'b1;
+    else if (!cpl_full && !rel_valid)
+      hold <= '0;
+  end
+
+  // Handshakes back to the sources
+  always_comb begin
+    for (int link = 0; link < 3; link++) begin
+      be_accept[link] = w_fire & (w_source == 4'(SRC_END + link));
+      op_accept[link] = w_fire & (w_source == 4'(SRC_OP + link));
+    end
+  end
+
+  // Table access results
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tab_done <= 1'b0;
+      table_settle <= 1'b0;
+    end else begin
+      tab_done <= w_fire & (w_source == 4'(SRC_TAB));
+      table_settle <= tab_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_valid && w_source == 4'(SRC_TAB)) begin
+      tab_rdata <= {5'd0, state_read.inflight, state_read.retry, 2'd0, state_read.owner, state_read.wstart};
+      tab_status <= (w_kind == OP_WRITE && !table_ok) ? 4'd2 : 4'd0;
+    end
+  end
+
+  // Bitmap and raised retry count to a retry burst
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bitmap_valid <= 1'b0;
+    else
+      bitmap_valid <= w_fire & (w_kind == OP_CLAIM) & w_retry;
+  end
+
+  bmu_clock_gate u_bitmap_gate (
+    .clk         (clk),
+    .enable      (w_fire && w_kind == OP_CLAIM && w_retry),
+    .test_enable (test_scan_en),
+    .gated_clk   (bitmap_clk)
+  );
+
+  always_ff @(posedge bitmap_clk) begin
+    bitmap_link <= w_link;
+    bitmap <= bitmap_read;
+    bitmap_retry <= state_new.retry;
+  end
+
+  // Counter pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ba_ignored_pulse <= 1'b0;
+      ba_outside_pulse <= 1'b0;
+    end else begin
+      ba_ignored_pulse <= w_fire & (w_kind == OP_ACK || w_kind == OP_RELEASE) & ~w_owner_ok;
+      ba_outside_pulse <= w_fire & (w_kind == OP_ACK) & w_owner_ok & w_outside;
+    end
+  end
+
+  // Release requests to the linker
+  always_comb begin
+    release_push = 1'b0;
+    release_count = '0;
+    case (w_kind)
+      OP_ACK: begin
+        release_push = w_owner_ok & (freed != 7'd0);
+        release_count = freed;
+      end
+      OP_DROP: begin
+        release_push = (w_row.inflight != 7'd0);
+        release_count = w_row.inflight;
+      end
+      OP_END: begin
+        release_push = (state_read.owed != 7'd0);
+        release_count = state_read.owed;
+      end
+      default: begin
+      end
+    endcase
+    release_push = release_push & w_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rel_valid <= 1'b0;
+    else if (release_push)
+      rel_valid <= 1'b1;
+    else if (rel_ready)
+      rel_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_push) begin
+      rel_queue <= w_queue;
+      rel_mpdus <= release_count;
+    end
+  end
+
+  // Completions: seven buffered entries and the output register
+  assign completion_push = w_fire & ((w_kind == OP_ACK && w_advance) || (w_kind == OP_DROP && w_row.inflight != 7'd0));
+
+  always_comb begin
+    completion_new.dropped = (w_kind == OP_DROP);
+    completion_new.queue_id = w_queue;
+    completion_new.sn = (w_kind == OP_DROP) ? w_row.wstart : start_ack;
+    completion_new.count = (w_kind == OP_DROP) ? w_row.inflight : advanced;
+  end
+
+  assign cpl_count = 4'(cpl_fill) + 4'(cpl_out_valid);
+  assign cpl_full = (cpl_count == 4'd8);
+  assign cpl_out_free = ~cpl_out_valid | wcpl_ready;
+  assign cpl_bypass = completion_push & cpl_out_free & (cpl_fill == 3'd0);
+  assign cpl_buffer_push = completion_push & ~cpl_bypass;
+  assign cpl_buffer_pop = cpl_out_free & (cpl_fill != 3'd0);
+
+  for (genvar i = 0; i < CPL_ENTRIES; i++) begin : g_cpl
+    logic        entry_clk;
+    completion_t entry;
+
+    bmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cpl_buffer_push && cpl_tail == 3'(i)),
+      .test_enable (test_scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= completion_new;
+    end
+
+    assign cpl_entry[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_head <= '0;
+      cpl_tail <= '0;
+      cpl_fill <= '0;
+      cpl_out_valid <= 1'b0;
+    end else begin
+      if (cpl_buffer_push)
+        cpl_tail <= (cpl_tail == 3'(CPL_ENTRIES - 1)) ? 3'd0 : cpl_tail + 3'd1;
+      if (cpl_buffer_pop)
+        cpl_head <= (cpl_head == 3'(CPL_ENTRIES - 1)) ? 3'd0 : cpl_head + 3'd1;
+      cpl_fill <= cpl_fill + 3'(cpl_buffer_push) - 3'(cpl_buffer_pop);
+      if (cpl_out_free)
+        cpl_out_valid <= cpl_buffer_pop | cpl_bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cpl_buffer_pop)
+      cpl_out <= cpl_entry[cpl_head];
+    else if (cpl_bypass)
+      cpl_out <= completion_new;
+  end
+
+  assign wcpl_valid = cpl_out_valid;
+  assign wcpl_data = {25'd0, cpl_out.count, 4'd0, cpl_out.sn, cpl_out.queue_id[2:0], cpl_out.queue_id[7:3],
+                      4'd0, 2'd0, 1'b1, cpl_out.dropped};
+
+  // Check the loop's bookkeeping
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int link = 0; link < 3; link++)
+        assert (!(choose_valid[link] && (!choose_ready[link] || busy_flag[choose_queue[link]])))
+          else $error("window: claim on link %0d without room or on a busy queue", link);
+      assert (!(release_push && rel_valid && !rel_ready)) else $error("window: release request overrun");
+      assert (!(completion_push && cpl_full)) else $error("window: completion FIFO overrun");
+      if (w_fire && w_kind == OP_END)
+        assert (be_queue[w_link] == burst_queue[w_link] && burst_active[w_link])
+          else $error("window: burst end on link %0d does not match its claim", w_link);
+      if (w_fire && w_kind == OP_END && state_read.owed != 7'd0)
+        assert (burst_retry[w_link]) else $error("window: owed MPDUs without a retry burst");
+      if (w_fire && w_kind == OP_CLAIM)
+        assert (state_read.owner == 2'd0 || state_read.owner == 2'(w_link) + 2'd1)
+          else $error("window: claim of queue %0d owned by another link", w_queue);
+    end
+  end
+
+endmodule
