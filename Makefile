@@ -15,12 +15,16 @@ help:
 
 include flow/flow.mk
 
-# Lint the RTL
+# Lint the RTL; warnings inside the kit's cell models are not ours, so only rtl/ lines fail the target
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  --top-module bmu $(RTL) tb/macros/*.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-	  $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
+	@mkdir -p build/lint
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --top-module bmu $(RTL) tb/macros/*.v \
+	  $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	  $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  > build/lint/lint.log 2>&1 || { cat build/lint/lint.log; exit 1; }
+	@if grep -E '^%(Warning|Error)[^:]*: rtl/' build/lint/lint.log; then echo "lint: FAIL"; exit 1; fi
+	@echo "lint: PASS"
 
 # Run the bench on the RTL through signoff
 bench:

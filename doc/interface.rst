@@ -55,8 +55,9 @@ block. Reset returns every register to its reset value, empties every queue, FIF
 then initialization writes every table: the free list holds all 384 cells, every queue is empty, every window
 start and expected SN is 0 with no owner, every station dozes on every link, and every station map allows
 all eight TIDs. ``STATUS.init_done`` rises in the cycle in which the ports open, and an access in that cycle is
-accepted. Initialization takes 260 cycles or fewer after ``rst_core_n`` rises (two synchronizer cycles,
-the reset pipeline, and 256 table rows).
+accepted. The ports open 262 cycles after the first rising ``clk_core`` edge at which ``rst_core_n`` is seen
+high: three cycles in the reset synchronizer, two in the reset pipeline, 256 table rows, and one cycle to
+register the opening.
 
 With ``test_mbist_en`` high, the initialization is skipped, the host port opens after the reset pipeline and
 accepts register packets only, and the event and TX ports stay closed. You read the MBIST result, then

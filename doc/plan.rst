@@ -79,8 +79,8 @@ Ingress writer          ``bmu_ingress``  west     Input register, header decode,
 Control                 ``bmu_csr``      west     Registers, table access, MBIST control and status,
                                                   completion stream
 Frame store             ``bmu_frame_store`` centre Six banks of two macros with collars, four-beat write buffer
-                                                  with two write lanes, bank arbitration, read register per
-                                                  bank, read spine to the east register
+                                                  with two write lanes, bank arbitration, one read register
+                                                  after the bank select, read spine to the east register
 MBIST controller        ``bmu_mbist``    spine    March C- on all 21 macros at once, result per group
 Cell linker             ``bmu_linker``   east     Free list, 256 queues, complete-MPDU counts, lookups, walks,
                                                   release engine, initialization of the pointer memories
@@ -272,7 +272,7 @@ Edge  Step
 3     Lookup of PH (heads) or IH (tails) captured by the macro; the claim enters the loop
 4     First cell in the reader's read-request register
 5     Frame-store address captured by the bank
-6     Bank read register
+6     Read register after the bank select, beside the spine
 7     East register at the end of the spine
 8     TX header in the egress output register, tvalid high
 ====  ========================================================================================
@@ -352,7 +352,8 @@ the figures of each synthesis.
 The frame store sits in the middle. Its north row of three banks is flush with the core's north edge and its
 south row with the south edge, which leaves an 18 um spine between the two 84 um rows. In each bank the left
 macro is mirrored (MY) and the right one is not (R0), so both pin edges face a 10 um collar channel that holds
-the collars, the bank write muxes and the bank read register. Three banks of 2 x 16.72 + 10 um take about
+the collars and the bank write muxes. One read register after the bank select sits in the spine, because a
+register per bank would hold 1,536 flops for the 256 that one read a cycle needs. Three banks of 2 x 16.72 + 10 um take about
 134 um. The two write lanes and the read bus run east and west on M6 over the two macro rows (about 1,300
 free M6 tracks a row) and drop into each collar channel on M5 and M7 over the macros beside it. The spine keeps
 the remaining west-to-east control nets, the MBIST controller and the clock root, because its 18 um give fewer

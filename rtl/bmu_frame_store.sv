@@ -277,7 +277,6 @@ module bmu_frame_store (
     logic [7:0]   bank_addr;
     logic [255:0] bank_wdata;
     logic [255:0] bank_rdata_raw;
-    logic         read_clk;
 
     assign bank_read = read_bank[b];
     assign bank_lane0 = lane0_bank[b];
@@ -311,21 +310,31 @@ module bmu_frame_store (
       .bist_fail     (collar_fail[2*b+1])
     );
 
-    // Bank read register, clocked only after a read of this bank
-    bmu_clock_gate u_read_gate (
-      .clk         (clk),
-      .enable      (read_bank_d1[b]),
-      .test_enable (test_scan_en),
-      .gated_clk   (read_clk)
-    );
-
-    logic [255:0] read_q;
-
-    always_ff @(posedge read_clk)
-      read_q <= bank_rdata_raw;
-
-    assign bank_rdata[b] = read_q;
+    assign bank_rdata[b] = bank_rdata_raw;
   end
+
+  // Select the bank that was read
+  logic [255:0] read_select;
+  logic [255:0] read_q;
+  logic         read_clk;
+
+  always_comb begin
+    read_select = '0;
+    for (int b = 0; b < BANKS; b++)
+      if (read_bank_d1[b])
+        read_select = read_select | bank_rdata[b];
+  end
+
+  // One read register after the bank select holds 256 flops where one per bank would hold 1,536.
+  bmu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_valid_d1),
+    .test_enable (test_scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
+    read_q <= read_select;
 
   // Carry the read tag along the bank pipeline
   logic             read_valid_d1;
@@ -363,13 +372,8 @@ module bmu_frame_store (
     fs_side <= read_side_d2;
   end
 
-  // Select the bank into the east register
-  always_comb begin
-    east_data = '0;
-    for (int b = 0; b < BANKS; b++)
-      if (read_bank_d2[b])
-        east_data = east_data | bank_rdata[b];
-  end
+  // Pass the read register to the east register
+  assign east_data = read_q;
 
   bmu_clock_gate u_east_gate (
     .clk         (clk),
