@@ -246,11 +246,11 @@ module bmu #(
   logic [2:0]       start_retry;
   sn_t [2:0]        start_sn;
   logic [2:0][6:0]  start_inflight;
+  logic [2:0][3:0]  start_retry_count;
   logic [2:0]       start_wake;
   logic             bitmap_valid;
   logic [1:0]       bitmap_link;
   logic [63:0]      bitmap;
-  logic [3:0]       bitmap_retry;
   logic [2:0]       stop;
   logic [2:0]       ctx_active;
   queue_t [2:0]     ctx_queue;
@@ -268,6 +268,7 @@ module bmu #(
   logic [255:0][1:0] owner;
   sn_t [255:0]       wstart;
   logic [255:0][6:0] inflight;
+  logic [255:0][3:0] retry_count;
   logic [255:0]      tid_busy;
   logic [255:0]      retry_ready;
   logic [255:0]      retry_exhausted;
@@ -489,11 +490,11 @@ module bmu #(
     .start_retry    (start_retry),
     .start_sn       (start_sn),
     .start_inflight (start_inflight),
+    .start_retry_count (start_retry_count),
     .start_wake     (start_wake),
     .bitmap_valid   (bitmap_valid),
     .bitmap_link    (bitmap_link),
     .bitmap         (bitmap),
-    .bitmap_retry   (bitmap_retry),
     .stop           (stop),
     .ctx_active     (ctx_active),
     .ctx_queue      (ctx_queue),
@@ -549,6 +550,7 @@ module bmu #(
     .owner            (owner),
     .wstart           (wstart),
     .inflight         (inflight),
+    .retry_count      (retry_count),
     .tid_busy         (tid_busy),
     .retry_ready      (retry_ready),
     .retry_exhausted  (retry_exhausted),
@@ -564,7 +566,6 @@ module bmu #(
     .bitmap_valid     (bitmap_valid),
     .bitmap_link      (bitmap_link),
     .bitmap           (bitmap),
-    .bitmap_retry     (bitmap_retry),
     .stop             (stop),
     .op_valid         (op_valid),
     .op_release       (op_release),
@@ -612,6 +613,7 @@ module bmu #(
     .owner           (owner),
     .wstart          (wstart),
     .inflight        (inflight),
+    .retry_count     (retry_count),
     .tid_busy        (tid_busy),
     .retry_ready     (retry_ready),
     .retry_exhausted (retry_exhausted),
@@ -628,6 +630,7 @@ module bmu #(
     .start_retry     (start_retry),
     .start_sn        (start_sn),
     .start_inflight  (start_inflight),
+    .start_retry_count (start_retry_count),
     .start_wake      (start_wake),
     .awake           (awake)
   );

@@ -12,10 +12,10 @@ module bmu_reader_context
   input  logic         start_retry,
   input  sn_t          start_sn,
   input  logic [6:0]   start_inflight,
+  input  logic [3:0]   start_retry_count,
   input  logic         start_wake,
   input  logic         bitmap_valid,
   input  logic [63:0]  bitmap,
-  input  logic [3:0]   bitmap_retry,
   input  logic         stop,
   input  logic [31:0]  awake,
   input  logic [255:0] new_work,
@@ -116,15 +116,14 @@ module bmu_reader_context
   assign read_header = current_first && (read_index == 2'd0);
   assign cell_end = read_index == read_info.beats;
 
-  // A retry header waits for the claim's retry count
-  assign read_request = (look_now || ((state == CONTEXT_RUN) && !current_done && !skipping))
-                     && !(ctx_retry && read_header && !acked_valid && !bitmap_valid);
+  // The MPDU at the window start is unacknowledged, so a retry burst reads it before its bitmap
+  assign read_request = look_now || ((state == CONTEXT_RUN) && !current_done && !skipping);
   assign read_priority = wake && first_read;
   assign read_cell = read_info.id;
   assign read_beat = read_index;
   assign read_side.first = read_header;
   assign read_side.last = read_info.last && cell_end;
-  assign read_side.retry = (read_header && ctx_retry) ? (acked_valid ? retry_count : bitmap_retry) : 4'd0;
+  assign read_side.retry = (read_header && ctx_retry) ? retry_count : 4'd0;
 
   // The work flag lags a take by two cycles
   assign work_known = !take_valid && !take_settle;
@@ -198,6 +197,7 @@ module bmu_reader_context
   always_ff @(posedge clk) begin
     if (begin_burst) begin
       wake <= start_wake;
+      retry_count <= start_retry_count;
       window_left <= start_retry ? start_inflight - 7'd1 : 7'd63 - start_inflight;
       limit_left <= burst_limit - 7'd1;
     end else if (start_mpdu) begin
@@ -303,7 +303,7 @@ module bmu_reader_context
     end
   end
 
-  // Keep the claim's bitmap and retry count
+  // Keep the claim's bitmap
   bmu_clock_gate u_acked_gate (
     .clk         (clk),
     .enable      (bitmap_valid),
@@ -313,7 +313,6 @@ module bmu_reader_context
 
   always_ff @(posedge acked_clk) begin
     acked <= bitmap;
-    retry_count <= bitmap_retry;
   end
 
   always_ff @(posedge clk) begin

@@ -23,6 +23,7 @@ module bmu_wake (
   input  logic [255:0][1:0]      owner,
   input  bmu_pkg::sn_t [255:0]   wstart,
   input  logic [255:0][6:0]      inflight,
+  input  logic [255:0][3:0]      retry_count,
   input  logic [255:0]           tid_busy,
   input  logic [255:0]           retry_ready,
   input  logic [255:0]           retry_exhausted,
@@ -41,6 +42,7 @@ module bmu_wake (
   output logic [2:0]             start_retry,
   output bmu_pkg::sn_t [2:0]     start_sn,
   output logic [2:0][6:0]        start_inflight,
+  output logic [2:0][3:0]        start_retry_count,
   output logic [2:0]             start_wake,
   output logic [2:0][31:0]       awake
 );
@@ -61,6 +63,24 @@ module bmu_wake (
     return value & ~(prefix_or(value) << 1);
   endfunction
 
+  // First TID in priority order, retries before new work, with some TIDs skipped
+  function automatic logic [15:0] first_of(input logic [7:0] retry_tids, input logic [7:0] new_tids,
+                                           input logic [7:0] skip);
+    logic [15:0] value;
+    logic [15:0] earlier;
+    value = {new_tids & ~skip, retry_tids & ~skip};
+    earlier = value;
+    earlier = earlier | (earlier << 1);
+    earlier = earlier | (earlier << 2);
+    earlier = earlier | (earlier << 4);
+    earlier = earlier | (earlier << 8);
+    return value & ~(earlier << 1);
+  endfunction
+
+  function automatic logic [7:0] tids_of(input logic [15:0] pick);
+    return pick[7:0] | pick[15:8];
+  endfunction
+
   function automatic logic [4:0] encode32(input logic [31:0] hot);
     logic [4:0] index;
     index = '0;
@@ -76,7 +96,20 @@ module bmu_wake (
   logic [255:0]      queue_new;
   logic [31:0]       station_work;
   logic [2:0]        fail;
-  logic [2:0][7:0]   chosen_tids;
+  logic [2:0][7:0]   offer_retry;
+  logic [2:0][7:0]   offer_new;
+  logic [2:0][2:0]   same_station;
+  logic [2:0][15:0]  pick;
+  logic [7:0]        pick_tids0;
+  logic [7:0]        pick_tids1;
+  logic [7:0]        skip01;
+  logic [7:0]        skip02;
+  logic [7:0]        skip12;
+  logic [8:0][7:0]   skip_one;
+  logic [8:0][15:0]  first_by;
+  logic [8:0][15:0]  second_by;
+  logic [15:0]       first2;
+  logic [15:0]       second2;
   logic [2:0][4:0]   look_station;
   logic [2:0]        look_valid;
   logic [2:0]        table_look;
@@ -146,20 +179,20 @@ module bmu_wake (
     logic          gate;
     logic [7:0][11:0] pick_wstart;
     logic [7:0][6:0]  pick_inflight;
+    logic [7:0][3:0]  pick_retry;
+    logic [15:0][11:0] offer_sn;
+    logic [7:0][3:0]  offer_count;
     logic [7:0]    recent_next;
     logic [7:0]    recent;
     logic [2:0]    same_next;
-    logic [2:0]    same;
-    logic [7:0]    taken;
-    logic [15:0]   candidates;
     logic [15:0]   first;
     logic [7:0]    tid_hot;
     logic [2:0]    tid;
     logic          is_retry;
     logic          is_drop;
-    logic [11:0]   sel_wstart;
-    logic [11:0]   sel_next;
+    logic [11:0]   sel_sn;
     logic [6:0]    sel_inflight;
+    logic [3:0]    sel_count;
 
     // Station map of this link
     bmu_sram_32x46 u_map (
@@ -270,7 +303,7 @@ module bmu_wake (
       look_station[link] <= map_addr;
       look_select <= fetch_select;
       recent <= recent_next;
-      same <= same_next;
+      same_station[link] <= same_next;
       look_wake <= wake_go;
       look_retry <= fetch_owner_ok & ~fetch_busy & fetch_retry;
       look_new <= fetch_owner_ok & ~fetch_busy & fetch_new;
@@ -290,53 +323,52 @@ module bmu_wake (
         end
     end
 
-    // Window start and MPDUs in flight of the station's TIDs
+    // Window start, MPDUs in flight and retry count of the station's TIDs, beside the map read
     always_comb begin
       pick_wstart = '0;
       pick_inflight = '0;
+      pick_retry = '0;
       awake_now = 1'b0;
       for (int s = 0; s < 32; s++) begin
         pick_wstart = pick_wstart | ({96{look_select[s]}} & wstart[s*8 +: 8]);
         pick_inflight = pick_inflight | ({56{look_select[s]}} & inflight[s*8 +: 8]);
+        pick_retry = pick_retry | ({32{look_select[s]}} & retry_count[s*8 +: 8]);
         awake_now = awake_now | (look_select[s] & awake[link][s]);
       end
     end
 
-    // Mask the TIDs that lower links choose in this cycle
+    // Start values of every possible pick: window start and raised count for a retry, next SN for new
     always_comb begin
-      taken = '0;
-      for (int lower = 0; lower < link; lower++)
-        if (same[lower])
-          taken = taken | chosen_tids[lower];
+      for (int t = 0; t < 8; t++) begin
+        offer_sn[t] = pick_wstart[t];
+        offer_sn[8 + t] = pick_wstart[t] + 12'(pick_inflight[t]);
+        offer_count[t] = (pick_retry[t] == 4'd15) ? 4'd15 : pick_retry[t] + 4'd1;
+      end
     end
 
-    // Choose a TID, retry before new
+    // TIDs this link may take, before the other links' picks of this cycle are removed
     assign gate = look_valid[link] & awake_now & link_idle;
-    assign candidates[7:0] = {8{gate}} & map_tids[link] & look_retry & ~recent & ~taken;
-    assign candidates[15:8] = {8{gate}} & map_tids[link] & look_new & ~recent & ~taken;
+    assign offer_retry[link] = {8{gate}} & map_tids[link] & look_retry & ~recent;
+    assign offer_new[link] = {8{gate}} & map_tids[link] & look_new & ~recent;
 
-    always_comb begin
-      for (int i = 0; i < 16; i++)
-        first[i] = candidates[i] & ~|(candidates & ((16'd1 << i) - 16'd1));
-    end
-
+    assign first = pick[link];
     assign tid_hot = first[7:0] | first[15:8];
     assign is_retry = |first[7:0];
     assign is_drop = |(first[7:0] & look_exhausted);
-    assign chosen_tids[link] = tid_hot;
 
     always_comb begin
       tid = '0;
-      sel_wstart = '0;
-      sel_next = '0;
+      sel_sn = '0;
       sel_inflight = '0;
+      sel_count = '0;
       for (int t = 0; t < 8; t++) begin
         if (tid_hot[t])
           tid = tid | 3'(t);
-        sel_wstart = sel_wstart | ({12{tid_hot[t]}} & pick_wstart[t]);
-        sel_next = sel_next | ({12{tid_hot[t]}} & (pick_wstart[t] + 12'(pick_inflight[t])));
         sel_inflight = sel_inflight | ({7{tid_hot[t]}} & pick_inflight[t]);
+        sel_count = sel_count | ({4{first[t]}} & offer_count[t]);
       end
+      for (int i = 0; i < 16; i++)
+        sel_sn = sel_sn | ({12{first[i]}} & offer_sn[i]);
     end
 
     assign choose_valid[link] = |tid_hot;
@@ -356,8 +388,9 @@ module bmu_wake (
       if (|tid_hot) begin
         start_queue[link] <= {look_station[link], tid};
         start_retry[link] <= is_retry;
-        start_sn[link] <= is_retry ? sel_wstart : sel_next;
+        start_sn[link] <= sel_sn;
         start_inflight[link] <= sel_inflight;
+        start_retry_count[link] <= sel_count;
         start_wake[link] <= look_wake;
       end
     end
@@ -367,6 +400,36 @@ module bmu_wake (
       if (rst_n)
         assert (!(choose_valid[link] && !choose_ready[link])) else $error("wake: choice without a free claim register");
     end
+  end
+
+  // Resolve the links' picks in link order. Only links reading the same station can meet, so
+  // each later link forms its pick for every TID an earlier link may take and selects one.
+  always_comb begin
+    pick[0] = first_of(offer_retry[0], offer_new[0], 8'd0);
+    pick_tids0 = tids_of(pick[0]);
+
+    skip01 = {8{same_station[1][0]}} & pick_tids0;
+    pick[1] = {16{~|skip01}} & first_of(offer_retry[1], offer_new[1], 8'd0);
+    for (int t = 0; t < 8; t++)
+      pick[1] = pick[1] | ({16{skip01[t]}} & first_of(offer_retry[1], offer_new[1], 8'd1 << t));
+    pick_tids1 = tids_of(pick[1]);
+
+    // Link 2 keeps a first and a second pick for each of link 0's TIDs, and takes the second when
+    // link 1 holds the first
+    skip02 = {8{same_station[2][0]}} & pick_tids0;
+    skip12 = {8{same_station[2][1]}} & pick_tids1;
+    for (int e = 0; e < 9; e++) begin
+      skip_one[e] = (e < 8) ? 8'd1 << e : 8'd0;
+      first_by[e] = first_of(offer_retry[2], offer_new[2], skip_one[e]);
+      second_by[e] = first_of(offer_retry[2], offer_new[2], skip_one[e] | tids_of(first_by[e]));
+    end
+    first2 = {16{~|skip02}} & first_by[8];
+    second2 = {16{~|skip02}} & second_by[8];
+    for (int t = 0; t < 8; t++) begin
+      first2 = first2 | ({16{skip02[t]}} & first_by[t]);
+      second2 = second2 | ({16{skip02[t]}} & second_by[t]);
+    end
+    pick[2] = (|(tids_of(first2) & skip12)) ? second2 : first2;
   end
 
   assign bist_fail = |fail;

@@ -18,6 +18,7 @@ module bmu_window (
   output logic [255:0][1:0]      owner,
   output bmu_pkg::sn_t [255:0]   wstart,
   output logic [255:0][6:0]      inflight,
+  output logic [255:0][3:0]      retry_count,
   output logic [255:0]           tid_busy,
   output logic [255:0]           retry_ready,
   output logic [255:0]           retry_exhausted,
@@ -34,7 +35,6 @@ module bmu_window (
   output logic                   bitmap_valid,
   output logic [1:0]             bitmap_link,
   output logic [63:0]            bitmap,
-  output logic [3:0]             bitmap_retry,
   output logic [2:0]             stop,
 
   input  logic [2:0]             op_valid,
@@ -81,18 +81,18 @@ module bmu_window (
   localparam int SRC_OP  = 6;
   localparam int SRC_TAB = 9;
 
-  // Shadow row: {retry_exhausted, owner, inflight, wstart}
+  // Shadow row written in the write cycle; the MPDUs in flight follow one cycle later
   typedef struct packed {
-    logic       exhausted;
-    logic [1:0] owner;
-    logic [6:0] inflight;
+    logic        exhausted;
+    logic [3:0]  retry;
+    logic [1:0]  owner;
     logic [11:0] wstart;
   } shadow_t;
 
-  // State word: {owed, inflight, retry, owner, wstart}
+  // State word: {spare, next SN to send mod 128, retry, owner, wstart}
   typedef struct packed {
-    logic [6:0]  owed;
-    logic [6:0]  inflight;
+    logic [6:0]  spare;
+    logic [6:0]  next;
     logic [3:0]  retry;
     logic [1:0]  owner;
     logic [11:0] wstart;
@@ -187,11 +187,14 @@ module bmu_window (
   logic [7:0]        init_row;
 
   shadow_t           shadow [256];
+  logic [6:0]        inflight_row [256];
   logic [255:0]      busy_flag;
   logic [255:0]      ready_flag;
   logic [255:0]      blocked;
   logic              early_valid;
   bmu_pkg::queue_t   early_queue;
+  logic              late_valid;
+  bmu_pkg::queue_t   late_queue;
   logic [255:0]      release_waiting;
 
   logic [2:0]        claim_valid;
@@ -202,10 +205,11 @@ module bmu_window (
   bmu_pkg::queue_t [2:0] burst_queue;
   logic [2:0]        burst_retry;
   logic [2:0]        release_seen;
+  logic [2:0][6:0]   owed;
   logic [SOURCES-1:0] hold;
   logic              table_settle;
 
-  // Pipeline registers (L lookup, R read, W write)
+  // Pipeline registers (L lookup, R read, W write, D after the write)
   logic [SOURCES-1:0] candidate;
   logic [SOURCES-1:0] in_pipe;
   logic [SOURCES-1:0] grant;
@@ -226,6 +230,7 @@ module bmu_window (
   bmu_pkg::sn_t      l_sn;
   logic              l_retry;
   shadow_t           l_row;
+  logic [6:0]        l_inflight;
 
   logic              r_valid;
   logic [3:0]        r_source;
@@ -236,6 +241,7 @@ module bmu_window (
   logic              r_retry;
   logic              r_looked;
   shadow_t           r_row;
+  logic [6:0]        r_inflight;
   logic [11:0]       r_distance;
   logic [11:0]       r_next;
   logic              r_ctx_hit;
@@ -250,21 +256,37 @@ module bmu_window (
   logic              w_retry;
   logic              w_looked;
   shadow_t           w_row;
+  logic [6:0]        w_inflight;
   logic [11:0]       w_next;
   logic              w_owner_ok;
   logic [63:0]       w_acked;
   logic              w_outside;
   logic              w_advance;
   logic [6:0]        w_limit;
-  logic [6:0]        w_limit_end;
-  logic [6:0]        w_window_end;
   logic [5:0]        w_upper_next;
   logic [5:0]        w_limit_to;
   logic              w_limit_on;
   logic              w_retry_burst;
   logic              w_burst_link;
   logic              w_burst_any;
+  logic              w_needs_completion;
+  logic              w_needs_release;
   logic              w_abort;
+  logic [6:0]        w_end_next;
+  logic              w_end_empty;
+
+  logic              d_valid;
+  logic [2:0]        d_kind;
+  logic [1:0]        d_link;
+  bmu_pkg::queue_t   d_queue;
+  logic [11:0]       d_wstart;
+  logic [6:0]        d_old_start;
+  logic [6:0]        d_next;
+  logic              d_advance;
+  logic              d_past_limit;
+  logic [6:0]        d_limit;
+  logic [6:0]        d_dropped;
+  logic [11:0]       d_drop_sn;
 
   // Read-cycle terms
   logic              r_owner_ok;
@@ -288,7 +310,6 @@ module bmu_window (
   logic              r_advance;
   logic              r_needs_completion;
   logic              r_needs_release;
-  logic              r_abort;
 
   // Write-cycle terms
   logic              w_fire;
@@ -303,16 +324,9 @@ module bmu_window (
   logic [63:0]       limit_mask;
   logic [6:0]        reach;
   logic [63:0]       passed;
-  logic [6:0]        advanced;
-  logic [6:0]        left;
-  logic [6:0]        left_low;
   logic              all_acked;
   logic              past_limit;
-  logic [6:0]        owed_base;
-  logic [6:0]        owed_ack;
-  logic [6:0]        freed;
   logic [11:0]       start_ack;
-  logic [6:0]        inflight_end;
   logic              table_ok;
   logic              state_write;
   logic              bitmap_write;
@@ -321,6 +335,12 @@ module bmu_window (
   shadow_t           row_new;
   logic              ready_write;
   logic              ready_new;
+  logic              inflight_write;
+
+  // Cycle after the write
+  logic [6:0]        d_inflight;
+  logic [6:0]        advanced;
+  logic [6:0]        freed;
   logic              release_push;
   logic [6:0]        release_count;
   logic              completion_push;
@@ -415,13 +435,16 @@ module bmu_window (
       end
   end
 
-  // Block the steering on a queue that the loop is working on, from lookup to write
+  // Block the steering on a queue that the loop is working on, from lookup to the cycle after the
+  // write, because the MPDUs in flight reach their shadow one cycle after the other fields
   assign early_valid = l_valid | r_valid;
   assign early_queue = l_valid ? l_queue : r_queue;
+  assign late_valid = w_valid | d_valid;
+  assign late_queue = w_valid ? w_queue : d_queue;
 
   always_comb begin
     for (int q = 0; q < 256; q++) begin
-      blocked[q] = (early_valid && early_queue == 8'(q)) || (w_valid && w_queue == 8'(q));
+      blocked[q] = (early_valid && early_queue == 8'(q)) || (late_valid && late_queue == 8'(q));
       release_waiting[q] = rel_valid && rel_queue == 8'(q);
     end
   end
@@ -430,8 +453,9 @@ module bmu_window (
     for (int q = 0; q < 256; q++) begin
       owner[q] = shadow[q].owner;
       wstart[q] = shadow[q].wstart;
-      inflight[q] = shadow[q].inflight;
+      retry_count[q] = shadow[q].retry;
       retry_exhausted[q] = shadow[q].exhausted;
+      inflight[q] = inflight_row[q];
     end
   end
 
@@ -454,13 +478,19 @@ module bmu_window (
       in_pipe[w_source] = 1'b1;
   end
 
+  // An operation that looks up its row waits until the MPDUs in flight of the one before reach
+  // their shadow; a claim reads no shadow row
   always_comb begin
     for (int link = 0; link < 3; link++) begin
-      candidate[link] = claim_valid[link] & ~(r_valid & (r_queue == claim_queue[link]));
-      candidate[SRC_END + link] = be_valid[link] & ~(r_valid & (r_queue == be_queue[link]));
-      candidate[SRC_OP + link] = op_valid[link] & ~(r_valid & (r_queue == op_queue[link]));
+      candidate[link] = claim_valid[link] & ~(r_valid & (r_queue == claim_queue[link]))
+                      & ~(claim_drop[link] & w_valid & (w_queue == claim_queue[link]));
+      candidate[SRC_END + link] = be_valid[link] & ~(r_valid & (r_queue == be_queue[link]))
+                                & ~(w_valid & (w_queue == be_queue[link]));
+      candidate[SRC_OP + link] = op_valid[link] & ~(r_valid & (r_queue == op_queue[link]))
+                               & ~(w_valid & (w_queue == op_queue[link]));
     end
-    candidate[SRC_TAB] = tab_valid & ~tab_done & ~table_settle & ~(r_valid & (r_queue == tab_queue));
+    candidate[SRC_TAB] = tab_valid & ~tab_done & ~table_settle & ~(r_valid & (r_queue == tab_queue))
+                       & ~(w_valid & (w_queue == tab_queue));
     candidate = candidate & ~in_pipe & ~hold & {SOURCES{init_done & ~l_valid}};
     for (int i = 0; i < SOURCES; i++)
       grant[i] = candidate[i] & ~|(candidate & ((SOURCES'(1) << i) - SOURCES'(1)));
@@ -529,6 +559,7 @@ module bmu_window (
   end
 
   assign l_row = shadow[l_queue];
+  assign l_inflight = inflight_row[l_queue];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -559,8 +590,9 @@ module bmu_window (
     if (l_valid) begin
       r_sn <= l_sn;
       r_row <= l_row;
+      r_inflight <= l_inflight;
       r_distance <= l_row.wstart - l_sn;
-      r_next <= l_row.wstart + 12'(l_row.inflight);
+      r_next <= l_row.wstart + 12'(l_inflight);
       r_ctx_hit <= ctx_active[l_link] & ctx_retry[l_link] & (ctx_queue[l_link] == l_queue);
       r_ctx_distance <= ctx_sn[l_link] - l_row.wstart;
       r_ctx_position <= ctx_sn[l_link][5:0];
@@ -578,7 +610,7 @@ module bmu_window (
   always_comb begin
     if (!r_retry_burst)
       r_limit = 7'd64;
-    else if (r_ctx_hit && r_ctx_distance[11:7] == 5'd0 && r_ctx_distance[6:0] <= r_row.inflight)
+    else if (r_ctx_hit && r_ctx_distance[11:7] == 5'd0 && r_ctx_distance[6:0] <= r_inflight)
       r_limit = r_ctx_distance[6:0];
     else
       r_limit = 7'd0;
@@ -591,8 +623,8 @@ module bmu_window (
   assign r_low = r_row.wstart[5:0];
   assign r_range_low = (r_distance[11:6] == 6'd0);
   assign r_range_high = (r_distance[11:6] == 6'd63);
-  assign r_overlap = ({1'b0, r_row.inflight} + 8'(r_distance[5:0])) > 8'd64;
-  assign r_case_start = r_range_low & ~r_overlap & (r_row.inflight != 7'd0);
+  assign r_overlap = ({1'b0, r_inflight} + 8'(r_distance[5:0])) > 8'd64;
+  assign r_case_start = r_range_low & ~r_overlap & (r_inflight != 7'd0);
   assign r_case_wrap = r_range_low & r_overlap;
   assign r_case_late = r_range_high & r_overlap;
   assign r_from = r_case_late ? r_sn[5:0] : r_low;
@@ -603,7 +635,7 @@ module bmu_window (
     logic [63:0] to_mask;
     from_mask = at_or_above(r_from);
     to_mask = at_or_above(r_to);
-    if (r_case_start && r_row.inflight[6])
+    if (r_case_start && r_inflight[6])
       r_mask = '1;
     else if (!(r_case_start || r_case_wrap || r_case_late))
       r_mask = '0;
@@ -614,12 +646,11 @@ module bmu_window (
   end
 
   assign r_bits = op_bitmap[r_link];
-  assign r_advance = (r_kind == OP_ACK) & r_owner_ok & (r_row.inflight != 7'd0) & r_range_low & r_bits[r_low];
+  assign r_advance = (r_kind == OP_ACK) & r_owner_ok & (r_inflight != 7'd0) & r_range_low & r_bits[r_low];
 
-  // Hold an operation whose completion or release has no room
-  assign r_needs_completion = r_advance | ((r_kind == OP_DROP) & (r_row.inflight != 7'd0));
+  // Operations that push a completion or a release in the cycle after their write
+  assign r_needs_completion = r_advance | ((r_kind == OP_DROP) & (r_inflight != 7'd0));
   assign r_needs_release = r_needs_completion | ((r_kind == OP_END) & burst_retry[r_link]);
-  assign r_abort = (r_needs_completion & cpl_full) | (r_needs_release & rel_valid & ~rel_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -638,23 +669,28 @@ module bmu_window (
       w_retry <= r_retry;
       w_looked <= r_looked;
       w_row <= r_row;
+      w_inflight <= r_inflight;
       w_next <= r_next;
       w_owner_ok <= r_owner_ok;
       w_acked <= r_bits & r_mask;
       w_outside <= |(r_bits & ~r_mask);
       w_advance <= r_advance;
       w_limit <= r_limit;
-      w_limit_end <= 7'(r_low) + r_limit;
-      w_window_end <= 7'(r_low) + r_row.inflight;
       w_upper_next <= r_row.wstart[11:6] + 6'd1;
       w_limit_to <= r_limit_to;
       w_limit_on <= r_retry_burst & ~r_limit[6];
       w_retry_burst <= r_retry_burst;
       w_burst_link <= r_burst_link;
       w_burst_any <= r_burst_any;
-      w_abort <= r_abort;
+      w_needs_completion <= r_needs_completion;
+      w_needs_release <= r_needs_release;
+      w_end_next <= r_next[6:0] + be_sent[r_link];
+      w_end_empty <= (r_inflight == 7'd0) & (be_sent[r_link] == 7'd0);
     end
   end
+
+  // Hold an operation whose completion or release will find no room in the cycle after the write
+  assign w_abort = (w_needs_completion & cpl_full) | (w_needs_release & rel_valid & ~rel_ready);
 
   // Write cycle: merge, find the first unacknowledged SN, advance and clear
   assign w_fire = w_valid & ~w_abort;
@@ -676,14 +712,10 @@ module bmu_window (
   end
 
   assign start_ack = {reach[6] ? w_upper_next : w_row.wstart[11:6], reach[5:0]};
-  assign advanced = add7(reach, ~7'(w_row.wstart[5:0]), 1'b1);
-  // MPDUs left in flight; 64 only when the window was full and did not move
-  assign left_low = add7({1'b0, w_window_end[5:0]}, {1'b1, ~reach[5:0]}, 1'b1);
-  assign left = {w_row.inflight[6] & ~w_advance, left_low[5:0]};
 
   // Everything in flight acknowledged, found beside the search
   always_comb begin
-    if (w_row.inflight == 7'd0)
+    if (w_inflight == 7'd0)
       window_mask = '0;
     else
       window_mask = circular_run(w_row.wstart[5:0], w_next[5:0]);
@@ -694,19 +726,17 @@ module bmu_window (
   // MPDUs past the retry burst's current one are owed until its end
   assign limit_mask = circular_run(w_row.wstart[5:0], w_limit_to);
   assign past_limit = w_limit_on & (&(merged | ~limit_mask));
-  assign owed_base = state_read.owed - w_limit_end;
-  assign owed_ack = past_limit ? add7(reach, owed_base, 1'b0) : state_read.owed;
-  assign freed = past_limit ? w_limit : advanced;
 
-  assign inflight_end = w_row.inflight + be_sent[w_link];
-  assign table_ok = (w_row.inflight == 7'd0) & ~query_busy;
+  assign table_ok = (w_inflight == 7'd0) & ~query_busy;
 
   always_comb begin
     state_write = 1'b0;
     bitmap_write = 1'b0;
     ready_write = 1'b0;
     ready_new = 1'b0;
+    inflight_write = 1'b0;
     state_new = state_read;
+    state_new.spare = '0;
     bitmap_new = bitmap_read;
     case (w_kind)
       OP_CLAIM: begin
@@ -720,8 +750,8 @@ module bmu_window (
       OP_DROP: begin
         state_write = 1'b1;
         bitmap_write = 1'b1;
+        inflight_write = 1'b1;
         state_new.wstart = w_next;
-        state_new.inflight = '0;
         state_new.retry = '0;
         state_new.owner = '0;
         bitmap_new = '0;
@@ -729,19 +759,18 @@ module bmu_window (
       end
       OP_END: begin
         state_write = 1'b1;
-        state_new.inflight = inflight_end;
-        state_new.owed = '0;
-        if (inflight_end == 7'd0 || release_seen[w_link])
+        inflight_write = 1'b1;
+        state_new.next = w_end_next;
+        if (w_end_empty || release_seen[w_link])
           state_new.owner = '0;
-        ready_write = release_seen[w_link] & (inflight_end != 7'd0);
+        ready_write = release_seen[w_link] & ~w_end_empty;
         ready_new = 1'b1;
       end
       OP_ACK: begin
         state_write = w_owner_ok;
         bitmap_write = w_owner_ok;
+        inflight_write = w_owner_ok;
         state_new.wstart = start_ack;
-        state_new.inflight = left;
-        state_new.owed = owed_ack;
         if (w_advance)
           state_new.retry = '0;
         if (all_acked && !w_burst_any)
@@ -754,12 +783,14 @@ module bmu_window (
         state_write = w_owner_ok & ~w_burst_link;
         state_new.owner = '0;
         ready_write = w_owner_ok & ~w_burst_link;
-        ready_new = (w_row.inflight != 7'd0);
+        ready_new = (w_inflight != 7'd0);
       end
       OP_WRITE: begin
         state_write = table_ok;
         bitmap_write = table_ok;
+        inflight_write = table_ok;
         state_new.wstart = w_sn;
+        state_new.next = w_sn[6:0];
         state_new.retry = '0;
         bitmap_new = '0;
         ready_write = table_ok;
@@ -770,9 +801,47 @@ module bmu_window (
   end
 
   assign row_new.wstart = state_new.wstart;
-  assign row_new.inflight = state_new.inflight;
   assign row_new.owner = state_new.owner;
+  assign row_new.retry = state_new.retry;
   assign row_new.exhausted = (state_new.retry >= retry_limit);
+
+  // Cycle after the write: MPDUs in flight, releases and completions from registered window starts
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      d_valid <= 1'b0;
+    else
+      d_valid <= w_fire & inflight_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_fire && inflight_write) begin
+      d_kind <= w_kind;
+      d_link <= w_link;
+      d_queue <= w_queue;
+      d_wstart <= state_new.wstart;
+      d_old_start <= w_row.wstart[6:0];
+      d_next <= state_new.next;
+      d_advance <= w_advance;
+      d_past_limit <= past_limit;
+      d_limit <= w_limit;
+      d_dropped <= w_inflight;
+      d_drop_sn <= w_row.wstart;
+    end
+  end
+
+  assign d_inflight = d_next - d_wstart[6:0];
+  assign advanced = d_wstart[6:0] - d_old_start;
+  assign freed = d_past_limit ? d_limit : advanced;
+
+  // MPDUs owed to the release by each link's retry burst
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      owed <= '0;
+    else if (d_valid && d_kind == OP_END)
+      owed[d_link] <= '0;
+    else if (d_valid && d_kind == OP_ACK && d_past_limit)
+      owed[d_link] <= owed[d_link] + advanced - d_limit;
+  end
 
   // Memory ports: read in R, write in W, rows cleared during initialization
   assign memory_addr = init_busy ? init_row : (w_valid ? w_queue : r_queue);
@@ -828,6 +897,24 @@ module bmu_window (
     assign shadow[q] = row;
   end
 
+  for (genvar q = 0; q < 256; q++) begin : g_inflight
+    logic       inflight_clk;
+    logic [6:0] count;
+
+    bmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (init_busy ? (init_row == 8'(q)) : (d_valid && d_queue == 8'(q))),
+      .test_enable (test_scan_en),
+      .gated_clk   (inflight_clk)
+    );
+
+    always_ff @(posedge inflight_clk) begin
+      count <= init_busy ? '0 : d_inflight;
+    end
+
+    assign inflight_row[q] = count;
+  end
+
   // Retry flags
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -841,11 +928,12 @@ module bmu_window (
     if (rst_n && w_valid) begin
       assert (state_read.wstart == shadow[w_queue].wstart) else $error("window: wstart shadow differs for queue %0d", w_queue);
       assert (state_read.owner == shadow[w_queue].owner) else $error("window: owner shadow differs for queue %0d", w_queue);
-      assert (state_read.inflight == shadow[w_queue].inflight)
+      assert (state_read.retry == shadow[w_queue].retry) else $error("window: retry shadow differs for queue %0d", w_queue);
+      assert (state_read.next == 7'(shadow[w_queue].wstart[6:0] + inflight_row[w_queue]))
         else $error("window: inflight shadow differs for queue %0d", w_queue);
       if (w_looked)
         assert (state_read.wstart == w_row.wstart && state_read.owner == w_row.owner
-                && state_read.inflight == w_row.inflight)
+                && state_read.next == 7'(w_row.wstart[6:0] + w_inflight))
           else $error("window: lookup of queue %0d is stale", w_queue);
     end
   end
@@ -902,12 +990,13 @@ module bmu_window (
 
   always_ff @(posedge clk) begin
     if (w_valid && w_source == 4'(SRC_TAB)) begin
-      tab_rdata <= {5'd0, state_read.inflight, state_read.retry, 2'd0, state_read.owner, state_read.wstart};
+      tab_rdata <= {5'd0, 7'(state_read.next - state_read.wstart[6:0]), state_read.retry, 2'd0, state_read.owner,
+                    state_read.wstart};
       tab_status <= (w_kind == OP_WRITE && !table_ok) ? 4'd2 : 4'd0;
     end
   end
 
-  // Bitmap and raised retry count to a retry burst
+  // Bitmap to a retry burst
   always_ff @(posedge clk) begin
     if (!rst_n)
       bitmap_valid <= 1'b0;
@@ -925,7 +1014,6 @@ module bmu_window (
   always_ff @(posedge bitmap_clk) begin
     bitmap_link <= w_link;
     bitmap <= bitmap_read;
-    bitmap_retry <= state_new.retry;
   end
 
   // Counter pulses
@@ -943,23 +1031,23 @@ module bmu_window (
   always_comb begin
     release_push = 1'b0;
     release_count = '0;
-    case (w_kind)
+    case (d_kind)
       OP_ACK: begin
-        release_push = w_owner_ok & (freed != 7'd0);
+        release_push = (freed != 7'd0);
         release_count = freed;
       end
       OP_DROP: begin
-        release_push = (w_row.inflight != 7'd0);
-        release_count = w_row.inflight;
+        release_push = (d_dropped != 7'd0);
+        release_count = d_dropped;
       end
       OP_END: begin
-        release_push = (state_read.owed != 7'd0);
-        release_count = state_read.owed;
+        release_push = (owed[d_link] != 7'd0);
+        release_count = owed[d_link];
       end
       default: begin
       end
     endcase
-    release_push = release_push & w_fire;
+    release_push = release_push & d_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -973,19 +1061,19 @@ module bmu_window (
 
   always_ff @(posedge clk) begin
     if (release_push) begin
-      rel_queue <= w_queue;
+      rel_queue <= d_queue;
       rel_mpdus <= release_count;
     end
   end
 
   // Completions: seven buffered entries and the output register
-  assign completion_push = w_fire & ((w_kind == OP_ACK && w_advance) || (w_kind == OP_DROP && w_row.inflight != 7'd0));
+  assign completion_push = d_valid & ((d_kind == OP_ACK && d_advance) || (d_kind == OP_DROP && d_dropped != 7'd0));
 
   always_comb begin
-    completion_new.dropped = (w_kind == OP_DROP);
-    completion_new.queue_id = w_queue;
-    completion_new.sn = (w_kind == OP_DROP) ? w_row.wstart : start_ack;
-    completion_new.count = (w_kind == OP_DROP) ? w_row.inflight : advanced;
+    completion_new.dropped = (d_kind == OP_DROP);
+    completion_new.queue_id = d_queue;
+    completion_new.sn = (d_kind == OP_DROP) ? d_drop_sn : d_wstart;
+    completion_new.count = (d_kind == OP_DROP) ? d_dropped : advanced;
   end
 
   assign cpl_count = 4'(cpl_fill) + 4'(cpl_out_valid);
@@ -1041,19 +1129,33 @@ module bmu_window (
   assign wcpl_data = {25'd0, cpl_out.count, 4'd0, cpl_out.sn, cpl_out.queue_id[2:0], cpl_out.queue_id[7:3],
                       4'd0, 2'd0, 1'b1, cpl_out.dropped};
 
-  // Check the loop's bookkeeping
+  // Check the loop's bookkeeping, and that no choice saw MPDUs in flight while they were written
+  logic              d_seen_valid;
+  bmu_pkg::queue_t   d_seen_queue;
+
+  always_ff @(posedge clk) begin
+    d_seen_valid <= rst_n & d_valid;
+    d_seen_queue <= d_queue;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int link = 0; link < 3; link++)
+      for (int link = 0; link < 3; link++) begin
         assert (!(choose_valid[link] && (!choose_ready[link] || busy_flag[choose_queue[link]])))
           else $error("window: claim on link %0d without room or on a busy queue", link);
+        assert (!(choose_valid[link] && ((d_valid && d_queue == choose_queue[link])
+                                         || (d_seen_valid && d_seen_queue == choose_queue[link]))))
+          else $error("window: choice on link %0d saw a stale in-flight count", link);
+      end
       assert (!(release_push && rel_valid && !rel_ready)) else $error("window: release request overrun");
       assert (!(completion_push && cpl_full)) else $error("window: completion FIFO overrun");
       if (w_fire && w_kind == OP_END)
         assert (be_queue[w_link] == burst_queue[w_link] && burst_active[w_link])
           else $error("window: burst end on link %0d does not match its claim", w_link);
-      if (w_fire && w_kind == OP_END && state_read.owed != 7'd0)
+      if (w_fire && w_kind == OP_END && owed[w_link] != 7'd0)
         assert (burst_retry[w_link]) else $error("window: owed MPDUs without a retry burst");
+      if (w_fire && w_kind == OP_END)
+        assert (!d_valid) else $error("window: burst end meets the cycle after another write");
       if (w_fire && w_kind == OP_CLAIM)
         assert (state_read.owner == 2'd0 || state_read.owner == 2'(w_link) + 2'd1)
           else $error("window: claim of queue %0d owned by another link", w_queue);
