@@ -5,6 +5,8 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 SIGNOFF_CORES ?= 8
 KIT_CELLS := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+KIT_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
+MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram_32x46
 RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: help lint bench mutants coverage function early check-floorplan model model-check depths ci signoff
@@ -24,6 +26,14 @@ lint:
 	  $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
 	  > build/lint/lint.log 2>&1 || { cat build/lint/lint.log; exit 1; }
 	@if grep -E '^%(Warning|Error)[^:]*: rtl/' build/lint/lint.log; then echo "lint: FAIL"; exit 1; fi
+	@echo "lint: elaborating with slang as synthesis does"
+	TMPDIR=/tmp yosys -q -p "$(foreach m,$(MACROS),read_liberty -lib $(KIT_LIB)/$(m).lib;) \
+	  read_liberty -lib $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	  read_liberty -lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz; \
+	  read_liberty -lib $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz; \
+	  read_liberty -lib $(KIT_LIB)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz; \
+	  read_slang --ignore-assertions --top bmu $(RTL); hierarchy -check -top bmu" > build/lint/slang.log 2>&1 \
+	  || { grep -A4 -i error build/lint/slang.log; echo "lint: FAIL"; exit 1; }
 	@echo "lint: PASS"
 
 # Run the bench on the RTL through signoff

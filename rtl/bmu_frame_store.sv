@@ -265,6 +265,7 @@ module bmu_frame_store (
   end
 
   // Drive the banks
+  logic                    read_valid_d1;
   logic [BANKS-1:0]        read_bank_d1;
   logic [BANKS-1:0][255:0] bank_rdata;
 
@@ -337,7 +338,6 @@ module bmu_frame_store (
     read_q <= read_select;
 
   // Carry the read tag along the bank pipeline
-  logic             read_valid_d1;
   logic [1:0]       read_link_d1;
   beat_side_t       read_side_d1;
   logic             read_valid_d2;
