@@ -244,13 +244,13 @@ module bmu #(
   logic [2:0]       start_valid;
   queue_t [2:0]     start_queue;
   logic [2:0]       start_retry;
-  sn_t [2:0]        start_sn;
-  logic [2:0][6:0]  start_inflight;
   logic [2:0][3:0]  start_retry_count;
   logic [2:0]       start_wake;
   logic             bitmap_valid;
   logic [1:0]       bitmap_link;
   logic [63:0]      bitmap;
+  sn_t              bitmap_sn;
+  logic [6:0]       bitmap_inflight;
   logic [2:0]       stop;
   logic [2:0]       ctx_active;
   queue_t [2:0]     ctx_queue;
@@ -266,8 +266,7 @@ module bmu #(
   logic [2:0]       link_busy;
 
   logic [255:0][1:0] owner;
-  sn_t [255:0]       wstart;
-  logic [255:0][6:0] inflight;
+  logic [255:0]      window_full;
   logic [255:0][3:0] retry_count;
   logic [255:0]      tid_busy;
   logic [255:0]      retry_ready;
@@ -488,13 +487,13 @@ module bmu #(
     .start_valid    (start_valid),
     .start_queue    (start_queue),
     .start_retry    (start_retry),
-    .start_sn       (start_sn),
-    .start_inflight (start_inflight),
     .start_retry_count (start_retry_count),
     .start_wake     (start_wake),
     .bitmap_valid   (bitmap_valid),
     .bitmap_link    (bitmap_link),
     .bitmap         (bitmap),
+    .bitmap_sn      (bitmap_sn),
+    .bitmap_inflight (bitmap_inflight),
     .stop           (stop),
     .ctx_active     (ctx_active),
     .ctx_queue      (ctx_queue),
@@ -548,8 +547,7 @@ module bmu #(
     .choose_drop      (choose_drop),
     .choose_ready     (choose_ready),
     .owner            (owner),
-    .wstart           (wstart),
-    .inflight         (inflight),
+    .window_full      (window_full),
     .retry_count      (retry_count),
     .tid_busy         (tid_busy),
     .retry_ready      (retry_ready),
@@ -566,6 +564,8 @@ module bmu #(
     .bitmap_valid     (bitmap_valid),
     .bitmap_link      (bitmap_link),
     .bitmap           (bitmap),
+    .bitmap_sn        (bitmap_sn),
+    .bitmap_inflight  (bitmap_inflight),
     .stop             (stop),
     .op_valid         (op_valid),
     .op_release       (op_release),
@@ -611,8 +611,7 @@ module bmu #(
     .map_done        (map_done),
     .map_rdata       (map_rdata),
     .owner           (owner),
-    .wstart          (wstart),
-    .inflight        (inflight),
+    .window_full     (window_full),
     .retry_count     (retry_count),
     .tid_busy        (tid_busy),
     .retry_ready     (retry_ready),
@@ -628,8 +627,6 @@ module bmu #(
     .start_valid     (start_valid),
     .start_queue     (start_queue),
     .start_retry     (start_retry),
-    .start_sn        (start_sn),
-    .start_inflight  (start_inflight),
     .start_retry_count (start_retry_count),
     .start_wake      (start_wake),
     .awake           (awake)

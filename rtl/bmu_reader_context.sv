@@ -10,12 +10,12 @@ module bmu_reader_context
   input  logic         start_valid,
   input  queue_t       start_queue,
   input  logic         start_retry,
-  input  sn_t          start_sn,
-  input  logic [6:0]   start_inflight,
   input  logic [3:0]   start_retry_count,
   input  logic         start_wake,
   input  logic         bitmap_valid,
   input  logic [63:0]  bitmap,
+  input  sn_t          bitmap_sn,
+  input  logic [6:0]   bitmap_inflight,
   input  logic         stop,
   input  logic [31:0]  awake,
   input  logic [255:0] new_work,
@@ -73,8 +73,8 @@ module bmu_reader_context
   logic           following_valid;
   logic           walk_wait;
   logic [63:0]    acked;
-  logic           acked_valid;
   logic           acked_clk;
+  logic           window_known;
   logic [3:0]     retry_count;
   logic           stop_seen;
   logic           awake_q;
@@ -125,25 +125,26 @@ module bmu_reader_context
   assign read_side.last = read_info.last && cell_end;
   assign read_side.retry = (read_header && ctx_retry) ? retry_count : 4'd0;
 
-  // The work flag lags a take by two cycles
+  // The work flag lags a take by two cycles. A retry walks on past its first MPDU before the claim's
+  // delivery says how many are in flight.
   assign work_known = !take_valid && !take_settle;
-  assign more_after = ctx_retry ? (window_left != 7'd0) : (work_q && work_known);
+  assign more_after = ctx_retry ? (!window_known || (window_left != 7'd0)) : (work_q && work_known);
 
   // Walk to the following cell once the current one is known
   assign walk_valid = (state == CONTEXT_RUN) && !following_valid && !walk_wait && (!current.last || more_after);
   assign walk_cell = current.id;
 
-  // Decide at each MPDU boundary
+  // Decide at each MPDU boundary, once the claim has delivered the window
   assign boundary = (state == CONTEXT_RUN) && current_done && current.last;
   assign advance = (state == CONTEXT_RUN) && current_done && !current.last && following_valid;
   assign next_sn = ctx_sn + 12'd1;
   assign next_acked = acked[next_sn[5:0]];
   assign stop_new = stop_seen || !awake_q || (limit_left == 7'd0) || (window_left == 7'd0) || !work_q;
   assign stop_retry = stop_seen || !awake_q || (window_left == 7'd0);
-  assign decide_new = boundary && !ctx_retry && !deq_valid && work_known;
+  assign decide_new = boundary && !ctx_retry && !deq_valid && work_known && window_known;
   assign end_new = decide_new && stop_new;
   assign continue_new = decide_new && !stop_new && following_valid;
-  assign decide_retry = boundary && ctx_retry && (stop_retry || (following_valid && acked_valid));
+  assign decide_retry = boundary && ctx_retry && window_known && (stop_retry || following_valid);
   assign skip_next = decide_retry && !stop_retry && next_acked;
   assign send_next = decide_retry && !stop_retry && !next_acked && (limit_left != 7'd0);
   assign end_retry = decide_retry && !skip_next && !send_next;
@@ -151,7 +152,7 @@ module bmu_reader_context
 
   // Burst end once every dequeue is done
   assign be_valid = (state == CONTEXT_DRAIN) && !deq_valid && (deq_outstanding == 3'd0) && !walk_wait
-                 && (!ctx_retry || acked_valid);
+                 && window_known;
 
   // Step the context
   always_ff @(posedge clk) begin
@@ -185,21 +186,25 @@ module bmu_reader_context
     end else if (begin_burst) begin
       ctx_queue <= start_queue;
       ctx_retry <= start_retry;
-      ctx_sn <= start_sn;
       be_sent <= {6'd0, !start_retry};
-    end else if (start_mpdu) begin
-      ctx_sn <= next_sn;
+    end else begin
+      if (bitmap_valid)
+        ctx_sn <= bitmap_sn;
+      else if (start_mpdu)
+        ctx_sn <= next_sn;
       if (continue_new)
         be_sent <= be_sent + 7'd1;
     end
   end
 
+  // MPDUs the window still allows after the current one
   always_ff @(posedge clk) begin
     if (begin_burst) begin
       wake <= start_wake;
       retry_count <= start_retry_count;
-      window_left <= start_retry ? start_inflight - 7'd1 : 7'd63 - start_inflight;
       limit_left <= burst_limit - 7'd1;
+    end else if (bitmap_valid) begin
+      window_left <= ctx_retry ? bitmap_inflight - 7'd1 : 7'd63 - bitmap_inflight;
     end else if (start_mpdu) begin
       window_left <= window_left - 7'd1;
       if (!skip_next)
@@ -306,7 +311,7 @@ module bmu_reader_context
   // Keep the claim's bitmap
   bmu_clock_gate u_acked_gate (
     .clk         (clk),
-    .enable      (bitmap_valid),
+    .enable      (bitmap_valid && ctx_retry),
     .test_enable (test_scan_en),
     .gated_clk   (acked_clk)
   );
@@ -317,9 +322,9 @@ module bmu_reader_context
 
   always_ff @(posedge clk) begin
     if (!rst_n || begin_burst)
-      acked_valid <= 1'b0;
+      window_known <= 1'b0;
     else if (bitmap_valid)
-      acked_valid <= 1'b1;
+      window_known <= 1'b1;
   end
 
   // Sample the station's awake flag, the queue's work and stop requests
@@ -343,8 +348,14 @@ module bmu_reader_context
     if (rst_n) begin
       assert (!(start_valid && (state != CONTEXT_IDLE)))
         else $error("reader: start while the context is busy");
-      assert (!(bitmap_valid && !(ctx_active && ctx_retry)))
-        else $error("reader: bitmap without a retry burst");
+      assert (!(bitmap_valid && !ctx_active))
+        else $error("reader: delivery without a burst");
+      assert (!(bitmap_valid && window_known))
+        else $error("reader: second delivery in one burst");
+      assert (!(bitmap_valid && !ctx_retry && bitmap_inflight[6]))
+        else $error("reader: new burst claimed a full window");
+      assert (!(bitmap_valid && ctx_retry && bitmap_inflight == 7'd0 && !stop && !stop_seen))
+        else $error("reader: retry claimed an empty window and was not stopped");
       assert (!(grant && !read_request))
         else $error("reader: read granted without a request");
       assert (!(deq_done && (deq_outstanding == 3'd0)))

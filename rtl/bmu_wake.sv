@@ -21,8 +21,7 @@ module bmu_wake (
   output logic [7:0]             map_rdata,
 
   input  logic [255:0][1:0]      owner,
-  input  bmu_pkg::sn_t [255:0]   wstart,
-  input  logic [255:0][6:0]      inflight,
+  input  logic [255:0]           window_full,
   input  logic [255:0][3:0]      retry_count,
   input  logic [255:0]           tid_busy,
   input  logic [255:0]           retry_ready,
@@ -40,8 +39,6 @@ module bmu_wake (
   output logic [2:0]             start_valid,
   output bmu_pkg::queue_t [2:0]  start_queue,
   output logic [2:0]             start_retry,
-  output bmu_pkg::sn_t [2:0]     start_sn,
-  output logic [2:0][6:0]        start_inflight,
   output logic [2:0][3:0]        start_retry_count,
   output logic [2:0]             start_wake,
   output logic [2:0][31:0]       awake
@@ -91,7 +88,6 @@ module bmu_wake (
   endfunction
 
   logic [4:0]        init_row;
-  logic [255:0]      queue_busy;
   logic [255:0]      queue_retry;
   logic [255:0]      queue_new;
   logic [31:0]       station_work;
@@ -130,15 +126,15 @@ module bmu_wake (
     end
   end
 
-  // Form the work of every queue
+  // Form the work of every queue that no link has chosen and no release holds. A retry flag implies
+  // MPDUs in flight, which the window tracker checks.
   for (genvar q = 0; q < 256; q++) begin : g_queue
-    assign queue_busy[q] = tid_busy[q] | rel_busy[q];
-    assign queue_retry[q] = retry_ready[q] & (inflight[q] != 7'd0);
-    assign queue_new[q] = new_work[q] & ~inflight[q][6];
+    assign queue_retry[q] = retry_ready[q] & ~tid_busy[q] & ~rel_busy[q];
+    assign queue_new[q] = new_work[q] & ~window_full[q] & ~tid_busy[q] & ~rel_busy[q];
   end
 
   for (genvar s = 0; s < 32; s++) begin : g_station
-    assign station_work[s] = |((queue_retry[s*8 +: 8] | queue_new[s*8 +: 8]) & ~queue_busy[s*8 +: 8]);
+    assign station_work[s] = |(queue_retry[s*8 +: 8] | queue_new[s*8 +: 8]);
   end
 
   // A table access holds until its completion has been seen
@@ -164,7 +160,6 @@ module bmu_wake (
     logic [31:0]   scan_above;
     logic          scan_last;
     logic [31:0]   fetch_select;
-    logic [7:0]    fetch_busy;
     logic [7:0]    fetch_retry;
     logic [7:0]    fetch_new;
     logic [7:0]    fetch_exhausted;
@@ -177,10 +172,7 @@ module bmu_wake (
     logic [7:0]    look_exhausted;
     logic          awake_now;
     logic          gate;
-    logic [7:0][11:0] pick_wstart;
-    logic [7:0][6:0]  pick_inflight;
     logic [7:0][3:0]  pick_retry;
-    logic [15:0][11:0] offer_sn;
     logic [7:0][3:0]  offer_count;
     logic [7:0]    recent_next;
     logic [7:0]    recent;
@@ -190,8 +182,6 @@ module bmu_wake (
     logic [2:0]    tid;
     logic          is_retry;
     logic          is_drop;
-    logic [11:0]   sel_sn;
-    logic [6:0]    sel_inflight;
     logic [3:0]    sel_count;
 
     // Station map of this link
@@ -273,13 +263,11 @@ module bmu_wake (
     always_comb begin
       for (int s = 0; s < 32; s++)
         fetch_select[s] = (map_addr == 5'(s));
-      fetch_busy = '0;
       fetch_retry = '0;
       fetch_new = '0;
       fetch_exhausted = '0;
       fetch_owner = '0;
       for (int s = 0; s < 32; s++) begin
-        fetch_busy = fetch_busy | ({8{fetch_select[s]}} & queue_busy[s*8 +: 8]);
         fetch_retry = fetch_retry | ({8{fetch_select[s]}} & queue_retry[s*8 +: 8]);
         fetch_new = fetch_new | ({8{fetch_select[s]}} & queue_new[s*8 +: 8]);
         fetch_exhausted = fetch_exhausted | ({8{fetch_select[s]}} & retry_exhausted[s*8 +: 8]);
@@ -305,8 +293,8 @@ module bmu_wake (
       recent <= recent_next;
       same_station[link] <= same_next;
       look_wake <= wake_go;
-      look_retry <= fetch_owner_ok & ~fetch_busy & fetch_retry;
-      look_new <= fetch_owner_ok & ~fetch_busy & fetch_new;
+      look_retry <= fetch_owner_ok & fetch_retry;
+      look_new <= fetch_owner_ok & fetch_new;
       look_exhausted <= fetch_exhausted;
     end
 
@@ -323,27 +311,20 @@ module bmu_wake (
         end
     end
 
-    // Window start, MPDUs in flight and retry count of the station's TIDs, beside the map read
+    // Retry counts of the station's TIDs, beside the map read
     always_comb begin
-      pick_wstart = '0;
-      pick_inflight = '0;
       pick_retry = '0;
       awake_now = 1'b0;
       for (int s = 0; s < 32; s++) begin
-        pick_wstart = pick_wstart | ({96{look_select[s]}} & wstart[s*8 +: 8]);
-        pick_inflight = pick_inflight | ({56{look_select[s]}} & inflight[s*8 +: 8]);
         pick_retry = pick_retry | ({32{look_select[s]}} & retry_count[s*8 +: 8]);
         awake_now = awake_now | (look_select[s] & awake[link][s]);
       end
     end
 
-    // Start values of every possible pick: window start and raised count for a retry, next SN for new
+    // Raised count of every possible retry pick
     always_comb begin
-      for (int t = 0; t < 8; t++) begin
-        offer_sn[t] = pick_wstart[t];
-        offer_sn[8 + t] = pick_wstart[t] + 12'(pick_inflight[t]);
+      for (int t = 0; t < 8; t++)
         offer_count[t] = (pick_retry[t] == 4'd15) ? 4'd15 : pick_retry[t] + 4'd1;
-      end
     end
 
     // TIDs this link may take, before the other links' picks of this cycle are removed
@@ -358,17 +339,12 @@ module bmu_wake (
 
     always_comb begin
       tid = '0;
-      sel_sn = '0;
-      sel_inflight = '0;
       sel_count = '0;
       for (int t = 0; t < 8; t++) begin
         if (tid_hot[t])
           tid = tid | 3'(t);
-        sel_inflight = sel_inflight | ({7{tid_hot[t]}} & pick_inflight[t]);
         sel_count = sel_count | ({4{first[t]}} & offer_count[t]);
       end
-      for (int i = 0; i < 16; i++)
-        sel_sn = sel_sn | ({12{first[i]}} & offer_sn[i]);
     end
 
     assign choose_valid[link] = |tid_hot;
@@ -388,8 +364,6 @@ module bmu_wake (
       if (|tid_hot) begin
         start_queue[link] <= {look_station[link], tid};
         start_retry[link] <= is_retry;
-        start_sn[link] <= sel_sn;
-        start_inflight[link] <= sel_inflight;
         start_retry_count[link] <= sel_count;
         start_wake[link] <= look_wake;
       end

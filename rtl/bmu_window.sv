@@ -16,8 +16,7 @@ module bmu_window (
   output logic [2:0]             choose_ready,
 
   output logic [255:0][1:0]      owner,
-  output bmu_pkg::sn_t [255:0]   wstart,
-  output logic [255:0][6:0]      inflight,
+  output logic [255:0]           window_full,
   output logic [255:0][3:0]      retry_count,
   output logic [255:0]           tid_busy,
   output logic [255:0]           retry_ready,
@@ -35,6 +34,8 @@ module bmu_window (
   output logic                   bitmap_valid,
   output logic [1:0]             bitmap_link,
   output logic [63:0]            bitmap,
+  output bmu_pkg::sn_t           bitmap_sn,
+  output logic [6:0]             bitmap_inflight,
   output logic [2:0]             stop,
 
   input  logic [2:0]             op_valid,
@@ -205,6 +206,7 @@ module bmu_window (
   bmu_pkg::queue_t [2:0] burst_queue;
   logic [2:0]        burst_retry;
   logic [2:0]        release_seen;
+  logic [2:0]        sn_pending;
   logic [2:0][6:0]   owed;
   logic [SOURCES-1:0] hold;
   logic              table_settle;
@@ -373,6 +375,11 @@ module bmu_window (
   logic              cpl_buffer_push;
   logic              cpl_buffer_pop;
   logic              bitmap_clk;
+  logic              delivery_clk;
+  logic              claim_fire;
+  logic [6:0]        claim_inflight;
+  logic              claim_carry;
+  bmu_pkg::sn_t      claim_next_sn;
 
   // Initialize both memories and the shadows after reset
   always_ff @(posedge clk) begin
@@ -452,10 +459,9 @@ module bmu_window (
   always_comb begin
     for (int q = 0; q < 256; q++) begin
       owner[q] = shadow[q].owner;
-      wstart[q] = shadow[q].wstart;
       retry_count[q] = shadow[q].retry;
       retry_exhausted[q] = shadow[q].exhausted;
-      inflight[q] = inflight_row[q];
+      window_full[q] = inflight_row[q][6];
     end
   end
 
@@ -594,7 +600,7 @@ module bmu_window (
       r_distance <= l_row.wstart - l_sn;
       r_next <= l_row.wstart + 12'(l_inflight);
       r_ctx_hit <= ctx_active[l_link] & ctx_retry[l_link] & (ctx_queue[l_link] == l_queue);
-      r_ctx_distance <= ctx_sn[l_link] - l_row.wstart;
+      r_ctx_distance <= sn_pending[l_link] ? 12'd0 : ctx_sn[l_link] - l_row.wstart;
       r_ctx_position <= ctx_sn[l_link][5:0];
     end
   end
@@ -996,24 +1002,49 @@ module bmu_window (
     end
   end
 
-  // Bitmap to a retry burst
+  // Deliver the claimed row to the burst: window start of a retry or next SN of a new burst, the MPDUs
+  // in flight, and a retry's bitmap
+  assign claim_fire = w_fire & (w_kind == OP_CLAIM);
+  assign claim_inflight = state_read.next - state_read.wstart[6:0];
+  assign claim_carry = state_read.next < state_read.wstart[6:0];
+  assign claim_next_sn = {state_read.wstart[11:7] + 5'(claim_carry), state_read.next};
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       bitmap_valid <= 1'b0;
     else
-      bitmap_valid <= w_fire & (w_kind == OP_CLAIM) & w_retry;
+      bitmap_valid <= claim_fire;
+  end
+
+  bmu_clock_gate u_delivery_gate (
+    .clk         (clk),
+    .enable      (claim_fire),
+    .test_enable (test_scan_en),
+    .gated_clk   (delivery_clk)
+  );
+
+  always_ff @(posedge delivery_clk) begin
+    bitmap_link <= w_link;
+    bitmap_sn <= w_retry ? state_read.wstart : claim_next_sn;
+    bitmap_inflight <= claim_inflight;
   end
 
   bmu_clock_gate u_bitmap_gate (
     .clk         (clk),
-    .enable      (w_fire && w_kind == OP_CLAIM && w_retry),
+    .enable      (claim_fire && w_retry),
     .test_enable (test_scan_en),
     .gated_clk   (bitmap_clk)
   );
 
   always_ff @(posedge bitmap_clk) begin
-    bitmap_link <= w_link;
     bitmap <= bitmap_read;
+  end
+
+  // A context learns its SN from the delivery. Until then its current MPDU is the one at the window
+  // start, so the window takes its own start in place of the context's SN.
+  always_comb begin
+    for (int link = 0; link < 3; link++)
+      sn_pending[link] = claim_valid[link] | (bitmap_valid & (bitmap_link == 2'(link)));
   end
 
   // Counter pulses
@@ -1147,6 +1178,9 @@ module bmu_window (
                                          || (d_seen_valid && d_seen_queue == choose_queue[link]))))
           else $error("window: choice on link %0d saw a stale in-flight count", link);
       end
+      for (int q = 0; q < 256; q++)
+        assert (!(retry_ready[q] && !tid_busy[q] && inflight_row[q] == 7'd0))
+          else $error("window: queue %0d offers a retry with nothing in flight", q);
       assert (!(release_push && rel_valid && !rel_ready)) else $error("window: release request overrun");
       assert (!(completion_push && cpl_full)) else $error("window: completion FIFO overrun");
       if (w_fire && w_kind == OP_END)
