@@ -56,8 +56,10 @@ Reading. The link reader has one read context per link. A new burst starts at PH
 taking each from the queue's complete count as it starts it. A retry burst starts at IH, which is then the
 first cell of the MPDU at the window start, and walks the in-flight part, sending every MPDU whose bitmap bit
 is clear and following the pointers through the acknowledged ones without reading them. The claim's write
-cycle delivers the bitmap to the context, which needs it only from the second MPDU on, since the MPDU at the
-window start is unacknowledged by definition. The reader issues at most one frame-store read a cycle, for a
+cycle delivers to the context the window start (for a retry) or the next SN to send (for new MPDUs), the count
+of MPDUs in flight and, for a retry, the bitmap. The context needs them only from its second MPDU on: the MPDU
+at the window start is unacknowledged by definition, and a new burst is chosen only while the window is not
+full. A context that reaches its first MPDU boundary, or its burst end, before the delivery waits for it. The reader issues at most one frame-store read a cycle, for a
 link with a free staging entry, round-robin, and a waking link's first read has strict priority.
 
 Egress. Each egress stages ``STAGE_DEPTH`` beats, splits each 256-bit beat into two 128-bit TX beats and puts
@@ -116,8 +118,8 @@ Queue heads          ``fakeregfile_64x64``   1      four queues a row, 16 bits e
 Tails and counts     ``fakeregfile_128x64``  1      two queues a row, 32 bits each: cell count, tail,
                                                     IH information
 Window bitmaps       ``fakeram_256x64``      1      one queue a row, bit SN mod 64
-Window state         ``fakeram7_256x32``     1      window start, owner, retry count, MPDUs in flight,
-                                                    MPDUs still to free
+Window state         ``fakeram7_256x32``     1      window start, owner, retry count, next SN to send
+                                                    (7 low bits)
 Station maps         ``fakeram_32x46``       3      one per link, one station a row: TID mask of the link
 ===================  ======================  =====  ====================================================
 
@@ -203,14 +205,23 @@ Window tracker
 The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle
 and writes them in its second, so the arbiter admits one operation every other cycle. The order of priority
 is claims and drops, burst ends, block-acks and releases from the three event receivers in link order, and
-table accesses from the control block. The window start, owner and MPDUs in flight of every queue are also
-held in shadow flops, written in the same cycle as the memory, and an assertion checks every row read against
-them.
+table accesses from the control block. The window start, owner and retry count of every queue are also held
+in shadow flops, written in the same cycle as the memory, and an assertion checks every row read against them.
+The state word holds the next SN to send rather than the MPDUs in flight, so a block-ack's write cycle only
+selects the new window start. The count of MPDUs in flight, the number released, the release request and the
+completion are formed one cycle after the write from registered values, and the in-flight shadow is written
+then. The claim-pending flag covers that extra cycle, so no choice reads a stale window-full flag. The
+steering reads only flags per TID (retry armed, new work, retry limit reached, window full, owner), so that a
+choice needs no window start or count. Until a context has its delivery, the loop takes its current MPDU to be
+the one at the window start, so that rule 2 holds in that gap too. The MPDUs still to free
+are a register per link, because they are non-zero only during that link's retry burst.
 
 ====================  ====================================================================================
 Operation             Write cycle
 ====================  ====================================================================================
-Claim (link L)        owner = L; for a retry, retry count + 1 and the bitmap goes to L's context
+Claim (link L)        owner = L; for a retry, retry count + 1 and the bitmap goes to L's context. The
+                      steering has already handed the new count to the reader with the start, from the
+                      retry-count shadow, so the first retry MPDU needs nothing from the claim
 Drop                  the MPDUs in flight are released, window start = last SN sent + 1, retry count 0,
                       owner cleared, kind 3 completion
 Burst end             MPDUs in flight + new MPDUs sent; owed MPDUs released; claim-pending cleared; owner
@@ -235,8 +246,9 @@ Everything that depends only on the event and the window start is formed in the 
 flops: the block-ack bitmap rotated to window positions (in the event receiver), the mask of positions whose SN
 lies both in the block-ack's range and in the window, and the mask of MPDUs in flight. In the write cycle the
 loop merges the bitmap, finds the first clear bit at or after the window start with two masked priority
-encoders (positions from the window start up, then from 0), adds the distance into the window start with
-only the carry going into the upper bits, clears the passed bits and forms both words.
+encoders (positions from the window start up, then from 0), takes the found position as the low six bits of
+the new window start and increments the upper bits only when the search wrapped, clears the passed bits and
+forms both words.
 
 ==================================================  =========
 Budget at SS, 1.0 ns                                ps
@@ -249,7 +261,7 @@ Collar input mux                                    -40
 Left for logic and wire                             640
 Merge and mask (2 levels)                           60
 Two 64-bit priority encoders and select             200
-12-bit window add, carry into bits 11:6 only        90
+Window start select, upper bits +1 on a wrap       90
 Passed-bit clear mask and write word                100
 Wire, 40 to 80 um                                   50
 Planned total                                       500
