@@ -57,7 +57,7 @@ module bmu_ingress (
 
   import bmu_pkg::*;
 
-  localparam int INPUT_DEPTH = 3;
+  localparam int INPUT_DEPTH = 2;
   localparam int RING_DEPTH = 64;
   localparam int MPDU_DEPTH = 8;
   localparam int PREFETCH = 2;
@@ -70,21 +70,76 @@ module bmu_ingress (
   localparam logic [3:0] REASON_FRAMING = 4'd4;
   localparam logic [3:0] REASON_MBIST = 4'd5;
 
+  // Read flop tables through an AND-OR of two one-hot predecodes, about half the cells of a mux tree
+  function automatic sn_t read_sn(input sn_t [255:0] rows, input queue_t index);
+    logic [15:0] upper;
+    logic [15:0] lower;
+    sn_t         group;
+    sn_t         value;
+    upper = 16'b1 << index[7:4];
+    lower = 16'b1 << index[3:0];
+    value = '0;
+    for (int g = 0; g < 16; g++) begin
+      group = '0;
+      for (int i = 0; i < 16; i++)
+        group = group | ({12{lower[i]}} & rows[16 * g + i]);
+      value = value | ({12{upper[g]}} & group);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [8:0] read_station(input logic [31:0][8:0] rows, input logic [4:0] index);
+    logic [3:0] upper;
+    logic [7:0] lower;
+    logic [8:0] group;
+    logic [8:0] value;
+    upper = 4'b1 << index[4:3];
+    lower = 8'b1 << index[2:0];
+    value = '0;
+    for (int g = 0; g < 4; g++) begin
+      group = '0;
+      for (int i = 0; i < 8; i++)
+        group = group | ({9{lower[i]}} & rows[8 * g + i]);
+      value = value | ({9{upper[g]}} & group);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [11:0] read_ring(input logic [63:0][11:0] rows, input logic [5:0] index);
+    logic [7:0]  upper;
+    logic [7:0]  lower;
+    logic [11:0] group;
+    logic [11:0] value;
+    upper = 8'b1 << index[5:3];
+    lower = 8'b1 << index[2:0];
+    value = '0;
+    for (int g = 0; g < 8; g++) begin
+      group = '0;
+      for (int i = 0; i < 8; i++)
+        group = group | ({12{lower[i]}} & rows[8 * g + i]);
+      value = value | ({12{upper[g]}} & group);
+    end
+    return value;
+  endfunction
+
   // Input FIFO
   logic [INPUT_DEPTH-1:0][255:0] in_data;
   logic [INPUT_DEPTH-1:0]        in_last;
-  logic [1:0]                    in_head;
-  logic [1:0]                    in_tail;
+  logic                          in_head;
+  logic                          in_tail;
   logic [1:0]                    in_count;
+  logic [1:0]                    in_count_next;
   logic                          in_push;
   logic                          in_pop;
   logic [255:0]                  head_data;
   logic                          head_last;
 
   assign in_push = s_axis_host_tvalid && s_axis_host_tready;
+  assign in_count_next = in_count + 2'(in_push) - 2'(in_pop);
   assign head_data = in_data[in_head];
   assign head_last = in_last[in_head];
 
+  // Form tready from the count after this cycle's pop, so two entries carry one beat a cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_head <= '0;
@@ -93,11 +148,11 @@ module bmu_ingress (
       s_axis_host_tready <= 1'b0;
     end else begin
       if (in_push)
-        in_tail <= (in_tail == 2'(INPUT_DEPTH - 1)) ? '0 : in_tail + 2'd1;
+        in_tail <= !in_tail;
       if (in_pop)
-        in_head <= (in_head == 2'(INPUT_DEPTH - 1)) ? '0 : in_head + 2'd1;
-      in_count <= in_count + 2'(in_push) - 2'(in_pop);
-      s_axis_host_tready <= ports_open && ((3'(in_count) + 3'(in_push)) < 3'(INPUT_DEPTH));
+        in_head <= !in_head;
+      in_count <= in_count_next;
+      s_axis_host_tready <= ports_open && (in_count_next != 2'(INPUT_DEPTH));
     end
   end
 
@@ -108,7 +163,7 @@ module bmu_ingress (
 
     bmu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_push && (in_tail == 2'(i))),
+      .enable      (in_push && (in_tail == 1'(i))),
       .test_enable (test_scan_en),
       .gated_clk   (entry_clk)
     );
@@ -201,7 +256,7 @@ module bmu_ingress (
   assign lookup_length = head_data[43:32];
   assign lookup_register = (head_data[3:0] == 4'd2) || (head_data[3:0] == 4'd3);
   assign lookup_station = lookup_register ? head_data[23:19] : head_data[12:8];
-  assign lookup_expected = expected_sn[lookup_queue];
+  assign lookup_expected = read_sn(expected_sn, lookup_queue);
   assign lookup_payload = 8'((13'(lookup_length) + 13'd31) >> 5);
 
   // Active MPDU state
@@ -243,8 +298,8 @@ module bmu_ingress (
         s2_sn_ok <= lookup_expected == lookup_sn_less;
       else
         s2_sn_ok <= lookup_expected == lookup_sn;
-      s2_count <= station_count[lookup_station];
-      s2_limit <= limit_forward ? s2_data[72:64] : station_limit[lookup_station];
+      s2_count <= read_station(station_count, lookup_station);
+      s2_limit <= limit_forward ? s2_data[72:64] : read_station(station_limit, lookup_station);
       s2_payload <= lookup_payload;
       s2_cells <= 6'((9'(lookup_payload) + 9'd4) >> 2);
     end else begin
@@ -256,8 +311,8 @@ module bmu_ingress (
   end
 
   // Cell ring: committed, in use by the active MPDU, spare
-  cell_t [RING_DEPTH-1:0]      ring_cell;
   logic [RING_DEPTH-1:0][2:0]  ring_meta;
+  logic [RING_DEPTH-1:0][11:0] ring_entry;
   logic [6:0]                  fill_pointer;
   logic [6:0]                  use_pointer;
   logic [6:0]                  commit_pointer;
@@ -265,6 +320,7 @@ module bmu_ingress (
   logic [6:0]                  spare;
   logic [6:0]                  ring_used;
   logic                        cell_ready;
+  logic [11:0]                 spare_entry;
   cell_t                       spare_cell;
   logic                        take_cell;
   logic [2:0]                  take_meta;
@@ -273,7 +329,8 @@ module bmu_ingress (
   assign spare = fill_pointer - use_pointer;
   assign ring_used = fill_pointer - enqueue_pointer;
   assign cell_ready = spare != 7'd0;
-  assign spare_cell = ring_cell[use_pointer[5:0]];
+  assign spare_entry = read_ring(ring_entry, use_pointer[5:0]);
+  assign spare_cell = spare_entry[8:0];
   assign alloc_pop = alloc_valid && alloc_ready;
 
   // Committed MPDU queues
@@ -525,54 +582,96 @@ module bmu_ingress (
       table_wait <= 1'b0;
   end
 
-  // Expected SN per TID
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      expected_sn <= '0;
-    end else if (sn_set_valid) begin
-      expected_sn[sn_set_queue] <= sn_set_value;
-    end else if (commit_now) begin
-      expected_sn[mpdu_queue] <= mpdu_sn + 12'd1;
-    end
+  // Expected SN per TID, one write port and a clock gate per row. Reset opens every gate and loads
+  // zero through the shared write data, so no bit needs a reset gate of its own. The gates use a
+  // registered copy of the reset, which the gated rows sample like any other flop output.
+  logic   table_reset;
+  logic   sn_write;
+  queue_t sn_write_queue;
+  sn_t    sn_write_value;
+  logic [15:0] sn_upper;
+  logic [15:0] sn_lower;
+
+  always_ff @(posedge clk)
+    table_reset <= !rst_n;
+
+  always_comb begin
+    sn_write = sn_set_valid || commit_now;
+    sn_write_queue = sn_set_valid ? sn_set_queue : mpdu_queue;
+    if (table_reset)
+      sn_write_value = '0;
+    else if (sn_set_valid)
+      sn_write_value = sn_set_value;
+    else
+      sn_write_value = mpdu_sn + 12'd1;
+    sn_upper = (sn_write ? (16'b1 << sn_write_queue[7:4]) : 16'b0) | {16{table_reset}};
+    sn_lower = (16'b1 << sn_write_queue[3:0]) | {16{table_reset}};
   end
 
-  // Station cell limits, written as the register packet leaves for the control block
+  for (genvar q = 0; q < 256; q++) begin : g_expected
+    logic row_clk;
+    sn_t  row;
+
+    bmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sn_upper[q / 16] && sn_lower[q % 16]),
+      .test_enable (test_scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk)
+      row <= sn_write_value;
+
+    assign expected_sn[q] = row;
+  end
+
+  // Station cell limits, written as the register packet leaves for the control block, with the
+  // reset value loaded through the same gates and write data
+  logic [8:0] limit_value;
+
   assign limit_write_now = load_reg && s2_limit_write;
+  assign limit_value = table_reset ? LIMIT_RESET : s2_data[72:64];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 32; s++)
-        station_limit[s] <= LIMIT_RESET;
-    end else if (limit_write_now) begin
-      station_limit[s2_address[7:3]] <= s2_data[72:64];
-    end
+  for (genvar i = 0; i < 32; i++) begin : g_limit
+    logic       limit_clk;
+    logic [8:0] limit;
+
+    bmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (table_reset || (limit_write_now && (s2_address[7:3] == 5'(i)))),
+      .test_enable (test_scan_en),
+      .gated_clk   (limit_clk)
+    );
+
+    always_ff @(posedge limit_clk)
+      limit <= limit_value;
+
+    assign station_limit[i] = limit;
   end
 
-  // Station cell counts
-  logic [8:0] admit_sum;
-  logic [8:0] abort_sum;
+  // Station cell counts: admissions, aborts and reset on one port, frees on the other. An
+  // admission only happens without an active MPDU and an abort only with one.
+  logic       count_write;
+  logic [4:0] count_station;
+  logic [8:0] count_value;
+  logic [8:0] count_sum;
   logic [8:0] freed_sum;
-  logic       freed_at_admit;
-  logic       freed_at_abort;
+  logic       freed_at_count;
 
-  assign freed_at_admit = freed_valid && (freed_station == s2_station);
-  assign freed_at_abort = freed_valid && (freed_station == mpdu_queue[7:3]);
-  assign admit_sum = station_count[s2_station] + 9'(s2_cells) - 9'(freed_at_admit);
-  assign abort_sum = station_count[mpdu_queue[7:3]] - 9'(mpdu_cells) - 9'(freed_at_abort);
-  assign freed_sum = station_count[freed_station] - 9'd1;
+  assign count_write = admit_now || abort_now;
+  assign count_station = active ? mpdu_queue[7:3] : s2_station;
+  assign freed_at_count = freed_valid && (freed_station == count_station);
+  assign count_sum = read_station(station_count, count_station) + (active ? -9'(mpdu_cells) : 9'(s2_cells))
+                     - 9'(freed_at_count);
+  assign count_value = rst_n ? count_sum : '0;
+  assign freed_sum = read_station(station_count, freed_station) - 9'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      station_count <= '0;
-    end else begin
-      for (int s = 0; s < 32; s++) begin
-        if (admit_now && (s2_station == 5'(s)))
-          station_count[s] <= admit_sum;
-        else if (abort_now && (mpdu_queue[7:3] == 5'(s)))
-          station_count[s] <= abort_sum;
-        else if (freed_valid && (freed_station == 5'(s)))
-          station_count[s] <= freed_sum;
-      end
+    for (int s = 0; s < 32; s++) begin
+      if (!rst_n || (count_write && (count_station == 5'(s))))
+        station_count[s] <= count_value;
+      else if (freed_valid && (freed_station == 5'(s)))
+        station_count[s] <= freed_sum;
     end
   end
 
@@ -617,9 +716,25 @@ module bmu_ingress (
     end
   end
 
+  // Ring cells, a clock gate per entry
+  for (genvar i = 0; i < RING_DEPTH; i++) begin : g_ring
+    logic  entry_clk;
+    cell_t entry;
+
+    bmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_pop && (fill_pointer[5:0] == 6'(i))),
+      .test_enable (test_scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= alloc_cell;
+
+    assign ring_entry[i] = {ring_meta[i], entry};
+  end
+
   always_ff @(posedge clk) begin
-    if (alloc_pop)
-      ring_cell[fill_pointer[5:0]] <= alloc_cell;
     if (take_cell)
       ring_meta[use_pointer[5:0]] <= take_meta;
   end
@@ -647,10 +762,12 @@ module bmu_ingress (
   end
 
   // Commit stream to the frame store
+  logic [11:0] enqueue_entry;
   logic [2:0] enqueue_meta;
   logic       next_first;
 
-  assign enqueue_meta = ring_meta[enqueue_pointer[5:0]];
+  assign enqueue_entry = read_ring(ring_entry, enqueue_pointer[5:0]);
+  assign enqueue_meta = enqueue_entry[11:9];
   assign mpdu_pop = cm_load && enqueue_meta[2];
 
   always_ff @(posedge clk) begin
@@ -669,7 +786,7 @@ module bmu_ingress (
 
   always_ff @(posedge clk) begin
     if (cm_load) begin
-      cm_cell <= ring_cell[enqueue_pointer[5:0]];
+      cm_cell <= enqueue_entry[8:0];
       cm_queue <= mpdu_fifo[mpdu_head];
       cm_first <= next_first;
       cm_last <= enqueue_meta[2];

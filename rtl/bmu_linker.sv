@@ -143,6 +143,7 @@ module bmu_linker
 
   // Initialization and slot phase
   logic [6:0]     init_row;
+  logic           queue_clear;
   logic           slot_c1;
 
   // Macro ports
@@ -306,15 +307,19 @@ module bmu_linker
     end
   end
 
-  // Write every pointer row after reset
+  // Write every pointer row after reset, and clear the per-queue state two queues a row. The
+  // queue clear also runs in MBIST mode, where the pointer rows are skipped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_row <= '0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
+      queue_clear <= 1'b1;
+    end else if (queue_clear) begin
       init_row <= init_row + 7'd1;
       if (test_mbist_en || (init_row == 7'd127))
         init_done <= 1'b1;
+      if (init_row == 7'd127)
+        queue_clear <= 1'b0;
     end
   end
 
@@ -844,6 +849,9 @@ module bmu_linker
   bmu_linker_queues u_queues (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_scan_en      (test_scan_en),
+    .init_valid        (queue_clear),
+    .init_pair         (init_row),
     .enq_write         (enq_write),
     .enq_queue         (enq_entry_q.target),
     .enq_first         (enq_entry_q.first),
