@@ -175,7 +175,10 @@ enqueue or a release delays that operation by one slot. Enqueue and release requ
 at twice the host's cell rate the linker catches up in the following slots.
 
 The complete-MPDU count and a pending-valid flag per queue are flops in the linker, because the steering reads
-every TID's work at once and an enqueue must know in its own slot whether the pending part is empty.
+every TID's work at once and an enqueue must know in its own slot whether the pending part is empty. Each count
+is held as the state of a 9-bit linear-feedback shift register (x^9 + x^5 + 1) behind a clock gate per queue, so
+a step up or down is a shift of the queue's own register and no queue needs an adder. Only the empty state is
+compared.
 
 Same-queue cases in one slot, with E an enqueue of cell c, D a dequeue of the MPDU ending at cell m, and R a
 release of cell IH (the order of effect in a slot is E, then D, then R):
@@ -325,7 +328,13 @@ Clocks, reset and test
 are ``bmu_clock_gate`` instances of the kit's ICG, with the test enable driven by ``test_scan_en``, on the
 staging FIFOs and other wide register groups.
 
-Every flop has a synchronous reset, because ASAP7's scan flops have no asynchronous one. ``bmu_reset_sync``
+Control flops have a synchronous reset, because ASAP7's scan flops have no asynchronous one. Large per-queue
+arrays have none, because ASAP7 has no flop with a reset input and a reset gate on every bit would cost a cell a
+bit. The linker's per-queue counts and flags are cleared by its pointer initialization, two queues a row (also
+in ``mbist`` mode), and the window tracker's shadows by its row initialization. The ingress's expected-SN and
+station-limit rows each have a clock gate, which a registered copy of the reset opens, so they load their reset
+values through their write data while reset is held. Reset must therefore be held for at least two cycles.
+``bmu_reset_sync``
 retimes ``rst_core_n``, holds it released while ``test_mode`` is high, and feeds a pipelined reset tree of two
 stages to each region. After reset the linker writes its 128 pointer rows, the window tracker its 256 rows and
 the steering its 32 map rows, all at once. No port accepts a transfer until the last of them ends. In ``mbist``
