@@ -59,8 +59,20 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
-    "plusargs": []
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=wake",
+      "+test=mbist",
+      "+test=emlsr",
+      "+test=retry",
+      "+test=blockack",
+      "+test=reset",
+      "+test=admission",
+      "+test=samequeue",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/bmu_model.py",

@@ -177,8 +177,8 @@ at twice the host's cell rate the linker catches up in the following slots.
 The complete-MPDU count and a pending-valid flag per queue are flops in the linker, because the steering reads
 every TID's work at once and an enqueue must know in its own slot whether the pending part is empty. Each count
 is held as the state of a 9-bit linear-feedback shift register (x^9 + x^5 + 1) behind a clock gate per queue, so
-a step up or down is a shift of the queue's own register and no queue needs an adder. Only the empty state is
-compared.
+a step up or down is a shift of the queue's own register and no queue needs an adder. Only the empty state and
+the state after 384 steps are compared.
 
 Same-queue cases in one slot, with E an enqueue of cell c, D a dequeue of the MPDU ending at cell m, and R a
 release of cell IH (the order of effect in a slot is E, then D, then R):
