@@ -197,6 +197,9 @@ Pending several MPDUs              D                    PH = next of m, read fro
 Any                                D and R              independent: R works below PH, D at PH
 =================================  ===================  ============================================================
 
+The free list has one case of its own. When the last free cell is allocated in the slot of a release, the
+released cell becomes both free head and free tail, and nothing is appended to a cell that has left the list.
+
 This table follows the same-queue cases of the linked-list engine reference (Link-List Engine, queue pointer
 and descriptor update: empty, single-cell and non-empty queue), with two differences. A cell is never passed
 through without being linked, because a dequeued cell stays in flight, and the free-list append of a release
