@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${CI_CORES:-8}
+passed=0
+failed=0
+failed_names=()
+
+# Run one check and count its verdict
+check() {
+  local name=$1
+  shift
+  echo "ci: ${name}"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: ${name} passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failed_names+=("${name}")
+    echo "ci: ${name} FAILED after $(( $(date +%s) - start )) s"
+  fi
+}
+
+# Read a signoff verdict; FAIL and ERROR stop the landing
+signoff_run() {
+  local out=$1
+  shift
+  signoff run signoff/bmu.toml -j "${cores}" --out "${out}" "$@" 2>&1 | tee "${out}.log"
+  local status=${PIPESTATUS[0]}
+  local verdict
+  verdict=$(grep -E '^SIGNOFF ' "${out}.log" | tail -1)
+  echo "ci: verdict ${verdict:-none}"
+  [[ ${status} -eq 0 ]] && [[ ${verdict} =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+}
+
+mkdir -p build/ci
+check lint make lint
+check function signoff_run build/ci/function --only lock,design,bench,mutants
+check flow make FLOW_THREADS="${cores}" gpl
+check early signoff_run build/ci/early --early build/flow/3_1_gpl.odb
+check floorplan make FLOW_THREADS="${cores}" check-gpl
+
+echo "ci: failed checks: ${failed_names[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[[ ${failed} -eq 0 ]]

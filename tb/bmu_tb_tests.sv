@@ -1,0 +1,1253 @@
+// bmu testbench runs
+
+  // Host-side SN bookkeeping for directed traffic
+  task automatic send_next(int station, int tid, int length, int count = 1, int gap = 0);
+    int q = station * 8 + tid;
+    repeat (count) begin
+      send_mpdu(station, tid, gen_expected_sn[q], length, gap);
+      gen_expected_sn[q] = sn_add(gen_expected_sn[q], 1);
+    end
+  endtask
+
+  // Acknowledge everything a queue has in flight
+  task automatic ack_all(int link, int q);
+    queue_state qs = model.queues[q];
+    int count = sn_diff(qs.next_sn, qs.window_start);
+    logic [63:0] bitmap = (count >= 64) ? '1 : ((64'd1 << count) - 1);
+    block_ack(link, q / 8, q % 8, qs.window_start, bitmap);
+  endtask
+
+  // Wait until a retry burst is sending one SN
+  task automatic wait_retry_at(int q, int sn, int limit = 10000);
+    int waited = 0;
+    while (!(model.queues[q].burst_retry && model.queues[q].burst_previous == sn && model.tx_busy(q)) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      model.error($sformatf("queue %0d: no retry of SN %0d on TX", q, sn));
+  endtask
+
+  // Block-ack bitmap from a list of SNs
+  function automatic logic [63:0] bits_for(int ssn, int sns[$]);
+    logic [63:0] bitmap = '0;
+    foreach (sns[i])
+      if (sn_diff(sns[i], ssn) < 64)
+        bitmap[sn_diff(sns[i], ssn)] = 1'b1;
+    return bitmap;
+  endfunction
+
+  task automatic settle_links();
+    wait_events_sent();
+    step(LAG);
+    wait_tx_quiet(QUIET + LAG);
+  endtask
+
+  function automatic real gbps(longint beats, longint cycles);
+    return beats * 32.0 / (cycles * period_ns);
+  endfunction
+
+  task automatic measure(int cycles, output real host_rate, output real link_rate);
+    longint host_start = host_beats_total;
+    longint link_start = link_beats_total;
+    longint idle_start = host_idle_total;
+    longint stall_start = host_stall_total;
+    longint cycle_start = cycle;
+    step(cycles);
+    host_rate = gbps(host_beats_total - host_start, cycle - cycle_start);
+    link_rate = gbps(link_beats_total - link_start, cycle - cycle_start);
+    $display("[%0d] window of %0d cycles: %0d host beats, host idle %0d cycles, held by tready %0d cycles, %0d link beats",
+             cycle, cycle - cycle_start, host_beats_total - host_start, host_idle_total - idle_start,
+             host_stall_total - stall_start, link_beats_total - link_start);
+  endtask
+
+  task automatic check_wakes(string what, int count);
+    if (wake_results.size() != count)
+      model.error($sformatf("%s: %0d of %0d wakes reached TX", what, wake_results.size(), count));
+    foreach (wake_results[i])
+      if (wake_results[i] > 10)
+        model.error($sformatf("%s: first TX beat %0d edges after the wake, limit 10", what, wake_results[i]));
+    wake_results.delete();
+    for (int l = 0; l < LINKS; l++)
+      wake_armed[l] = 0;
+  endtask
+
+  // Sustained traffic on three links, short and long MPDUs mixed (R1)
+  int workload_tids = 8;
+  int workload_backlog = 150;
+
+  task automatic test_workload();
+    real host_rate;
+    real link_rate;
+    void'($value$plusargs("tids=%d", workload_tids));
+    void'($value$plusargs("backlog=%d", workload_backlog));
+    wait_open();
+    set_all_mac(MAC_ALL);
+    for (int s = 0; s < 3; s++)
+      for (int t = 0; t < workload_tids; t++)
+        gen_queues.push_back(s * 8 + t);
+    gen_short_pct = 40;
+    gen_long_pct = 40;
+    gen_max_length = 4095;
+
+    // Build a backlog while the stations doze
+    gen_balance = 1;
+    gen_held_cap = workload_backlog;
+    gen_enable = 1;
+    step(1500);
+    $display("[%0d] workload: backlog of %0d cells", cycle, model.held);
+
+    // Wake one station per link and let the pipeline fill
+    gen_held_cap = 0;
+    gen_margin = 8;
+    for (int l = 0; l < LINKS; l++)
+      wake(l, l);
+    step(1000);
+
+    // Measure a steady window of 6000 cycles with all three links draining
+    $display("[%0d] workload: steady window starts", cycle);
+    measure(6000, host_rate, link_rate);
+    $display("[%0d] workload: steady window ends, %0d cells held", cycle, model.held);
+    for (int l = 0; l < LINKS; l++)
+      $display("[%0d] workload: station %0d on link %0d has %0d cells waiting", cycle, l, l, pending_cells(l));
+    $display("FIGURE host_in_gbps %0.2f", host_rate);
+    $display("FIGURE link_out_gbps %0.2f", link_rate);
+    // The goals on both figures are judged from the FIGURE lines, so a miss does not end the run
+    if (host_rate < 32.0)
+      $display("[%0d] workload: host input %0.2f GB/s is below the goal of 32.0", cycle, host_rate);
+    if (link_rate < 32.0)
+      $display("[%0d] workload: link output %0.2f GB/s is below the goal of 32.0", cycle, link_rate);
+
+    // R17 two links draining, the third asleep
+    doze(2, 2);
+    gen_queues.delete();
+    for (int s = 0; s < 2; s++)
+      for (int t = 0; t < 8; t++)
+        gen_queues.push_back(s * 8 + t);
+    step(600);
+    measure(2000, host_rate, link_rate);
+    $display("[%0d] workload: two links draining, host %0.2f GB/s, links %0.2f GB/s", cycle, host_rate, link_rate);
+    if (host_rate < 30.0)
+      model.error($sformatf("host input %0.2f GB/s with two links draining", host_rate));
+
+    // Drain and count the cells back
+    gen_enable = 0;
+    wake(2, 2);
+    wait_drained("workload");
+    check_free("workload");
+  endtask
+
+  // Wake latency: three links in one cycle, and one station on two links a cycle apart (R3, R16, R8)
+  task automatic wake_setup(int stations[3], int tid, bit retry);
+    for (int l = 0; l < LINKS; l++) begin
+      int q = stations[l] * 8 + tid;
+      if (!retry) begin
+        send_next(stations[l], tid, 100 + 150 * l, 3);
+      end else begin
+        wake(l, stations[l]);
+        send_next(stations[l], tid, 300, 3);
+      end
+    end
+    wait_host_idle();
+    if (retry) begin
+      int sns[$];
+      settle_links();
+
+      // leave holes, then give the TIDs up so that a wake finds retry work
+      for (int l = 0; l < LINKS; l++) begin
+        int q = stations[l] * 8 + tid;
+        queue_state qs = model.queues[q];
+        doze(l, stations[l]);
+        sns.delete();
+        sns.push_back(sn_add(qs.window_start, 1));
+        block_ack(l, stations[l], tid, qs.window_start, bits_for(qs.window_start, sns));
+        release_tid(l, stations[l], tid);
+      end
+      settle_links();
+    end
+    step(80);
+  endtask
+
+  task automatic wake_three(int stations[3], int phase);
+    step(phase);
+    wake(0, stations[0]);
+    wake(1, stations[1]);
+    wake(2, stations[2]);
+    step(40);
+  endtask
+
+  task automatic test_wake();
+    int stations[3];
+    wait_open();
+    set_all_mac(MAC_ALL);
+    probe_wakes = 1;
+
+    // R16 three wakes in one cycle, new work, both slot phases
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int l = 0; l < LINKS; l++)
+        stations[l] = 1 + 3 * trial + l;
+      wake_setup(stations, trial, 0);
+      wake_three(stations, trial % 2);
+      check_wakes($sformatf("three wakes, trial %0d", trial), 3);
+      settle_links();
+    end
+    wait_drained("wake new work");
+
+    // Three wakes in one cycle, retry work from the in-flight heads
+    set_all_mac(MAC_MANUAL);
+    probe_wakes = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      for (int l = 0; l < LINKS; l++)
+        stations[l] = 13 + 3 * trial + l;
+      wake_setup(stations, 4 + trial, 1);
+      probe_wakes = 1;
+      wake_three(stations, trial % 2);
+      check_wakes($sformatf("three retry wakes, trial %0d", trial), 3);
+      probe_wakes = 0;
+      settle_links();
+      for (int l = 0; l < LINKS; l++)
+        ack_all(l, stations[l] * 8 + 4 + trial);
+      settle_links();
+    end
+    set_all_mac(MAC_ALL);
+    wait_drained("wake retry work");
+
+    // One station waking on two links one cycle apart, two TIDs with work
+    send_next(19, 0, 400, 2);
+    send_next(19, 1, 400, 2);
+    wait_host_idle();
+    step(60);
+    probe_wakes = 1;
+    wake(0, 19);
+    step(1);
+    wake(1, 19);
+    step(40);
+    check_wakes("one station on two links", 2);
+    probe_wakes = 0;
+    wait_drained("two-link wake");
+
+    // Two links choose one TID in one cycle: the lower-numbered link gets it
+    begin
+      longint link1_before;
+      send_next(20, 5, 200, 2);
+      wait_host_idle();
+      step(60);
+      link1_before = link_beats_per_link[1];
+      wake(0, 20);
+      wake(1, 20);
+      step(100);
+      if (model.queues[20 * 8 + 5].owner == 1 || link_beats_per_link[1] != link1_before)
+        model.error("two links woke for one TID in one cycle and link 1 served it");
+      wait_drained("same-cycle choice");
+    end
+
+    // R8: completions held back for a long time while block-acks and wakes arrive
+    set_all_mac(MAC_MANUAL);
+    for (int s = 21; s < 30; s++) begin
+      wake(s % 3, s);
+      send_next(s, 2, 120, 1);
+    end
+    stations[0] = 30;
+    stations[1] = 31;
+    stations[2] = 0;
+    for (int l = 0; l < LINKS; l++)
+      send_next(stations[l], 6, 250, 2);
+    wait_host_idle();
+    settle_links();
+    for (int s = 21; s < 30; s++)
+      doze(s % 3, s);
+    cpl_hold = 1;
+    step(10);
+    for (int s = 21; s < 30; s++)
+      ack_all(s % 3, s * 8 + 2);
+    step(60);
+    probe_wakes = 1;
+    wake_three(stations, 1);
+    check_wakes("wakes with the completion stream held", 3);
+    probe_wakes = 0;
+    step(200);
+    cpl_hold = 0;
+    set_all_mac(MAC_ALL);
+    for (int l = 0; l < LINKS; l++)
+      mac_dirty[stations[l] * 8 + 6] = 1;
+    wait_drained("completion back-pressure");
+    check_free("wake");
+    $display("FIGURE wake_to_tx_cycles %0d", wake_worst);
+  endtask
+
+  // MBIST by register access, then traffic after a reset (R7)
+  task automatic test_mbist();
+    logic [63:0] value;
+    longint start;
+    int polls = 0;
+    do_reset(1);
+    wait_open();
+
+    // Only register packets pass in MBIST mode
+    reg_read(ADDR_STATUS, value);
+    send_mpdu(0, 0, 0, 100);
+    wake(0, 0);
+    reg_read(ADDR_ID, value);
+
+    reg_write(ADDR_MBIST_CONTROL, 64'd1);
+    start = cycle;
+    do begin
+      reg_read(ADDR_MBIST_STATUS, value);
+      polls++;
+      if (polls == 1 && !value[0] && !value[1])
+        model.error("MBIST neither busy nor done after its start");
+      if (!value[1])
+        step(200);
+    end while (!value[1] && cycle - start < 30000);
+    $display("[%0d] MBIST status %016h after %0d polls", cycle, value, polls);
+    if (!value[1])
+      model.error("MBIST did not finish");
+    if (value[0])
+      model.error("MBIST busy and done together");
+    if (value[7:4] != 4'd0)
+      model.error($sformatf("MBIST failed groups %04b", value[7:4]));
+    if (value[31:16] < 2560 || value[31:16] > 12000 || value[31:16] > cycle - start)
+      model.error($sformatf("MBIST took %0d cycles, measured at most %0d", value[31:16], cycle - start));
+    $display("FIGURE mbist_cycles %0d", value[31:16]);
+
+    // Leave through reset and run traffic
+    do_reset(0);
+    wait_open();
+    reg_read(ADDR_STATUS, value);
+    set_all_mac(MAC_ALL);
+    for (int l = 0; l < LINKS; l++)
+      wake(l, 4 + l);
+    for (int i = 0; i < 12; i++)
+      send_next(4 + i % 3, i % 4, 40 + 300 * (i % 5), 1);
+    wait_drained("after MBIST");
+    check_free("after MBIST");
+  endtask
+
+  // EMLSR switch with MPDUs in flight, retried on the new link
+  task automatic test_emlsr();
+    int sns[$];
+    int q;
+    wait_open();
+    set_all_mac(MAC_MANUAL);
+
+    // Station 4 sends on link 0, then switches to link 1 with holes in flight
+    q = 4 * 8 + 2;
+    wake(0, 4);
+    send_next(4, 2, 600, 8);
+    wait_host_idle();
+    wait_sent(q, 8);
+    settle_links();
+    doze(0, 4);
+    sns = '{0, 1, 3, 5};
+    block_ack(0, 4, 2, 0, bits_for(0, sns));
+    settle_links();
+    release_tid(0, 4, 2);
+    step(20);
+    wake(1, 4);
+    step(300);
+    settle_links();
+    if (model.queues[q].retry_count != 1)
+      model.error($sformatf("EMLSR switch: retry count %0d after the retry on link 1", model.queues[q].retry_count));
+
+    // Link 0 has given the TID up, so its block-ack and release change nothing
+    block_ack(0, 4, 2, 0, '1);
+    release_tid(0, 4, 2);
+    settle_links();
+    expect_counter(ADDR_COUNT_BA_IGNORED, 2, "block-ack and release from the old link");
+
+    // Partial acknowledgment on link 1, a second retry there, then the rest
+    sns = '{2, 4};
+    block_ack(1, 4, 2, 2, bits_for(2, sns));
+    settle_links();
+    step(200);
+    settle_links();
+    ack_all(1, q);
+    settle_links();
+    wait_window(q, 8);
+
+    // New MPDUs follow the station to link 1
+    send_next(4, 2, 100, 4);
+    wait_host_idle();
+    wait_sent(q, 12);
+    settle_links();
+    ack_all(1, q);
+    settle_links();
+
+    // Release during the owner's new burst, then the station moves to link 1
+    q = 6 * 8 + 1;
+    wake(0, 6);
+    send_next(6, 1, 1500, 12);
+    wait_sent(q, 3);
+    step(30);
+    release_tid(0, 6, 1);
+    doze(0, 6);
+    settle_links();
+    $display("[%0d] emlsr: release mid-burst, link 0 stopped after SN %0d", cycle, sn_diff(model.queues[q].next_sn, 1));
+    wake(1, 6);
+    step(400);
+    settle_links();
+    wait_sent(q, 12, 20000);
+    settle_links();
+    ack_all(1, q);
+    settle_links();
+
+    // Station moves back and forth with MPDUs of two TIDs in flight
+    wake(2, 7);
+    send_next(7, 0, 300, 6);
+    send_next(7, 5, 900, 4);
+    wait_host_idle();
+    settle_links();
+    for (int round = 0; round < 3; round++) begin
+      int from = (round % 2 == 0) ? 2 : 0;
+      int to = (round % 2 == 0) ? 0 : 2;
+      doze(from, 7);
+      for (int t = 0; t < 8; t += 5) begin
+        queue_state qs = model.queues[7 * 8 + t];
+        sns.delete();
+        for (int i = 0; i < sn_diff(qs.next_sn, qs.window_start); i += 2)
+          sns.push_back(sn_add(qs.window_start, i));
+        block_ack(from, 7, t, qs.window_start, bits_for(qs.window_start, sns));
+      end
+      settle_links();
+      release_tid(from, 7, 0);
+      release_tid(from, 7, 5);
+      settle_links();
+      wake(to, 7);
+      send_next(7, 0, 300, 1);
+      step(300);
+      settle_links();
+    end
+    set_all_mac(MAC_ALL);
+    for (int t = 0; t < 8; t += 5)
+      mac_dirty[7 * 8 + t] = 1;
+    wait_drained("emlsr");
+    check_free("emlsr");
+  endtask
+
+  // Block-acks with holes, retries to the limit and the drop, block-acks and releases against retry bursts
+  task automatic test_retry();
+    int sns[$];
+    int q;
+    logic [63:0] value;
+    wait_open();
+    set_all_mac(MAC_MANUAL);
+    set_config(2, 64);
+
+    // Holes, two retries, then the drop
+    q = 8 * 8 + 1;
+    wake(0, 8);
+    send_next(8, 1, 100, 6);
+    wait_host_idle();
+    wait_sent(q, 6);
+    settle_links();
+    sns = '{0, 2, 4};
+    block_ack(0, 8, 1, 0, bits_for(0, sns));
+    settle_links();
+    step(100);
+    settle_links();
+    if (model.queues[q].retry_count != 1)
+      model.error($sformatf("retry count %0d after the first retry", model.queues[q].retry_count));
+    block_ack(0, 8, 1, 1, '0);
+    step(100);
+    settle_links();
+    if (model.queues[q].retry_count != 2)
+      model.error($sformatf("retry count %0d after the second retry", model.queues[q].retry_count));
+    block_ack(0, 8, 1, 1, '0);
+    wait_window(q, 6);
+    settle_links();
+    $display("[%0d] retry: drop seen, window start %0d, the count field counts %s", cycle, model.queues[q].window_start,
+             model.drop_count_mode == 2 ? "unacknowledged MPDUs" : "every MPDU in flight");
+
+    // New MPDUs after the drop
+    send_next(8, 1, 300, 3);
+    wait_host_idle();
+    wait_sent(q, 9);
+    settle_links();
+    ack_all(0, q);
+    settle_links();
+
+    // Retry limit 0 drops at the first retry
+    set_config(0, 64);
+    q = 9 * 8 + 4;
+    wake(1, 9);
+    send_next(9, 4, 700, 2);
+    wait_host_idle();
+    wait_sent(q, 2);
+    settle_links();
+    block_ack(1, 9, 4, 0, '0);
+    wait_window(q, 2);
+    settle_links();
+    set_config(7, 64);
+
+    // R13 a retry that follows a large release must start at the window start
+    q = 12 * 8 + 0;
+    wake(1, 12);
+    send_next(12, 0, 1500, 10);
+    wait_host_idle();
+    wait_sent(q, 10, 20000);
+    settle_links();
+    sns = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    block_ack(1, 12, 0, 0, bits_for(0, sns));
+    step(600);
+    settle_links();
+    if (model.queues[q].retry_count != 1)
+      model.error("R13: SN 9 was not retried after the release of SN 0 to 8");
+    ack_all(1, q);
+    wait_window(q, 10);
+    settle_links();
+
+    // R4 block-ack mid-MPDU during a retry burst, first short of the burst, then past it
+    q = 7 * 8 + 3;
+    wake(2, 7);
+    send_next(7, 3, 1500, 20);
+    wait_host_idle();
+    wait_sent(q, 20, 20000);
+    settle_links();
+    block_ack(2, 7, 3, 0, '0);
+    wait_retry_at(q, 5);
+    step(20);
+    sns = '{0, 1, 2, 3};
+    block_ack(2, 7, 3, 0, bits_for(0, sns));
+    wait_retry_at(q, 10);
+    step(20);
+    ack_all(2, q);
+    settle_links();
+    wait_window(q, 20);
+    $display("[%0d] retry: block-ack mid-MPDU, retry burst stopped after SN %0d", cycle, model.queues[q].burst_previous);
+
+    // R4 release mid-MPDU during a retry burst, the retry then goes on from link 0
+    q = 5 * 8 + 6;
+    wake(2, 5);
+    send_next(5, 6, 1500, 8);
+    wait_host_idle();
+    wait_sent(q, 8, 20000);
+    settle_links();
+    block_ack(2, 5, 6, 0, 64'h1);
+    wait_retry_at(q, 3);
+    step(20);
+    release_tid(2, 5, 6);
+    doze(2, 5);
+    settle_links();
+    $display("[%0d] retry: release mid-MPDU, retry burst stopped after SN %0d", cycle, model.queues[q].burst_previous);
+    wake(0, 5);
+    step(800);
+    settle_links();
+    if (model.queues[q].retry_count != 2)
+      model.error($sformatf("R4: retry count %0d after the retry on link 0, expected 2", model.queues[q].retry_count));
+    ack_all(0, q);
+    wait_window(q, 8);
+    settle_links();
+
+    // Burst limit of two MPDUs
+    set_config(7, 2);
+    reg_read(ADDR_CONFIG, value);
+    set_all_mac(MAC_ALL);
+    q = 13 * 8 + 6;
+    wake(2, 13);
+    send_next(13, 6, 80, 7);
+    wait_drained("burst limit");
+    set_config(7, 64);
+    wait_drained("retry");
+    check_free("retry");
+  endtask
+
+  // Block-ack merge: stale and duplicate block-acks, other links, SN wrap, owner release on full acknowledgment
+  task automatic test_blockack();
+    int sns[$];
+    int q;
+    logic [63:0] value;
+    wait_open();
+    set_all_mac(MAC_MANUAL);
+
+    // R5 stale block-ack: window start 111 with SN 164 to 174 in flight
+    q = 10 * 8 + 0;
+    reg_write(ADDR_WINDOW_START + 8 * q, 64'd100);
+    gen_expected_sn[q] = 100;
+    wake(2, 10);
+    send_next(10, 0, 40, 11);
+    wait_host_idle();
+    wait_sent(q, 111);
+    settle_links();
+    ack_all(2, q);
+    wait_window(q, 111);
+    send_next(10, 0, 40, 53);
+    wait_host_idle();
+    wait_sent(q, 164);
+    settle_links();
+    ack_all(2, q);
+    wait_window(q, 164);
+    send_next(10, 0, 40, 11);
+    wait_host_idle();
+    wait_sent(q, 175);
+    settle_links();
+    block_ack(2, 10, 0, 100, '1);
+    settle_links();
+    step(50);
+    if (model.queues[q].window_start != 164)
+      model.error("R5: stale block-ack moved the window");
+    expect_counter(ADDR_COUNT_BA_OUTSIDE, 1, "R5 stale block-ack");
+
+    // R5 the same block-ack twice, and one from a link that does not own the TID
+    sns = '{164, 165, 166};
+    block_ack(2, 10, 0, 164, bits_for(164, sns));
+    block_ack(2, 10, 0, 164, bits_for(164, sns));
+    block_ack(1, 10, 0, 164, '1);
+    release_tid(0, 10, 0);
+    settle_links();
+    wait_window(q, 167);
+    expect_counter(ADDR_COUNT_BA_IGNORED, 2, "R5 block-ack and release from other links");
+    step(200);
+    settle_links();
+    ack_all(2, q);
+    wait_window(q, 175);
+    settle_links();
+
+    // R5 block-acks across the SN wrap, and a table write refused while MPDUs are held
+    q = 11 * 8 + 3;
+    reg_write(ADDR_WINDOW_START + 8 * q, 64'd4090);
+    gen_expected_sn[q] = 4090;
+    wake(0, 11);
+    send_next(11, 3, 200, 12);
+    wait_host_idle();
+    reg_write(ADDR_WINDOW_START + 8 * q, 64'd7, 2);
+    wait_sent(q, 6);
+    settle_links();
+    sns = '{4090, 4091, 4092, 4093, 4094, 0, 1, 2, 3, 4, 5};
+    block_ack(0, 11, 3, 4090, bits_for(4090, sns));
+    wait_window(q, 4095);
+    settle_links();
+    step(100);
+    settle_links();
+    block_ack(0, 11, 3, 4000, '1);
+    settle_links();
+    if (model.queues[q].window_start != 4095)
+      model.error("R5: block-ack from SN 4000 moved the window past 4095");
+    sns = '{4095};
+    block_ack(0, 11, 3, 4095, bits_for(4095, sns));
+    wait_window(q, 6);
+    settle_links();
+    step(100);
+    reg_read(ADDR_WINDOW_START + 8 * q, value);
+
+    // R15 full acknowledgment frees the TID for another link
+    q = 5 * 8 + 0;
+    wake(0, 5);
+    send_next(5, 0, 200, 10);
+    wait_host_idle();
+    wait_sent(q, 10);
+    settle_links();
+    ack_all(0, q);
+    settle_links();
+    doze(0, 5);
+    wake(1, 5);
+    step(20);
+    send_next(5, 0, 200, 1);
+    wait_host_idle();
+    wait_sent(q, 11);
+    if (model.queues[q].owner != 1)
+      model.error("R15: SN 10 not served by link 1 after the full acknowledgment on link 0");
+    settle_links();
+    ack_all(1, q);
+    settle_links();
+
+    // MPDUs of a running new burst are not yet in flight, so a block-ack for them is ignored
+    q = 8 * 8 + 0;
+    wake(1, 8);
+    send_next(8, 0, 1500, 14);
+    wait_sent(q, 3);
+    step(10);
+    sns = '{0, 1};
+    block_ack(1, 8, 0, 0, bits_for(0, sns));
+    wait_sent(q, 14, 20000);
+    settle_links();
+    if (model.queues[q].window_start != 0)
+      model.error("a block-ack during the running burst moved the window");
+    ack_all(1, q);
+    settle_links();
+
+    set_all_mac(MAC_ALL);
+    wait_drained("blockack");
+    reg_read(ADDR_COUNT_BA_OUTSIDE, value);
+    check_free("blockack");
+  endtask
+
+  // Reset in mid-traffic, with an access in the first cycle after the ports open (R7)
+  task automatic first_cycle_access(int round);
+    // queue a register read and three wakes while the ports are still closed
+    push(register_packet(0, ADDR_STATUS, '0, take_tag()));
+    for (int l = 0; l < LINKS; l++)
+      wake(l, l + 3 * round);
+    host_accept_after_reset = -1;
+    for (int l = 0; l < LINKS; l++)
+      ev_accept_after_reset[l] = -1;
+    wait_open();
+    step(2);
+    if (host_accept_after_reset != ports_open_cycle)
+      model.error($sformatf("register read accepted at %0d, ports opened at %0d", host_accept_after_reset, ports_open_cycle));
+    for (int l = 0; l < LINKS; l++)
+      if (ev_accept_after_reset[l] != ports_open_cycle)
+        model.error($sformatf("link %0d wake accepted at %0d, ports opened at %0d", l, ev_accept_after_reset[l], ports_open_cycle));
+  endtask
+
+  task automatic test_reset();
+    wait_open();
+    set_all_mac(MAC_ALL);
+    for (int s = 0; s < 6; s++) begin
+      wake(s % 3, s);
+      gen_queues.push_back(s * 8 + s % 4);
+      gen_queues.push_back(s * 8 + 7);
+    end
+    gen_enable = 1;
+    for (int l = 0; l < LINKS; l++)
+      tx_ready_pct[l] = 80;
+    step(3000);
+
+    // Reset while MPDUs stream in and out
+    gen_enable = 0;
+    $display("[%0d] reset in mid-traffic, %0d cells held", cycle, model.held);
+    do_reset(0, 15);
+    first_cycle_access(0);
+    gen_sync();
+    gen_enable = 1;
+    step(3000);
+
+    // Reset again with the TX ports stalled mid-MPDU
+    for (int l = 0; l < LINKS; l++)
+      tx_hold[l] = 1;
+    step(200);
+    gen_enable = 0;
+    $display("[%0d] reset with stalled TX ports, %0d cells held", cycle, model.held);
+    do_reset(0, 3);
+    for (int l = 0; l < LINKS; l++)
+      tx_hold[l] = 0;
+    first_cycle_access(1);
+    for (int s = 0; s < 3; s++)
+      wake(s, s);
+    gen_sync();
+    gen_enable = 1;
+    step(3000);
+    gen_enable = 0;
+    for (int l = 0; l < LINKS; l++)
+      tx_ready_pct[l] = 100;
+    wait_drained("reset");
+    check_free("reset");
+  endtask
+
+  // Admission, discards and the register path (R6, R12, R14)
+  task automatic fill_station(int station, int cells);
+    int tid = 0;
+    while (cells >= 12) begin
+      send_next(station, tid, 1500, 1);
+      tid = (tid + 1) % 4;
+      cells -= 12;
+    end
+    if (cells > 0)
+      send_next(station, 4, (4 * cells - 1) * 32, 1);
+    wait_host_idle();
+  endtask
+
+  task automatic test_admission();
+    logic [63:0] value;
+    int q;
+    longint start;
+    wait_open();
+    set_all_mac(MAC_ALL);
+
+    // R6: a station that no awake link may serve fills the store
+    set_map(1, 14, 8'h00);
+    wake(1, 14);
+    fill_station(14, CELLS);
+    step(20);
+    reg_read(ADDR_STATUS, value);
+    if (value[24:16] != 0)
+      model.error($sformatf("R6: %0d free cells after the fill", value[24:16]));
+    start = host_beats_total;
+    host_header_cycle = -1;
+    send_mpdu(14, 5, 0, 1500);
+    wait_host_idle();
+    if (host_last_cycle - host_header_cycle > 49)
+      model.error($sformatf("R6: discarded MPDU of 48 beats took %0d cycles", host_last_cycle - host_header_cycle + 1));
+    start = cycle;
+    set_map(1, 14, 8'hff);
+    if (cycle - start > 60)
+      model.error($sformatf("R6: map write took %0d cycles", cycle - start));
+    wait_drained("R6 fill");
+    check_free("R6 fill");
+    send_next(14, 5, 1500, 1);
+    wait_drained("R6 resend");
+
+    // R12 a discard leaves no gap in the SNs of a TID
+    set_map(1, 14, 8'h00);
+    q = 15 * 8 + 0;
+    reg_write(ADDR_WINDOW_START + 8 * q, 64'd11);
+    gen_expected_sn[q] = 11;
+    fill_station(14, CELLS - 5);
+    step(20);
+    send_mpdu(15, 0, 11, 1500);
+    send_mpdu(15, 0, 12, 200);
+    send_mpdu(15, 0, 11, 1500);
+    wait_host_idle();
+    set_map(1, 14, 8'hff);
+    wait_drained("R12 store");
+    step(2 * CELLS);
+    mac_mode[2] = MAC_MANUAL;
+    wake(2, 15);
+    send_mpdu(15, 0, 11, 1500);
+    send_mpdu(15, 0, 12, 200);
+    gen_expected_sn[q] = 13;
+    wait_host_idle();
+    wait_sent(q, 13);
+    settle_links();
+    block_ack(2, 15, 0, 11, 64'h1);
+    wait_window(q, 12);
+    settle_links();
+    ack_all(2, q);
+    wait_window(q, 13);
+    settle_links();
+    mac_mode[2] = MAC_ALL;
+    check_free("R12");
+
+    // R14 the host pauses in the middle of an MPDU for an awake, idle link
+    begin
+      host_packet p = mpdu_packet(16, 0, 0, 1504, take_tag());
+      longint link0_before;
+      p.gaps[8] = 100;
+      wake(0, 16);
+      step(20);
+      push(p);
+      gen_expected_sn[16 * 8] = 1;
+      step(60);
+      link0_before = link_beats_per_link[0];
+      step(40);
+      if (link_beats_per_link[0] != link0_before)
+        model.error("R14: link 0 sent while the host was still writing the MPDU");
+      wait_drained("R14");
+    end
+
+    // Station cell limit
+    reg_write(ADDR_STATION_LIMIT + 8 * 17, 64'd20);
+    reg_read(ADDR_STATION_LIMIT + 8 * 17, value);
+    send_mpdu(17, 0, 0, 1500);
+    send_mpdu(17, 0, 1, 1500);
+    wait_host_idle();
+    wake(0, 17);
+    gen_expected_sn[17 * 8] = 1;
+    wait_drained("station limit");
+    step(2 * CELLS);
+    send_next(17, 0, 1500, 1);
+    wait_drained("station limit resend");
+    reg_write(ADDR_STATION_LIMIT + 8 * 17, 64'd384);
+
+    // Bad length and framing leave the expected SN where it was
+    begin
+      host_packet p;
+      wake(2, 18);
+      p = mpdu_packet(18, 0, 0, 200, take_tag());
+      p.beats[0][43:32] = 12'd0;
+      p.beats = p.beats[0:0];
+      p.last = '{1'b1};
+      push(p);
+      p = mpdu_packet(18, 0, 0, 200, take_tag());
+      p.beats = p.beats[0:3];
+      p.last = '{0, 0, 0, 1};
+      push(p);
+      p = mpdu_packet(18, 0, 0, 200, take_tag());
+      p.beats[0][43:32] = 12'd64;
+      p.last = '{0, 0, 0, 0, 0, 0, 0, 1};
+      push(p);
+      send_next(18, 0, 200, 1);
+      wait_drained("framing");
+    end
+
+    // Unknown and malformed packets
+    begin
+      host_packet p = mpdu_packet(18, 1, 0, 64, take_tag());
+      p.beats[0][3:0] = 4'd7;
+      push(p);
+      p = register_packet(0, ADDR_ID, '0, take_tag());
+      p.beats[0][3:0] = 4'd0;
+      push(p);
+      p = register_packet(0, ADDR_ID, '0, take_tag());
+      p.beats.push_back('0);
+      p.last = '{0, 1};
+      push(p);
+      wait_host_idle();
+    end
+
+    // Register map
+    reg_read(ADDR_ID, value);
+    reg_write(ADDR_ID, 64'd5, 1);
+    reg_write(ADDR_STATUS, 64'd5, 1);
+    reg_read(ADDR_STATUS, value);
+    reg_read('h0048, value, 1);
+    reg_write('h0048, 64'd1, 1);
+    reg_read('h2000, value, 1);
+    reg_read('h0404, value, 1);
+    set_config(5, 3);
+    reg_read(ADDR_CONFIG, value);
+    set_config(7, 64);
+    reg_read(ADDR_CONFIG, value);
+    set_map(2, 3, 8'h5a);
+    reg_read(ADDR_STATION_MAP + 'h200 + 8 * 3, value);
+    set_map(2, 3, 8'hff);
+    reg_read(ADDR_STATION_LIMIT + 8 * 5, value);
+    reg_read(ADDR_COUNT_DISCARDS, value);
+    send_event(2, event_word(9, 0, 0, 0, '0));
+    step(60);
+    expect_counter(ADDR_COUNT_EVENTS, 1, "unknown event");
+
+    // Window state read while MPDUs are in flight, then after the acknowledgment
+    mac_mode[0] = MAC_MANUAL;
+    q = 19 * 8 + 2;
+    wake(0, 19);
+    send_next(19, 2, 300, 3);
+    wait_host_idle();
+    wait_sent(q, 3);
+    settle_links();
+    step(100);
+    reg_read(ADDR_WINDOW_START + 8 * q, value);
+    if (value[13:12] != 2'd1 || value[26:20] != 7'd3)
+      model.error($sformatf("WINDOW_START read %016h with three MPDUs in flight on link 0", value));
+    reg_write(ADDR_WINDOW_START + 8 * q, 64'd50, 2);
+    ack_all(0, q);
+    wait_window(q, 3);
+    settle_links();
+    step(100);
+    reg_read(ADDR_WINDOW_START + 8 * q, value);
+    mac_mode[0] = MAC_ALL;
+    wait_drained("admission");
+    reg_read(ADDR_COUNT_DISCARDS, value);
+    check_free("admission");
+  endtask
+
+  // Counterexamples of the protocol models, each at the ports
+  task automatic test_protocol();
+    int sns[$];
+    int q;
+    logic [63:0] value;
+    wait_open();
+    set_all_mac(MAC_MANUAL);
+
+    // Sequence gap after a discard: one free cell, then SN 0 of two cells and SN 1 of one
+    set_map(1, 14, 8'h00);
+    wake(1, 14);
+    fill_station(14, CELLS - 1);
+    step(20);
+    q = 15 * 8 + 1;
+    send_mpdu(15, 1, 0, 200);
+    send_mpdu(15, 1, 1, 60);
+    wait_host_idle();
+    mac_mode[1] = MAC_ALL;
+    set_map(1, 14, 8'hff);
+    wait_drained("sequence gap store");
+    step(2 * CELLS);
+    wake(2, 15);
+    send_mpdu(15, 1, 0, 200);
+    send_mpdu(15, 1, 1, 60);
+    gen_expected_sn[q] = 2;
+    wait_host_idle();
+    wait_sent(q, 2);
+    settle_links();
+    ack_all(2, q);
+    wait_window(q, 2);
+    settle_links();
+    mac_mode[1] = MAC_MANUAL;
+
+    // Retry from a stale in-flight head: SN 0 of one cell and SN 1 of two, only SN 0 acknowledged
+    q = 16 * 8 + 0;
+    wake(0, 16);
+    send_next(16, 0, 60, 1);
+    send_next(16, 0, 200, 1);
+    wait_host_idle();
+    wait_sent(q, 2);
+    settle_links();
+    block_ack(0, 16, 0, 0, 64'h1);
+    step(200);
+    settle_links();
+    if (model.queues[q].retry_count != 1)
+      model.error("stale in-flight head: SN 1 was not retried at once");
+    check_free("stale in-flight head", CELLS - 2);
+    ack_all(0, q);
+    wait_window(q, 2);
+    settle_links();
+
+    // MPDU started before it is written: the host pauses inside a two-cell MPDU
+    begin
+      host_packet p = mpdu_packet(17, 0, 0, 200, take_tag());
+      longint link0_before;
+      p.gaps[5] = 100;
+      wake(0, 17);
+      step(20);
+      push(p);
+      gen_expected_sn[17 * 8] = 1;
+      step(30);
+      link0_before = link_beats_per_link[0];
+      step(70);
+      if (link_beats_per_link[0] != link0_before)
+        model.error("link 0 sent while the host was still writing a two-cell MPDU");
+      wait_sent(17 * 8, 1);
+      settle_links();
+      ack_all(0, 17 * 8);
+      settle_links();
+    end
+
+    // Owner kept after full acknowledgment, with a doze right after the claim
+    q = 18 * 8 + 0;
+    send_next(18, 0, 1500, 3);
+    wait_host_idle();
+    step(60);
+    wake(0, 18);
+    doze(0, 18);
+    settle_links();
+    ack_all(0, q);
+    settle_links();
+    send_next(18, 0, 300, 1);
+    wake(1, 18);
+    wait_sent(q, 4, 10000);
+    if (model.queues[q].owner != 1)
+      model.error("owner after full acknowledgment: link 1 did not serve the TID");
+    settle_links();
+    ack_all(1, q);
+    wait_window(q, 4);
+    settle_links();
+
+    // Block-ack between the retry choice and its claim, and a choice during the loop's write
+    q = 19 * 8 + 3;
+    wake(0, 19);
+    for (int offset = 0; offset < 12; offset++) begin
+      int first;
+      send_next(19, 3, 100 + 37 * offset, 3);
+      wait_host_idle();
+      wait_sent(q, gen_expected_sn[q]);
+      settle_links();
+      first = model.queues[q].window_start;
+      sns = '{sn_add(first, 1)};
+      block_ack(0, 19, 3, first, bits_for(first, sns));
+      step(offset);
+      if (offset % 2 == 0)
+        ack_all(0, q);
+      else
+        block_ack(0, 19, 3, first, 64'h1);
+      settle_links();
+      step(100);
+      settle_links();
+      ack_all(0, q);
+      wait_window(q, gen_expected_sn[q]);
+      settle_links();
+    end
+    check_free("block-ack against a retry choice");
+
+    // Owner kept after a drop: the new MPDU goes out on link 1
+    set_config(1, 64);
+    q = 20 * 8 + 2;
+    wake(0, 20);
+    send_next(20, 2, 300, 2);
+    wait_host_idle();
+    wait_sent(q, 2);
+    settle_links();
+    block_ack(0, 20, 2, 0, '0);
+    step(150);
+    settle_links();
+    block_ack(0, 20, 2, 0, '0);
+    wait_window(q, 2);
+    settle_links();
+    doze(0, 20);
+    wake(1, 20);
+    send_next(20, 2, 300, 1);
+    wait_sent(q, 3);
+    if (model.queues[q].owner != 1)
+      model.error("owner after a drop: link 1 did not serve the TID");
+    settle_links();
+    ack_all(1, q);
+    wait_window(q, 3);
+    settle_links();
+    set_config(7, 64);
+
+    // Dequeue at the tail in an enqueue's slot, over every slot phase
+    mac_mode[1] = MAC_ALL;
+    wake(1, 21);
+    for (int gap = 0; gap < 16; gap++) begin
+      send_next(21, 0, 40, 1, 40);
+      send_next(21, 0, 200, 1, gap);
+    end
+    wait_drained("dequeue at the tail");
+    mac_mode[1] = MAC_MANUAL;
+
+    // Last free cell and a release in one slot
+    set_map(1, 14, 8'h00);
+    fill_station(14, CELLS - 1);
+    step(20);
+    q = 22 * 8 + 0;
+    wake(2, 22);
+    send_next(22, 0, 40, 1);
+    wait_sent(q, 1);
+    settle_links();
+    for (int delay = 0; delay < 24; delay++) begin
+      host_packet p = mpdu_packet(22, 0, gen_expected_sn[q], 40, take_tag());
+      ack_all(2, q);
+      p.gap_before = delay;
+      push(p);
+      gen_expected_sn[q] = sn_add(gen_expected_sn[q], 1);
+      wait_host_idle();
+      wait_sent(q, gen_expected_sn[q]);
+      settle_links();
+      step(2 * 12 + 20);
+      reg_read(ADDR_STATUS, value);
+    end
+    ack_all(2, q);
+    wait_window(q, gen_expected_sn[q]);
+    mac_mode[1] = MAC_ALL;
+    set_map(1, 14, 8'hff);
+    wait_drained("last free cell");
+    step(2 * CELLS);
+
+    // Fill all 384 cells with a check of the free count at each step
+    set_map(1, 14, 8'h00);
+    for (int i = 0; i < 32; i++) begin
+      send_next(14, i % 4, 1500, 1);
+      wait_host_idle();
+      reg_read(ADDR_STATUS, value);
+      if (value[24:16] != CELLS - 12 * (i + 1))
+        model.error($sformatf("fill: %0d free cells after %0d MPDUs", value[24:16], i + 1));
+    end
+    set_map(1, 14, 8'hff);
+    wait_drained("fill");
+    mac_mode[1] = MAC_MANUAL;
+
+    // Release before a dequeue: a block-ack right after an MPDU's last beat, the other links busy
+    mac_mode[1] = MAC_ALL;
+    mac_mode[2] = MAC_ALL;
+    wake(1, 24);
+    wake(2, 25);
+    send_next(24, 0, 1500, 6);
+    send_next(25, 0, 1500, 6);
+    q = 23 * 8 + 0;
+    wake(0, 23);
+    send_next(23, 0, 1500, 12);
+    wait_sent(q, 5, 20000);
+    sns = '{3};
+    block_ack(0, 23, 0, 3, bits_for(3, sns));
+    wait_sent(q, 12, 20000);
+    settle_links();
+    if (model.queues[q].window_start != 0)
+      model.error("release before a dequeue: a block-ack for the running burst moved the window");
+    ack_all(0, q);
+    wait_window(q, 12);
+    set_all_mac(MAC_ALL);
+    wait_drained("protocol");
+    check_free("protocol");
+  endtask
+
+  // Same-queue enqueue, dequeue and release in one linker slot (R2)
+  task automatic test_samequeue();
+    wait_open();
+    set_all_mac(MAC_ALL);
+    wake(0, 20);
+    wake(1, 21);
+
+    // One-cell MPDUs on one TID, gaps around the acknowledgment turnaround
+    for (int i = 0; i < 360; i++)
+      send_next(20, 0, 1 + $urandom % 96, 1, $urandom % 70);
+    wait_host_idle(200000);
+    $display("[%0d] samequeue: one-cell MPDUs done", cycle);
+
+    // Two TIDs in one pointer row, and one TID on another link
+    for (int i = 0; i < 300; i++) begin
+      int tid = $urandom % 2;
+      send_next(i % 3 == 2 ? 21 : 20, tid, 1 + $urandom % 96, 1, $urandom % 40);
+    end
+    wait_host_idle(200000);
+
+    // Multi-cell MPDUs
+    for (int i = 0; i < 100; i++)
+      send_next(20, 1, 1 + $urandom % 700, 1, $urandom % 60);
+    wait_drained("samequeue", 100000);
+    check_free("samequeue");
+  endtask
+
+  // Random traffic with holes, stale block-acks, stalls and link switches
+  task automatic move_station(int station, int from, int to);
+    doze(from, station);
+    wait_events_sent();
+    step(QUIET + LAG + 10);
+    while (station_busy(station))
+      step(1);
+    for (int t = 0; t < 8; t++)
+      if (model.queues[station * 8 + t].owner == from)
+        release_tid(from, station, t);
+    wake(to, station);
+  endtask
+
+  function automatic bit station_busy(int station);
+    for (int t = 0; t < 8; t++) begin
+      queue_state qs = model.queues[station * 8 + t];
+      if (model.tx_busy(station * 8 + t) || cycle - qs.burst_last <= QUIET + 4)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic test_random();
+    int home[4];
+    wait_open();
+    set_config(2, 16);
+    for (int l = 0; l < LINKS; l++) begin
+      mac_mode[l] = MAC_HOLES;
+      mac_hole_pct[l] = 20;
+      mac_stale_pct[l] = 10;
+      tx_ready_pct[l] = 75;
+    end
+    cpl_ready_pct = 85;
+    for (int i = 0; i < 4; i++) begin
+      home[i] = i % 3;
+      wake(home[i], 21 + i);
+      for (int t = 0; t < 3; t++)
+        gen_queues.push_back((21 + i) * 8 + t);
+    end
+    gen_reg_pct = 2;
+    gen_gap_pct = 20;
+    gen_margin = 16;
+    gen_enable = 1;
+    for (int round = 0; round < 8; round++) begin
+      int i = $urandom % 4;
+      int to = (home[i] + 1 + $urandom % 2) % 3;
+
+      // one link acknowledges nothing for a while, so its TIDs run into the retry limit
+      mac_mode[1] = (round == 3 || round == 4) ? MAC_NONE : MAC_HOLES;
+      step(1200);
+      $display("[%0d] random: station %0d moves from link %0d to link %0d", cycle, 21 + i, home[i], to);
+      move_station(21 + i, home[i], to);
+      home[i] = to;
+    end
+    gen_enable = 0;
+    wait_host_idle();
+    for (int l = 0; l < LINKS; l++) begin
+      mac_mode[l] = MAC_ALL;
+      mac_stale_pct[l] = 0;
+      tx_ready_pct[l] = 100;
+    end
+    cpl_ready_pct = 100;
+    for (int q = 0; q < QUEUES; q++)
+      if (model.queues[q].held_mpdus() != 0)
+        mac_dirty[q] = 1;
+    wait_drained("random", 60000);
+    check_free("random");
+    $display("[%0d] random: %0d block-acks sent, %0d drops", cycle, ba_sent, model.drop_completions);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "wake": test_wake();
+      "mbist": test_mbist();
+      "emlsr": test_emlsr();
+      "retry": test_retry();
+      "blockack": test_blockack();
+      "protocol": test_protocol();
+      "reset": test_reset();
+      "admission": test_admission();
+      "samequeue": test_samequeue();
+      "random": test_random();
+      default: model.error($sformatf("no run named %s", test_name));
+    endcase
+  endtask
