@@ -82,13 +82,14 @@ module bmu_window (
   localparam int SRC_OP  = 6;
   localparam int SRC_TAB = 9;
 
-  // Shadow row written in the write cycle; the MPDUs in flight follow one cycle later
+  // Shadow fields written in the write cycle; retry, flags and MPDUs in flight follow one cycle later
   typedef struct packed {
-    logic        exhausted;
-    logic [3:0]  retry;
     logic [1:0]  owner;
     logic [11:0] wstart;
   } shadow_t;
+
+  // Write-cycle shadows in groups of 32 rows
+  localparam int GROUPS = 8;
 
   // State word: {spare, next SN to send mod 128, retry, owner, wstart}
   typedef struct packed {
@@ -184,18 +185,38 @@ module bmu_window (
     return mask;
   endfunction
 
+  // One-hot queue from two 16-way predecodes
+  function automatic logic [255:0] queue_hot(input logic [7:0] queue_id);
+    logic [15:0]  high;
+    logic [15:0]  low;
+    logic [255:0] hot;
+    for (int i = 0; i < 16; i++) begin
+      high[i] = (queue_id[7:4] == 4'(i));
+      low[i] = (queue_id[3:0] == 4'(i));
+    end
+    for (int i = 0; i < 256; i++)
+      hot[i] = high[i / 16] & low[i % 16];
+    return hot;
+  endfunction
+
   logic              init_busy;
   logic [7:0]        init_row;
+  logic [GROUPS-1:0] init_group;
 
   shadow_t           shadow [256];
   logic [6:0]        inflight_row [256];
-  logic [255:0]      busy_flag;
-  logic [255:0]      ready_flag;
+  logic [3:0]        retry_row [256];
+  logic [255:0]      exhausted_row;
+  logic [255:0]      ready_row;
+  logic [255:0]      claimed;
   logic [255:0]      blocked;
   logic              early_valid;
   bmu_pkg::queue_t   early_queue;
-  logic              late_valid;
-  bmu_pkg::queue_t   late_queue;
+  logic [255:0]      early_hot;
+  logic [7:0]        row_addr;
+  logic [255:0]      row_hot;
+  logic [7:0]        late_addr;
+  logic [255:0]      late_hot;
   logic [255:0]      release_waiting;
 
   logic [2:0]        claim_valid;
@@ -278,6 +299,7 @@ module bmu_window (
   logic              w_end_empty;
 
   logic              d_valid;
+  logic              d_write;
   logic [2:0]        d_kind;
   logic [1:0]        d_link;
   bmu_pkg::queue_t   d_queue;
@@ -289,6 +311,8 @@ module bmu_window (
   logic [6:0]        d_limit;
   logic [6:0]        d_dropped;
   logic [11:0]       d_drop_sn;
+  logic [3:0]        d_retry;
+  logic              d_ready;
 
   // Read-cycle terms
   logic              r_owner_ok;
@@ -334,13 +358,14 @@ module bmu_window (
   logic              bitmap_write;
   state_t            state_new;
   logic [63:0]       bitmap_new;
-  shadow_t           row_new;
   logic              ready_write;
   logic              ready_new;
+  logic              ready_kept;
   logic              inflight_write;
 
   // Cycle after the write
   logic [6:0]        d_inflight;
+  logic              d_exhausted;
   logic [6:0]        advanced;
   logic [6:0]        freed;
   logic              release_push;
@@ -395,6 +420,17 @@ module bmu_window (
 
   assign init_busy = ~init_done;
 
+  // Each group of shadow rows has its own clear flag, so that the write data reaches the 256 rows
+  // through one driver per group. A group's flag falls once the sweep has passed its rows.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      init_group <= '1;
+    else
+      for (int g = 0; g < GROUPS; g++)
+        if (init_row == 8'(g * 32 + 31))
+          init_group[g] <= 1'b0;
+  end
+
   // Claim registers and burst records
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -427,51 +463,41 @@ module bmu_window (
 
   assign choose_ready = ~claim_valid & ~burst_active;
 
-  // Claim-pending flags
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      busy_flag <= '0;
-    else
-      for (int q = 0; q < 256; q++) begin
-        if ((choose_valid[0] && choose_queue[0] == 8'(q)) ||
-            (choose_valid[1] && choose_queue[1] == 8'(q)) ||
-            (choose_valid[2] && choose_queue[2] == 8'(q)))
-          busy_flag[q] <= 1'b1;
-        else if (w_fire && (w_kind == OP_END || w_kind == OP_DROP) && w_queue == 8'(q))
-          busy_flag[q] <= 1'b0;
-      end
+  // Claim pending: a queue is held from its choice until the drop or the burst end is written, which is
+  // exactly while its link's claim register or burst record holds it
+  always_comb begin
+    claimed = '0;
+    for (int link = 0; link < 3; link++)
+      claimed = claimed | ({256{claim_valid[link] | burst_active[link]}} & queue_hot(claim_queue[link]));
   end
 
   // Block the steering on a queue that the loop is working on, from lookup to the cycle after the
-  // write, because the MPDUs in flight reach their shadow one cycle after the other fields
+  // write, because the MPDUs in flight, retry count and flags reach their shadows one cycle after the
+  // other fields. The shadow write decoders serve the write and the cycle after it.
   assign early_valid = l_valid | r_valid;
   assign early_queue = l_valid ? l_queue : r_queue;
-  assign late_valid = w_valid | d_valid;
-  assign late_queue = w_valid ? w_queue : d_queue;
+  assign early_hot = queue_hot(early_queue);
+  assign row_addr = init_busy ? init_row : w_queue;
+  assign row_hot = queue_hot(row_addr);
+  assign late_addr = init_busy ? init_row : d_queue;
+  assign late_hot = queue_hot(late_addr);
 
-  always_comb begin
-    for (int q = 0; q < 256; q++) begin
-      blocked[q] = (early_valid && early_queue == 8'(q)) || (late_valid && late_queue == 8'(q));
-      release_waiting[q] = rel_valid && rel_queue == 8'(q);
-    end
-  end
+  assign blocked = ({256{early_valid}} & early_hot) | ({256{w_valid}} & row_hot) | ({256{d_write}} & late_hot);
+  assign release_waiting = {256{rel_valid}} & queue_hot(rel_queue);
 
   always_comb begin
     for (int q = 0; q < 256; q++) begin
       owner[q] = shadow[q].owner;
-      retry_count[q] = shadow[q].retry;
-      retry_exhausted[q] = shadow[q].exhausted;
+      retry_count[q] = retry_row[q];
       window_full[q] = inflight_row[q][6];
     end
   end
 
-  assign tid_busy = busy_flag | blocked;
+  assign retry_exhausted = exhausted_row;
+  assign tid_busy = claimed | blocked;
 
   // Offer no retry while a release for the queue still waits here
-  always_comb begin
-    for (int q = 0; q < 256; q++)
-      retry_ready[q] = ready_flag[q] & ~release_waiting[q];
-  end
+  assign retry_ready = ready_row & ~release_waiting;
 
   // Arbitrate: one operation every other cycle
   always_comb begin
@@ -806,21 +832,25 @@ module bmu_window (
     endcase
   end
 
-  assign row_new.wstart = state_new.wstart;
-  assign row_new.owner = state_new.owner;
-  assign row_new.retry = state_new.retry;
-  assign row_new.exhausted = (state_new.retry >= retry_limit);
+  // Keep the retry flag of a write that does not set it
+  assign ready_kept = ready_write ? ready_new : ready_row[w_queue];
 
-  // Cycle after the write: MPDUs in flight, releases and completions from registered window starts
+  // Cycle after the write: MPDUs in flight, retry shadows, releases and completions from registered
+  // values. Every state write refreshes the MPDUs in flight, which are unchanged unless inflight_write.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       d_valid <= 1'b0;
-    else
+      d_write <= 1'b0;
+    end else begin
       d_valid <= w_fire & inflight_write;
+      d_write <= w_fire & state_write;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (w_fire && inflight_write) begin
+    if (w_fire && state_write) begin
+      d_retry <= state_new.retry;
+      d_ready <= ready_kept;
       d_kind <= w_kind;
       d_link <= w_link;
       d_queue <= w_queue;
@@ -836,6 +866,7 @@ module bmu_window (
   end
 
   assign d_inflight = d_next - d_wstart[6:0];
+  assign d_exhausted = (d_retry >= retry_limit);
   assign advanced = d_wstart[6:0] - d_old_start;
   assign freed = d_past_limit ? d_limit : advanced;
 
@@ -884,49 +915,62 @@ module bmu_window (
 
   assign bist_fail = state_fail | bitmap_fail;
 
-  // Shadow rows, written with the state memory
-  for (genvar q = 0; q < 256; q++) begin : g_row
-    logic    row_clk;
-    shadow_t row;
+  // Shadow rows by group: window start and owner written with the state memory, the MPDUs in flight,
+  // retry count and flags one cycle later
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    shadow_t    group_new;
+    logic [6:0] group_inflight;
+    logic [3:0] group_retry;
+    logic       group_exhausted;
+    logic       group_ready;
 
-    bmu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (init_busy ? (init_row == 8'(q)) : (w_fire && state_write && w_queue == 8'(q))),
-      .test_enable (test_scan_en),
-      .gated_clk   (row_clk)
-    );
+    assign group_new = init_group[g] ? '0 : shadow_t'{owner: state_new.owner, wstart: state_new.wstart};
+    assign group_inflight = init_group[g] ? '0 : d_inflight;
+    assign group_retry = init_group[g] ? '0 : d_retry;
+    assign group_exhausted = ~init_group[g] & d_exhausted;
+    assign group_ready = ~init_group[g] & d_ready;
 
-    always_ff @(posedge row_clk) begin
-      row <= init_busy ? '0 : row_new;
+    for (genvar i = 0; i < 32; i++) begin : g_row
+      localparam int Q = g * 32 + i;
+      logic       row_clk;
+      logic       late_clk;
+      shadow_t    row;
+      logic [6:0] count;
+      logic [3:0] retry;
+      logic       exhausted;
+      logic       ready;
+
+      bmu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (state_we && row_hot[Q]),
+        .test_enable (test_scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        row <= group_new;
+      end
+
+      bmu_clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      ((init_busy || d_write) && late_hot[Q]),
+        .test_enable (test_scan_en),
+        .gated_clk   (late_clk)
+      );
+
+      always_ff @(posedge late_clk) begin
+        count <= group_inflight;
+        retry <= group_retry;
+        exhausted <= group_exhausted;
+        ready <= group_ready;
+      end
+
+      assign shadow[Q] = row;
+      assign inflight_row[Q] = count;
+      assign retry_row[Q] = retry;
+      assign exhausted_row[Q] = exhausted;
+      assign ready_row[Q] = ready;
     end
-
-    assign shadow[q] = row;
-  end
-
-  for (genvar q = 0; q < 256; q++) begin : g_inflight
-    logic       inflight_clk;
-    logic [6:0] count;
-
-    bmu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (init_busy ? (init_row == 8'(q)) : (d_valid && d_queue == 8'(q))),
-      .test_enable (test_scan_en),
-      .gated_clk   (inflight_clk)
-    );
-
-    always_ff @(posedge inflight_clk) begin
-      count <= init_busy ? '0 : d_inflight;
-    end
-
-    assign inflight_row[q] = count;
-  end
-
-  // Retry flags
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      ready_flag <= '0;
-    else if (w_fire && ready_write)
-      ready_flag[w_queue] <= ready_new;
   end
 
   // Check every row read against its shadow
@@ -934,7 +978,7 @@ module bmu_window (
     if (rst_n && w_valid) begin
       assert (state_read.wstart == shadow[w_queue].wstart) else $error("window: wstart shadow differs for queue %0d", w_queue);
       assert (state_read.owner == shadow[w_queue].owner) else $error("window: owner shadow differs for queue %0d", w_queue);
-      assert (state_read.retry == shadow[w_queue].retry) else $error("window: retry shadow differs for queue %0d", w_queue);
+      assert (state_read.retry == retry_row[w_queue]) else $error("window: retry shadow differs for queue %0d", w_queue);
       assert (state_read.next == 7'(shadow[w_queue].wstart[6:0] + inflight_row[w_queue]))
         else $error("window: inflight shadow differs for queue %0d", w_queue);
       if (w_looked)
@@ -1165,21 +1209,21 @@ module bmu_window (
   bmu_pkg::queue_t   d_seen_queue;
 
   always_ff @(posedge clk) begin
-    d_seen_valid <= rst_n & d_valid;
+    d_seen_valid <= rst_n & d_write;
     d_seen_queue <= d_queue;
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int link = 0; link < 3; link++) begin
-        assert (!(choose_valid[link] && (!choose_ready[link] || busy_flag[choose_queue[link]])))
+        assert (!(choose_valid[link] && (!choose_ready[link] || claimed[choose_queue[link]])))
           else $error("window: claim on link %0d without room or on a busy queue", link);
-        assert (!(choose_valid[link] && ((d_valid && d_queue == choose_queue[link])
+        assert (!(choose_valid[link] && ((d_write && d_queue == choose_queue[link])
                                          || (d_seen_valid && d_seen_queue == choose_queue[link]))))
           else $error("window: choice on link %0d saw a stale in-flight count", link);
       end
       for (int q = 0; q < 256; q++)
-        assert (!(retry_ready[q] && !tid_busy[q] && inflight_row[q] == 7'd0))
+        assert (!(init_done && retry_ready[q] && !tid_busy[q] && inflight_row[q] == 7'd0))
           else $error("window: queue %0d offers a retry with nothing in flight", q);
       assert (!(release_push && rel_valid && !rel_ready)) else $error("window: release request overrun");
       assert (!(completion_push && cpl_full)) else $error("window: completion FIFO overrun");
