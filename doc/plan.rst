@@ -219,8 +219,11 @@ completion are formed one cycle after the write from registered values, and the 
 then. The claim-pending flag covers that extra cycle, so no choice reads a stale window-full flag. The
 steering reads only flags per TID (retry armed, new work, retry limit reached, window full, owner), so that a
 choice needs no window start or count. Until a context has its delivery, the loop takes its current MPDU to be
-the one at the window start, so that rule 2 holds in that gap too. The MPDUs still to free
-are a register per link, because they are non-zero only during that link's retry burst.
+the one at the window start, so that rule 2 holds in that gap too. The retry count, the
+retry-limit flag and the retry-armed flag follow in that same later cycle, while the window start and owner
+shadows change in the write cycle itself. The MPDUs still to free are a register per link, because they are
+non-zero only during that link's retry burst. The claim-pending flag is not stored: a queue is pending while
+a link's claim register or burst record holds it, or while a loop operation on it is in flight.
 
 ====================  ====================================================================================
 Operation             Write cycle

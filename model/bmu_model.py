@@ -125,6 +125,7 @@ class QueueState:
         self.items = {}
         self.owner = -1
         self.retry_count = 0
+        self.retry_alternative = -1  # the count had the claim come after a window move
         self.retry_armed = False
         self.retry_maybe = False
         self.retry_armed_cycle = 0
@@ -509,6 +510,7 @@ class BmuModel:
         qs.window_start = qs.expected_sn = qs.next_sn = qs.committed_sn = value
         qs.acked = set()
         qs.retry_count = 0
+        qs.retry_alternative = -1
         qs.retry_armed = False
         qs.retry_maybe = False
 
@@ -566,7 +568,7 @@ class BmuModel:
     def queue_quiet(self, qs):
         if qs.burst_open or self.now - qs.burst_last < 2 * LAG:
             return False
-        return not qs.window_expects and not qs.retry_armed and not qs.retry_maybe
+        return not qs.window_expects and not qs.retry_armed and not qs.retry_maybe and qs.retry_alternative < 0
 
     # Completions
     def completion(self, beats):
@@ -676,8 +678,8 @@ class BmuModel:
         self.stats["drops"] += 1
         if qs.burst_open and qs.burst_retry:
             self.end_burst(qs)
-        basis = dict(armed=qs.retry_armed or qs.retry_maybe, count=qs.retry_count, start=qs.window_start,
-                     acked=set(qs.acked))
+        basis = dict(armed=qs.retry_armed or qs.retry_maybe, count=qs.retry_count,
+                     alternative=qs.retry_alternative, start=qs.window_start, acked=set(qs.acked))
         # a block-ack still waiting for its completion may come after the drop and then changes nothing
         if start != qs.window_start and qs.window_expects:
             for prior in qs.priors:
@@ -708,7 +710,7 @@ class BmuModel:
         unacked = self.unacked_in(basis, qs.committed_sn)
         if not basis["armed"] and not later_burst:
             self.error("drop %016x for queue %d without retry work" % (beat0, qs.queue))
-        if basis["count"] != self.retry_limit:
+        if basis["count"] != self.retry_limit and basis["alternative"] != self.retry_limit:
             self.error("drop %016x for queue %d at retry count %d, limit %d"
                        % (beat0, qs.queue, basis["count"], self.retry_limit))
         if start != basis["start"]:
@@ -728,6 +730,7 @@ class BmuModel:
         self.report_batch()
         qs.window_start = qs.committed_sn
         qs.retry_count = 0
+        qs.retry_alternative = -1
         qs.retry_armed = qs.retry_maybe = False
         qs.acked = set()
         if not later_burst:
@@ -755,7 +758,7 @@ class BmuModel:
         qs.event_cycle = self.now
         qs.priors = [state for state in qs.priors if self.now - state["cycle"] <= LAG or qs.window_expects]
         qs.priors.append(dict(cycle=self.now, armed=qs.retry_armed or qs.retry_maybe, count=qs.retry_count,
-                              start=qs.window_start, acked=set(qs.acked)))
+                              alternative=qs.retry_alternative, start=qs.window_start, acked=set(qs.acked)))
 
     def first_unacked_in(self, qs, start, acked):
         sn = start
@@ -764,8 +767,12 @@ class BmuModel:
         return sn
 
     def retry_fits(self, qs, state, sn, retry):
-        return (sn_in(sn, state["start"], qs.committed_sn) and state["armed"] and retry == state["count"] + 1
+        return (sn_in(sn, state["start"], qs.committed_sn) and state["armed"] and self.count_fits(state, retry)
                 and sn == self.first_unacked_in(qs, state["start"], state["acked"]))
+
+    @staticmethod
+    def count_fits(state, retry):
+        return retry == state["count"] + 1 or (state["alternative"] >= 0 and retry == state["alternative"] + 1)
 
     def block_ack(self, link, q, ssn, bitmap):
         qs = self.queues[q]
@@ -797,6 +804,7 @@ class BmuModel:
         if moved:
             qs.window_expects.append((qs.window_start, moved, self.now))
             qs.retry_count = 0
+            qs.retry_alternative = -1
             self.stats["acked"] += moved
             self.release_range(qs, old_start, moved, running and qs.burst_retry)
             if running and qs.burst_retry and not sn_in(qs.burst_previous, qs.window_start, qs.committed_sn):
@@ -843,6 +851,8 @@ class BmuModel:
             self.error("%s: no such MPDU is held (window start %d, next SN %d, expected SN %d)"
                        % (where, qs.window_start, qs.next_sn, qs.expected_sn))
             return
+        # settle the TID's previous burst before this MPDU counts as on the port
+        self.settle(qs)
         self.tx_item[link] = item
         if not item.complete:
             self.error("%s: MPDU sent before the host finished writing it" % where)
@@ -922,7 +932,8 @@ class BmuModel:
         continuing = (qs.burst_retry and qs.burst_link == link and retry == qs.burst_retry_value
                       and 0 < sn_diff(item.sn, qs.burst_previous) < 64
                       and self.snapshot_allows(qs, qs.burst_previous, item.sn))
-        fresh = ((qs.retry_armed or qs.retry_maybe) and retry == qs.retry_count + 1
+        fresh = ((qs.retry_armed or qs.retry_maybe)
+                 and (retry == qs.retry_count + 1 or (qs.retry_alternative >= 0 and retry == qs.retry_alternative + 1))
                  and item.sn == self.first_unacked(qs, qs.window_start))
         self.stats["retried"] += 1
         if continuing and (qs.burst_open or not fresh):
@@ -940,7 +951,7 @@ class BmuModel:
         self.end_burst(qs)
         qs.stop_cycle = -1
         chosen = dict(cycle=self.now, armed=qs.retry_armed or qs.retry_maybe, count=qs.retry_count,
-                      start=qs.window_start, acked=set(qs.acked))
+                      alternative=qs.retry_alternative, start=qs.window_start, acked=set(qs.acked))
         if not self.retry_fits(qs, chosen, item.sn, retry):
             # the claim may have come before one of the latest block-acks or releases
             for prior in reversed(qs.priors):
@@ -955,9 +966,9 @@ class BmuModel:
         self.check_claim(link, qs, where)
         if not chosen["armed"]:
             self.error("%s: retry burst without retry work" % where)
-        if retry != chosen["count"] + 1:
+        if not self.count_fits(chosen, retry):
             self.error("%s: retry count %d, expected %d" % (where, retry, chosen["count"] + 1))
-        if chosen["count"] + 1 > self.retry_limit:
+        if retry > self.retry_limit:
             self.error("%s: retry past the limit %d, the MPDUs should have been dropped" % (where, self.retry_limit))
         first = self.first_unacked_in(qs, chosen["start"], chosen["acked"])
         if item.sn != first:
@@ -968,9 +979,13 @@ class BmuModel:
                          if (self.now - prior["cycle"] <= LAG or qs.window_expects) and prior is not chosen]
         if chosen["cycle"] != self.now:
             qs.snapshots.append(set(qs.acked))
-        # a window move after the claim has already returned the count to 0
+        # a window move between the choice and the claim leaves the count at 0 or at this burst's count,
+        # depending on the order in which the loop takes the two
         if chosen["start"] == qs.window_start:
             qs.retry_count = retry
+            qs.retry_alternative = -1
+        else:
+            qs.retry_alternative = retry
         qs.retry_armed = False
         # a block-ack or release taken after the claim may have armed the retry again
         qs.retry_maybe = self.now - qs.event_cycle <= LAG

@@ -197,6 +197,7 @@ package bmu_tb_pkg;
     longint cycle;
     bit armed;
     int count;
+    int alternative;
     int start;
     bit acked[int];
   endclass
@@ -212,6 +213,7 @@ package bmu_tb_pkg;
     mpdu_item items[int];
     int owner;            // -1 none, else link
     int retry_count;
+    int retry_alternative;    // the count had the claim come after a window move, else -1
     bit retry_armed;
     bit retry_maybe;      // armed or not, depending on when a burst ended
     longint retry_armed_cycle;
@@ -249,6 +251,7 @@ package bmu_tb_pkg;
       items.delete();
       owner = -1;
       retry_count = 0;
+      retry_alternative = -1;
       retry_armed = 0;
       retry_maybe = 0;
       retry_armed_cycle = 0;
@@ -813,6 +816,7 @@ package bmu_tb_pkg;
       qs.committed_sn = value;
       qs.acked.delete();
       qs.retry_count = 0;
+      qs.retry_alternative = -1;
       qs.retry_armed = 0;
       qs.retry_maybe = 0;
     endfunction
@@ -908,7 +912,7 @@ package bmu_tb_pkg;
         return 0;
       if (qs.window_expects.size() != 0)
         return 0;
-      if (qs.retry_armed || qs.retry_maybe)
+      if (qs.retry_armed || qs.retry_maybe || qs.retry_alternative >= 0)
         return 0;
       return 1;
     endfunction
@@ -1076,6 +1080,7 @@ package bmu_tb_pkg;
         end_burst(qs);
       basis.armed = qs.retry_armed || qs.retry_maybe;
       basis.count = qs.retry_count;
+      basis.alternative = qs.retry_alternative;
       basis.start = qs.window_start;
       basis.acked = qs.acked;
 
@@ -1111,7 +1116,7 @@ package bmu_tb_pkg;
       unacked = unacked_in(qs, basis, qs.committed_sn);
       if (!basis.armed && !later_burst)
         error($sformatf("drop %016h for queue %0d without retry work", beat0, qs.queue));
-      if (basis.count != retry_limit)
+      if (basis.count != retry_limit && basis.alternative != retry_limit)
         error($sformatf("drop %016h for queue %0d at retry count %0d, limit %0d", beat0, qs.queue, basis.count, retry_limit));
       if (start != basis.start)
         error($sformatf("drop %016h for queue %0d: first SN %0d, window start %0d", beat0, qs.queue, start, qs.window_start));
@@ -1129,6 +1134,7 @@ package bmu_tb_pkg;
       report_batch();
       qs.window_start = qs.committed_sn;
       qs.retry_count = 0;
+      qs.retry_alternative = -1;
       qs.retry_armed = 0;
       qs.retry_maybe = 0;
       qs.acked.delete();
@@ -1179,6 +1185,7 @@ package bmu_tb_pkg;
       state.cycle = now;
       state.armed = qs.retry_armed || qs.retry_maybe;
       state.count = qs.retry_count;
+      state.alternative = qs.retry_alternative;
       state.start = qs.window_start;
       state.acked = qs.acked;
       qs.priors.push_back(state);
@@ -1230,6 +1237,8 @@ package bmu_tb_pkg;
         w.cycle = now;
         qs.window_expects.push_back(w);
         qs.retry_count = 0;
+        qs.retry_alternative = -1;
+      qs.retry_alternative = -1;
         mpdus_acked += moved;
         release_range(qs, old_start, moved, running && qs.burst_retry);
         if (running && qs.burst_retry && !sn_in(qs.burst_previous, qs.window_start, qs.committed_sn))
@@ -1284,6 +1293,9 @@ package bmu_tb_pkg;
         return;
       end
       item = qs.items[sn];
+
+      // settle the TID's previous burst before this MPDU counts as on the port
+      settle(qs);
       tx_item[link] = item;
       if (!item.complete)
         error($sformatf("%s: MPDU sent before the host finished writing it", where));
@@ -1387,7 +1399,8 @@ package bmu_tb_pkg;
       continuing = qs.burst_retry && qs.burst_link == link && retry == qs.burst_retry_value
                    && sn_diff(item.sn, qs.burst_previous) != 0 && sn_diff(item.sn, qs.burst_previous) < 64
                    && snapshot_allows(qs, qs.burst_previous, item.sn);
-      fresh = (qs.retry_armed || qs.retry_maybe) && retry == qs.retry_count + 1
+      fresh = (qs.retry_armed || qs.retry_maybe)
+              && (retry == qs.retry_count + 1 || (qs.retry_alternative >= 0 && retry == qs.retry_alternative + 1))
               && item.sn == first_unacked(qs, qs.window_start);
       mpdus_retried++;
       if (continuing && (qs.burst_open || !fresh)) begin
@@ -1410,6 +1423,7 @@ package bmu_tb_pkg;
       chosen.cycle = now;
       chosen.armed = qs.retry_armed || qs.retry_maybe;
       chosen.count = qs.retry_count;
+      chosen.alternative = qs.retry_alternative;
       chosen.start = qs.window_start;
       chosen.acked = qs.acked;
       if (!retry_fits(qs, chosen, item.sn, retry)) begin
@@ -1431,9 +1445,9 @@ package bmu_tb_pkg;
       check_claim(link, qs, where);
       if (!chosen.armed)
         error($sformatf("%s: retry burst without retry work", where));
-      if (retry != chosen.count + 1)
+      if (!count_fits(chosen, retry))
         error($sformatf("%s: retry count %0d, expected %0d", where, retry, chosen.count + 1));
-      if (chosen.count + 1 > retry_limit)
+      if (retry > retry_limit)
         error($sformatf("%s: retry past the limit %0d, the MPDUs should have been dropped", where, retry_limit));
       if (item.sn != first_unacked_in(qs, chosen.start, chosen.acked))
         error($sformatf("%s: retry burst does not start at the first unacknowledged SN %0d", where,
@@ -1451,9 +1465,14 @@ package bmu_tb_pkg;
         qs.snapshots.push_back(current);
       end
 
-      // a window move after the claim has already returned the count to 0
-      if (chosen.start == qs.window_start)
+      // A window move between the choice and the claim leaves the count at 0 or at this burst's count,
+      // depending on the order in which the loop takes the two
+      if (chosen.start == qs.window_start) begin
         qs.retry_count = retry;
+        qs.retry_alternative = -1;
+      end else begin
+        qs.retry_alternative = retry;
+      end
       qs.retry_armed = 0;
 
       // a block-ack or release taken after the claim may have armed the retry again
@@ -1468,8 +1487,12 @@ package bmu_tb_pkg;
     endfunction
 
     function bit retry_fits(queue_state qs, retry_state state, int sn, int retry);
-      return sn_in(sn, state.start, qs.committed_sn) && state.armed && retry == state.count + 1
+      return sn_in(sn, state.start, qs.committed_sn) && state.armed && count_fits(state, retry)
              && sn == first_unacked_in(qs, state.start, state.acked);
+    endfunction
+
+    function bit count_fits(retry_state state, int retry);
+      return retry == state.count + 1 || (state.alternative >= 0 && retry == state.alternative + 1);
     endfunction
 
     // TX MPDU end: every byte against what the host sent

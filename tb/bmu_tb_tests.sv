@@ -1075,7 +1075,7 @@
 
     // Last free cell and a release in one slot
     set_map(1, 14, 8'h00);
-    fill_station(14, CELLS - 1);
+    fill_station(14, CELLS - 2);
     step(20);
     q = 22 * 8 + 0;
     wake(2, 22);
