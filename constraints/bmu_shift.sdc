@@ -1,0 +1,45 @@
+# bmu scan shift mode
+
+# Test clock
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_clock_uncertainty -setup 30 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Shift mode: the clock mux selects test_clk, and clk_core reaches no register.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports test_scan_en]
+# Shift mode: the MBIST collars pass the functional memory inputs.
+set_case_analysis 0 [get_ports test_mbist_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their delays carry 10% each way.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram_32x46 fakeregfile_128x64 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set test [at_mean_arrival test_clk]
+
+# Test interface, 45% of test_clk from the chip's test controller
+set test_in [get_ports {test_scan_in[*] test_scan_en test_mode test_mbist_en}]
+set test_out [get_ports {test_scan_out[*]}]
+set_input_delay {*}$test -max 4500 $test_in
+set_input_delay {*}$test -min 0 $test_in
+set_output_delay {*}$test -max 4500 $test_out
+set_output_delay {*}$test -min 0 $test_out
+

@@ -1,0 +1,27 @@
+# bmu pin placement
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_ux [expr {double([$die xMax]) / $dbu}]
+set die_uy [expr {double([$die yMax]) / $dbu}]
+
+# Clock and reset pins, north and centred
+# Put them on M5 tracks (x = 0.012 + 0.048 k)
+set centre [expr {round(($die_ux / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk_core -layer M5 -location [list $centre $die_uy] -pin_size {0.024 0.4} -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$centre + 1.92}] $die_uy] -pin_size {0.024 0.4} -force_to_die_boundary
+
+# Host pins west, test pins south
+set_io_pin_constraint -region left:* -pin_names [get_ports {s_axis_host_* m_axis_cpl_*}]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports {test_*}]
+
+# Link pins east, link 0 at the north, each link's TX and event pins in one third of the edge
+set third [expr {$die_uy / 3}]
+foreach link {0 1 2} {
+  set top [expr {$die_uy - $link * $third}]
+  set bottom [expr {$top - $third}]
+  set_io_pin_constraint -region right:[format %.3f-%.3f $bottom $top] \
+    -pin_names [get_ports [list m_axis_tx${link}_* s_axis_ev${link}_*]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
