@@ -1,0 +1,92 @@
+# bmu: multi-link power-save buffer manager
+
+`bmu` parks each station's MPDUs once in a 48 KB frame store and sends them on whichever of the access point's
+three links (2.4, 5 and 6 GHz) the station wakes on first, EMLSR link switches included. It tracks a 64-MPDU
+window for each of 32 stations x 8 TIDs, keeps each TID's MPDUs in flight owned by one link until they are
+acknowledged or released, and retries them on the owning link. It is one flat ASAP7 block at 1.0 GHz with
+21 SRAM macros, memory BIST and scan.
+
+![Placed layout](doc/images/placed.png)
+
+The picture is the placed database of the first placement on the designed floorplan (run place-1 below): the
+frame store's two rows of six macros in the middle, the linker, window and station-map macros east of them.
+
+**This design is not signed off.** The figures below come from the runs named, on the commits named; where a
+run is older than the last commit, the change since is named too.
+
+## Targets and measured results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00 | bench, commit ea948be |
+| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 31.82 (open) | bench, commit ea948be |
+| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | bench, commit ea948be |
+| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing | bench, commit ea948be |
+| Testbench runs on RTL | all pass | 10 of 10 | bench, commit ea948be |
+| Mutants caught, all / control | 85% / 70% | 76.7% (23 of 30, open) / passed | mutants, commit ea948be |
+| Cells, synthesis | about 50,000 (estimate); size bar 150,000 | 120,366 at depth 2 | synth-d2b, commit 38676c9 |
+| Placed setup WNS at SS, func | at least -50 ps | -270.4 ps (open) | place-1 |
+| Placed setup WNS at SS, mbist | at least -50 ps | -2,800.6 ps (open, one unbuffered BIST net) | place-1 |
+| Placed hold WNS at FF | at least 0 | +4.7 ps | place-1 |
+| Utilization at floorplan | 52% | 52.3% | place-1 |
+| Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states) | `make model`, commit 1241b1e |
+
+Routing, GDS, the whole sign-off in every mode and corner, IR drop, scan chains and coverage are not run yet.
+
+## What is closed and what is open
+
+Closed: every unit and all 21 macros at full size in the RTL; the specification (`doc/plan.rst`), the
+interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and both protocol models
+(`doc/protocol_models.rst`); the testbench with ten runs passing on the RTL; synthesis, floorplan, scan
+replacement, power grid and placement on the designed floorplan.
+
+Open, each with its figure in `tb/pending` or `signoff/pending`:
+
+- Link output throughput is 31.82 GB/s against 32.0: the reader leaves 35 of 6,000 cycles without a
+  frame-store read.
+- Mutants: 23 of 30 caught (85% needed). The survivors sit in per-queue logic of queues the runs do not use,
+  in the test clock mux, and in the idle-scan enable of the steering.
+- Size: 120,366 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000. The locked limits plan 100,000.
+  The per-queue state that the plan keeps in flops (expected SNs, complete counts, window shadows) takes most
+  of it (`runs/synthesis-size.rst`).
+- Placed timing: -270 ps in func and -2,801 ps in mbist at SS (`runs/index.rst`).
+- The event receivers are served in link order by the window tracker; the pipeline model shows that link 1's
+  block-acks can wait without bound behind a flood on link 0, and recommends round robin.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make lint` | Verilator lint and slang elaboration of the RTL |
+| `make bench` | `signoff run signoff/bmu.toml --only lock,design,bench` |
+| `make function` | bench and mutants through `signoff` |
+| `make synth floorplan scan pdn place` | the flow stages, each saving its database in `build/flow/` |
+| `make gpl` | global placement with the landing checks (unconstrained endpoints, macros, supplies, SDC names) |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | holds the placed database to the floorplan targets |
+| `make model` | the two rumur protocol models (outside CI; needs the Debian package `rumur`) |
+| `make model-check` | replays a traced bench run through the Python reference model |
+| `make depths` | the workload at `STAGE_DEPTH` 2 and 8 |
+| `make ci` | what CI runs |
+
+The test command is `make ci`, which `.ci/run` calls. Each stage reruns only when the content of its inputs
+changes.
+
+Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
+`/opt/orfs` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3
+with KLayout's module (`$PYTHON_EXE`), GNU make and, for `make model`, rumur.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbench, behavioural macro models (`tb/macros/`), open bench items (`tb/pending`) |
+| `model/` | Python reference model |
+| `formal/` | rumur models |
+| `constraints/` | one SDC per mode |
+| `flow/` | ORFS settings and the project's Tcl stages |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `scripts/` | CI, stage-depth, model-check and floorplan-check scripts |
+| `runs/` | run table and run records |
+| `doc/` | specification, interface, review table, protocol models |
