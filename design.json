@@ -59,7 +59,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 20,
+    "seconds": 34,
     "plusargs": [
       "+test=workload",
       "+test=wake",
@@ -67,6 +67,7 @@
       "+test=emlsr",
       "+test=retry",
       "+test=blockack",
+      "+test=protocol",
       "+test=reset",
       "+test=admission",
       "+test=samequeue",

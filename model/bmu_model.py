@@ -664,6 +664,24 @@ class BmuModel:
             return
         self.drop_completion(qs, start, count, beat0)
 
+    def held_events(self, accepted):
+        # an advancing block-ack waits for a free completion and release entry, and the events behind it in
+        # its receiver wait too, so every event since its acceptance may have taken effect only now
+        for qs in self.queues:
+            if qs.event_cycle < accepted:
+                continue
+            qs.event_cycle = self.now
+            if qs.retry_armed and qs.retry_armed_cycle >= accepted:
+                qs.retry_armed_cycle = self.now
+            if qs.new_cycle >= accepted:
+                qs.retry_maybe = True
+            for prior in qs.priors:
+                if prior["cycle"] >= accepted:
+                    prior["cycle"] = self.now
+            for item in qs.items.values():
+                if item.released and item.released_cycle >= accepted:
+                    item.released_cycle = self.now
+
     def unacked_in(self, basis, last_excl):
         count = 0
         sn = basis["start"]
@@ -779,6 +797,9 @@ class BmuModel:
         state = self.burst_state(qs)
         running = state != 0
         if qs.owner != link:
+            # with no owner, a claim on its way may make this link the owner before the block-ack is taken
+            if qs.owner < 0:
+                qs.event_cycle = self.now
             self.ba_ignored.append(self.now)
             return
         if state == 2 and any((bitmap >> i) & 1 and sn_in(sn_add(ssn, i), qs.committed_sn, qs.next_sn)

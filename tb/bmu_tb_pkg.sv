@@ -1206,6 +1206,9 @@ package bmu_tb_pkg;
       int moved = 0;
       int old_start = qs.window_start;
       if (qs.owner != link) begin
+        // with no owner, a claim on its way may make this link the owner before the block-ack is taken
+        if (qs.owner < 0)
+          qs.event_cycle = now;
         ba_ignored.add(now);
         return;
       end

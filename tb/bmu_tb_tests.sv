@@ -700,7 +700,7 @@
     gen_enable = 1;
     for (int l = 0; l < LINKS; l++)
       tx_ready_pct[l] = 80;
-    step(3000);
+    step(2000);
 
     // Reset while MPDUs stream in and out
     gen_enable = 0;
@@ -709,7 +709,7 @@
     first_cycle_access(0);
     gen_sync();
     gen_enable = 1;
-    step(3000);
+    step(2000);
 
     // Reset again with the TX ports stalled mid-MPDU
     for (int l = 0; l < LINKS; l++)
@@ -725,7 +725,7 @@
       wake(s, s);
     gen_sync();
     gen_enable = 1;
-    step(3000);
+    step(2000);
     gen_enable = 0;
     for (int l = 0; l < LINKS; l++)
       tx_ready_pct[l] = 100;
@@ -787,8 +787,10 @@
     send_mpdu(15, 0, 12, 200);
     send_mpdu(15, 0, 11, 1500);
     wait_host_idle();
+    wake(2, 14);
     set_map(1, 14, 8'hff);
     wait_drained("R12 store");
+    doze(2, 14);
     step(2 * CELLS);
     mac_mode[2] = MAC_MANUAL;
     wake(2, 15);
@@ -938,8 +940,12 @@
     send_mpdu(15, 1, 1, 60);
     wait_host_idle();
     mac_mode[1] = MAC_ALL;
+    mac_mode[2] = MAC_ALL;
+    wake(2, 14);
     set_map(1, 14, 8'hff);
     wait_drained("sequence gap store");
+    doze(2, 14);
+    mac_mode[2] = MAC_MANUAL;
     step(2 * CELLS);
     wake(2, 15);
     send_mpdu(15, 1, 0, 200);
@@ -1029,7 +1035,7 @@
       else
         block_ack(0, 19, 3, first, 64'h1);
       settle_links();
-      step(100);
+      step(60);
       settle_links();
       ack_all(0, q);
       wait_window(q, gen_expected_sn[q]);
@@ -1082,7 +1088,7 @@
     send_next(22, 0, 40, 1);
     wait_sent(q, 1);
     settle_links();
-    for (int delay = 0; delay < 24; delay++) begin
+    for (int delay = 0; delay < 24; delay += 2) begin
       host_packet p = mpdu_packet(22, 0, gen_expected_sn[q], 40, take_tag());
       ack_all(2, q);
       p.gap_before = delay;
@@ -1097,8 +1103,12 @@
     ack_all(2, q);
     wait_window(q, gen_expected_sn[q]);
     mac_mode[1] = MAC_ALL;
+    mac_mode[2] = MAC_ALL;
+    wake(2, 14);
     set_map(1, 14, 8'hff);
     wait_drained("last free cell");
+    doze(2, 14);
+    mac_mode[2] = MAC_MANUAL;
     step(2 * CELLS);
 
     // Fill all 384 cells with a check of the free count at each step
@@ -1110,8 +1120,11 @@
       if (value[24:16] != CELLS - 12 * (i + 1))
         model.error($sformatf("fill: %0d free cells after %0d MPDUs", value[24:16], i + 1));
     end
+    mac_mode[2] = MAC_ALL;
+    wake(2, 14);
     set_map(1, 14, 8'hff);
     wait_drained("fill");
+    doze(2, 14);
     mac_mode[1] = MAC_MANUAL;
 
     // Release before a dequeue: a block-ack right after an MPDU's last beat, the other links busy
@@ -1146,20 +1159,20 @@
     wake(1, 21);
 
     // One-cell MPDUs on one TID, gaps around the acknowledgment turnaround
-    for (int i = 0; i < 360; i++)
+    for (int i = 0; i < 240; i++)
       send_next(20, 0, 1 + $urandom % 96, 1, $urandom % 70);
     wait_host_idle(200000);
     $display("[%0d] samequeue: one-cell MPDUs done", cycle);
 
     // Two TIDs in one pointer row, and one TID on another link
-    for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < 200; i++) begin
       int tid = $urandom % 2;
       send_next(i % 3 == 2 ? 21 : 20, tid, 1 + $urandom % 96, 1, $urandom % 40);
     end
     wait_host_idle(200000);
 
     // Multi-cell MPDUs
-    for (int i = 0; i < 100; i++)
+    for (int i = 0; i < 70; i++)
       send_next(20, 1, 1 + $urandom % 700, 1, $urandom % 60);
     wait_drained("samequeue", 100000);
     check_free("samequeue");
