@@ -80,6 +80,8 @@ module bmu_reader_context
   logic           awake_q;
   logic           work_q;
   logic           take_settle;
+  logic           ending;
+  logic           granted;
   logic [2:0]     deq_outstanding;
 
   logic           begin_burst;
@@ -89,6 +91,7 @@ module bmu_reader_context
   logic           read_header;
   logic           cell_end;
   logic           boundary;
+  logic           last_grant;
   logic           advance;
   logic           work_known;
   logic           more_after;
@@ -99,6 +102,8 @@ module bmu_reader_context
   logic           decide_new;
   logic           end_new;
   logic           continue_new;
+  logic           end_early;
+  logic           deq_issue;
   logic           decide_retry;
   logic           skip_next;
   logic           send_next;
@@ -131,28 +136,36 @@ module bmu_reader_context
   assign more_after = ctx_retry ? (!window_known || (window_left != 7'd0)) : (work_q && work_known);
 
   // Walk to the following cell once the current one is known
-  assign walk_valid = (state == CONTEXT_RUN) && !following_valid && !walk_wait && (!current.last || more_after);
+  assign walk_valid = (state == CONTEXT_RUN) && !following_valid && !walk_wait
+                    && (!current.last || (more_after && !ending));
   assign walk_cell = current.id;
 
   // Decide at each MPDU boundary, once the claim has delivered the window
   assign boundary = (state == CONTEXT_RUN) && current_done && current.last;
+  assign last_grant = (state == CONTEXT_RUN) && grant && read_info.last && cell_end;
   assign advance = (state == CONTEXT_RUN) && current_done && !current.last && following_valid;
   assign next_sn = ctx_sn + 12'd1;
   assign next_acked = acked[next_sn[5:0]];
   assign stop_new = stop_seen || !awake_q || (limit_left == 7'd0) || (window_left == 7'd0) || !work_q;
   assign stop_retry = stop_seen || !awake_q || (window_left == 7'd0);
-  assign decide_new = boundary && !ctx_retry && !deq_valid && work_known && window_known;
-  assign end_new = decide_new && stop_new;
+  assign decide_new = (boundary || last_grant) && !ctx_retry && !ending && !deq_valid && work_known && window_known;
+  assign end_new = (decide_new && stop_new) || (ending && (boundary || last_grant));
   assign continue_new = decide_new && !stop_new && following_valid;
+
+  // Dequeue the last MPDU of a new burst while its last cell is read, so the burst end follows its
+  // last read
+  assign end_early = (state == CONTEXT_RUN) && !ctx_retry && !ending && current.last && !current_done
+                  && !deq_valid && work_known && window_known && stop_new;
+  assign deq_issue = end_early || continue_new || (end_new && !ending);
   assign decide_retry = boundary && ctx_retry && window_known && (stop_retry || following_valid);
   assign skip_next = decide_retry && !stop_retry && next_acked;
   assign send_next = decide_retry && !stop_retry && !next_acked && (limit_left != 7'd0);
   assign end_retry = decide_retry && !skip_next && !send_next;
   assign start_mpdu = continue_new || send_next || skip_next;
 
-  // Burst end once every dequeue is done
-  assign be_valid = (state == CONTEXT_DRAIN) && !deq_valid && (deq_outstanding == 3'd0) && !walk_wait
-                 && window_known;
+  // Burst end once the last read has left the reader and every dequeue is done
+  assign be_valid = (state == CONTEXT_DRAIN) && !granted && !deq_valid && (deq_outstanding == 3'(deq_done))
+                 && !walk_wait && window_known;
 
   // Step the context
   always_ff @(posedge clk) begin
@@ -217,25 +230,30 @@ module bmu_reader_context
     if (!rst_n) begin
       take_valid <= 1'b0;
       take_settle <= 1'b0;
+      ending <= 1'b0;
     end else begin
+      if (begin_burst)
+        ending <= 1'b0;
+      else if (end_early)
+        ending <= 1'b1;
       take_valid <= (begin_burst && !start_retry) || continue_new;
       take_settle <= take_valid;
     end
   end
 
-  // Dequeue each new MPDU after its last read
+  // Dequeue each new MPDU once it is decided
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deq_valid <= 1'b0;
       deq_outstanding <= '0;
     end else begin
-      if (end_new || continue_new)
+      if (deq_issue)
         deq_valid <= 1'b1;
       else if (deq_accept)
         deq_valid <= 1'b0;
       deq_outstanding <= deq_outstanding + 3'(deq_accept) - 3'(deq_done);
     end
-    if (end_new || continue_new) begin
+    if (deq_issue) begin
       deq_cell <= current.id;
       deq_continuing <= continue_new;
     end
@@ -245,6 +263,7 @@ module bmu_reader_context
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_read <= 1'b0;
+      granted <= 1'b0;
       current_first <= 1'b0;
       current_done <= 1'b0;
       skipping <= 1'b0;
@@ -252,6 +271,7 @@ module bmu_reader_context
       walk_wait <= 1'b0;
     end else begin
       walk_wait <= (walk_wait || walk_valid) && !walk_done;
+      granted <= grant;
       if (walk_done)
         following_valid <= 1'b1;
       if (begin_burst) begin
