@@ -81,18 +81,18 @@ other   unknown            any; discarded with an error completion
 MPDU header beat
 ^^^^^^^^^^^^^^^^
 
-============  ===========  ===================================================================
-Field         Bits         Meaning
-============  ===========  ===================================================================
-type          ``[3:0]``    1
-retry         ``[7:4]``    written as 0 by the host; the block puts the retry count here on TX
-station       ``[12:8]``   0 to 31
-TID           ``[15:13]``  0 to 7
-SN            ``[27:16]``  sequence number
-length        ``[43:32]``  payload bytes, 1 to 4,095
-tag           ``[63:48]``  returned in completions about this MPDU
-descriptor    ``[255:64]`` passed to the link unchanged
-============  ===========  ===================================================================
+============  ============  ===================================================================
+Field         Bits          Meaning
+============  ============  ===================================================================
+type          ``[3:0]``     1
+retry         ``[7:4]``     written as 0 by the host; the block puts the retry count here on TX
+station       ``[12:8]``    0 to 31
+TID           ``[15:13]``   0 to 7
+SN            ``[27:16]``   sequence number
+length        ``[43:32]``   payload bytes, 1 to 4,095
+tag           ``[63:48]``   returned in completions about this MPDU
+descriptor    ``[255:64]``  passed to the link unchanged
+============  ============  ===================================================================
 
 The header is stored as beat 0 of the MPDU's first cell, and the payload beats follow it, four beats to a
 128-byte cell. An MPDU of ``length`` bytes therefore needs ``ceil((1 + ceil(length / 32)) / 4)`` cells; a
@@ -122,14 +122,14 @@ therefore never waits behind an MPDU that does not fit.
 Register packets
 ^^^^^^^^^^^^^^^^
 
-==========  ===========  ==========================================================
-Field       Bits         Meaning
-==========  ===========  ==========================================================
-type        ``[3:0]``    2 write, 3 read
-address     ``[31:16]``  byte address, a multiple of 8
-tag         ``[63:48]``  returned in the completion
-data        ``[127:64]`` write data (register write only)
-==========  ===========  ==========================================================
+==========  ============  ==========================================================
+Field       Bits          Meaning
+==========  ============  ==========================================================
+type        ``[3:0]``     2 write, 3 read
+address     ``[31:16]``   byte address, a multiple of 8
+tag         ``[63:48]``   returned in the completion
+data        ``[127:64]``  write data (register write only)
+==========  ============  ==========================================================
 
 A register packet is one beat with ``tlast`` high. A longer one is discarded with an error completion.
 Every register write is answered by a write completion (kind 4) and every register read by a read response

@@ -73,30 +73,31 @@ cleared. When holes remain, the TID's retry is armed.
 Units
 -----
 
-======================  ===============  =======  ==============================================================
-Unit                    Module           Region   Contents
-======================  ===============  =======  ==============================================================
-Ingress writer          ``bmu_ingress``  west     Input register, header decode, admission (expected SN per TID,
-                                                  station cell counts and limits), cell cutting
-Control                 ``bmu_csr``      west     Registers, table access, MBIST control and status,
-                                                  completion stream
-Frame store             ``bmu_frame_store`` centre Six banks of two macros with collars, four-beat write buffer
-                                                  with two write lanes, bank arbitration, one read register
-                                                  after the bank select, read spine to the east register
-MBIST controller        ``bmu_mbist``    spine    March C- on all 21 macros at once, result per group
-Cell linker             ``bmu_linker``   east     Free list, 256 queues, complete-MPDU counts, lookups, walks,
-                                                  release engine, initialization of the pointer memories
-Link reader             ``bmu_reader``   east     Three read contexts, retry bitmaps, credits, beat selection
-Egress                  ``bmu_egress``   east     One per link: staging FIFO, 256-to-128 serializer, TX header
-Event receiver          ``bmu_event_rx`` east     One per link: event register, decode, block-ack and release FIFO
-Wake steering           ``bmu_wake``     east     Station maps, awake flags, map lookups, TID choice
-Window tracker          ``bmu_window``   east     Operation arbiter, two-cycle release loop, shadows, flags,
-                                                  window completions
-Wrappers                ``bmu_sram_*``,           One SRAM wrapper per macro type with its collar, the ICG, the
-                        ``bmu_clock_gate``,       test clock mux and the reset synchronizer
+======================  ======================  =======  ==============================================================
+Unit                    Module                  Region   Contents
+======================  ======================  =======  ==============================================================
+Ingress writer          ``bmu_ingress``         west     Input register, header decode, admission (expected SN per TID,
+                                                         station cell counts and limits), cell cutting
+Control                 ``bmu_csr``             west     Registers, table access, MBIST control and status,
+                                                         completion stream
+Frame store             ``bmu_frame_store``     centre   Six banks of two macros with collars, four-beat write buffer
+                                                         with two write lanes, bank arbitration, one read register
+                                                         after the bank select, read spine to the east register
+MBIST controller        ``bmu_mbist``           spine    March C- on all 21 macros at once, result per group
+Cell linker             ``bmu_linker``          east     Free list, 256 queues, complete-MPDU counts, lookups, walks,
+                                                         release engine, initialization of the pointer memories
+Link reader             ``bmu_reader``          east     Three read contexts, retry bitmaps, credits, beat selection
+Egress                  ``bmu_egress``          east     One per link: staging FIFO, 256-to-128 serializer, TX header
+Event receiver          ``bmu_event_rx``        east     One per link: event register, decode, block-ack and release
+                                                         FIFO
+Wake steering           ``bmu_wake``            east     Station maps, awake flags, map lookups, TID choice
+Window tracker          ``bmu_window``          east     Operation arbiter, two-cycle release loop, shadows, flags,
+                                                         window completions
+Wrappers                ``bmu_sram_*``,                  One SRAM wrapper per macro type with its collar, the ICG, the
+                        ``bmu_clock_gate``,              test clock mux and the reset synchronizer
                         ``bmu_clock_mux``,
                         ``bmu_reset_sync``
-======================  ===============  =======  ==============================================================
+======================  ======================  =======  ==============================================================
 
 The write buffer sits in the frame store and not in the ingress, because choosing two writes that avoid the
 bank of this cycle's read needs the read request and the buffer in one place within one cycle.
@@ -270,7 +271,7 @@ Collar input mux                                    -40
 Left for logic and wire                             640
 Merge and mask (2 levels)                           60
 Two 64-bit priority encoders and select             200
-Window start select, upper bits +1 on a wrap       90
+Window start select, upper bits +1 on a wrap        90
 Passed-bit clear mask and write word                100
 Wire, 40 to 80 um                                   50
 Planned total                                       500

@@ -10,14 +10,14 @@ Runs
 Each run is ORFS synthesis (``make synth``) with the settings of ``flow/config.mk``, abc's speed script, RVT,
 LVT and SLVT cells, and ``DFFHQx4`` barred.
 
-===========  ===========  ==============  ===========  ==========  ===========  ==================================
-Run          Commit       ``STAGE_DEPTH``  Cells        Area um2    Flip-flops   Note
-===========  ===========  ==============  ===========  ==========  ===========  ==================================
-synth-1      b7a71c2      4               164,035      39,937      27,108       first full synthesis
-synth-d2     cae9f6d      2               163,207      39,679      25,366       one read register after the bank
-                                                                                select, retry-count shadow
-synth-d4     cae9f6d      4               170,183      40,584      26,944       as synth-d2
-===========  ===========  ==============  ===========  ==========  ===========  ==================================
+===========  ===========  ===============  ===========  ==========  ===========  ==================================
+Run          Commit       ``STAGE_DEPTH``   Cells        Area um2    Flip-flops   Note
+===========  ===========  ===============  ===========  ==========  ===========  ==================================
+synth-1      b7a71c2      4                164,035      39,937      27,108       first full synthesis
+synth-d2     cae9f6d      2                163,207      39,679      25,366       one read register after the bank
+                                                                                 select, retry-count shadow
+synth-d4     cae9f6d      4                170,183      40,584      26,944       as synth-d2
+===========  ===========  ===============  ===========  ==========  ===========  ==================================
 
 The tool's lines (synth-d2, ``synth_stat.txt``)::
 
