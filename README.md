@@ -40,7 +40,7 @@ interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and 
 (`doc/protocol_models.rst`); the testbench with ten runs passing on the RTL; synthesis, floorplan, scan
 replacement, power grid and placement on the designed floorplan.
 
-Open, each with its figure in `tb/pending` or `signoff/pending`:
+Open, each with its figure in `signoff/pending` where signoff judges it:
 
 - Link output throughput is 31.82 GB/s against 32.0: the reader leaves 35 of 6,000 cycles without a
   frame-store read.
@@ -81,7 +81,7 @@ with KLayout's module (`$PYTHON_EXE`), GNU make and, for `make model`, rumur.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, behavioural macro models (`tb/macros/`), open bench items (`tb/pending`) |
+| `tb/` | testbench and behavioural macro models (`tb/macros/`) |
 | `model/` | Python reference model |
 | `formal/` | rumur models |
 | `constraints/` | one SDC per mode |
