@@ -98,7 +98,7 @@ gpl: $(FLOW_BUILD)/3_1_gpl.odb
 $(FLOW_BUILD)/3_1_gpl.odb: $(FLOW_BUILD)/2_3_pdn.odb flow/global_place.tcl flow/pins.tcl flow/corners.tcl $(FLOW_SDC)
 	$(call flow_stage,3_1_gpl,$(OPENROAD_RUN) flow/global_place.tcl)
 	@grep '^gpl:' $(FLOW_LOGS)/3_1_gpl.log
-	@if grep -E 'STA-[0-9]+.*(not found|matched nothing|no .* match)' $(FLOW_LOGS)/3_1_gpl.log; then \
+	@if grep -E "STA-[0-9]+\] ((port|pin|net|instance|clock|cell|lib cell) '[^']*' not found|no valid objects)" $(FLOW_LOGS)/3_1_gpl.log; then \
 	  echo "gpl: a constraint matches nothing"; exit 1; fi
 
 check-gpl: $(FLOW_BUILD)/3_1_gpl.odb
