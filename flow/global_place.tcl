@@ -83,6 +83,9 @@ global_placement -skip_io -density $density
 source flow/pins.tcl
 global_placement -routability_driven -density $density
 
+# Legalize, so that keep-outs and rows can be judged
+detailed_placement
+
 # Report the placed timing without repair, as a guide
 estimate_parasitics -placement
 set scene [sta::find_scene func_slow]
