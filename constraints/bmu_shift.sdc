@@ -43,3 +43,14 @@ set_input_delay {*}$test -min 0 $test_in
 set_output_delay {*}$test -max 4500 $test_out
 set_output_delay {*}$test -min 0 $test_out
 
+# Host and link interfaces
+set data_in [get_ports {s_axis_host_* m_axis_cpl_tready s_axis_ev*_tdata[*] s_axis_ev*_tvalid m_axis_tx*_tready} -filter "direction == input"]
+set data_out [get_ports {m_axis_cpl_* s_axis_host_tready m_axis_tx*_tdata[*] m_axis_tx*_tkeep[*] m_axis_tx*_tlast m_axis_tx*_tvalid s_axis_ev*_tready} -filter "direction == output"]
+# Every flop takes its scan input while shifting, so the functional inputs carry no data and have no budget in this mode. They are bounded like asynchronous inputs.
+set_max_delay 1000 -ignore_clock_latency -from $data_in
+# The functional inputs have no hold relation to test_clk while shifting.
+set_false_path -hold -from $data_in
+# The functional outputs change with the shifted data and are not sampled while shifting, so they are bounded instead of clocked.
+set_max_delay 1000 -ignore_clock_latency -to $data_out
+# The functional outputs have no hold relation to test_clk while shifting.
+set_false_path -hold -to $data_out

@@ -81,7 +81,7 @@ set banks {
   {3 south 0} {4 south 1} {5 south 2}
 }
 
-# Snap up to the 0.048 um M4 track grid
+# Grid helpers
 proc on_track {value} { return [expr {ceil($value / 0.048 - 1e-6) * 0.048}] }
 proc on_site {value} { return [expr {round($value / $::site) * $::site}] }
 
@@ -186,6 +186,9 @@ proc core_height {area} {
 
 # Size the core in two passes, the second with the first pass's taps
 set height [core_height [expr {$cell_area + $macro_area}]]
+if {$height < 2 * (84.0 + $halo)} {
+  error "floorplan: a core of $height um leaves no spine between the frame-store rows"
+}
 set tap_area [build_floorplan $height]
 set sized [core_height [expr {$cell_area + $macro_area + $tap_area}]]
 if {abs($sized - $height) > 0.001} {
@@ -201,8 +204,6 @@ puts [format "floorplan: taps %.0f um2, core %.2f x %.2f um (%.0f um2), utilizat
 puts [format "floorplan: west strip %.2f um, spine between the frame-store rows %.2f um" $west_strip [expr {$height - 2 * 84.0}]]
 
 # Place the pins
-set die [$block getDieArea]
-set die_ux [um [$die xMax]]
 source flow/pins.tcl
 
 # Reserve every third M7 track for the radio control bus
@@ -210,10 +211,12 @@ source flow/pins.tcl
 # with k divisible by 3 (x = 0.016 + 0.192 j) carry a routing blockage one wire (0.032 um) wide over the whole
 # die height. Routing blockages alone make the reservation, so the global router sees it too.
 set m7 [[ord::get_db_tech] findLayer M7]
+set die [$block getDieArea]
+set die_ux [um [$die xMax]]
 set reserve_pitch 0.192
 set reserve_offset 0.016
 set reserved 0
-for {set x $reserve_offset} {$x < $die_ux} {set x [expr {$x + $reserve_pitch}]} {
+for {set x $reserve_offset} {$x + 0.016 <= $die_ux} {set x [expr {$x + $reserve_pitch}]} {
   odb::dbObstruction_create $block $m7 [expr {round(($x - 0.016) * $dbu)}] 0 \
     [expr {round(($x + 0.016) * $dbu)}] [$die yMax]
   incr reserved

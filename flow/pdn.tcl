@@ -33,7 +33,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 
 
 # Connect the layers
 # M7 carries no strap. The M5 to M8 stacks are one cut column wide and their M6 and M7 pads stay on track.
-# V7 and V8 cuts need the wider pitches, or the kit's spacing and GDS checks fail.
+# The stacked cuts need the wider pitches (0.078 um up to V7, 0.114 um on V8) to meet the kit's via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -ongrid {M6 M7} -cut_pitch 0.078
@@ -45,8 +45,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.08 1
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # Build the grid with the M7 reservation lifted
-# pdngen keeps a wide-metal margin around an M7 blockage that covers the neighbouring tracks too, so with the
-# reservation in place no via stack can reach M8. The blockages are taken off for pdngen and put back unchanged.
+# With the reservation in place pdngen finds no room for any stack up to M8 and stops (PDN-0179), so the
+# blockages are taken off for pdngen and put back unchanged. The floorplan check shows that no via pad lands
+# on or beside a reserved track.
 set m7 [[ord::get_db_tech] findLayer M7]
 set reservation {}
 foreach obstruction [$block getObstructions] {

@@ -271,7 +271,7 @@ def check_reservation(block, dbu, tech):
     pitch = 3 * M7_PITCH_UM
     expected = set()
     x = M7_OFFSET_UM
-    while x < die[2]:
+    while x + 0.016 <= die[2] + 1e-9:
         expected.add(round(x * dbu))
         x += pitch
     found = {}
