@@ -12,8 +12,30 @@ synth-1      b7a71c2     synthesis        n/a          n/a           n/a        
 synth-d2     cae9f6d     synthesis        n/a          n/a           n/a          n/a         n/a       39,679  163,207     ``synthesis-size.rst``
 synth-d4     cae9f6d     synthesis        n/a          n/a           n/a          n/a         n/a       40,584  170,183     ``synthesis-size.rst``
 synth-d2b    38676c9     synthesis        n/a          n/a           n/a          n/a         n/a       35,330  120,366     ``synthesis-size.rst``
+synth-ci     f68da6b     synthesis        n/a          n/a           n/a          n/a         n/a       35,046  117,800     this table
+gpl-ci       a926f9e     global place     -1,662.0     not read      not read     not run     not run   35,046  117,800     this table
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
 The mbist mode of place-1 had a setup WNS of -2,800.6 ps and TNS of -1,101.4 ns; shift met setup (+4,632.7 ps)
 and hold (+21.5 ps).
+
+synth-ci and gpl-ci are the stages that CI runs (``make gpl``), at ``STAGE_DEPTH`` 2. gpl-ci's slack is before any
+repair and only guides. Its floorplan log::
+
+   floorplan: synthesized cells 16263 um2, macros 19188 um2
+   floorplan: taps 299 um2, core 320.76 x 213.84 um (68591 um2), utilization 52.1%
+   floorplan: west strip 61.13 um, spine between the frame-store rows 45.84 um
+   floorplan: 1693 M7 tracks reserved, pitch 0.192 um, offset 0.016 um
+
+The floorplan check (``make check-gpl``) failed on gpl-ci's database as first written, with 224 unlegalized cells
+inside macro halos after global placement alone::
+
+   check: FAIL keep-outs: 224 cells inside a 1.08 um macro halo or a hard blockage
+
+The stage now legalizes after global placement; on the legalized database every check passes, among them::
+
+   check: pass keep-outs: 0 cells inside a 1.08 um macro halo or a hard blockage []
+   check: pass M7 reservation: 1693 of 1693 reserved tracks blocked over the die height (pitch 0.192 um, offset 0.016 um), 0 other M7 blockages
+   check: pass supply vias off the reserved tracks: 0 of 2640 M7 via pads on or beside a reserved track
+   check: pass SLVT share: 17196 of 143640 cells (12.0%), limit 32.0%

@@ -18,20 +18,25 @@ run is older than the last commit, the change since is named too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00 | bench, commit ea948be |
-| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 31.82 (open) | bench, commit ea948be |
-| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | bench, commit ea948be |
-| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing | bench, commit ea948be |
-| Testbench runs on RTL | all pass | 10 of 10 | bench, commit ea948be |
-| Mutants caught, all / control | 85% / 70% | 76.7% (23 of 30, open) / passed | mutants, commit ea948be |
-| Cells, synthesis | about 50,000 (estimate); size bar 150,000 | 120,366 at depth 2 | synth-d2b, commit 38676c9 |
-| Placed setup WNS at SS, func | at least -50 ps | -270.4 ps (open) | place-1 |
-| Placed setup WNS at SS, mbist | at least -50 ps | -2,800.6 ps (open, one unbuffered BIST net) | place-1 |
+| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00 | function, commit bc69bce |
+| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 31.91 (open) | function, commit bc69bce |
+| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | function, commit bc69bce |
+| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing | function, commit bc69bce |
+| Testbench runs on RTL | all pass | 11 of 11 | function, commit bc69bce |
+| Mutants caught, all / control | 85% / 70% | 73.3% (22 of 30, open) / passed | function, commit bc69bce |
+| Cells at synthesis | about 50,000 (estimate); size bar 150,000 | 117,800 at `STAGE_DEPTH` 2 | synth-ci, RTL of commit f68da6b |
+| Utilization at floorplan | 52% | 52.1%, core 320.76 x 213.84 um | gpl-ci, commit a926f9e |
+| SLVT share | at most 32% | 12.0% | gpl-ci |
+| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met after legalization | gpl-ci |
+| Placed setup WNS at SS, func | at least -50 ps | -270.4 ps after repair (open) | place-1 |
+| Placed setup WNS at SS, mbist | at least -50 ps | -2,800.6 ps after repair (open, one unbuffered BIST net) | place-1 |
 | Placed hold WNS at FF | at least 0 | +4.7 ps | place-1 |
-| Utilization at floorplan | 52% | 52.3% | place-1 |
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states) | `make model`, commit 1241b1e |
 
-Routing, GDS, the whole sign-off in every mode and corner, IR drop, scan chains and coverage are not run yet.
+The function run is `signoff run signoff/bmu.toml --only lock,design,bench,mutants,goals`. Run gpl-ci is
+`make gpl` followed by `make check-gpl`, place-1 is described in `runs/place-1.rst`, and synth-ci is the
+synthesis inside gpl-ci. Routing, GDS, the whole sign-off in every mode and corner, IR drop, scan chains,
+gate-level simulation and coverage are not run yet.
 
 ## What is closed and what is open
 
@@ -42,11 +47,11 @@ replacement, power grid and placement on the designed floorplan.
 
 Open, each with its figure in `signoff/pending` where signoff judges it:
 
-- Link output throughput is 31.82 GB/s against 32.0: the reader leaves 35 of 6,000 cycles without a
-  frame-store read.
-- Mutants: 23 of 30 caught (85% needed). The survivors sit in per-queue logic of queues the runs do not use,
+- Link output throughput is 31.91 GB/s against 32.0: the reader leaves 17 of 6,000 cycles without a
+  frame-store read, nearly all while two links change bursts at once.
+- Mutants: 22 of 30 caught (85% needed). The survivors sit in per-queue logic of queues the runs do not use,
   in the test clock mux, and in the idle-scan enable of the steering.
-- Size: 120,366 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000. The locked limits plan 100,000.
+- Size: 117,800 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000. The locked limits plan 100,000.
   The per-queue state that the plan keeps in flops (expected SNs, complete counts, window shadows) takes most
   of it (`runs/synthesis-size.rst`).
 - Placed timing: -270 ps in func and -2,801 ps in mbist at SS (`runs/index.rst`).
