@@ -271,6 +271,28 @@
     for (int l = 0; l < LINKS; l++)
       mac_dirty[stations[l] * 8 + 6] = 1;
     wait_drained("completion back-pressure");
+
+    // Wake during another link's burst on the same TID of a station 64 queues away (queues 208 and 144)
+    doze(2, 18);
+    doze(0, 19);
+    doze(1, 19);
+    for (int link = 0; link < LINKS; link++) begin
+      int other = (link + 1) % LINKS;
+      send_next(26, 0, 1500, 3);
+      send_next(18, 0, 200, 1);
+      wait_host_idle();
+      step(60);
+      wake(link, 26);
+      step(40);
+      probe_wakes = 1;
+      wake(other, 18);
+      step(40);
+      check_wakes($sformatf("wake on link %0d beside a burst on link %0d", other, link), 1);
+      probe_wakes = 0;
+      wait_drained("wake beside a burst");
+      doze(link, 26);
+      doze(other, 18);
+    end
     check_free("wake");
     $display("FIGURE wake_to_tx_cycles %0d", wake_worst);
   endtask
@@ -421,6 +443,23 @@
     for (int t = 0; t < 8; t += 5)
       mac_dirty[7 * 8 + t] = 1;
     wait_drained("emlsr");
+
+    // Doze at every phase of a burst of short MPDUs on link 1, with more work queued
+    q = 28 * 8 + 3;
+    for (int delay = 0; delay < 16; delay++) begin
+      int sent_before;
+      send_next(28, 3, 40, 6);
+      wait_host_idle();
+      sent_before = model.queues[q].next_sn;
+      wake(1, 28);
+      step(10 + delay);
+      doze(1, 28);
+      settle_links();
+      if (model.queues[q].next_sn == sent_before)
+        model.error($sformatf("doze sweep: nothing sent before the doze %0d cycles after the wake", 10 + delay));
+    end
+    wake(1, 28);
+    wait_drained("doze sweep");
     check_free("emlsr");
   endtask
 
@@ -536,6 +575,43 @@
       model.error($sformatf("R4: retry count %0d after the retry on link 0, expected 2", model.queues[q].retry_count));
     ack_all(0, q);
     wait_window(q, 8);
+    settle_links();
+
+    // Retry burst that ends with exactly 32 MPDUs in flight keeps the owner
+    q = 10 * 8 + 2;
+    wake(0, 10);
+    send_next(10, 2, 40, 32);
+    wait_host_idle();
+    wait_sent(q, 32);
+    settle_links();
+    sns.delete();
+    for (int sn = 1; sn < 32; sn++)
+      sns.push_back(sn);
+    block_ack(0, 10, 2, 0, bits_for(0, sns));
+    step(100);
+    settle_links();
+    reg_read(ADDR_WINDOW_START + 8 * q, value);
+    $display("[%0d] retry: WINDOW_START after a retry burst with 32 in flight %016h", cycle, value);
+    if (value[13:12] != 2'd1 || value[19:16] != 4'd1 || value[26:20] != 7'd32)
+      model.error($sformatf("WINDOW_START read %016h after the retry burst, expected owner link 0, retry 1, 32 in flight",
+                            value));
+
+    // A wake for a station with no work while another TID waits with retry work
+    doze(0, 10);
+    block_ack(0, 10, 2, 0, bits_for(0, sns));
+    settle_links();
+    wake(1, 26);
+    step(100);
+    settle_links();
+    reg_read(ADDR_WINDOW_START + 8 * (26 * 8 + 7), value);
+    if (value != '0)
+      model.error($sformatf("WINDOW_START of station 26 TID 7 read %016h, that TID never had an MPDU", value));
+    doze(1, 26);
+    wake(0, 10);
+    step(100);
+    settle_links();
+    ack_all(0, q);
+    wait_window(q, 32);
     settle_links();
 
     // Burst limit of two MPDUs
@@ -731,6 +807,27 @@
       tx_ready_pct[l] = 100;
     wait_drained("reset");
     check_free("reset");
+
+    // Raise scan mode inside a reset. With test_clk still, no port may open while reset is held.
+    $display("[%0d] reset: scan mode raised during reset", cycle);
+    @(negedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    step(4);
+    test_mode = 1'b1;
+    step(300);
+    test_mode = 1'b0;
+    step(10);
+    #(period_ns * 0.1);
+    rst_core_n = 1'b1;
+    wait_open();
+    gen_sync();
+    for (int l = 0; l < LINKS; l++) begin
+      wake(l, l);
+      send_next(l, 1, 200, 2);
+    end
+    wait_drained("reset after scan mode");
+    check_free("reset after scan mode");
   endtask
 
   // Admission, discards and the register path (R6, R12, R14)
@@ -897,6 +994,19 @@
     send_event(2, event_word(9, 0, 0, 0, '0));
     step(60);
     expect_counter(ADDR_COUNT_EVENTS, 1, "unknown event");
+
+    // A map write opens a station already awake on link 2, with no further wake
+    q = 27 * 8 + 1;
+    set_map(2, 27, 8'h00);
+    wake(2, 27);
+    send_next(27, 1, 100, 3);
+    wait_host_idle();
+    step(60);
+    if (model.queues[q].next_sn != 0)
+      model.error("station 27 was served on link 2 while its map allowed no TID");
+    set_map(2, 27, 8'hff);
+    wait_sent(q, 3, 2000);
+    settle_links();
 
     // Window state read while MPDUs are in flight, then after the acknowledgment
     mac_mode[0] = MAC_MANUAL;
@@ -1155,6 +1265,23 @@
   task automatic test_samequeue();
     wait_open();
     set_all_mac(MAC_ALL);
+
+    // Empty and refill one queue while another of its decode group waits (queues 185 and 180)
+    send_next(23, 1, 300, 2);
+    send_next(22, 4, 200, 2);
+    wait_host_idle();
+    wake(1, 23);
+    wait_sent(23 * 8 + 1, 2);
+    settle_links();
+    send_next(23, 1, 300, 2);
+    wait_host_idle();
+    wait_sent(23 * 8 + 1, 4);
+    settle_links();
+    wake(2, 22);
+    wait_sent(22 * 8 + 4, 2);
+    settle_links();
+    doze(1, 23);
+    doze(2, 22);
     wake(0, 20);
     wake(1, 21);
 
