@@ -39,3 +39,13 @@ The stage now legalizes after global placement; on the legalized database every 
    check: pass M7 reservation: 1693 of 1693 reserved tracks blocked over the die height (pitch 0.192 um, offset 0.016 um), 0 other M7 blockages
    check: pass supply vias off the reserved tracks: 0 of 2640 M7 via pads on or beside a reserved track
    check: pass SLVT share: 17196 of 143640 cells (12.0%), limit 32.0%
+
+``signoff run --early`` on gpl-ci's database (before the legalization step was added) passed every check it makes,
+in 10 minutes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 24 s
+   PASS  exceptions   3 of 3 items passed, 603 s
+   PASS  constrained  26 of 26 items passed, 604 s
+   PASS  sdc          33 of 33 items passed, 605 s
+   figures: timed_endpoints=86384 exceptions=17 excepted_endpoints=5144 max_delays_ns=1

@@ -28,6 +28,7 @@ run is older than the last commit, the change since is named too.
 | Utilization at floorplan | 52% | 52.1%, core 320.76 x 213.84 um | gpl-ci, commit a926f9e |
 | SLVT share | at most 32% | 12.0% | gpl-ci |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met after legalization | gpl-ci |
+| Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS, 5 of 5 checks (SIGNOFF PARTIAL) | early on gpl-ci, commit a926f9e |
 | Placed setup WNS at SS, func | at least -50 ps | -270.4 ps after repair (open) | place-1 |
 | Placed setup WNS at SS, mbist | at least -50 ps | -2,800.6 ps after repair (open, one unbuffered BIST net) | place-1 |
 | Placed hold WNS at FF | at least 0 | +4.7 ps | place-1 |
