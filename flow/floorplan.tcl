@@ -81,7 +81,7 @@ set banks {
   {3 south 0} {4 south 1} {5 south 2}
 }
 
-# Grid helpers
+# Snap to the track and site grids
 proc on_track {value} { return [expr {ceil($value / 0.048 - 1e-6) * 0.048}] }
 proc on_site {value} { return [expr {round($value / $::site) * $::site}] }
 

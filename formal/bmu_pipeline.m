@@ -141,7 +141,7 @@ type
 var
   cur: State;
 
--- helpers
+-- functions
 
 function dist(a: SeqNum; b: SeqNum): SeqNum;
 begin
