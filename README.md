@@ -8,8 +8,8 @@ acknowledged or released, and retries them on the owning link. It is one flat AS
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed database of the first placement on the designed floorplan (run place-1 below): the
-frame store's two rows of six macros in the middle, the linker, window and station-map macros east of them.
+The picture is the placed database of run place-2 below: the frame store's two rows of six macros in the
+middle, the linker, window and station-map macros in two columns east of them.
 
 **This design is not signed off.** The figures below come from the runs named, on the commits named; where a
 run is older than the last commit, the change since is named too.
@@ -29,13 +29,13 @@ run is older than the last commit, the change since is named too.
 | SLVT share | at most 32% | 12.0% | gpl-ci |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met after legalization | gpl-ci |
 | Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS, 5 of 5 checks (SIGNOFF PARTIAL) | early on gpl-ci, commit a926f9e |
-| Placed setup WNS at SS, func | at least -50 ps | -270.4 ps after repair (open) | place-1 |
-| Placed setup WNS at SS, mbist | at least -50 ps | -2,800.6 ps after repair (open, one unbuffered BIST net) | place-1 |
-| Placed hold WNS at FF | at least 0 | +4.7 ps | place-1 |
+| Placed setup WNS at SS, func | at least -50 ps | -254.7 ps after repair (open) | place-2 |
+| Placed setup WNS at SS, mbist | at least -50 ps | -254.7 ps after repair (open) | place-2 |
+| Placed hold WNS at FF | at least 0 | +4.6 ps | place-2 |
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states) | `make model`, commit 1241b1e |
 
 The function run is `signoff run signoff/bmu.toml --only lock,design,bench,mutants,goals`. Run gpl-ci is
-`make gpl` followed by `make check-gpl`, place-1 is described in `runs/place-1.rst`, and synth-ci is the
+`make gpl` followed by `make check-gpl`, place-1 and place-2 are described in `runs/`, and synth-ci is the
 synthesis inside gpl-ci. Routing, GDS, the whole sign-off in every mode and corner, IR drop, scan chains,
 gate-level simulation and coverage are not run yet.
 
@@ -55,7 +55,8 @@ Open, each with its figure in `signoff/pending` where signoff judges it:
 - Size: 117,800 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000. The locked limits plan 100,000.
   The per-queue state that the plan keeps in flops (expected SNs, complete counts, window shadows) takes most
   of it (`runs/synthesis-size.rst`).
-- Placed timing: -270 ps in func and -2,801 ps in mbist at SS (`runs/index.rst`).
+- Placed timing: -254.7 ps in func and in mbist at SS (run place-2). The worst path runs from a link port's
+  `tready` through the egress and the reader; the next fix is a skid register at each TX port.
 - The event receivers are served in link order by the window tracker; the pipeline model shows that link 1's
   block-acks can wait without bound behind a flood on link 0, and recommends round robin.
 
