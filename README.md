@@ -23,7 +23,7 @@ run is older than the last commit, the change since is named too.
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | function, commit bc69bce |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing | function, commit bc69bce |
 | Testbench runs on RTL | all pass | 11 of 11 | function, commit bc69bce |
-| Mutants caught, all / control | 85% / 70% | 73.3% (22 of 30, open) / passed | function, commit bc69bce |
+| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 70% (14 of 20), both pass | function, commit c43139f |
 | Cells at synthesis | about 50,000 (estimate); size bar 150,000 | 117,800 at `STAGE_DEPTH` 2 | synth-ci, RTL of commit f68da6b |
 | Utilization at floorplan | 52% | 52.1%, core 320.76 x 213.84 um | gpl-ci, commit a926f9e |
 | SLVT share | at most 32% | 12.0% | gpl-ci |
@@ -50,8 +50,9 @@ Open, each with its figure in `signoff/pending` where signoff judges it:
 
 - Link output throughput is 31.91 GB/s against 32.0: the reader leaves 17 of 6,000 cycles without a
   frame-store read, nearly all while two links change bursts at once.
-- Mutants: 22 of 30 caught (85% needed). The survivors sit in per-queue logic of queues the runs do not use,
-  in the test clock mux, and in the idle-scan enable of the steering.
+- Mutants pass the bars, but two of the first draw survive: a dequeue decode bit of the linker (no run yet
+  shows its stale pending head at the ports) and a read enable of the linker's walk copy held on, which changes
+  no output. The control draw passes at exactly its bar (14 of 20).
 - Size: 117,800 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000. The locked limits plan 100,000.
   The per-queue state that the plan keeps in flops (expected SNs, complete counts, window shadows) takes most
   of it (`runs/synthesis-size.rst`).
