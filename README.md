@@ -18,11 +18,11 @@ run is older than the last commit, the change since is named too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00 | function, commit bc69bce |
-| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 31.91 (open) | function, commit bc69bce |
-| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | function, commit bc69bce |
-| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing | function, commit bc69bce |
-| Testbench runs on RTL | all pass | 11 of 11 | function, commit bc69bce |
+| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00 | function, commit c43139f |
+| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 31.91 (open) | function, commit c43139f |
+| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | function, commit c43139f |
+| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing | function, commit c43139f |
+| Testbench runs on RTL | all pass | 11 of 11 | function, commit c43139f |
 | Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 70% (14 of 20), both pass | function, commit c43139f |
 | Cells at synthesis | about 50,000 (estimate); size bar 150,000 | 117,800 at `STAGE_DEPTH` 2 | synth-ci, RTL of commit f68da6b |
 | Utilization at floorplan | 52% | 52.1%, core 320.76 x 213.84 um | gpl-ci, commit a926f9e |
