@@ -47,7 +47,7 @@ endef
 flow-force:
 
 $(FLOW_BUILD)/synth.digest: $(FLOW_SYNTH_INPUTS) flow-force
-	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_ORFS))
+	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))
 $(FLOW_BUILD)/floorplan.digest: $(FLOW_FLOORPLAN_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_FLOORPLAN_INPUTS))
 $(FLOW_BUILD)/scan.digest: $(FLOW_SCAN_INPUTS) flow-force
