@@ -14,6 +14,7 @@ synth-d4     cae9f6d     synthesis        n/a          n/a           n/a        
 synth-d2b    38676c9     synthesis        n/a          n/a           n/a          n/a         n/a       35,330  120,366     ``synthesis-size.rst``
 synth-ci     f68da6b     synthesis        n/a          n/a           n/a          n/a         n/a       35,046  117,800     this table
 gpl-ci       a926f9e     global place     -1,662.0     not read      not read     not run     not run   35,046  117,800     this table
+place-3      9e80346     placement        -333.7       -1,245.6      +4.7         not run     not run   39,625  117,800     ``place-3.rst``
 place-2      f68da6b     placement        -254.7       -885.9        +4.6         not run     not run   39,500  see record  ``place-2.rst``
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
