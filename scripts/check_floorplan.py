@@ -22,7 +22,7 @@ failures = []
 
 
 def report(name, passed, detail):
-    print(f"check: {'pass' if passed else 'FAIL'} {name}: {detail}")
+    print(f"check: {'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
     if not passed:
         failures.append(name)
 
@@ -382,4 +382,5 @@ def main():
     print("check: all floorplan targets met")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -72,6 +72,7 @@ Open, each with its figure in `signoff/pending` where signoff judges it:
 | `make gpl` | global placement with the landing checks (unconstrained endpoints, macros, supplies, SDC names) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
+| `openroad -no_init -threads 4 -exit -python scripts/check_layout.py FLOORPLAN.odb FINAL.odb` | holds the routed database to the floorplan targets, including every shape on the reserved M7 tracks (`--placed` for a placed one). `scripts/check_layout_faults.sh` runs it on faulty copies |
 | `make model` | the two rumur protocol models (outside CI; needs the Debian package `rumur`) |
 | `make model-check` | replays a traced bench run through the Python reference model |
 | `make depths` | the workload at `STAGE_DEPTH` 2 and 8 |
