@@ -333,9 +333,6 @@ def fill_shapes(block, layer, found):
 def check_reserved_tracks(block, tech, routed):
     dbu = block.getDbUnitsPerMicron()
     layer = tech.findLayer(RESERVED_LAYER)
-    if layer is None:
-        report("M7 track grid", False, f"the technology has no layer {RESERVED_LAYER}")
-        return
     reservation = Reservation(block, layer)
     if reservation.origin is None:
         return
@@ -377,6 +374,9 @@ def main():
     print(f"check: {stage} database {arguments.final}", flush=True)
     db, block, dbu = load(arguments.final)
     tech = db.getTech()
+    if tech.findLayer(RESERVED_LAYER) is None:
+        report("layers", False, f"the technology has no layer {RESERVED_LAYER}")
+        sys.exit(1)
     same_frame(planned, block, dbu)
     floorplan.check_pins(block, dbu, tech)
     threshold_share(block)

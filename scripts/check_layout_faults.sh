@@ -67,6 +67,7 @@ run_case bare-via placed placed "FAIL wire decoding" 1 bare-via
 run_case m7-shapes placed placed "FAIL M7 reserved tracks free" 1 m7-supply m7-wire m7-cell m7-port m7-fill
 # The control strap is on M7, so the strap check fails while the reserved tracks stay free
 run_case m7-beside placed placed "PASS M7 reserved tracks free" 1 m7-beside
+run_case no-layer placed placed "FAIL layers" 1 no-layer
 run_case no-grid placed placed "FAIL M7 track grid" 1 no-grid
 run_case pin-side placed placed "FAIL pin sides" 1 pin-side
 run_case link-order placed placed "FAIL link order" 1 link-order

@@ -182,6 +182,17 @@ def no_grid(block, m7):
     say("no-grid: M7 track grid removed")
 
 
+def no_layer():
+    # Replace the database by one whose technology has M1 only
+    db = odb.dbDatabase.create()
+    tech = odb.dbTech.create(db, "layout_faults")
+    odb.dbTechLayer_create(tech, "M1", "ROUTING")
+    block = odb.dbBlock_create(odb.dbChip_create(db, tech), "bmu")
+    block.setDieArea(odb.Rect(0, 0, 10000, 10000))
+    say("no-layer: the technology holds M1 only")
+    return db
+
+
 def move_pin(block, name, side, y=None):
     bterm = block.findBTerm(name)
     die = block.getDieArea()
@@ -255,8 +266,11 @@ def main():
         "core": lambda: core(block),
     }
     for fault in faults:
+        if fault == "no-layer":
+            db = no_layer()
+            continue
         if fault not in actions:
-            print(f"faults: unknown fault {fault}, choose from {', '.join(actions)}")
+            print(f"faults: unknown fault {fault}, choose from no-layer, {', '.join(actions)}")
             sys.exit(2)
         actions[fault]()
 
