@@ -86,6 +86,7 @@ proc serpentine {region} {
   return $order
 }
 
+# Look up ports and measure distances
 proc port {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -136,7 +137,7 @@ proc output_net {inst name} {
   return $net
 }
 
-# Detach the tie that drives a net and destroy it with the net once nothing else hangs on them
+# Find the tie cell that drives a net
 proc tie_driver {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -147,6 +148,7 @@ proc tie_driver {net} {
   return NULL
 }
 
+# Destroy a net with its tie cells once nothing else hangs on them
 proc remove_if_idle {net} {
   if {[llength [$net getBTerms]]} {
     return 0
@@ -315,3 +317,14 @@ close $list_file
 puts "chains: lengths $shortest to $longest, order in build/flow/scan_chains.txt"
 
 write_db build/flow/3_3_chains.odb
+
+# Write the netlist for gate simulation without taps, fill and end caps
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical build/flow/3_3_chains.v
