@@ -13,7 +13,7 @@ RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("des
 
 help:
 	@echo "targets: lint bench mutants function synth floorplan scan pdn place early check-floorplan"
-	@echo "         model model-check depths ci signoff"
+	@echo "         chains cts groute route final gds images model model-check depths ci signoff"
 
 include flow/flow.mk
 
@@ -69,5 +69,6 @@ ci:
 	bash scripts/ci.sh
 
 # Every check, from a clean checkout
-signoff: $(FLOW_BUILD)/3_place.odb
+# The flow is built to GDS and the floorplan check runs first.
+signoff: $(FLOW_BUILD)/6_final.gds check
 	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --out build/signoff/bmu

@@ -17,6 +17,12 @@ FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(F
   "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 FLOW_ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/bmu/base
 
+# Scan chains
+# flow/scan_stitch.tcl stitches the chains on the placed database. Until that script is in the tree, the clock
+# tree starts from the placed database. FLOW_CTS_FROM=3_place forces that start.
+FLOW_CHAINS_SCRIPT := flow/scan_stitch.tcl
+FLOW_CTS_FROM ?= $(if $(wildcard $(FLOW_CHAINS_SCRIPT)),3_3_chains,3_place)
+
 # Inputs of each stage
 # A stage reruns when the content of one of its inputs changes, whatever the file dates say.
 FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) flow/config.mk constraints/bmu_func.sdc
@@ -25,6 +31,13 @@ FLOW_SCAN_INPUTS := $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_replace.tcl
 FLOW_PDN_INPUTS := $(FLOW_BUILD)/2_2_scan.odb flow/pdn.tcl
 FLOW_PLACE_INPUTS := $(FLOW_BUILD)/2_3_pdn.odb flow/place.tcl flow/repair_mbist.tcl flow/pins.tcl flow/corners.tcl \
   flow/timing.tcl $(FLOW_SDC)
+FLOW_CLOCKED := flow/clocked.tcl flow/clocked_timing.tcl flow/corners.tcl $(FLOW_SDC)
+FLOW_CHAINS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_CHAINS_SCRIPT)
+FLOW_CTS_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
+FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
+FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
+FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_CLOCKED)
+FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
 # Write a stage's input digest, touching it only when the digest changes
 # The digest covers the input files' content and any settings passed in the second argument.
@@ -42,6 +55,18 @@ define flow_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/runtimes.txt
 endef
 
+# Report every mode on a clocked stage, one session each, side by side
+# Each session is single-threaded in the timer, so the three share the thread budget.
+define flow_reports
+	@echo "flow: $(1) timing in func, mbist and shift"
+	@pids=; for mode in func mbist shift; do \
+	  BMU_MODE=$$mode BMU_STAGE=$(1) BMU_PARASITICS=$(2) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 2 -exit \
+	    flow/clocked_timing.tcl > $(FLOW_LOGS)/$(1)_timing_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "flow: a timing report of $(1) failed, see $(FLOW_LOGS)/$(1)_timing_*.log"; exit 1; fi
+	@grep -h '^timing:' $(FLOW_LOGS)/$(1)_timing_func.log $(FLOW_LOGS)/$(1)_timing_mbist.log $(FLOW_LOGS)/$(1)_timing_shift.log
+endef
+
 .PHONY: synth floorplan scan pdn place check flow-force
 
 flow-force:
@@ -56,6 +81,18 @@ $(FLOW_BUILD)/pdn.digest: $(FLOW_PDN_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_PDN_INPUTS))
 $(FLOW_BUILD)/place.digest: $(FLOW_PLACE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_PLACE_INPUTS))
+$(FLOW_BUILD)/chains.digest: $(FLOW_CHAINS_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_CHAINS_INPUTS))
+$(FLOW_BUILD)/cts.digest: $(FLOW_CTS_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_CTS_FROM))
+$(FLOW_BUILD)/groute.digest: $(FLOW_GROUTE_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_GROUTE_INPUTS))
+$(FLOW_BUILD)/droute.digest: $(FLOW_DROUTE_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_DROUTE_INPUTS))
+$(FLOW_BUILD)/final.digest: $(FLOW_FINAL_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_FINAL_INPUTS))
+$(FLOW_BUILD)/gds.digest: $(FLOW_GDS_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_GDS_INPUTS))
 
 synth: $(FLOW_BUILD)/1_synth.v
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.digest
@@ -87,6 +124,75 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
 	$(call flow_stage,3_timing_mbist,BMU_MODE=mbist BMU_STAGE=3_place $(OPENROAD_RUN) flow/timing.tcl)
 	$(call flow_stage,3_timing_shift,BMU_MODE=shift BMU_STAGE=3_place $(OPENROAD_RUN) flow/timing.tcl)
 	@grep -h '^timing:' $(FLOW_LOGS)/3_timing_*.log
+
+.PHONY: chains cts groute droute route final gds images
+
+chains: $(FLOW_BUILD)/3_3_chains.odb
+$(FLOW_BUILD)/3_3_chains.odb: $(FLOW_BUILD)/chains.digest
+	$(call flow_stage,3_3_chains,$(OPENROAD_RUN) $(FLOW_CHAINS_SCRIPT))
+
+# Clock tree, then a repair session for each other mode
+cts: $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
+	$(call flow_stage,4_1_cts,BMU_FROM=$(FLOW_CTS_FROM) $(OPENROAD_RUN) flow/cts.tcl)
+	@grep -h '^cts:\|^timing:' $(FLOW_LOGS)/4_1_cts.log
+	$(call flow_stage,4_2_repair_mbist,BMU_MODE=mbist BMU_PARASITICS=placement BMU_FROM=4_1_cts BMU_TO=4_2_cts_mbist \
+	  $(OPENROAD_RUN) flow/repair_mode.tcl)
+	$(call flow_stage,4_3_repair_shift,BMU_MODE=shift BMU_PARASITICS=placement BMU_FROM=4_2_cts_mbist BMU_TO=4_cts \
+	  $(OPENROAD_RUN) flow/repair_mode.tcl)
+	$(call flow_reports,4_cts,placement)
+
+# Global routing with the functional repair
+# The other modes are only timed here. Where one needs repair on the routes, flow/repair_mode.tcl serves with
+# BMU_PARASITICS=global_routing.
+groute: $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/groute.digest
+	$(call flow_stage,5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)
+	@grep -h 'GRT-0096\|^Total \|GRT-0018\|^timing:' $(FLOW_LOGS)/5_1_grt.log
+	$(call flow_reports,5_1_grt,global_routing)
+
+# Fill and detailed routing
+droute route: $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.digest
+	$(call flow_stage,5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl)
+	@grep -h 'Number of violations' $(FLOW_LOGS)/5_2_route.log | tail -1
+	@grep -h 'Total wire length =' $(FLOW_LOGS)/5_2_route.log | tail -1
+
+# Final database, netlists and parasitics, timed in every mode
+final: $(FLOW_BUILD)/6_final.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest
+	$(call flow_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
+	$(call flow_reports,6_final,extracted)
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
+
+# GDS, streamed from the DEF with the kit's layer map and cell layouts
+# The .lyt names its LEFs relative to the DEF's folder, and a stream from anywhere else loses its vias with only
+# a warning. The SRAMs have no layout, so their cells stay empty (GDS_ALLOW_EMPTY).
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram_32x46
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
+FLOW_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FLOW_BUILD)/6_final.gds
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.digest $(FLOW_BUILD)/6_final.def
+	@mkdir -p $(FLOW_BUILD)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/objects/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+	$(call flow_stage,6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bmu \
+	  -rd in_def=$(CURDIR)/$(FLOW_BUILD)/6_final.def -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(FLOW_BUILD)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	@if grep -E '\[ERROR\]|^ERROR' $(FLOW_LOGS)/6_gds.log; then echo "flow: the GDS merge failed"; rm -f $@; exit 1; fi
+	@grep -h 'GDS_ALLOW_EMPTY\|All LEF cells\|orphan' $(FLOW_LOGS)/6_gds.log
+
+# Pictures for the documents
+# The congestion map is the GUI's heat map, drawn without a display.
+images: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/5_1_grt.odb
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_BUILD)/6_final.gds doc/images/routed.png
+	BMU_DB=$(FLOW_BUILD)/5_1_grt.odb BMU_IMAGE=doc/images/congestion.png QT_QPA_PLATFORM=offscreen timeout 900 \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_THREADS) -gui scripts/congestion_image.tcl
 
 check: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD_RUN) -python scripts/check_floorplan.py $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_place.odb flow

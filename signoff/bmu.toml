@@ -4,7 +4,14 @@ design = "design.json"
 # Netlist and layout
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/3_place.odb"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Power and drop in functional mode, from the workload run
+# The supply is fed over the M9 block pins, so no sources are named.
+[power]
+mode = "func"
+workload = "+test=workload"
 
 # Modes, the main one first
 [[mode]]

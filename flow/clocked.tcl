@@ -1,0 +1,17 @@
+# bmu settings once the clock tree is built
+
+# Repair margins
+# Hold is repaired to 10 ps beyond the SDC, because hold inside a block reads 4 to 6 ps worse in flat
+# sign-off timing than in the block's own session. Setup repair stops after the worst 10% of the failing
+# endpoints, because the placed netlist still misses 1 GHz by about 250 ps on paths that need RTL changes.
+set hold_margin 10
+set setup_tns_percent 10
+
+# One line for a mode, as flow/timing.tcl writes it
+proc report_mode_line {stage mode} {
+  set slow [sta::find_scene ${mode}_slow]
+  set fast [sta::find_scene ${mode}_fast]
+  puts [format "timing: %s %s setup slow WNS %.1f ps TNS %.1f ps, hold fast WNS %.1f ps TNS %.1f ps" $stage $mode \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+}

@@ -1,0 +1,165 @@
+# bmu clock tree
+
+read_db build/flow/$::env(BMU_FROM).odb
+set scenes {func {slow fast}}
+source flow/corners.tcl
+source flow/clocked.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires on M5
+# The platform's clock estimate (51 ohm/um) is well above M5's 19, which would size the tree for wires it never gets.
+set_wire_rc -clock -layer M5
+
+# Tree buffers
+set tree_buffers {BUFx12f_ASAP7_75t_L}
+set tree_root_buffer BUFx12f_ASAP7_75t_L
+
+# Find a buffer's output pin
+proc buffer_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no output"
+}
+
+# Collect the register leaves below a clock net
+# A register leaf is a tree buffer that drives some cell other than a tree buffer or a clock gate. The tree
+# builder gives the clock gates a tree of their own, whose leaves are early by a gate and a gated tree.
+proc register_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $::tree_buffers} {
+        set output [[buffer_output $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$leaf && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $::tree_buffers} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+# Move the clock mux under the clock pin
+# The root sits in the middle of the spine, straight south of clk_core on the north edge.
+set clock_pin [[$block findBTerm clk_core] getBBox]
+set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set core [$block getCoreArea]
+set spine_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [expr {round(0.27 * $dbu)}]
+set spine_y [expr {$spine_y - ($spine_y - [$core yMin]) % $row_height}]
+foreach {name offset} {u_clock_mux.u_mux 0 u_clock_mux.u_select_inv -1.0} {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {$root_x + round($offset * $dbu)}] $spine_y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach name {u_clock_mux.u_mux u_clock_mux.u_select_inv} {
+  set box [[$block findInst $name] getBBox]
+  puts [format "cts: %s at (%.2f, %.2f) um" $name [expr {double([$box xMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the macros on a tree of their own, clocked well before the flops, so they go back
+# on the register tree once it is built. The register files have a read and a write clock (rclk, wclk).
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins disconnected"
+
+# Build the tree
+# The tree gets no non-default rule, because repair_timing after the tree can stop with ODB-0445 on one. Dummy
+# loads are left out, because the tree builder stops on its choice of dummy (CTS-0118 on INVx13_ASAP7_75t_SL).
+repair_clock_inverters
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Hang each SRAM clock pin on the register tree
+# Each pin gets a buffer of its own beside the macro, fed from the net that feeds the nearest register leaf, so
+# it sits at the leaves' depth. In a trial, hanging the pins on the leaves themselves left the north banks
+# 250 ps late, with up to five macros on one leaf 90 um away.
+set macro_buffer [[ord::get_db] findMaster $tree_root_buffer]
+set count 0
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  if {![info exists leaves($net)]} {
+    set leaves($net) [register_leaves $net]
+  }
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest {}
+  set distance {}
+  foreach leaf $leaves($net) {
+    set box [$leaf getBBox]
+    set leaf_distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)
+      + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance eq {} || $leaf_distance < $distance} {
+      set nearest $leaf
+      set distance $leaf_distance
+    }
+  }
+  if {$nearest eq {}} {
+    error "cts: no register leaf below [$net getName] for [[$iterm getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
+  set macro_net [odb::dbNet_create $block clknet_macro_$count]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on clkbuf_macro_%d, fed beside %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $count [$nearest getName] [expr {double($distance) / $dbu}]]
+  incr count
+}
+detailed_placement
+
+# Clocks are propagated from here
+set ::clock_tree_built 1
+read_sdc -mode func constraints/bmu_func.sdc
+estimate_parasitics -placement
+report_clock_skew -scenes func_slow
+report_clock_skew -scenes func_fast
+report_mode_line 4_1_cts_tree func
+
+# Repair setup at the slow corner and hold at the fast corner
+repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_mode_line 4_1_cts func
+write_db build/flow/4_1_cts.odb

@@ -1,0 +1,36 @@
+# bmu detailed routing and fill
+
+read_db build/flow/5_1_grt.odb
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir build/flow/reports
+if {![grt::have_routes]} {
+  error "route: the database has no global routes"
+}
+
+# Fill
+# Fill goes in before routing, so the router sees the decaps' M1 shapes. Decaps added after routing can break
+# spacing to the wires.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Route
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc build/flow/reports/5_2_route_drc.rpt -output_maze build/flow/reports/5_2_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "route: some nets are not routed"
+}
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules, so this check finds nothing by construction.
+check_antennas -report_file build/flow/reports/5_2_antennas.rpt
+
+report_design_area
+write_db build/flow/5_2_route.odb

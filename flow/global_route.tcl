@@ -1,0 +1,46 @@
+# bmu global routing
+
+read_db build/flow/4_cts.odb
+set ::clock_tree_built 1
+set scenes {func {slow fast}}
+source flow/corners.tcl
+source flow/clocked.tcl
+file mkdir build/flow/reports
+
+# Routing layers
+# M7 gets no capacity adjustment, because its reserved tracks are routing blockages that the router counts.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+
+# Route
+# Without -allow_congestion the router stops with an error when overflow remains. Pin access is left to the
+# detailed router, which computes it afresh. As a step of its own here it had not ended after 8 minutes on 4 threads.
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+  -congestion_report_file build/flow/reports/5_1_congestion.rpt -verbose
+
+# Repair slew and load on the routes
+estimate_parasitics -global_routing
+report_mode_line 5_1_grt_routed func
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_design.rpt
+
+# Repair setup at the slow corner and hold at the fast corner
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_timing.rpt
+check_placement -verbose
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules, so this check finds nothing by construction.
+check_antennas -report_file build/flow/reports/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_mode_line 5_1_grt func
+write_db build/flow/5_1_grt.odb

@@ -1,0 +1,42 @@
+# bmu repair of one mode on the clock tree
+
+set mode $::env(BMU_MODE)
+set parasitics $::env(BMU_PARASITICS)
+read_db build/flow/$::env(BMU_FROM).odb
+set ::clock_tree_built 1
+set scenes [dict create $mode {slow fast}]
+source flow/corners.tcl
+source flow/clocked.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_wire_rc -clock -layer M5
+
+estimate_parasitics -$parasitics
+report_mode_line $::env(BMU_FROM) $mode
+
+# Free the test enables while shifting
+# test_scan_en and test_mbist_en are held by case analysis in every mode, so no other session buffers their
+# nets. Freed here, both nets are buffered and the scan and capture paths both get hold repair at test_clk.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {test_scan_en test_mbist_en}]
+  repair_design
+}
+
+# Repair setup at the slow corner and hold at the fast corner
+repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize, and reroute the nets that moved
+if {$parasitics eq "global_routing"} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/flow/reports/$::env(BMU_TO)_congestion.rpt
+} else {
+  detailed_placement
+}
+check_placement -verbose
+
+estimate_parasitics -$parasitics
+report_mode_line $::env(BMU_TO) $mode
+write_db build/flow/$::env(BMU_TO).odb
