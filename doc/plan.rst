@@ -209,22 +209,23 @@ has its own write cycle, so it can never meet a link write on one port.
 Window tracker
 --------------
 
-The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle
-and writes them in its second, so the arbiter admits one operation every other cycle. The order of priority
-is claims and drops, burst ends, block-acks and releases from the three event receivers in link order, and
-table accesses from the control block. The window start, owner and retry count of every queue are also held
-in shadow flops, written in the same cycle as the memory, and an assertion checks every row read against them.
-The state word holds the next SN to send rather than the MPDUs in flight, so a block-ack's write cycle only
-selects the new window start. The count of MPDUs in flight, the number released, the release request and the
-completion are formed one cycle after the write from registered values, and the in-flight shadow is written
-then. The claim-pending flag covers that extra cycle, so no choice reads a stale window-full flag. The
-steering reads only flags per TID (retry armed, new work, retry limit reached, window full, owner), so that a
-choice needs no window start or count. Until a context has its delivery, the loop takes its current MPDU to be
-the one at the window start, so that rule 2 holds in that gap too. The retry count, the
-retry-limit flag and the retry-armed flag follow in that same later cycle, while the window start and owner
-shadows change in the write cycle itself. The MPDUs still to free are a register per link, because they are
-non-zero only during that link's retry burst. The claim-pending flag is not stored: a queue is pending while
-a link's claim register or burst record holds it, or while a loop operation on it is in flight.
+The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle and
+writes them in its second, so the arbiter admits one operation every other cycle. The order of priority is
+claims and drops, burst ends, block-acks and releases from the three event receivers in link order, and table
+accesses from the control block. The window start, owner and retry count of every queue are also held in shadow
+flops, and an assertion checks every row read against them. The state word holds the next SN to send rather
+than the MPDUs in flight, so a block-ack's write cycle only selects the new window start. The count of MPDUs in
+flight, the number released, the release request and the completion are formed one cycle after the write from
+registered values. Every shadow of the row (window start, owner, MPDUs in flight, retry count, retry-limit and
+retry-armed flags) is written in that later cycle too, from the same registers, so the search result drives
+only the memory inputs and one register per bit, not 256 rows. The claim-pending flag covers that extra cycle,
+so no choice reads a stale owner or window-full flag, and the arbiter admits no lookup of a queue before its
+shadow row is written. The steering reads only flags per TID (retry armed, new work, retry limit reached,
+window full, owner), so that a choice needs no window start or count. Until a context has its delivery, the
+loop takes its current MPDU to be the one at the window start, so that rule 2 holds in that gap too. The MPDUs
+still to free are a register per link, because they are non-zero only during that link's retry burst. The
+claim-pending flag is not stored: a queue is pending while a link's claim register or burst record holds it, or
+while a loop operation on it is in flight.
 
 ====================  ====================================================================================
 Operation             Write cycle
@@ -278,7 +279,8 @@ Planned total                                       500
 ==================================================  =========
 
 Table writes (window start) are held in a register ahead of the write-data mux, so their hold buffers sit off
-the loop.
+the loop. The loop ends at the two memories and at the registers of the cycle after the write, and the 256
+shadow rows are loaded from those registers in that cycle, so their fan-out is not part of the budget.
 
 Wake latency
 ------------

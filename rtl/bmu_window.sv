@@ -82,13 +82,13 @@ module bmu_window (
   localparam int SRC_OP  = 6;
   localparam int SRC_TAB = 9;
 
-  // Shadow fields written in the write cycle; retry, flags and MPDUs in flight follow one cycle later
+  // Shadow fields of the lookup
   typedef struct packed {
     logic [1:0]  owner;
     logic [11:0] wstart;
   } shadow_t;
 
-  // Write-cycle shadows in groups of 32 rows
+  // Shadow rows in groups of 32
   localparam int GROUPS = 8;
 
   // State word: {spare, next SN to send mod 128, retry, owner, wstart}
@@ -213,7 +213,6 @@ module bmu_window (
   logic              early_valid;
   bmu_pkg::queue_t   early_queue;
   logic [255:0]      early_hot;
-  logic [7:0]        row_addr;
   logic [255:0]      row_hot;
   logic [7:0]        late_addr;
   logic [255:0]      late_hot;
@@ -304,6 +303,7 @@ module bmu_window (
   logic [1:0]        d_link;
   bmu_pkg::queue_t   d_queue;
   logic [11:0]       d_wstart;
+  logic [1:0]        d_owner;
   logic [6:0]        d_old_start;
   logic [6:0]        d_next;
   logic              d_advance;
@@ -472,13 +472,12 @@ module bmu_window (
   end
 
   // Block the steering on a queue that the loop is working on, from lookup to the cycle after the
-  // write, because the MPDUs in flight, retry count and flags reach their shadows one cycle after the
-  // other fields. The shadow write decoders serve the write and the cycle after it.
+  // write, because every shadow of the row is written from registered values one cycle after the
+  // memory. The later decoder also selects the shadow rows to write.
   assign early_valid = l_valid | r_valid;
   assign early_queue = l_valid ? l_queue : r_queue;
   assign early_hot = queue_hot(early_queue);
-  assign row_addr = init_busy ? init_row : w_queue;
-  assign row_hot = queue_hot(row_addr);
+  assign row_hot = queue_hot(w_queue);
   assign late_addr = init_busy ? init_row : d_queue;
   assign late_hot = queue_hot(late_addr);
 
@@ -510,8 +509,8 @@ module bmu_window (
       in_pipe[w_source] = 1'b1;
   end
 
-  // An operation that looks up its row waits until the MPDUs in flight of the one before reach
-  // their shadow; a claim reads no shadow row
+  // An operation that looks up its row waits until the one before has written its shadow row; a
+  // claim reads no shadow row
   always_comb begin
     for (int link = 0; link < 3; link++) begin
       candidate[link] = claim_valid[link] & ~(r_valid & (r_queue == claim_queue[link]))
@@ -835,7 +834,7 @@ module bmu_window (
   // Keep the retry flag of a write that does not set it
   assign ready_kept = ready_write ? ready_new : ready_row[w_queue];
 
-  // Cycle after the write: MPDUs in flight, retry shadows, releases and completions from registered
+  // Cycle after the write: shadow rows, releases and completions from registered
   // values. Every state write refreshes the MPDUs in flight, which are unchanged unless inflight_write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -855,6 +854,7 @@ module bmu_window (
       d_link <= w_link;
       d_queue <= w_queue;
       d_wstart <= state_new.wstart;
+      d_owner <= state_new.owner;
       d_old_start <= w_row.wstart[6:0];
       d_next <= state_new.next;
       d_advance <= w_advance;
@@ -915,8 +915,8 @@ module bmu_window (
 
   assign bist_fail = state_fail | bitmap_fail;
 
-  // Shadow rows by group: window start and owner written with the state memory, the MPDUs in flight,
-  // retry count and flags one cycle later
+  // Shadow rows by group, all fields written in the cycle after the memory write. The write data
+  // leaves the loop through the D registers, so the search result drives only the memory and those.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     shadow_t    group_new;
     logic [6:0] group_inflight;
@@ -924,7 +924,7 @@ module bmu_window (
     logic       group_exhausted;
     logic       group_ready;
 
-    assign group_new = init_group[g] ? '0 : shadow_t'{owner: state_new.owner, wstart: state_new.wstart};
+    assign group_new = init_group[g] ? '0 : shadow_t'{owner: d_owner, wstart: d_wstart};
     assign group_inflight = init_group[g] ? '0 : d_inflight;
     assign group_retry = init_group[g] ? '0 : d_retry;
     assign group_exhausted = ~init_group[g] & d_exhausted;
@@ -933,7 +933,6 @@ module bmu_window (
     for (genvar i = 0; i < 32; i++) begin : g_row
       localparam int Q = g * 32 + i;
       logic       row_clk;
-      logic       late_clk;
       shadow_t    row;
       logic [6:0] count;
       logic [3:0] retry;
@@ -942,23 +941,13 @@ module bmu_window (
 
       bmu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (state_we && row_hot[Q]),
+        .enable      ((init_busy || d_write) && late_hot[Q]),
         .test_enable (test_scan_en),
         .gated_clk   (row_clk)
       );
 
       always_ff @(posedge row_clk) begin
         row <= group_new;
-      end
-
-      bmu_clock_gate u_late_gate (
-        .clk         (clk),
-        .enable      ((init_busy || d_write) && late_hot[Q]),
-        .test_enable (test_scan_en),
-        .gated_clk   (late_clk)
-      );
-
-      always_ff @(posedge late_clk) begin
         count <= group_inflight;
         retry <= group_retry;
         exhausted <= group_exhausted;
