@@ -225,7 +225,9 @@ window full, owner), so that a choice needs no window start or count. Until a co
 loop takes its current MPDU to be the one at the window start, so that rule 2 holds in that gap too. The MPDUs
 still to free are a register per link, because they are non-zero only during that link's retry burst. The
 claim-pending flag is not stored: a queue is pending while a link's claim register or burst record holds it, or
-while a loop operation on it is in flight.
+while a loop operation on it is in flight. A link's claim register loads in every cycle in which the link holds
+no claim and no burst, which are the only cycles in which the steering may choose for it, so the choice drives
+no load enable.
 
 ====================  ====================================================================================
 Operation             Write cycle
@@ -253,13 +255,16 @@ that a new burst can still read.
 Release loop path
 ^^^^^^^^^^^^^^^^^
 
-Everything that depends only on the event and the window start is formed in the read cycle from the shadow
-flops: the block-ack bitmap rotated to window positions (in the event receiver), the mask of positions whose SN
-lies both in the block-ack's range and in the window, and the mask of MPDUs in flight. In the write cycle the
-loop merges the bitmap, finds the first clear bit at or after the window start with two masked priority
-encoders (positions from the window start up, then from 0), takes the found position as the low six bits of
-the new window start and increments the upper bits only when the search wrapped, clears the passed bits and
-forms both words.
+The arbiter predecodes the queue of every source beside its grant, so the lookup cycle selects the shadow row
+with two one-hot selects of 16 and no queue bit fans out to every row. The lookup cycle also registers the
+block-ack bitmap, rotated to window positions in the event receiver, which holds its head until the write
+accepts it. Everything that depends only on the event and the window start is formed in the read cycle and
+registered: the mask of positions whose SN lies both in the block-ack's range and in the window, the positions
+at or above the window start, the mask of MPDUs in flight, and the positions up to a retry burst's current MPDU.
+In the write cycle the loop merges the bitmap, finds the first clear bit at or after the window start with two
+masked priority encoders (positions from the window start up, then from 0), takes the found position as the low
+six bits of the new window start and increments the upper bits only when the search wrapped, clears the passed
+bits and forms both words.
 
 ==================================================  =========
 Budget at SS, 1.0 ns                                ps

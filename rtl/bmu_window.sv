@@ -185,13 +185,13 @@ module bmu_window (
     return mask;
   endfunction
 
-  // One-hot queue from two 16-way predecodes
-  function automatic logic [255:0] queue_hot(input logic [7:0] queue_id);
+  // One-hot queue from two 16-way predecodes, the enable applied to the upper one
+  function automatic logic [255:0] queue_hot(input logic [7:0] queue_id, input logic enable);
     logic [15:0]  high;
     logic [15:0]  low;
     logic [255:0] hot;
     for (int i = 0; i < 16; i++) begin
-      high[i] = (queue_id[7:4] == 4'(i));
+      high[i] = enable & (queue_id[7:4] == 4'(i));
       low[i] = (queue_id[3:0] == 4'(i));
     end
     for (int i = 0; i < 256; i++)
@@ -216,6 +216,7 @@ module bmu_window (
   logic [255:0]      row_hot;
   logic [7:0]        late_addr;
   logic [255:0]      late_hot;
+  logic [255:0]      written_hot;
   logic [255:0]      release_waiting;
 
   logic [2:0]        claim_valid;
@@ -235,6 +236,11 @@ module bmu_window (
   logic [SOURCES-1:0] candidate;
   logic [SOURCES-1:0] in_pipe;
   logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0][2:0] source_kind;
+  logic [SOURCES-1:0][1:0] source_link;
+  bmu_pkg::queue_t [SOURCES-1:0] source_queue;
+  bmu_pkg::sn_t [SOURCES-1:0] source_sn;
+  logic [SOURCES-1:0] source_retry;
   logic              admit;
   logic              admit_direct;
   logic [3:0]        admit_source;
@@ -243,6 +249,11 @@ module bmu_window (
   bmu_pkg::queue_t   admit_queue;
   bmu_pkg::sn_t      admit_sn;
   logic              admit_retry;
+  logic [15:0]       admit_high;
+  logic [15:0]       admit_low;
+  logic [1:0]        direct_link;
+  bmu_pkg::queue_t   direct_queue;
+  logic              direct_retry;
 
   logic              l_valid;
   logic [3:0]        l_source;
@@ -251,6 +262,8 @@ module bmu_window (
   bmu_pkg::queue_t   l_queue;
   bmu_pkg::sn_t      l_sn;
   logic              l_retry;
+  logic [15:0]       l_high;
+  logic [15:0]       l_low;
   shadow_t           l_row;
   logic [6:0]        l_inflight;
 
@@ -268,6 +281,7 @@ module bmu_window (
   logic [11:0]       r_next;
   logic              r_ctx_hit;
   logic [11:0]       r_ctx_distance;
+  logic [63:0]       r_bits;
 
   logic              w_valid;
   logic [3:0]        w_source;
@@ -282,11 +296,13 @@ module bmu_window (
   logic [11:0]       w_next;
   logic              w_owner_ok;
   logic [63:0]       w_acked;
-  logic              w_outside;
+  logic [63:0]       w_outside;
   logic              w_advance;
   logic [6:0]        w_limit;
   logic [5:0]        w_upper_next;
-  logic [5:0]        w_limit_to;
+  logic [63:0]       w_upper;
+  logic [63:0]       w_window_mask;
+  logic [63:0]       w_limit_mask;
   logic              w_limit_on;
   logic              w_retry_burst;
   logic              w_burst_link;
@@ -320,7 +336,6 @@ module bmu_window (
   logic              r_retry_burst;
   logic              r_burst_any;
   logic [6:0]        r_limit;
-  logic [5:0]        r_limit_to;
   logic [5:0]        r_ctx_position;
   logic [5:0]        r_low;
   logic              r_range_low;
@@ -332,7 +347,10 @@ module bmu_window (
   logic [5:0]        r_from;
   logic [5:0]        r_to;
   logic [63:0]       r_mask;
-  logic [63:0]       r_bits;
+  logic [63:0]       r_upper;
+  logic [63:0]       r_start_hot;
+  logic [63:0]       r_window_mask;
+  logic [63:0]       r_current_mask;
   logic              r_advance;
   logic              r_needs_completion;
   logic              r_needs_release;
@@ -342,12 +360,9 @@ module bmu_window (
   state_t            state_read;
   logic [63:0]       bitmap_read;
   logic [63:0]       merged;
-  logic [63:0]       upper;
   logic [63:0]       sentinel;
   logic [127:0]      search;
   logic [127:0]      search_prefix;
-  logic [63:0]       window_mask;
-  logic [63:0]       limit_mask;
   logic [6:0]        reach;
   logic [63:0]       passed;
   logic              all_acked;
@@ -450,9 +465,11 @@ module bmu_window (
     end
   end
 
+  // Follow the choice while the link holds no claim. The steering chooses only then, so the late
+  // choice drives no load enable, and a value taken without a choice is never used.
   always_ff @(posedge clk) begin
     for (int link = 0; link < 3; link++)
-      if (choose_valid[link]) begin
+      if (choose_ready[link]) begin
         claim_queue[link] <= choose_queue[link];
         claim_retry[link] <= choose_retry[link];
         claim_drop[link] <= choose_drop[link];
@@ -468,21 +485,24 @@ module bmu_window (
   always_comb begin
     claimed = '0;
     for (int link = 0; link < 3; link++)
-      claimed = claimed | ({256{claim_valid[link] | burst_active[link]}} & queue_hot(claim_queue[link]));
+      claimed = claimed | queue_hot(claim_queue[link], claim_valid[link] | burst_active[link]);
   end
 
   // Block the steering on a queue that the loop is working on, from lookup to the cycle after the
   // write, because every shadow of the row is written from registered values one cycle after the
-  // memory. The later decoder also selects the shadow rows to write.
+  // memory
   assign early_valid = l_valid | r_valid;
   assign early_queue = l_valid ? l_queue : r_queue;
-  assign early_hot = queue_hot(early_queue);
-  assign row_hot = queue_hot(w_queue);
-  assign late_addr = init_busy ? init_row : d_queue;
-  assign late_hot = queue_hot(late_addr);
+  assign early_hot = queue_hot(early_queue, early_valid);
+  assign row_hot = queue_hot(w_queue, w_valid);
+  assign late_hot = queue_hot(d_queue, d_write);
 
-  assign blocked = ({256{early_valid}} & early_hot) | ({256{w_valid}} & row_hot) | ({256{d_write}} & late_hot);
-  assign release_waiting = {256{rel_valid}} & queue_hot(rel_queue);
+  // Select the shadow rows to write, swept during initialization
+  assign late_addr = init_busy ? init_row : d_queue;
+  assign written_hot = queue_hot(late_addr, init_busy | d_write);
+
+  assign blocked = early_hot | row_hot | late_hot;
+  assign release_waiting = queue_hot(rel_queue, rel_valid);
 
   always_comb begin
     for (int q = 0; q < 256; q++) begin
@@ -527,46 +547,71 @@ module bmu_window (
       grant[i] = candidate[i] & ~|(candidate & ((SOURCES'(1) << i) - SOURCES'(1)));
   end
 
-  assign admit = |grant;
+  assign admit = |candidate;
 
-  // A claim needs no shadow lookup, so it goes straight to the read cycle when that is free
+  // A claim needs no shadow lookup, so it goes straight to the read cycle when that is free. Its
+  // grant depends only on the claim registers, so the read cycle takes it from them directly.
   assign admit_direct = |(grant[2:0] & ~claim_drop) & ~r_valid;
 
   always_comb begin
+    direct_link = '0;
+    direct_queue = '0;
+    direct_retry = 1'b0;
+    for (int link = 0; link < 3; link++) begin
+      direct_link = direct_link | ({2{grant[link]}} & 2'(link));
+      direct_queue = direct_queue | ({8{grant[link]}} & claim_queue[link]);
+      direct_retry = direct_retry | (grant[link] & claim_retry[link]);
+    end
+  end
+
+  // Operation of each source
+  always_comb begin
+    for (int link = 0; link < 3; link++) begin
+      source_kind[link] = claim_drop[link] ? OP_DROP : OP_CLAIM;
+      source_link[link] = 2'(link);
+      source_queue[link] = claim_queue[link];
+      source_sn[link] = '0;
+      source_retry[link] = claim_retry[link];
+      source_kind[SRC_END + link] = OP_END;
+      source_link[SRC_END + link] = 2'(link);
+      source_queue[SRC_END + link] = be_queue[link];
+      source_sn[SRC_END + link] = '0;
+      source_retry[SRC_END + link] = be_retry[link];
+      source_kind[SRC_OP + link] = op_release[link] ? OP_RELEASE : OP_ACK;
+      source_link[SRC_OP + link] = 2'(link);
+      source_queue[SRC_OP + link] = op_queue[link];
+      source_sn[SRC_OP + link] = op_ssn[link];
+      source_retry[SRC_OP + link] = 1'b0;
+    end
+    source_kind[SRC_TAB] = tab_write ? OP_WRITE : OP_READ;
+    source_link[SRC_TAB] = '0;
+    source_queue[SRC_TAB] = tab_queue;
+    source_sn[SRC_TAB] = tab_wdata;
+    source_retry[SRC_TAB] = 1'b0;
+  end
+
+  // Select the granted operation. The grant is one-hot, so an AND-OR replaces a priority chain, and
+  // each source's queue is predecoded beside the arbiter for the lookup's row select.
+  always_comb begin
     admit_source = '0;
-    admit_kind = OP_CLAIM;
+    admit_kind = '0;
     admit_link = '0;
     admit_queue = '0;
     admit_sn = '0;
     admit_retry = 1'b0;
-    for (int link = 0; link < 3; link++) begin
-      if (grant[link]) begin
-        admit_source = 4'(link);
-        admit_kind = claim_drop[link] ? OP_DROP : OP_CLAIM;
-        admit_link = 2'(link);
-        admit_queue = claim_queue[link];
-        admit_retry = claim_retry[link];
+    admit_high = '0;
+    admit_low = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      admit_source = admit_source | ({4{grant[i]}} & 4'(i));
+      admit_kind = admit_kind | ({3{grant[i]}} & source_kind[i]);
+      admit_link = admit_link | ({2{grant[i]}} & source_link[i]);
+      admit_queue = admit_queue | ({8{grant[i]}} & source_queue[i]);
+      admit_sn = admit_sn | ({12{grant[i]}} & source_sn[i]);
+      admit_retry = admit_retry | (grant[i] & source_retry[i]);
+      for (int j = 0; j < 16; j++) begin
+        admit_high[j] = admit_high[j] | (grant[i] & (source_queue[i][7:4] == 4'(j)));
+        admit_low[j] = admit_low[j] | (grant[i] & (source_queue[i][3:0] == 4'(j)));
       end
-      if (grant[SRC_END + link]) begin
-        admit_source = 4'(SRC_END + link);
-        admit_kind = OP_END;
-        admit_link = 2'(link);
-        admit_queue = be_queue[link];
-        admit_retry = be_retry[link];
-      end
-      if (grant[SRC_OP + link]) begin
-        admit_source = 4'(SRC_OP + link);
-        admit_kind = op_release[link] ? OP_RELEASE : OP_ACK;
-        admit_link = 2'(link);
-        admit_queue = op_queue[link];
-        admit_sn = op_ssn[link];
-      end
-    end
-    if (grant[SRC_TAB]) begin
-      admit_source = 4'(SRC_TAB);
-      admit_kind = tab_write ? OP_WRITE : OP_READ;
-      admit_queue = tab_queue;
-      admit_sn = tab_wdata;
     end
   end
 
@@ -578,19 +623,29 @@ module bmu_window (
       l_valid <= admit & ~admit_direct;
   end
 
+  // Pipeline registers load without an enable, because every use is qualified by the stage's valid
   always_ff @(posedge clk) begin
-    if (admit) begin
-      l_source <= admit_source;
-      l_kind <= admit_kind;
-      l_link <= admit_link;
-      l_queue <= admit_queue;
-      l_sn <= admit_sn;
-      l_retry <= admit_retry;
-    end
+    l_source <= admit_source;
+    l_kind <= admit_kind;
+    l_link <= admit_link;
+    l_queue <= admit_queue;
+    l_sn <= admit_sn;
+    l_retry <= admit_retry;
+    l_high <= admit_high;
+    l_low <= admit_low;
   end
 
-  assign l_row = shadow[l_queue];
-  assign l_inflight = inflight_row[l_queue];
+  // Select the row with the predecoded queue, so that no queue bit fans out to every row
+  always_comb begin
+    logic row_select;
+    l_row = '0;
+    l_inflight = '0;
+    for (int q = 0; q < 256; q++) begin
+      row_select = l_high[q / 16] & l_low[q % 16];
+      l_row = l_row | ({$bits(shadow_t){row_select}} & shadow[q]);
+      l_inflight = l_inflight | ({7{row_select}} & inflight_row[q]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -599,35 +654,28 @@ module bmu_window (
       r_valid <= l_valid | admit_direct;
   end
 
+  // A lookup and a direct admission never meet, because nothing is admitted while the lookup is valid
   always_ff @(posedge clk) begin
-    if (admit_direct) begin
-      r_looked <= 1'b0;
-      r_source <= admit_source;
-      r_kind <= admit_kind;
-      r_link <= admit_link;
-      r_queue <= admit_queue;
-      r_retry <= admit_retry;
-    end else if (l_valid) begin
-      r_looked <= 1'b1;
-      r_source <= l_source;
-      r_kind <= l_kind;
-      r_link <= l_link;
-      r_queue <= l_queue;
-      r_retry <= l_retry;
-    end
+    r_looked <= l_valid;
+    r_source <= l_valid ? l_source : 4'(direct_link);
+    r_kind <= l_valid ? l_kind : OP_CLAIM;
+    r_link <= l_valid ? l_link : direct_link;
+    r_queue <= l_valid ? l_queue : direct_queue;
+    r_retry <= l_valid ? l_retry : direct_retry;
   end
 
+  // Lookup results
   always_ff @(posedge clk) begin
-    if (l_valid) begin
-      r_sn <= l_sn;
-      r_row <= l_row;
-      r_inflight <= l_inflight;
-      r_distance <= l_row.wstart - l_sn;
-      r_next <= l_row.wstart + 12'(l_inflight);
-      r_ctx_hit <= ctx_active[l_link] & ctx_retry[l_link] & (ctx_queue[l_link] == l_queue);
-      r_ctx_distance <= sn_pending[l_link] ? 12'd0 : ctx_sn[l_link] - l_row.wstart;
-      r_ctx_position <= ctx_sn[l_link][5:0];
-    end
+    r_sn <= l_sn;
+    r_row <= l_row;
+    r_inflight <= l_inflight;
+    r_distance <= l_row.wstart - l_sn;
+    r_next <= l_row.wstart + 12'(l_inflight);
+    r_ctx_hit <= ctx_active[l_link] & ctx_retry[l_link] & (ctx_queue[l_link] == l_queue);
+    r_ctx_distance <= sn_pending[l_link] ? 12'd0 : ctx_sn[l_link] - l_row.wstart;
+    r_ctx_position <= ctx_sn[l_link][5:0];
+    // The event receiver holds its head until the write accepts it, so this is the read cycle's bitmap
+    r_bits <= op_bitmap[l_link];
   end
 
   // Read cycle: ownership, burst, free limit and block-ack mask
@@ -646,9 +694,6 @@ module bmu_window (
     else
       r_limit = 7'd0;
   end
-
-  // Last position the free may not pass: the burst's current MPDU, or the window start
-  assign r_limit_to = (r_limit == 7'd0) ? (r_low + 6'd1) : (r_ctx_position + 6'd1);
 
   // Positions whose SN lies in the block-ack range and in the window
   assign r_low = r_row.wstart[5:0];
@@ -676,7 +721,13 @@ module bmu_window (
       r_mask = from_mask & ~to_mask;
   end
 
-  assign r_bits = op_bitmap[r_link];
+  // Masks of the write cycle from the window start: positions at or above it, the MPDUs in flight,
+  // and the positions up to the burst's current MPDU, or the window start alone when nothing is free
+  assign r_upper = at_or_above(r_low);
+  assign r_start_hot = 64'd1 << r_low;
+  assign r_window_mask = (r_inflight == 7'd0) ? '0 : circular_run(r_low, r_next[5:0]);
+  assign r_current_mask = circular_run(r_low, r_ctx_position + 6'd1);
+
   assign r_advance = (r_kind == OP_ACK) & r_owner_ok & (r_inflight != 7'd0) & r_range_low & r_bits[r_low];
 
   // Operations that push a completion or a release in the cycle after their write
@@ -691,33 +742,33 @@ module bmu_window (
   end
 
   always_ff @(posedge clk) begin
-    if (r_valid) begin
-      w_source <= r_source;
-      w_kind <= r_kind;
-      w_link <= r_link;
-      w_queue <= r_queue;
-      w_sn <= r_sn;
-      w_retry <= r_retry;
-      w_looked <= r_looked;
-      w_row <= r_row;
-      w_inflight <= r_inflight;
-      w_next <= r_next;
-      w_owner_ok <= r_owner_ok;
-      w_acked <= r_bits & r_mask;
-      w_outside <= |(r_bits & ~r_mask);
-      w_advance <= r_advance;
-      w_limit <= r_limit;
-      w_upper_next <= r_row.wstart[11:6] + 6'd1;
-      w_limit_to <= r_limit_to;
-      w_limit_on <= r_retry_burst & ~r_limit[6];
-      w_retry_burst <= r_retry_burst;
-      w_burst_link <= r_burst_link;
-      w_burst_any <= r_burst_any;
-      w_needs_completion <= r_needs_completion;
-      w_needs_release <= r_needs_release;
-      w_end_next <= r_next[6:0] + be_sent[r_link];
-      w_end_empty <= (r_inflight == 7'd0) & (be_sent[r_link] == 7'd0);
-    end
+    w_source <= r_source;
+    w_kind <= r_kind;
+    w_link <= r_link;
+    w_queue <= r_queue;
+    w_sn <= r_sn;
+    w_retry <= r_retry;
+    w_looked <= r_looked;
+    w_row <= r_row;
+    w_inflight <= r_inflight;
+    w_next <= r_next;
+    w_owner_ok <= r_owner_ok;
+    w_acked <= r_bits & r_mask;
+    w_outside <= r_bits & ~r_mask;
+    w_advance <= r_advance;
+    w_limit <= r_limit;
+    w_upper_next <= r_row.wstart[11:6] + 6'd1;
+    w_upper <= r_upper;
+    w_window_mask <= r_window_mask;
+    w_limit_mask <= (r_limit == 7'd0) ? r_start_hot : r_current_mask;
+    w_limit_on <= r_retry_burst & ~r_limit[6];
+    w_retry_burst <= r_retry_burst;
+    w_burst_link <= r_burst_link;
+    w_burst_any <= r_burst_any;
+    w_needs_completion <= r_needs_completion;
+    w_needs_release <= r_needs_release;
+    w_end_next <= r_next[6:0] + be_sent[r_link];
+    w_end_empty <= (r_inflight == 7'd0) & (be_sent[r_link] == 7'd0);
   end
 
   // Hold an operation whose completion or release will find no room in the cycle after the write
@@ -731,32 +782,23 @@ module bmu_window (
   // Search the first clear bit from the window start over two laps: positions at or above the
   // start, then the lower positions plus 64, with a stop one full lap on. The index found is the
   // new start's position plus 64 when it wrapped.
-  assign upper = at_or_above(w_row.wstart[5:0]);
-  assign sentinel = 64'd1 << w_row.wstart[5:0];
-  assign search = {(~merged & ~upper) | sentinel, ~merged & upper};
+  assign sentinel = w_upper & ~{w_upper[62:0], 1'b0};
+  assign search = {(~merged & ~w_upper) | sentinel, ~merged & w_upper};
   assign search_prefix = prefix_or128(search);
   assign reach = first_index128(search);
 
   always_comb begin
     for (int i = 0; i < 64; i++)
-      passed[i] = upper[i] ? ~search_prefix[i] : ~search_prefix[64 + i];
+      passed[i] = w_upper[i] ? ~search_prefix[i] : ~search_prefix[64 + i];
   end
 
   assign start_ack = {reach[6] ? w_upper_next : w_row.wstart[11:6], reach[5:0]};
 
   // Everything in flight acknowledged, found beside the search
-  always_comb begin
-    if (w_inflight == 7'd0)
-      window_mask = '0;
-    else
-      window_mask = circular_run(w_row.wstart[5:0], w_next[5:0]);
-  end
-
-  assign all_acked = &(merged | ~window_mask);
+  assign all_acked = &(merged | ~w_window_mask);
 
   // MPDUs past the retry burst's current one are owed until its end
-  assign limit_mask = circular_run(w_row.wstart[5:0], w_limit_to);
-  assign past_limit = w_limit_on & (&(merged | ~limit_mask));
+  assign past_limit = w_limit_on & (&(merged | ~w_limit_mask));
 
   assign table_ok = (w_inflight == 7'd0) & ~query_busy;
 
@@ -941,7 +983,7 @@ module bmu_window (
 
       bmu_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((init_busy || d_write) && late_hot[Q]),
+        .enable      (written_hot[Q]),
         .test_enable (test_scan_en),
         .gated_clk   (row_clk)
       );
@@ -1087,7 +1129,7 @@ module bmu_window (
       ba_outside_pulse <= 1'b0;
     end else begin
       ba_ignored_pulse <= w_fire & (w_kind == OP_ACK || w_kind == OP_RELEASE) & ~w_owner_ok;
-      ba_outside_pulse <= w_fire & (w_kind == OP_ACK) & w_owner_ok & w_outside;
+      ba_outside_pulse <= w_fire & (w_kind == OP_ACK) & w_owner_ok & (|w_outside);
     end
   end
 
