@@ -418,8 +418,9 @@ tracks, so no reserved track carries a via. Static IR drop is judged with every 
 Rules
 -----
 
-1. The owner of a TID changes only in the loop's write cycle, together with its shadow. A TID whose
-   claim-pending flag is set is chosen by no other link, so a recorded claim never fails.
+1. The owner of a TID changes only in the loop's write cycle, and its shadow follows in the next cycle, while
+   the steering still keeps off the TID. A TID whose claim-pending flag is set is chosen by no other link, so a
+   recorded claim never fails.
 2. While a retry burst runs on a TID, the loop frees only up to the start of the burst's current MPDU and adds
    the rest to the MPDUs still to free. The burst stops at its next MPDU boundary when a block-ack, a release
    or a drop has moved past it, and its burst end frees what is owed. No cell is freed while a link can read

@@ -218,7 +218,9 @@ them at once.
        from the receivers in round robin) and reads the window row, checking
        it against the shadows. In the next cycle it writes the row and both
        shadows. One operation is admitted every other cycle. Events for
-       other TIDs take loop cycles without touching this TID.
+       other TIDs take loop cycles without touching this TID. The RTL writes
+       the shadows one cycle after the row and keeps the steering off the TID
+       until then, so the model's single write step stands for both cycles.
    * - Read context
      - Reads the in-flight head or the pending head in the cycle after the
        choice, then one cell per cycle when TX has room. The first MPDU of a
