@@ -302,9 +302,11 @@ Edge  Step
 Three wakes accepted in one cycle choose in link order in the same cycle. Their lookups take edges 3, 4 and
 5 (one read a cycle on each pointer memory, lookups ahead of everything else), their first frame-store reads
 go out at edges 5, 6 and 7, and their TX headers are valid at edges 8, 9 and 10. The worst case has no cycle in
-hand, so no stage may be added to this path. A station that wakes on two links one cycle apart is served by
-both when it has two TIDs with work; the second link skips the TID the first one chose. A full completion
-stream never delays a claim.
+hand, so no stage may be added to this path. The header enters the TX register directly whatever the state
+of ``tready``, because the egress's skid register (section Frame store and egress credit) holds a half-beat
+only behind a stalled TX beat. A station that wakes on two links one cycle apart is served by both when it has
+two TIDs with work; the second link skips the TID the first one chose. A full completion stream never delays
+a claim.
 
 Frame store and egress credit
 -----------------------------
@@ -318,6 +320,14 @@ trail it at one beat every two cycles.
 The reader issues a read for link L only when L's staging has a free entry, counting reads in flight. From a
 staging pop to the refilled entry the loop is four cycles, so a depth of 2 keeps one link at its full half beat
 a cycle, and three links can take one and a half beats a cycle against the store's one.
+
+Each egress has a 128-bit skid register beside its TX register. The serializer hands on a half-beat in every
+cycle in which the skid register is empty. The half goes to the TX register when that register is empty or
+its beat moves in this cycle, and to the skid register otherwise. A stalled TX register reloads from the skid
+register when ``tready`` returns. A staging pop therefore depends only on flops, and ``tready`` drives nothing
+but the load enables of the two registers, so the port's input budget never reaches the reader's credit and
+grant. While ``tready`` stays high the skid register stays empty, and pops and TX beats keep the timing of a
+single output register.
 
 Throughput
 ----------

@@ -56,18 +56,34 @@ module bmu_egress #(
   logic [8:0]   halves_left;
   logic [15:0]  keep_last;
 
+  // Skid register behind the TX register
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic [15:0]  skid_keep;
+  logic         skid_last;
+  logic         skid_clk;
+  logic         skid_load;
+  logic         tx_load;
+
   // Next 256-bit beat, from the FIFO or straight from the frame store
   stage_entry_t source;
   logic         source_valid;
   logic         out_free;
   logic         take;
   logic         send_upper;
+  logic         half_valid;
+  logic [127:0] half_data;
+  logic [15:0]  half_keep;
+  logic         half_last;
 
+  // The serializer hands on a half whenever the skid register is empty, so tready reaches only the
+  // TX and skid load enables and never the pop or the reader's credit.
   assign source = stage_empty ? '{side: fs_side, data: fs_data} : stage[stage_head];
   assign source_valid = ports_open && (!stage_empty || arrive);
-  assign out_free = !m_axis_tx_tvalid || m_axis_tx_tready;
+  assign out_free = !skid_valid;
   assign send_upper = out_free && upper_pending;
   assign take = out_free && !upper_pending && source_valid;
+  assign half_valid = send_upper || take;
 
   assign pop = take;
   assign stage_pop = take && !stage_empty;
@@ -129,16 +145,28 @@ module bmu_egress #(
     assign stage[i] = entry_q;
   end
 
-  // Serialize into the TX register
+  // Form the half handed to the output
+  always_comb begin
+    if (upper_pending) begin
+      half_data = upper_data;
+      half_keep = upper_keep;
+      half_last = upper_last;
+    end else if (source.side.first) begin
+      half_data = {source.data[127:8], source.side.retry, source.data[3:0]};
+      half_keep = 16'hffff;
+      half_last = 1'b0;
+    end else begin
+      half_data = source.data[127:0];
+      half_keep = payload_last_low ? keep_last : 16'hffff;
+      half_last = payload_last_low;
+    end
+  end
+
+  // Keep the upper half and the frame's length
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tx_tvalid <= 1'b0;
       upper_pending <= 1'b0;
     end else begin
-      if (send_upper || take)
-        m_axis_tx_tvalid <= 1'b1;
-      else if (m_axis_tx_tready)
-        m_axis_tx_tvalid <= 1'b0;
       if (send_upper)
         upper_pending <= 1'b0;
       else if (take)
@@ -147,29 +175,73 @@ module bmu_egress #(
   end
 
   always_ff @(posedge clk) begin
-    if (send_upper) begin
-      m_axis_tx_tdata <= upper_data;
-      m_axis_tx_tkeep <= upper_keep;
-      m_axis_tx_tlast <= upper_last;
-    end else if (take) begin
+    if (take) begin
       upper_data <= source.data[255:128];
       if (source.side.first) begin
-        m_axis_tx_tdata <= {source.data[127:8], source.side.retry, source.data[3:0]};
-        m_axis_tx_tkeep <= 16'hffff;
-        m_axis_tx_tlast <= 1'b0;
         upper_keep <= 16'hffff;
         upper_last <= 1'b0;
         halves_left <= header_halves;
         keep_last <= header_keep;
       end else begin
-        m_axis_tx_tdata <= source.data[127:0];
-        m_axis_tx_tkeep <= payload_last_low ? keep_last : 16'hffff;
-        m_axis_tx_tlast <= payload_last_low;
         upper_keep <= payload_last_high ? keep_last : 16'hffff;
         upper_last <= payload_last_high;
         halves_left <= payload_last_low ? 9'd0 : halves_left - 9'd2;
       end
     end
+  end
+
+  // Load the TX register from the skid first, else from the serializer
+  assign tx_load = skid_valid ? m_axis_tx_tready : (half_valid && (!m_axis_tx_tvalid || m_axis_tx_tready));
+  assign skid_load = half_valid && m_axis_tx_tvalid && !m_axis_tx_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tx_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (half_valid || skid_valid)
+        m_axis_tx_tvalid <= 1'b1;
+      else if (m_axis_tx_tready)
+        m_axis_tx_tvalid <= 1'b0;
+      if (skid_load)
+        skid_valid <= 1'b1;
+      else if (m_axis_tx_tready)
+        skid_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_load) begin
+      if (skid_valid) begin
+        m_axis_tx_tdata <= skid_data;
+        m_axis_tx_tkeep <= skid_keep;
+        m_axis_tx_tlast <= skid_last;
+      end else begin
+        m_axis_tx_tdata <= half_data;
+        m_axis_tx_tkeep <= half_keep;
+        m_axis_tx_tlast <= half_last;
+      end
+    end
+  end
+
+  // Capture a half that meets a stalled TX register
+  bmu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= half_data;
+    skid_keep <= half_keep;
+    skid_last <= half_last;
+  end
+
+  // The skid register fills only behind a stalled TX beat
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!skid_valid || m_axis_tx_tvalid) else $error("egress %0d skid full with the TX register empty", LINK);
   end
 
   // The stored frame and the header length agree
