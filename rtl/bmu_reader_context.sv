@@ -90,16 +90,20 @@ module bmu_reader_context
   logic [1:0]     read_index;
   logic           read_header;
   logic           cell_end;
+  logic           beat_end;
+  logic           last_read;
   logic           boundary;
   logic           last_grant;
+  logic           mpdu_end;
+  logic           new_ready;
   logic           advance;
   logic           work_known;
   logic           more_after;
   sn_t            next_sn;
+  logic [63:0]    acked_after;
   logic           next_acked;
   logic           stop_new;
   logic           stop_retry;
-  logic           decide_new;
   logic           end_new;
   logic           continue_new;
   logic           end_early;
@@ -119,7 +123,8 @@ module bmu_reader_context
   assign read_info = look_now ? look_info : current;
   assign read_index = look_now ? 2'd0 : beat;
   assign read_header = current_first && (read_index == 2'd0);
-  assign cell_end = read_index == read_info.beats;
+  assign beat_end = beat == current.beats;
+  assign cell_end = look_now ? (look_info.beats == 2'd0) : beat_end;
 
   // The MPDU at the window start is unacknowledged, so a retry burst reads it before its bitmap
   assign read_request = look_now || ((state == CONTEXT_RUN) && !current_done && !skipping);
@@ -140,17 +145,23 @@ module bmu_reader_context
                     && (!current.last || (more_after && !ending));
   assign walk_cell = current.id;
 
-  // Decide at each MPDU boundary, once the claim has delivered the window
+  // Decide at each MPDU boundary, once the claim has delivered the window. A lookup is never in the
+  // run state, so the grant meets only flops here and not the lookup's macro output.
   assign boundary = (state == CONTEXT_RUN) && current_done && current.last;
-  assign last_grant = (state == CONTEXT_RUN) && grant && read_info.last && cell_end;
+  assign last_read = (state == CONTEXT_RUN) && current.last && beat_end;
+  assign last_grant = grant && last_read;
+  assign mpdu_end = boundary || last_grant;
   assign advance = (state == CONTEXT_RUN) && current_done && !current.last && following_valid;
   assign next_sn = ctx_sn + 12'd1;
-  assign next_acked = acked[next_sn[5:0]];
   assign stop_new = stop_seen || !awake_q || (limit_left == 7'd0) || (window_left == 7'd0) || !work_q;
   assign stop_retry = stop_seen || !awake_q || (window_left == 7'd0);
-  assign decide_new = (boundary || last_grant) && !ctx_retry && !ending && !deq_valid && work_known && window_known;
-  assign end_new = (decide_new && stop_new) || (ending && (boundary || last_grant));
-  assign continue_new = decide_new && !stop_new && following_valid;
+  assign new_ready = !ctx_retry && !ending && !deq_valid && work_known && window_known;
+  assign end_new = mpdu_end && ((new_ready && stop_new) || ending);
+  assign continue_new = mpdu_end && new_ready && !stop_new && following_valid;
+
+  // Index the bitmap rotated by one, so the next SN's bit needs no increment ahead of the select
+  assign acked_after = {acked[0], acked[63:1]};
+  assign next_acked = acked_after[ctx_sn[5:0]];
 
   // Dequeue the last MPDU of a new burst while its last cell is read, so the burst end follows its
   // last read
@@ -285,7 +296,7 @@ module bmu_reader_context
         first_read <= 1'b0;
         if (!cell_end) begin
           current_done <= 1'b0;
-        end else if (!read_info.last && following_valid && !look_now) begin
+        end else if (!look_now && !current.last && following_valid) begin
           current_first <= 1'b0;
           current_done <= 1'b0;
           following_valid <= 1'b0;
@@ -317,7 +328,7 @@ module bmu_reader_context
     if (grant) begin
       if (!cell_end) begin
         beat <= read_index + 2'd1;
-      end else if (!read_info.last && following_valid && !look_now) begin
+      end else if (!look_now && !current.last && following_valid) begin
         current <= following;
         beat <= 2'd0;
       end
