@@ -37,6 +37,19 @@ module bmu_egress #(
 
   assign arrive = fs_valid && (fs_link == 2'(LINK));
 
+  // Register the port opening beside the egress
+  // The opening comes from the mode flops at the top level, far from the east edge, so a local copy keeps
+  // that wire off the pop and the serializer's load enables. The egress opens and closes one cycle after
+  // the other ports, and a wake needs eight cycles to bring it a beat.
+  logic open_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      open_q <= 1'b0;
+    else
+      open_q <= ports_open;
+  end
+
   // Staging FIFO state
   stage_entry_t [STAGE_DEPTH-1:0] stage;
   logic [POINTER_BITS-1:0]        stage_head;
@@ -79,7 +92,7 @@ module bmu_egress #(
   // The serializer hands on a half whenever the skid register is empty, so tready reaches only the
   // TX and skid load enables and never the pop or the reader's credit.
   assign source = stage_empty ? '{side: fs_side, data: fs_data} : stage[stage_head];
-  assign source_valid = ports_open && (!stage_empty || arrive);
+  assign source_valid = open_q && (!stage_empty || arrive);
   assign out_free = !skid_valid;
   assign send_upper = out_free && upper_pending;
   assign take = out_free && !upper_pending && source_valid;
