@@ -228,13 +228,19 @@ module bmu_egress #(
       if (skid_valid) begin
         m_axis_tx_tdata <= skid_data;
         m_axis_tx_tkeep <= skid_keep;
-        m_axis_tx_tlast <= skid_last;
       end else begin
         m_axis_tx_tdata <= half_data;
         m_axis_tx_tkeep <= half_keep;
-        m_axis_tx_tlast <= half_last;
       end
     end
+  end
+
+  // Reset tlast, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_axis_tx_tlast <= 1'b0;
+    else if (tx_load)
+      m_axis_tx_tlast <= skid_valid ? skid_last : half_last;
   end
 
   // Capture a half that meets a stalled TX register
