@@ -89,7 +89,7 @@ Cell linker             ``bmu_linker``          east     Free list, 256 queues, 
 Link reader             ``bmu_reader``          east     Three read contexts, retry bitmaps, credits, beat selection
 Egress                  ``bmu_egress``          east     One per link: staging FIFO, 256-to-128 serializer, TX header
 Event receiver          ``bmu_event_rx``        east     One per link: event register, decode, block-ack and release
-                                                         FIFO
+                                                         FIFO of three entries behind an output register
 Wake steering           ``bmu_wake``            east     Station maps, awake flags, map lookups, TID choice
 Window tracker          ``bmu_window``          east     Operation arbiter, two-cycle release loop, shadows, flags,
                                                          window completions
@@ -258,13 +258,15 @@ Release loop path
 The arbiter predecodes the queue of every source beside its grant, so the lookup cycle selects the shadow row
 with two one-hot selects of 16 and no queue bit fans out to every row. The lookup cycle also registers the
 block-ack bitmap, rotated to window positions in the event receiver, which holds its head until the write
-accepts it. Everything that depends only on the event and the window start is formed in the read cycle and
-registered: the mask of positions whose SN lies both in the block-ack's range and in the window, the positions
-at or above the window start, the mask of MPDUs in flight, and the positions up to a retry burst's current MPDU.
-In the write cycle the loop merges the bitmap, finds the first clear bit at or after the window start with two
-masked priority encoders (positions from the window start up, then from 0), takes the found position as the low
-six bits of the new window start and increments the upper bits only when the search wrapped, clears the passed
-bits and forms both words.
+accepts it. The event receiver offers its head from an output register that refills from its FIFO, or straight
+from the event register when the FIFO is empty. An operation is therefore offered in the cycle after its event
+register as before, and no FIFO read mux lies ahead of the wire to the arbiter. Everything that depends only on
+the event and the window start is formed in the read cycle and registered: the mask of positions whose SN lies
+both in the block-ack's range and in the window, the positions at or above the window start, the mask of MPDUs
+in flight, and the positions up to a retry burst's current MPDU. In the write cycle the loop merges the bitmap,
+finds the first clear bit at or after the window start with two masked priority encoders (positions from the
+window start up, then from 0), takes the found position as the low six bits of the new window start and
+increments the upper bits only when the search wrapped, clears the passed bits and forms both words.
 
 ==================================================  =========
 Budget at SS, 1.0 ns                                ps
@@ -434,8 +436,8 @@ Rules
    with an error completion, and the event and TX ports accept and send nothing.
 7. The window tracker has its own completion FIFO. When it has no free entry, the arbiter holds only the
    operations that write a completion (advancing block-acks and drops). Claims, burst ends, releases and table
-   accesses go on, and each event receiver keeps block-acks and releases in a FIFO of four, so wakes and
-   dozes pass a held block-ack. No event is ever dropped.
+   accesses go on, and each event receiver keeps up to four block-acks and releases (three FIFO entries and
+   the output register), so wakes and dozes pass a held block-ack. No event is ever dropped.
 8. An MPDU is admitted only with the TID's expected SN. A discarded MPDU does not move it, so a queue never
    has a gap in its SNs and a release by count always frees the right MPDUs.
 9. A link starts only a complete MPDU. The reader takes one from the queue's complete count before it reads

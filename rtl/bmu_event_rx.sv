@@ -41,12 +41,19 @@ module bmu_event_rx (
   logic [127:0]       bitmap_doubled;
   logic [63:0]        bitmap_aligned;
 
-  logic [3:0]         entry_release;
-  bmu_pkg::queue_t    entry_queue [4];
-  bmu_pkg::sn_t       entry_ssn [4];
-  logic [63:0]        entry_bitmap [4];
+  logic [2:0]         entry_release;
+  bmu_pkg::queue_t    entry_queue [3];
+  bmu_pkg::sn_t       entry_ssn [3];
+  logic [63:0]        entry_bitmap [3];
   logic [1:0]         head;
   logic [1:0]         tail;
+  logic [1:0]         stored;
+  logic               stored_empty;
+  logic               refill;
+  logic               push;
+  logic               take;
+  logic               load;
+  logic               output_clk;
   logic [2:0]         count;
   logic [2:0]         count_next;
   logic [3:0]         promised;
@@ -90,7 +97,10 @@ module bmu_event_rx (
   assign bitmap_aligned = bitmap_doubled[127:64];
 
   // Operation FIFO
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  // Three entries and the output register hold the four operations that the ready rule allows. An
+  // event is written into the entry at the tail even when it goes straight to the output register,
+  // because that entry is free then and the entry clock gates stay off the accept from the window.
+  for (genvar i = 0; i < 3; i++) begin : g_entry
     logic            entry_clk;
     logic            release_flag;
     bmu_pkg::queue_t queue_id;
@@ -117,27 +127,61 @@ module bmu_event_rx (
     assign entry_bitmap[i] = aligned;
   end
 
+  // Refill the output register when it is empty or accepted
+  assign stored_empty = (stored == 2'd0);
+  assign refill = ~op_valid | op_accept;
+  assign take = refill & ~stored_empty;
+  assign push = event_op & ~(refill & stored_empty);
+  assign load = refill & (~stored_empty | event_op);
+
   assign count_next = count + 3'(event_op) - 3'(op_accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
+      stored <= '0;
       count <= '0;
     end else begin
-      if (event_op)
-        tail <= tail + 2'd1;
-      if (op_accept)
-        head <= head + 2'd1;
+      if (push)
+        tail <= (tail == 2'd2) ? 2'd0 : tail + 2'd1;
+      if (take)
+        head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+      stored <= stored + 2'(push) - 2'(take);
       count <= count_next;
     end
   end
 
-  assign op_valid = (count != 3'd0);
-  assign op_release = entry_release[head];
-  assign op_queue = entry_queue[head];
-  assign op_ssn = entry_ssn[head];
-  assign op_bitmap = entry_bitmap[head];
+  // Output register toward the window tracker
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      op_valid <= 1'b0;
+    else if (refill)
+      op_valid <= ~stored_empty | event_op;
+  end
+
+  bmu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // An empty FIFO passes the new event straight through, so an operation is offered in the same
+  // cycle as before
+  always_ff @(posedge output_clk) begin
+    if (stored_empty) begin
+      op_release <= (event_kind == KIND_RELEASE);
+      op_queue <= {event_station, event_tid};
+      op_ssn <= event_ssn;
+      op_bitmap <= bitmap_aligned;
+    end else begin
+      op_release <= entry_release[head];
+      op_queue <= entry_queue[head];
+      op_ssn <= entry_ssn[head];
+      op_bitmap <= entry_bitmap[head];
+    end
+  end
 
   // Ready only while the FIFO can take every operation already promised
   assign promised = 4'(count_next) + 4'(accept_op);
@@ -154,6 +198,8 @@ module bmu_event_rx (
     if (rst_n) begin
       assert (!(op_accept && !op_valid)) else $error("event_rx: accept with an empty FIFO");
       assert (!(event_op && !op_accept && count == 3'd4)) else $error("event_rx: push into a full FIFO");
+      assert (op_valid || stored_empty) else $error("event_rx: entry waiting behind an empty output register");
+      assert (!(push && !take && stored == 2'd3)) else $error("event_rx: push into full entries");
     end
   end
 
