@@ -241,6 +241,44 @@
       wait_drained("same-cycle choice");
     end
 
+    // Links 1 and 2 choose for one station in one cycle, then all three links, each takes its own TID
+    send_next(22, 3, 200, 2);
+    send_next(22, 4, 200, 2);
+    wait_host_idle();
+    step(60);
+    probe_wakes = 1;
+    wake(1, 22);
+    wake(2, 22);
+    step(40);
+    check_wakes("links 1 and 2 for one station", 2);
+    probe_wakes = 0;
+    if (model.queues[22 * 8 + 3].burst_link == model.queues[22 * 8 + 4].burst_link)
+      model.error("links 1 and 2 woke for one station in one cycle and one link served both TIDs");
+    wait_drained("links 1 and 2 for one station");
+    doze(1, 22);
+    doze(2, 22);
+    for (int t = 5; t < 8; t++)
+      send_next(22, t, 200, 2);
+    wait_host_idle();
+    step(60);
+    probe_wakes = 1;
+    for (int l = 0; l < LINKS; l++)
+      wake(l, 22);
+    step(40);
+    check_wakes("three links for one station", 3);
+    probe_wakes = 0;
+    begin
+      int served = 0;
+      for (int t = 5; t < 8; t++)
+        if (model.queues[22 * 8 + t].burst_link >= 0)
+          served |= 1 << model.queues[22 * 8 + t].burst_link;
+      if (served != 3'b111)
+        model.error($sformatf("three links woke for one station in one cycle, links served %03b", served));
+    end
+    wait_drained("three links for one station");
+    for (int l = 0; l < LINKS; l++)
+      doze(l, 22);
+
     // R8: completions held back for a long time while block-acks and wakes arrive
     set_all_mac(MAC_MANUAL);
     for (int s = 21; s < 30; s++) begin
@@ -271,6 +309,31 @@
     for (int l = 0; l < LINKS; l++)
       mac_dirty[stations[l] * 8 + 6] = 1;
     wait_drained("completion back-pressure");
+
+    // Hold a second round of twelve advancing block-acks, so the window completions fill their FIFO again
+    set_all_mac(MAC_MANUAL);
+    for (int s = 1; s < 13; s++) begin
+      wake(s % 3, s);
+      send_next(s, 7, 60, 1);
+    end
+    wait_host_idle();
+    settle_links();
+    for (int s = 1; s < 13; s++)
+      for (int l = 0; l < LINKS; l++)
+        doze(l, s);
+    cpl_hold = 1;
+    step(10);
+    for (int s = 1; s < 13; s++) begin
+      int owner = model.queues[s * 8 + 7].owner;
+      if (owner < 0)
+        model.error($sformatf("station %0d TID 7 has no owner after its burst", s));
+      else
+        ack_all(owner, s * 8 + 7);
+    end
+    step(200);
+    cpl_hold = 0;
+    set_all_mac(MAC_ALL);
+    wait_drained("second completion back-pressure");
 
     // Wake during another link's burst on the same TID of a station 64 queues away (queues 208 and 144)
     doze(2, 18);
@@ -614,6 +677,30 @@
     wait_window(q, 32);
     settle_links();
 
+    // Retry count up to 15 at the largest limit, then the drop
+    set_config(15, 64);
+    q = 11 * 8 + 5;
+    wake(1, 11);
+    send_next(11, 5, 40, 2);
+    wait_host_idle();
+    wait_sent(q, 2);
+    settle_links();
+    for (int round = 1; round <= 15; round++) begin
+      block_ack(1, 11, 5, 0, '0);
+      step(40);
+      settle_links();
+      if (model.queues[q].retry_count != round)
+        model.error($sformatf("retry count %0d after %0d retries at limit 15", model.queues[q].retry_count, round));
+    end
+    reg_read(ADDR_WINDOW_START + 8 * q, value);
+    if (value[13:12] != 2'd2 || value[19:16] != 4'd15 || value[26:20] != 7'd2)
+      model.error($sformatf("WINDOW_START read %016h after 15 retries, expected owner link 1, retry 15, 2 in flight", value));
+    block_ack(1, 11, 5, 0, '0);
+    wait_window(q, 2);
+    settle_links();
+    doze(1, 11);
+    set_config(7, 64);
+
     // Burst limit of two MPDUs
     set_config(7, 2);
     reg_read(ADDR_CONFIG, value);
@@ -725,6 +812,30 @@
     settle_links();
     ack_all(1, q);
     settle_links();
+
+    // A full window of 64 MPDUs acknowledged from its start with two holes, the 65th held until then
+    q = 12 * 8 + 2;
+    wake(0, 12);
+    send_next(12, 2, 40, 66);
+    wait_host_idle();
+    wait_sent(q, 64);
+    settle_links();
+    step(100);
+    if (model.queues[q].next_sn != 64)
+      model.error($sformatf("full window: next SN %0d with 64 MPDUs in flight", model.queues[q].next_sn));
+    sns.delete();
+    for (int sn = 0; sn < 64; sn++)
+      if (sn != 10 && sn != 40)
+        sns.push_back(sn);
+    block_ack(0, 12, 2, 0, bits_for(0, sns));
+    wait_window(q, 10);
+    settle_links();
+    step(100);
+    settle_links();
+    ack_all(0, q);
+    wait_window(q, 66);
+    settle_links();
+    doze(0, 12);
 
     // MPDUs of a running new burst are not yet in flight, so a block-ack for them is ignored
     q = 8 * 8 + 0;
@@ -989,6 +1100,19 @@
     set_map(2, 3, 8'h5a);
     reg_read(ADDR_STATION_MAP + 'h200 + 8 * 3, value);
     set_map(2, 3, 8'hff);
+    set_map(0, 3, 8'h3c);
+    set_map(1, 3, 8'hc3);
+    reg_read(ADDR_STATION_MAP + 8 * 3, value);
+    reg_read(ADDR_STATION_MAP + 'h100 + 8 * 3, value);
+    set_map(0, 3, 8'hff);
+    set_map(1, 3, 8'hff);
+    reg_read(ADDR_STATION_MAP + 8 * 3, value);
+    reg_read(ADDR_STATION_MAP + 'h300, value, 1);
+    reg_write(ADDR_STATION_MAP + 'h300, 64'd1, 1);
+    reg_write(ADDR_COUNT_DISCARDS, 64'd1, 1);
+    reg_write(ADDR_MBIST_STATUS, 64'd1, 1);
+    reg_read(ADDR_MBIST_STATUS, value);
+    reg_read(ADDR_COUNT_BA_IGNORED, value);
     reg_read(ADDR_STATION_LIMIT + 8 * 5, value);
     reg_read(ADDR_COUNT_DISCARDS, value);
     send_event(2, event_word(9, 0, 0, 0, '0));
@@ -1007,6 +1131,69 @@
     set_map(2, 27, 8'hff);
     wait_sent(q, 3, 2000);
     settle_links();
+
+    // Table writes ahead of a header of the same queue, 0 to 15 idle cycles apart
+    for (int gap = 0; gap < 16; gap++) begin
+      host_packet p;
+      int start = 300 + 7 * gap;
+      q = (28 + gap / 8) * 8 + gap % 8;
+      push(register_packet(1, ADDR_WINDOW_START + 8 * q, 64'(start), take_tag()));
+      p = mpdu_packet(q / 8, q % 8, start, 100, take_tag());
+      p.gap_before = gap;
+      push(p);
+      gen_expected_sn[q] = sn_add(start, 1);
+      wait_host_idle();
+      step(20);
+    end
+
+    // A refused table write leaves the expected SN, so the header behind it with the new SN is discarded
+    push(register_packet(1, ADDR_WINDOW_START + 8 * (29 * 8 + 1), 64'd900, take_tag()));
+    send_mpdu(29, 1, 900, 100);
+    send_next(29, 1, 100, 1);
+    wait_host_idle();
+    wake(1, 28);
+    wake(1, 29);
+    wait_drained("table write ahead of a header");
+
+    // Station limit writes directly ahead of a header of that station
+    for (int gap = 0; gap < 4; gap++) begin
+      host_packet p;
+      push(register_packet(1, ADDR_STATION_LIMIT + 8 * 30, 64'd4, take_tag()));
+      p = mpdu_packet(30, 0, gen_expected_sn[30 * 8], 1500, take_tag());
+      p.gap_before = gap;
+      push(p);
+      push(register_packet(1, ADDR_STATION_LIMIT + 8 * 30, 64'd384, take_tag()));
+      p = mpdu_packet(30, 0, gen_expected_sn[30 * 8], 1500, take_tag());
+      p.gap_before = gap;
+      push(p);
+      gen_expected_sn[30 * 8] = sn_add(gen_expected_sn[30 * 8], 1);
+      wait_host_idle();
+    end
+    wake(0, 30);
+    wait_drained("limit write ahead of a header");
+    doze(0, 30);
+
+    // A refused header held by a full completion stream while cells of its station are freed
+    mac_mode[2] = MAC_MANUAL;
+    wake(2, 31);
+    for (int reads = 2; reads < 7; reads++) begin
+      send_next(31, 0, 300, 1);
+      wait_host_idle();
+      wait_sent(31 * 8, gen_expected_sn[31 * 8]);
+      settle_links();
+      cpl_hold = 1;
+      repeat (reads)
+        push(register_packet(0, ADDR_ID, '0, take_tag()));
+      send_mpdu(31, 1, 2000, 200);
+      step(30);
+      ack_all(2, 31 * 8);
+      step(200);
+      cpl_hold = 0;
+      settle_links();
+    end
+    mac_mode[2] = MAC_ALL;
+    wait_drained("refused header held while its station frees cells");
+    doze(2, 31);
 
     // Window state read while MPDUs are in flight, then after the acknowledgment
     mac_mode[0] = MAC_MANUAL;
