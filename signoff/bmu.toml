@@ -50,3 +50,29 @@ hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "The flops are replaced by scan flops after the floorplan and stitched into chains after placement, so the RTL has the scan ports with the outputs tied low."
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "bmu_csr"
+text = ["if (count_events > ~32'(event_step))"]
+reason = "COUNT_EVENTS saturates only after 2^32 events of unknown kind, which takes over four seconds of events at one a cycle, far beyond any run."
+
+[[coverage.exclude]]
+module = "bmu_frame_store"
+text = ["default: place = {3'd0, 1'b0};"]
+reason = "Cell ids come from the free list, which holds classes 0 to 2 only, so no read or write carries class 3 and the default item only completes the case."
+
+[[coverage.exclude]]
+module = "bmu_linker"
+text = ["if (forward_tails_fields[2])"]
+reason = "Both writes of the tails memory, release and enqueue, carry the count field, so a forwarded word always holds a count and the false arm cannot occur."
+
+[[coverage.exclude]]
+module = "bmu_linker"
+text = ["rel_state <= (rel_left == 7'd0) ? RELEASE_IDLE : RELEASE_RUN;"]
+reason = "The window tracker pushes a release request only with a non-zero MPDU count, so the fetch cycle never finds zero MPDUs left."
+
+[[coverage.exclude]]
+module = "bmu_window"
+text = ["state_new.retry = (state_read.retry == 4'd15) ? 4'd15 : state_read.retry + 4'd1;"]
+reason = "retry_limit is four bits wide, so a retry count of 15 always marks the TID exhausted and the steering then offers a drop, never another retry claim. The retry run takes the count to 15 at limit 15 and checks the drop."
