@@ -81,8 +81,9 @@ Ingress writer          ``bmu_ingress``         west     Input register, header 
 Control                 ``bmu_csr``             west     Registers, table access, MBIST control and status,
                                                          completion stream
 Frame store             ``bmu_frame_store``     centre   Six banks of two macros with collars, four-beat write buffer
-                                                         with two write lanes, bank arbitration, one read register
-                                                         after the bank select, read spine to the east register
+                                                         with two write lanes, a write register per bank, bank
+                                                         arbitration, one read register after the bank select,
+                                                         read spine to the east register
 MBIST controller        ``bmu_mbist``           spine    March C- on all 21 macros at once, result per group
 Cell linker             ``bmu_linker``          east     Free list, 256 queues, complete-MPDU counts, lookups, walks,
                                                          release engine, initialization of the pointer memories
@@ -99,8 +100,8 @@ Wrappers                ``bmu_sram_*``,                  One SRAM wrapper per ma
                         ``bmu_reset_sync``
 ======================  ======================  =======  ==============================================================
 
-The write buffer sits in the frame store and not in the ingress, because choosing two writes that avoid the
-bank of this cycle's read needs the read request and the buffer in one place within one cycle.
+The write buffer sits in the frame store and not in the ingress, because its picks follow the state of the bank
+write registers cycle by cycle, and the lanes from its slots to those registers must stay within one cycle.
 
 Memories
 --------
@@ -309,11 +310,25 @@ stream never delays a claim.
 Frame store and egress credit
 -----------------------------
 
-Each bank does one access a cycle, and the read has priority. The write buffer holds four beats and issues any
-two of them whose banks the read does not use in that cycle, oldest first. A read blocks one bank a cycle, so
-at most one buffered beat waits, and the others pass it. This matters with two links draining in step: with
-``STAGE_DEPTH`` 2 they alternate, the read stays on each bank for two cycles, and an in-order writer would
-trail it at one beat every two cycles.
+Each bank does one access a cycle, and the read has priority. Writes reach the banks through two register
+stages, so that no path runs from the choice of a beat over the long lane wires to the macros. In the first
+cycle the write buffer, which holds four beats, picks any two of them for different banks whose bank registers
+are empty and not being loaded, oldest first, and registers the picks. The picked slots are free again in the
+next cycle. In the second cycle two write lanes carry the picked beats from their slots to a write register
+beside each bank's macros. A bank register writes its beat in the first cycle in which the read does not take
+the bank and holds it until then. The read request reaches only the bank pins and the hold of the bank
+registers, and the pick does not wait for it.
+
+A read blocks one bank a cycle, so at most one beat waits in a bank register, and beats for the other banks pass
+it. This matters with two links draining in step: with ``STAGE_DEPTH`` 2 they alternate, the read stays on each
+bank for two cycles, and an in-order writer would trail it at one beat every two cycles.
+
+A beat is written at the earliest in the third cycle after the one in which it enters the buffer, and a bank
+takes a new beat at most every third cycle, because its register must be empty when the beat is picked.
+Consecutive beats of a cell go to consecutive banks, so only beats near a cell boundary wait for a bank, and
+the buffer absorbs the wait at the host's one beat a cycle. A cell is enqueued once none of its beats is on the
+write port, in the buffer, on a lane or in a bank register, two cycles later than with the banks written
+straight from the buffer.
 
 The reader issues a read for link L only when L's staging has a free entry, counting reads in flight. From a
 staging pop to the refilled entry the loop is four cycles, so a depth of 2 keeps one link at its full half beat
@@ -380,7 +395,7 @@ the figures of each synthesis.
 The frame store sits in the middle. Its north row of three banks is flush with the core's north edge and its
 south row with the south edge, which leaves an 18 um spine between the two 84 um rows. In each bank the left
 macro is mirrored (MY) and the right one is not (R0), so both pin edges face a 10 um collar channel that holds
-the collars and the bank write muxes. One read register after the bank select sits in the spine, because a
+the collars and the bank write registers. One read register after the bank select sits in the spine, because a
 register per bank would hold 1,536 flops for the 256 that one read a cycle needs. Three banks of 2 x 16.72 + 10 um take about
 134 um. The two write lanes and the read bus run east and west on M6 over the two macro rows (about 1,300
 free M6 tracks a row) and drop into each collar channel on M5 and M7 over the macros beside it. The spine keeps

@@ -123,14 +123,24 @@ module bmu_frame_store (
   logic                        push;
   logic [SLOTS-1:0]            push_slot;
   logic [3:0]                  push_place;
+  logic [BANKS-1:0]            write_valid;
+  logic [BANKS-1:0]            write_held;
+  logic [BANKS-1:0]            write_load;
+  logic [BANKS-1:0]            bank_taken;
   logic [SLOTS-1:0]            eligible;
   logic [SLOTS-1:0]            lane0_pick;
   logic [SLOTS-1:0]            lane1_pick;
   logic [SLOTS-1:0]            lane1_eligible;
   logic [BANKS-1:0]            lane0_bank;
   logic [BANKS-1:0]            lane1_bank;
+  logic [SLOTS-1:0]            lane0_slot;
+  logic [SLOTS-1:0]            lane1_slot;
+  logic [BANKS-1:0]            lane0_target;
+  logic [BANKS-1:0]            lane1_target;
   logic [7:0]                  lane0_row;
   logic [7:0]                  lane1_row;
+  cell_t                       lane0_cell;
+  cell_t                       lane1_cell;
   logic [255:0]                lane0_data;
   logic [255:0]                lane1_data;
   logic [SLOTS-1:0]            slot_valid_next;
@@ -150,10 +160,16 @@ module bmu_frame_store (
     end
   end
 
-  // Pick the oldest beat clear of the read bank
+  // A bank write register keeps its beat while the read takes the bank
+  assign write_held = write_valid & read_bank;
+
+  // Pick the oldest beat whose bank register is empty and is not being loaded. The pick ignores whether a
+  // full register writes in this cycle, which keeps the read request out of the pick.
+  assign bank_taken = write_valid | write_load;
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++)
-      eligible[i] = slot_valid[i] && ((slot_bank[i] & read_bank) == '0);
+      eligible[i] = slot_valid[i] && ((slot_bank[i] & bank_taken) == '0);
     for (int i = 0; i < SLOTS; i++) begin
       lane0_pick[i] = eligible[i];
       for (int j = 0; j < SLOTS; j++)
@@ -165,15 +181,9 @@ module bmu_frame_store (
   // Pick the next oldest beat in another bank
   always_comb begin
     lane0_bank = '0;
-    lane0_row = '0;
-    lane0_data = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (lane0_pick[i]) begin
+    for (int i = 0; i < SLOTS; i++)
+      if (lane0_pick[i])
         lane0_bank = lane0_bank | slot_bank[i];
-        lane0_row = lane0_row | slot_row[i];
-        lane0_data = lane0_data | slot_data[i];
-      end
-    end
     for (int i = 0; i < SLOTS; i++)
       lane1_eligible[i] = eligible[i] && !lane0_pick[i] && ((slot_bank[i] & lane0_bank) == '0);
     for (int i = 0; i < SLOTS; i++) begin
@@ -183,16 +193,50 @@ module bmu_frame_store (
           lane1_pick[i] = 1'b0;
     end
     lane1_bank = '0;
+    for (int i = 0; i < SLOTS; i++)
+      if (lane1_pick[i])
+        lane1_bank = lane1_bank | slot_bank[i];
+  end
+
+  // Register the picks. A picked slot is free from the next cycle, and a beat pushed into it then is
+  // captured only at the end of that cycle, so the lanes still read the picked beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane0_slot <= '0;
+      lane1_slot <= '0;
+      lane0_target <= '0;
+      lane1_target <= '0;
+    end else begin
+      lane0_slot <= lane0_pick;
+      lane1_slot <= lane1_pick;
+      lane0_target <= lane0_bank;
+      lane1_target <= lane1_bank;
+    end
+  end
+
+  // Carry the picked beats on two lanes to the bank registers
+  always_comb begin
+    lane0_row = '0;
+    lane0_cell = '0;
+    lane0_data = '0;
     lane1_row = '0;
+    lane1_cell = '0;
     lane1_data = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (lane1_pick[i]) begin
-        lane1_bank = lane1_bank | slot_bank[i];
+      if (lane0_slot[i]) begin
+        lane0_row = lane0_row | slot_row[i];
+        lane0_cell = lane0_cell | slot_cell[i];
+        lane0_data = lane0_data | slot_data[i];
+      end
+      if (lane1_slot[i]) begin
         lane1_row = lane1_row | slot_row[i];
+        lane1_cell = lane1_cell | slot_cell[i];
         lane1_data = lane1_data | slot_data[i];
       end
     end
   end
+
+  assign write_load = lane0_target | lane1_target;
 
   // Track slot occupancy
   always_comb begin
@@ -258,34 +302,53 @@ module bmu_frame_store (
     assign slot_data[i] = data_q;
   end
 
-  // One read or two writes never share a bank
-  always_comb begin
-    assert ((lane0_bank & lane1_bank) == '0) else $error("write lanes share a bank");
-    assert (((lane0_bank | lane1_bank) & read_bank) == '0) else $error("write meets the read bank");
-  end
-
   // Drive the banks
   logic                    read_valid_d1;
   logic [BANKS-1:0]        read_bank_d1;
   logic [BANKS-1:0][255:0] bank_rdata;
+  logic [BANKS-1:0]        bank_write;
+  cell_t [BANKS-1:0]       write_cell;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic         bank_read;
-    logic         bank_lane0;
-    logic         bank_lane1;
-    logic         bank_ce;
-    logic         bank_we;
-    logic [7:0]   bank_addr;
-    logic [255:0] bank_wdata;
-    logic [255:0] bank_rdata_raw;
+    logic             write_clk;
+    logic [7:0]       write_row;
+    cell_t            cell_q;
+    logic [255:0]     write_data;
+    logic             bank_read;
+    logic             bank_ce;
+    logic             bank_we;
+    logic [7:0]       bank_addr;
+    logic [255:0]     bank_rdata_raw;
 
+    // Write register beside the bank, loaded from the lane that carries its beat
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        write_valid[b] <= 1'b0;
+      else
+        write_valid[b] <= write_load[b] || write_held[b];
+    end
+
+    bmu_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_load[b]),
+      .test_enable (test_scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_row <= lane0_target[b] ? lane0_row : lane1_row;
+      cell_q <= lane0_target[b] ? lane0_cell : lane1_cell;
+      write_data <= lane0_target[b] ? lane0_data : lane1_data;
+    end
+
+    assign write_cell[b] = cell_q;
+
+    // Read first, then the registered write
     assign bank_read = read_bank[b];
-    assign bank_lane0 = lane0_bank[b];
-    assign bank_lane1 = lane1_bank[b];
-    assign bank_ce = bank_read || bank_lane0 || bank_lane1;
+    assign bank_ce = bank_read || write_valid[b];
     assign bank_we = !bank_read;
-    assign bank_addr = bank_read ? read_row : (bank_lane0 ? lane0_row : lane1_row);
-    assign bank_wdata = bank_lane0 ? lane0_data : lane1_data;
+    assign bank_addr = bank_read ? read_row : write_row;
+    assign bank_write[b] = bank_ce && bank_we;
 
     bmu_sram_256x128 u_half_lo (
       .clk           (clk),
@@ -293,7 +356,7 @@ module bmu_frame_store (
       .ce            (bank_ce),
       .we            (bank_we),
       .addr          (bank_addr),
-      .wdata         (bank_wdata[127:0]),
+      .wdata         (write_data[127:0]),
       .rdata         (bank_rdata_raw[127:0]),
       .bist_req      (bist_req_q),
       .bist_fail     (collar_fail[2*b])
@@ -305,13 +368,20 @@ module bmu_frame_store (
       .ce            (bank_ce),
       .we            (bank_we),
       .addr          (bank_addr),
-      .wdata         (bank_wdata[255:128]),
+      .wdata         (write_data[255:128]),
       .rdata         (bank_rdata_raw[255:128]),
       .bist_req      (bist_req_q),
       .bist_fail     (collar_fail[2*b+1])
     );
 
     assign bank_rdata[b] = bank_rdata_raw;
+  end
+
+  // One read or two writes never share a bank
+  always_comb begin
+    assert ((lane0_bank & lane1_bank) == '0) else $error("write lanes share a bank");
+    assert ((bank_write & read_bank) == '0) else $error("write meets the read bank");
+    assert ((write_load & write_valid) == '0) else $error("write register loaded while it holds a beat");
   end
 
   // Select the bank that was read
@@ -397,11 +467,14 @@ module bmu_frame_store (
 
   assign head = pend[pend_head];
 
-  // A cell waits while any of its beats is still buffered or on its way in
+  // A cell waits while any of its beats is on its way in, buffered, on a lane or in a bank register
   always_comb begin
     head_writing = wr_valid && (wr_cell == head.id);
     for (int i = 0; i < SLOTS; i++)
-      if (slot_valid[i] && (slot_cell[i] == head.id))
+      if ((slot_valid[i] || lane0_slot[i] || lane1_slot[i]) && (slot_cell[i] == head.id))
+        head_writing = 1'b1;
+    for (int b = 0; b < BANKS; b++)
+      if (write_valid[b] && (write_cell[b] == head.id))
         head_writing = 1'b1;
   end
 
