@@ -210,22 +210,25 @@ has its own write cycle, so it can never meet a link write on one port.
 Window tracker
 --------------
 
-The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle
-and writes them in its second, so the arbiter admits one operation every other cycle. The order of priority
-is claims and drops, burst ends, block-acks and releases from the three event receivers in link order, and
-table accesses from the control block. The window start, owner and retry count of every queue are also held
-in shadow flops, written in the same cycle as the memory, and an assertion checks every row read against them.
-The state word holds the next SN to send rather than the MPDUs in flight, so a block-ack's write cycle only
-selects the new window start. The count of MPDUs in flight, the number released, the release request and the
-completion are formed one cycle after the write from registered values, and the in-flight shadow is written
-then. The claim-pending flag covers that extra cycle, so no choice reads a stale window-full flag. The
-steering reads only flags per TID (retry armed, new work, retry limit reached, window full, owner), so that a
-choice needs no window start or count. Until a context has its delivery, the loop takes its current MPDU to be
-the one at the window start, so that rule 2 holds in that gap too. The retry count, the
-retry-limit flag and the retry-armed flag follow in that same later cycle, while the window start and owner
-shadows change in the write cycle itself. The MPDUs still to free are a register per link, because they are
-non-zero only during that link's retry burst. The claim-pending flag is not stored: a queue is pending while
-a link's claim register or burst record holds it, or while a loop operation on it is in flight.
+The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle and
+writes them in its second, so the arbiter admits one operation every other cycle. The order of priority is
+claims and drops, burst ends, block-acks and releases from the three event receivers in link order, and table
+accesses from the control block. A table request (address, data and kind) crosses from the control block in the
+west through a register in the east, one beside the tracker and one beside the station maps, which adds one
+cycle to every table access. The register drops the request in the cycle of its completion, because the control
+block lowers its request only a cycle later. The window start, owner and retry count of every queue are also
+held in shadow flops, written in the same cycle as the memory, and an assertion checks every row read against
+them. The state word holds the next SN to send rather than the MPDUs in flight, so a block-ack's write cycle
+only selects the new window start. The count of MPDUs in flight, the number released, the release request and
+the completion are formed one cycle after the write from registered values, and the in-flight shadow is written
+then. The claim-pending flag covers that extra cycle, so no choice reads a stale window-full flag. The steering
+reads only flags per TID (retry armed, new work, retry limit reached, window full, owner), so that a choice
+needs no window start or count. Until a context has its delivery, the loop takes its current MPDU to be the one
+at the window start, so that rule 2 holds in that gap too. The retry count, the retry-limit flag and the
+retry-armed flag follow in that same later cycle, while the window start and owner shadows change in the write
+cycle itself. The MPDUs still to free are a register per link, because they are non-zero only during that
+link's retry burst. The claim-pending flag is not stored: a queue is pending while a link's claim register or
+burst record holds it, or while a loop operation on it is in flight.
 
 ====================  ====================================================================================
 Operation             Write cycle

@@ -207,6 +207,11 @@ module bmu #(
   logic [3:0]      tab_status;
   queue_t          query_queue;
   logic            query_busy;
+  logic            window_tab_valid;
+  logic            window_tab_write;
+  queue_t          window_tab_queue;
+  sn_t             window_tab_wdata;
+  queue_t          window_query_queue;
   logic            wcpl_valid;
   logic [63:0]     wcpl_data;
   logic            wcpl_ready;
@@ -429,6 +434,27 @@ module bmu #(
     .fs_side       (fs_side)
   );
 
+  // Register the window table request and the queue query in the east. The request is dropped with its
+  // completion because the control block lowers tab_valid only a cycle after it sees tab_done.
+  always_ff @(posedge clk) begin
+    if (!east_rst_n)
+      window_tab_valid <= 1'b0;
+    else
+      window_tab_valid <= tab_valid && !tab_done;
+  end
+
+  always_ff @(posedge clk) begin
+    window_tab_write <= tab_write;
+    window_tab_queue <= tab_queue;
+    window_tab_wdata <= tab_wdata;
+    window_query_queue <= query_queue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (east_rst_n)
+      assert (!(window_tab_valid && $past(tab_done))) else $error("window table request still up after its completion");
+  end
+
   // East: linker, reader, window and steering
   bmu_linker u_linker (
     .clk            (clk),
@@ -474,7 +500,7 @@ module bmu #(
     .deq_continuing (deq_continuing),
     .deq_accept     (deq_accept),
     .deq_done       (deq_done),
-    .query_queue    (query_queue),
+    .query_queue    (window_query_queue),
     .query_busy     (query_busy)
   );
 
@@ -577,10 +603,10 @@ module bmu #(
     .rel_queue        (rel_queue),
     .rel_mpdus        (rel_mpdus),
     .rel_ready        (rel_ready),
-    .tab_valid        (tab_valid),
-    .tab_write        (tab_write),
-    .tab_queue        (tab_queue),
-    .tab_wdata        (tab_wdata),
+    .tab_valid        (window_tab_valid),
+    .tab_write        (window_tab_write),
+    .tab_queue        (window_tab_queue),
+    .tab_wdata        (window_tab_wdata),
     .query_busy       (query_busy),
     .tab_done         (tab_done),
     .tab_rdata        (tab_rdata),

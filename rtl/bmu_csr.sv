@@ -346,6 +346,7 @@ module bmu_csr (
   logic [2:0]                  fifo_head;
   logic [2:0]                  fifo_tail;
   logic [3:0]                  fifo_count;
+  logic [3:0]                  fifo_count_claimed;
   logic [3:0]                  fifo_count_next;
   logic [2:0]                  fifo_claim;
   logic                        fifo_pop;
@@ -355,7 +356,8 @@ module bmu_csr (
   logic [64:0]                 respond_tail;
 
   assign fifo_claim = cpl_accept ? 3'd1 : (reg_accept ? (reg_write ? 3'd1 : 3'd2) : 3'd0);
-  assign fifo_count_next = fifo_count + 4'(fifo_claim) - 4'(fifo_pop);
+  assign fifo_count_claimed = fifo_count + 4'(fifo_claim);
+  assign fifo_count_next = fifo_pop ? fifo_count_claimed - 4'd1 : fifo_count_claimed;
   assign data_slot = respond_slot + 3'd1;
   assign respond_head = {op_write, op_tag, 16'd0, op_addr, 8'd0, respond_status, op_write ? 4'd4 : 4'd5};
   assign respond_tail = {1'b1, respond_data};
@@ -386,8 +388,14 @@ module bmu_csr (
         else if (fifo_pop && (fifo_head == 3'(i)))
           fifo_filled[i] <= 1'b0;
       end
-      reg_ready <= (op_state_next == OP_IDLE) && (fifo_count_next <= 4'(FIFO_DEPTH - 2));
-      cpl_ready <= fifo_count_next < 4'(FIFO_DEPTH);
+      // Apply the pop last, because m_axis_cpl_tready arrives late in the cycle
+      if (fifo_pop) begin
+        reg_ready <= (op_state_next == OP_IDLE) && (fifo_count_claimed <= 4'(FIFO_DEPTH - 1));
+        cpl_ready <= fifo_count_claimed <= 4'(FIFO_DEPTH);
+      end else begin
+        reg_ready <= (op_state_next == OP_IDLE) && (fifo_count_claimed <= 4'(FIFO_DEPTH - 2));
+        cpl_ready <= fifo_count_claimed < 4'(FIFO_DEPTH);
+      end
     end
   end
 
@@ -431,12 +439,14 @@ module bmu_csr (
   logic             window_head;
   logic             window_tail;
   logic [1:0]       window_count;
+  logic [1:0]       window_count_pushed;
   logic [1:0]       window_count_next;
   logic             window_push;
   logic             window_pop;
 
   assign window_push = wcpl_valid && wcpl_ready;
-  assign window_count_next = window_count + 2'(window_push) - 2'(window_pop);
+  assign window_count_pushed = window_count + 2'(window_push);
+  assign window_count_next = window_pop ? window_count_pushed - 2'd1 : window_count_pushed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -450,7 +460,7 @@ module bmu_csr (
       if (window_pop)
         window_head <= !window_head;
       window_count <= window_count_next;
-      wcpl_ready <= window_count_next < 2'd2;
+      wcpl_ready <= window_pop ? (window_count_pushed < 2'd3) : (window_count_pushed < 2'd2);
     end
   end
 
@@ -495,13 +505,11 @@ module bmu_csr (
     end
   end
 
+  // Select the message without the ready, which only enables the load
   always_ff @(posedge clk) begin
-    if (window_pop) begin
-      m_axis_cpl_tdata <= window_entry[window_head];
-      m_axis_cpl_tlast <= 1'b1;
-    end else if (fifo_pop) begin
-      m_axis_cpl_tdata <= fifo_head_entry[63:0];
-      m_axis_cpl_tlast <= fifo_head_entry[64];
+    if (out_load && (pick_window || fifo_ready)) begin
+      m_axis_cpl_tdata <= pick_window ? window_entry[window_head] : fifo_head_entry[63:0];
+      m_axis_cpl_tlast <= pick_window || fifo_head_entry[64];
     end
   end
 

@@ -113,6 +113,11 @@ module bmu_wake (
   logic [2:0][7:0]   map_tids;
   logic              table_busy;
   logic [2:0][4:0]   fetch_station;
+  logic              request_valid;
+  logic              request_write;
+  logic [1:0]        request_link;
+  logic [4:0]        request_station;
+  logic [7:0]        request_wdata;
 
   // Initialize the maps after reset
   always_ff @(posedge clk) begin
@@ -135,6 +140,27 @@ module bmu_wake (
 
   for (genvar s = 0; s < 32; s++) begin : g_station
     assign station_work[s] = |(queue_retry[s*8 +: 8] | queue_new[s*8 +: 8]);
+  end
+
+  // Register the control block's map request beside the maps. The request is dropped with its completion
+  // because the control block lowers map_valid only a cycle after it sees map_done.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_valid <= 1'b0;
+    else
+      request_valid <= map_valid && !map_done;
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= map_write;
+    request_link <= map_link;
+    request_station <= map_station;
+    request_wdata <= map_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(request_valid && $past(map_done))) else $error("wake: map request still up after its completion");
   end
 
   // A table access holds until its completion has been seen
@@ -170,7 +196,8 @@ module bmu_wake (
     logic [7:0]    look_retry;
     logic [7:0]    look_new;
     logic [7:0]    look_exhausted;
-    logic          awake_now;
+    logic [31:0]   awake_next;
+    logic          look_awake;
     logic          gate;
     logic [7:0][3:0]  pick_retry;
     logic [7:0][3:0]  offer_count;
@@ -218,14 +245,14 @@ module bmu_wake (
 
     // Choose the map access: wake, then scan, then table
     assign link_idle = ~link_busy[link] & choose_ready[link];
-    assign table_request = map_valid & (map_link == 2'(link)) & ~table_busy;
+    assign table_request = request_valid & (request_link == 2'(link)) & ~table_busy;
     assign wake_go = init_done & wake_valid[link];
     assign scan_go = init_done & ~wake_go & scan_valid & link_idle & ~look_valid[link]
                    & ~(table_request & scan_last);
     assign table_go = init_done & ~wake_go & ~scan_go & table_request;
 
     assign map_ce = ~init_done | wake_go | scan_go | table_go;
-    assign map_we = ~init_done | (table_go & map_write);
+    assign map_we = ~init_done | (table_go & request_write);
 
     assign fetch_station[link] = map_addr;
 
@@ -237,10 +264,10 @@ module bmu_wake (
       else if (scan_go)
         map_addr = scan_station;
       else
-        map_addr = map_station;
+        map_addr = request_station;
     end
 
-    assign map_wdata_row = init_done ? {38'd0, map_wdata} : {38'd0, 8'hFF};
+    assign map_wdata_row = init_done ? {38'd0, request_wdata} : {38'd0, 8'hFF};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -252,17 +279,24 @@ module bmu_wake (
       end else begin
         look_valid[link] <= wake_go | scan_go;
         table_look[link] <= table_go;
-        table_read[link] <= table_go & ~map_write;
+        table_read[link] <= table_go & ~request_write;
         if (scan_go)
           scan_above <= ~prefix_or(scan_hot);
         scan_last <= scan_go;
       end
     end
 
-    // Take the station's TID flags while its map row is read
+    // Take the station's TID flags while its map row is read. The row is decoded from each source, so that
+    // the choice of source comes last.
     always_comb begin
-      for (int s = 0; s < 32; s++)
-        fetch_select[s] = (map_addr == 5'(s));
+      for (int s = 0; s < 32; s++) begin
+        if (wake_go)
+          fetch_select[s] = (event_station[link] == 5'(s));
+        else if (scan_go)
+          fetch_select[s] = scan_hot[s];
+        else
+          fetch_select[s] = (request_station == 5'(s));
+      end
       fetch_retry = '0;
       fetch_new = '0;
       fetch_exhausted = '0;
@@ -299,26 +333,37 @@ module bmu_wake (
     end
 
     // Awake flags
+    always_comb begin
+      for (int s = 0; s < 32; s++) begin
+        if (wake_valid[link] && event_station[link] == 5'(s))
+          awake_next[s] = 1'b1;
+        else if (doze_valid[link] && event_station[link] == 5'(s))
+          awake_next[s] = 1'b0;
+        else
+          awake_next[s] = awake[link][s];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         awake[link] <= '0;
       else
-        for (int s = 0; s < 32; s++) begin
-          if (wake_valid[link] && event_station[link] == 5'(s))
-            awake[link][s] <= 1'b1;
-          else if (doze_valid[link] && event_station[link] == 5'(s))
-            awake[link][s] <= 1'b0;
-        end
+        awake[link] <= awake_next;
+    end
+
+    // Take the looked-up station's awake flag as it stands in the lookup cycle
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        look_awake <= 1'b0;
+      else
+        look_awake <= |(fetch_select & awake_next);
     end
 
     // Retry counts of the station's TIDs, beside the map read
     always_comb begin
       pick_retry = '0;
-      awake_now = 1'b0;
-      for (int s = 0; s < 32; s++) begin
+      for (int s = 0; s < 32; s++)
         pick_retry = pick_retry | ({32{look_select[s]}} & retry_count[s*8 +: 8]);
-        awake_now = awake_now | (look_select[s] & awake[link][s]);
-      end
     end
 
     // Raised count of every possible retry pick
@@ -328,7 +373,7 @@ module bmu_wake (
     end
 
     // TIDs this link may take, before the other links' picks of this cycle are removed
-    assign gate = look_valid[link] & awake_now & link_idle;
+    assign gate = look_valid[link] & look_awake & link_idle;
     assign offer_retry[link] = {8{gate}} & map_tids[link] & look_retry & ~recent;
     assign offer_new[link] = {8{gate}} & map_tids[link] & look_new & ~recent;
 
