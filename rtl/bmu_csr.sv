@@ -507,10 +507,16 @@ module bmu_csr (
 
   // Select the message without the ready, which only enables the load
   always_ff @(posedge clk) begin
-    if (out_load && (pick_window || fifo_ready)) begin
+    if (out_load && (pick_window || fifo_ready))
       m_axis_cpl_tdata <= pick_window ? window_entry[window_head] : fifo_head_entry[63:0];
+  end
+
+  // Reset tlast, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_axis_cpl_tlast <= 1'b0;
+    else if (out_load && (pick_window || fifo_ready))
       m_axis_cpl_tlast <= pick_window || fifo_head_entry[64];
-    end
   end
 
 endmodule
