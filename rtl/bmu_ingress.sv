@@ -71,13 +71,9 @@ module bmu_ingress (
   localparam logic [3:0] REASON_MBIST = 4'd5;
 
   // Read flop tables through an AND-OR of two one-hot predecodes, about half the cells of a mux tree
-  function automatic sn_t read_sn(input sn_t [255:0] rows, input queue_t index);
-    logic [15:0] upper;
-    logic [15:0] lower;
-    sn_t         group;
-    sn_t         value;
-    upper = 16'b1 << index[7:4];
-    lower = 16'b1 << index[3:0];
+  function automatic sn_t read_sn(input sn_t [255:0] rows, input logic [15:0] upper, input logic [15:0] lower);
+    sn_t group;
+    sn_t value;
     value = '0;
     for (int g = 0; g < 16; g++) begin
       group = '0;
@@ -88,20 +84,11 @@ module bmu_ingress (
     return value;
   endfunction
 
-  function automatic logic [8:0] read_station(input logic [31:0][8:0] rows, input logic [4:0] index);
-    logic [3:0] upper;
-    logic [7:0] lower;
-    logic [8:0] group;
+  function automatic logic [8:0] read_station(input logic [31:0][8:0] rows, input logic [31:0] select);
     logic [8:0] value;
-    upper = 4'b1 << index[4:3];
-    lower = 8'b1 << index[2:0];
     value = '0;
-    for (int g = 0; g < 4; g++) begin
-      group = '0;
-      for (int i = 0; i < 8; i++)
-        group = group | ({9{lower[i]}} & rows[8 * g + i]);
-      value = value | ({9{upper[g]}} & group);
-    end
+    for (int i = 0; i < 32; i++)
+      value = value | ({9{select[i]}} & rows[i]);
     return value;
   endfunction
 
@@ -208,6 +195,8 @@ module bmu_ingress (
     .gated_clk   (s2_clk)
   );
 
+  logic [31:0] s2_station_select;
+
   always_ff @(posedge s2_clk) begin
     s2_data <= head_data;
     s2_last <= head_last;
@@ -240,6 +229,46 @@ module bmu_ingress (
   logic [31:0][8:0] station_count;
   logic [31:0][8:0] station_limit;
 
+  // Lookup keys of the FIFO head, held in flops. The next head is the entry after a pop, or the
+  // beat being pushed when that entry is empty. The keys keep the in_head mux and the decoders
+  // out of the table reads.
+  typedef struct packed {
+    queue_t      target;
+    sn_t         sn;
+    logic [4:0]  station;
+    logic [15:0] upper;
+    logic [15:0] lower;
+    logic [31:0] station_select;
+  } lookup_key_t;
+
+  function automatic lookup_key_t key_of(input logic [255:0] beat);
+    lookup_key_t key;
+    logic        register_packet;
+    register_packet = (beat[3:0] == 4'd2) || (beat[3:0] == 4'd3);
+    key.target = {beat[12:8], beat[15:13]};
+    key.sn = beat[27:16];
+    key.station = register_packet ? beat[23:19] : beat[12:8];
+    key.upper = 16'b1 << key.target[7:4];
+    key.lower = 16'b1 << key.target[3:0];
+    key.station_select = 32'b1 << key.station;
+    return key;
+  endfunction
+
+  lookup_key_t head_key;
+  lookup_key_t stay_key;
+  lookup_key_t next_key;
+  logic        push_at_head;
+
+  assign push_at_head = in_push && (in_tail == in_head);
+  assign stay_key = key_of(push_at_head ? s_axis_host_tdata : in_data[in_head]);
+  assign next_key = key_of((in_push && !push_at_head) ? s_axis_host_tdata : in_data[!in_head]);
+
+  always_ff @(posedge clk)
+    head_key <= in_pop ? next_key : stay_key;
+
+  always_ff @(posedge s2_clk)
+    s2_station_select <= 32'b1 << head_key.target[7:3];
+
   // Look up the tables for the beat entering the decision stage
   queue_t       lookup_queue;
   logic [4:0]   lookup_station;
@@ -247,16 +276,18 @@ module bmu_ingress (
   sn_t          lookup_sn_less;
   sn_t          lookup_expected;
   logic [11:0]  lookup_length;
-  logic         lookup_register;
   logic [7:0]   lookup_payload;
+  logic [8:0]   lookup_count;
+  logic [8:0]   lookup_limit;
 
-  assign lookup_queue = {head_data[12:8], head_data[15:13]};
-  assign lookup_sn = head_data[27:16];
-  assign lookup_sn_less = lookup_sn - 12'd1;
+  assign lookup_queue = head_key.target;
+  assign lookup_sn = head_key.sn;
+  assign lookup_sn_less = head_key.sn - 12'd1;
+  assign lookup_station = head_key.station;
   assign lookup_length = head_data[43:32];
-  assign lookup_register = (head_data[3:0] == 4'd2) || (head_data[3:0] == 4'd3);
-  assign lookup_station = lookup_register ? head_data[23:19] : head_data[12:8];
-  assign lookup_expected = read_sn(expected_sn, lookup_queue);
+  assign lookup_expected = read_sn(expected_sn, head_key.upper, head_key.lower);
+  assign lookup_count = read_station(station_count, head_key.station_select);
+  assign lookup_limit = read_station(station_limit, head_key.station_select);
   assign lookup_payload = 8'((13'(lookup_length) + 13'd31) >> 5);
 
   // Active MPDU state
@@ -298,8 +329,8 @@ module bmu_ingress (
         s2_sn_ok <= lookup_expected == lookup_sn_less;
       else
         s2_sn_ok <= lookup_expected == lookup_sn;
-      s2_count <= read_station(station_count, lookup_station);
-      s2_limit <= limit_forward ? s2_data[72:64] : read_station(station_limit, lookup_station);
+      s2_count <= lookup_count;
+      s2_limit <= limit_forward ? s2_data[72:64] : lookup_limit;
       s2_payload <= lookup_payload;
       s2_cells <= 6'((9'(lookup_payload) + 9'd4) >> 2);
     end else begin
@@ -328,7 +359,7 @@ module bmu_ingress (
 
   assign spare = fill_pointer - use_pointer;
   assign ring_used = fill_pointer - enqueue_pointer;
-  assign cell_ready = spare != 7'd0;
+  assign cell_ready = fill_pointer != use_pointer;
   assign spare_entry = read_ring(ring_entry, use_pointer[5:0]);
   assign spare_cell = spare_entry[8:0];
   assign alloc_pop = alloc_valid && alloc_ready;
@@ -501,8 +532,11 @@ module bmu_ingress (
     end
   end
 
+  logic [31:0] mpdu_station_select;
+
   always_ff @(posedge clk) begin
     if (admit_now) begin
+      mpdu_station_select <= s2_station_select;
       mpdu_queue <= {s2_data[12:8], s2_data[15:13]};
       mpdu_sn <= s2_data[27:16];
       mpdu_tag <= s2_data[63:48];
@@ -651,24 +685,26 @@ module bmu_ingress (
 
   // Station cell counts: admissions, aborts and reset on one port, frees on the other. An
   // admission only happens without an active MPDU and an abort only with one.
-  logic       count_write;
-  logic [4:0] count_station;
-  logic [8:0] count_value;
-  logic [8:0] count_sum;
-  logic [8:0] freed_sum;
-  logic       freed_at_count;
+  logic        count_write;
+  logic [4:0]  count_station;
+  logic [31:0] count_select;
+  logic [8:0]  count_value;
+  logic [8:0]  count_sum;
+  logic [8:0]  freed_sum;
+  logic        freed_at_count;
 
   assign count_write = admit_now || abort_now;
   assign count_station = active ? mpdu_queue[7:3] : s2_station;
+  assign count_select = active ? mpdu_station_select : s2_station_select;
   assign freed_at_count = freed_valid && (freed_station == count_station);
-  assign count_sum = read_station(station_count, count_station) + (active ? -9'(mpdu_cells) : 9'(s2_cells))
+  assign count_sum = read_station(station_count, count_select) + (active ? -9'(mpdu_cells) : 9'(s2_cells))
                      - 9'(freed_at_count);
   assign count_value = rst_n ? count_sum : '0;
-  assign freed_sum = read_station(station_count, freed_station) - 9'd1;
+  assign freed_sum = read_station(station_count, 32'b1 << freed_station) - 9'd1;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 32; s++) begin
-      if (!rst_n || (count_write && (count_station == 5'(s))))
+      if (!rst_n || (count_write && count_select[s]))
         station_count[s] <= count_value;
       else if (freed_valid && (freed_station == 5'(s)))
         station_count[s] <= freed_sum;
@@ -676,6 +712,10 @@ module bmu_ingress (
   end
 
   always_ff @(posedge clk) begin
+    if (rst_n && s2_valid)
+      assert (s2_station_select == (32'b1 << s2_station)) else $error("station select of the decision stage out of step");
+    if (rst_n && active)
+      assert (mpdu_station_select == (32'b1 << mpdu_queue[7:3])) else $error("station select of the active MPDU out of step");
     if (rst_n && freed_valid)
       assert (station_count[freed_station] != 9'd0) else $error("cell freed for station %0d with none counted", freed_station);
   end
