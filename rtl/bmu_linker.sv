@@ -200,10 +200,8 @@ module bmu_linker
   logic           tails_slot_q;
   logic           forward_next_a;
   logic           forward_next_b;
-  logic [1:0]     forward_next_slot;
   cell_info_t     forward_next_info;
   logic           forward_tails;
-  logic           forward_tails_slot;
   logic [2:0]     forward_tails_fields;
   tails_entry_t   forward_tails_entry;
 
@@ -331,19 +329,23 @@ module bmu_linker
       slot_c1 <= !slot_c1;
   end
 
-  // Choose a lookup, waiting ones first
+  // Choose a lookup, waiting ones first. The waiting and the new pick are formed side by side, so
+  // the tails read choice is a short path from the link inputs.
+  logic [1:0] wait_link;
+  logic [1:0] new_link;
+
   always_comb begin
-    if (|look_wait)
-      look_link = lowest(look_wait);
-    else
-      look_link = lowest(look_valid);
+    wait_link = lowest(look_wait);
+    new_link = lowest(look_valid);
     look_go = init_done && (|(look_wait | look_valid));
-    if (look_wait[look_link]) begin
-      look_pick_queue = look_wait_queue[look_link];
-      look_pick_retry = look_wait_retry[look_link];
+    if (|look_wait) begin
+      look_link = wait_link;
+      look_pick_queue = look_wait_queue[wait_link];
+      look_pick_retry = look_wait_retry[wait_link];
     end else begin
-      look_pick_queue = look_queue[look_link];
-      look_pick_retry = look_retry[look_link];
+      look_link = new_link;
+      look_pick_queue = look_queue[new_link];
+      look_pick_retry = look_retry[new_link];
     end
     tails_look = look_go && look_pick_retry;
     heads_look = look_go && !look_pick_retry;
@@ -562,32 +564,41 @@ module bmu_linker
       deq_entry_q <= deq_head;
   end
 
-  // Register same-row writes for the next cycle's read data
+  // Compare the tails write with each read source apart, and let the late lookup choice pick one
+  logic tails_hit;
+  logic tails_look_hit;
+  logic tails_enq_hit;
+  logic tails_release_hit;
+
+  assign tails_look_hit = ({tails_waddr, tails_wslot} == look_pick_queue);
+  assign tails_enq_hit = init_done && (enq_count != 3'd0) && ({tails_waddr, tails_wslot} == enq_head.target);
+  assign tails_release_hit = init_done && (rel_state != RELEASE_IDLE) && ({tails_waddr, tails_wslot} == rel_queue_q);
+  assign tails_hit = tails_look ? tails_look_hit : (slot_c1 ? tails_release_hit : tails_enq_hit);
+
+  // Register same-slot writes for the next cycle's read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_next_a <= 1'b0;
       forward_next_b <= 1'b0;
       forward_tails <= 1'b0;
     end else begin
-      forward_next_a <= next_wen && next_a_ren && (next_waddr == next_a_raddr);
-      forward_next_b <= next_wen && next_b_ren && (next_waddr == next_b_raddr);
-      forward_tails <= tails_wen && tails_ren && (tails_waddr == tails_raddr);
+      forward_next_a <= next_wen && next_a_ren && (next_waddr == next_a_raddr) && (next_wslot == next_a_rslot);
+      forward_next_b <= next_wen && next_b_ren && (next_waddr == next_b_raddr) && (next_wslot == next_b_rslot);
+      forward_tails <= tails_wen && tails_hit;
     end
-    forward_next_slot <= next_wslot;
     forward_next_info <= next_winfo;
-    forward_tails_slot <= tails_wslot;
     forward_tails_fields <= tails_wfields;
     forward_tails_entry <= tails_wentry;
   end
 
   // Merge the forwarded words into the read data
   always_comb begin
-    if (forward_next_a && (forward_next_slot == next_a_slot_q))
+    if (forward_next_a)
       next_a_info = forward_next_info;
     else
       next_a_info = next_entry(next_a_rdata, next_a_slot_q);
 
-    if (forward_next_b && (forward_next_slot == next_b_slot_q))
+    if (forward_next_b)
       next_b_info = forward_next_info;
     else
       next_b_info = next_entry(next_b_rdata, next_b_slot_q);
@@ -598,7 +609,7 @@ module bmu_linker
     {heads_valid, heads_info} = heads_rdata[16 * heads_slot_q +: 13];
 
     tails_entry = tails_slot_q ? tails_rdata[63:32] : tails_rdata[31:0];
-    if (forward_tails && (forward_tails_slot == tails_slot_q)) begin
+    if (forward_tails) begin
       if (forward_tails_fields[0])
         tails_entry.head = forward_tails_entry.head;
       if (forward_tails_fields[1])
@@ -608,9 +619,14 @@ module bmu_linker
     end
   end
 
-  // Enqueue write cycle
+  // Enqueue write cycle. The empty test uses the queue's linked flag, which the checks below and
+  // in the queue flags hold equal to a zero cell count, to keep the tails read out of the write enables.
+  logic enq_linked;
+  logic tails_empty;
+
   assign enq_info = '{id: enq_entry_q.id, last: enq_entry_q.last, beats: enq_entry_q.beats};
-  assign enq_empty = tails_entry.count == 9'd0;
+  assign tails_empty = tails_entry.count == 9'd0;
+  assign enq_empty = !enq_linked;
 
   // Form the next-pointer write: free-list append in c0, tail link in c1
   always_comb begin
@@ -852,11 +868,13 @@ module bmu_linker
     .test_scan_en      (test_scan_en),
     .init_valid        (queue_clear),
     .init_pair         (init_row),
+    .enq_start         (enq_go),
+    .enq_start_queue   (enq_head.target),
     .enq_write         (enq_write),
     .enq_queue         (enq_entry_q.target),
     .enq_first         (enq_entry_q.first),
     .enq_last          (enq_entry_q.last),
-    .enq_empty         (enq_empty),
+    .enq_empty         (tails_empty),
     .deq_write         (deq_write),
     .deq_queue         (deq_entry_q.target),
     .deq_continuing    (deq_entry_q.continuing),
@@ -873,6 +891,7 @@ module bmu_linker
     .rel_valid         (rel_valid),
     .rel_queue         (rel_queue),
     .enq_pending       (enq_pending),
+    .enq_linked        (enq_linked),
     .deq_pending_after (deq_after),
     .query_queue       (query_queue),
     .query_busy        (query_busy),
@@ -903,6 +922,9 @@ module bmu_linker
         assert (!release_empty || release_finish)
           else $error("linker: release of queue %0d runs past its last cell", rel_queue_q);
       end
+      if (enq_write)
+        assert (enq_empty == tails_empty)
+          else $error("linker: linked flag of queue %0d disagrees with its cell count", enq_entry_q.target);
       assert (!(heads_wen && heads_ren && (heads_waddr == heads_raddr) && (heads_wslot == heads_rslot)))
         else $error("linker: lookup of queue %0d meets a write of its PH", look_pick_queue);
       if (look_read_q && !look_retry_q)

@@ -9,6 +9,8 @@ module bmu_linker_queues
   input  logic            init_valid,
   input  logic [6:0]      init_pair,
 
+  input  logic            enq_start,
+  input  queue_t          enq_start_queue,
   input  logic            enq_write,
   input  queue_t          enq_queue,
   input  logic            enq_first,
@@ -32,6 +34,7 @@ module bmu_linker_queues
   input  queue_t          rel_queue,
 
   output logic            enq_pending,
+  output logic            enq_linked,
   output logic            deq_pending_after,
   input  queue_t          query_queue,
   output logic            query_busy,
@@ -86,6 +89,34 @@ module bmu_linker_queues
   logic              write_full;
   logic              write_partial;
 
+  // Predecode the queues of the enqueue and dequeue writes in their read cycles, so the write
+  // cycle starts from one-hot flops. The upper halves are zero outside a write cycle.
+  logic [15:0] enq_upper;
+  logic [15:0] enq_lower;
+  logic [15:0] deq_upper;
+  logic [15:0] deq_lower;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_upper <= '0;
+      deq_upper <= '0;
+    end else begin
+      enq_upper <= enq_start ? (16'b1 << enq_start_queue[7:4]) : 16'b0;
+      deq_upper <= deq_check ? (16'b1 << deq_check_queue[7:4]) : 16'b0;
+    end
+    enq_lower <= 16'b1 << enq_start_queue[3:0];
+    deq_lower <= 16'b1 << deq_check_queue[3:0];
+  end
+
+  logic [255:0] enq_select;
+
+  always_comb begin
+    for (int q = 0; q < 256; q++) begin
+      enq_select[q] = enq_upper[q / 16] && enq_lower[q % 16];
+      deq_select[q] = deq_upper[q / 16] && deq_lower[q % 16];
+    end
+  end
+
   // Share the enqueue port with the initialization sweep, two queues a cycle
   assign write_queue = init_valid ? {init_pair, 1'b0} : enq_queue;
   assign write_enable = init_valid || enq_write;
@@ -94,14 +125,13 @@ module bmu_linker_queues
 
   // Decode the operations of the cycle
   always_comb begin
-    write_select = decode(write_enable, write_queue, init_valid);
-    clear_queue = decode(init_valid, write_queue, 1'b1);
-    deq_select = decode(deq_write, deq_queue, 1'b0);
+    clear_queue = decode(init_valid, {init_pair, 1'b0}, 1'b1);
+    write_select = init_valid ? clear_queue : enq_select;
     empty_select = decode(empty_write, empty_queue, 1'b0);
     set_select = decode(busy_set, busy_set_queue, 1'b0);
     clear_select = decode(busy_clear, busy_clear_queue, 1'b0);
     release_request = decode(rel_valid, rel_queue, 1'b0);
-    add = decode(enq_write && enq_last, enq_queue, 1'b0);
+    add = enq_last ? enq_select : '0;
     sub = '0;
     for (int l = 0; l < LINKS; l++)
       sub = sub | decode(take_valid[l], take_queue[l], 1'b0);
@@ -173,7 +203,8 @@ module bmu_linker_queues
 
   // Read the flags of the written queues through their write selects, which are valid in the
   // write cycles where these results are used
-  assign enq_pending = |(pending & write_select);
+  assign enq_pending = |(pending & enq_select);
+  assign enq_linked = |(linked & enq_select);
   assign deq_pending_after = deq_continuing || (|(more & deq_select));
 
   // Answer the table query
@@ -186,6 +217,14 @@ module bmu_linker_queues
 
   // Check the queue invariants
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (write_select == decode(write_enable, write_queue, init_valid))
+        else $error("linker: write select of queue %0d out of step", write_queue);
+      assert (deq_select == decode(deq_write, deq_queue, 1'b0))
+        else $error("linker: dequeue select of queue %0d out of step", deq_queue);
+      assert (add == decode(enq_write && enq_last, enq_queue, 1'b0))
+        else $error("linker: complete-count step of queue %0d out of step", enq_queue);
+    end
     if (rst_n && !init_valid) begin
       for (int l = 0; l < LINKS; l++) begin
         if (take_valid[l])
