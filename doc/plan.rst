@@ -129,6 +129,9 @@ of a cell sit in consecutive banks, and the three cells of a pair fill rows 2p a
 
 Station cell limits are held in flops beside the admission logic, which needs them in the header's cycle,
 and not in the station-map rows. The expected SN of each TID (12 bits x 256) is also held in flops there.
+The table lookups of a header are made in the cycle that it enters the decision stage, from registered keys
+of the input FIFO head (the TID and station in one-hot form and the SN). The keys are formed a cycle earlier
+from the entry that will be the head, so no mux of the FIFO entries lies in the lookup path.
 
 ASAP7 ships only a stub model of the ``fakeram7`` macros and a model with the wrong ports for the register
 files, so the project has one behavioural model per macro type with plain writes. The macros have a
@@ -180,6 +183,11 @@ every TID's work at once and an enqueue must know in its own slot whether the pe
 is held as the state of a 9-bit linear-feedback shift register (x^9 + x^5 + 1) behind a clock gate per queue, so
 a step up or down is a shift of the queue's own register and no queue needs an adder. Only the empty state and
 the state after 384 steps are compared.
+
+An enqueue and a dequeue decode their queue number in their read cycle into two 16-bit one-hot registers, so
+the write cycle selects the queue's flags straight from flops. The enqueue takes the empty test for its link
+write from the queue's linked flag and not from the cell count that the tails read returns, and a check in the
+write cycle holds the two equal.
 
 Same-queue cases in one slot, with E an enqueue of cell c, D a dequeue of the MPDU ending at cell m, and R a
 release of cell IH (the order of effect in a slot is E, then D, then R):
