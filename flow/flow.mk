@@ -33,7 +33,8 @@ FLOW_PLACE_INPUTS := $(FLOW_BUILD)/2_3_pdn.odb flow/place.tcl flow/repair_mbist.
   flow/timing.tcl $(FLOW_SDC)
 FLOW_CLOCKED := flow/clocked.tcl flow/clocked_timing.tcl flow/corners.tcl $(FLOW_SDC)
 FLOW_CHAINS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_CHAINS_SCRIPT)
-FLOW_CTS_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
+FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clocked.tcl flow/corners.tcl $(FLOW_SDC)
+FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_cts.odb flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_CLOCKED)
@@ -83,8 +84,10 @@ $(FLOW_BUILD)/place.digest: $(FLOW_PLACE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_PLACE_INPUTS))
 $(FLOW_BUILD)/chains.digest: $(FLOW_CHAINS_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_CHAINS_INPUTS))
+$(FLOW_BUILD)/tree.digest: $(FLOW_TREE_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_TREE_INPUTS),$(FLOW_CTS_FROM))
 $(FLOW_BUILD)/cts.digest: $(FLOW_CTS_INPUTS) flow-force
-	$(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_CTS_FROM))
+	$(call flow_digest,$(FLOW_CTS_INPUTS))
 $(FLOW_BUILD)/groute.digest: $(FLOW_GROUTE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_GROUTE_INPUTS))
 $(FLOW_BUILD)/droute.digest: $(FLOW_DROUTE_INPUTS) flow-force
@@ -131,11 +134,12 @@ chains: $(FLOW_BUILD)/3_3_chains.odb
 $(FLOW_BUILD)/3_3_chains.odb: $(FLOW_BUILD)/chains.digest
 	$(call flow_stage,3_3_chains,$(OPENROAD_RUN) $(FLOW_CHAINS_SCRIPT))
 
-# Clock tree, then a repair session for each other mode
+# Clock tree with the functional repair, then a repair session for each other mode
 cts: $(FLOW_BUILD)/4_cts.odb
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/tree.digest
 	$(call flow_stage,4_1_cts,BMU_FROM=$(FLOW_CTS_FROM) $(OPENROAD_RUN) flow/cts.tcl)
 	@grep -h '^cts:\|^timing:' $(FLOW_LOGS)/4_1_cts.log
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 	$(call flow_stage,4_2_repair_mbist,BMU_MODE=mbist BMU_PARASITICS=placement BMU_FROM=4_1_cts BMU_TO=4_2_cts_mbist \
 	  $(OPENROAD_RUN) flow/repair_mode.tcl)
 	$(call flow_stage,4_3_repair_shift,BMU_MODE=shift BMU_PARASITICS=placement BMU_FROM=4_2_cts_mbist BMU_TO=4_cts \
@@ -192,7 +196,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.digest $(FLOW_BUILD)/6_final.def
 images: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/5_1_grt.odb
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_BUILD)/6_final.gds doc/images/routed.png
 	BMU_DB=$(FLOW_BUILD)/5_1_grt.odb BMU_IMAGE=doc/images/congestion.png QT_QPA_PLATFORM=offscreen timeout 900 \
-	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_THREADS) -gui scripts/congestion_image.tcl
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -gui scripts/congestion_image.tcl
 
 check: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD_RUN) -python scripts/check_floorplan.py $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_place.odb flow

@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 set scenes {func {slow fast}}
 source flow/corners.tcl
 source flow/clocked.tcl
+
+# Read the SDC again now that its scenes exist
+# The port budgets count from the tree's mean arrival, which the SDC can find only once a scene is defined.
+read_sdc -mode func constraints/bmu_func.sdc
 file mkdir build/flow/reports
 
 # Routing layers
@@ -27,13 +31,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_design.rpt
 
-# Repair setup at the slow corner and hold at the fast corner
+# Repair hold at the fast corner
+# Setup is left as the tree stage repaired it. Its remaining misses need RTL changes (runs/route-1.rst).
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_hold.rpt
 check_placement -verbose
 
 # Antennas

@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 set scenes [dict create $mode {slow fast}]
 source flow/corners.tcl
 source flow/clocked.tcl
+
+# Read the SDC again now that its scenes exist
+# The port budgets count from the tree's mean arrival, which the SDC can find only once a scene is defined.
+read_sdc -mode $mode constraints/bmu_$mode.sdc
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
