@@ -2,12 +2,14 @@ Runs
 ====
 
 One row per run that decided something. Times are wall-clock on the 15-core machine with other jobs running.
-Timing is at SS for setup and FF for hold, from placement parasitics, with ideal clocks.
+Timing is at SS for setup and FF for hold, from placement parasitics, with ideal clocks up to placement and
+propagated clocks from the clock tree on.
 
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+route-1      9e80346     global route     -361.7       -1,091.2      +10.0        running     not run   --      --          ``route-1.rst``
 synth-1      b7a71c2     synthesis        n/a          n/a           n/a          n/a         n/a       39,937  164,035     ``synthesis-size.rst``
 synth-d2     cae9f6d     synthesis        n/a          n/a           n/a          n/a         n/a       39,679  163,207     ``synthesis-size.rst``
 synth-d4     cae9f6d     synthesis        n/a          n/a           n/a          n/a         n/a       40,584  170,183     ``synthesis-size.rst``
