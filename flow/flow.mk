@@ -198,6 +198,14 @@ images: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/5_1_grt.odb
 	BMU_DB=$(FLOW_BUILD)/5_1_grt.odb BMU_IMAGE=doc/images/congestion.png QT_QPA_PLATFORM=offscreen timeout 900 \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -gui scripts/congestion_image.tcl
 
+# Congestion map from the router's latest report, for a global route that stops on overflow
+FLOW_CONGESTION_REPORT ?= $(shell ls -v $(FLOW_BUILD)/reports/5_1_congestion-*.rpt 2>/dev/null | tail -1)
+.PHONY: congestion-map
+congestion-map:
+	@test -n "$(FLOW_CONGESTION_REPORT)" || { echo "flow: no congestion report in $(FLOW_BUILD)/reports"; exit 1; }
+	$(OPENROAD_RUN) -python scripts/congestion_map.py $(FLOW_BUILD)/4_cts.odb $(FLOW_CONGESTION_REPORT) \
+	  doc/images/congestion.png
+
 check: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD_RUN) -python scripts/check_floorplan.py $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_place.odb flow
 

@@ -105,20 +105,41 @@ is left::
    M6         Horizontal    1906792       1284938          32.61%
    M7         Vertical      1253931       1253931          0.00%
 
-The first pass left overflow, and the router started its extra rounds (GRT-0101). Each round took about two
-minutes, and the stage had not ended when this record was written, so overflow, wire length and the
-timing on the routes are not known yet. The same happened in a trial on a rough placement without timing
-repair, which was stopped after six rounds. A separate ``pin_access`` step before global routing was
-dropped, because it had not ended after 8 minutes on 4 threads and the detailed router computes pin access
-again anyway.
+The first pass left overflow, and the router started its extra rounds (GRT-0101), each taking two to four
+minutes. Its report after the fifth round (``build/flow/reports/5_1_congestion-5.rpt``) lists 5,849 congested
+cells with a total overflow of 11,339 tracks, 10,383 of them horizontal, and at most 10 in one cell::
+
+   violation type: Horizontal congestion
+   	comment: capacity:6 usage:7 overflow:1
+   	bbox = (189.8100, 76.9500) - (190.3800, 77.5200) on Layer -
+
+.. image:: ../doc/images/congestion.png
+
+The picture (``make congestion-map``, ``scripts/congestion_map.py``) draws that report over the macros, yellow
+for one track of overflow and red for ten. Of the overflow, 62% lies at x = 60 to 100 um and y = 140 to
+200 um, over the west macro of the north row's first bank and in that bank's collar channel, where
+the write lanes from the west strip enter the frame store. Over a macro only M6 runs east and west, so the
+lanes and the collar's horizontal nets share a third of the horizontal layers there. The short marks at the
+same places on every macro are the M5 to M8 supply stacks, which take M6 and M7 tracks. The next largest
+groups, about 10% each, run along the east side of the north row's third bank and the linker column.
+
+This is a floorplan and placement matter (more horizontal room at the west end of the north row, or the
+write lanes spread over both rows), which the routing stage cannot repair. The router had not ended when
+this record was written. With that share of the overflow in one place it is expected to stop on overflow
+after its 30 rounds, and then ``make route``, ``make final`` and ``make gds`` do not run.
+
+In a trial on a rough placement without timing repair the router was stopped after six rounds. A separate
+``pin_access`` step before global routing was dropped, because it had not ended after 8 minutes on 4 threads
+and the detailed router computes pin access again anyway.
 
 Not run or not known yet
 ------------------------
 
 - Global routing's result, detailed routing, fill, the final database, netlists, parasitics and GDS.
   ``make route final gds`` follows ``make groute`` in the same run, with logs in ``build/flow/logs``.
-- The pictures ``doc/images/congestion.png`` (``scripts/congestion_image.tcl``, the GUI's heat map drawn
-  without a display) and ``doc/images/routed.png`` (``scripts/layout_image.py``, from the GDS).
+- The GUI's heat map (``scripts/congestion_image.tcl``), which needs a routed database, and the layout
+  picture ``doc/images/routed.png`` (``scripts/layout_image.py``, from the GDS).
+- The ``test_mode`` and ``test_clk`` slew misses above.
 - ``signoff run`` on the final database.
 - Scan chains (the tree starts from ``3_place.odb`` until ``flow/scan_stitch.tcl`` exists).
 
