@@ -125,8 +125,10 @@ groups, about 10% each, run along the east side of the north row's third bank an
 
 This is a floorplan and placement matter (more horizontal room at the west end of the north row, or the
 write lanes spread over both rows), which the routing stage cannot repair. The router had not ended when
-this record was written. With that share of the overflow in one place it is expected to stop on overflow
-after its 30 rounds, and then ``make route``, ``make final`` and ``make gds`` do not run.
+this record was written. After the tenth round its report listed 4,567 cells and 8,130 tracks of overflow
+(7,059 horizontal), 67% of it in the same place. Whether the overflow reaches zero within the 30 rounds is not
+known. If it does not, the router stops with an error, and ``make route``, ``make final`` and ``make gds`` do
+not run.
 
 In a trial on a rough placement without timing repair the router was stopped after six rounds. A separate
 ``pin_access`` step before global routing was dropped, because it had not ended after 8 minutes on 4 threads
@@ -153,5 +155,5 @@ Step                        Time (s)  Note
 4_2_repair_mbist            1,330     setup repair most of it
 4_3_repair_shift            390
 4_cts timing (three modes)  240       side by side, 2 threads each, from the log times
-5_1_grt                     running   4.2 GB resident in the extra rounds
+5_1_grt                     running   4.3 GB peak resident up to round 11
 ==========================  ========  ==========================================
