@@ -43,8 +43,11 @@ bench:
 mutants:
 	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
+coverage:
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
+
 function:
-	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
@@ -70,5 +73,6 @@ ci:
 
 # Every check, from a clean checkout
 # The flow is built to GDS and the floorplan check runs first.
-signoff: $(FLOW_BUILD)/6_final.gds check
-	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --out build/signoff/bmu
+signoff: $(FLOW_BUILD)/6_final.gds
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --out build/signoff/bmu; \
+	  status=$$?; bash scripts/own_checks.sh || status=1; exit $$status

@@ -38,7 +38,7 @@ signoff_run() {
 
 mkdir -p build/ci
 check lint make lint
-check function signoff_run build/ci/function --only lock,design,bench,mutants,goals
+check function signoff_run build/ci/function --only lock,design,bench,coverage,mutants,goals
 check flow make FLOW_THREADS="${cores}" gpl
 check early signoff_run build/ci/early --early build/flow/3_1_gpl.odb
 check floorplan make FLOW_THREADS="${cores}" check-gpl
