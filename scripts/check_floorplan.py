@@ -46,7 +46,9 @@ def plain(name):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # Boxes that only touch do not overlap; the margin absorbs rounding of the halo edge in micrometres
+    margin = 1e-6
+    return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
 
 
 def area_of(master, dbu):
