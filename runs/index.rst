@@ -9,6 +9,8 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+place-4      4dc2bd8     placement        -23.5        -0.24         -8.8         not run     not run   40,565  117,173     ``place-4.rst``
+cts-1        9e80346     clock tree       -368.2       -1,343.5      -53.4        not run     not run   --      --          ``cts-1.rst``
 route-1      9e80346     global route     -361.7       -1,091.2      +10.0        running     not run   --      --          ``route-1.rst``
 synth-1      b7a71c2     synthesis        n/a          n/a           n/a          n/a         n/a       39,937  164,035     ``synthesis-size.rst``
 synth-d2     cae9f6d     synthesis        n/a          n/a           n/a          n/a         n/a       39,679  163,207     ``synthesis-size.rst``
