@@ -59,8 +59,17 @@ is clear and following the pointers through the acknowledged ones without readin
 cycle delivers to the context the window start (for a retry) or the next SN to send (for new MPDUs), the count
 of MPDUs in flight and, for a retry, the bitmap. The context needs them only from its second MPDU on: the MPDU
 at the window start is unacknowledged by definition, and a new burst is chosen only while the window is not
-full. A context that reaches its first MPDU boundary, or its burst end, before the delivery waits for it. The reader issues at most one frame-store read a cycle, for a
-link with a free staging entry, round-robin, and a waking link's first read has strict priority.
+full. A context that reaches its first MPDU boundary, or its burst end, before the delivery waits for it. The
+reader issues at most one frame-store read a cycle, for a link with a free staging entry, round-robin, and a
+waking link's first read has strict priority.
+
+Burst changes. A context takes the start of its next burst as soon as it knows that its current burst ends,
+which for a new burst is while the last cell of its last MPDU is read and for a retry burst is at its last MPDU
+boundary. The start, its lookup and its delivery wait beside the context. The burst end goes to a register of
+its own once the last dequeue is done, and the context starts the waiting burst in the same cycle. Between two
+bursts a link therefore waits neither for the window tracker to write the burst end nor for a new choice and
+lookup. This matters because a link takes at most half a beat a cycle, so two links that change bursts at the
+same time leave the frame store idle.
 
 Egress. Each egress stages ``STAGE_DEPTH`` beats, splits each 256-bit beat into two 128-bit TX beats and puts
 the retry count into the TX header.
@@ -224,22 +233,29 @@ claims and drops, burst ends, block-acks and releases from the three event recei
 accesses from the control block. A table request (address, data and kind) crosses from the control block in the
 west through a register in the east, one beside the tracker and one beside the station maps, which adds one
 cycle to every table access. The register drops the request in the cycle of its completion, because the control
-block lowers its request only a cycle later. The window start, owner and retry count of every queue are also held in shadow
-flops, and an assertion checks every row read against them. The state word holds the next SN to send rather
-than the MPDUs in flight, so a block-ack's write cycle only selects the new window start. The count of MPDUs in
-flight, the number released, the release request and the completion are formed one cycle after the write from
-registered values. Every shadow of the row (window start, owner, MPDUs in flight, retry count, retry-limit and
-retry-armed flags) is written in that later cycle too, from the same registers, so the search result drives
-only the memory inputs and one register per bit, not 256 rows. The claim-pending flag covers that extra cycle,
-so no choice reads a stale owner or window-full flag, and the arbiter admits no lookup of a queue before its
-shadow row is written. The steering reads only flags per TID (retry armed, new work, retry limit reached,
-window full, owner), so that a choice needs no window start or count. Until a context has its delivery, the
-loop takes its current MPDU to be the one at the window start, so that rule 2 holds in that gap too. The MPDUs
-still to free are a register per link, because they are non-zero only during that link's retry burst. The
-claim-pending flag is not stored: a queue is pending while a link's claim register or burst record holds it, or
-while a loop operation on it is in flight. A link's claim register loads in every cycle in which the link holds
-no claim and no burst, which are the only cycles in which the steering may choose for it, so the choice drives
-no load enable.
+block lowers its request only a cycle later. The window start, owner and retry count of every queue are also
+held in shadow flops, and an assertion checks every row read against them. The state word holds the next SN to
+send rather than the MPDUs in flight, so a block-ack's write cycle only selects the new window start. The count
+of MPDUs in flight, the number released, the release request and the completion are formed one cycle after the
+write from registered values. Every shadow of the row (window start, owner, MPDUs in flight, retry count,
+retry-limit and retry-armed flags) is written in that later cycle too, from the same registers, so the search
+result drives only the memory inputs and one register per bit, not 256 rows. The claim-pending flag covers that
+extra cycle, so no choice reads a stale owner or window-full flag, and the arbiter admits no lookup of a queue
+before its shadow row is written. The steering reads only flags per TID (retry armed, new work, retry limit
+reached, window full, owner), so that a choice needs no window start or count. Until a context has its
+delivery, the loop takes its current MPDU to be the one at the window start, so that rule 2 holds in that gap
+too. A retry burst that still waits beside a busy context matches no context, so the loop frees nothing of its
+TID and owes every MPDU it passes until the burst end. The MPDUs still to free are a register per burst record,
+because they are non-zero only during a retry burst. Each link has two burst records, one for the burst that is
+ending and one for the next, so the steering can choose for a link whose burst end has not been written yet. A
+burst end, block-ack or release finds its record by the queue, because the two records of a link never hold the
+same queue. The stop and release flags are also kept per record. The reader is told only whether its link is
+stopped, so a stop left over from the ending burst can end the next burst after its first MPDU, which costs
+throughput but never frees a cell early. The claim-pending flag is not stored: a queue is pending while a
+link's claim register or one of its burst records holds it, or while a loop operation on it is in flight. A
+link's claim register loads in every cycle in which the link holds no claim and has a free burst record, and a
+free record follows the choice in every cycle. These are the only cycles in which the steering may choose for
+the link, so the choice drives no load enable.
 
 ====================  ====================================================================================
 Operation             Write cycle

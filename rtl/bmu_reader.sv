@@ -146,6 +146,8 @@ module bmu_reader
       .ctx_retry      (ctx_retry[l]),
       .ctx_sn         (ctx_sn[l]),
       .be_valid       (be_valid[l]),
+      .be_queue       (be_queue[l]),
+      .be_retry       (be_retry[l]),
       .be_sent        (be_sent[l]),
       .link_busy      (link_busy[l])
     );
@@ -153,8 +155,6 @@ module bmu_reader
 
   assign take_queue = ctx_queue;
   assign deq_queue = ctx_queue;
-  assign be_queue = ctx_queue;
-  assign be_retry = ctx_retry;
 
   // Grant one read a cycle: a waking link's first read, else round robin. A pop counts in its
   // own cycle, which closes the credit loop in four cycles, so two staging entries keep a link

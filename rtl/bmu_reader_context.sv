@@ -48,6 +48,8 @@ module bmu_reader_context
   output logic         ctx_retry,
   output sn_t          ctx_sn,
   output logic         be_valid,
+  output queue_t       be_queue,
+  output logic         be_retry,
   output logic [6:0]   be_sent,
   output logic         link_busy
 );
@@ -83,8 +85,32 @@ module bmu_reader_context
   logic           ending;
   logic           granted;
   logic [2:0]     deq_outstanding;
+  logic [6:0]     sent;
+
+  // Next burst, started while this one ends
+  logic           next_valid;
+  queue_t         next_queue;
+  logic           next_retry;
+  logic [3:0]     next_retry_count;
+  logic           next_wake;
+  logic           next_looked;
+  cell_info_t     next_info;
+  logic           next_known;
+  sn_t            next_start_sn;
+  logic [6:0]     next_window_left;
 
   logic           begin_burst;
+  logic           drain_done;
+  logic           context_free;
+  logic           launch_next;
+  logic           launch_start;
+  logic           launch_looked;
+  queue_t         launch_queue;
+  logic           launch_retry;
+  logic           delivery_retry;
+  logic           deliver_next;
+  logic           deliver_context;
+  logic [6:0]     delivered_left;
   logic           look_now;
   cell_info_t     read_info;
   logic [1:0]     read_index;
@@ -114,9 +140,30 @@ module bmu_reader_context
   logic           end_retry;
   logic           start_mpdu;
 
-  assign begin_burst = (state == CONTEXT_IDLE) && start_valid;
+  // Start a burst when the context is free: the waiting next burst first, else a start of this cycle.
+  // The burst end goes to its own register, so the context is free as soon as its last dequeue is done.
+  assign drain_done = (state == CONTEXT_DRAIN) && !granted && !deq_valid && (deq_outstanding == 3'(deq_done))
+                   && !walk_wait && window_known && !be_valid;
+  assign context_free = (state == CONTEXT_IDLE) || drain_done;
+  assign launch_next = context_free && next_valid;
+  assign launch_start = context_free && !next_valid && start_valid;
+  assign begin_burst = launch_next || launch_start;
+  assign launch_looked = launch_next && (next_looked || look_done);
+  assign launch_queue = next_valid ? next_queue : start_queue;
+  assign launch_retry = next_valid ? next_retry : start_retry;
   assign ctx_active = state != CONTEXT_IDLE;
-  assign link_busy = ctx_active || start_valid;
+
+  // Take the next start once this burst is ending. Its own delivery has arrived by then, because a
+  // burst decides its end only once the window is known.
+  assign link_busy = start_valid || next_valid
+                  || !((state == CONTEXT_IDLE) || (state == CONTEXT_DRAIN) || ((state == CONTEXT_RUN) && ending));
+
+  // A delivery belongs to the waiting burst while there is one, because this burst had its own
+  // before it could end
+  assign delivery_retry = next_valid ? next_retry : ctx_retry;
+  assign deliver_next = bitmap_valid && next_valid && !launch_next;
+  assign deliver_context = bitmap_valid && !deliver_next;
+  assign delivered_left = delivery_retry ? bitmap_inflight - 7'd1 : 7'd63 - bitmap_inflight;
 
   // Select the beat to read, the first cell straight from the lookup
   assign look_now = (state == CONTEXT_LOOK) && look_done;
@@ -175,8 +222,54 @@ module bmu_reader_context
   assign start_mpdu = continue_new || send_next || skip_next;
 
   // Burst end once the last read has left the reader and every dequeue is done
-  assign be_valid = (state == CONTEXT_DRAIN) && !granted && !deq_valid && (deq_outstanding == 3'(deq_done))
-                 && !walk_wait && window_known;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      be_valid <= 1'b0;
+    else if (drain_done)
+      be_valid <= 1'b1;
+    else if (be_accept)
+      be_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_done) begin
+      be_queue <= ctx_queue;
+      be_retry <= ctx_retry;
+      be_sent <= sent;
+    end
+  end
+
+  // Hold the next start, its lookup and its delivery until the context is free
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      next_valid <= 1'b0;
+    else if (start_valid && !context_free)
+      next_valid <= 1'b1;
+    else if (launch_next)
+      next_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid && !context_free) begin
+      next_queue <= start_queue;
+      next_retry <= start_retry;
+      next_retry_count <= start_retry_count;
+      next_wake <= start_wake;
+      next_looked <= 1'b0;
+      next_known <= 1'b0;
+    end else begin
+      if (look_done && next_valid)
+        next_looked <= 1'b1;
+      if (deliver_next)
+        next_known <= 1'b1;
+    end
+    if (look_done && next_valid)
+      next_info <= look_info;
+    if (deliver_next) begin
+      next_start_sn <= bitmap_sn;
+      next_window_left <= delivered_left;
+    end
+  end
 
   // Step the context
   always_ff @(posedge clk) begin
@@ -184,9 +277,6 @@ module bmu_reader_context
       state <= CONTEXT_IDLE;
     end else begin
       case (state)
-        CONTEXT_IDLE:
-          if (start_valid)
-            state <= CONTEXT_LOOK;
         CONTEXT_LOOK:
           if (look_done)
             state <= CONTEXT_RUN;
@@ -194,7 +284,11 @@ module bmu_reader_context
           if (end_new || end_retry)
             state <= CONTEXT_DRAIN;
         default:
-          if (be_accept)
+          if (launch_looked)
+            state <= CONTEXT_RUN;
+          else if (begin_burst)
+            state <= CONTEXT_LOOK;
+          else if (drain_done)
             state <= CONTEXT_IDLE;
       endcase
     end
@@ -206,34 +300,39 @@ module bmu_reader_context
       ctx_queue <= '0;
       ctx_retry <= 1'b0;
       ctx_sn <= '0;
-      be_sent <= '0;
-    end else if (begin_burst) begin
-      ctx_queue <= start_queue;
-      ctx_retry <= start_retry;
-      be_sent <= {6'd0, !start_retry};
+      sent <= '0;
     end else begin
-      if (bitmap_valid)
+      if (begin_burst) begin
+        ctx_queue <= launch_queue;
+        ctx_retry <= launch_retry;
+        sent <= {6'd0, !launch_retry};
+      end else if (continue_new) begin
+        sent <= sent + 7'd1;
+      end
+      if (launch_next && next_known)
+        ctx_sn <= next_start_sn;
+      else if (deliver_context)
         ctx_sn <= bitmap_sn;
       else if (start_mpdu)
         ctx_sn <= next_sn;
-      if (continue_new)
-        be_sent <= be_sent + 7'd1;
     end
   end
 
-  // MPDUs the window still allows after the current one
+  // MPDUs the window and the burst limit still allow after the current one
   always_ff @(posedge clk) begin
     if (begin_burst) begin
-      wake <= start_wake;
-      retry_count <= start_retry_count;
+      wake <= next_valid ? next_wake : start_wake;
+      retry_count <= next_valid ? next_retry_count : start_retry_count;
       limit_left <= burst_limit - 7'd1;
-    end else if (bitmap_valid) begin
-      window_left <= ctx_retry ? bitmap_inflight - 7'd1 : 7'd63 - bitmap_inflight;
-    end else if (start_mpdu) begin
-      window_left <= window_left - 7'd1;
-      if (!skip_next)
-        limit_left <= limit_left - 7'd1;
+    end else if (start_mpdu && !skip_next) begin
+      limit_left <= limit_left - 7'd1;
     end
+    if (launch_next && next_known)
+      window_left <= next_window_left;
+    else if (deliver_context)
+      window_left <= delivered_left;
+    else if (start_mpdu)
+      window_left <= window_left - 7'd1;
   end
 
   // Take each new MPDU before its first read
@@ -247,7 +346,7 @@ module bmu_reader_context
         ending <= 1'b0;
       else if (end_early)
         ending <= 1'b1;
-      take_valid <= (begin_burst && !start_retry) || continue_new;
+      take_valid <= (begin_burst && !launch_retry) || continue_new;
       take_settle <= take_valid;
     end
   end
@@ -321,8 +420,12 @@ module bmu_reader_context
   always_ff @(posedge clk) begin
     if (walk_done)
       following <= walk_info;
-    if (look_now) begin
+    if (look_now || (launch_looked && !next_looked)) begin
       current <= look_info;
+      beat <= 2'd0;
+    end
+    if (launch_looked && next_looked) begin
+      current <= next_info;
       beat <= 2'd0;
     end
     if (grant) begin
@@ -342,7 +445,7 @@ module bmu_reader_context
   // Keep the claim's bitmap
   bmu_clock_gate u_acked_gate (
     .clk         (clk),
-    .enable      (bitmap_valid && ctx_retry),
+    .enable      (bitmap_valid && delivery_retry),
     .test_enable (test_scan_en),
     .gated_clk   (acked_clk)
   );
@@ -352,9 +455,11 @@ module bmu_reader_context
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || begin_burst)
+    if (!rst_n)
       window_known <= 1'b0;
-    else if (bitmap_valid)
+    else if (begin_burst)
+      window_known <= launch_next && (next_known || bitmap_valid);
+    else if (deliver_context)
       window_known <= 1'b1;
   end
 
@@ -367,7 +472,7 @@ module bmu_reader_context
     end else begin
       awake_q <= awake[ctx_queue[7:3]];
       work_q <= new_work[ctx_queue];
-      if (state == CONTEXT_IDLE)
+      if ((state == CONTEXT_IDLE) || begin_burst)
         stop_seen <= 1'b0;
       else if (stop)
         stop_seen <= 1'b1;
@@ -377,16 +482,24 @@ module bmu_reader_context
   // Check the handshakes
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(start_valid && (state != CONTEXT_IDLE)))
-        else $error("reader: start while the context is busy");
+      assert (!(start_valid && next_valid))
+        else $error("reader: start while another start waits");
+      assert (!(start_valid && !context_free && (state != CONTEXT_DRAIN) && !((state == CONTEXT_RUN) && ending)))
+        else $error("reader: start while the burst is not ending");
+      assert (!(next_valid && (state == CONTEXT_IDLE)))
+        else $error("reader: start waits on an idle context");
+      assert (!(look_done && (state != CONTEXT_LOOK) && !(next_valid && !next_looked)))
+        else $error("reader: lookup result without a lookup");
       assert (!(bitmap_valid && !ctx_active))
         else $error("reader: delivery without a burst");
-      assert (!(bitmap_valid && window_known))
+      assert (!(deliver_next && next_known) && !(deliver_context && window_known && !launch_next))
         else $error("reader: second delivery in one burst");
-      assert (!(bitmap_valid && !ctx_retry && bitmap_inflight[6]))
+      assert (!(bitmap_valid && !delivery_retry && bitmap_inflight[6]))
         else $error("reader: new burst claimed a full window");
-      assert (!(bitmap_valid && ctx_retry && bitmap_inflight == 7'd0 && !stop && !stop_seen))
+      assert (!(bitmap_valid && delivery_retry && bitmap_inflight == 7'd0 && !stop && !(stop_seen && !next_valid)))
         else $error("reader: retry claimed an empty window and was not stopped");
+      assert (!(be_valid && drain_done))
+        else $error("reader: burst end while the last one waits");
       assert (!(grant && !read_request))
         else $error("reader: read granted without a request");
       assert (!(deq_done && (deq_outstanding == 3'd0)))

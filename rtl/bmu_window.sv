@@ -223,12 +223,14 @@ module bmu_window (
   bmu_pkg::queue_t [2:0] claim_queue;
   logic [2:0]        claim_retry;
   logic [2:0]        claim_drop;
-  logic [2:0]        burst_active;
-  bmu_pkg::queue_t [2:0] burst_queue;
-  logic [2:0]        burst_retry;
-  logic [2:0]        release_seen;
+  logic [2:0][1:0]   burst_active;
+  bmu_pkg::queue_t [2:0][1:0] burst_queue;
+  logic [2:0][1:0]   burst_retry;
+  logic [2:0][1:0]   burst_stop;
+  logic [2:0][1:0]   release_seen;
+  logic [2:0]        record_fill;
   logic [2:0]        sn_pending;
-  logic [2:0][6:0]   owed;
+  logic [2:0][1:0][6:0] owed;
   logic [SOURCES-1:0] hold;
   logic              table_settle;
 
@@ -306,6 +308,7 @@ module bmu_window (
   logic              w_limit_on;
   logic              w_retry_burst;
   logic              w_burst_link;
+  logic              w_record;
   logic              w_burst_any;
   logic              w_needs_completion;
   logic              w_needs_release;
@@ -317,6 +320,7 @@ module bmu_window (
   logic              d_write;
   logic [2:0]        d_kind;
   logic [1:0]        d_link;
+  logic              d_record;
   bmu_pkg::queue_t   d_queue;
   logic [11:0]       d_wstart;
   logic [1:0]        d_owner;
@@ -332,6 +336,8 @@ module bmu_window (
 
   // Read-cycle terms
   logic              r_owner_ok;
+  logic [1:0]        r_burst_hit;
+  logic              r_record;
   logic              r_burst_link;
   logic              r_retry_burst;
   logic              r_burst_any;
@@ -457,35 +463,56 @@ module bmu_window (
           claim_valid[link] <= 1'b1;
         else if (w_fire && w_source == 4'(link))
           claim_valid[link] <= 1'b0;
-        if (choose_valid[link] && !choose_drop[link])
-          burst_active[link] <= 1'b1;
-        else if (w_fire && w_kind == OP_END && w_link == 2'(link))
-          burst_active[link] <= 1'b0;
+        for (int record = 0; record < 2; record++) begin
+          if (choose_valid[link] && !choose_drop[link] && record_fill[link] == 1'(record))
+            burst_active[link][record] <= 1'b1;
+          else if (w_fire && w_kind == OP_END && w_link == 2'(link) && w_record == 1'(record))
+            burst_active[link][record] <= 1'b0;
+        end
       end
     end
   end
 
-  // Follow the choice while the link holds no claim. The steering chooses only then, so the late
-  // choice drives no load enable, and a value taken without a choice is never used.
-  always_ff @(posedge clk) begin
+  // A new choice takes the first free record
+  always_comb begin
     for (int link = 0; link < 3; link++)
+      record_fill[link] = burst_active[link][0];
+  end
+
+  // Follow the choice while the link holds no claim, and in every free burst record. The steering
+  // chooses only then, so the late choice drives no load enable, and a value taken without a choice
+  // is never used.
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < 3; link++) begin
       if (choose_ready[link]) begin
         claim_queue[link] <= choose_queue[link];
         claim_retry[link] <= choose_retry[link];
         claim_drop[link] <= choose_drop[link];
-        burst_queue[link] <= choose_queue[link];
-        burst_retry[link] <= choose_retry[link] & ~choose_drop[link];
       end
+      for (int record = 0; record < 2; record++)
+        if (!burst_active[link][record]) begin
+          burst_queue[link][record] <= choose_queue[link];
+          burst_retry[link][record] <= choose_retry[link] & ~choose_drop[link];
+        end
+    end
   end
 
-  assign choose_ready = ~claim_valid & ~burst_active;
+  // Each link has two burst records, so that the steering can choose the next TID while the burst
+  // end of the last one still waits for the loop
+  always_comb begin
+    for (int link = 0; link < 3; link++)
+      choose_ready[link] = ~claim_valid[link] & ~&burst_active[link];
+  end
 
   // Claim pending: a queue is held from its choice until the drop or the burst end is written, which is
-  // exactly while its link's claim register or burst record holds it
+  // exactly while its link's claim register or one of its burst records holds it
   always_comb begin
     claimed = '0;
-    for (int link = 0; link < 3; link++)
-      claimed = claimed | queue_hot(claim_queue[link], claim_valid[link] | burst_active[link]);
+    for (int link = 0; link < 3; link++) begin
+      claimed = claimed | queue_hot(claim_queue[link], claim_valid[link]);
+      for (int record = 0; record < 2; record++)
+        claimed = claimed | queue_hot(burst_queue[link][record], burst_active[link][record]);
+    end
   end
 
   // Block the steering on a queue that the loop is working on, from lookup to the cycle after the
@@ -680,10 +707,20 @@ module bmu_window (
 
   // Read cycle: ownership, burst, free limit and block-ack mask
   assign r_owner_ok = (r_row.owner == 2'(r_link) + 2'd1);
-  assign r_burst_link = burst_active[r_link] & (burst_queue[r_link] == r_queue);
-  assign r_retry_burst = r_burst_link & burst_retry[r_link];
-  assign r_burst_any = |(burst_active & {burst_queue[2] == r_queue, burst_queue[1] == r_queue,
-                                         burst_queue[0] == r_queue});
+
+  // The records of one link hold different queues, so at most one of them matches
+  always_comb begin
+    r_burst_any = 1'b0;
+    for (int link = 0; link < 3; link++)
+      for (int record = 0; record < 2; record++)
+        r_burst_any = r_burst_any | (burst_active[link][record] & (burst_queue[link][record] == r_queue));
+    for (int record = 0; record < 2; record++)
+      r_burst_hit[record] = burst_active[r_link][record] & (burst_queue[r_link][record] == r_queue);
+  end
+
+  assign r_record = r_burst_hit[1];
+  assign r_burst_link = |r_burst_hit;
+  assign r_retry_burst = |(r_burst_hit & burst_retry[r_link]);
 
   // A retry burst bounds the free to its current MPDU, else nothing is bounded
   always_comb begin
@@ -732,7 +769,7 @@ module bmu_window (
 
   // Operations that push a completion or a release in the cycle after their write
   assign r_needs_completion = r_advance | ((r_kind == OP_DROP) & (r_inflight != 7'd0));
-  assign r_needs_release = r_needs_completion | ((r_kind == OP_END) & burst_retry[r_link]);
+  assign r_needs_release = r_needs_completion | ((r_kind == OP_END) & r_retry_burst);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -764,6 +801,7 @@ module bmu_window (
     w_limit_on <= r_retry_burst & ~r_limit[6];
     w_retry_burst <= r_retry_burst;
     w_burst_link <= r_burst_link;
+    w_record <= r_record;
     w_burst_any <= r_burst_any;
     w_needs_completion <= r_needs_completion;
     w_needs_release <= r_needs_release;
@@ -834,9 +872,9 @@ module bmu_window (
         state_write = 1'b1;
         inflight_write = 1'b1;
         state_new.next = w_end_next;
-        if (w_end_empty || release_seen[w_link])
+        if (w_end_empty || release_seen[w_link][w_record])
           state_new.owner = '0;
-        ready_write = release_seen[w_link] & ~w_end_empty;
+        ready_write = release_seen[w_link][w_record] & ~w_end_empty;
         ready_new = 1'b1;
       end
       OP_ACK: begin
@@ -894,6 +932,7 @@ module bmu_window (
       d_ready <= ready_kept;
       d_kind <= w_kind;
       d_link <= w_link;
+      d_record <= w_record;
       d_queue <= w_queue;
       d_wstart <= state_new.wstart;
       d_owner <= state_new.owner;
@@ -912,14 +951,14 @@ module bmu_window (
   assign advanced = d_wstart[6:0] - d_old_start;
   assign freed = d_past_limit ? d_limit : advanced;
 
-  // MPDUs owed to the release by each link's retry burst
+  // MPDUs owed to the release by each retry burst
   always_ff @(posedge clk) begin
     if (!rst_n)
       owed <= '0;
     else if (d_valid && d_kind == OP_END)
-      owed[d_link] <= '0;
+      owed[d_link][d_record] <= '0;
     else if (d_valid && d_kind == OP_ACK && d_past_limit)
-      owed[d_link] <= owed[d_link] + advanced - d_limit;
+      owed[d_link][d_record] <= owed[d_link][d_record] + advanced - d_limit;
   end
 
   // Memory ports: read in R, write in W, rows cleared during initialization
@@ -1019,26 +1058,34 @@ module bmu_window (
     end
   end
 
-  // Link flags: stop, release during a burst, holds
+  // Burst flags: stop, release during a burst, holds
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stop <= '0;
+      burst_stop <= '0;
       release_seen <= '0;
     end else if (w_fire) begin
       for (int link = 0; link < 3; link++)
-        if (w_link == 2'(link)) begin
-          if (w_kind == OP_END) begin
-            stop[link] <= 1'b0;
-            release_seen[link] <= 1'b0;
+        for (int record = 0; record < 2; record++)
+          if (w_link == 2'(link) && w_record == 1'(record)) begin
+            if (w_kind == OP_END) begin
+              burst_stop[link][record] <= 1'b0;
+              release_seen[link][record] <= 1'b0;
+            end
+            if (w_kind == OP_ACK && w_owner_ok && w_retry_burst && past_limit)
+              burst_stop[link][record] <= 1'b1;
+            if (w_kind == OP_RELEASE && w_owner_ok && w_burst_link) begin
+              burst_stop[link][record] <= 1'b1;
+              release_seen[link][record] <= 1'b1;
+            end
           end
-          if (w_kind == OP_ACK && w_owner_ok && w_retry_burst && past_limit)
-            stop[link] <= 1'b1;
-          if (w_kind == OP_RELEASE && w_owner_ok && w_burst_link) begin
-            stop[link] <= 1'b1;
-            release_seen[link] <= 1'b1;
-          end
-        end
     end
+  end
+
+  // The reader cannot tell the two bursts of a link apart, so either record stops the link's
+  // context. A stop left over from the ending burst only shortens the next one.
+  always_comb begin
+    for (int link = 0; link < 3; link++)
+      stop[link] = |burst_stop[link];
   end
 
   always_ff @(posedge clk) begin
@@ -1147,8 +1194,8 @@ module bmu_window (
         release_count = d_dropped;
       end
       OP_END: begin
-        release_push = (owed[d_link] != 7'd0);
-        release_count = owed[d_link];
+        release_push = (owed[d_link][d_record] != 7'd0);
+        release_count = owed[d_link][d_record];
       end
       default: begin
       end
@@ -1258,11 +1305,14 @@ module bmu_window (
           else $error("window: queue %0d offers a retry with nothing in flight", q);
       assert (!(release_push && rel_valid && !rel_ready)) else $error("window: release request overrun");
       assert (!(completion_push && cpl_full)) else $error("window: completion FIFO overrun");
+      for (int link = 0; link < 3; link++)
+        assert (!(&burst_active[link] && burst_queue[link][0] == burst_queue[link][1]))
+          else $error("window: both burst records of link %0d hold queue %0d", link, burst_queue[link][0]);
       if (w_fire && w_kind == OP_END)
-        assert (be_queue[w_link] == burst_queue[w_link] && burst_active[w_link])
+        assert (w_burst_link && be_queue[w_link] == burst_queue[w_link][w_record])
           else $error("window: burst end on link %0d does not match its claim", w_link);
-      if (w_fire && w_kind == OP_END && owed[w_link] != 7'd0)
-        assert (burst_retry[w_link]) else $error("window: owed MPDUs without a retry burst");
+      if (w_fire && w_kind == OP_END && owed[w_link][w_record] != 7'd0)
+        assert (w_retry_burst) else $error("window: owed MPDUs without a retry burst");
       if (w_fire && w_kind == OP_END)
         assert (!d_valid) else $error("window: burst end meets the cycle after another write");
       if (w_fire && w_kind == OP_CLAIM)
