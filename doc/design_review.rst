@@ -34,8 +34,10 @@ R6      high      A dozing station's MPDUs fill the store, the    Discard what d
 R7      high      After a reset in mid-traffic or after MBIST,    One initialization of every table after reset,  Testbench ``reset`` and ``mbist`` (pass);
                   stale tables are read.                          ports closed until it ends; modes change only   MBIST on the netlist not run yet
                                                                   in reset.
-R8      medium    Completion back-pressure stalls the loop and a  Window completion FIFO, only completing         Testbench ``wake``, back-pressure part (pass)
-                  wake reaches TX near edge 35.                   operations wait; block-ack FIFO per receiver.
+R8      medium    Completion back-pressure stalls the loop and a  Window completion FIFO, only completing         Testbench ``wake``, back-pressure part, and
+                  wake reaches TX near edge 35.                   operations wait; block-ack FIFO per receiver.   ``blockack``, receivers filled at full event
+                                                                                                                  rate and behind a held completion stream
+                                                                                                                  (pass)
 R9      medium    The release loop with a rotator misses 1.0 ns   Two masked priority encoders, the found         Placed timing at SS: open (run place-1, -270
                   at SS.                                          position as the new window start with the       ps in func); sign-off timing not run
                                                                   upper bits raised on a wrap, masks from

@@ -153,6 +153,13 @@ module bmu_tb;
   int gen_held_cap = 0;
   bit gen_balance = 0;
 
+  // event receiver watch: block-acks and releases accepted on a link and not yet seen to complete
+  bit ev_watch = 0;
+  int ev_watch_link [QUEUES] = '{default: -1};
+  int ev_ops_held [LINKS] = '{default: 0};
+  int ev_ops_accepted [LINKS] = '{default: 0};
+  int ev_ready_low [LINKS] = '{default: 0};
+
   // host and event acceptance after a reset
   longint host_accept_after_reset = 0;
   longint ev_accept_after_reset [LINKS] = '{default: 0};
@@ -438,6 +445,7 @@ module bmu_tb;
       for (int l = 0; l < LINKS; l++)
         tx_monitor(l);
       cpl_monitor();
+      ev_ready_check();
       for (int l = 0; l < LINKS; l++)
         ev_driver(l);
       host_driver();
@@ -597,7 +605,28 @@ module bmu_tb;
       $display("TRACE C %0d %0d %016h %016h", cycle, cpl_beats.size(), cpl_beats[0],
                (cpl_beats.size() > 1) ? cpl_beats[1] : 64'd0);
     model.completion(cpl_beats[0], (cpl_beats.size() > 1) ? cpl_beats[1] : 64'd0, cpl_beats.size());
+    if (ev_watch && cpl_beats[0][3:0] == 4'd2) begin
+      int link = ev_watch_link[{cpl_beats[0][12:8], cpl_beats[0][15:13]}];
+      if (link >= 0)
+        ev_ops_held[link]--;
+    end
     cpl_beats.delete();
+  endtask
+
+  // An event receiver keeps up to four block-acks and releases, so its tready may fall only while it
+  // holds four. A completion is seen only after its block-ack has left the receiver, so the count held
+  // here is never below the receiver's own.
+  task automatic ev_ready_check();
+    if (!ev_watch || !ports_open || mbist_mode)
+      return;
+    for (int l = 0; l < LINKS; l++) begin
+      if (ev_tready[l])
+        continue;
+      if (events_waiting(l) > 0)
+        ev_ready_low[l]++;
+      if (ev_ops_held[l] < 4)
+        model.error($sformatf("link %0d event tready low with %0d block-acks and releases held", l, ev_ops_held[l]));
+    end
   endtask
 
   task automatic ev_driver(int l);
@@ -607,6 +636,10 @@ module bmu_tb;
       if (trace_on)
         $display("TRACE E %0d %0d %024h", cycle, l, word);
       model.event_in(l, word);
+      if (ev_watch && (word[3:0] == 4'd3 || word[3:0] == 4'd4)) begin
+        ev_ops_held[l]++;
+        ev_ops_accepted[l]++;
+      end
       if (ev_accept_after_reset[l] < 0)
         ev_accept_after_reset[l] = cycle;
       if (word[3:0] == 4'd1 && probe_wakes) begin

@@ -852,10 +852,122 @@
     ack_all(1, q);
     settle_links();
 
+    receivers_full();
     set_all_mac(MAC_ALL);
     wait_drained("blockack");
     reg_read(ADDR_COUNT_BA_OUTSIDE, value);
     check_free("blockack");
+  endtask
+
+  // Wait for the window completions of some queues
+  task automatic wait_completions(int queues[$], int limit = 5000);
+    int waited = 0;
+    bit missing = 1;
+    while (missing && waited < limit) begin
+      missing = 0;
+      foreach (queues[i])
+        if (model.queues[queues[i]].window_expects.size() != 0)
+          missing = 1;
+      if (missing) begin
+        step(1);
+        waited++;
+      end
+    end
+    if (missing)
+      model.error($sformatf("window completions missing after %0d cycles", limit));
+  endtask
+
+  // R8 event receivers full. Each block-ack acknowledges the next SN of its queue, so a lost, repeated or
+  // reordered one changes the window completions or COUNT_BA_OUTSIDE.
+  task automatic receivers_full();
+    int queues[$];
+    logic [63:0] outside_before;
+    logic [63:0] ignored_before;
+    int accepted_before;
+    int stalled = 0;
+    int waited = 0;
+
+    // Forty one-cell MPDUs in flight on TID 1 of stations 24 to 26, one station a link
+    for (int l = 0; l < LINKS; l++) begin
+      queues.push_back((24 + l) * 8 + 1);
+      wake(l, 24 + l);
+      send_next(24 + l, 1, 40, 40);
+    end
+    wait_host_idle();
+    foreach (queues[l])
+      wait_sent(queues[l], 40);
+    for (int l = 0; l < LINKS; l++)
+      doze(l, 24 + l);
+    settle_links();
+    reg_read(ADDR_COUNT_BA_OUTSIDE, outside_before);
+    reg_read(ADDR_COUNT_BA_IGNORED, ignored_before);
+
+    // Watch the event tready of every link from here
+    foreach (queues[l])
+      ev_watch_link[queues[l]] = l;
+    for (int l = 0; l < LINKS; l++) begin
+      ev_ops_held[l] = 0;
+      ev_ops_accepted[l] = 0;
+      ev_ready_low[l] = 0;
+    end
+    ev_watch = 1;
+
+    // Offer twenty block-acks a link at one a cycle on all three links, against one operation every
+    // other cycle in the window tracker
+    for (int i = 0; i < 20; i++)
+      for (int l = 0; l < LINKS; l++)
+        block_ack(l, 24 + l, 1, 0, 64'd1 << i);
+    wait_events_sent();
+    wait_completions(queues);
+    for (int l = 0; l < LINKS; l++) begin
+      $display("[%0d] receivers full: link %0d held its event tready low for %0d cycles", cycle, l, ev_ready_low[l]);
+      if (ev_ready_low[l] == 0)
+        model.error($sformatf("receivers full: the event receiver of link %0d never filled", l));
+    end
+
+    // Hold the completion stream until links 1 and 2 accept nothing for 100 cycles with block-acks waiting
+    cpl_hold = 1;
+    for (int i = 20; i < 32; i++) begin
+      block_ack(1, 25, 1, 0, 64'd1 << i);
+      block_ack(2, 26, 1, 0, 64'd1 << i);
+    end
+    accepted_before = ev_ops_accepted[1] + ev_ops_accepted[2];
+    while (stalled < 100 && waited < 3000) begin
+      step(1);
+      waited++;
+      stalled++;
+      if (ev_ops_accepted[1] + ev_ops_accepted[2] != accepted_before || events_waiting(1) + events_waiting(2) == 0)
+        stalled = 0;
+      accepted_before = ev_ops_accepted[1] + ev_ops_accepted[2];
+    end
+    if (stalled < 100)
+      model.error("receivers full: the held completion stream did not stall links 1 and 2");
+
+    // The tracker now takes no advancing block-ack, so link 0 keeps exactly four of six
+    accepted_before = ev_ops_accepted[0];
+    for (int i = 20; i < 26; i++)
+      block_ack(0, 24, 1, 0, 64'd1 << i);
+    step(200);
+    $display("[%0d] receivers full: link 0 accepted %0d of six block-acks while the tracker held them", cycle,
+             ev_ops_accepted[0] - accepted_before);
+    if (ev_ops_accepted[0] - accepted_before != 4)
+      model.error($sformatf("receivers full: link 0 accepted %0d block-acks while the tracker held them, expected 4",
+                            ev_ops_accepted[0] - accepted_before));
+    cpl_hold = 0;
+    wait_events_sent();
+    wait_completions(queues);
+
+    // Acknowledge the rest and compare the counters
+    foreach (queues[l])
+      ack_all(l, queues[l]);
+    wait_events_sent();
+    wait_completions(queues);
+    settle_links();
+    ev_watch = 0;
+    foreach (queues[l])
+      ev_watch_link[queues[l]] = -1;
+    expect_counter(ADDR_COUNT_BA_OUTSIDE, int'(outside_before), "receivers full");
+    expect_counter(ADDR_COUNT_BA_IGNORED, int'(ignored_before), "receivers full");
   endtask
 
   // Reset in mid-traffic, with an access in the first cycle after the ports open (R7)
