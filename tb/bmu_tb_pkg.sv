@@ -890,10 +890,9 @@ package bmu_tb_pkg;
       end
     endfunction
 
-    // A map write takes effect when its completion is sent, so reads after it see the new value
-
+    // A map write takes effect when its completion is sent, so a read sees the last write before it
     function logic [7:0] map_pending_value(int l, int s);
-      foreach (ingress_expects[i])
+      for (int i = ingress_expects.size() - 1; i >= 0; i--)
         if (ingress_expects[i].map_write && ingress_expects[i].map_link == l && ingress_expects[i].map_station == s)
           return ingress_expects[i].map_value;
       return map_now[l][s];

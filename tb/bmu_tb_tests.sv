@@ -1558,6 +1558,87 @@
     set_all_mac(MAC_ALL);
     wait_drained("protocol");
     check_free("protocol");
+    maps_back_to_back();
+  endtask
+
+  task automatic push_register(bit write, int address, logic [63:0] data = '0);
+    push(register_packet(write, address, data, take_tag()));
+  endtask
+
+  function automatic int map_address(int link, int station);
+    return ADDR_STATION_MAP + 'h100 * link + 8 * station;
+  endfunction
+
+  // Wait until every register packet sent so far is answered
+  task automatic wait_registers(int limit = 5000);
+    int waited = 0;
+    wait_host_idle();
+    while (model.ingress_expects.size() != 0 && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      model.error($sformatf("%0d register responses missing", model.ingress_expects.size()));
+  endtask
+
+  // Station-map writes and reads back to back, mixed with window-table accesses. The model checks every
+  // read against the last write before it, and a burst then shows which map the steering uses.
+  task automatic maps_back_to_back();
+    int stations[3] = '{27, 28, 29};
+    int table_write = 31 * 8 + 6;
+    int table_read = 27 * 8 + 0;
+    logic [7:0] final_map[9] = '{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'h04, 8'h20, 8'h00};
+
+    // Write the nine rows of stations 27 to 29, then read them back in reverse
+    for (int i = 0; i < 9; i++) begin
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(8'h5a ^ (8'h13 * (i + 1))));
+      if (i % 4 == 1)
+        push_register(0, ADDR_WINDOW_START + 8 * table_read);
+      if (i % 4 == 3)
+        push_register(1, ADDR_WINDOW_START + 8 * table_write, 64'(100 + i));
+    end
+    for (int i = 8; i >= 0; i--) begin
+      push_register(0, map_address(i % 3, stations[i / 3]));
+      if (i % 3 == 0)
+        push_register(0, ADDR_WINDOW_START + 8 * table_write);
+    end
+    wait_registers();
+
+    // Two writes of a row then its read, and a write of one row then a read of the next
+    for (int i = 0; i < 9; i++) begin
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(8'h81 + i));
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(8'hc3 ^ i));
+      push_register(0, map_address(i % 3, stations[i / 3]));
+      push_register(0, ADDR_WINDOW_START + 8 * table_read);
+    end
+    for (int i = 0; i < 9; i++) begin
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(8'h29 + 8'h11 * i));
+      push_register(0, map_address((i + 1) % 3, stations[((i + 1) % 9) / 3]));
+    end
+    for (int i = 0; i < 9; i++)
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(final_map[i]));
+    for (int i = 0; i < 9; i++)
+      push_register(0, map_address(i % 3, stations[i / 3]));
+    wait_registers();
+    gen_expected_sn[table_write] = model.queues[table_write].expected_sn;
+
+    // Station 29 now allows TID 2 on link 0 and TID 5 on link 1 only
+    send_next(29, 2, 200, 2);
+    send_next(29, 5, 200, 2);
+    wait_host_idle();
+    for (int l = 0; l < LINKS; l++)
+      wake(l, 29);
+    wait_drained("station maps");
+    if (model.queues[29 * 8 + 2].burst_link != 0 || model.queues[29 * 8 + 5].burst_link != 1)
+      model.error($sformatf("station maps: TID 2 served by link %0d and TID 5 by link %0d, expected links 0 and 1",
+                            model.queues[29 * 8 + 2].burst_link, model.queues[29 * 8 + 5].burst_link));
+    for (int l = 0; l < LINKS; l++) begin
+      doze(l, 29);
+      push_register(1, map_address(l, 29), 64'hff);
+      push_register(0, map_address(l, 29));
+    end
+    wait_registers();
+    check_free("station maps");
   endtask
 
   // Same-queue enqueue, dequeue and release in one linker slot (R2)
