@@ -64,6 +64,7 @@
       "+test=workload",
       "+test=wake",
       "+test=mbist",
+      "+test=mbist +macro_fault=fakeram7_256x32",
       "+test=emlsr",
       "+test=retry",
       "+test=blockack",

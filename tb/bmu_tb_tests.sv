@@ -360,11 +360,33 @@
     $display("FIGURE wake_to_tx_cycles %0d", wake_worst);
   endtask
 
-  // MBIST by register access, then traffic after a reset (R7)
+  // BIST group of each macro type, as MBIST_STATUS orders its fail bits
+  function automatic int macro_group(string name);
+    case (name)
+      "fakeram_256x128": return 0;
+      "fakeregfile_128x64", "fakeregfile_64x64": return 1;
+      "fakeram_256x64", "fakeram7_256x32": return 2;
+      "fakeram_32x46": return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  // MBIST by register access, then traffic after a reset (R7). With +macro_fault the named macro model
+  // returns one wrong bit, and only its group may fail.
   task automatic test_mbist();
     logic [63:0] value;
     longint start;
     int polls = 0;
+    string fault_macro = "";
+    logic [3:0] expect_fail = 4'd0;
+    if ($value$plusargs("macro_fault=%s", fault_macro)) begin
+      if (macro_group(fault_macro) < 0)
+        model.error($sformatf("no macro type named %s", fault_macro));
+      else
+        expect_fail = 4'd1 << macro_group(fault_macro);
+      $display("[%0d] mbist: %s returns bit 0 of row 0 inverted, expecting fail bits %04b", cycle, fault_macro,
+               expect_fail);
+    end
     do_reset(1);
     wait_open();
 
@@ -389,10 +411,14 @@
       model.error("MBIST did not finish");
     if (value[0])
       model.error("MBIST busy and done together");
-    if (value[7:4] != 4'd0)
-      model.error($sformatf("MBIST failed groups %04b", value[7:4]));
+    if (value[7:4] != expect_fail)
+      model.error($sformatf("MBIST fail groups %04b, expected %04b", value[7:4], expect_fail));
     if (value[31:16] < 2560 || value[31:16] > 12000 || value[31:16] > cycle - start)
       model.error($sformatf("MBIST took %0d cycles, measured at most %0d", value[31:16], cycle - start));
+
+    // A faulty macro stays faulty in functional use, so that run ends here
+    if (fault_macro != "")
+      return;
     $display("FIGURE mbist_cycles %0d", value[31:16]);
 
     // Leave through reset and run traffic

@@ -18,12 +18,18 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // Invert bit 0 of row 0 on reads when +macro_fault names this macro, so a BIST run sees a failing collar
+  reg fault_on = 1'b0;
+
+  initial
+    fault_on = $test$plusargs("macro_fault=fakeram_256x64");
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
       else
-        rd_out <= mem[addr_in];
+        rd_out <= mem[addr_in] ^ {63'd0, fault_on && (addr_in == 0)};
     end
   end
 

@@ -24,9 +24,15 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
+  // Invert bit 0 of row 0 on reads when +macro_fault names this macro, so a BIST run sees a failing collar
+  reg fault_on = 1'b0;
+
+  initial
+    fault_on = $test$plusargs("macro_fault=fakeregfile_64x64");
+
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] ^ {63'd0, fault_on && (raddr_in == 0)};
   end
 
   always @(posedge wclk) begin
