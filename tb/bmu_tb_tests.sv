@@ -360,11 +360,33 @@
     $display("FIGURE wake_to_tx_cycles %0d", wake_worst);
   endtask
 
-  // MBIST by register access, then traffic after a reset (R7)
+  // BIST group of each macro type, as MBIST_STATUS orders its fail bits
+  function automatic int macro_group(string name);
+    case (name)
+      "fakeram_256x128": return 0;
+      "fakeregfile_128x64", "fakeregfile_64x64": return 1;
+      "fakeram_256x64", "fakeram7_256x32": return 2;
+      "fakeram_32x46": return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  // MBIST by register access, then traffic after a reset (R7). With +macro_fault the named macro model
+  // returns one wrong bit, and only its group may fail.
   task automatic test_mbist();
     logic [63:0] value;
     longint start;
     int polls = 0;
+    string fault_macro = "";
+    logic [3:0] expect_fail = 4'd0;
+    if ($value$plusargs("macro_fault=%s", fault_macro)) begin
+      if (macro_group(fault_macro) < 0)
+        model.error($sformatf("no macro type named %s", fault_macro));
+      else
+        expect_fail = 4'd1 << macro_group(fault_macro);
+      $display("[%0d] mbist: %s returns bit 0 of row 0 inverted, expecting fail bits %04b", cycle, fault_macro,
+               expect_fail);
+    end
     do_reset(1);
     wait_open();
 
@@ -389,10 +411,14 @@
       model.error("MBIST did not finish");
     if (value[0])
       model.error("MBIST busy and done together");
-    if (value[7:4] != 4'd0)
-      model.error($sformatf("MBIST failed groups %04b", value[7:4]));
+    if (value[7:4] != expect_fail)
+      model.error($sformatf("MBIST fail groups %04b, expected %04b", value[7:4], expect_fail));
     if (value[31:16] < 2560 || value[31:16] > 12000 || value[31:16] > cycle - start)
       model.error($sformatf("MBIST took %0d cycles, measured at most %0d", value[31:16], cycle - start));
+
+    // A faulty macro stays faulty in functional use, so that run ends here
+    if (fault_macro != "")
+      return;
     $display("FIGURE mbist_cycles %0d", value[31:16]);
 
     // Leave through reset and run traffic
@@ -852,10 +878,122 @@
     ack_all(1, q);
     settle_links();
 
+    receivers_full();
     set_all_mac(MAC_ALL);
     wait_drained("blockack");
     reg_read(ADDR_COUNT_BA_OUTSIDE, value);
     check_free("blockack");
+  endtask
+
+  // Wait for the window completions of some queues
+  task automatic wait_completions(int queues[$], int limit = 5000);
+    int waited = 0;
+    bit missing = 1;
+    while (missing && waited < limit) begin
+      missing = 0;
+      foreach (queues[i])
+        if (model.queues[queues[i]].window_expects.size() != 0)
+          missing = 1;
+      if (missing) begin
+        step(1);
+        waited++;
+      end
+    end
+    if (missing)
+      model.error($sformatf("window completions missing after %0d cycles", limit));
+  endtask
+
+  // R8 event receivers full. Each block-ack acknowledges the next SN of its queue, so a lost, repeated or
+  // reordered one changes the window completions or COUNT_BA_OUTSIDE.
+  task automatic receivers_full();
+    int queues[$];
+    logic [63:0] outside_before;
+    logic [63:0] ignored_before;
+    int accepted_before;
+    int stalled = 0;
+    int waited = 0;
+
+    // Forty one-cell MPDUs in flight on TID 1 of stations 24 to 26, one station a link
+    for (int l = 0; l < LINKS; l++) begin
+      queues.push_back((24 + l) * 8 + 1);
+      wake(l, 24 + l);
+      send_next(24 + l, 1, 40, 40);
+    end
+    wait_host_idle();
+    foreach (queues[l])
+      wait_sent(queues[l], 40);
+    for (int l = 0; l < LINKS; l++)
+      doze(l, 24 + l);
+    settle_links();
+    reg_read(ADDR_COUNT_BA_OUTSIDE, outside_before);
+    reg_read(ADDR_COUNT_BA_IGNORED, ignored_before);
+
+    // Watch the event tready of every link from here
+    foreach (queues[l])
+      ev_watch_link[queues[l]] = l;
+    for (int l = 0; l < LINKS; l++) begin
+      ev_ops_held[l] = 0;
+      ev_ops_accepted[l] = 0;
+      ev_ready_low[l] = 0;
+    end
+    ev_watch = 1;
+
+    // Offer twenty block-acks a link at one a cycle on all three links, against one operation every
+    // other cycle in the window tracker
+    for (int i = 0; i < 20; i++)
+      for (int l = 0; l < LINKS; l++)
+        block_ack(l, 24 + l, 1, 0, 64'd1 << i);
+    wait_events_sent();
+    wait_completions(queues);
+    for (int l = 0; l < LINKS; l++) begin
+      $display("[%0d] receivers full: link %0d held its event tready low for %0d cycles", cycle, l, ev_ready_low[l]);
+      if (ev_ready_low[l] == 0)
+        model.error($sformatf("receivers full: the event receiver of link %0d never filled", l));
+    end
+
+    // Hold the completion stream until links 1 and 2 accept nothing for 100 cycles with block-acks waiting
+    cpl_hold = 1;
+    for (int i = 20; i < 32; i++) begin
+      block_ack(1, 25, 1, 0, 64'd1 << i);
+      block_ack(2, 26, 1, 0, 64'd1 << i);
+    end
+    accepted_before = ev_ops_accepted[1] + ev_ops_accepted[2];
+    while (stalled < 100 && waited < 3000) begin
+      step(1);
+      waited++;
+      stalled++;
+      if (ev_ops_accepted[1] + ev_ops_accepted[2] != accepted_before || events_waiting(1) + events_waiting(2) == 0)
+        stalled = 0;
+      accepted_before = ev_ops_accepted[1] + ev_ops_accepted[2];
+    end
+    if (stalled < 100)
+      model.error("receivers full: the held completion stream did not stall links 1 and 2");
+
+    // The tracker now takes no advancing block-ack, so link 0 keeps exactly four of six
+    accepted_before = ev_ops_accepted[0];
+    for (int i = 20; i < 26; i++)
+      block_ack(0, 24, 1, 0, 64'd1 << i);
+    step(200);
+    $display("[%0d] receivers full: link 0 accepted %0d of six block-acks while the tracker held them", cycle,
+             ev_ops_accepted[0] - accepted_before);
+    if (ev_ops_accepted[0] - accepted_before != 4)
+      model.error($sformatf("receivers full: link 0 accepted %0d block-acks while the tracker held them, expected 4",
+                            ev_ops_accepted[0] - accepted_before));
+    cpl_hold = 0;
+    wait_events_sent();
+    wait_completions(queues);
+
+    // Acknowledge the rest and compare the counters
+    foreach (queues[l])
+      ack_all(l, queues[l]);
+    wait_events_sent();
+    wait_completions(queues);
+    settle_links();
+    ev_watch = 0;
+    foreach (queues[l])
+      ev_watch_link[queues[l]] = -1;
+    expect_counter(ADDR_COUNT_BA_OUTSIDE, int'(outside_before), "receivers full");
+    expect_counter(ADDR_COUNT_BA_IGNORED, int'(ignored_before), "receivers full");
   endtask
 
   // Reset in mid-traffic, with an access in the first cycle after the ports open (R7)
@@ -1446,6 +1584,87 @@
     set_all_mac(MAC_ALL);
     wait_drained("protocol");
     check_free("protocol");
+    maps_back_to_back();
+  endtask
+
+  task automatic push_register(bit write, int address, logic [63:0] data = '0);
+    push(register_packet(write, address, data, take_tag()));
+  endtask
+
+  function automatic int map_address(int link, int station);
+    return ADDR_STATION_MAP + 'h100 * link + 8 * station;
+  endfunction
+
+  // Wait until every register packet sent so far is answered
+  task automatic wait_registers(int limit = 5000);
+    int waited = 0;
+    wait_host_idle();
+    while (model.ingress_expects.size() != 0 && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= limit)
+      model.error($sformatf("%0d register responses missing", model.ingress_expects.size()));
+  endtask
+
+  // Station-map writes and reads back to back, mixed with window-table accesses. The model checks every
+  // read against the last write before it, and a burst then shows which map the steering uses.
+  task automatic maps_back_to_back();
+    int stations[3] = '{27, 28, 29};
+    int table_write = 31 * 8 + 6;
+    int table_read = 27 * 8 + 0;
+    logic [7:0] final_map[9] = '{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'h04, 8'h20, 8'h00};
+
+    // Write the nine rows of stations 27 to 29, then read them back in reverse
+    for (int i = 0; i < 9; i++) begin
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(8'h5a ^ (8'h13 * (i + 1))));
+      if (i % 4 == 1)
+        push_register(0, ADDR_WINDOW_START + 8 * table_read);
+      if (i % 4 == 3)
+        push_register(1, ADDR_WINDOW_START + 8 * table_write, 64'(100 + i));
+    end
+    for (int i = 8; i >= 0; i--) begin
+      push_register(0, map_address(i % 3, stations[i / 3]));
+      if (i % 3 == 0)
+        push_register(0, ADDR_WINDOW_START + 8 * table_write);
+    end
+    wait_registers();
+
+    // Two writes of a row then its read, and a write of one row then a read of the next
+    for (int i = 0; i < 9; i++) begin
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(8'h81 + i));
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(8'hc3 ^ i));
+      push_register(0, map_address(i % 3, stations[i / 3]));
+      push_register(0, ADDR_WINDOW_START + 8 * table_read);
+    end
+    for (int i = 0; i < 9; i++) begin
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(8'h29 + 8'h11 * i));
+      push_register(0, map_address((i + 1) % 3, stations[((i + 1) % 9) / 3]));
+    end
+    for (int i = 0; i < 9; i++)
+      push_register(1, map_address(i % 3, stations[i / 3]), 64'(final_map[i]));
+    for (int i = 0; i < 9; i++)
+      push_register(0, map_address(i % 3, stations[i / 3]));
+    wait_registers();
+    gen_expected_sn[table_write] = model.queues[table_write].expected_sn;
+
+    // Station 29 now allows TID 2 on link 0 and TID 5 on link 1 only
+    send_next(29, 2, 200, 2);
+    send_next(29, 5, 200, 2);
+    wait_host_idle();
+    for (int l = 0; l < LINKS; l++)
+      wake(l, 29);
+    wait_drained("station maps");
+    if (model.queues[29 * 8 + 2].burst_link != 0 || model.queues[29 * 8 + 5].burst_link != 1)
+      model.error($sformatf("station maps: TID 2 served by link %0d and TID 5 by link %0d, expected links 0 and 1",
+                            model.queues[29 * 8 + 2].burst_link, model.queues[29 * 8 + 5].burst_link));
+    for (int l = 0; l < LINKS; l++) begin
+      doze(l, 29);
+      push_register(1, map_address(l, 29), 64'hff);
+      push_register(0, map_address(l, 29));
+    end
+    wait_registers();
+    check_free("station maps");
   endtask
 
   // Same-queue enqueue, dequeue and release in one linker slot (R2)
