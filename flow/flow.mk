@@ -193,6 +193,11 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.digest $(FLOW_BUILD)/6_final.def
 
 # Pictures for the documents
 # The congestion map is the GUI's heat map, drawn without a display.
+# The placed picture draws the cells' M1 rails, so the rows and the macros' keep-outs show
+placed-image: $(FLOW_BUILD)/3_place.odb
+	BMU_DB=$(FLOW_BUILD)/3_place.odb BMU_IMAGE=doc/images/placed.png QT_QPA_PLATFORM=offscreen timeout 600 \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 2 -gui scripts/placed_image.tcl
+
 images: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/5_1_grt.odb
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_BUILD)/6_final.gds doc/images/routed.png
 	BMU_DB=$(FLOW_BUILD)/5_1_grt.odb BMU_IMAGE=doc/images/congestion.png QT_QPA_PLATFORM=offscreen timeout 900 \
