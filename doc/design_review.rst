@@ -10,7 +10,7 @@ eased. The last column names the testbench run, model or flow run that covers th
 Id      Severity  Failing case                                    Fix                                             Covered by
 ======  ========  ==============================================  ==============================================  ==============================================
 R1      high      An enqueue, a dequeue and a release in one      Both ports of every pointer memory in both      Testbench ``workload``, mixed short and long
-                  slot need three next-pointer reads and two      cycles of a slot, fixed port cycles with        MPDUs (pass; link output open at 31.92 GB/s);
+                  slot need three next-pointer reads and two      cycles of a slot, fixed port cycles with        MPDUs (pass; link output 32.00 GB/s);
                   writes; at one read and one write a slot the    forwarding, one next-pointer write per enqueue  pipeline model (pass)
                   linker runs at 67% of 32 GB/s.                  (plan, Cell linker).
 R2      high      The pending part is empty and IH = tail = x. A  Every cell stays linked; E before D before R    Testbench ``samequeue`` and ``protocol``
@@ -61,6 +61,6 @@ R16     high      Three simultaneous wakes need three pointer     Lookups take a
                   reads with one reserved read a slot.            ahead of every other operation; delayed
                                                                   enqueues and releases catch up.
 R17     medium    With ``STAGE_DEPTH`` 2 and two links draining,  The write buffer issues any two beats whose     Testbench ``workload``, two-link part (pass);
-                  an in-order writer trails the read at half      banks the read leaves free; a cell is enqueued  stage-depth script: open, link output 31.92
-                  rate.                                           after all its beats are written.                GB/s at depth 2
+                  an in-order writer trails the read at half      banks the read leaves free; a cell is enqueued  stage-depth script (pass, link output 32.00
+                  rate.                                           after all its beats are written.                GB/s at depths 2 and 8)
 ======  ========  ==============================================  ==============================================  ==============================================

@@ -342,6 +342,12 @@ three pointer lookups within one slot's single reserved read cycle, and the
 writer held to half rate by two links draining with a staging depth of 2.
 The wake run and the sustained workload run must cover them.
 
+Neither model has the design's second burst record per link. The RTL lets a link hold a claim, or a burst
+waiting to start, on a second TID while the end of its previous burst is still in the release loop, and the
+models give each link one claim or context. Ownership and the freeing rules are unchanged by it, but the
+models have not been run with it, so the cases it adds (two records of one link, a block-ack that finds its
+record by queue, the stop flag shared by both records) rest on the testbench and the RTL's assertions alone.
+
 Findings
 --------
 
