@@ -11,7 +11,7 @@ Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS   
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 place-4      4dc2bd8     placement        -23.5        -0.24         -8.8         not run     not run   40,565  117,173     ``place-4.rst``
 cts-1        9e80346     clock tree       -368.2       -1,343.5      -53.4        not run     not run   --      --          ``cts-1.rst``
-route-1      9e80346     global route     -361.7       -1,091.2      +10.0        running     not run   --      --          ``route-1.rst``
+route-1      9e80346     global route     -361.7       -1,091.2      +10.0        8,130 (1)   not run   --      --          ``route-1.rst``
 synth-1      b7a71c2     synthesis        n/a          n/a           n/a          n/a         n/a       39,937  164,035     ``synthesis-size.rst``
 synth-d2     cae9f6d     synthesis        n/a          n/a           n/a          n/a         n/a       39,679  163,207     ``synthesis-size.rst``
 synth-d4     cae9f6d     synthesis        n/a          n/a           n/a          n/a         n/a       40,584  170,183     ``synthesis-size.rst``
@@ -22,6 +22,9 @@ place-3      9e80346     placement        -333.7       -1,245.6      +4.7       
 place-2      f68da6b     placement        -254.7       -885.9        +4.6         not run     not run   39,500  see record  ``place-2.rst``
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+
+(1) Overflowing tracks after 10 of 30 extra rounds of the global router; round 11 had not ended an hour later,
+and the run was stopped.
 
 The mbist mode of place-1 had a setup WNS of -2,800.6 ps and TNS of -1,101.4 ns; shift met setup (+4,632.7 ps)
 and hold (+21.5 ps).
@@ -55,3 +58,50 @@ in 10 minutes::
    PASS  constrained  26 of 26 items passed, 604 s
    PASS  sdc          33 of 33 items passed, 605 s
    figures: timed_endpoints=86384 exceptions=17 excepted_endpoints=5144 max_delays_ns=1
+
+gpl check and early sign-off on the RTL of commit 4dc2bd8
+---------------------------------------------------------
+
+``make gpl`` and ``make check-gpl`` on the synthesis of place-4. The keep-out check first failed on 160 tap cells
+whose edge touches the window bitmap macro's halo, by rounding in micrometres; it now treats boxes that only
+touch as apart, and every floorplan target is met::
+
+   check: PASS utilization at floorplan: 52.2% of the core (cells, taps and macros), target 52.0%
+   check: PASS keep-outs: 0 cells inside a 1.08 um macro halo or a hard blockage []
+   check: PASS M7 reservation: 1710 of 1710 reserved tracks blocked over the die height (pitch 0.192 um, offset 0.016 um), 0 other M7 blockages
+   check: PASS SLVT share: 15162 of 145696 cells (10.4%), limit 32.0%
+
+``signoff run --early`` on that database, in 17 minutes with other jobs running::
+
+   PASS  placement    2 of 2 items passed, 40 s
+   PASS  exceptions   3 of 3 items passed, 1033 s
+   PASS  constrained  26 of 26 items passed, 1039 s
+   PASS  sdc          33 of 33 items passed, 1039 s
+   figures: timed_endpoints=93692 exceptions=17 excepted_endpoints=3822 max_delays_ns=1
+
+gatesim-1: the bench on the synthesized netlist
+-----------------------------------------------
+
+``signoff run signoff/bmu.toml --only gatesim`` on the build of place-3 (netlist of commit 9e80346), in 7 minutes
+at ``-j 4``. Every one of the 11 runs passed on the synthesized netlist from three random starts and from all
+ones. The final-netlist part failed to elaborate, because the database it was written from was not yet
+stitched, and a tie cell and its net shared one name (``scan_tie_0``); the stitch stage removes both, so the
+final netlist of a stitched database has neither::
+
+   error final/build: yosys exited with 1: .../layout/final.v:506770: ERROR: Cannot add cell `\scan_tie_0' because a signal with the same name was already created
+
+function-final: bench, coverage and mutants on the frozen RTL
+-------------------------------------------------------------
+
+``signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`` at commit e864c78, the RTL of
+02da3e1 with the twelve-run bench::
+
+   PASS  bench        16 of 16 items passed, 193 s
+   PASS  coverage     8 of 8 items passed, 218 s
+   PASS  mutants      2 of 2 items passed, 874 s
+   FAIL  goals        4 of 5 items passed, 0 s
+   figures: bench_host_in_gbps=32 bench_link_out_gbps=32 bench_wake_to_tx_cycles=10 bench_mbist_cycles=2568
+
+Coverage was 99.48% of lines and 99.45% of branches, and mutants 29 of 30 and 14 of 20 (control). Every goal
+was met; the goals check failed only because ``signoff/pending`` still held the link-output row, under which
+nothing failed any more, and the row was then removed.

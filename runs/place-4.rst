@@ -57,4 +57,8 @@ Checks on this database
 - ``make chains``: 16 chains of 1,719 and 1,720 flops.
 - ``scripts/reset_x_sim.sh`` on the stitched netlist: ``reset x: PASS 12 control outputs known for 400 cycles after
   reset``. On the place-3 netlist the four ``tlast`` outputs had no reset and stayed unknown.
+- ``scripts/scan_shift_sim.sh`` on the stitched netlist, in 20 minutes of Icarus::
+
+     scan shift: PASS 16 chains, 27653 bits compared, none wrong
+
 - The clock tree and routing were not run on this database.

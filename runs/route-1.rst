@@ -137,13 +137,14 @@ and the detailed router computes pin access again anyway.
 Not run or not known yet
 ------------------------
 
-- Global routing's result, detailed routing, fill, the final database, netlists, parasitics and GDS.
-  ``make route final gds`` follows ``make groute`` in the same run, with logs in ``build/flow/logs``.
+- Global routing's result: the run was stopped in its eleventh extra round, which had not ended after an
+  hour, so the last figure is 8,130 overflowing tracks after round 10. Detailed routing, fill, the final
+  database, netlists, parasitics and GDS were not reached.
 - The GUI's heat map (``scripts/congestion_image.tcl``), which needs a routed database, and the layout
   picture ``doc/images/routed.png`` (``scripts/layout_image.py``, from the GDS).
 - The ``test_mode`` and ``test_clk`` slew misses above.
 - ``signoff run`` on the final database.
-- Scan chains (the tree starts from ``3_place.odb`` until ``flow/scan_stitch.tcl`` exists).
+- Scan chains in this run; cts-1 built the tree on the stitched database (``runs/cts-1.rst``).
 
 Runtimes and memory
 -------------------
@@ -155,5 +156,5 @@ Step                        Time (s)  Note
 4_2_repair_mbist            1,330     setup repair most of it
 4_3_repair_shift            390
 4_cts timing (three modes)  240       side by side, 2 threads each, from the log times
-5_1_grt                     running   4.3 GB peak resident up to round 11
+5_1_grt                     stopped   round 11 had not ended after an hour; 4.3 GB peak
 ==========================  ========  ==========================================
