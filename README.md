@@ -30,7 +30,7 @@ scripts or documents only.
 | Line and branch coverage | 90% each | 99.48% of lines, 99.45% of branches | function-final |
 | Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 70% (14 of 20), both pass | function-final |
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | 11 of 11 runs pass from each start | gatesim-1, netlist of commit 9e80346 |
-| Cells at synthesis | about 50,000 (estimate); locked plan 100,000 | 117,173 at `STAGE_DEPTH` 2 (open) | place-4, RTL of commit 4dc2bd8 |
+| Cells at synthesis | about 50,000 (estimate); locked plan 100,000 | 119,728 at `STAGE_DEPTH` 2 (open); 117,173 before the second burst record | synthesis of place-5, RTL of commit 02da3e1; place-4 |
 | Utilization at floorplan | 52% | 52.2%, core 324.00 x 216.00 um | place-4 |
 | SLVT share | at most 32% | 10.4% | gpl check on the RTL of commit 4dc2bd8 |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met | gpl check on the RTL of commit 4dc2bd8 |
@@ -76,7 +76,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Placement of the final RTL: place-4 is the RTL of commit 4dc2bd8. The second burst record per link (commit
   02da3e1) adds logic to the reader's launch enables and the window's record compare, and
   its placement has not been timed yet.
-- Size: 117,173 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000 and the locked plan of 100,000.
+- Size: 119,728 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000 and the locked plan of 100,000.
   The per-queue state that the plan keeps in flops (expected SNs, complete counts, window shadows) takes most
   of it (`runs/synthesis-size.rst`).
 - Mutants pass the bars, but the control draw passes at exactly its bar (14 of 20). A survivor in the ingress
