@@ -79,6 +79,14 @@ touch as apart, and every floorplan target is met::
    PASS  sdc          33 of 33 items passed, 1039 s
    figures: timed_endpoints=93692 exceptions=17 excepted_endpoints=3822 max_delays_ns=1
 
+The same check on the frozen RTL (commit 02da3e1, 119,728 cells) meets every target::
+
+   gpl: PASS
+   check: PASS utilization at floorplan: 51.6% of the core (cells, taps and macros), target 52.0%
+   check: PASS keep-outs: 0 cells inside a 1.08 um macro halo or a hard blockage []
+   check: PASS M7 reservation: 1727 of 1727 reserved tracks blocked over the die height (pitch 0.192 um, offset 0.016 um), 0 other M7 blockages
+   check: PASS SLVT share: 15463 of 148529 cells (10.4%), limit 32.0%
+
 gatesim-1: the bench on the synthesized netlist
 -----------------------------------------------
 

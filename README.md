@@ -32,8 +32,8 @@ scripts or documents only.
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | 11 of 11 runs pass from each start | gatesim-1, netlist of commit 9e80346 |
 | Cells at synthesis | about 50,000 (estimate); locked plan 100,000 | 119,728 at `STAGE_DEPTH` 2 (open); 117,173 before the second burst record | synthesis of place-5, RTL of commit 02da3e1; place-4 |
 | Utilization at floorplan | 52% | 52.2%, core 324.00 x 216.00 um | place-4 |
-| SLVT share | at most 32% | 10.4% | gpl check on the RTL of commit 4dc2bd8 |
-| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met | gpl check on the RTL of commit 4dc2bd8 |
+| SLVT share | at most 32% | 10.4% | gpl check on the frozen RTL (commit 02da3e1) |
+| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.6%, core 327.24 x 218.16 um | gpl check on the frozen RTL |
 | Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS, 5 of 5 checks (SIGNOFF PARTIAL) | early on the gpl database of commit 4dc2bd8 |
 | Placed setup WNS at SS, func | at least -50 ps | -23.5 ps | place-4 |
 | Placed setup WNS at SS, mbist | at least -50 ps | -16.4 ps | place-4 |
