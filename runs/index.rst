@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+place-5      02da3e1     placement (1)    -32.8        not read      not read     not run     not run   --      119,728     ``place-5.rst``
 place-4      4dc2bd8     placement        -23.5        -0.24         -8.8         not run     not run   40,565  117,173     ``place-4.rst``
 cts-1        9e80346     clock tree       -368.2       -1,343.5      -53.4        not run     not run   --      --          ``cts-1.rst``
 route-1      9e80346     global route     -361.7       -1,091.2      +10.0        8,130 (1)   not run   --      --          ``route-1.rst``
@@ -23,7 +24,8 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
-(1) Overflowing tracks after 10 of 30 extra rounds of the global router; round 11 had not ended an hour later,
+(1) place-5: at the end of the func repair session; the run ended there. route-1: overflowing tracks after 10 of
+30 extra rounds of the global router; round 11 had not ended an hour later,
 and the run was stopped.
 
 The mbist mode of place-1 had a setup WNS of -2,800.6 ps and TNS of -1,101.4 ns; shift met setup (+4,632.7 ps)
@@ -86,6 +88,11 @@ The same check on the frozen RTL (commit 02da3e1, 119,728 cells) meets every tar
    check: PASS keep-outs: 0 cells inside a 1.08 um macro halo or a hard blockage []
    check: PASS M7 reservation: 1727 of 1727 reserved tracks blocked over the die height (pitch 0.192 um, offset 0.016 um), 0 other M7 blockages
    check: PASS SLVT share: 15463 of 148529 cells (10.4%), limit 32.0%
+
+``signoff run --early`` on that database passed again, in 17 minutes::
+
+   PASS  sdc          33 of 33 items passed, 1004 s
+   figures: timed_endpoints=94526 exceptions=17 excepted_endpoints=3822 max_delays_ns=1
 
 gatesim-1: the bench on the synthesized netlist
 -----------------------------------------------

@@ -34,8 +34,8 @@ scripts or documents only.
 | Utilization at floorplan | 52% | 52.2%, core 324.00 x 216.00 um | place-4 |
 | SLVT share | at most 32% | 10.4% | gpl check on the frozen RTL (commit 02da3e1) |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.6%, core 327.24 x 218.16 um | gpl check on the frozen RTL |
-| Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS, 5 of 5 checks (SIGNOFF PARTIAL) | early on the gpl database of commit 4dc2bd8 |
-| Placed setup WNS at SS, func | at least -50 ps | -23.5 ps | place-4 |
+| Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS, 5 of 5 checks (SIGNOFF PARTIAL) | early on the gpl database of the frozen RTL |
+| Placed setup WNS at SS, func | at least -50 ps | -23.5 ps; -32.8 ps on the frozen RTL after its func session alone | place-4; place-5 |
 | Placed setup WNS at SS, mbist | at least -50 ps | -16.4 ps | place-4 |
 | Scan chains | 16, lengths within 5% | 16 of 1,719 to 1,720 flops | place-4, `make chains` |
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 27,653 bits compared, none wrong (20 minutes in Icarus) | place-4's stitched netlist |
@@ -73,9 +73,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
   the whole sign-off run in every mode and corner, power and IR drop wait for it.
 - Clock tree with scan chains: the func session's hold repair spends its buffers on scan inputs and ends at
   -53.4 ps (`runs/cts-1.rst`); shift ends at -5.6 ps. The tree has not been built on place-4's database.
-- Placement of the final RTL: place-4 is the RTL of commit 4dc2bd8. The second burst record per link (commit
-  02da3e1) adds logic to the reader's launch enables and the window's record compare, and
-  its placement has not been timed yet.
+- Placement of the frozen RTL (place-5) reached -32.8 ps at the end of its func repair session (place-4: -38.6
+  ps at the same point), but the run ended before its mbist session and timing reports, so the placed figures
+  in the table are still place-4's, on the RTL of commit 4dc2bd8.
 - Size: 119,728 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000 and the locked plan of 100,000.
   The per-queue state that the plan keeps in flops (expected SNs, complete counts, window shadows) takes most
   of it (`runs/synthesis-size.rst`).
