@@ -15,3 +15,12 @@ proc report_mode_line {stage mode} {
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 }
+
+# Leave the scan inputs to the shift session
+# With test_scan_en held low the timer still checks hold at every flop's SI pin, so the func and mbist
+# sessions would buffer every chain link (cts-1: 18,658 hold buffers, and still -53.4 ps). The shift session
+# repairs those paths on the same tree, where they are real. Timing reports leave the checks in place.
+proc leave_scan_inputs_to_shift {} {
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+  puts "clocked: scan input checks left to the shift session"
+}

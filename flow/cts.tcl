@@ -155,6 +155,7 @@ report_clock_skew -scenes func_fast
 report_mode_line 4_1_cts_tree func
 
 # Repair setup at the slow corner and hold at the fast corner
+leave_scan_inputs_to_shift
 repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

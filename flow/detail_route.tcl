@@ -22,8 +22,15 @@ global_connect
 
 # Route
 set_routing_layers -signal M2-M7 -clock M4-M7
+# BMU_DROUTE_END_ITER caps the router's repair rounds, for a pass that must end in bounded time with the
+# remaining violations reported; without it the router runs its default rounds.
+set route_limit {}
+if {[info exists ::env(BMU_DROUTE_END_ITER)]} {
+  set route_limit [list -droute_end_iter $::env(BMU_DROUTE_END_ITER)]
+  puts "route: repair rounds capped at $::env(BMU_DROUTE_END_ITER)"
+}
 detailed_route -output_drc build/flow/reports/5_2_route_drc.rpt -output_maze build/flow/reports/5_2_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$route_limit
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }

@@ -91,7 +91,7 @@ $(FLOW_BUILD)/cts.digest: $(FLOW_CTS_INPUTS) flow-force
 $(FLOW_BUILD)/groute.digest: $(FLOW_GROUTE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_GROUTE_INPUTS))
 $(FLOW_BUILD)/droute.digest: $(FLOW_DROUTE_INPUTS) flow-force
-	$(call flow_digest,$(FLOW_DROUTE_INPUTS))
+	$(call flow_digest,$(FLOW_DROUTE_INPUTS),$(FLOW_DROUTE_END_ITER))
 $(FLOW_BUILD)/final.digest: $(FLOW_FINAL_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_FINAL_INPUTS))
 $(FLOW_BUILD)/gds.digest: $(FLOW_GDS_INPUTS) flow-force
@@ -156,9 +156,12 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/groute.digest
 	$(call flow_reports,5_1_grt,global_routing)
 
 # Fill and detailed routing
+# FLOW_DROUTE_END_ITER, when set, caps the router's repair rounds (flow/detail_route.tcl).
+FLOW_DROUTE_END_ITER ?=
 droute route: $(FLOW_BUILD)/5_2_route.odb
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.digest
-	$(call flow_stage,5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl)
+	$(call flow_stage,5_2_route,$(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \
+	  $(OPENROAD_RUN) flow/detail_route.tcl)
 	@grep -h 'Number of violations' $(FLOW_LOGS)/5_2_route.log | tail -1
 	@grep -h 'Total wire length =' $(FLOW_LOGS)/5_2_route.log | tail -1
 

@@ -34,9 +34,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 
 # Connect the layers
 # M7 carries no strap. The M5 to M8 stacks are one cut column wide and their M6 and M7 pads stay on track.
 # The stacked cuts need the wider pitches (0.078 um up to V7, 0.114 um on V8) to meet the kit's via spacing.
+# Each stack is at most four cuts tall. Spanning the M8 strap's 1.6 um, a stack had 20 cuts and an M6 pad that
+# closed 25 M6 tracks at every M5 strap, and over the macros M6 is the only layer that runs east and west.
+# With four cuts, global routing of place-5's placement left 2,363 overflowing tracks after four extra rounds,
+# against 3,863 with 20 (runs/place-6.rst).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -ongrid {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 4 -ongrid {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid

@@ -19,13 +19,20 @@ set_wire_rc -clock -layer M5
 
 estimate_parasitics -$parasitics
 report_mode_line $::env(BMU_FROM) $mode
+if {$mode ne "shift"} {
+  leave_scan_inputs_to_shift
+}
 
 # Free the test enables while shifting
-# test_scan_en and test_mbist_en are held by case analysis in every mode, so no other session buffers their
-# nets. Freed here, both nets are buffered and the scan and capture paths both get hold repair at test_clk.
+# test_scan_en, test_mbist_en and test_mode are held by case analysis in every mode, so no other session
+# buffers their nets. Freed here, the three nets are buffered and the scan and capture paths both get hold
+# repair at test_clk. test_mode selects the clock mux, and only test_clk is defined in this mode, so freeing it
+# changes no clock. test_clk's own wire from its south pin to the mux is a clock net, which repair_design
+# leaves alone: repair_clock_nets buffers it (route-1 read 514 ps of slew at the mux's test_clk pin).
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports {test_scan_en test_mbist_en}]
+  unset_case_analysis [get_ports {test_scan_en test_mbist_en test_mode}]
   repair_design
+  repair_clock_nets
 }
 
 # Repair setup at the slow corner and hold at the fast corner
