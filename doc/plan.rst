@@ -440,10 +440,12 @@ the figures of each synthesis.
 
 The frame store sits in the middle. Its north row of three banks is flush with the core's north edge and its
 south row with the south edge, which leaves an 18 um spine between the two 84 um rows. In each bank the left
-macro is mirrored (MY) and the right one is not (R0), so both pin edges face a 10 um collar channel that holds
+macro is mirrored (MY) and the right one is not (R0), so both pin edges face a 16 um collar channel that holds
 the collars and the bank write registers. One read register after the bank select sits in the spine, because a
-register per bank would hold 1,536 flops for the 256 that one read a cycle needs. Three banks of 2 x 16.72 + 10 um take about
-134 um. The two write lanes and the read bus run east and west on M6 over the two macro rows (about 1,300
+register per bank would hold 1,536 flops for the 256 that one read a cycle needs. Three banks of 2 x 16.72 + 16 um take about
+148 um. The channel was 10 um until global routing of the frozen RTL's placement overflowed in the north row's
+first channel, where 278 macro inputs, 256 macro outputs, the write registers and the write lanes' repeaters
+met (``runs/place-6.rst``). The two write lanes and the read bus run east and west on M6 over the two macro rows (about 1,300
 free M6 tracks a row) and drop into each collar channel on M5 and M7 over the macros beside it. The spine keeps
 the remaining west-to-east control nets, the MBIST controller and the clock root, because its 18 um give fewer
 than 900 usable horizontal tracks.
