@@ -20,7 +20,14 @@ set_global_routing_layer_adjustment M7 0.0
 # Route
 # Without -allow_congestion the router stops with an error when overflow remains. Pin access is left to the
 # detailed router, which computes it afresh. As a step of its own here it had not ended after 8 minutes on 4 threads.
-global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+# BMU_GRT_ALLOW_CONGESTION=1 lets a pass go on to detailed routing with the overflow that is left, which the
+# log and the congestion report then give; without it any overflow stops the stage.
+set congestion_option {}
+if {[info exists ::env(BMU_GRT_ALLOW_CONGESTION)] && $::env(BMU_GRT_ALLOW_CONGESTION)} {
+  set congestion_option -allow_congestion
+  puts "groute: overflow allowed"
+}
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 {*}$congestion_option \
   -congestion_report_file build/flow/reports/5_1_congestion.rpt -verbose
 
 # Repair slew and load on the routes
