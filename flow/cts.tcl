@@ -105,10 +105,31 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_c
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Hang each SRAM clock pin on the register tree
-# Each pin gets a buffer of its own beside the macro, fed from the net that feeds the nearest register leaf, so
-# it sits at the leaves' depth. In a trial, hanging the pins on the leaves themselves left the north banks
-# 250 ps late, with up to five macros on one leaf 90 um away.
+# Each pin gets a buffer of its own beside the macro, fed from the tree net macro_levels above the nearest
+# register leaf. In a trial, hanging the pins on the leaves themselves left the north banks 250 ps late, with
+# up to five macros on one leaf 90 um away. Fed from the net that feeds the leaf (one level), the macros sat at
+# the leaves' depth, and their 50 ps input hold found 3,487 endpoints short by up to 123 ps at FF; hold repair
+# then put 18,870 buffers into the collar channels, and legalization failed (runs/route-2.rst). Fed from
+# higher up, the macros are clocked ahead of the registers that drive them: write setup has hundreds of ps to
+# spare (50 ps setup against a register beside the pin), and the read path gains what the write hold gets.
+set macro_levels 3
+proc tree_net_above {leaf levels} {
+  set net [[$leaf findITerm A] getNet]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $::tree_buffers} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
 set macro_buffer [[ord::get_db] findMaster $tree_root_buffer]
+set macro_leaf {}
 set count 0
 foreach entry $macro_clocks {
   lassign $entry iterm net
@@ -135,7 +156,8 @@ foreach entry $macro_clocks {
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
   set macro_net [odb::dbNet_create $block clknet_macro_$count]
   $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect [tree_net_above $nearest $macro_levels]
+  lappend macro_leaf [list $iterm $nearest]
   [$buffer findITerm Y] connect $macro_net
   $iterm connect $macro_net
   $buffer setLocation $pin_x $pin_y
@@ -153,6 +175,21 @@ estimate_parasitics -placement
 report_clock_skew -scenes func_slow
 report_clock_skew -scenes func_fast
 report_mode_line 4_1_cts_tree func
+
+# Worst hold slack at each SRAM's inputs, before repair
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set worst {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && ($worst eq {} || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  puts "cts: [$inst getName] worst input hold slack $worst ps"
+}
 
 # Repair setup at the slow corner and hold at the fast corner
 leave_scan_inputs_to_shift
