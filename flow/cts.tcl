@@ -105,16 +105,20 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_c
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Hang each SRAM clock pin on the register tree
-# Each pin gets a buffer of its own beside the macro, fed from the tree net macro_levels above the nearest
-# register leaf. In a trial, hanging the pins on the leaves themselves left the north banks 250 ps late, with
-# up to five macros on one leaf 90 um away. Fed from the net that feeds the leaf (one level), the macros sat at
-# the leaves' depth, and their 50 ps input hold found 3,487 endpoints short by up to 123 ps at FF; hold repair
-# then put 18,870 buffers into the collar channels, and legalization failed (runs/route-2.rst). Fed from
-# higher up, the macros are clocked ahead of the registers that drive them: write setup has hundreds of ps to
-# spare (50 ps setup against a register beside the pin), and the read path gains what the write hold gets.
+# Each pin gets a buffer of its own beside the macro. In a trial, hanging the pins on the leaves themselves
+# left the north banks 250 ps late, with up to five macros on one leaf 90 um away.
+# A frame-store macro's write data and row come from registers behind its bank's write gate, whose branch is
+# shallower than the ungated leaves. Fed at the depth of the nearest ungated leaf, or three levels above it,
+# the frame-store macros' 50 ps input hold was short by up to 123 ps and 105 ps at FF, and the hold repair
+# that followed (18,870 and 14,852 buffers) did not fit the collar channels (runs/route-2.rst). So each
+# frame-store macro is fed from the tree net one level above its bank's write gate, and is clocked ahead of
+# every register behind that gate. Write setup keeps hundreds of ps (50 ps setup against a register beside
+# the pin), the read path gains what the macro clock gains, and the read side's hold has the macro's 196 ps
+# clock-to-output at FF. The other macros, whose inputs come from ungated registers, are fed from three
+# levels above their nearest register leaf.
 set macro_levels 3
-proc tree_net_above {leaf levels} {
-  set net [[$leaf findITerm A] getNet]
+set gate_levels 2
+proc tree_net_above {net levels} {
   for {set level 1} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -128,8 +132,18 @@ proc tree_net_above {leaf levels} {
   }
   return $net
 }
+proc macro_feed {macro leaf} {
+  set name [$macro getName]
+  if {[regsub {\.u_half_(lo|hi)\.u_macro$} $name {.u_write_gate.u_icg} gate_name]} {
+    set gate [$::block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      error "cts: no write gate $gate_name for $name"
+    }
+    return [tree_net_above [[$gate findITerm CLK] getNet] $::gate_levels]
+  }
+  return [tree_net_above [[$leaf findITerm A] getNet] $::macro_levels]
+}
 set macro_buffer [[ord::get_db] findMaster $tree_root_buffer]
-set macro_leaf {}
 set count 0
 foreach entry $macro_clocks {
   lassign $entry iterm net
@@ -156,14 +170,15 @@ foreach entry $macro_clocks {
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
   set macro_net [odb::dbNet_create $block clknet_macro_$count]
   $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect [tree_net_above $nearest $macro_levels]
-  lappend macro_leaf [list $iterm $nearest]
+  set feed [macro_feed [$iterm getInst] $nearest]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $macro_net
   $iterm connect $macro_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on clkbuf_macro_%d, fed beside %s %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $count [$nearest getName] [expr {double($distance) / $dbu}]]
+  puts [format "cts: %s/%s on clkbuf_macro_%d, fed from %s (nearest leaf %s %.1f um away)" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $count [$feed getName] [$nearest getName] \
+    [expr {double($distance) / $dbu}]]
   incr count
 }
 detailed_placement
