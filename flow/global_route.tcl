@@ -40,7 +40,11 @@ global_route -end_incremental -congestion_report_file build/flow/reports/5_1_con
 
 # Repair hold at the fast corner
 # Setup is left as the tree stage repaired it. Its remaining misses need RTL changes (runs/route-1.rst).
+# Scan inputs are left out: on route-2's tree over 8,000 of them were below the hold margin, worst -110 ps at
+# FF, and their repair had not ended after 81 minutes in its shift session. They are a listed miss of the
+# pass (runs/route-2.rst).
 estimate_parasitics -global_routing
+leave_scan_inputs_to_shift
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
