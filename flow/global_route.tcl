@@ -27,7 +27,13 @@ if {[info exists ::env(BMU_GRT_ALLOW_CONGESTION)] && $::env(BMU_GRT_ALLOW_CONGES
   set congestion_option -allow_congestion
   puts "groute: overflow allowed"
 }
-global_route -congestion_iterations 30 -congestion_report_iter_step 5 {*}$congestion_option \
+# BMU_GRT_ITERATIONS sets the extra rounds (default 30); a pass that allows overflow may take fewer.
+set iterations 30
+if {[info exists ::env(BMU_GRT_ITERATIONS)]} {
+  set iterations $::env(BMU_GRT_ITERATIONS)
+  puts "groute: $iterations extra rounds"
+}
+global_route -congestion_iterations $iterations -congestion_report_iter_step 1 {*}$congestion_option \
   -congestion_report_file build/flow/reports/5_1_congestion.rpt -verbose
 
 # Repair slew and load on the routes
