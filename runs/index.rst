@@ -9,6 +9,9 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+route-2      88cf441     clock tree (2)   -40.9        -3.5          +10.0        see record  not run   --      --          ``route-2.rst``
+place-6      192b97c     clock tree (3)   -69.0        -7.9          +9.9         525 (4)     not run   40,921  119,728     ``place-6.rst``
+function-2   837ca48     RTL checks       n/a          n/a           n/a          n/a         n/a       --      119,707     this table
 place-5      02da3e1     placement (1)    -32.8        not read      not read     not run     not run   --      119,728     ``place-5.rst``
 place-4      4dc2bd8     placement        -23.5        -0.24         -8.8         not run     not run   40,565  117,173     ``place-4.rst``
 cts-1        9e80346     clock tree       -368.2       -1,343.5      -53.4        not run     not run   --      --          ``cts-1.rst``
@@ -24,12 +27,19 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
-(1) place-5: at the end of the func repair session; the run ended there. route-1: overflowing tracks after 10 of
+(1) place-5: at the end of the func repair session; the run ended there. (2) route-2: after the tree's func
+session, on place-5's placement with the grid rebuilt; func setup and hold as the func session ended, scan
+inputs left out. (3) place-6: after the tree's func session; the run was stopped in the mbist session. (4)
+place-6: overflowing tracks after five extra rounds of a trial global route of its placement. route-1: overflowing tracks after 10 of
 30 extra rounds of the global router; round 11 had not ended an hour later,
 and the run was stopped.
 
 The mbist mode of place-1 had a setup WNS of -2,800.6 ps and TNS of -1,101.4 ns; shift met setup (+4,632.7 ps)
 and hold (+21.5 ps).
+
+function-2 is ``signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals,size``: all seven
+checks pass (SIGNOFF PARTIAL), with host_in and link_out 32.00 GB/s, wake_to_tx 10 cycles, MBIST 2,568 cycles,
+99.48% of lines and 99.45% of branches, mutants 29 of 30 and control 14 of 20, and 119,707 cells.
 
 synth-ci and gpl-ci are the stages that CI runs (``make gpl``), at ``STAGE_DEPTH`` 2. gpl-ci's slack is before any
 repair and only guides. Its floorplan log::

@@ -12,10 +12,10 @@ The picture is the placed database of run place-4 (`make placed-image`): the fra
 macros in the middle, the linker, window and station-map macros in two columns east of them, and the cells'
 rows in blue around them.
 
-**This design is not signed off.** The whole sign-off run has not been made, because global routing does not
-converge on the present floorplan (run route-1). The figures below come from the runs named, on the commits
-named. The RTL is frozen at commit 02da3e1 (see below); every later commit changes the testbench, flow,
-scripts or documents only.
+**This design is not signed off.** The whole sign-off run has not been made yet. The first pass from
+placement to routing (run route-2) is recorded in `runs/route-2.rst`; the figures below come from the runs
+named, on the commits named. The RTL is frozen at commit 02da3e1 (see below); every later commit changes the
+testbench, flow, scripts or documents only.
 
 ## Targets and measured results
 
@@ -26,22 +26,22 @@ scripts or documents only.
 | Throughput at `STAGE_DEPTH` 2 and 8 | 32.0 GB/s each way at both | 32.00 in and out at both | `make depths`, RTL of commit 02da3e1 |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | function-final |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; a run with one faulty macro flags exactly its group | function-final |
-| Testbench runs on RTL | all pass | 12 of 12 | function-final |
+| Testbench runs on RTL | all pass | 12 of 12 | function-final; again in function-2 (commit 837ca48) |
 | Line and branch coverage | 90% each | 99.48% of lines, 99.45% of branches | function-final |
 | Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 70% (14 of 20), both pass | function-final |
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | 11 of 11 runs pass from each start | gatesim-1, netlist of commit 9e80346 |
-| Cells at synthesis | about 50,000 (estimate); locked plan 100,000 | 119,728 at `STAGE_DEPTH` 2 (open); 117,173 before the second burst record | synthesis of place-5, RTL of commit 02da3e1; place-4 |
+| Cells at synthesis | about 50,000 (estimate); locked plan 100,000; `size` check at most 1.5 times the plan | 119,707 by `signoff`'s count, `size` passes; the plan is not met (open) | function-2, RTL of commit 02da3e1 |
 | Utilization at floorplan | 52% | 52.2%, core 324.00 x 216.00 um | place-4 |
 | SLVT share | at most 32% | 10.4% | gpl check on the frozen RTL (commit 02da3e1) |
-| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.6%, core 327.24 x 218.16 um | gpl check on the frozen RTL |
+| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.6%, core 327.24 x 218.16 um, 16 um collar channels | `scripts/check_floorplan.py` on place-6 |
 | Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS, 5 of 5 checks (SIGNOFF PARTIAL) | early on the gpl database of the frozen RTL |
-| Placed setup WNS at SS, func | at least -50 ps | -23.5 ps; -32.8 ps on the frozen RTL after its func session alone | place-4; place-5 |
-| Placed setup WNS at SS, mbist | at least -50 ps | -16.4 ps | place-4 |
-| Scan chains | 16, lengths within 5% | 16 of 1,719 to 1,720 flops | place-4, `make chains` |
+| Placed setup WNS at SS, func | at least -50 ps | -31.7 ps on the frozen RTL with 16 um collar channels | place-6, commit 192b97c |
+| Placed setup WNS at SS, mbist | at least -50 ps | -31.2 ps | place-6 |
+| Scan chains | 16, lengths within 5% | 16 of 1,737 to 1,738 flops (frozen RTL) | route-2, `flow/scan_stitch.tcl` |
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 27,653 bits compared, none wrong (20 minutes in Icarus) | place-4's stitched netlist |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | place-4's stitched netlist |
-| Clock tree | built, hold met | built; func hold -53.4 ps after repair (open) | cts-1, commit 9e80346 |
-| Global routing | no overflow | 8,130 overflowing tracks after 10 of 30 extra rounds (open) | route-1, commit 9e80346 |
+| Clock tree | built, hold met | built; func setup -40.9 ps and hold +10.0 ps after repair, 1,253 hold buffers; mbist -28.6 ps and +10.0 ps; scan inputs up to -110 ps of hold (open) | route-2, flow of commit 88cf441 |
+| Global routing | no overflow | 10 um channels: 1,742 overflowing tracks after 5 extra rounds; 16 um channels: 525 (open) | route-2 and place-6 trials, `runs/place-6.rst` |
 | Whole sign-off, IR drop, DRC, LVS, gate-level on the final netlist | pass | not run | |
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states); they do not have the second burst record per link | `make model`, commit 1241b1e |
 
@@ -62,23 +62,29 @@ Closed: every unit and all 21 macros at full size in the RTL; the specification 
 interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and both protocol models
 (`doc/protocol_models.rst`); the testbench with twelve runs passing on the RTL; throughput of 32 GB/s in and
 out at `STAGE_DEPTH` 2 and 8; synthesis, floorplan, scan replacement, power grid and placement on the designed
-floorplan, within 24 ps of 1.0 GHz in func and mbist; scan chains by location with their own check and shift
-simulation; the flow stages to GDS (`make cts groute route final gds`), of which the tree has run.
+floorplan, within 32 ps of 1.0 GHz in func and mbist; scan chains by location with their own check and shift
+simulation; the clock tree with the SRAMs clocked ahead of the registers that write them, and func and mbist
+hold met after it; the flow stages to GDS (`make cts groute route final gds`).
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Routing: global routing of the place-3 design left 8,130 overflowing tracks after 10 extra rounds, 62% of
-  it over the north row's westmost frame-store bank and its collar channel, where only M6 crosses the macros
-  east to west (`runs/route-1.rst`). The floorplan needs more horizontal room there. Detailed routing, GDS and
-  the whole sign-off run in every mode and corner, power and IR drop wait for it.
-- Clock tree with scan chains: the func session's hold repair spends its buffers on scan inputs and ends at
-  -53.4 ps (`runs/cts-1.rst`); shift ends at -5.6 ps. The tree has not been built on place-4's database.
-- Placement of the frozen RTL (place-5) reached -32.8 ps at the end of its func repair session (place-4: -38.6
-  ps at the same point), but the run ended before its mbist session and timing reports, so the placed figures
-  in the table are still place-4's, on the RTL of commit 4dc2bd8.
-- Size: 119,728 cells at `STAGE_DEPTH` 2 against the estimate of about 50,000 and the locked plan of 100,000.
-  The per-queue state that the plan keeps in flops (expected SNs, complete counts, window shadows) takes most
-  of it (`runs/synthesis-size.rst`).
+- The whole sign-off run, power and IR drop, DRC, LVS, gate-level simulation on the final netlist and
+  `make signoff` with its wall time have not been run; route-2 is the pass that goes towards them
+  (`runs/route-2.rst`).
+- Routing: with 10 um collar channels, global routing overflowed over the north row's first channel and the
+  macro west of it. Four-cut supply stacks (M6 over the macros) and 16 um channels cut the overflow after five
+  extra rounds from 2,599 to 525 tracks on the frozen RTL (`runs/place-6.rst`), but the 16 um floorplan has
+  not been routed past global placement's trial, and it has not reached zero.
+- Scan inputs: after the tree, over 8,000 scan inputs are below the hold margin, worst -110 ps at FF, and
+  their repair did not end in 81 minutes (route-2's shift session). The global-route stage leaves them out.
+  The `test_mode` and `test_clk` nets to the clock mux are buffered only in that shift session.
+- Setup after the tree: func -40.9 ps and mbist -28.6 ps at SS on placement parasitics (route-2). The
+  register-to-clock-gate skew is about 330 ps at SS.
+- Run time: the tree stage's func setup repair took over two hours on place-6's placement, and the shift
+  session's hold repair did not end; the flow does not yet reach GDS in one session.
+- Size: 119,707 cells at `STAGE_DEPTH` 2 (function-2's size check passes, within 1.5 times the locked plan of
+  100,000, but the plan and the estimate of about 50,000 are not met). The per-queue state that the plan
+  keeps in flops (expected SNs, complete counts, window shadows) takes most of it (`runs/synthesis-size.rst`).
 - Mutants pass the bars, but the control draw passes at exactly its bar (14 of 20). A survivor in the ingress
   (a waiting header's station count not lowered) shows at no port, because the specification fixes no moment at
   which a freed cell stops counting against its station.
