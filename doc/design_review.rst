@@ -42,12 +42,11 @@ R9      medium    The release loop with a rotator misses 1.0 ns   Two masked pri
                   at SS.                                          position as the new window start with the       ps in func); sign-off timing not run
                                                                   upper bits raised on a wrap, masks from
                                                                   shadows before the read.
-R10     medium    The spine and collar-channel mouths have too    Lanes and read bus on M6 over the macro rows,   Global route (failing): with 10 um channels
-                  few tracks for the lanes, read bus and          spine for control only; collar channels 16 um   1,742 tracks left after five extra rounds, 80%
-                  control.                                        wide, supply stacks four cuts tall.             over the north row's first channel; with 16 um
-                                                                                                                  channels and four-cut supply stacks 525
-                                                                                                                  (runs place-6 and route-2); congestion map
-                                                                                                                  committed
+R10     medium    The spine and collar-channel mouths have too    Lanes and read bus on M6 over the macro rows,   Global route (failing): with four-cut stacks,
+                  few tracks for the lanes, read bus and          spine for control only; collar channels 16 um   1,742 tracks left after five extra rounds with
+                  control.                                        wide, supply stacks four cuts tall.             10 um channels, 80% over the north row's first
+                                                                                                                  channel, and 525 with 16 um channels (runs
+                                                                                                                  place-6 and route-2); route-2's map committed
 R11     medium    Power via stacks land on reserved M7 tracks.    Reservation as routing blockages only, single-  Floorplan check on the placed database (pass);
                                                                   column stacks on the block's own tracks.        the routed check is not run yet
 R12     high      A discarded MPDU leaves an SN gap, and a        Admission only with the TID's expected SN,      Testbench ``admission`` and ``protocol``

@@ -113,10 +113,9 @@ cells with a total overflow of 11,339 tracks, 10,383 of them horizontal, and at 
    	comment: capacity:6 usage:7 overflow:1
    	bbox = (189.8100, 76.9500) - (190.3800, 77.5200) on Layer -
 
-.. image:: ../doc/images/congestion.png
-
-The picture (``make congestion-map``, ``scripts/congestion_map.py``) draws that report over the macros, yellow
-for one track of overflow and red for ten. Of the overflow, 62% lies at x = 60 to 100 um and y = 140 to
+The picture of this report (``make congestion-map``, ``scripts/congestion_map.py``; in the repository as
+``doc/images/congestion.png`` up to commit d692e87, which now holds route-2's map) draws it over the macros,
+yellow for one track of overflow and red for ten. Of the overflow, 62% lies at x = 60 to 100 um and y = 140 to
 200 um, over the west macro of the north row's first bank and in that bank's collar channel, where
 the write lanes from the west strip enter the frame store. Over a macro only M6 runs east and west, so the
 lanes and the collar's horizontal nets share a third of the horizontal layers there. The short marks at the

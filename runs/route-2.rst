@@ -82,3 +82,73 @@ input (``u_linker.forward_tails_fields[1]$_DFF_P_/SI``, TNS -51.3 ns), and print
 found. The pass went on from the mbist session's database, so the shift mode has no repair session of its
 own: its scan-input hold is repaired only by the global-route stage's hold repair, which runs in func with
 the scan-input checks in place, and the ``test_mode`` and ``test_clk`` nets are not buffered.
+
+Global routing
+--------------
+
+``flow/global_route.tcl`` (commit 073a726) with ``BMU_GRT_ALLOW_CONGESTION=1`` and ``BMU_GRT_ITERATIONS=3``,
+on 14 threads. A first start with 30 extra rounds was stopped after nine, at about 2.5 minutes a round, so
+that the pass could reach sign-off in the session; its report after round 5 gave 2,024 tracks (against 1,742
+for the same placement without the tree in the trial of ``runs/place-6.rst``). The second start's routing took
+5 minutes and ended with overflow (GRT-0096)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1346439        570979           42.41%             2 /  0 / 54
+   M3             1875576        812099           43.30%             0 /  3 / 74
+   M4             1446273        550204           38.04%             5 /  0 / 984
+   M5             1595597        442983           27.76%             1 /  3 / 71
+   M6             1354179        498483           36.81%             5 /  1 / 1493
+   M7             1307913        130427            9.97%             1 /  2 / 85
+   Total          8925977       3005175           33.67%            14 /  9 / 2761
+   [INFO GRT-0018] Total wirelength: 2036363 um
+
+.. image:: ../doc/images/congestion.png
+
+The map (``scripts/congestion_map.py`` on the final congestion report) draws the overflow over the macros,
+yellow for one track and red for ten: it lies over the north row's first collar channel and the macro west of
+it, over the south row's middle macros (the east half of its second bank and the west half of its third),
+and over the window tracker's state macro.
+
+Timing on the global routes, before repair (scan inputs included)::
+
+   timing: 5_1_grt_routed func setup slow WNS -103.5 ps TNS -18935.9 ps, hold fast WNS -100.0 ps TNS -60527.8 ps
+
+After the routing, ``repair_design`` on the global routes found 142 slew and one capacitance violation and
+inserted 293 buffers in 142 nets (about 15 minutes); the incremental global route that follows had not ended
+20 minutes later, when this record was written.
+
+Not reached or not run
+----------------------
+
+- The rest of the global-route stage (hold repair without the scan inputs, the second incremental route),
+  detailed routing (``FLOW_DROUTE_END_ITER`` 5 was to be used), fill, the final database, netlists,
+  parasitics and GDS.
+- The whole sign-off run in every mode and corner, power and IR drop, DRC and LVS, and gate-level simulation
+  on the final netlist. The checks that need no layout ran in function-2 (``runs/index.rst``) and pass.
+- A shift repair session: the one started did not end (see above), so shift hold and the ``test_mode`` and
+  ``test_clk`` slews are unrepaired. The tree stage's timing reports (``flow/clocked_timing.tcl``, all
+  checks in place)::
+
+     timing: 4_cts func setup slow WNS -28.6 ps TNS -680.4 ps, hold fast WNS -87.7 ps TNS -51913.9 ps
+     timing: 4_cts mbist setup slow WNS -28.6 ps TNS -473.8 ps, hold fast WNS -87.7 ps TNS -51913.9 ps
+     timing: 4_cts shift setup slow WNS 479.5 ps TNS 0.0 ps, hold fast WNS -36.5 ps TNS -274.0 ps
+
+  In func and mbist the hold misses are at the scan inputs, which the timer checks with the scan enable held
+  low; the sessions that repaired those modes left them out, and their own lines read +10.0 ps.
+- ``make signoff`` from a clean checkout, and its wall time: the stages of this pass alone took over five
+  hours (below).
+
+Runtimes
+--------
+
+==========================  ========  =================================================================
+Stage                       Time (s)  Note
+==========================  ========  =================================================================
+3_2_repair_mbist            403       on the rebuilt grid
+3_3_chains                  11
+4_1_cts (third run)         2,111     tree, func setup and hold repair; the first two took 33 and 35 min
+4_2_repair_mbist            2,705     setup repair most of it
+4_3_repair_shift            stopped   81 minutes in hold repair
+5_1_grt (second start)      stopped   routing 5 min, ``repair_design`` about 15 min, incremental route
+                                      not ended after 20 min
+==========================  ========  =================================================================

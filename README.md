@@ -12,9 +12,15 @@ The picture is the placed database of run place-4 (`make placed-image`): the fra
 macros in the middle, the linker, window and station-map macros in two columns east of them, and the cells'
 rows in blue around them.
 
-**This design is not signed off.** The whole sign-off run has not been made yet. The first pass from
-placement to routing (run route-2) is recorded in `runs/route-2.rst`; the figures below come from the runs
-named, on the commits named. The RTL is frozen at commit 02da3e1 (see below); every later commit changes the
+![Global-route overflow](doc/images/congestion.png)
+
+The overflow that route-2's global route left (2,761 tracks after three extra rounds, 10 um collar channels),
+yellow for one track and red for ten, drawn over the macros by `scripts/congestion_map.py`.
+
+**This design is not signed off.** The whole sign-off run has not been made yet. The first pass of the
+frozen RTL from placement towards GDS (run `route-2`) reached global routing, where it was stopped in the
+stage's repair; detailed routing, GDS and sign-off on a routed database were not reached. The figures below
+come from the runs named, on the commits named, and the run records in `runs/` give each one's log lines. The RTL is frozen at commit 02da3e1 (see below); every later commit changes the
 testbench, flow, scripts or documents only.
 
 ## Targets and measured results
@@ -41,7 +47,7 @@ testbench, flow, scripts or documents only.
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 27,653 bits compared, none wrong (20 minutes in Icarus) | place-4's stitched netlist |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | place-4's stitched netlist |
 | Clock tree | built, hold met | built; func setup -40.9 ps and hold +10.0 ps after repair, 1,253 hold buffers; mbist -28.6 ps and +10.0 ps; scan inputs up to -110 ps of hold (open) | route-2, flow of commit 88cf441 |
-| Global routing | no overflow | 10 um channels: 1,742 overflowing tracks after 5 extra rounds; 16 um channels: 525 (open) | route-2 and place-6 trials, `runs/place-6.rst` |
+| Global routing | no overflow | 10 um channels: 2,761 overflowing tracks after 3 extra rounds with the tree built (route-2), 1,742 after 5 without it; 16 um channels: 525 after 5 without it (open) | route-2; trials in `runs/place-6.rst` |
 | Whole sign-off, IR drop, DRC, LVS, gate-level on the final netlist | pass | not run | |
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states); they do not have the second burst record per link | `make model`, commit 1241b1e |
 
@@ -119,7 +125,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
 | `make ci` | what CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. Each stage reruns only when the content of its inputs
-changes.
+changes. `make route FLOW_DROUTE_END_ITER=N` caps the detailed router's repair rounds, and the global-route
+stage reads `BMU_GRT_ITERATIONS` (extra rounds, default 30) and `BMU_GRT_ALLOW_CONGESTION=1` (go on with the
+overflow left) from the environment; a pass run with either says so in its record.
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
 `/opt/orfs` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3
