@@ -88,6 +88,5 @@ hour::
    [INFO RSZ-0032] Inserted 6229 hold buffers.
 
 Every frame-store macro's input hold slack after the tree was 22 to 51 ps. The run was stopped in its mbist
-session, so that the machine's cores went to route-2, which had the only chance of reaching sign-off in the
-session. Its databases up to the tree are kept outside the repository; the stages after the tree, routing and
-sign-off of this floorplan have not been run.
+session, so that route-2 had the machine's cores. Its databases up to the tree are kept outside the
+repository; the stages after the tree, routing and sign-off of this floorplan have not been run.

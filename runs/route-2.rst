@@ -87,8 +87,8 @@ Global routing
 --------------
 
 ``flow/global_route.tcl`` (commit 073a726) with ``BMU_GRT_ALLOW_CONGESTION=1`` and ``BMU_GRT_ITERATIONS=3``,
-on 14 threads. A first start with 30 extra rounds was stopped after nine, at about 2.5 minutes a round, so
-that the pass could reach sign-off in the session; its report after round 5 gave 2,024 tracks (against 1,742
+on 14 threads. A first start with 30 extra rounds was stopped after nine, at about 2.5 minutes a round, to
+bound the stage's time; its report after round 5 gave 2,024 tracks (against 1,742
 for the same placement without the tree in the trial of ``runs/place-6.rst``). The second start's routing took
 5 minutes and ended with overflow (GRT-0096)::
 
