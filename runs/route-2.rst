@@ -115,7 +115,7 @@ Timing on the global routes, before repair (scan inputs included)::
 
 After the routing, ``repair_design`` on the global routes found 142 slew and one capacitance violation and
 inserted 293 buffers in 142 nets (about 15 minutes); the incremental global route that follows had not ended
-20 minutes later, when this record was written.
+70 minutes later, and the run was stopped there.
 
 Not reached or not run
 ----------------------
@@ -150,5 +150,5 @@ Stage                       Time (s)  Note
 4_2_repair_mbist            2,705     setup repair most of it
 4_3_repair_shift            stopped   81 minutes in hold repair
 5_1_grt (second start)      stopped   routing 5 min, ``repair_design`` about 15 min, incremental route
-                                      not ended after 20 min
+                                      not ended after 70 min
 ==========================  ========  =================================================================
