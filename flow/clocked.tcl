@@ -7,6 +7,12 @@
 set hold_margin 10
 set setup_tns_percent 10
 
+# Delay cell for the scan inputs, and the most rounds of it (flow/scan_hold.tcl)
+# At route-2's worst scan inputs BUFx2 added 16 to 32 ps a round; ten rounds allow for the worst, -111 ps, at the
+# smaller step.
+set scan_hold_cell BUFx2_ASAP7_75t_R
+set scan_hold_rounds 10
+
 # One line for a mode, as flow/timing.tcl writes it
 proc report_mode_line {stage mode} {
   set slow [sta::find_scene ${mode}_slow]
@@ -23,4 +29,10 @@ proc report_mode_line {stage mode} {
 proc leave_scan_inputs_to_shift {} {
   set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
   puts "clocked: scan input checks left to the shift session"
+}
+
+# Time the scan inputs again, after a repair that left them out
+proc restore_scan_inputs {} {
+  unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+  puts "clocked: scan input checks restored"
 }

@@ -34,7 +34,7 @@ FLOW_PLACE_INPUTS := $(FLOW_BUILD)/2_3_pdn.odb flow/place.tcl flow/repair_mbist.
 FLOW_CLOCKED := flow/clocked.tcl flow/clocked_timing.tcl flow/corners.tcl $(FLOW_SDC)
 FLOW_CHAINS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_CHAINS_SCRIPT)
 FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clocked.tcl flow/corners.tcl $(FLOW_SDC)
-FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_cts.odb flow/repair_mode.tcl $(FLOW_CLOCKED)
+FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_cts.odb flow/repair_mode.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_CLOCKED)
@@ -87,9 +87,9 @@ $(FLOW_BUILD)/chains.digest: $(FLOW_CHAINS_INPUTS) flow-force
 $(FLOW_BUILD)/tree.digest: $(FLOW_TREE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_TREE_INPUTS),$(FLOW_CTS_FROM))
 $(FLOW_BUILD)/cts.digest: $(FLOW_CTS_INPUTS) flow-force
-	$(call flow_digest,$(FLOW_CTS_INPUTS))
+	$(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_SETUP_MAX_ITER))
 $(FLOW_BUILD)/groute.digest: $(FLOW_GROUTE_INPUTS) flow-force
-	$(call flow_digest,$(FLOW_GROUTE_INPUTS))
+	$(call flow_digest,$(FLOW_GROUTE_INPUTS),$(FLOW_GRT_ITERATIONS) $(FLOW_GRT_ALLOW_CONGESTION))
 $(FLOW_BUILD)/droute.digest: $(FLOW_DROUTE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_DROUTE_INPUTS),$(FLOW_DROUTE_END_ITER))
 $(FLOW_BUILD)/final.digest: $(FLOW_FINAL_INPUTS) flow-force
@@ -135,23 +135,30 @@ $(FLOW_BUILD)/3_3_chains.odb: $(FLOW_BUILD)/chains.digest
 	$(call flow_stage,3_3_chains,$(OPENROAD_RUN) $(FLOW_CHAINS_SCRIPT))
 
 # Clock tree with the functional repair, then a repair session for each other mode
+# FLOW_SETUP_MAX_ITER caps the setup repair of the mbist and shift sessions (flow/repair_mode.tcl).
+FLOW_SETUP_MAX_ITER ?= 400
 cts: $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/tree.digest
 	$(call flow_stage,4_1_cts,BMU_FROM=$(FLOW_CTS_FROM) $(OPENROAD_RUN) flow/cts.tcl)
 	@grep -h '^cts:\|^timing:' $(FLOW_LOGS)/4_1_cts.log
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
-	$(call flow_stage,4_2_repair_mbist,BMU_MODE=mbist BMU_PARASITICS=placement BMU_FROM=4_1_cts BMU_TO=4_2_cts_mbist \
+	$(call flow_stage,4_2_repair_mbist,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_MODE=mbist BMU_PARASITICS=placement BMU_FROM=4_1_cts BMU_TO=4_2_cts_mbist \
 	  $(OPENROAD_RUN) flow/repair_mode.tcl)
-	$(call flow_stage,4_3_repair_shift,BMU_MODE=shift BMU_PARASITICS=placement BMU_FROM=4_2_cts_mbist BMU_TO=4_cts \
+	$(call flow_stage,4_3_repair_shift,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_MODE=shift BMU_PARASITICS=placement BMU_FROM=4_2_cts_mbist BMU_TO=4_cts \
 	  $(OPENROAD_RUN) flow/repair_mode.tcl)
 	$(call flow_reports,4_cts,placement)
 
 # Global routing with the functional repair
 # The other modes are only timed here. Where one needs repair on the routes, flow/repair_mode.tcl serves with
 # BMU_PARASITICS=global_routing.
+# FLOW_GRT_ITERATIONS sets the router's extra rounds, and FLOW_GRT_ALLOW_CONGESTION=1 goes on with the overflow
+# that they leave (flow/global_route.tcl). The pass allows it; closure sets 0.
+FLOW_GRT_ITERATIONS ?= 3
+FLOW_GRT_ALLOW_CONGESTION ?= 1
 groute: $(FLOW_BUILD)/5_1_grt.odb
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/groute.digest
-	$(call flow_stage,5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)
+	$(call flow_stage,5_1_grt,BMU_GRT_ITERATIONS=$(FLOW_GRT_ITERATIONS) BMU_GRT_ALLOW_CONGESTION=$(FLOW_GRT_ALLOW_CONGESTION) \
+	  $(OPENROAD_RUN) flow/global_route.tcl)
 	@grep -h 'GRT-0096\|^Total \|GRT-0018\|^timing:' $(FLOW_LOGS)/5_1_grt.log
 	$(call flow_reports,5_1_grt,global_routing)
 

@@ -33,29 +33,29 @@ if {[info exists ::env(BMU_GRT_ITERATIONS)]} {
   set iterations $::env(BMU_GRT_ITERATIONS)
   puts "groute: $iterations extra rounds"
 }
-global_route -congestion_iterations $iterations -congestion_report_iter_step 1 {*}$congestion_option \
-  -congestion_report_file build/flow/reports/5_1_congestion.rpt -verbose
+proc route_all {report} {
+  global iterations congestion_option
+  global_route -congestion_iterations $iterations -congestion_report_iter_step 1 {*}$congestion_option \
+    -congestion_report_file build/flow/reports/$report -verbose
+}
+route_all 5_1_congestion.rpt
 
-# Repair slew and load on the routes
+# Repair slew and load on the routes, and hold at the fast corner
+# Setup is left as the tree stage repaired it. Its remaining misses need RTL changes (runs/route-1.rst).
+# Scan inputs are left out here: the shift session gave them delay cells of their own (flow/scan_hold.tcl).
 estimate_parasitics -global_routing
 report_mode_line 5_1_grt_routed func
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_design.rpt
-
-# Repair hold at the fast corner
-# Setup is left as the tree stage repaired it. Its remaining misses need RTL changes (runs/route-1.rst).
-# Scan inputs are left out: on route-2's tree over 8,000 of them were below the hold margin, worst -110 ps at
-# FF, and their repair had not ended after 81 minutes in its shift session. They are a listed miss of the
-# pass (runs/route-2.rst).
-estimate_parasitics -global_routing
 leave_scan_inputs_to_shift
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
+restore_scan_inputs
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/5_1_congestion_repair_hold.rpt
 check_placement -verbose
+
+# Route again
+# The whole design is routed again rather than incrementally: on route-2's overflow the incremental route after
+# repair_design had not ended after 70 minutes, where a whole route with three rounds took about 15.
+route_all 5_1_congestion_repaired.rpt
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so this check finds nothing by construction.

@@ -36,8 +36,27 @@ if {$mode eq "shift"} {
 }
 
 # Repair setup at the slow corner and hold at the fast corner
-repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent
+# BMU_SETUP_MAX_ITER caps the setup repair's iterations. In route-2's mbist session the first 329 of them took the
+# worst slack from -148.8 to -30.8 ps, and the remaining ones gained 2.2 ps in a session of 45 minutes.
+set setup_options {}
+if {[info exists ::env(BMU_SETUP_MAX_ITER)] && $::env(BMU_SETUP_MAX_ITER) ne ""} {
+  lappend setup_options -max_iterations $::env(BMU_SETUP_MAX_ITER)
+  puts "repair: setup capped at $::env(BMU_SETUP_MAX_ITER) iterations"
+}
+repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent {*}$setup_options
+
+# In the shift session the scan inputs get delay cells of their own (flow/scan_hold.tcl) ahead of the hold
+# repair, which then sees only the other endpoints. On route-2's tree the scan inputs took repair_timing more
+# than 81 minutes; on its database, without the enables' buffers, three rounds of delay cells took 100 s.
+if {$mode eq "shift"} {
+  source flow/scan_hold.tcl
+  scan_hold_delay $scan_hold_cell $hold_margin $scan_hold_rounds
+  leave_scan_inputs_to_shift
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$mode eq "shift"} {
+  restore_scan_inputs
+}
 
 # Legalize, and reroute the nets that moved
 if {$parasitics eq "global_routing"} {

@@ -1,6 +1,10 @@
 include = "signoff/bmu.limits.toml"
 design = "design.json"
 
+# About 150,000 instances once the flow has placed, repaired and filled the block: each tool gets three times
+# its time-out.
+patience = 3
+
 # Netlist and layout
 [files]
 synth = "build/flow/1_synth.v"
