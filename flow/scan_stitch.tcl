@@ -192,6 +192,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Stitch the chains and drop the scan ties
 set scan_enable [input_net [port test_scan_en]]
+set test_mode [input_net [port test_mode]]
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set tied_nets [dict create]
 set link_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -213,7 +215,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [output_net $inst "scan_link_[incr link_count]"]
   }
 
-  # Drive the scan output from the chain's last flop
+  # Gate the chain's last flop with test_mode
+  # The interface keeps every scan output low in functional mode, where test_mode is low, and the last flop
+  # toggles there. route-3's final netlist, stitched without this gate, failed every gate-level run that
+  # checks it. The gate stands on the last flop and the next legalization moves it into a free site.
+  set last [lindex $chains $chain end]
+  set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+  set box [$last getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  set previous $gated
+
+  # Drive the scan output from the gate
   # buffer_ports may have put a buffer between the port and its tie, in which case the buffer's input moves.
   set bterm [port "test_scan_out\[$chain\]"]
   set port_net [$bterm getNet]

@@ -55,11 +55,17 @@ def buffer_kind(inst):
     return None
 
 
+# Longest walk through buffers and inverters, a guard against loops
+# route-3's scan enable reaches some flops through 72 buffers (repair_design's trees of a 27,793-pin net), which
+# the earlier guard of 64 reported as no source.
+WALK_LIMIT = 1024
+
+
 def source_of(iterm):
     # Walk back from an input pin through buffers and inverters; give the driver and the inversions passed
     inversions = 0
     net = iterm.getNet()
-    for _ in range(64):
+    for _ in range(WALK_LIMIT):
         if net is None:
             return None, inversions
         bterms = [bterm for bterm in net.getBTerms() if bterm.getIoType() in ("INPUT", "INOUT")]
@@ -74,7 +80,7 @@ def source_of(iterm):
             return (inst.getName(), drivers[0].getMTerm().getName()), inversions
         inversions += kind
         net = inst.findITerm("A").getNet()
-    return None, inversions
+    return f"no source within {WALK_LIMIT} stages", inversions
 
 
 def output_reaches(inst, port):
@@ -93,9 +99,22 @@ def output_reaches(inst, port):
             if not term.isInputSignal():
                 continue
             kind = buffer_kind(term.getInst())
+            if kind is None and mode_gate(term):
+                kind = 0
             if kind is not None:
                 stack.append((term.getInst().findITerm("Y").getNet(), inversions + kind))
     return False, 0
+
+
+def mode_gate(term):
+    # An AND gate passes the chain when its other input is test_mode, uninverted (the scan-out gate that keeps
+    # test_scan_out low in functional mode)
+    inst = term.getInst()
+    if not inst.getMaster().getName().startswith("AND2"):
+        return False
+    other = inst.findITerm("B" if term.getMTerm().getName() == "A" else "A")
+    source, inversions = source_of(other)
+    return source == "test_mode" and inversions % 2 == 0
 
 
 # Read the database and the chain list
