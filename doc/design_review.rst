@@ -46,7 +46,10 @@ R10     medium    The spine and collar-channel mouths have too    Lanes and read
                   few tracks for the lanes, read bus and          spine for control only; collar channels 16 um   1,742 tracks left after five extra rounds with
                   control.                                        wide, supply stacks four cuts tall.             10 um channels, 80% over the north row's first
                                                                                                                   channel, and 525 with 16 um channels (runs
-                                                                                                                  place-6 and route-2); route-2's map committed
+                                                                                                                  place-6 and route-2). With the tree, route-3
+                                                                                                                  left 4,310, none over the first channel and
+                                                                                                                  most over the window state macro; its map and
+                                                                                                                  354 routing violations in ``runs/route-3.rst``
 R11     medium    Power via stacks land on reserved M7 tracks.    Reservation as routing blockages only, single-  Floorplan check on the placed database (pass);
                                                                   column stacks on the block's own tracks.        the routed check is not run yet
 R12     high      A discarded MPDU leaves an SN gap, and a        Admission only with the TID's expected SN,      Testbench ``admission`` and ``protocol``

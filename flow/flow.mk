@@ -163,8 +163,9 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/groute.digest
 	$(call flow_reports,5_1_grt,global_routing)
 
 # Fill and detailed routing
-# FLOW_DROUTE_END_ITER, when set, caps the router's repair rounds (flow/detail_route.tcl).
-FLOW_DROUTE_END_ITER ?=
+# FLOW_DROUTE_END_ITER caps the router's repair rounds (flow/detail_route.tcl); route-3 ran with 4, and an empty
+# setting runs the router's default.
+FLOW_DROUTE_END_ITER ?= 4
 droute route: $(FLOW_BUILD)/5_2_route.odb
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.digest
 	$(call flow_stage,5_2_route,$(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \

@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+route-3      b34f7dc     sign-off (5)     -241.9       -59.4         -147.7       4,310       354 (6)   43,131  153,297     ``route-3.rst``
 route-2      88cf441     clock tree (2)   -40.9        -3.5          +10.0        see record  not run   --      --          ``route-2.rst``
 place-6      192b97c     clock tree (3)   -69.0        -7.9          +9.9         525 (4)     not run   40,921  119,728     ``place-6.rst``
 function-2   837ca48     RTL checks       n/a          n/a           n/a          n/a         n/a       --      119,707     this table
@@ -27,7 +28,10 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
-(1) place-5: at the end of the func repair session; the run ended there. (2) route-2: after the tree's func
+(5) route-3: on the extracted parasitics of the final database, func at SS and FF (``flow/clocked_timing.tcl``);
+overflow after the global-route stage's second route; cells as the legalizer counts them before fill. (6)
+route-3: violations left in the detailed router's report after its capped fifth round. (1) place-5: at the end
+of the func repair session; the run ended there. (2) route-2: after the tree's func
 session, on place-5's placement with the grid rebuilt; func setup and hold as the func session ended, scan
 inputs left out. (3) place-6: after the tree's func session; the run was stopped in the mbist session. (4)
 place-6: overflowing tracks after five extra rounds of a trial global route of its placement. route-1: overflowing tracks after 10 of

@@ -1,8 +1,8 @@
 include = "signoff/bmu.limits.toml"
 design = "design.json"
 
-# About 150,000 instances once the flow has placed, repaired and filled the block: each tool gets three times
-# its time-out.
+# Placed, repaired and with its scan delay cells the block has about 154,000 cells before fill (route-3): each
+# tool gets three times its time-out.
 patience = 3
 
 # Netlist and layout
@@ -87,3 +87,30 @@ reason = "The window tracker pushes a release request only with a non-zero MPDU 
 module = "bmu_window"
 text = ["state_new.retry = (state_read.retry == 4'd15) ? 4'd15 : state_read.retry + 4'd1;"]
 reason = "retry_limit is four bits wide, so a retry count of 15 always marks the TID exhausted and the steering then offers a drop, never another retry claim. The retry run takes the count to 15 at limit 15 and checks the drop."
+
+# Ports that the specification leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["m_axis_cpl_tdata[39]", "m_axis_cpl_tdata[40]", "m_axis_cpl_tdata[42]", "m_axis_cpl_tdata[43]", "m_axis_cpl_tdata[44]", "m_axis_cpl_tdata[45]", "m_axis_cpl_tdata[47]"]
+reason = "Bits 47 to 39 are reserved, written as zero, in beat 0 of every completion (interface, Completions). A read response's data beat carries a register, and among these bits only the ID register's 41 and 46 are ever one: the counters are 32 bits and every other field ends below bit 39 (interface, Registers)."
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axis_ev0_tdata[12]", "s_axis_ev0_tdata[13]", "s_axis_ev0_tdata[14]", "s_axis_ev0_tdata[15]",
+  "s_axis_ev0_tdata[28]", "s_axis_ev0_tdata[29]", "s_axis_ev0_tdata[30]", "s_axis_ev0_tdata[31]",
+  "s_axis_ev1_tdata[12]", "s_axis_ev1_tdata[13]", "s_axis_ev1_tdata[14]", "s_axis_ev1_tdata[15]",
+  "s_axis_ev1_tdata[28]", "s_axis_ev1_tdata[29]", "s_axis_ev1_tdata[30]", "s_axis_ev1_tdata[31]",
+  "s_axis_ev2_tdata[12]", "s_axis_ev2_tdata[13]", "s_axis_ev2_tdata[14]", "s_axis_ev2_tdata[15]",
+  "s_axis_ev2_tdata[28]", "s_axis_ev2_tdata[29]", "s_axis_ev2_tdata[30]", "s_axis_ev2_tdata[31]",
+  "s_axis_host_tkeep",
+]
+reason = "An event beat's bits 15 to 12 and 31 to 28 belong to no field of any event kind and are ignored (interface, Events). The host stream's tkeep is not used, because the header's length field is authoritative (interface, Ports)."
+
+# The reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.sync_out_n", "u_reset_sync.sync_stage1_n", "u_reset_sync.sync_stage2_n"]
+modes = ["func", "mbist"]
+reason = "rst_core_n is asynchronous to clk_core (Interface, Reset and initialization). It clears the three flops of the synchronizer asynchronously, and they release the core's reset three clk_core edges after it rises; test_mode, static and changed only during reset, blocks it in scan."
