@@ -239,10 +239,13 @@ drc          fail      3 of 9, on 157 of the die's 782 windows: 906 markers in s
                        spacing, 119 V7 enclosure, 4 M6 bends, 2 each of M4 bends, M4 spacing and V4
                        spacing), all at x = 197 to 267 um, y = 129 to 168 um; 80,251 markers in rules that
                        stock blocks break too are not judged (4,956 s)
-seven more   none      routing, clocks, sdc, constrained, exceptions, levels and record: the ``timing`` group
-                       was still in the routing check (its DRC tiles, re-run in parts) after 90 minutes,
-                       when this record was written. An early run of this configuration on the frozen RTL's
-                       global placement passes sdc, constrained and exceptions.
+routing      fail      4 of 29: 346 violations of the technology LEF's rules (115 M6 shorts, 61 metal
+                       spacing, 48 M6 end-of-line keep-outs, and 22 more rules), 342 of them at x = 190 to
+                       270 um, y = 120 to 190 um, around the window tracker's state macro (5,591 s)
+six more     none      clocks, sdc, constrained, exceptions, levels and record: the ``timing`` group had
+                       not reached them when this record was written, after 97 minutes. An early run of this
+                       configuration on the frozen RTL's global placement passes sdc, constrained and
+                       exceptions.
 faults       not run   left out of every group; the configuration lists no ``[[fault]]``
 ===========  ========  ==================================================================================
 

@@ -29,7 +29,7 @@ GDS and the sign-off run: its sign-off fails (`runs/route-3.rst`). Passed on rou
 design, bench, coverage, mutants, goals, size, equiv, placement, macros, grid, corners and parasitics, and
 structure and crossings once the interface's reserved bits and the reset synchronizer were listed. Failed:
 gatesim and, for the same cause, power and ir (the scan outputs were not gated in functional mode), rtl,
-slack, electrical, drc and lvs, each a row in `signoff/pending`. Routing, clocks, sdc, constrained,
+slack, electrical, routing, drc and lvs, each a row in `signoff/pending`. Clocks, sdc, constrained,
 exceptions, levels and record had not finished when the record was written, and faults was left out
 (the configuration lists no `[[fault]]`). The figures below come from the runs named, on the commits named, and
 the run records in `runs/` give each one's log lines. The RTL is frozen at commit 02da3e1 (see below); every
@@ -63,7 +63,7 @@ later commit changes the testbench, flow, scripts or documents only.
 | Global routing | no overflow | 4,310 overflowing tracks after the stage's second route, most over the window tracker's state macro (open) | route-3 |
 | Detailed routing | no violation | every net routed; 354 violations after five capped rounds (134 shorts), 309 of them around the window state macro (open) | route-3 |
 | Timing on the final database, func at SS / FF | setup and hold met | setup -241.9 ps (TNS -59.4 ns), hold -147.7 ps; 1,905 pins over the slew limit (open) | route-3, flow reports on the extracted SPEF |
-| Whole sign-off in every mode and corner | SIGNOFF PASS | not met: 13 checks pass, 2 more after two configuration entries, 8 fail (gatesim, power, ir, rtl, slack, electrical, drc, lvs), 7 did not finish, 3 n/a; faults was left out of the groups (no `[[fault]]` is listed) | route-3 sign-off runs, commit b34f7dc |
+| Whole sign-off in every mode and corner | SIGNOFF PASS | not met: 13 checks pass, 2 more after two configuration entries, 9 fail (gatesim, power, ir, rtl, slack, electrical, routing, drc, lvs), 6 did not finish, 3 n/a; faults was left out of the groups (no `[[fault]]` is listed) | route-3 sign-off runs, commit b34f7dc |
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states); they do not have the second burst record per link | `make model`, commit 1241b1e |
 
 The function-final run is `signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`.
@@ -90,7 +90,7 @@ size check pass on route-3's layout.
 
 Open, each with its figure in `signoff/pending`, in the table above or in `runs/route-3.rst`:
 
-- Sign-off: route-3 is not signed off (gatesim, power, ir, rtl, slack, electrical, drc and lvs fail; seven checks did not finish). `make signoff` from a clean checkout, with its wall
+- Sign-off: route-3 is not signed off (gatesim, power, ir, rtl, slack, electrical, routing, drc and lvs fail; six checks did not finish). `make signoff` from a clean checkout, with its wall
   time, has not been run: route-3's stages from the clock tree to GDS took 5.5 hours (`runs/route-3.rst`).
 - Routing: 4,310 overflowing tracks after global routing and 354 violations after detailed routing, most
   of both at the window tracker's state macro, which stands in the middle of the window rows' logic. Moving
