@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by engineers who had only the requirements and the plan, each
-working concrete cases through it. A second review of the plan found six more cases (R12 to R17). Every case
-below failed on the plan as first written, and the plan was changed as the fix column says. No requirement was
-eased. The last column names the testbench run, model or flow run that covers the case, and its state.
+working concrete cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
+these cases failed on the plan as first written, and the plan was changed as the fix column says. No
+requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
+a review of the floorplan change that fixed R18. R19 is still open. The last column names the testbench run,
+model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
 Id      Severity  Failing case                                    Fix                                             Covered by
@@ -68,4 +70,14 @@ R16     high      Three simultaneous wakes need three pointer     Lookups take a
 R17     medium    With ``STAGE_DEPTH`` 2 and two links draining,  The write buffer issues any two beats whose     Testbench ``workload``, two-link part (pass);
                   an in-order writer trails the read at half      banks the read leaves free; a cell is enqueued  stage-depth script (pass, link output 32.00
                   rate.                                           after all its beats are written.                GB/s at depths 2 and 8)
+R18     medium    The window macros stand in the linker's         Window macros flush with the core's north-east  Floorplan check (east macro columns, pin
+                  column, pins east, among the window rows'       corner, pins west; link pins on the east edge   sides, link order); run route-4, in progress
+                  cells. Every row with cells on both sides       below them (plan, Floorplan).
+                  crosses the state macro on M6, and route-3's
+                  global routing overflowed there (4,310
+                  tracks).
+R19     low       A link's TX and event pins share one third of   None yet. Give TX and events their own sub-     Open. The floorplan check tests link order,
+                  the east edge under one region constraint, so   regions in the pin script.                      not the order within a link
+                  the pin placer may interleave them, against
+                  the plan's order of TX, then events.
 ======  ========  ==============================================  ==============================================  ==============================================

@@ -434,7 +434,7 @@ Floorplan
 
 The outline is a rectangle with width to height 1.5 to 1, sized for 52% utilization (cells, taps and macros
 over the core) at the first synthesis. The macros take 19,188 um2 (12 x 16.72 x 84.0 for the frame store, and
-1,035 um2 for the other nine). With A the synthesized cell area, the core area is ``(19,188 + A) / 0.52`` and
+2,334 um2 for the other nine). With A the synthesized cell area, the core area is ``(19,188 + A) / 0.52`` and
 its height ``sqrt(area / 1.5)``. For about 7,700 um2 of cells that is about 280 x 186 um. The run record gives
 the figures of each synthesis.
 
@@ -451,15 +451,22 @@ the remaining west-to-east control nets, the MBIST controller and the clock root
 than 900 usable horizontal tracks.
 
 The west strip (about 45 um) holds the ingress writer and the control block beside the host pins. The east strip
-(about 100 um) holds the linker's four register files and the window and station-map macros in two columns
-beside the frame store, pins facing east, then the reader, the steering, the event receivers and the three
-egress units, each beside its link's pins.
+(about 100 um) holds the linker's four register files in a column beside the frame store, pins facing east,
+with the three station maps in a second column at its south end. The window tracker's bitmap and state macros
+stand flush with the core's north-east corner, pins facing west, so that the window rows' logic lies on one
+side of them. Between the columns and the east edge lie the window rows, the reader, the steering, the event
+receivers and the three egress units, each beside its link's pins.
+
+The window macros stood in the second column until route-3, whose placer spread the window rows' cells on both
+sides of the state macro. Every row with cells on both sides then crossed the macro on M6, the only layer over
+it that runs east and west, and global routing overflowed there by about 4,000 tracks (``runs/route-3.rst``).
+The link pins share the east edge below the window macros, about 132 um for 735 pins (3.7 M4 tracks a pin).
 
 ========  =========================================================================================
 Edge      Pins
 ========  =========================================================================================
 West      ``s_axis_host_*``, ``m_axis_cpl_*``
-East      link 0 (TX, then events), link 1, link 2, from north to south
+East      link 0 (TX, then events), link 1, link 2, from north to south, below the window macros
 South     ``test_*``
 North     ``clk_core``, ``rst_core_n``, centred
 ========  =========================================================================================

@@ -207,8 +207,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup at the slow corner and hold at the fast corner
+# BMU_SETUP_MAX_ITER caps the setup repair, as in the mode sessions. Uncapped, route-3's repair here ran for
+# most of the stage's 2 h 8 min, and its mbist session went on from where it stopped.
 leave_scan_inputs_to_shift
-repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent
+set setup_options {}
+if {[info exists ::env(BMU_SETUP_MAX_ITER)] && $::env(BMU_SETUP_MAX_ITER) ne ""} {
+  lappend setup_options -max_iterations $::env(BMU_SETUP_MAX_ITER)
+  puts "cts: setup repair capped at $::env(BMU_SETUP_MAX_ITER) iterations"
+}
+repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -140,15 +140,20 @@ proc build_floorplan {height} {
     set y [on_track [expr {$y + [um [[$inst getMaster] getHeight]]}]]
   }
 
-  # Window and station-map column, pin edges aligned on the east
-  set linker_width 8.36
-  set column_east [expr {$linker_x + $linker_width + $east_channel + $ram_width}]
+  # Window macros, flush with the core's north-east corner, pins facing west
+  # In the linker's column with their pins east, the two macros stood among the window rows' cells, which the
+  # placer spread on both sides of them. Every row with cells on both sides then crossed the state macro on M6,
+  # where route-3's global routing overflowed (runs/route-3.rst). At the east edge the rows lie on one side.
   set y $core_uy
   foreach {name master} {u_bitmap fakeram_256x64 u_state fakeram7_256x32} {
     set inst [find_macro $master "u_window.$name.u_macro"]
     set y [expr {$y - [um [[$inst getMaster] getHeight]]}]
-    put_macro $inst [expr {$column_east - [um [[$inst getMaster] getWidth]]}] $y MY
+    put_macro $inst [expr {$core_ux - [um [[$inst getMaster] getWidth]]}] $y R0
   }
+
+  # Station maps, beside the linker column, pins facing east
+  set linker_width 8.36
+  set column_east [expr {$linker_x + $linker_width + $east_channel + $ram_width}]
   set y $core_ly
   foreach link {2 1 0} {
     set inst [find_macro fakeram_32x46 "u_wake.g_map*$link*.u_map.u_macro"]

@@ -85,7 +85,7 @@ $(FLOW_BUILD)/place.digest: $(FLOW_PLACE_INPUTS) flow-force
 $(FLOW_BUILD)/chains.digest: $(FLOW_CHAINS_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_CHAINS_INPUTS))
 $(FLOW_BUILD)/tree.digest: $(FLOW_TREE_INPUTS) flow-force
-	$(call flow_digest,$(FLOW_TREE_INPUTS),$(FLOW_CTS_FROM))
+	$(call flow_digest,$(FLOW_TREE_INPUTS),$(FLOW_CTS_FROM) $(FLOW_SETUP_MAX_ITER))
 $(FLOW_BUILD)/cts.digest: $(FLOW_CTS_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_SETUP_MAX_ITER))
 $(FLOW_BUILD)/groute.digest: $(FLOW_GROUTE_INPUTS) flow-force
@@ -135,11 +135,11 @@ $(FLOW_BUILD)/3_3_chains.odb: $(FLOW_BUILD)/chains.digest
 	$(call flow_stage,3_3_chains,$(OPENROAD_RUN) $(FLOW_CHAINS_SCRIPT))
 
 # Clock tree with the functional repair, then a repair session for each other mode
-# FLOW_SETUP_MAX_ITER caps the setup repair of the mbist and shift sessions (flow/repair_mode.tcl).
+# FLOW_SETUP_MAX_ITER caps the setup repair of the tree stage and of the mbist and shift sessions.
 FLOW_SETUP_MAX_ITER ?= 400
 cts: $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/tree.digest
-	$(call flow_stage,4_1_cts,BMU_FROM=$(FLOW_CTS_FROM) $(OPENROAD_RUN) flow/cts.tcl)
+	$(call flow_stage,4_1_cts,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_FROM=$(FLOW_CTS_FROM) $(OPENROAD_RUN) flow/cts.tcl)
 	@grep -h '^cts:\|^timing:' $(FLOW_LOGS)/4_1_cts.log
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 	$(call flow_stage,4_2_repair_mbist,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_MODE=mbist BMU_PARASITICS=placement BMU_FROM=4_1_cts BMU_TO=4_2_cts_mbist \

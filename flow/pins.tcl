@@ -16,10 +16,17 @@ place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$centre + 1.92}]
 set_io_pin_constraint -region left:* -pin_names [get_ports {s_axis_host_* m_axis_cpl_*}]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {test_*}]
 
-# Link pins east, link 0 at the north, each link's TX and event pins in one third of the edge
-set third [expr {$die_uy / 3}]
+# Link pins east, link 0 at the north, each link's TX and event pins in one third of the edge below the window macros
+set link_top $die_uy
+foreach name {u_window.u_bitmap.u_macro u_window.u_state.u_macro} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst isPlaced]} {
+    set link_top [expr {min($link_top, double([[$inst getBBox] yMin]) / $dbu - 2.16)}]
+  }
+}
+set third [expr {$link_top / 3}]
 foreach link {0 1 2} {
-  set top [expr {$die_uy - $link * $third}]
+  set top [expr {$link_top - $link * $third}]
   set bottom [expr {$top - $third}]
   set_io_pin_constraint -region right:[format %.3f-%.3f $bottom $top] \
     -pin_names [get_ports [list m_axis_tx${link}_* s_axis_ev${link}_*]]

@@ -151,12 +151,19 @@ def check_macros(block, dbu):
     for inst in east:
         name = plain(inst.getName())
         box = box_um(inst.getBBox(), dbu)
-        if inst.getOrient() != "MY" or macro_pin_edge(inst, dbu) != "east":
+        if name.startswith("u_window."):
+            if inst.getOrient() != "R0" or macro_pin_edge(inst, dbu) != "west":
+                east_faults.append(f"{name} orientation {inst.getOrient()}")
+            if abs(box[2] - core[2]) > 1e-6:
+                east_faults.append(f"{name} not flush with the core's east edge")
+        elif inst.getOrient() != "MY" or macro_pin_edge(inst, dbu) != "east":
             east_faults.append(f"{name} orientation {inst.getOrient()}")
         if box[0] < store_east:
             east_faults.append(f"{name} west of the frame store")
     report("east macro columns", not east_faults and len(east) == 9,
-           "; ".join(east_faults) if east_faults else f"{len(east)} macros east of the frame store, pins east")
+           "; ".join(east_faults) if east_faults else
+           f"{len(east)} macros east of the frame store, the linker's and station maps' pins east, "
+           "the window macros' pins west at the east edge")
     return macros
 
 
