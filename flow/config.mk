@@ -27,6 +27,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at 1 GHz, so adders are left to ABC.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Registers
+# No flop is merged with another, moved through a ROM or recoded, so every RTL register keeps a flop of its own
+# name. Without -nordff the reader's rd_cell and rd_beat flops move past the frame store's place ROM
+# (read_place), and without -nofsm the control block's op_state is recoded into flops without names.
+export SYNTH_ARGS = -noabc -nordff -nofsm
+export SYNTH_CANONICALIZE_TCL = $(BMU_ROOT)/flow/synth_keep.tcl

@@ -25,7 +25,7 @@ FLOW_CTS_FROM ?= $(if $(wildcard $(FLOW_CHAINS_SCRIPT)),3_3_chains,3_place)
 
 # Inputs of each stage
 # A stage reruns when the content of one of its inputs changes, whatever the file dates say.
-FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) flow/config.mk constraints/bmu_func.sdc
+FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) flow/config.mk flow/synth_keep.tcl constraints/bmu_func.sdc
 FLOW_FLOORPLAN_INPUTS := $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tcl
 FLOW_SCAN_INPUTS := $(FLOW_BUILD)/2_1_floorplan.odb flow/scan_replace.tcl
 FLOW_PDN_INPUTS := $(FLOW_BUILD)/2_2_scan.odb flow/pdn.tcl

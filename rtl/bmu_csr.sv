@@ -435,7 +435,8 @@ module bmu_csr (
   end
 
   // Window completions, two entries beside the merge
-  logic [1:0][63:0] window_entry;
+  // Bit 1 of a window completion is always one (wcpl_data of bmu_window), so it is not stored.
+  logic [1:0][62:0] window_entry;
   logic             window_head;
   logic             window_tail;
   logic [1:0]       window_count;
@@ -466,7 +467,7 @@ module bmu_csr (
 
   always_ff @(posedge clk) begin
     if (window_push)
-      window_entry[window_tail] <= wcpl_data;
+      window_entry[window_tail] <= {wcpl_data[63:2], wcpl_data[0]};
   end
 
   // Merge whole messages into the output register
@@ -508,7 +509,8 @@ module bmu_csr (
   // Select the message without the ready, which only enables the load
   always_ff @(posedge clk) begin
     if (out_load && (pick_window || fifo_ready))
-      m_axis_cpl_tdata <= pick_window ? window_entry[window_head] : fifo_head_entry[63:0];
+      m_axis_cpl_tdata <= pick_window ? {window_entry[window_head][62:1], 1'b1, window_entry[window_head][0]}
+                                      : fifo_head_entry[63:0];
   end
 
   // Reset tlast, so that no control output is unknown after reset
