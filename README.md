@@ -73,9 +73,14 @@ verdict and what failed. The other runs are described in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 02da3e1, with line coverage, branch coverage and mutants as in the table. From
-here an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and
+The RTL was frozen at commit 02da3e1, with line coverage, branch coverage and mutants as in the table. From
+there an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and
 CI runs coverage with the bench and mutants.
+
+One change has followed, at commit 60d5090. The rtl check on route-3 left the control block's stored copy of
+bit 1 of a window completion without a partner in the netlist. That bit is always one, so it is no longer
+stored. The bench, coverage (99.48% of lines, 99.45% of branches) and mutants (29 of 30, 14 of 20) give the
+same figures on the changed RTL.
 
 ## What is closed and what is open
 
