@@ -5,7 +5,7 @@ The plan was reviewed before design work by engineers who had only the requireme
 working concrete cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R19 is still open. The last column names the testbench run,
+a review of the floorplan change that fixed R18. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -76,8 +76,8 @@ R18     medium    The window macros stand in the linker's         Window macros 
                   crosses the state macro on M6, and route-3's
                   global routing overflowed there (4,310
                   tracks).
-R19     low       A link's TX and event pins share one third of   None yet. Give TX and events their own sub-     Open. The floorplan check tests link order,
-                  the east edge under one region constraint, so   regions in the pin script.                      not the order within a link
-                  the pin placer may interleave them, against
-                  the plan's order of TX, then events.
+R19     low       A link's TX and event pins share one third of   TX and events get their own parts of the        Floorplan check, TX above events: fails on
+                  the east edge under one region constraint, so   link's third, in proportion to their pin        route-4's placement, passes on a global
+                  the pin placer may interleave them, against     counts (flow/pins.tcl).                         placement of commit 60d5090's netlist with the
+                  the plan's order of TX, then events.                                                            new pin script
 ======  ========  ==============================================  ==============================================  ==============================================

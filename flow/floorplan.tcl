@@ -72,7 +72,7 @@ set target_utilization 0.52
 
 # Macro arrangement
 # Each frame-store bank is a mirrored macro, a collar channel and an unmirrored macro, so both pin edges face the
-# channel. The banks of a row abut back to back. The east columns face their pins east.
+# channel. The banks of a row abut back to back. The linker and station-map columns face their pins east.
 # The channel is 16 um. At 10 um, global routing of place-5's placement overflowed in the north row's first
 # channel and over the macro west of it: the channel's 278 macro inputs, 256 outputs, the write registers and
 # the write lanes' repeaters shared 10 um (runs/place-6.rst).

@@ -16,7 +16,9 @@ place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$centre + 1.92}]
 set_io_pin_constraint -region left:* -pin_names [get_ports {s_axis_host_* m_axis_cpl_*}]
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {test_*}]
 
-# Link pins east, link 0 at the north, each link's TX and event pins in one third of the edge below the window macros
+# Link pins east, link 0 at the north, one third of the edge below the window macros for each link
+# Within a link's third the TX pins lie north of the event pins, each group in a share of the third as large as
+# its share of the pins.
 set link_top $die_uy
 foreach name {u_window.u_bitmap.u_macro u_window.u_state.u_macro} {
   set inst [$block findInst $name]
@@ -28,7 +30,10 @@ set third [expr {$link_top / 3}]
 foreach link {0 1 2} {
   set top [expr {$link_top - $link * $third}]
   set bottom [expr {$top - $third}]
-  set_io_pin_constraint -region right:[format %.3f-%.3f $bottom $top] \
-    -pin_names [get_ports [list m_axis_tx${link}_* s_axis_ev${link}_*]]
+  set tx_pins [get_ports m_axis_tx${link}_*]
+  set event_pins [get_ports s_axis_ev${link}_*]
+  set split [expr {$top - $third * [llength $tx_pins] / double([llength $tx_pins] + [llength $event_pins])}]
+  set_io_pin_constraint -region right:[format %.3f-%.3f $split $top] -pin_names $tx_pins
+  set_io_pin_constraint -region right:[format %.3f-%.3f $bottom $split] -pin_names $event_pins
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0

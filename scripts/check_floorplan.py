@@ -226,6 +226,7 @@ def check_pins(block, dbu, tech):
     high = []
     unplaced = []
     link_y = {0: [], 1: [], 2: []}
+    group_y = {}
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -252,6 +253,7 @@ def check_pins(block, dbu, tech):
         link = re.match(r"(?:m_axis_tx|s_axis_ev)([012])_", name)
         if link:
             link_y[int(link.group(1))].append(pin_centre(bterm, dbu)[1])
+            group_y.setdefault((int(link.group(1)), name.startswith("m_axis_tx")), []).append(pin_centre(bterm, dbu)[1])
     report("pins placed", not unplaced, f"{len(expected) - len(unplaced)} of {len(expected)} signal pins placed")
     report("pin sides", not wrong,
            f"{len(wrong)} misplaced {wrong[:3]}" if wrong else "host west, links east, test south, clock and reset north")
@@ -260,6 +262,12 @@ def check_pins(block, dbu, tech):
     order = all(link_y[link] and link_y[link + 1] and min(link_y[link]) > max(link_y[link + 1]) for link in (0, 1))
     spans = ", ".join(f"link {link} {min(ys):.1f}-{max(ys):.1f} um" for link, ys in link_y.items() if ys)
     report("link order", order, f"north to south: {spans}")
+
+    mixed = [link for link in (0, 1, 2) if not (group_y.get((link, True)) and group_y.get((link, False))
+                                                and min(group_y[(link, True)]) > max(group_y[(link, False)]))]
+    report("TX above events", not mixed,
+           f"links {mixed} have event pins level with or above TX pins" if mixed else
+           "in each link the TX pins lie north of the event pins")
 
     centre = (die[0] + die[2]) / 2
     far = []
