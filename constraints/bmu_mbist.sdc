@@ -51,6 +51,16 @@ set_input_delay {*}$core -min 0 $link_in
 set_output_delay {*}$core -max 400 $link_out
 set_output_delay {*}$core -min 0 $link_out
 
+# Scan data ports, from and to the chip's test controller
+# The chains' ports carry no data in this mode but still reach the first and last flop of each chain. They get
+# 45% of the period, as the test interface has in shift mode.
+set scan_in [get_ports {test_scan_in[*]}]
+set scan_out [get_ports {test_scan_out[*]}]
+set_input_delay {*}$core -max 450 $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max 450 $scan_out
+set_output_delay {*}$core -min 0 $scan_out
+
 # Reset
 # rst_core_n is asserted asynchronously and reaches only the reset synchronizer, so its path is bounded instead of clocked.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]

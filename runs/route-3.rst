@@ -95,7 +95,7 @@ blocked and M6 is the only layer that runs east and west, and the overflow lies 
 M6 over it. Moving the two window macros to the core's east edge, so that the rows lie on one side, or
 keeping the rows' cells off one side, was not tried in this pass.
 
-.. image:: ../doc/images/congestion.png
+.. image:: ../doc/images/congestion-route3.png
 
 Timing on the first global routes, before repair (every check in place)::
 
@@ -242,12 +242,23 @@ drc          fail      3 of 9, on 157 of the die's 782 windows: 906 markers in s
 routing      fail      4 of 29: 346 violations of the technology LEF's rules (115 M6 shorts, 61 metal
                        spacing, 48 M6 end-of-line keep-outs, and 22 more rules), 342 of them at x = 190 to
                        270 um, y = 120 to 190 um, around the window tracker's state macro (5,591 s)
-six more     none      clocks, sdc, constrained, exceptions, levels and record: the ``timing`` group had
-                       not reached them when this record was written, after 97 minutes. An early run of this
-                       configuration on the frozen RTL's global placement passes sdc, constrained and
-                       exceptions.
+exceptions   pass      3 of 3
+sdc          pass      33 of 33
+clocks       fail      8 of 15: clock-pin slew at TT up to 473.1 ps against 60 (4,423 of 27,796 clock pins
+                       over, worst ``u_window.g_group[5].g_row[26].ready``, a window row behind its clock
+                       gate); port registers up to 82.5 ps from the mean arrival at SS against 50 (599 of
+                       1,399) and 60.9 ps at TT (355), in func and mbist
+constrained  fail      22 of 26: the 16 ``test_scan_in`` inputs and 16 ``test_scan_out`` outputs have no
+                       input or output delay in func and mbist
+levels       n/a       no macro is a hardened block
+record       not run   ``runs/signoff.csv`` has not been written
 faults       not run   left out of every group; the configuration lists no ``[[fault]]``
 ===========  ========  ==================================================================================
+
+clocks, sdc, constrained, exceptions and levels ran after the rest, in one group of their own (``--only``,
+3 jobs, 12,273 s, most of it in the sdc and exceptions audits, about 50 minutes per mode). The scan ports now
+have the test interface's budget in func and mbist as well. The clock slew and port skew need the tree built
+to a 60 ps slew at TT and the port registers balanced, which no pass has done yet.
 
 Rows added after the run. The structure failure named ports that the interface leaves constant or unread:
 bits 39, 40 and 42 to 45 and 47 of ``m_axis_cpl_tdata``, reserved in beat 0 and zero in every register's
