@@ -37,6 +37,7 @@ FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clocked
 FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_cts.odb flow/repair_mode.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
+FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
@@ -92,6 +93,8 @@ $(FLOW_BUILD)/groute.digest: $(FLOW_GROUTE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_GROUTE_INPUTS),$(FLOW_GRT_ITERATIONS) $(FLOW_GRT_ALLOW_CONGESTION))
 $(FLOW_BUILD)/droute.digest: $(FLOW_DROUTE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_DROUTE_INPUTS),$(FLOW_DROUTE_END_ITER))
+$(FLOW_BUILD)/eco.digest: $(FLOW_ECO_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_ECO_INPUTS),$(FLOW_SETUP_MAX_ITER) $(FLOW_DROUTE_END_ITER))
 $(FLOW_BUILD)/final.digest: $(FLOW_FINAL_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_FINAL_INPUTS))
 $(FLOW_BUILD)/gds.digest: $(FLOW_GDS_INPUTS) flow-force
@@ -128,7 +131,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
 	$(call flow_stage,3_timing_shift,BMU_MODE=shift BMU_STAGE=3_place $(OPENROAD_RUN) flow/timing.tcl)
 	@grep -h '^timing:' $(FLOW_LOGS)/3_timing_*.log
 
-.PHONY: chains cts groute droute route final gds images
+.PHONY: chains cts groute droute route eco final gds images
 
 chains: $(FLOW_BUILD)/3_3_chains.odb
 $(FLOW_BUILD)/3_3_chains.odb: $(FLOW_BUILD)/chains.digest
@@ -172,6 +175,19 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.digest
 	  $(OPENROAD_RUN) flow/detail_route.tcl)
 	@grep -h 'Number of violations' $(FLOW_LOGS)/5_2_route.log | tail -1
 	@grep -h 'Total wire length =' $(FLOW_LOGS)/5_2_route.log | tail -1
+
+# Post-route repair on the extracted wires
+# The func session repairs slew, hold (delay cells on the scan inputs first) and setup, and routes the nets that
+# it changed. Extraction runs in a session of its own, because it drops the router's patches from the
+# database it works on. The final stage still reads the routed database: the stage has been run once, on
+# route-3's (runs/eco-1.rst).
+eco: $(FLOW_BUILD)/5_3_eco.odb
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest
+	$(call flow_stage,5_3_extract,BMU_FROM=5_2_route $(OPENROAD_RUN) flow/extract.tcl)
+	$(call flow_stage,5_3_eco,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_MODES=func BMU_FROM=5_2_route \
+	  BMU_TO=5_3_eco BMU_ROUTE=1 $(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \
+	  $(OPENROAD_RUN) flow/eco.tcl)
+	@grep -h '^eco: .*\(cells added\|violations left\)\|^timing:' $(FLOW_LOGS)/5_3_eco.log
 
 # Final database, netlists and parasitics, timed in every mode
 final: $(FLOW_BUILD)/6_final.odb
