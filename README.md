@@ -8,32 +8,40 @@ acknowledged or released, and retries them on the owning link. It is one flat AS
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed database of run place-4 (`make placed-image`): the frame store's two rows of six
-macros in the middle, the linker, window and station-map macros in two columns east of them, and the cells'
-rows in blue around them.
+The picture is the placed database of run route-4 (`make placed-image`): the frame store's two rows of six
+macros in the middle, the linker's column and the station maps east of them, the window tracker's two macros
+in the north-east corner, and the cells' rows in blue around them.
 
 ![Global-route overflow](doc/images/congestion.png)
 
-The overflow that route-3's first global route left (3,820 tracks after three extra rounds, 16 um collar
-channels, the tree built), yellow for one track and red for ten, drawn over the macros by
-`scripts/congestion_map.py`. Most of it lies over and beside the window tracker's state macro in the
-north-east, which stands in the middle of the window rows' logic (`runs/route-3.rst`).
+The overflow that route-4's global-route stage left after its second route (1,858 tracks, three extra
+rounds, the tree built), yellow for one track and red for ten, drawn over the macros by
+`scripts/congestion_map.py`. With the window macros at the north-east corner, what is left lies on M6 over
+the frame store's middle macros and on M4 in the spine east of them (`runs/route-4.rst`). route-3's map, with
+most of its 4,310 tracks over the window state macro, is in `runs/route-3.rst`.
 
 ![Routed layout](doc/images/routed.png)
 
 route-3's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the wiring
 over them stand out; the standard-cell area reads as one tint at this scale.
 
-**This design is not signed off.** Run `route-3` is the first pass of the frozen RTL through every stage to
-GDS and the sign-off run: its sign-off fails (`runs/route-3.rst`). Passed on route-3: lock,
+**This design is not signed off.** Run `route-3` was the first pass of the frozen RTL through every stage to
+GDS and the whole sign-off run, and its sign-off fails (`runs/route-3.rst`). Passed on route-3: lock,
 design, bench, coverage, mutants, goals, size, equiv, placement, macros, grid, corners and parasitics, and
 structure and crossings once the interface's reserved bits and the reset synchronizer were listed. Failed:
 gatesim and, for the same cause, power and ir (the scan outputs were not gated in functional mode), rtl,
 slack, electrical, routing, drc and lvs, each a row in `signoff/pending`. Clocks, sdc, constrained,
-exceptions, levels and record had not finished when the record was written, and faults was left out
-(the configuration lists no `[[fault]]`). The figures below come from the runs named, on the commits named, and
-the run records in `runs/` give each one's log lines. The RTL is frozen at commit 02da3e1 (see below); every
-later commit changes the testbench, flow, scripts or documents only.
+exceptions, levels and record were not finished on route-3, and faults is not applicable (the configuration
+lists no `[[fault]]`).
+
+Two passes followed. route-4 (`runs/route-4.rst`) moved the window tracker's macros to the core's north-east
+corner, which took global-route overflow from 4,310 to 1,858 tracks and placed setup from -31.7 to 0.0 ps on
+the same netlist. rtl-1 (`runs/rtl-1.rst`) found why the rtl check failed: synthesis merged and moved
+registers. Synthesis now keeps every register (commit 60d5090), and a trial of that netlist passed rtl and
+equiv. route-5 is the pass of that synthesis with route-4's floorplan, and had reached global routing when
+this was written. Neither pass has been through detailed routing and sign-off yet, unless the table says so.
+The figures below come from the runs named, on the commits named, and the run records in `runs/` give each
+one's log lines.
 
 ## Targets and measured results
 
@@ -51,19 +59,19 @@ later commit changes the testbench, flow, scripts or documents only.
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | 0 of 12: each run's first error is `test_scan_out` toggling in functional mode, as the chains drove it ungated (fixed in `flow/scan_stitch.tcl` after route-3, not yet rerun) | route-3 (`gatesim`) |
 | Cells at synthesis | about 50,000 (estimate); locked plan 100,000; `size` check at most 1.5 times the plan | 119,707 by `signoff`'s count, `size` passes; the plan is not met (open) | function-2, RTL of commit 02da3e1 |
 | Utilization at floorplan | 52% | 52.2%, core 324.00 x 216.00 um | place-4 |
-| SLVT share | at most 32% | 10.4% | gpl check on the frozen RTL (commit 02da3e1) |
-| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.6%, core 327.24 x 218.16 um, 16 um collar channels | `scripts/check_floorplan.py` on place-6 |
-| Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS, 5 of 5 checks (SIGNOFF PARTIAL) | early on the gpl database of the frozen RTL |
-| Placed setup WNS at SS, func | at least -50 ps | -31.7 ps on the frozen RTL with 16 um collar channels | place-6, commit 192b97c |
-| Placed setup WNS at SS, mbist | at least -50 ps | -31.2 ps | place-6 |
+| SLVT share | at most 32% | 10.0% | `make check-gpl`, commit 60d5090's netlist |
+| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.7%, core 327.24 x 218.16 um, 16 um collar channels, window macros flush with the north-east corner, each link's TX pins north of its event pins | `make check-gpl` on commit 8930e36's pin script with commit 60d5090's netlist |
+| Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS: placement, sdc, constrained and exceptions (SIGNOFF PARTIAL) | early on route-5's gpl database, commit 60d5090 |
+| Placed setup WNS at SS, func | at least -50 ps | 0.0 ps with the window macros at the north-east corner (place-6: -31.7 ps, same netlist); -31.9 ps on commit 60d5090's netlist (four bits of the linker's next-pointer write mask) | route-4, commit c8e6685; route-5 |
+| Placed setup WNS at SS, mbist | at least -50 ps | 0.0 ps; +0.3 ps on commit 60d5090's netlist | route-4; route-5 |
 | Scan chains | 16, lengths within 5% | 16 of 1,737 to 1,738 flops; `scripts/check_scan_chains.py` passes on the final database | route-3 |
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 27,951 bits compared, none wrong (21 minutes in Icarus) | route-3's final netlist |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-3's final netlist |
-| Clock tree | built, hold met | built; after the mode sessions func setup -34.5 ps and hold -2.8 ps, mbist -34.5 ps and -2.8 ps, shift +455.6 ps and +10.2 ps on placement parasitics; 6,229 + 178 + 18 hold buffers and 13,791 scan-input delay cells | route-3 (tree of commit 88cf441, mode sessions of b34f7dc) |
-| Global routing | no overflow | 4,310 overflowing tracks after the stage's second route, most over the window tracker's state macro (open) | route-3 |
+| Clock tree | built, hold met | built; after the mode sessions func setup -48.6 ps and hold -4.0 ps, mbist -44.1 ps and -4.0 ps, shift +472.8 ps and +9.9 ps on placement parasitics; 2,457 + 187 + 2 hold buffers and 13,547 scan-input delay cells; the tree stage took 2,008 s (route-3: 7,653 s) | route-4, commit c8e6685 |
+| Global routing | no overflow | 1,858 overflowing tracks after the stage's second route (route-3: 4,310), on M6 over the frame store's middle macros and on M4 in the spine east of them, none at the window macros (open) | route-4 |
 | Detailed routing | no violation | every net routed; 354 violations after five capped rounds (134 shorts), 309 of them around the window state macro (open) | route-3 |
 | Timing on the final database, func at SS / FF | setup and hold met | setup -241.9 ps (TNS -59.4 ns), hold -147.7 ps; 1,905 pins over the slew limit (open) | route-3, flow reports on the extracted SPEF |
-| Whole sign-off in every mode and corner | SIGNOFF PASS | not met: 13 checks pass, 2 more after two configuration entries, 9 fail (gatesim, power, ir, rtl, slack, electrical, routing, drc, lvs), 6 did not finish, 3 n/a; faults was left out of the groups (no `[[fault]]` is listed) | route-3 sign-off runs, commit b34f7dc |
+| Whole sign-off in every mode and corner | SIGNOFF PASS | not met on route-3: 15 checks pass (two after configuration entries), 11 fail (gatesim, power, ir, rtl, slack, clocks, electrical, constrained, routing, drc, lvs), 5 n/a, record not run (no `runs/signoff.csv`) | route-3 sign-off runs, commits b34f7dc and 2686069 |
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states); they do not have the second burst record per link | `make model`, commit 1241b1e |
 
 The function-final run is `signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`.
@@ -90,23 +98,30 @@ interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and 
 throughput of 32 GB/s in and out at `STAGE_DEPTH` 2 and 8; the flow from synthesis to GDS in committed
 stages (`make synth floorplan scan pdn place chains cts groute route final gds`), run once through on the frozen
 RTL (route-3); scan chains by location with their own check and a shift simulation that passes on the final
-netlist; the final netlist proved equal to the synthesized one (`equiv`); placement, the supply grid and the
-size check pass on route-3's layout.
+netlist; the final netlist proved equal to the synthesized one (`equiv`); the rtl check's cause, with a
+synthesis that passes it in a trial (`runs/rtl-1.rst`); placement, the supply grid and the size check pass on
+route-3's layout.
 
-Open, each with its figure in `signoff/pending`, in the table above or in `runs/route-3.rst`:
+Open, each with its figure in `signoff/pending`, in the table above or in the run records:
 
-- Sign-off: route-3 is not signed off (gatesim, power, ir, rtl, slack, electrical, routing, drc and lvs fail; six checks did not finish). `make signoff` from a clean checkout, with its wall
-  time, has not been run: route-3's stages from the clock tree to GDS took 5.5 hours (`runs/route-3.rst`).
-- Routing: 4,310 overflowing tracks after global routing and 354 violations after detailed routing, most
-  of both at the window tracker's state macro, which stands in the middle of the window rows' logic. Moving
-  the window macros to the core's east edge is the next floorplan change.
-- Timing on the final database: func setup -241.9 ps and hold -147.7 ps at SS and FF; the window tracker's
-  and the station maps' lookup paths, the window rows' scan inputs on their detoured gated clocks, and 1,905
-  slew violations, most in the window tracker. The register-to-clock-gate skew is 367 ps at SS.
+- Sign-off: no pass is signed off. route-3's sign-off fails 11 checks. route-4 and route-5 carry the
+  floorplan, scan-output and synthesis fixes and have not been through sign-off. `make signoff` from a clean
+  checkout, with its wall time, has not been run: route-3's stages from the clock tree to GDS took 5.5 hours.
+- Routing: route-4's global routing leaves 1,858 overflowing tracks, on M6 over the frame store's middle
+  macros and on M4 in the spine east of them, where the write lanes and the read data cross the frame store
+  (review row R10).
+- Clocks: the tree is built to the library's slew limit, and route-3's clock pins reach 473 ps of slew at TT
+  against ASAP7's 60 ps, worst behind the window rows' clock gates. Port registers lie up to 82.5 ps from the
+  mean arrival against 50 ps. The register-to-clock-gate skew is 367 ps at SS (route-3).
+- Timing on the final database: route-3's func setup -241.9 ps and hold -147.7 ps at SS and FF. route-4's
+  global routes read -121.3 ps (the linker's tails macro's write data) and -69.1 ps (window rows' scan
+  inputs), before detailed routing. A post-route repair stage (`flow/eco.tcl`) took route-3's routed
+  database to -116.2 ps and -37.4 ps and its slew misses from 1,904 to 223 before rerouting, in a trial that
+  is recorded in `runs/eco-1.rst`.
 - Scan: the scan outputs were not gated in route-3, so every gate-level run on its final netlist failed the
-  bench's check that they stay low in functional mode; `flow/scan_stitch.tcl` now gates them with
-  `test_mode` (commit 0d18a30), which needs a new pass from the chains on. The shift session's 13,791 delay
-  cells on scan inputs are about half the flops, as the chains are ordered by place and not by clock branch.
+  bench's check that they stay low in functional mode. The chains of route-4 and route-5 are stitched with the
+  gate, and no gate-level run has been made on them yet. The shift session's 13,547 delay cells on scan inputs
+  (route-4) are about half the flops, as the chains are ordered by place and not by clock branch.
 - Size: 119,707 cells at synthesis and 153,297 placed before fill, against the plan of 100,000 and the
   estimate of about 50,000 (pending row limits-cells). The per-queue state that the plan keeps in flops
   takes most of it (`runs/synthesis-size.rst`).
@@ -130,6 +145,7 @@ Open, each with its figure in `signoff/pending`, in the table above or in `runs/
 | `make function` | bench, coverage, mutants and goals through `signoff` |
 | `make synth floorplan scan pdn place` | the flow stages, each saving its database in `build/flow/` |
 | `make chains cts groute route final gds` | scan chains, clock tree, global and detailed routing, final database and netlists, GDS |
+| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`); run once, on route-3's database, and not yet read by the final stage |
 | `make signoff` | everything to GDS, then `signoff run signoff/bmu.toml` and `scripts/own_checks.sh` (layout, scan chains, scan shift, reset, stage depth) |
 | `make placed-image images` | the placed picture, and the routed picture and congestion map |
 | `make gpl` | global placement with the landing checks (unconstrained endpoints, macros, supplies, SDC names) |
