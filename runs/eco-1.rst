@@ -35,3 +35,8 @@ that changed, so they guide and do not sign off.
 
 A first session, without routing, wrote its database and then stopped on a Tcl error (``return`` outside a
 procedure) in the step that skips routing; the committed script ends that step with ``exit``.
+
+The session then placed fill and started detailed routing of the changed nets on 4 threads. It was stopped
+after 27 minutes in the router's pin access step, to leave the cores to route-4's detailed routing, so the
+router's result, the timing after rerouting and the stage's full run time are not known. The stage needs a
+whole run before the final stage reads its database.
