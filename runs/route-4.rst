@@ -100,3 +100,21 @@ the worst, 415 ps).
 
 The map (``make congestion-map`` on the stage's last report) shows the overflow after the second route, yellow
 for one track and red for ten.
+
+Detailed routing
+----------------
+
+Detailed routing (``FLOW_DROUTE_END_ITER`` 4, 11 threads, side by side with route-5) started at the same
+number of violations as route-3's and fell at the same pace through its first rounds. Violations after each
+round, from the router's log:
+
+=====  =======  =======
+Round  route-3  route-4
+=====  =======  =======
+0      73,943   70,754
+1      17,329   16,682
+=====  =======  =======
+
+The run had not finished its later rounds when this record was written, and route-4's final database, its
+extracted timing and its sign-off are not reached. route-3's big fall came in its fourth round (14,995 to
+869), and 309 of its last 354 violations lay around the window state macro.
