@@ -9,7 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
-route-5      60d5090     clock tree (9)   -48.5        -3.1          -17.0        not run     not run   40,900  --          ``route-5.rst``
+route-5      60d5090     global route     -107.7       -19.2         -66.7        1,608       not run   40,900  --          ``route-5.rst``
 route-4      c8e6685     global route     -121.3       -12.2         -69.1        1,858       not run   --      153,991     ``route-4.rst``
 eco-1        1216ba4     ECO (8)          -116.2       -16.8         -37.4        n/a         see (8)   --      --          ``eco-1.rst``
 rtl-1        60d5090     synthesis (7)    n/a          n/a           n/a          n/a         n/a       36,184  121,373     ``rtl-1.rst``
@@ -33,10 +33,9 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
-(9) route-5: the clock-tree stage's reports after the shift session, placement parasitics, every check in
-place; area at placement. (8) eco-1: on route-3's routed database, after repair and before rerouting, with global-route estimates on the
-changed nets. route-4: on global-route parasitics at the end of the global-route stage; cells as the legalizer
-counts them. (7) rtl-1: ORFS's cell count and area of the synthesis trial, which ran ``equiv`` and ``rtl`` against its
+(8) eco-1: on route-3's routed database, after repair and before rerouting, with global-route estimates on the
+changed nets. route-4 and route-5: on global-route parasitics at the end of the global-route stage; route-4's cells as
+the legalizer counts them, route-5's area at placement. (7) rtl-1: ORFS's cell count and area of the synthesis trial, which ran ``equiv`` and ``rtl`` against its
 floorplan database. (5) route-3: on the extracted parasitics of the final database, func at SS and FF (``flow/clocked_timing.tcl``);
 overflow after the global-route stage's second route; cells as the legalizer counts them before fill. (6)
 route-3: violations left in the detailed router's report after its capped fifth round. (1) place-5: at the end

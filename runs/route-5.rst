@@ -5,8 +5,7 @@ route-5 is the pass of commit 60d5090: the synthesis that keeps every register u
 one RTL change after freeze (``runs/rtl-1.rst``), and route-4's floorplan. Its pin script is the one before
 commit 8930e36, so a link's TX and event pins may still interleave (review row R19). Every stage ran the
 committed scripts of commit 60d5090 on 6 threads, side by side with route-4's global and detailed routing.
-The pass stopped after the clock tree, because detailed routing of route-4 and route-5's global routing
-together would have needed more memory than the machine has.
+The pass stopped after global routing.
 
 Synthesis took 517 s: 121,373 cells and 36,183.5 um2 (ORFS's count; route-3's netlist 119,728 and
 36,101.7 um2), with 28,007 flops (route-3: 27,796). The floorplan reads 17,400 um2 of cells and a utilization
@@ -32,5 +31,14 @@ Clock tree (2,134 s), mbist session (3,382 s) and shift session (1,072 s, 14,134
    timing: 4_cts shift setup slow WNS 436.7 ps TNS 0.0 ps, hold fast WNS 10.0 ps TNS 0.0 ps
 
 The tree stage inserted 3,116 hold buffers (route-4: 2,457). The last three lines are the stage's reports,
-after the shift session's legalization, with every check in place. Global routing, detailed routing and
-sign-off of this pass are not run.
+after the shift session's legalization, with every check in place.
+
+Global routing (1,726 s on 4 threads) left 1,734 overflowing tracks after its first route and 1,608 after
+repair (372 buffers for slew, 129 for hold) and its second route (M6 675, M4 626, M2 283), against route-4's
+1,922 and 1,858::
+
+   timing: 5_1_grt func setup slow WNS -107.7 ps TNS -19170.2 ps, hold fast WNS -66.7 ps TNS -4912.1 ps
+   timing: 5_1_grt mbist setup slow WNS -107.7 ps TNS -19253.3 ps, hold fast WNS -66.7 ps TNS -4912.1 ps
+   timing: 5_1_grt shift setup slow WNS 414.4 ps TNS 0.0 ps, hold fast WNS -3.0 ps TNS -3.8 ps
+
+Detailed routing and sign-off of this pass are not run.

@@ -39,7 +39,7 @@ corner, which took global-route overflow from 4,310 to 1,858 tracks and placed s
 the same netlist. rtl-1 (`runs/rtl-1.rst`) found why the rtl check failed: synthesis merged and moved
 registers. Synthesis now keeps every register (commit 60d5090), and a trial of that netlist passed rtl and
 equiv. route-5 (`runs/route-5.rst`) is the pass of that synthesis with route-4's floorplan, and has been run
-through the clock tree. Neither pass has been through detailed routing and sign-off yet, unless the table says so.
+through global routing (1,608 overflowing tracks). Neither pass has been through detailed routing and sign-off yet, unless the table says so.
 The figures below come from the runs named, on the commits named, and the run records in `runs/` give each
 one's log lines.
 
