@@ -113,6 +113,7 @@ Round  route-3  route-4
 =====  =======  =======
 0      73,943   70,754
 1      17,329   16,682
+2      14,995   13,766
 =====  =======  =======
 
 The run had not finished its later rounds when this record was written, and route-4's final database, its
