@@ -114,8 +114,9 @@ Round  route-3  route-4
 0      73,943   70,754
 1      17,329   16,682
 2      14,995   13,766
+3      869      603
 =====  =======  =======
 
-The run had not finished its later rounds when this record was written, and route-4's final database, its
-extracted timing and its sign-off are not reached. route-3's big fall came in its fourth round (14,995 to
-869), and 309 of its last 354 violations lay around the window state macro.
+The run had not finished its fifth and last round when this record was written, and route-4's final
+database, its extracted timing and its sign-off are not reached. Where the 603 violations lie was not read.
+In route-3, 309 of the last 354 lay around the window state macro.

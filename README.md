@@ -69,7 +69,7 @@ one's log lines.
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-3's final netlist |
 | Clock tree | built, hold met | built; after the mode sessions func setup -48.6 ps and hold -4.0 ps, mbist -44.1 ps and -4.0 ps, shift +472.8 ps and +9.9 ps on placement parasitics; 2,457 + 187 + 2 hold buffers and 13,547 scan-input delay cells; the tree stage took 2,008 s (route-3: 7,653 s) | route-4, commit c8e6685 |
 | Global routing | no overflow | 1,858 overflowing tracks after the stage's second route (route-3: 4,310), on M6 over the frame store's middle macros and on M4 in the spine east of them, none at the window macros (open) | route-4 |
-| Detailed routing | no violation | route-3: every net routed, 354 violations after five capped rounds (134 shorts), 309 of them around the window state macro; route-4: 70,754, 16,682 and 13,766 after its first three rounds (route-3: 73,943, 17,329 and 14,995), not finished (open) | route-3; route-4 |
+| Detailed routing | no violation | route-3: every net routed, 354 violations after five capped rounds (134 shorts), 309 of them around the window state macro; route-4: 603 after its fourth round (route-3: 869), its fifth and last round not finished (open) | route-3; route-4 |
 | Timing on the final database, func at SS / FF | setup and hold met | setup -241.9 ps (TNS -59.4 ns), hold -147.7 ps; 1,905 pins over the slew limit (open) | route-3, flow reports on the extracted SPEF |
 | Whole sign-off in every mode and corner | SIGNOFF PASS | not met on route-3: 15 checks pass (two after configuration entries), 11 fail (gatesim, power, ir, rtl, slack, clocks, electrical, constrained, routing, drc, lvs), 5 n/a, record not run (no `runs/signoff.csv`) | route-3 sign-off runs, commits b34f7dc and 2686069 |
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states); they do not have the second burst record per link | `make model`, commit 1241b1e |
