@@ -104,6 +104,14 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# Split the leaves whose sinks lie far apart (flow/clock_leaves.tcl)
+# A trial on a global placement cut at 50, 70 and 80 um: each left every clock pin under 60 ps at TT on
+# placement parasitics (2, 19 and 23 pins over 40 ps, with 2,142, 1,301 and 975 new buffers). 70 um keeps
+# some of that margin for the routed wires.
+source flow/clock_leaves.tcl
+set leaf_span 70
+split_wide_leaves $block $tree_buffers $leaf_span
+
 # Hang each SRAM clock pin on the register tree
 # Each pin gets a buffer of its own beside the macro. In a trial, hanging the pins on the leaves themselves
 # left the north banks 250 ps late, with up to five macros on one leaf 90 um away.

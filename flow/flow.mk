@@ -33,7 +33,7 @@ FLOW_PLACE_INPUTS := $(FLOW_BUILD)/2_3_pdn.odb flow/place.tcl flow/repair_mbist.
   flow/timing.tcl $(FLOW_SDC)
 FLOW_CLOCKED := flow/clocked.tcl flow/clocked_timing.tcl flow/corners.tcl $(FLOW_SDC)
 FLOW_CHAINS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_CHAINS_SCRIPT)
-FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clocked.tcl flow/corners.tcl $(FLOW_SDC)
+FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clock_leaves.tcl flow/clocked.tcl flow/corners.tcl $(FLOW_SDC)
 FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_cts.odb flow/repair_mode.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
@@ -253,3 +253,13 @@ $(FLOW_BUILD)/3_1_gpl.odb: $(FLOW_BUILD)/2_3_pdn.odb flow/global_place.tcl flow/
 
 check-gpl: $(FLOW_BUILD)/3_1_gpl.odb
 	$(OPENROAD_RUN) -python scripts/check_floorplan.py $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_1_gpl.odb flow
+
+# Clock-pin slew against 60 ps and the port registers' clock arrivals about their mean, for one stage's
+# database at one corner (scripts/clock_report.tcl). FLOW_REPORT_SPEF names a SPEF for routed stages.
+FLOW_REPORT_STAGE ?= 4_1_cts
+FLOW_REPORT_CORNER ?= TT
+.PHONY: clock-report
+clock-report:
+	BMU_DB=$(FLOW_BUILD)/$(FLOW_REPORT_STAGE).odb BMU_CORNER=$(FLOW_REPORT_CORNER) \
+	  $(if $(FLOW_REPORT_SPEF),BMU_SPEF=$(FLOW_REPORT_SPEF)) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 \
+	  -exit scripts/clock_report.tcl
