@@ -396,6 +396,11 @@ Clocks, reset and test
 are ``bmu_clock_gate`` instances of the kit's ICG, with the test enable driven by ``test_scan_en``, on the
 staging FIFOs and other wide register groups.
 
+The tree is built to ASAP7's 60 ps of clock-pin slew at TT. Every leaf whose sinks span more than 70 um (half
+the perimeter of their box) is split in two, each half on a leaf buffer of its own at the same depth; the
+window rows' registers, each placed beside the logic that reads it, are the leaves that need it
+(``flow/clock_leaves.tcl``).
+
 Control flops have a synchronous reset, because ASAP7's scan flops have no asynchronous one. Large per-queue
 arrays have none, because ASAP7 has no flop with a reset input and a reset gate on every bit would cost a cell a
 bit. The linker's per-queue counts and flags are cleared by its pointer initialization, two queues a row (also

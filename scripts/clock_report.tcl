@@ -44,6 +44,8 @@ if {[llength $pins] == 0} {
 }
 set over 0
 set worst {}
+set max_slew {}
+set max_pin {}
 set bins {0 0 0 0 0 0}
 set edges {40 60 100 200 400}
 foreach pin $pins {
@@ -58,6 +60,10 @@ foreach pin $pins {
     }
   }
   lset bins $bin [expr {[lindex $bins $bin] + 1}]
+  if {$max_slew eq {} || $slew > $max_slew} {
+    set max_slew $slew
+    set max_pin [get_full_name $pin]
+  }
   if {$slew > $limit} {
     incr over
     lappend worst [list $slew [get_full_name $pin]]
@@ -65,6 +71,7 @@ foreach pin $pins {
 }
 puts [format "clock_report: %s %s, %s: %d clock pins, %d over %.0f ps" $mode $corner $parasitics [llength $pins] \
   $over $limit]
+puts [format "clock_report: worst clock-pin slew %.1f ps at %s" $max_slew $max_pin]
 puts "clock_report: slew bins (ps) <=40 [lindex $bins 0], 40-60 [lindex $bins 1], 60-100 [lindex $bins 2],\
   100-200 [lindex $bins 3], 200-400 [lindex $bins 4], >400 [lindex $bins 5]"
 

@@ -1,0 +1,69 @@
+route-6: a pass with the clock tree's wide leaves split
+=========================================================
+
+route-6 is the pass of commit 1e7a229 from the scan chains on. Its synthesis, floorplan, placement and chains
+were run from commit 59cd483 (the same scripts and inputs up to the chains: the stage digests did not change)
+and copied to the pass's build folder. It is the first pass with the register-keeping synthesis (commit
+60d5090), the pins that put each link's TX pins north of its event pins (commit 8930e36) and the scan ports'
+budgets in func and mbist (commit 888f4d9). Stages ran on 14 threads on the 15-core machine.
+
+Synthesis to the chains
+-----------------------
+
+Synthesis took 261 s: 121,373 cells and 36,183.5 um2 (ORFS's count), as in route-5. The floorplan::
+
+   floorplan: synthesized cells 17400 um2, macros 19188 um2
+   floorplan: taps 287 um2, core 327.24 x 218.16 um (71391 um2), utilization 51.7%
+
+Placement took 1,337 s, the mbist repair 642 s::
+
+   timing: 3_place func setup slow WNS -32.4 ps TNS -129.9 ps, hold fast WNS -1.9 ps TNS -374.7 ps
+   timing: 3_place mbist setup slow WNS 0.0 ps TNS 0.0 ps, hold fast WNS 4.5 ps TNS 0.0 ps
+   timing: 3_place shift setup slow WNS 474.7 ps TNS 0.0 ps, hold fast WNS 14.0 ps TNS 0.0 ps
+
+The chains (7 s) are 16 of 1,750 or 1,751 flops, 28,004 in all.
+
+Clock tree trial: why the clock pins were slow
+----------------------------------------------
+
+route-3's clock check failed on clock-pin slew at TT (473.1 ps against ASAP7's 60 ps). To find the cause
+before this pass's tree, the tree alone (``flow/cts.tcl`` up to the tree, no repair) was built on a global
+placement of this pass's placement input (``flow/global_place.tcl``, 4 threads), and the new report
+``scripts/clock_report.tcl`` read every register's and clock gate's clock pin at TT on placement parasitics
+(clock wires on M5, as the tree stage estimates them).
+
+====================================================  =======  ==========  ========  ==========  ========
+Tree (all on the same global placement)               Leaf     Pins over   Worst     Pins over   Worst
+                                                      splits   60 ps, TT   TT (ps)   60 ps, SS   SS (ps)
+====================================================  =======  ==========  ========  ==========  ========
+as committed at 59cd483 (4,105 tree buffers)          0        1,688       125.2     4,698       not read
+``-balance_levels`` (1)                               0        not run     not run   not run     not run
+the same, characterization max slew 60 (1)            0        not run     not run   not run     not run
+sink clusters of 12 within 25 um (4,413 buffers)      0        1,688       125.2     not run     not run
+sink clusters of 10 within 20 um (4,649 buffers)      0        1,690       233.1     not run     not run
+leaves split above 80 um                              975      0           54.6      not run     not run
+leaves split above 70 um (this pass)                  1,301    0           54.6      0           59.8
+leaves split above 50 um                              2,142    0           54.6      not run     not run
+====================================================  =======  ==========  ========  ==========  ========
+
+Every pin over 60 ps lay below a window row's gated clock (``u_window.g_group[*].g_row[*].row_clk``). The tree
+builder gives each row's 27 registers two leaves of up to 16 sinks, and stops its H-tree there however far
+apart they lie: the row leaves spanned 100 to 157 um (half perimeter of their sinks' box), because each of a
+row's registers is placed beside the lookup logic that reads it. Every other leaf stayed under 47 ps at up to
+116 um. The clustering options of ``clock_tree_synthesis`` did not change the row trees, which are built by
+the H-tree alone. ``flow/clock_leaves.tcl`` now splits every leaf wider than 70 um in two across its longer
+side, the new half on a buffer of the leaf's type fed from the leaf buffer's own input net, so both halves
+keep the leaf's depth. With 70 um, 19 pins lay between 40 and 60 ps and none above; with 80 um, 23.
+
+The worst pin of the split trees, 54.6 ps at TT, is a clock gate's (``u_ingress.g_limit[11].u_gate.u_icg``)
+66 um from the leaf buffer that also drives a balancing buffer; such mixed leaves are not split. It is the
+pin closest to the limit after routing. Letting clock gates count as a leaf's sinks split four more leaves
+and left that pin as it was, so the script keeps them out.
+
+On the committed tree the port registers' clock arrivals lay from -48.0 to +37.3 ps about their mean at SS
+and from -38.5 to +30.4 ps at TT; on the tree split at 70 um, from -45.1 to +37.0 ps at SS and from -36.8
+to +30.2 ps at TT. The report's 1,408 port registers hold five clock gates (the ingress's and the egress
+skid buffers' input gates), which are clocked ahead of their gated trees by design and lie up to 190.6 ps
+early at SS; the 1,403 registers are within the 50 ps that sign-off allows, before any repair or routing.
+
+The commit 59cd483 tree was also built on this pass's chains, to compare with the split one after repair.
