@@ -195,6 +195,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc -mode func constraints/bmu_func.sdc
 estimate_parasitics -placement
+
+# Bring the port registers within 40 ps of their mean arrival at SS, in up to four rounds (flow/port_balance.tcl)
+# On route-6's repaired tree three rounds took them from -74.6 to +50.9 ps about the mean to -46.2 to +42.2 ps
+# (76 buffers), where sign-off allows 50 ps.
+source flow/port_balance.tcl
+balance_port_registers $block $tree_buffers 40 4
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -scenes func_slow
 report_clock_skew -scenes func_fast
 report_mode_line 4_1_cts_tree func

@@ -33,7 +33,7 @@ FLOW_PLACE_INPUTS := $(FLOW_BUILD)/2_3_pdn.odb flow/place.tcl flow/repair_mbist.
   flow/timing.tcl $(FLOW_SDC)
 FLOW_CLOCKED := flow/clocked.tcl flow/clocked_timing.tcl flow/corners.tcl $(FLOW_SDC)
 FLOW_CHAINS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_CHAINS_SCRIPT)
-FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clock_leaves.tcl flow/clocked.tcl flow/corners.tcl $(FLOW_SDC)
+FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clock_leaves.tcl flow/port_balance.tcl flow/clocked.tcl flow/corners.tcl $(FLOW_SDC)
 FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_cts.odb flow/repair_mode.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
