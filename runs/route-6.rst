@@ -66,4 +66,41 @@ to +30.2 ps at TT. The report's 1,408 port registers hold five clock gates (the 
 skid buffers' input gates), which are clocked ahead of their gated trees by design and lie up to 190.6 ps
 early at SS; the 1,403 registers are within the 50 ps that sign-off allows, before any repair or routing.
 
-The commit 59cd483 tree was also built on this pass's chains, to compare with the split one after repair.
+Clock tree and mode sessions
+----------------------------
+
+The tree stage (1,749 s) split 1,298 leaves (widest 157.5 um) and ended::
+
+   timing: 4_1_cts_tree func setup slow WNS -354.2 ps TNS -64409.3 ps, hold fast WNS -99.6 ps TNS -125736.4 ps
+   timing: 4_1_cts func setup slow WNS -69.5 ps TNS -7740.6 ps, hold fast WNS 8.0 ps TNS 0.0 ps
+
+with 7,547 hold buffers. The tree of commit 59cd483 was built on the same chains side by side (the stage
+alone, then stopped) and ended at -69.6 ps and +8.5 ps with 7,102 hold buffers: the split costs nothing in
+setup. Both need more than twice route-5's hold buffers (3,116). Against route-5 this pass has the pin order of
+commit 8930e36, the scan ports' budgets of commit 888f4d9 and a placement of its own; which of them raised
+the hold repair was not found.
+
+The mbist session (1,542 s) repaired setup to -40.1 ps with 38 hold buffers. The shift session (454 s) buffered
+the freed test enables (2,817 buffers in 51 nets) and gave the scan inputs 17,142 delay cells in ten rounds
+(9,282 scan inputs below the margin at first, worst -123.5 ps; route-5: 14,134 cells). The stage's reports,
+every check in place::
+
+   timing: 4_cts func setup slow WNS -49.9 ps TNS -1429.4 ps, hold fast WNS -7.6 ps TNS -7.6 ps
+   timing: 4_cts mbist setup slow WNS -49.9 ps TNS -1038.0 ps, hold fast WNS -7.6 ps TNS -7.6 ps
+   timing: 4_cts shift setup slow WNS 436.6 ps TNS 0.0 ps, hold fast WNS 9.2 ps TNS 0.0 ps
+
+``make clock-report`` on ``4_cts.odb`` (func, placement parasitics, one corner a session):
+
+======  ===============  ==============  ==========================  ====================
+Corner  Clock pins       Worst slew      Port registers (1,415)      Beyond 50 ps
+        over 60 ps       (ps)            about the mean (ps)
+======  ===============  ==============  ==========================  ====================
+TT      0 of 28,959      54.6            -46.7 to +36.4              0
+SS      0                59.8            -72.4 to +48.8              190
+FF      0                52.8            -35.7 to +29.6              0
+======  ===============  ==============  ==========================  ====================
+
+The worst slew is the clock gate named above at each corner. The port registers fail at SS: the earliest are
+the chains' first flops (now port registers, since the scan inputs have a budget) and the ingress's input
+registers behind their gate. Commit 56ce3a7 adds ``flow/port_balance.tcl`` to the tree stage for the next
+pass; on this pass's ``4_1_cts.odb`` it took the SS spread from -74.6/+50.9 to -46.2/+42.2 ps (76 buffers).
