@@ -104,3 +104,84 @@ The worst slew is the clock gate named above at each corner. The port registers 
 the chains' first flops (now port registers, since the scan inputs have a budget) and the ingress's input
 registers behind their gate. Commit 56ce3a7 adds ``flow/port_balance.tcl`` to the tree stage for the next
 pass; on this pass's ``4_1_cts.odb`` it took the SS spread from -74.6/+50.9 to -46.2/+42.2 ps (76 buffers).
+
+Global routing
+--------------
+
+The stage (1,296 s, 14 threads) left 3,616 overflowing tracks after its first route and 3,496 after repair
+(384 buffers in 220 nets for slew, 101 hold buffers) and its second route: M4 1,660, M6 1,064, M2 680, M7 44,
+M5 41 and M3 7 (route-4: 1,922 and 1,858; route-5: 1,734 and 1,608). The design had 160,048 cells. Its reports::
+
+   timing: 5_1_grt func setup slow WNS -119.5 ps TNS -17756.4 ps, hold fast WNS -81.5 ps TNS -12372.1 ps
+   timing: 5_1_grt mbist setup slow WNS -119.5 ps TNS -17073.1 ps, hold fast WNS -81.5 ps TNS -12372.1 ps
+   timing: 5_1_grt shift setup slow WNS 419.4 ps TNS 0.0 ps, hold fast WNS -15.4 ps TNS -53.3 ps
+
+.. image:: ../doc/images/congestion-route6.png
+
+The map (``make congestion-map`` with the stage's last report, ``5_1_congestion_repaired-4.rpt``: 2,122
+congested gcells, 2,946 tracks over, worst 6) puts most of the overflow in the spine between the frame store's
+rows at its east bank, where the write lanes and read data turn towards the linker's column, on M6 over that
+bank's macros in both rows, and over the south row's third bank (review row R10). Against route-4 this pass
+carries about 5,000 more hold buffers, 3,600 more scan-input delay cells and 1,300 leaf buffers; how much of
+the doubled overflow each of them caused was not separated.
+
+Scan chain order against clock arrival (study)
+----------------------------------------------
+
+The shift session's 17,142 delay cells serve chain links whose capturing flop is clocked later than the
+launching one. From the tree stage's database (func, FF, placement parasitics, clock arrival of each of the
+28,004 chain flops) and the chains' order (``scan_chains.txt``), a script outside the flow counted the links
+by how much later their capture is clocked, and built, for each chain, an order that walks the chain's flops
+in buckets of clock arrival, latest bucket first, each bucket by the stitcher's serpentine:
+
+==================================  ============  ===========  ===========  ===========  ===========  =========
+Order                               Chain wire    Later by     Later by     Later by     Later by     Worst
+                                    (um)          > 0 ps       > 10 ps      > 20 ps      > 40 ps      (ps)
+==================================  ============  ===========  ===========  ===========  ===========  =========
+by place (this pass)                35,600        13,956       2,974        1,035        335          80.6
+buckets of 40 ps                    43,487        13,939       2,043        387          0            39.4
+buckets of 20 ps                    51,277        13,980       927          0            0            19.9
+buckets of 15 ps                    54,524        13,849       345          0            0            14.7
+==================================  ============  ===========  ===========  ===========  ===========  =========
+
+The buckets bound the worst skew, but about half of the links still capture later than they launch, since
+the serpentine inside a bucket ignores arrival. The shift session found 9,282 scan inputs below its 10 ps
+margin at first, between the 13,956 links later by any amount and the 2,974 later by over 10 ps, so a link
+needs delay at about zero skew (an inference from the counts; the flops behind clock gates are not timed in
+the shift session, whose test enable holds the gates open, and were not in that count). Ordered by buckets,
+most links would need one delay cell instead of up to ten rounds, so the cells would fall by perhaps a fifth,
+not by half; the order has not been put into the stitcher.
+
+Detailed routing, final database and GDS
+----------------------------------------
+
+``flow/detail_route.tcl`` (2,976 s on 14 threads; 219,391 fill cells placed first) took pin access 4 minutes,
+track assignment 1, and five rounds of 13.5, 14, 10, 4.5 and 1.5 minutes, at a peak of 27.8 GB. The rounds
+left 75,258, 16,953, 14,521, 920 and 265 violations (route-3: 73,943, 17,329, 14,995, 869 and 354; route-4's
+first four: 70,754, 16,682, 13,766 and 603). The wires are 1,825,922 um long with 2,069,818 vias: M2 283,241,
+M3 503,229, M4 386,429, M5 267,815, M6 304,072 and M7 81,133 um.
+
+``flow/final.tcl`` (97 s) wrote the database, netlists, DEF and the SPEF of 162,681 extracted nets; its reports
+on that SPEF::
+
+   timing: 6_final func setup slow WNS -181.2 ps TNS -61060.6 ps, hold fast WNS -94.4 ps TNS -19242.6 ps
+   timing: 6_final mbist setup slow WNS -181.2 ps TNS -60404.4 ps, hold fast WNS -94.4 ps TNS -19242.6 ps
+   timing: 6_final shift setup slow WNS 430.3 ps TNS 0.0 ps, hold fast WNS -13.7 ps TNS -37.2 ps
+
+(route-3: -241.9 and -147.7 ps). The worst setup path runs from the window tracker's ``claim_queue`` to the
+wake steering's ``u_wake.g_map[1].scan_station``; the next group ends at a window row's clock-gate enable,
+whose gate is clocked about 280 ps ahead of the launching register. The worst hold misses are window rows'
+scan inputs (``u_window.g_group[0].g_row[24].*/SI``, -94.4 ps): a link from a flop of row 16 of group 7,
+clocked at 278.9 ps on the global routes, to row 24 of group 0, clocked at 425.0 ps. The shift session gives
+delay cells only to scan inputs that it times, and with its test enable holding the clock gates open it times
+no flop behind a gate, so these links got none; in func they read -7.6 ps on placement parasitics and miss on
+the routes. A func-mode round of the same delay cells on the global routes (a trial on ``5_1_grt.odb``)
+found 2,322 scan inputs below the margin and had not finished timing its first round after 17 minutes, so
+it was stopped; the post-route repair stage (``make eco``), which runs that step on the extracted wires, is
+where it belongs. The slew report's worst pins are the window tracker's completion entries (480.6 ps against
+320 ps at SS) and a row's clock-gate enable.
+
+The GDS (24 s) was streamed from the DEF with the kit's cell layouts, the macros empty as ``GDS_ALLOW_EMPTY``
+allows, with no orphan cell.
+
+.. image:: ../doc/images/routed-route6.png

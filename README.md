@@ -8,21 +8,22 @@ acknowledged or released, and retries them on the owning link. It is one flat AS
 
 ![Placed layout](doc/images/placed.png)
 
-The picture is the placed database of run route-4 (`make placed-image`): the frame store's two rows of six
+The picture is the placed database of run route-6 (`make placed-image`): the frame store's two rows of six
 macros in the middle, the linker's column and the station maps east of them, the window tracker's two macros
 in the north-east corner, and the cells' rows in blue around them.
 
-![Global-route overflow](doc/images/congestion.png)
+![Global-route overflow](doc/images/congestion-route6.png)
 
-The overflow that route-4's global-route stage left after its second route (1,858 tracks, three extra
+The overflow that route-6's global-route stage left after its second route (3,496 tracks, three extra
 rounds, the tree built), yellow for one track and red for ten, drawn over the macros by
-`scripts/congestion_map.py`. With the window macros at the north-east corner, what is left lies on M6 over
-the frame store's middle macros and on M4 in the spine east of them (`runs/route-4.rst`). route-3's map, with
-most of its 4,310 tracks over the window state macro, is in `runs/route-3.rst`.
+`scripts/congestion_map.py`. Most of it lies in the spine between the frame store's rows at its east bank,
+where the write lanes and read data turn towards the linker's column, and on M6 over that bank's macros
+(`runs/route-6.rst`). route-4's map (1,858 tracks, before the scan-input and hold cells of this pass grew)
+is in `runs/route-4.rst`, route-3's in `runs/route-3.rst`.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout](doc/images/routed-route6.png)
 
-route-3's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the wiring
+route-6's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the wiring
 over them stand out; the standard-cell area reads as one tint at this scale.
 
 **This design is not signed off.** Run `route-3` was the first pass of the frozen RTL through every stage to
