@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the requirements and the plan, each
-working concrete cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
+The plan was reviewed before design work from the requirements and the plan alone, by working concrete
+cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
 a review of the floorplan change that fixed R18. The last column names the testbench run,
@@ -51,9 +51,14 @@ R10     medium    The spine and collar-channel mouths have too    Lanes and read
                                                                                                                   place-6 and route-2). With the tree, route-3
                                                                                                                   left 4,310, none over the first channel and
                                                                                                                   most over the window state macro; its map and
-                                                                                                                  354 routing violations in ``runs/route-3.rst``
+                                                                                                                  354 routing violations in ``runs/route-3.rst``.
+                                                                                                                  route-6 left 3,496, most in the spine at the
+                                                                                                                  frame store's east bank and on M6 over it
+                                                                                                                  (``runs/route-6.rst``)
 R11     medium    Power via stacks land on reserved M7 tracks.    Reservation as routing blockages only, single-  Floorplan check on the placed database (pass);
-                                                                  column stacks on the block's own tracks.        the routed check is not run yet
+                                                                  column stacks on the block's own tracks.        routed check on route-6's final database
+                                                                                                                  (pass: 0 of 19,441 M7 shapes on or beside a
+                                                                                                                  reserved track)
 R12     high      A discarded MPDU leaves an SN gap, and a        Admission only with the TID's expected SN,      Testbench ``admission`` and ``protocol``
                   release by count frees the wrong MPDU.          which a discard does not move (rule 8).         (pass); message model (pass)
 R13     high      A retry chosen while acknowledged cells are     No retry while the linker has release work for  Testbench ``retry`` and ``protocol`` (pass);
