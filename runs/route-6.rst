@@ -185,3 +185,85 @@ The GDS (24 s) was streamed from the DEF with the kit's cell layouts, the macros
 allows, with no orphan cell.
 
 .. image:: ../doc/images/routed-route6.png
+
+Sign-off
+--------
+
+The final database, netlists and GDS went through ``signoff run signoff/bmu.toml`` (``signoff`` 1.6d,
+configuration of commit 1e7a229, patience 3) in ``--only`` groups side by side, each with its own ``--out``
+folder: ``timing`` (corners, parasitics, slack, clocks, electrical, constrained; 3 jobs), ``logic`` (equiv,
+rtl, size, structure, crossings, placement, macros, grid, antenna; 2), ``gatesim`` (3), ``power,ir`` (2),
+``routing`` and ``drc,lvs``. The last two were stopped after 26 minutes and started again with more jobs once
+the others had freed the cores: ``routing`` on 2 jobs, ``drc`` on 8; lvs had finished in the first start. The
+clock check was also started in a group of its own (3 jobs) while the timing group's audits ran, and
+stopped once the timing group had given its verdict; the timing group took 5,470 s, most of it in one audit
+a mode for clocks and constrained. The project's own checks (``scripts/own_checks.sh``, 2 threads) ran beside them.
+
+===========  ========  ==================================================================================
+Check        Verdict   Figure or first failure
+===========  ========  ==================================================================================
+size         pass      2 of 2
+equiv        pass      6 of 6: the final netlist equals the synthesized one
+rtl          pass      6 of 6 of its own items: the final netlist matches the RTL (route-3 failed, see
+                       ``runs/rtl-1.rst``); the seventh item failed only because the pending row
+                       ``bmu:rtl`` no longer covered a failure, and the row is removed
+structure    pass      7 of 7, with the listed constant outputs (7) and unread inputs (56)
+crossings    pass      5 of 5
+placement    pass      4 of 4
+macros       pass      27 of 27
+grid         pass      7 of 7
+antenna      n/a       the kit has no antenna rules
+gatesim      pass      24 of 24 of its own items: every bench run passes on the synthesized and the final
+                       netlist from three random starts and from all ones (735 s); the pending row
+                       ``bmu:gatesim`` is removed
+power        pass      208.32 mW on the workload, 3 of 3 of its own items; the row ``bmu:power`` is removed
+ir           fail      VDD 15.148% (106 mV) and VSS 11.56% (80.9 mV) against 3%, both worst at the station
+                       map ``u_wake.g_map[1].u_map.u_macro`` (242.5, 18.8 um) on the south edge, fed over
+                       the 17 M9 pin shapes of each rail
+corners      pass      14 of 14
+parasitics   pass      3 of 3
+slack        fail      49 of 60: setup -181.2 ps at SS in func and mbist (1,580 of 59,238 endpoints in
+                       func); hold -61.2 ps at SS, -81.3 at TT and -94.4 at FF in func, mbist and shift
+                       (1,198 endpoints at FF), all at window rows' scan inputs
+electrical   fail      9 of 19: 1,769 pins over the 320 ps slew limit at SS in each mode (worst 480.6 ps,
+                       ``u_window.cpl_entry[112]``), 39 at TT, 12 at FF (worst 339.6 ps at a window row's
+                       leaf clock buffer); ``test_scan_in[2]`` to ``[5]`` reach logic with no buffer
+clocks       fail      10 of 15: clock-pin slew at TT up to 119.9 ps against 60 on 19 of 28,007 pins in each
+                       mode (worst ``u_window.cpl_entry[45]``; route-3: 473.1 ps on 4,423); port registers
+                       up to 59.8 ps from the mean arrival at SS against 50 in func and mbist (251 of
+                       1,412, earliest ``u_ingress.g_input[1].entry_data``), 43.8 ps at TT and 35.0 ps at
+                       FF; shift's 32 scan port registers within its bound
+constrained  pass      26 of 27: the scan ports are now constrained in func and mbist; the 27th item failed
+                       only because the pending row ``bmu:constrained`` no longer covered a failure, and
+                       the row is removed (rst_core_n is timed by ``set_max_delay`` alone)
+routing      fail      4 of 28 (1,811 s on 2 jobs): 262 violations of the technology LEF's rules (66 M2
+                       end-of-line keep-outs, 32 M2 and 30 M3 shorts, 30 M4 keep-outs, 26 metal spacing and
+                       others), 186 of them at x = 255 to 275 um, y = 160 to 185 um
+drc          fail      3 of 8, on 157 of the die's 782 windows (913 s on 8 jobs): 915 markers in five
+                       judged rules (790 V5 spacing, 111 V7 enclosure, 6 M4 spacing, 6 M5 spacing, 2 V4
+                       spacing); 81,789 markers in rules that stock blocks break too are not judged
+lvs          fail      6 of 7: 23 shorts in the GDS, two of them joining VDD or VSS to signal nets
+sdc          not run   its audit took about 50 minutes a mode in route-3's run (where it passed), more
+                       than this session had left
+exceptions   not run   as sdc (route-3: pass)
+levels       n/a       no macro is a hardened block
+record       not run   ``runs/signoff.csv`` has not been written
+faults       not run   the configuration lists no ``[[fault]]``
+===========  ========  ==================================================================================
+
+lock, design, bench, coverage, mutants and goals judge the RTL and the bench, which this pass did not change;
+they are run by ``make ci`` on every commit and were not run again with this pass.
+
+The project's own checks on the final database and netlist (``scripts/own_checks.sh``, 1,589 s) pass all
+five: layout (the M7 reservation among them: 0 of 19,441 M7 shapes on or beside a reserved track), scan
+chains (16 of 1,750 or 1,751 flops), scan shift (16 chains, 28,156 bits compared, none wrong, 755 s in
+Icarus), reset (12 control outputs known for 400 cycles) and stage depth (32.00 GB/s in and out at 2 and 8).
+
+Where the routing and drc failures lie. 185 of the detailed router's 265 violations (``5_2_route_drc.rpt``:
+118 end-of-line keep-outs, 78 shorts, 27 end-of-line spacings, 26 metal spacings and others) lie in one 10 um
+square at x = 260 to 270 um, y = 170 to 180 um, and the 790 V5 spacing markers of drc lie beside it. The
+square from x = 258 to 272 um and y = 165 to 180 um holds 51 of the window rows' clock gates with their 51
+row tree roots (``clkbuf_0_u_window.*``) and 59 split-leaf buffers, 140 BUFx12f in all, with 202 scan flops
+and 228 scan-input delay cells: the gates sit together beside the row-select logic, and each pulls its
+row's clock up to the clock layers (M4 to M7) there. Spreading the gates towards their rows, or a smaller
+buffer for the row roots, was not tried.

@@ -26,21 +26,21 @@ is in `runs/route-4.rst`, route-3's in `runs/route-3.rst`.
 route-6's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the wiring
 over them stand out; the standard-cell area reads as one tint at this scale.
 
-**This design is not signed off.** Run `route-3` was the first pass of the frozen RTL through every stage to
-GDS and the whole sign-off run, and its sign-off fails (`runs/route-3.rst`). Passed on route-3: lock,
-design, bench, coverage, mutants, goals, size, equiv, placement, macros, grid, corners and parasitics, and
-structure and crossings once the interface's reserved bits and the reset synchronizer were listed. Failed:
-gatesim and, for the same cause, power and ir (the scan outputs were not gated in functional mode), rtl,
-slack, electrical, routing, drc and lvs, each a row in `signoff/pending`. Clocks, sdc, constrained,
-exceptions, levels and record were not finished on route-3, and faults is not applicable (the configuration
-lists no `[[fault]]`).
+**This design is not signed off.** The latest pass, route-6 (`runs/route-6.rst`), ran the flow of commit
+1e7a229 from synthesis to GDS in 3 h 13 min on 14 threads (the stages' own times add up to 10,657 s), and its
+final database went through the sign-off checks in `--only` groups. Passed on route-6: size, equiv, rtl,
+structure, crossings, placement, macros, grid, gatesim, power, corners, parasitics and constrained.
+Failed, each a row in `signoff/pending`: slack, clocks, electrical, ir, routing, drc and lvs. Not
+run on route-6: sdc and exceptions (their audits took about 50 minutes a mode in route-3's run, where
+both passed), record (no `runs/signoff.csv`) and faults (no `[[fault]]`). levels and antenna are not
+applicable. The RTL checks (lock, design, bench, coverage, mutants, goals) judge the RTL and bench, which the
+pass did not change, and run in CI on every commit.
 
-Two passes followed. route-4 (`runs/route-4.rst`) moved the window tracker's macros to the core's north-east
-corner, which took global-route overflow from 4,310 to 1,858 tracks and placed setup from -31.7 to 0.0 ps on
-the same netlist. rtl-1 (`runs/rtl-1.rst`) found why the rtl check failed: synthesis merged and moved
-registers. Synthesis now keeps every register (commit 60d5090), and a trial of that netlist passed rtl and
-equiv. route-5 (`runs/route-5.rst`) is the pass of that synthesis with route-4's floorplan, and has been run
-through global routing (1,608 overflowing tracks). Neither pass has been through detailed routing and sign-off yet, unless the table says so.
+Earlier passes: route-3 (`runs/route-3.rst`) was the first through every stage and the whole sign-off.
+route-4 (`runs/route-4.rst`) moved the window tracker's macros to the core's north-east corner. rtl-1
+(`runs/rtl-1.rst`) found why the rtl check failed, and synthesis now keeps every register (commit 60d5090).
+route-5 (`runs/route-5.rst`) took that synthesis through global routing. route-6 adds the pin order of commit
+8930e36, the scan ports' budgets of commit 888f4d9 and a clock tree whose wide leaves are split.
 The figures below come from the runs named, on the commits named, and the run records in `runs/` give each
 one's log lines.
 
@@ -57,7 +57,7 @@ one's log lines.
 | Line and branch coverage | 90% each | 99.48% of lines, 99.45% of branches | function-final |
 | Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 70% (14 of 20), both pass | function-final |
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | 12 of 12 runs pass from each start | route-3 (`gatesim`), netlist of the frozen RTL |
-| Gate-level bench on the final netlist | every run passes from three random starts and all ones | 0 of 12: each run's first error is `test_scan_out` toggling in functional mode, as the chains drove it ungated (fixed in `flow/scan_stitch.tcl` after route-3, not yet rerun) | route-3 (`gatesim`) |
+| Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
 | Cells at synthesis | about 50,000 (estimate); locked plan 100,000; `size` check at most 1.5 times the plan | 119,707 by `signoff`'s count, `size` passes; the plan is not met (open) | function-2, RTL of commit 02da3e1 |
 | Utilization at floorplan | 52% | 52.2%, core 324.00 x 216.00 um | place-4 |
 | SLVT share | at most 32% | 10.0% | `make check-gpl`, commit 60d5090's netlist |
@@ -65,14 +65,16 @@ one's log lines.
 | Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS: placement, sdc, constrained and exceptions (SIGNOFF PARTIAL) | early on route-5's gpl database, commit 60d5090 |
 | Placed setup WNS at SS, func | at least -50 ps | 0.0 ps with the window macros at the north-east corner (place-6: -31.7 ps, same netlist); -31.9 ps on commit 60d5090's netlist (four bits of the linker's next-pointer write mask) | route-4, commit c8e6685; route-5 |
 | Placed setup WNS at SS, mbist | at least -50 ps | 0.0 ps; +0.3 ps on commit 60d5090's netlist | route-4; route-5 |
-| Scan chains | 16, lengths within 5% | 16 of 1,737 to 1,738 flops; `scripts/check_scan_chains.py` passes on the final database | route-3 |
-| Scan shift simulation, every chain | pass | PASS, 16 chains, 27,951 bits compared, none wrong (21 minutes in Icarus) | route-3's final netlist |
-| Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-3's final netlist |
-| Clock tree | built, hold met | built; after the mode sessions func setup -48.6 ps and hold -4.0 ps, mbist -44.1 ps and -4.0 ps, shift +472.8 ps and +9.9 ps on placement parasitics; 2,457 + 187 + 2 hold buffers and 13,547 scan-input delay cells; the tree stage took 2,008 s (route-3: 7,653 s) | route-4, commit c8e6685 |
-| Global routing | no overflow | 1,858 overflowing tracks after the stage's second route (route-3: 4,310), on M6 over the frame store's middle macros and on M4 in the spine east of them, none at the window macros (open) | route-4 |
-| Detailed routing | no violation | route-3: every net routed, 354 violations after five capped rounds (134 shorts), 309 of them around the window state macro; route-4: 603 after its fourth round (route-3: 869), its fifth and last round not finished (open) | route-3; route-4 |
-| Timing on the final database, func at SS / FF | setup and hold met | setup -241.9 ps (TNS -59.4 ns), hold -147.7 ps; 1,905 pins over the slew limit (open) | route-3, flow reports on the extracted SPEF |
-| Whole sign-off in every mode and corner | SIGNOFF PASS | not met on route-3: 15 checks pass (two after configuration entries), 11 fail (gatesim, power, ir, rtl, slack, clocks, electrical, constrained, routing, drc, lvs), 5 n/a, record not run (no `runs/signoff.csv`) | route-3 sign-off runs, commits b34f7dc and 2686069 |
+| Scan chains | 16, lengths within 5% | 16 of 1,750 to 1,751 flops; `scripts/check_scan_chains.py` passes on the final database | route-6 |
+| Scan shift simulation, every chain | pass | PASS, 16 chains, 28,156 bits compared, none wrong (755 s in Icarus) | route-6's final netlist |
+| Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-6's final netlist |
+| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built, leaves wider than 70 um split (1,298); after the mode sessions func setup -49.9 ps and hold -7.6 ps, mbist -49.9 and -7.6 ps, shift +436.6 and +9.2 ps on placement parasitics; no clock pin over 60 ps at SS, TT or FF on placement parasitics (worst 54.6 ps at TT); routed, 19 of 28,007 over 60 ps at TT (worst 119.9 ps; route-3: 4,423, 473.1 ps); port registers -72.4 to +48.8 ps about their mean at SS (190 of 1,415 beyond 50 ps), within 50 ps at TT and FF; 7,547 + 38 + 3 hold buffers and 17,142 scan-input delay cells | route-6, commit 1e7a229, `make clock-report` on `4_cts.odb` |
+| Global routing | no overflow | 3,496 overflowing tracks after the stage's second route (route-4: 1,858), most in the spine at the frame store's east bank and on M6 over it (open) | route-6 |
+| Detailed routing | no violation | every net routed, 265 violations after five capped rounds (route-3: 354), 2,976 s on 14 threads (open) | route-6 |
+| Timing on the final database, func at SS / FF | setup and hold met | setup -181.2 ps (TNS -61.1 ns), hold -94.4 ps at window rows' scan inputs; 1,769 pins over the slew limit at SS (open; route-3: -241.9 and -147.7 ps) | route-6, flow reports and `signoff` on the extracted SPEF |
+| Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open) | route-6 (`power`, `ir`) |
+| RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | both pass: rtl 6 of 6 items, equiv 6 of 6 (route-3: rtl failed) | route-6 |
+| Whole sign-off in every mode and corner | SIGNOFF PASS | not met on route-6: 13 checks pass (size, equiv, rtl, structure, crossings, placement, macros, grid, gatesim, power, corners, parasitics, constrained), 7 fail (slack, clocks, electrical, ir, routing, drc, lvs), sdc and exceptions not run on route-6 (pass on route-3), record and faults not run, levels and antenna n/a; the RTL checks (lock to goals) pass in CI | route-6 sign-off groups, commit 1e7a229 (`runs/route-6.rst`) |
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states); they do not have the second burst record per link | `make model`, commit 1241b1e |
 
 The function-final run is `signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`.
@@ -95,36 +97,45 @@ same figures on the changed RTL.
 
 Closed: every unit and all 21 macros at full size in the RTL; the specification (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and both protocol models
-(`doc/protocol_models.rst`); the testbench with twelve runs passing on the RTL and on the synthesized netlist;
-throughput of 32 GB/s in and out at `STAGE_DEPTH` 2 and 8; the flow from synthesis to GDS in committed
-stages (`make synth floorplan scan pdn place chains cts groute route final gds`), run once through on the frozen
-RTL (route-3); scan chains by location with their own check and a shift simulation that passes on the final
-netlist; the final netlist proved equal to the synthesized one (`equiv`); the rtl check's cause, with a
-synthesis that passes it in a trial (`runs/rtl-1.rst`); placement, the supply grid and the size check pass on
-route-3's layout.
+(`doc/protocol_models.rst`); the testbench with twelve runs passing on the RTL, on the synthesized netlist
+and on route-6's final netlist (`gatesim`); throughput of 32 GB/s in and out at `STAGE_DEPTH` 2 and 8; the
+flow from synthesis to GDS in committed stages (`make synth floorplan scan pdn place chains cts groute route
+final gds`), run through on the frozen RTL in route-3 and route-6; scan chains by location with their own
+check and a shift simulation that passes on the final netlist; the final netlist proved equal to the
+synthesized one (`equiv`) and matched to the RTL (`rtl`, route-6); power on the workload (208.32 mW); the M7
+reservation free of any shape in the routed database; placement, the supply grid, structure, crossings,
+macros, corners, parasitics and the size check pass on route-6's layout.
 
 Open, each with its figure in `signoff/pending`, in the table above or in the run records:
 
-- Sign-off: no pass is signed off. route-3's sign-off fails 11 checks. route-4 and route-5 carry the
-  floorplan, scan-output and synthesis fixes and have not been through sign-off. `make signoff` from a clean
-  checkout, with its wall time, has not been run: route-3's stages from the clock tree to GDS took 5.5 hours.
-- Routing: route-4's global routing leaves 1,858 overflowing tracks, on M6 over the frame store's middle
-  macros and on M4 in the spine east of them, where the write lanes and the read data cross the frame store
-  (review row R10).
-- Clocks: the tree is built to the library's slew limit, and route-3's clock pins reach 473 ps of slew at TT
-  against ASAP7's 60 ps, worst behind the window rows' clock gates. Port registers lie up to 82.5 ps from the
-  mean arrival against 50 ps. The register-to-clock-gate skew is 367 ps at SS (route-3).
-- Timing on the final database: route-3's func setup -241.9 ps and hold -147.7 ps at SS and FF. route-4's
-  global routes read -121.3 ps (the linker's tails macro's write data) and -69.1 ps (window rows' scan
-  inputs), before detailed routing. A post-route repair stage (`flow/eco.tcl`) took route-3's routed
-  database to -116.2 ps and -37.4 ps and its slew misses from 1,904 to 223 before rerouting, in a trial that
-  is recorded in `runs/eco-1.rst`.
-- Scan: the scan outputs were not gated in route-3, so every gate-level run on its final netlist failed the
-  bench's check that they stay low in functional mode. The chains of route-4 and route-5 are stitched with the
-  gate, and no gate-level run has been made on them yet. The shift session's 13,547 delay cells on scan inputs
-  (route-4) are about half the flops, as the chains are ordered by place and not by clock branch.
-- Size: 119,707 cells at synthesis and 153,297 placed before fill, against the plan of 100,000 and the
-  estimate of about 50,000 (pending row limits-cells). The per-queue state that the plan keeps in flops
+- Sign-off: no pass is signed off. route-6 fails slack, clocks, electrical, ir, routing, drc and lvs. `make signoff` from a clean checkout, with its wall time, has not been run in
+  one piece: route-6's flow took 3 h 13 min to GDS, its sign-off groups up to 30 minutes each side by side
+  (drc on 8 jobs, 15 minutes), and the sdc and exceptions audits about 50 minutes a mode in route-3's run.
+- Routing: route-6's global routing leaves 3,496 overflowing tracks (route-4: 1,858 with about 5,000 fewer
+  hold buffers and 3,600 fewer scan-input delay cells), most in the spine at the frame store's east bank
+  and on M6 over it (review row R10). Detailed routing leaves 265 violations, 185 of them in one 10 um square
+  where 51 window-row clock gates and their row tree roots stand together; the drc and lvs failures lie there
+  too (23 shorts, 790 V5 spacing markers).
+- Clocks: the tree is built to 60 ps of clock-pin slew at TT on placement parasitics (leaves wider than 70 um
+  split, `flow/clock_leaves.tcl`); routed, 19 of 28,007 clock pins are over it (worst 119.9 ps; route-3: 4,423
+  pins, 473.1 ps). The port registers lie up to 59.8 ps from their mean at SS on the routed database (251 of
+  1,412 beyond 50 ps), within 50 ps at TT and FF. `flow/port_balance.tcl` (commit 56ce3a7, after route-6) hangs the
+  early ones on buffers in the tree stage; on route-6's tree it brought them to -46.2 to +42.2 ps, and it has
+  not been through a pass. The window rows' clock gates are clocked about 280 ps ahead of the registers that
+  drive their enables, which costs those paths setup.
+- Timing on the final database: setup -181.2 ps at SS (the window tracker's claim queue to the wake
+  steering's station scan, and the row gates' enables), hold -94.4 ps at FF at window rows' scan inputs,
+  and 1,769 pins over the slew limit at SS. The scan inputs behind clock gates get no delay cells, since
+  the shift session does not time flops behind a gate; the post-route repair stage (`make eco`) does that on
+  the extracted wires and took route-3's database from -241.9/-147.7 ps to -116.2/-37.4 ps before rerouting
+  (`runs/eco-1.rst`), but it has not been run to its end, and the final stage does not read it yet.
+- IR drop: 15.15% on VDD and 11.56% on VSS at the south station maps, against 3%, with every macro at its
+  locked power; the grid has not been studied for drop.
+- Scan: 17,142 delay cells on scan inputs (route-6), as the chains are ordered by place and not by clock
+  arrival; ordering by arrival bounds the skew but would cut the cells by perhaps a fifth (`runs/route-6.rst`).
+  Four scan inputs (`test_scan_in[2]` to `[5]`) reach logic with no buffer.
+- Size: 121,350 cells at synthesis by `signoff`'s count and 160,048 at global routing before fill
+  (route-6), against the plan of 100,000 and the estimate of about 50,000 (pending row limits-cells). The per-queue state that the plan keeps in flops
   takes most of it (`runs/synthesis-size.rst`).
 - Mutants pass the bars, but the control draw passes at exactly its bar (14 of 20). A survivor in the ingress
   (a waiting header's station count not lowered) shows at no port, because the specification fixes no moment at
@@ -147,6 +158,7 @@ Open, each with its figure in `signoff/pending`, in the table above or in the ru
 | `make synth floorplan scan pdn place` | the flow stages, each saving its database in `build/flow/` |
 | `make chains cts groute route final gds` | scan chains, clock tree, global and detailed routing, final database and netlists, GDS |
 | `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`); run once, on route-3's database, and not yet read by the final stage |
+| `make clock-report` | clock-pin slew against 60 ps and the port registers' arrivals about their mean, for one stage's database at one corner (`FLOW_REPORT_STAGE`, `FLOW_REPORT_CORNER`, `FLOW_REPORT_SPEF`; `scripts/clock_report.tcl`) |
 | `make signoff` | everything to GDS, then `signoff run signoff/bmu.toml` and `scripts/own_checks.sh` (layout, scan chains, scan shift, reset, stage depth) |
 | `make placed-image images` | the placed picture, and the routed picture and congestion map |
 | `make gpl` | global placement with the landing checks (unconstrained endpoints, macros, supplies, SDC names) |
