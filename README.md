@@ -59,12 +59,12 @@ one's log lines.
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | 12 of 12 runs pass from each start | route-3 (`gatesim`), netlist of the frozen RTL |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
 | Cells at synthesis | about 50,000 (estimate); locked plan 100,000; `size` check at most 1.5 times the plan | 119,707 by `signoff`'s count, `size` passes; the plan is not met (open) | function-2, RTL of commit 02da3e1 |
-| Utilization at floorplan | 52% | 52.2%, core 324.00 x 216.00 um | place-4 |
+| Utilization at floorplan | 52% | 51.7%, core 327.24 x 218.16 um | route-6 |
 | SLVT share | at most 32% | 10.0% | `make check-gpl`, commit 60d5090's netlist |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.7%, core 327.24 x 218.16 um, 16 um collar channels, window macros flush with the north-east corner, each link's TX pins north of its event pins | `make check-gpl` on commit 8930e36's pin script with commit 60d5090's netlist |
 | Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS: placement, sdc, constrained and exceptions (SIGNOFF PARTIAL) | early on route-5's gpl database, commit 60d5090 |
-| Placed setup WNS at SS, func | at least -50 ps | 0.0 ps with the window macros at the north-east corner (place-6: -31.7 ps, same netlist); -31.9 ps on commit 60d5090's netlist (four bits of the linker's next-pointer write mask) | route-4, commit c8e6685; route-5 |
-| Placed setup WNS at SS, mbist | at least -50 ps | 0.0 ps; +0.3 ps on commit 60d5090's netlist | route-4; route-5 |
+| Placed setup WNS at SS, func | at least -50 ps | -32.4 ps (route-5, same netlist: -31.9 ps; route-4 on route-3's netlist: 0.0 ps) | route-6, commit 1e7a229 |
+| Placed setup WNS at SS, mbist | at least -50 ps | 0.0 ps | route-6 |
 | Scan chains | 16, lengths within 5% | 16 of 1,750 to 1,751 flops; `scripts/check_scan_chains.py` passes on the final database | route-6 |
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 28,156 bits compared, none wrong (755 s in Icarus) | route-6's final netlist |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-6's final netlist |
