@@ -197,8 +197,11 @@ read_sdc -mode func constraints/bmu_func.sdc
 estimate_parasitics -placement
 
 # Bring the port registers within 40 ps of their mean arrival at SS, in up to four rounds (flow/port_balance.tcl)
-# On route-6's repaired tree three rounds took them from -74.6 to +50.9 ps about the mean to -46.2 to +42.2 ps
-# (76 buffers), where sign-off allows 50 ps.
+# As this two-corner session reads the arrivals, three rounds took route-6's repaired tree from -74.6/+50.9 ps
+# about the mean to -46.2/+42.2 ps (76 buffers), where sign-off allows 50 ps. Read at SS alone
+# (scripts/clock_report.tcl), a trial of this stage on route-6's chains still spread them from -60.0 to
+# +50.6 ps (196 of 1,415 beyond 50 ps), against about -74 to +51 ps without the step: the session's arrivals
+# are not one corner's, so the step still needs a one-corner measure.
 source flow/port_balance.tcl
 balance_port_registers $block $tree_buffers 40 4
 detailed_placement

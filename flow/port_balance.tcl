@@ -9,8 +9,9 @@
 # are left as they are: hung one level up the tree in a trial, they loaded the upper nets and made everything
 # below them later (the spread grew to +125.9 ps). Clock gates are left alone, since they are clocked ahead of
 # their gated trees by design. On route-6's repaired tree (window 40 ps, three rounds) the registers went to
-# -46.2 to +42.2 ps about the mean, with 76 buffers. The caller's timer must have the mode's SDC and the slow
-# scene; the caller legalizes afterwards.
+# -46.2 to +42.2 ps about the mean, with 76 buffers, as a session with the slow and fast scenes reads them; a
+# report at SS alone read the tree stage with this step at -60.0 to +50.6 ps. The caller's timer must have the
+# mode's SDC and the slow scene; the caller legalizes afterwards.
 
 # Registers that a data input reaches or that reach an output, as instance names
 proc port_register_names {} {

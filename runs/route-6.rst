@@ -103,7 +103,13 @@ FF      0                52.8            -35.7 to +29.6              0
 The worst slew is the clock gate named above at each corner. The port registers fail at SS: the earliest are
 the chains' first flops (now port registers, since the scan inputs have a budget) and the ingress's input
 registers behind their gate. Commit 56ce3a7 adds ``flow/port_balance.tcl`` to the tree stage for the next
-pass; on this pass's ``4_1_cts.odb`` it took the SS spread from -74.6/+50.9 to -46.2/+42.2 ps (76 buffers).
+pass. On this pass's ``4_1_cts.odb`` it took the SS spread from -74.6/+50.9 to -46.2/+42.2 ps (76 buffers), as
+a session with the slow and fast scenes loaded reads the arrivals. The tree stage of commit 56ce3a7, run again
+on this pass's chains (4 threads, outside the pass), balanced them in two rounds to -39.8/+38.8 ps as its
+session read them (3 buffers), and ended at the same slack (-69.5 ps, +8.0 ps, 7,555 hold buffers). But the
+clock report, which loads SS alone, read that database at -60.0 to +50.6 ps (196 of 1,415 beyond 50 ps): the
+two-corner session's arrivals are not one corner's, as the sign-off tool's notes on multi-corner sessions
+warn, and the step needs a one-corner measure before it can close the check.
 
 Global routing
 --------------

@@ -114,14 +114,15 @@ Open, each with its figure in `signoff/pending`, in the table above or in the ru
 - Routing: route-6's global routing leaves 3,496 overflowing tracks (route-4: 1,858 with about 5,000 fewer
   hold buffers and 3,600 fewer scan-input delay cells), most in the spine at the frame store's east bank
   and on M6 over it (review row R10). Detailed routing leaves 265 violations, 185 of them in one 10 um square
-  where 51 window-row clock gates and their row tree roots stand together; the drc and lvs failures lie there
-  too (23 shorts, 790 V5 spacing markers).
+  where 51 window-row clock gates and their row tree roots stand together; drc's 790 V5 spacing markers lie
+  there too, and lvs's 23 shorts have not been located.
 - Clocks: the tree is built to 60 ps of clock-pin slew at TT on placement parasitics (leaves wider than 70 um
   split, `flow/clock_leaves.tcl`); routed, 19 of 28,007 clock pins are over it (worst 119.9 ps; route-3: 4,423
   pins, 473.1 ps). The port registers lie up to 59.8 ps from their mean at SS on the routed database (251 of
   1,412 beyond 50 ps), within 50 ps at TT and FF. `flow/port_balance.tcl` (commit 56ce3a7, after route-6) hangs the
-  early ones on buffers in the tree stage; on route-6's tree it brought them to -46.2 to +42.2 ps, and it has
-  not been through a pass. The window rows' clock gates are clocked about 280 ps ahead of the registers that
+  early ones on buffers in the tree stage; the session that runs it reads them within 40 ps, but a report at
+  SS alone read the stage's database at -60.0 to +50.6 ps, so the step needs a one-corner measure
+  (`runs/route-6.rst`). The window rows' clock gates are clocked about 280 ps ahead of the registers that
   drive their enables, which costs those paths setup.
 - Timing on the final database: setup -181.2 ps at SS (the window tracker's claim queue to the wake
   steering's station scan, and the row gates' enables), hold -94.4 ps at FF at window rows' scan inputs,
