@@ -37,7 +37,7 @@ place-1      see record  placement        -270.4       -935.7        +4.7       
 (9) route-6: on the extracted parasitics of the final database (``signoff``'s slack check and the flow's
 reports agree); overflow after the global-route stage's second route; violations left by the detailed router
 after its capped fifth round; area and cells at the end of global routing, before fill; sign-off of every
-check but sdc, exceptions, record and faults, in ``--only`` groups. (8) eco-1: on route-3's routed database, after repair and before rerouting, with global-route estimates on the
+check but sdc, exceptions, record, faults and the RTL checks (which CI runs), in ``--only`` groups. (8) eco-1: on route-3's routed database, after repair and before rerouting, with global-route estimates on the
 changed nets. route-4 and route-5: on global-route parasitics at the end of the global-route stage; route-4's cells as
 the legalizer counts them, route-5's area at placement. (7) rtl-1: ORFS's cell count and area of the synthesis trial, which ran ``equiv`` and ``rtl`` against its
 floorplan database. (5) route-3: on the extracted parasitics of the final database, func at SS and FF (``flow/clocked_timing.tcl``);

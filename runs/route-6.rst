@@ -3,8 +3,8 @@ route-6: a pass with the clock tree's wide leaves split
 
 route-6 is the pass of commit 1e7a229 from the scan chains on. Its synthesis, floorplan, placement and chains
 were run from commit 59cd483 (the same scripts and inputs up to the chains: the stage digests did not change)
-and copied to the pass's build folder. It is the first pass with the register-keeping synthesis (commit
-60d5090), the pins that put each link's TX pins north of its event pins (commit 8930e36) and the scan ports'
+and copied to the pass's build folder. It is the first pass to reach GDS with the register-keeping synthesis
+(commit 60d5090; route-5 stopped after global routing), the pins that put each link's TX pins north of its event pins (commit 8930e36) and the scan ports'
 budgets in func and mbist (commit 888f4d9). Stages ran on 14 threads on the 15-core machine.
 
 Synthesis to the chains
@@ -56,8 +56,8 @@ side, the new half on a buffer of the leaf's type fed from the leaf buffer's own
 keep the leaf's depth. With 70 um, 19 pins lay between 40 and 60 ps and none above; with 80 um, 23.
 
 The worst pin of the split trees, 54.6 ps at TT, is a clock gate's (``u_ingress.g_limit[11].u_gate.u_icg``)
-66 um from the leaf buffer that also drives a balancing buffer; such mixed leaves are not split. It is the
-pin closest to the limit after routing. Letting clock gates count as a leaf's sinks split four more leaves
+66 um from the leaf buffer that also drives a balancing buffer; such mixed leaves are not split. Routed, the
+worst clock pin was another: a window completion register at 119.9 ps (see Sign-off). Letting clock gates count as a leaf's sinks split four more leaves
 and left that pin as it was, so the script keeps them out.
 
 On the committed tree the port registers' clock arrivals lay from -48.0 to +37.3 ps about their mean at SS
@@ -249,8 +249,8 @@ drc          fail      3 of 8, on 157 of the die's 782 windows (913 s on 8 jobs)
                        judged rules (790 V5 spacing, 111 V7 enclosure, 6 M4 spacing, 6 M5 spacing, 2 V4
                        spacing); 81,789 markers in rules that stock blocks break too are not judged
 lvs          fail      6 of 7: 23 shorts in the GDS, two of them joining VDD or VSS to signal nets
-sdc          not run   its audit took about 50 minutes a mode in route-3's run (where it passed), more
-                       than this session had left
+sdc          not run   its audit took about 50 minutes a mode in route-3's run (where it passed); it was
+                       left out to land the pass's figures
 exceptions   not run   as sdc (route-3: pass)
 levels       n/a       no macro is a hardened block
 record       not run   ``runs/signoff.csv`` has not been written
