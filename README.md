@@ -56,9 +56,9 @@ one's log lines.
 | Testbench runs on RTL | all pass | 12 of 12 | function-final; again in function-2 (commit 837ca48) and route-3 (commit b34f7dc) |
 | Line and branch coverage | 90% each | 99.48% of lines, 99.45% of branches | function-final |
 | Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 70% (14 of 20), both pass | function-final |
-| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | 12 of 12 runs pass from each start | route-3 (`gatesim`), netlist of the frozen RTL |
+| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start | route-6 (`gatesim`, with the final netlist); route-3 |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
-| Cells at synthesis | about 50,000 (estimate); locked plan 100,000; `size` check at most 1.5 times the plan | 119,707 by `signoff`'s count, `size` passes; the plan is not met (open) | function-2, RTL of commit 02da3e1 |
+| Cells at synthesis | about 50,000 (estimate); locked plan 100,000; `size` check at most 1.5 times the plan | 121,350 by `signoff`'s count, `size` passes; the plan is not met (open) | route-6, RTL of commit 60d5090 |
 | Utilization at floorplan | 52% | 51.7%, core 327.24 x 218.16 um | route-6 |
 | SLVT share | at most 32% | 10.0% | `make check-gpl`, commit 60d5090's netlist |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.7%, core 327.24 x 218.16 um, 16 um collar channels, window macros flush with the north-east corner, each link's TX pins north of its event pins | `make check-gpl` on commit 8930e36's pin script with commit 60d5090's netlist |
@@ -78,7 +78,10 @@ one's log lines.
 | Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states); they do not have the second burst record per link | `make model`, commit 1241b1e |
 
 The function-final run is `signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`.
-route-3's sign-off is every check of `signoff run signoff/bmu.toml`, run as six `--only` groups side by side on
+route-6's sign-off is `signoff run signoff/bmu.toml` in `--only` groups side by side on the final database of
+commit 1e7a229's flow, each with its own folder, all checks but sdc, exceptions, record, faults and the RTL
+checks; `runs/route-6.rst` lists each check's verdict and what failed. route-3's sign-off is every check of
+`signoff run signoff/bmu.toml`, run as six `--only` groups side by side on
 the final database of commit b34f7dc's flow, each with its own folder; `runs/route-3.rst` lists each check's
 verdict and what failed. The other runs are described in `runs/`.
 
