@@ -105,12 +105,15 @@ proc distance {a b} {
 }
 
 # Find the net that an input port feeds, past the buffer that buffer_ports put behind it
+# A scan input that no cell read before stitching got no buffer from buffer_ports. It gets one here, inside the
+# core beside its pin, and the next legalization moves it to a free site.
 proc input_net {bterm} {
+  set block [ord::get_db_block]
+  set name [$bterm getName]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    set net [odb::dbNet_create $block $name]
     $bterm connect $net
-    return $net
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
@@ -123,7 +126,24 @@ proc input_net {bterm} {
       }
     }
   }
-  return $net
+  if {[llength $loads] > 0} {
+    return $net
+  }
+
+  # Buffer an unread input
+  set base [string trim [regsub -all {[][]+} $name _] _]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "input_buffer_$base"]
+  set core [$block getCoreArea]
+  lassign [port_centre $bterm] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "${base}_buffered"]
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
 }
 
 # Find or make the net on a flop's QN
