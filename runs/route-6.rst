@@ -153,8 +153,7 @@ buckets of 15 ps                    54,524        13,849       345          0   
 The buckets bound the worst skew, but about half of the links still capture later than they launch, since
 the serpentine inside a bucket ignores arrival. The shift session found 9,282 scan inputs below its 10 ps
 margin at first, between the 13,956 links later by any amount and the 2,974 later by over 10 ps, so a link
-needs delay at about zero skew (an inference from the counts; the flops behind clock gates are not timed in
-the shift session, whose test enable holds the gates open, and were not in that count). Ordered by buckets,
+needs delay at about zero skew (an inference from the counts). Ordered by buckets,
 most links would need one delay cell instead of up to ten rounds, so the cells would fall by perhaps a fifth,
 not by half; the order has not been put into the stitcher.
 
@@ -178,10 +177,9 @@ on that SPEF::
 wake steering's ``u_wake.g_map[1].scan_station``; the next group ends at a window row's clock-gate enable,
 whose gate is clocked about 280 ps ahead of the launching register. The worst hold misses are window rows'
 scan inputs (``u_window.g_group[0].g_row[24].*/SI``, -94.4 ps): a link from a flop of row 16 of group 7,
-clocked at 278.9 ps on the global routes, to row 24 of group 0, clocked at 425.0 ps. The shift session gives
-delay cells only to scan inputs that it times, and with its test enable holding the clock gates open it times
-no flop behind a gate, so these links got none; in func they read -7.6 ps on placement parasitics and miss on
-the routes. A func-mode round of the same delay cells on the global routes (a trial on ``5_1_grt.odb``)
+clocked at 278.9 ps on the global routes, to row 24 of group 0, clocked at 425.0 ps. The shift session did
+time this link and gave it a delay cell; the miss comes from the routed clock (see Clock arrivals on the
+routes, below). A func-mode round of the same delay cells on the global routes (a trial on ``5_1_grt.odb``)
 found 2,322 scan inputs below the margin and had not finished timing its first round after 17 minutes, so
 it was stopped; the post-route repair stage (``make eco``), which runs that step on the extracted wires, is
 where it belongs. The slew report's worst pins are the window tracker's completion entries (480.6 ps against
@@ -273,3 +271,31 @@ row tree roots (``clkbuf_0_u_window.*``) and 59 split-leaf buffers, 140 BUFx12f 
 and 228 scan-input delay cells: the gates sit together beside the row-select logic, and each pulls its
 row's clock up to the clock layers (M4 to M7) there. Spreading the gates towards their rows, or a smaller
 buffer for the row roots, was not tried.
+
+Clock arrivals on the routes
+----------------------------
+
+After the pass, every register's and clock gate's clock arrival at SS was read twice in func, from
+``4_cts.odb`` on the tree stage's placement estimate (clock wires on M5) and from ``6_final.odb`` with its
+SPEF (a scratch script in the style of ``scripts/clock_report.tcl``, one corner a session). Of 28,959 clock
+pins, the 22,303 outside the window rows arrive on average 21.6 ps earlier on the routes than estimated
+(standard deviation 10.2 ps). The 6,400 window-row registers arrive 0.9 ps later on average, but 509 of them
+over 20 ps later, 77 over 50 ps and 33 over 70 ps:
+
+============================================  ==========  ==========  ================================
+Register                                      Estimated   Routed      Tree
+============================================  ==========  ==========  ================================
+``g_group[7].g_row[16].retry[3]`` (launch)    533.1 ps    522.3 ps    root net 59 x 46 um
+``g_group[0].g_row[24].count[4]``             560.8 ps    559.5 ps    root net 101 x 64 um
+``g_group[0].g_row[24].retry[3]`` (capture)   555.0 ps    652.1 ps    same root net, another leaf
+============================================  ==========  ==========  ================================
+
+The link of the worst hold miss read +12.0 ps at FF in the shift session's view of ``4_cts.odb``, where it
+has one delay cell, so that session does time the scan inputs behind clock gates (it frees the test enable).
+The miss on the routes comes from the capture row's clock, 97 ps later than estimated on one leaf and 1 ps
+on another leaf of the same root. A row's 26 registers spread over up to 100 x 80 um, and its root buffer
+stands with the gate in the congested square named above, so the routed root net can differ much from the
+estimate. Hold repair on the placement estimate cannot see this. Repair on the extracted wires
+(``flow/eco.tcl``) can, and shorter row trees would shrink the error. The sign-off SDC of the shift mode
+holds the test enable at 1, and there OpenSTA passes no edge through a gate and reports no path at that
+scan input.

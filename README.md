@@ -129,15 +129,16 @@ Open, each with its figure in `signoff/pending`, in the table above or in the ru
   drive their enables, which costs those paths setup.
 - Timing on the final database: setup -181.2 ps at SS (the window tracker's claim queue to the wake
   steering's station scan, and the row gates' enables), hold -94.4 ps at FF at window rows' scan inputs,
-  and 1,769 pins over the slew limit at SS. The scan inputs behind clock gates get no delay cells, since
-  the shift session does not time flops behind a gate; the post-route repair stage (`make eco`) does that on
-  the extracted wires and took route-3's database from -241.9/-147.7 ps to -116.2/-37.4 ps before rerouting
+  and 1,769 pins over the slew limit at SS. The window rows' routed clocks arrive up to 97 ps later than the
+  tree stage's estimate, which the shift session's delay cells cannot foresee; the post-route repair stage
+  (`make eco`) repairs hold on the extracted wires and took route-3's database from -241.9/-147.7 ps to -116.2/-37.4 ps before rerouting
   (`runs/eco-1.rst`), but it has not been run to its end, and the final stage does not read it yet.
 - IR drop: 15.15% on VDD and 11.56% on VSS at the south station maps, against 3%, with every macro at its
   locked power; the grid has not been studied for drop.
 - Scan: 17,142 delay cells on scan inputs (route-6), as the chains are ordered by place and not by clock
   arrival; ordering by arrival bounds the skew but would cut the cells by perhaps a fifth (`runs/route-6.rst`).
-  Four scan inputs (`test_scan_in[2]` to `[5]`) reach logic with no buffer.
+  On route-6 four scan inputs (`test_scan_in[2]` to `[5]`) reach logic with no buffer; the stitcher now
+  buffers every scan input (commit b8dfd82, not yet through a pass).
 - Size: 121,350 cells at synthesis by `signoff`'s count and 160,048 at global routing before fill
   (route-6), against the plan of 100,000 and the estimate of about 50,000 (pending row limits-cells). The per-queue state that the plan keeps in flops
   takes most of it (`runs/synthesis-size.rst`).
