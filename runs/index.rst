@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+eco-2        96218a9     ECO (10)         -103.2       -14.5         -6.1         n/a         not run   --      --          ``eco-2.rst``
 route-6      1e7a229     sign-off (9)     -181.2       -61.1         -94.4        3,496       265 (6)   43,834  160,048     ``route-6.rst``
 route-5      60d5090     global route     -107.7       -19.2         -66.7        1,608       not run   40,900  --          ``route-5.rst``
 route-4      c8e6685     global route     -121.3       -12.2         -69.1        1,858       not run   --      153,991     ``route-4.rst``
@@ -34,7 +35,8 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
-(9) route-6: on the extracted parasitics of the final database (``signoff``'s slack check and the flow's
+(10) eco-2: on route-6's routed database, after repair and before rerouting, with global-route estimates on
+the changed nets; its detailed routing stopped on a pin without access (DRT-1231). (9) route-6: on the extracted parasitics of the final database (``signoff``'s slack check and the flow's
 reports agree); overflow after the global-route stage's second route; violations left by the detailed router
 after its capped fifth round; area and cells at the end of global routing, before fill; sign-off of every
 check but sdc, exceptions, record, faults and the RTL checks (which CI runs), in ``--only`` groups. (8) eco-1: on route-3's routed database, after repair and before rerouting, with global-route estimates on the

@@ -131,8 +131,10 @@ Open, each with its figure in `signoff/pending`, in the table above or in the ru
   steering's station scan, and the row gates' enables), hold -94.4 ps at FF at window rows' scan inputs,
   and 1,769 pins over the slew limit at SS. The window rows' routed clocks arrive up to 97 ps later than the
   tree stage's estimate, which the shift session's delay cells cannot foresee; the post-route repair stage
-  (`make eco`) repairs hold on the extracted wires and took route-3's database from -241.9/-147.7 ps to -116.2/-37.4 ps before rerouting
-  (`runs/eco-1.rst`), but it has not been run to its end, and the final stage does not read it yet.
+  (`make eco`) repairs hold on the extracted wires. It took route-6's database from -181.2/-94.4 ps to
+  -103.2/-6.1 ps before rerouting (`runs/eco-2.rst`; route-3's: -116.2/-37.4 ps, `runs/eco-1.rst`), but its
+  detailed routing, a full second routing at over 31 GB, stopped on a scan flop's pin that had lost its access
+  (DRT-1231), and the final stage does not read the stage yet.
 - IR drop: 15.15% on VDD and 11.56% on VSS at the south station maps, against 3%, with every macro at its
   locked power; the grid has not been studied for drop.
 - Scan: 17,142 delay cells on scan inputs (route-6), as the chains are ordered by place and not by clock
@@ -162,7 +164,7 @@ Open, each with its figure in `signoff/pending`, in the table above or in the ru
 | `make function` | bench, coverage, mutants and goals through `signoff` |
 | `make synth floorplan scan pdn place` | the flow stages, each saving its database in `build/flow/` |
 | `make chains cts groute route final gds` | scan chains, clock tree, global and detailed routing, final database and netlists, GDS |
-| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`); run once, on route-3's database, and not yet read by the final stage |
+| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`); run on route-3's and route-6's databases, its routing not finished in either (`runs/eco-1.rst`, `runs/eco-2.rst`), and not yet read by the final stage |
 | `make clock-report` | clock-pin slew against 60 ps and the port registers' arrivals about their mean, for one stage's database at one corner (`FLOW_REPORT_STAGE`, `FLOW_REPORT_CORNER`, `FLOW_REPORT_SPEF`; `scripts/clock_report.tcl`) |
 | `make signoff` | everything to GDS, then `signoff run signoff/bmu.toml` and `scripts/own_checks.sh` (layout, scan chains, scan shift, reset, stage depth) |
 | `make placed-image images` | the placed picture, and the routed picture and congestion map |
