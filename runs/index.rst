@@ -10,6 +10,7 @@ Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS   
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 eco-2        96218a9     ECO (10)         -103.2       -14.5         -6.1         n/a         not run   --      --          ``eco-2.rst``
+route-7      f4f1e87     sign-off (11)    -175.5       -69.3         -62.1        3,435       909       --      --          ``route-7.rst``
 route-6      1e7a229     sign-off (9)     -181.2       -61.1         -94.4        3,496       265 (6)   43,834  160,048     ``route-6.rst``
 route-5      60d5090     global route     -107.7       -19.2         -66.7        1,608       not run   40,900  --          ``route-5.rst``
 route-4      c8e6685     global route     -121.3       -12.2         -69.1        1,858       not run   --      153,991     ``route-4.rst``
@@ -148,3 +149,6 @@ function-final: bench, coverage and mutants on the frozen RTL
 Coverage was 99.48% of lines and 99.45% of branches, and mutants 29 of 30 and 14 of 20 (control). Every goal
 was met; the goals check failed only because ``signoff/pending`` still held the link-output row, under which
 nothing failed any more, and the row was then removed.
+
+(11) ``make signoff`` from a clean clone, 14,118 s wall time, verdict SIGNOFF FAIL (sdc, record); extracted
+parasitics at 6_final; DRC is the drc check's judged markers.

@@ -111,9 +111,12 @@ macros, corners, parasitics and the size check pass on route-6's layout.
 
 Open, each with its figure in `signoff/pending`, in the table above or in the run records:
 
-- Sign-off: no pass is signed off. route-6 fails slack, clocks, electrical, ir, routing, drc and lvs. `make signoff` from a clean checkout, with its wall time, has not been run in
-  one piece: route-6's flow took 3 h 13 min to GDS, its sign-off groups up to 30 minutes each side by side
-  (drc on 8 jobs, 15 minutes), and the sdc and exceptions audits about 50 minutes a mode in route-3's run.
+- Sign-off: no pass is signed off. `make signoff` from a clean clone of commit f4f1e87 (route-7,
+  `runs/route-7.rst`) took 14,118 s (3 h 55 min: flow 8,350 s to GDS, then the sign-off and the own checks)
+  and ended SIGNOFF FAIL: sdc (the scan inputs have no input budget in func and mbist) and record
+  (`runs/signoff.csv` not written) fail; slack (-175.5 ps setup, -62.1 ps hold), clocks, electrical, ir
+  (15.148%), routing, drc and lvs (21 shorts) are open; the own checks pass. Figures in the table below are
+  route-6's unless a row names route-7.
 - Routing: route-6's global routing leaves 3,496 overflowing tracks (route-4: 1,858 with about 5,000 fewer
   hold buffers and 3,600 fewer scan-input delay cells), most in the spine at the frame store's east bank
   and on M6 over it (review row R10). Detailed routing leaves 265 violations, 185 of them in one 10 um square
