@@ -46,8 +46,10 @@ mutants:
 coverage:
 	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
-function:
-	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+# The outline goals come from the placement check, which reads the legalized global placement here
+function: $(FLOW_BUILD)/3_1_gpl.odb
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,placement,goals \
+	  -D odb=$(FLOW_BUILD)/3_1_gpl.odb --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb

@@ -38,8 +38,9 @@ signoff_run() {
 
 mkdir -p build/ci
 check lint make lint
-check function signoff_run build/ci/function --only lock,design,bench,coverage,mutants,goals
 check flow make FLOW_THREADS="${cores}" gpl
+check function signoff_run build/ci/function --only lock,design,bench,coverage,mutants,placement,goals \
+  -D odb=build/flow/3_1_gpl.odb
 check early signoff_run build/ci/early --early build/flow/3_1_gpl.odb
 check floorplan make FLOW_THREADS="${cores}" check-gpl
 

@@ -1,7 +1,10 @@
 # SHEEPBERRY-BMU block limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Twice the planned size. The plan is corrected at RTL freeze to about 120,000 cells at STAGE_DEPTH 2,
+# because the specification keeps the per-TID window, sequence and queue state in flops; the first
+# estimate was about 50,000.
+cells = 240000
 
 [timing]
 max_delay_ns = 1.0
@@ -50,6 +53,15 @@ output_pct = [0, 45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan data ports in the core clock's modes, where they still reach the first and last flop of each chain
+[[timing.port]]
+name = ["test_scan_in*", "test_scan_out*"]
+modes = ["func", "mbist"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # Every other port and mode: drive and load only
 [[timing.port]]
 name = "*"
@@ -90,3 +102,15 @@ max = 10
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# Outline at RTL freeze: 1.5 to 1 at 52% utilization of the frozen RTL's cells, taps and macros,
+# core 327.24 x 218.16 um with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 74000
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.49
+max = 1.51

@@ -5,10 +5,15 @@ design = "design.json"
 # tool gets three times its time-out.
 patience = 3
 
+# The placement check reads this database. CI and `make function` point it at the legalized global placement,
+# so that the outline goals are judged without a routed database.
+[vars]
+odb = "build/flow/6_final.odb"
+
 # Netlist and layout
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "$odb"
 gds = "build/flow/6_final.gds"
 
 # Power and drop in functional mode, from the workload run
