@@ -171,6 +171,45 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# Reroute the neighbours' nets too
+# A cell legalized beside a flop can take the access point of the flop's pin, and the router then stops with
+# DRT-1231 on a net that was not touched (runs/eco-2.rst: a window-row flop's SE pin). Every net on a cell that
+# abuts a new or resized cell in its row is rerouted with them.
+proc touch_instance {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::touched [$net getName] $net
+    }
+  }
+}
+set reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+set changed_boxes {}
+foreach inst [concat $added $resized] {
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax] $inst]
+}
+set rows [dict create]
+foreach entry $changed_boxes {
+  dict lappend rows [lindex $entry 1] $entry
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![dict exists $rows [[$inst getBBox] yMin]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_low y_low x_high y_high changed
+    if {$changed ne $inst && [$box xMax] >= $x_low && [$box xMin] <= $x_high} {
+      touch_instance $inst
+      incr neighbours
+      break
+    }
+  }
+}
+puts "eco: $neighbours neighbouring cells have their nets rerouted"
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -212,8 +251,31 @@ if {[info exists ::env(BMU_DROUTE_END_ITER)] && $::env(BMU_DROUTE_END_ITER) ne "
   set route_limit [list -droute_end_iter $::env(BMU_DROUTE_END_ITER)]
   puts "eco: repair rounds capped at $::env(BMU_DROUTE_END_ITER)"
 }
-detailed_route -output_drc build/flow/reports/$::env(BMU_TO)_drc.rpt \
-  -output_maze build/flow/reports/$::env(BMU_TO)_maze.log -drc_report_iter_step 5 -verbose 1 {*}$route_limit
+# Route again when a pin has lost its access
+# DRT-1231 names the pin. Its cell's nets lose their wires and the router starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc build/flow/reports/$::env(BMU_TO)_drc.rpt \
+      -output_maze build/flow/reports/$::env(BMU_TO)_maze.log -drc_report_iter_step 5 -verbose 1 {*}$route_limit} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {
+    error "eco: detailed routing stopped: $message"
+  }
+  set inst [$block findInst [string map {\\ {}} $pin_inst]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $pin_inst]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 names $pin_inst, which is not in the database"
+  }
+  puts "eco: $pin_inst/$pin_name has no access point, attempt $attempt: its cell's nets are rerouted"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }

@@ -1,6 +1,6 @@
 # bmu final database, netlists and parasitics
 
-read_db build/flow/5_2_route.odb
+read_db build/flow/5_3_eco.odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Connect the supplies of every cell added since the grid

@@ -17,11 +17,12 @@ FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(F
   "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 FLOW_ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/bmu/base
 
-# Scan chains
-# flow/scan_stitch.tcl stitches the chains on the placed database. Until that script is in the tree, the clock
-# tree starts from the placed database. FLOW_CTS_FROM=3_place forces that start.
+# Clock gates and scan chains
+# flow/clock_gates.tcl clones and moves the clock gates on the placed database, the tree is built on that, and
+# flow/scan_stitch.tcl stitches the chains in the tree's order. FLOW_CTS_FROM=3_place starts the tree from the
+# placed database with the gates as placed.
 FLOW_CHAINS_SCRIPT := flow/scan_stitch.tcl
-FLOW_CTS_FROM ?= $(if $(wildcard $(FLOW_CHAINS_SCRIPT)),3_3_chains,3_place)
+FLOW_CTS_FROM ?= 3_3_gates
 
 # Inputs of each stage
 # A stage reruns when the content of one of its inputs changes, whatever the file dates say.
@@ -32,13 +33,14 @@ FLOW_PDN_INPUTS := $(FLOW_BUILD)/2_2_scan.odb flow/pdn.tcl
 FLOW_PLACE_INPUTS := $(FLOW_BUILD)/2_3_pdn.odb flow/place.tcl flow/repair_mbist.tcl flow/pins.tcl flow/corners.tcl \
   flow/timing.tcl $(FLOW_SDC)
 FLOW_CLOCKED := flow/clocked.tcl flow/clocked_timing.tcl flow/corners.tcl $(FLOW_SDC)
-FLOW_CHAINS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_CHAINS_SCRIPT)
+FLOW_GATES_INPUTS := $(FLOW_BUILD)/3_place.odb flow/clock_gates.tcl
+FLOW_CHAINS_INPUTS := $(FLOW_BUILD)/4_1_cts.odb $(FLOW_CHAINS_SCRIPT)
 FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clock_leaves.tcl flow/port_balance.tcl flow/clocked.tcl flow/corners.tcl $(FLOW_SDC)
-FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_cts.odb flow/repair_mode.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
+FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_chains.odb flow/repair_mode.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
-FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_CLOCKED)
+FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
 # Write a stage's input digest, touching it only when the digest changes
@@ -83,6 +85,8 @@ $(FLOW_BUILD)/pdn.digest: $(FLOW_PDN_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_PDN_INPUTS))
 $(FLOW_BUILD)/place.digest: $(FLOW_PLACE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_PLACE_INPUTS))
+$(FLOW_BUILD)/gates.digest: $(FLOW_GATES_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_GATES_INPUTS))
 $(FLOW_BUILD)/chains.digest: $(FLOW_CHAINS_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_CHAINS_INPUTS))
 $(FLOW_BUILD)/tree.digest: $(FLOW_TREE_INPUTS) flow-force
@@ -131,11 +135,17 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.digest
 	$(call flow_stage,3_timing_shift,BMU_MODE=shift BMU_STAGE=3_place $(OPENROAD_RUN) flow/timing.tcl)
 	@grep -h '^timing:' $(FLOW_LOGS)/3_timing_*.log
 
-.PHONY: chains cts groute droute route eco final gds images
+.PHONY: gates chains cts groute droute route eco final gds images
 
-chains: $(FLOW_BUILD)/3_3_chains.odb
-$(FLOW_BUILD)/3_3_chains.odb: $(FLOW_BUILD)/chains.digest
-	$(call flow_stage,3_3_chains,$(OPENROAD_RUN) $(FLOW_CHAINS_SCRIPT))
+gates: $(FLOW_BUILD)/3_3_gates.odb
+$(FLOW_BUILD)/3_3_gates.odb: $(FLOW_BUILD)/gates.digest
+	$(call flow_stage,3_3_gates,$(OPENROAD_RUN) flow/clock_gates.tcl)
+	@grep '^gates:' $(FLOW_LOGS)/3_3_gates.log
+
+chains: $(FLOW_BUILD)/4_1_chains.odb
+$(FLOW_BUILD)/4_1_chains.odb: $(FLOW_BUILD)/chains.digest
+	$(call flow_stage,4_1_chains,$(OPENROAD_RUN) $(FLOW_CHAINS_SCRIPT))
+	@grep '^chains: \(lengths\|.*tree nodes\)' $(FLOW_LOGS)/4_1_chains.log
 
 # Clock tree with the functional repair, then a repair session for each other mode
 # FLOW_SETUP_MAX_ITER caps the setup repair of the tree stage and of the mbist and shift sessions.
@@ -145,7 +155,7 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/tree.digest
 	$(call flow_stage,4_1_cts,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_FROM=$(FLOW_CTS_FROM) $(OPENROAD_RUN) flow/cts.tcl)
 	@grep -h '^cts:\|^timing:' $(FLOW_LOGS)/4_1_cts.log
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
-	$(call flow_stage,4_2_repair_mbist,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_MODE=mbist BMU_PARASITICS=placement BMU_FROM=4_1_cts BMU_TO=4_2_cts_mbist \
+	$(call flow_stage,4_2_repair_mbist,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_MODE=mbist BMU_PARASITICS=placement BMU_FROM=4_1_chains BMU_TO=4_2_cts_mbist \
 	  $(OPENROAD_RUN) flow/repair_mode.tcl)
 	$(call flow_stage,4_3_repair_shift,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_MODE=shift BMU_PARASITICS=placement BMU_FROM=4_2_cts_mbist BMU_TO=4_cts \
 	  $(OPENROAD_RUN) flow/repair_mode.tcl)
@@ -154,10 +164,11 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 # Global routing with the functional repair
 # The other modes are only timed here. Where one needs repair on the routes, flow/repair_mode.tcl serves with
 # BMU_PARASITICS=global_routing.
-# FLOW_GRT_ITERATIONS sets the router's extra rounds, and FLOW_GRT_ALLOW_CONGESTION=1 goes on with the overflow
-# that they leave (flow/global_route.tcl). The pass allows it; closure sets 0.
+# FLOW_GRT_ITERATIONS sets the router's extra rounds. Any overflow that they leave stops the stage, because
+# detailed routing starts only from a clean global route; FLOW_GRT_ALLOW_CONGESTION=1 goes on with it, for a
+# trial that needs a routed database (flow/global_route.tcl).
 FLOW_GRT_ITERATIONS ?= 3
-FLOW_GRT_ALLOW_CONGESTION ?= 1
+FLOW_GRT_ALLOW_CONGESTION ?= 0
 groute: $(FLOW_BUILD)/5_1_grt.odb
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/groute.digest
 	$(call flow_stage,5_1_grt,BMU_GRT_ITERATIONS=$(FLOW_GRT_ITERATIONS) BMU_GRT_ALLOW_CONGESTION=$(FLOW_GRT_ALLOW_CONGESTION) \
@@ -166,9 +177,9 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/groute.digest
 	$(call flow_reports,5_1_grt,global_routing)
 
 # Fill and detailed routing
-# FLOW_DROUTE_END_ITER caps the router's repair rounds (flow/detail_route.tcl); route-3 ran with 4, and an empty
-# setting runs the router's default.
-FLOW_DROUTE_END_ITER ?= 4
+# The router runs to its own end condition. FLOW_DROUTE_END_ITER=N caps its repair rounds for a trial
+# (flow/detail_route.tcl); route-3 to route-7 ran with 4.
+FLOW_DROUTE_END_ITER ?=
 droute route: $(FLOW_BUILD)/5_2_route.odb
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.digest
 	$(call flow_stage,5_2_route,$(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \
@@ -179,8 +190,8 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.digest
 # Post-route repair on the extracted wires
 # The func session repairs slew, hold (delay cells on the scan inputs first) and setup, and routes the nets that
 # it changed. Extraction runs in a session of its own, because it drops the router's patches from the
-# database it works on. The final stage still reads the routed database: the stage has been run once, on
-# route-3's (runs/eco-1.rst).
+# database it works on. The final stage reads the repaired database. The rerouting needs over 31 GB
+# (runs/eco-2.rst), so the stage must not run beside another detailed routing.
 eco: $(FLOW_BUILD)/5_3_eco.odb
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest
 	$(call flow_stage,5_3_extract,BMU_FROM=5_2_route $(OPENROAD_RUN) flow/extract.tcl)

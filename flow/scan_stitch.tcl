@@ -1,8 +1,12 @@
 # bmu scan chain stitching
 
-set input build/flow/3_place.odb
+set input build/flow/4_1_cts.odb
 if {[info exists ::env(BMU_STITCH_INPUT)]} {
   set input $::env(BMU_STITCH_INPUT)
+}
+set output build/flow/4_1_chains
+if {[info exists ::env(BMU_STITCH_OUTPUT)]} {
+  set output $::env(BMU_STITCH_OUTPUT)
 }
 read_db $input
 puts "chains: stitching $input"
@@ -45,45 +49,130 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
 }
 
-# Cut the die into four columns of four chains each, then each column into four regions by height
-set regions {}
-set by_x [lsort -integer -index 0 $flops]
-set start 0
-for {set column 0} {$column < 4} {incr column} {
-  set column_lengths [lrange $lengths [expr {4 * $column}] [expr {4 * $column + 3}]]
-  set column_size [tcl::mathop::+ {*}$column_lengths]
-  set column_flops [lsort -integer -index 1 [lrange $by_x $start [expr {$start + $column_size - 1}]]]
-  incr start $column_size
-  set row_start 0
-  foreach length $column_lengths {
-    set region [lrange $column_flops $row_start [expr {$row_start + $length - 1}]]
-    incr row_start $length
-    lappend regions $region
+# Order the flops as the clock tree reaches them
+# Chains stitched by location before the tree linked flops on different branches, and with 5% OCV on the
+# unshared clock path route-6 needed 17,142 delay cells on the scan inputs. Stitched here, in the tree's own
+# order, a link's two flops share their clock path down to the same leaf, or to a neighbouring leaf of the
+# same branch. Each tree node's children are visited in a nearest-neighbour walk from where the chain stands.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Find each flop's driver in the tree, then each driver's own driver up to the root
+set children [dict create]
+set node_position [dict create]
+set parent_of [dict create]
+set roots {}
+foreach flop $flops {
+  lassign $flop x y inst
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  set node [expr {$driver eq "NULL" ? "port:[$net getName]" : [[$driver getInst] getName]}]
+  dict lappend children $node [list flop $x $y $inst]
+  while {![dict exists $parent_of $node]} {
+    if {[string match port:* $node]} {
+      dict set parent_of $node {}
+      lappend roots $node
+      break
+    }
+    set driver_inst [$block findInst $node]
+    set master [[$driver_inst getMaster] getName]
+    set input [expr {[regexp {^(BUF|INV|ICG|CKINV|HB)} $master] ? [clock_input $driver_inst] : "NULL"}]
+    if {$input eq "NULL"} {
+      dict set parent_of $node {}
+      lappend roots $node
+      break
+    }
+    set up_net [$input getNet]
+    set up_driver [$up_net getFirstOutput]
+    set parent [expr {$up_driver eq "NULL" ? "port:[$up_net getName]" : [[$up_driver getInst] getName]}]
+    dict set parent_of $node $parent
+    dict lappend children $parent [list node $node]
+    set node $parent
+  }
+}
+puts "chains: [dict size $parent_of] clock tree nodes above the flops, [llength $roots] roots"
+
+# Place each node at the mean of its flops
+proc node_centre {node} {
+  global children node_position
+  if {[dict exists $node_position $node]} {
+    return [dict get $node_position $node]
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach child [dict get $children $node] {
+    if {[lindex $child 0] eq "flop"} {
+      set sum_x [expr {$sum_x + [lindex $child 1]}]
+      set sum_y [expr {$sum_y + [lindex $child 2]}]
+      incr count
+    } else {
+      lassign [node_centre [lindex $child 1]] x y weight
+      set sum_x [expr {$sum_x + $x * $weight}]
+      set sum_y [expr {$sum_y + $y * $weight}]
+      incr count $weight
+    }
+  }
+  set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  dict set node_position $node $centre
+  return $centre
+}
+
+# Walk a node's children from the chain's position, nearest first, and append its flops to the order
+proc walk {node} {
+  global children order here
+  set left {}
+  foreach child [dict get $children $node] {
+    if {[lindex $child 0] eq "flop"} {
+      lappend left [list [lindex $child 1] [lindex $child 2] $child]
+    } else {
+      lassign [node_centre [lindex $child 1]] x y
+      lappend left [list $x $y $child]
+    }
+  }
+  while {[llength $left]} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 0] - [lindex $here 0]) + abs([lindex $item 1] - [lindex $here 1])}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set child [lindex $left $best 2]
+    set left [lreplace $left $best $best]
+    if {[lindex $child 0] eq "flop"} {
+      lappend order [lindex $child 3]
+      set here [lrange $child 1 2]
+    } else {
+      walk [lindex $child 1]
+    }
   }
 }
 
-# Order a region by a serpentine walk over horizontal stripes
-# The stripe count balances the walk across each stripe against the hops between flops within it,
-# which for a uniform spread is sqrt(n * height / (3 * width)).
-proc serpentine {region} {
-  set xs [lmap flop $region {lindex $flop 0}]
-  set ys [lmap flop $region {lindex $flop 1}]
-  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set count [llength $region]
-  set stripes [expr {max(1, min($count, round(sqrt($count * double($height) / (3.0 * $width)))))}]
-  set by_y [lsort -integer -index 1 $region]
-  set order {}
-  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-    set first [expr {$stripe * $count / $stripes}]
-    set last [expr {($stripe + 1) * $count / $stripes - 1}]
-    set row [lsort -integer -index 0 [lrange $by_y $first $last]]
-    if {$stripe % 2} {
-      set row [lreverse $row]
-    }
-    lappend order {*}$row
-  }
-  return $order
+set core [$block getCoreArea]
+set here [list [$core xMin] [$core yMin]]
+set order {}
+foreach root $roots {
+  walk $root
+}
+if {[llength $order] != $flop_count} {
+  error "chains: the tree walk reached [llength $order] of $flop_count scan flops"
 }
 
 # Look up ports and measure distances
@@ -196,18 +285,47 @@ proc remove_if_idle {net} {
   return 1
 }
 
-# Order each region and turn it so that it starts near its scan input and ends near its scan output
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set order [serpentine [lindex $regions $chain]]
+# Cut the walk into the chains and give each the nearest free scan ports
+# Each chain starts at the end nearer its scan input. Chains are matched to the ports by their place along
+# the south edge.
+set pieces {}
+set start 0
+foreach length $lengths {
+  lappend pieces [lrange $order $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+proc piece_x {piece} {
+  set sum 0.0
+  foreach inst $piece {
+    set box [$inst getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  return [expr {$sum / [llength $piece]}]
+}
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set piece_order {}
+set port_order {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lappend piece_order [list $index [piece_x [lindex $pieces $index]]]
+  lappend port_order [list $index [lindex [port_centre [port "test_scan_in\[$index\]"]] 0]]
+}
+set piece_order [lsort -real -index 1 $piece_order]
+set port_order [lsort -integer -index 1 $port_order]
+set chains [lrepeat $chain_count {}]
+foreach piece_entry $piece_order port_entry $port_order {
+  set piece [lindex $pieces [lindex $piece_entry 0]]
+  set chain [lindex $port_entry 0]
   set in_pin [port_centre [port "test_scan_in\[$chain\]"]]
   set out_pin [port_centre [port "test_scan_out\[$chain\]"]]
-  set head [lrange [lindex $order 0] 0 1]
-  set tail [lrange [lindex $order end] 0 1]
+  set head [centre_of [lindex $piece 0]]
+  set tail [centre_of [lindex $piece end]]
   if {[distance $in_pin $tail] + [distance $tail $out_pin] < [distance $in_pin $head] + [distance $head $out_pin]} {
-    set order [lreverse $order]
+    set piece [lreverse $piece]
   }
-  lappend chains [lmap flop $order {lindex $flop 2}]
+  lset chains $chain $piece
 }
 
 # Stitch the chains and drop the scan ties
@@ -353,7 +471,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $list_file
 puts "chains: lengths $shortest to $longest, order in build/flow/scan_chains.txt"
 
-write_db build/flow/3_3_chains.odb
+# Legalize the scan input buffers and scan output gates beside the tree
+global_connect
+detailed_placement
+check_placement -verbose
+write_db $output.odb
 
 # Write the netlist for gate simulation without taps, fill and end caps
 set physical {}
@@ -364,4 +486,4 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical build/flow/3_3_chains.v
+write_verilog -remove_cells $physical $output.v
