@@ -9,11 +9,11 @@ KIT_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
 MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram_32x46
 RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint bench mutants coverage function early check-floorplan model model-check depths ci signoff
+.PHONY: help lint bench mutants coverage function early check-floorplan model model-check depths mbist-faults ci signoff
 
 help:
 	@echo "targets: lint bench mutants function synth floorplan scan pdn place early check-floorplan"
-	@echo "         chains cts clock-report groute route eco final gds images model model-check depths ci signoff"
+	@echo "         chains cts clock-report groute route eco final gds images model model-check depths mbist-faults ci signoff"
 
 include flow/flow.mk
 
@@ -68,6 +68,11 @@ model-check:
 # Throughput at STAGE_DEPTH 2 and 8
 depths:
 	bash scripts/check_stage_depth.sh
+
+# MBIST fail groups per macro type on a netlist, the final one unless NETLIST is given
+NETLIST ?= $(FLOW_BUILD)/6_final.v
+mbist-faults:
+	bash scripts/mbist_faults.sh $(NETLIST)
 
 # What CI runs
 ci:

@@ -60,6 +60,30 @@ model = ["tb/macros/fakeram7_256x32.v"]
 name = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.v"]
 
+# MBIST with a faulty model of each other macro type; the window's 256x32 run is in design.json, which
+# holds its twelve runs
+[[extra_bench]]
+top = "bmu_tb"
+files = [
+  "tb/bmu_tb_pkg.sv",
+  "tb/bmu_tb.sv",
+  "tb/macros/fakeram_256x128.v",
+  "tb/macros/fakeregfile_128x64.v",
+  "tb/macros/fakeregfile_64x64.v",
+  "tb/macros/fakeram_256x64.v",
+  "tb/macros/fakeram7_256x32.v",
+  "tb/macros/fakeram_32x46.v",
+]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=mbist +macro_fault=fakeram_256x128",
+  "+test=mbist +macro_fault=fakeregfile_128x64",
+  "+test=mbist +macro_fault=fakeregfile_64x64",
+  "+test=mbist +macro_fault=fakeram_256x64",
+  "+test=mbist +macro_fault=fakeram_32x46",
+]
+
 # Scan
 [[inserted]]
 hold = { test_scan_en = 0, test_mode = 0 }

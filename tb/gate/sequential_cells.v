@@ -26,6 +26,24 @@ module name (QN, D, SE, SI, CLK); \
   end \
 endmodule
 
+// Flop, QN output
+`define BMU_PLAIN_FLOP(name) \
+module name (QN, D, CLK); \
+  output QN; \
+  input D, CLK; \
+  reg state_n; \
+  reg clock_last; \
+  assign QN = state_n; \
+  initial clock_last = 1'bx; \
+  always @(CLK) begin \
+    if (clock_last === 1'b0 && CLK === 1'b1) \
+      state_n <= !D; \
+    else if (clock_last !== 1'b1 && CLK !== 1'b0 && clock_last !== CLK) \
+      state_n <= (state_n === !D) ? state_n : 1'bx; \
+    clock_last = CLK; \
+  end \
+endmodule
+
 // Flop with asynchronous reset and set, QN output
 `define BMU_RESET_FLOP(name) \
 module name (QN, D, RESETN, SETN, CLK); \
@@ -86,6 +104,9 @@ endmodule
 `BMU_SCAN_FLOP(SDFHx2_ASAP7_75t_R)
 `BMU_SCAN_FLOP(SDFHx3_ASAP7_75t_R)
 `BMU_SCAN_FLOP(SDFHx4_ASAP7_75t_R)
+`BMU_PLAIN_FLOP(DFFHQNx1_ASAP7_75t_R)
+`BMU_PLAIN_FLOP(DFFHQNx2_ASAP7_75t_R)
+`BMU_PLAIN_FLOP(DFFHQNx3_ASAP7_75t_R)
 `BMU_RESET_FLOP(DFFASRHQNx1_ASAP7_75t_R)
 `BMU_CLOCK_GATE(ICGx1_ASAP7_75t_R)
 `BMU_CLOCK_GATE(ICGx2_ASAP7_75t_R)
