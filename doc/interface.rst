@@ -49,8 +49,11 @@ All streams follow AXI4-Stream: a beat moves in a cycle in which both ``tvalid``
 Reset and initialization
 ------------------------
 
-While ``rst_core_n`` is low, and for the table initialization after it, every ``tready`` output is low and every
-``tvalid`` output is low. The block has one clock domain in functional use, so a reset always resets the whole
+From the fourth rising ``clk_core`` edge after ``rst_core_n`` falls, and through the table initialization after
+the reset, every ``tready`` output is low and every ``tvalid`` output is low. The reset reaches the port
+registers through the synchronizer's asynchronous clear, the two-stage reset pipeline and the registered
+``tready`` and ``tvalid``, so a transfer can still complete at one of the first three edges. Such a transfer
+is lost with everything else the block holds, and you must resend it after the ports open. The block has one clock domain in functional use, so a reset always resets the whole
 block. Reset returns every register to its reset value, empties every queue, FIFO and read context, and
 then initialization writes every table: the free list holds all 384 cells, every queue is empty, every window
 start and expected SN is 0 with no owner, every station dozes on every link, and every station map allows
@@ -109,6 +112,17 @@ The ingress decides on the header alone. An MPDU is admitted when all of these h
 - the SN equals the TID's expected SN,
 - the free list, less the cells already promised to admitted MPDUs, holds every cell the MPDU needs,
 - the station's cells, counting this MPDU, stay within its cell limit (``STATION_LIMIT``).
+
+A cell counts against its station from the admission of its MPDU until the cell is freed. Cells are freed
+after the window start has moved past their MPDU, or after the MPDU is dropped, one every two cycles. The
+limit is applied when the ingress decides the header, not when the header beat is accepted. The header
+takes its station's count when it enters the ingress decision stage, at the earliest in the cycle after its
+acceptance. A header that is refused waits there until its discard completion can be written. In every
+cycle that it waits, cells of its station freed meanwhile no longer count against it, and it is admitted as
+soon as it fits. A cell freed in the cycle in which the header enters the decision stage still counts against
+that header, so the count it is judged against is never low and can be high by one cell. For example, with a
+limit of 24, 24 cells held and the completion port stalled, a 12-cell header waits, and it is admitted and
+sent once its station's first 12-cell MPDU has been acknowledged and freed.
 
 An admitted MPDU advances the TID's expected SN by one. An MPDU that is not admitted is taken off the stream
 at one beat per cycle, nothing of it is stored, the expected SN does not move, and an error completion

@@ -101,14 +101,17 @@ class IngressExpect:
         self.write_queue = -1
         self.write_value = 0
         self.map_write = None
+        self.item = None
+        self.either = False  # station-limit discard, or admitted late by a header held in the ingress
 
 
 class FreeBatch:
-    def __init__(self, cells, start, wait_queue):
+    def __init__(self, cells, start, wait_queue, station):
         self.cells = cells
         self.start = start
         self.reported = False
         self.wait_queue = wait_queue
+        self.station = station
 
 
 class QueueState:
@@ -180,6 +183,8 @@ class BmuModel:
             qs.reset()
         self.held = 0
         self.promised_total = 0
+        self.limit_open = None
+        self.undecided_cells = 0
         self.batches = []
         self.released_log = []
         self.ingress_expects = []
@@ -200,12 +205,13 @@ class BmuModel:
     def free_optimistic(self):
         return CELLS - self.held
 
-    def undrained(self):
+    def undrained(self, station=None):
         server = -1000
         cells = 0
         for b in self.batches:
             if not b.reported:
-                cells += b.cells
+                if station is None or b.station == station:
+                    cells += b.cells
                 continue
             # owed cells are freed by the end of the retry burst that was running
             if b.wait_queue >= 0:
@@ -216,6 +222,8 @@ class BmuModel:
             start = max(start, server)
             finish = start + 2 * b.cells
             server = finish
+            if station is not None and b.station != station:
+                continue
             if self.now < start:
                 cells += b.cells
             elif self.now < finish:
@@ -237,7 +245,7 @@ class BmuModel:
 
     def free_pessimistic(self):
         self.prune_batches()
-        return CELLS - self.held - self.undrained()
+        return CELLS - self.held - self.undrained() - self.undecided_cells
 
     def released_since(self, cycle):
         return sum(cells for when, cells in self.released_log if when >= cycle)
@@ -258,7 +266,8 @@ class BmuModel:
             self.held -= item.cells
             self.station_held[qs.queue // 8] -= item.cells
             qs.acked.discard(sn)
-        self.batches.append(FreeBatch(cells, self.now, qs.queue if owed else -1))
+        self.batches.append(FreeBatch(cells, self.now, qs.queue if owed else -1, qs.queue // 8))
+        self.limit_reopen(qs.queue // 8)
         self.released_log.append((self.now, cells))
         if len(self.released_log) > 4096:
             self.released_log.pop(0)
@@ -369,6 +378,7 @@ class BmuModel:
         qs = self.queues[item.queue]
         free_low = self.free_pessimistic()
         free_high = self.free_optimistic()
+        freeing = False
         self.rx_item = item
         if self.mbist_mode:
             verdict = 1 << REASON_MBIST
@@ -382,10 +392,16 @@ class BmuModel:
             verdict = (1 << REASON_CELLS) | 1
         elif self.station_held[station] + item.cells > self.station_limit[station]:
             verdict = 1 << REASON_LIMIT
+        elif self.station_held[station] + self.undrained(station) + item.cells > self.station_limit[station]:
+            verdict = 1 << REASON_LIMIT
+            freeing = True
         else:
             verdict = 1
         self.rx_verdict = verdict
         self.rx_decided = False
+        if self.limit_open is not None and self.limit_open.either and self.limit_open.station == station:
+            self.error("bench: MPDU tag %d of station %d sent behind a header whose admission is still open"
+                       % (item.tag, station))
         if verdict == 1:
             self.promised_total += item.cells
             self.held += item.cells
@@ -394,6 +410,10 @@ class BmuModel:
             # the ingress decides on the header, so its completion can come before the packet ends
             self.rx_decided = True
             self.expect_discard(item, verdict)
+            if verdict == 1 << REASON_LIMIT:
+                self.limit_open = self.ingress_expects[-1]
+                if freeing:
+                    self.limit_either(self.limit_open)
         else:
             self.error("bench: MPDU tag %d (queue %d SN %d, %d cells) sent with %d to %d cells free"
                        % (item.tag, item.queue, sn, item.cells, free_low, free_high))
@@ -403,7 +423,48 @@ class BmuModel:
                           "discard of tag %d (queue %d SN %d)" % (item.tag, item.queue, item.sn))
         e.reasons = verdict & ~1
         e.station, e.tid, e.sn = item.station, item.tid, item.sn
+        e.item = item
         self.ingress_expects.append(e)
+
+    # Station limit against cells being freed. The ingress judges a header again in every cycle it waits
+    # in its decision stage, with the cells of its station freed meanwhile no longer counted. A header
+    # that fits only once cells still on their way back are freed, or that waits behind a full
+    # completion FIFO while they are freed, is either discarded for the limit or admitted late, as the
+    # ports then show.
+    def limit_either(self, e):
+        e.either = True
+        self.undecided_cells += e.item.cells
+
+    def limit_reopen(self, station):
+        e = self.limit_open
+        if e is None or e.either or e.station != station:
+            return
+        if self.station_held[station] + e.item.cells <= self.station_limit[station]:
+            self.limit_either(e)
+
+    def admit_late(self, e):
+        item = e.item
+        qs = self.queues[item.queue]
+        if e is self.limit_open:
+            self.limit_open = None
+        self.undecided_cells -= item.cells
+        if item.sn != qs.expected_sn:
+            self.error("%s: admitted late with the expected SN at %d" % (e.name, qs.expected_sn))
+        self.promised_total += item.cells
+        self.held += item.cells
+        self.station_held[item.station] += item.cells
+        item.complete = True
+        qs.items[item.sn] = item
+        qs.expected_sn = sn_add(qs.expected_sn, 1)
+        self.stats["admitted"] += 1
+        self.stats["admitted_late"] = self.stats.get("admitted_late", 0) + 1
+
+    def admit_undecided(self, q, sn):
+        for i, e in enumerate(self.ingress_expects):
+            if e.either and e.item.queue == q and e.item.sn == sn:
+                del self.ingress_expects[i]
+                self.admit_late(e)
+                return
 
     def packet_end(self):
         kind = self.rx_type
@@ -588,6 +649,16 @@ class BmuModel:
             self.error("unexpected completion kind %d (%016x)" % (kind, beat0))
             return
         e = self.ingress_expects.pop(0)
+        while e.either and not (kind == 1 and field(beat0, 63, 48) == e.tag):
+            self.admit_late(e)
+            if not self.ingress_expects:
+                self.error("unexpected completion kind %d (%016x)" % (kind, beat0))
+                return
+            e = self.ingress_expects.pop(0)
+        if e is self.limit_open:
+            self.limit_open = None
+        if e.either:
+            self.undecided_cells -= e.item.cells
         if e.kind == -1:
             if not (kind in (1, 6) or (kind in (4, 5) and field(beat0, 7, 4) != 0)):
                 self.error("%s: answered by %016x, expected an error completion" % (e.name, beat0))
@@ -867,6 +938,8 @@ class BmuModel:
         self.tx_retry[link] = retry
         if field(beat0, 3, 0) != 1:
             self.error("%s: TX header type %d" % (where, field(beat0, 3, 0)))
+        if sn not in qs.items:
+            self.admit_undecided(q, sn)
         item = qs.items.get(sn)
         if item is None:
             self.error("%s: no such MPDU is held (window start %d, next SN %d, expected SN %d)"

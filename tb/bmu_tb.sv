@@ -916,6 +916,9 @@ module bmu_tb;
   endtask
 
   `include "bmu_tb_tests.sv"
+  `include "bmu_tb_closed.sv"
+  `include "bmu_tb_limit.sv"
+  `include "bmu_tb_sweep.sv"
 
   // Watchdog
   longint watchdog_cycles;

@@ -148,6 +148,7 @@ package bmu_tb_pkg;
     string name;
     longint cycle;
     mpdu_item item;
+    bit either;           // station-limit discard, or admitted late by a header held in the ingress
     int write_queue;      // WINDOW_START write target
     int write_value;
     bit map_write;
@@ -169,6 +170,7 @@ package bmu_tb_pkg;
     longint start;
     bit reported;
     int wait_queue;
+    int station;
   endclass
 
   // Counter increments with their cycles
@@ -305,6 +307,9 @@ package bmu_tb_pkg;
     int station_held[STATIONS];
     int held;
     int promised_total;
+    ingress_expect limit_open;
+    int undecided_cells;
+    int limit_admitted_late;
     int released_log[$];
     longint released_log_cycle[$];
     free_batch batches[$];
@@ -383,6 +388,9 @@ package bmu_tb_pkg;
         queues[q].reset();
       held = 0;
       promised_total = 0;
+      limit_open = null;
+      undecided_cells = 0;
+      limit_admitted_late = 0;
       batches.delete();
       ingress_expects.delete();
       discards = 0;
@@ -410,7 +418,7 @@ package bmu_tb_pkg;
       return CELLS - held;
     endfunction
 
-    function int undrained();
+    function int undrained(int station = -1);
       longint server = -1000;
       int cells = 0;
       foreach (batches[i]) begin
@@ -418,7 +426,8 @@ package bmu_tb_pkg;
         longint finish;
         free_batch b = batches[i];
         if (!b.reported) begin
-          cells += b.cells;
+          if (station < 0 || b.station == station)
+            cells += b.cells;
           continue;
         end
         // owed cells are freed by the end of the retry burst that was running
@@ -431,6 +440,8 @@ package bmu_tb_pkg;
           start = server;
         finish = start + 2 * b.cells;
         server = finish;
+        if (station >= 0 && b.station != station)
+          continue;
         if (now < start)
           cells += b.cells;
         else if (now < finish)
@@ -459,7 +470,7 @@ package bmu_tb_pkg;
 
     function int free_pessimistic();
       prune_batches();
-      return CELLS - held - undrained();
+      return CELLS - held - undrained() - undecided_cells;
     endfunction
 
     function int released_since(longint cycle);
@@ -479,6 +490,7 @@ package bmu_tb_pkg;
       b.reported = 0;
       b.start = now;
       b.wait_queue = owed ? qs.queue : -1;
+      b.station = qs.queue / 8;
       for (int i = 0; i < count; i++) begin
         int sn = sn_add(first, i);
         if (!qs.items.exists(sn)) begin
@@ -495,6 +507,7 @@ package bmu_tb_pkg;
         qs.acked.delete(sn);
       end
       batches.push_back(b);
+      limit_reopen(qs.queue / 8);
       released_log.push_back(b.cells);
       released_log_cycle.push_back(now);
       if (released_log.size() > 4096) begin
@@ -644,6 +657,7 @@ package bmu_tb_pkg;
       mpdu_item item = new();
       int free_low = free_pessimistic();
       int free_high = free_optimistic();
+      bit freeing = 0;
       item.station = station;
       item.tid = tid;
       item.queue = q;
@@ -665,9 +679,15 @@ package bmu_tb_pkg;
         rx_verdict = (1 << REASON_CELLS) | 1;
       else if (station_held[station] + item.cells > station_limit[station])
         rx_verdict = 1 << REASON_LIMIT;
-      else
+      else if (station_held[station] + undrained(station) + item.cells > station_limit[station]) begin
+        rx_verdict = 1 << REASON_LIMIT;
+        freeing = 1;
+      end else
         rx_verdict = 1;
       rx_decided = 0;
+      if (limit_open != null && limit_open.either && limit_open.station == station)
+        error($sformatf("bench: MPDU tag %0d of station %0d sent behind a header whose admission is still open",
+                        item.tag, station));
       if (rx_verdict == 1) begin
         // promise the cells at the header, as the ingress does
         promised_total += item.cells;
@@ -677,9 +697,60 @@ package bmu_tb_pkg;
         // the ingress decides on the header, so its completion can come before the packet ends
         rx_decided = 1;
         expect_discard(item, rx_verdict);
+        if (rx_verdict == 1 << REASON_LIMIT) begin
+          limit_open = ingress_expects[$];
+          if (freeing)
+            limit_either(limit_open);
+        end
       end else begin
         error($sformatf("bench: MPDU tag %0d (queue %0d SN %0d, %0d cells) sent with %0d to %0d cells free, admission is timing dependent",
                         item.tag, q, sn, item.cells, free_low, free_high));
+      end
+    endfunction
+
+    // Station limit against cells being freed. The ingress judges a header again in every cycle it waits
+    // in its decision stage, with the cells of its station freed meanwhile no longer counted. A header
+    // that fits only once cells still on their way back are freed, or that waits behind a full
+    // completion FIFO while they are freed, is either discarded for the limit or admitted late, as
+    // the ports then show.
+    function void limit_either(ingress_expect e);
+      e.either = 1;
+      undecided_cells += e.item.cells;
+    endfunction
+
+    function void limit_reopen(int station);
+      if (limit_open == null || limit_open.either || limit_open.station != station)
+        return;
+      if (station_held[station] + limit_open.item.cells <= station_limit[station])
+        limit_either(limit_open);
+    endfunction
+
+    function void admit_late(ingress_expect e);
+      mpdu_item item = e.item;
+      queue_state qs = queues[item.queue];
+      if (e == limit_open)
+        limit_open = null;
+      undecided_cells -= item.cells;
+      if (item.sn != qs.expected_sn)
+        error($sformatf("%s: admitted late with the expected SN at %0d", e.name, qs.expected_sn));
+      promised_total += item.cells;
+      held += item.cells;
+      station_held[item.station] += item.cells;
+      item.complete = 1;
+      qs.items[item.sn] = item;
+      qs.expected_sn = sn_add(qs.expected_sn, 1);
+      mpdus_admitted++;
+      limit_admitted_late++;
+    endfunction
+
+    function void admit_undecided(int q, int sn);
+      foreach (ingress_expects[i]) begin
+        ingress_expect e = ingress_expects[i];
+        if (e.either && e.item.queue == q && e.item.sn == sn) begin
+          ingress_expects.delete(i);
+          admit_late(e);
+          return;
+        end
       end
     endfunction
 
@@ -936,6 +1007,18 @@ package bmu_tb_pkg;
         return;
       end
       e = ingress_expects.pop_front();
+      while (e.either && !(kind == 1 && beat0[63:48] == 16'(e.tag))) begin
+        admit_late(e);
+        if (ingress_expects.size() == 0) begin
+          error($sformatf("unexpected completion kind %0d (%016h)", kind, beat0));
+          return;
+        end
+        e = ingress_expects.pop_front();
+      end
+      if (e == limit_open)
+        limit_open = null;
+      if (e.either)
+        undecided_cells -= e.item.cells;
       if (e.kind == -1) begin
         // long register packet: an error completion of any kind but a clean register status
         if (!((kind == 6) || ((kind == 4 || kind == 5) && beat0[7:4] != 0) || kind == 1))
@@ -1289,6 +1372,8 @@ package bmu_tb_pkg;
       tx_retry[link] = retry;
       if (beat0[3:0] != 1)
         error($sformatf("%s: TX header type %0d", where, beat0[3:0]));
+      if (!qs.items.exists(sn))
+        admit_undecided(q, sn);
       if (!qs.items.exists(sn)) begin
         error($sformatf("%s: no such MPDU is held (window start %0d, next SN %0d, expected SN %0d)", where,
                         qs.window_start, qs.next_sn, qs.expected_sn));

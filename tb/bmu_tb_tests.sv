@@ -1077,6 +1077,7 @@
     end
     wait_drained("reset after scan mode");
     check_free("reset after scan mode");
+    reset_offered();
   endtask
 
   // Admission, discards and the register path (R6, R12, R14)
@@ -1355,6 +1356,7 @@
     wait_drained("admission");
     reg_read(ADDR_COUNT_DISCARDS, value);
     check_free("admission");
+    limit_after_free();
   endtask
 
   // Counterexamples of the protocol models, each at the ports
@@ -1709,6 +1711,7 @@
       send_next(20, 1, 1 + $urandom % 700, 1, $urandom % 60);
     wait_drained("samequeue", 100000);
     check_free("samequeue");
+    every_queue();
   endtask
 
   // Random traffic with holes, stale block-acks, stalls and link switches
