@@ -33,9 +33,14 @@ R6      high      A dozing station's MPDUs fill the store, the    Discard what d
                   next MPDU waits with tready low, and the        error completion; free-cell count register.
                   register write that would move its TIDs waits
                   behind it.
-R7      high      After a reset in mid-traffic or after MBIST,    One initialization of every table after reset,  Testbench ``reset`` and ``mbist`` (pass);
-                  stale tables are read.                          ports closed until it ends; modes change only   MBIST on the netlist not run yet
-                                                                  in reset.
+R7      high      After a reset in mid-traffic or after MBIST,    One initialization of every table after reset,  Testbench ``reset`` (pass): four resets in
+                  stale tables are read.                          ports closed until it ends; modes change only   mid-traffic, two with every source offering
+                                                                  in reset.                                       through reset and initialization, no transfer
+                                                                                                                  from the fourth reset edge until the ports
+                                                                                                                  open, an access in the opening cycle. ``mbist``
+                                                                                                                  with each macro type faulty in turn, on the
+                                                                                                                  RTL and the synthesized netlist (pass;
+                                                                                                                  ``doc/verification.rst``)
 R8      medium    Completion back-pressure stalls the loop and a  Window completion FIFO, only completing         Testbench ``wake``, back-pressure part, and
                   wake reaches TX near edge 35.                   operations wait; block-ack FIFO per receiver.   ``blockack``, receivers filled at full event
                                                                                                                   rate and behind a held completion stream
