@@ -147,15 +147,18 @@ Open, each with its figure in `signoff/pending`, in the table above or in the ru
 - Size: 121,350 cells at synthesis by `signoff`'s count and 160,048 at global routing before fill
   (route-6), against the plan of 100,000 and the estimate of about 50,000 (pending row limits-cells). The per-queue state that the plan keeps in flops
   takes most of it (`runs/synthesis-size.rst`).
-- Mutants pass the bars, but the control draw passes at exactly its bar (14 of 20). A survivor in the ingress
-  (a waiting header's station count not lowered) shows at no port, because the specification fixes no moment at
-  which a freed cell stops counting against its station.
+- Mutants: 18 of 20 in control logic and 29 of 30 over all modules (commit 3c8b6aa). Two control survivors
+  in the reader contexts remain, one equivalent at the specified ports and one unexplained
+  (`doc/verification.rst`).
+- At reset entry the ports close at the fourth clock edge, one edge after the logic behind them has entered
+  reset, so a transfer at the third edge completes at the port and is lost; the interface now says so.
 - The event receivers are served in link order by the window tracker; the pipeline model shows that link 1's
   block-acks can wait without bound behind a flood on link 0, and recommends round robin.
 - The protocol models have one burst record per link, while the RTL has two; the cases this adds rest on the
   testbench and the RTL's assertions.
-- The MBIST fail path is exercised for one macro type (the window's 256x32); the other collars' fail branches
-  are not reached.
+- The MBIST fail path is exercised for every macro type, on the RTL and the synthesized netlist, with every
+  instance of the type faulty at once; a single failing collar among the twelve frame-store macros is not
+  tested. Five of the six RTL runs are an extra bench, which the bench check does not run.
 
 ## Using the repository
 
@@ -176,6 +179,7 @@ Open, each with its figure in `signoff/pending`, in the table above or in the ru
 | `make check-floorplan` | holds the placed database to the floorplan targets |
 | `openroad -no_init -threads 4 -exit -python scripts/check_layout.py FLOORPLAN.odb FINAL.odb` | holds the routed database to the floorplan targets, including every shape on the reserved M7 tracks (`--placed` for a placed one). `scripts/check_layout_faults.sh` runs it on faulty copies |
 | `scripts/scan_shift_sim.sh NETLIST CHAINS` | shifts a pattern through all 16 chains of a netlist at 100 MHz in Icarus and compares it (`--swap` must fail) |
+| `scripts/mbist_faults.sh NETLIST` | MBIST with each macro type faulty in turn, on a netlist in Icarus: exactly its group must fail (`make mbist-faults`; `--wrong-group` must fail) |
 | `scripts/reset_x_sim.sh NETLIST` | four-state reset simulation: no control output unknown after reset (`--no-reset` must fail) |
 | `make model` | the two rumur protocol models (outside CI; needs the Debian package `rumur`) |
 | `make model-check` | replays a traced bench run through the Python reference model |
