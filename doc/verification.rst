@@ -98,8 +98,9 @@ Two control survivors remain:
   dependent.
 - 99 loads link 0's dequeue cell and continuing flag in every cycle instead of when the dequeue is issued.
   It can differ only while link 0's dequeue request waits in the linker, which takes one request a cycle in
-  rotating order, and the context has moved on meanwhile. No run shows a difference, and the mutant was
-  neither proved equivalent nor given a test that catches it.
+  rotating order, and the context has moved on meanwhile. No run shows a difference. A trial segment with
+  forty one-beat MPDUs on each link, woken in the same cycle, ran cycle for cycle alike with and without the
+  mutant and was not kept. The mutant is neither proved equivalent nor caught.
 
 Survivor 2 of the draw over all modules forces the completion output register to load in every
 ``out_load`` cycle. It was not analysed further.
