@@ -18,11 +18,13 @@ FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(F
 FLOW_ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/bmu/base
 
 # Clock gates and scan chains
-# flow/clock_gates.tcl clones and moves the clock gates on the placed database, the tree is built on that, and
-# flow/scan_stitch.tcl stitches the chains in the tree's order. FLOW_CTS_FROM=3_place starts the tree from the
-# placed database with the gates as placed.
+# The tree is built on the placed database, and flow/scan_stitch.tcl stitches the chains in the tree's order.
+# FLOW_CTS_FROM=3_3_gates builds it instead on flow/clock_gates.tcl's database, where every clock gate is
+# cloned by register cluster; on route-7's placement that trial put the 3,020 gates on the macros' tree and
+# left the tree stage at -535 ps setup and -96.7 ps hold before repair, against -159.3 and -65.0 ps without it
+# (runs/closure-1.rst).
 FLOW_CHAINS_SCRIPT := flow/scan_stitch.tcl
-FLOW_CTS_FROM ?= 3_3_gates
+FLOW_CTS_FROM ?= 3_place
 
 # Inputs of each stage
 # A stage reruns when the content of one of its inputs changes, whatever the file dates say.
