@@ -229,6 +229,21 @@ the MPDUs passed are freed and a kind 2 completion reports the move. When no MPD
 burst of the TID is running, the TID's owner is cleared, so any link can serve it next. When holes remain,
 the TID's retry is armed. A burst that is sending an MPDU the block-ack passed stops at that MPDU's end.
 
+Order of block-acks and releases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each link's block-acks and releases are taken in arrival order. The window tracker takes one every other
+cycle, from the three links in turn: after one from link L, link L + 1 (mod 3) goes first, then L + 2, then
+L. Claims, drops and burst ends of the links' own bursts go ahead of them. A block-ack or release that is
+first in its link's receiver therefore waits behind at most one from each other link.
+
+A block-ack that moves a window has its kind 2 completion valid on ``m_axis_cpl`` at most 13 cycles after
+its acceptance (edges from the one that accepts it to the one that raises ``m_axis_cpl_tvalid``), and 8
+when no other link has a block-ack or release waiting. This holds when its link holds no earlier block-ack or
+release, no claim, drop or burst end is waiting, no other block-ack, release or register access of the same
+TID is in the tracker, and no other completion is waiting for the port. Each claim, drop or burst end taken
+meanwhile adds at most two cycles.
+
 Release
 ^^^^^^^
 
@@ -299,7 +314,8 @@ Frame-store write against a read of the same bank              The read wins; th
 Block-ack or release against a running burst of the TID        The burst finishes the MPDU it is sending; cells of
                                                                that MPDU and later ones are freed at the burst's end.
 Two block-acks of one TID on one link                          Taken in arrival order.
-Events of one TID on two links in one cycle                    The window tracker takes them in link order.
+Events of one TID on two links in one cycle                    The window tracker takes them in turn, the link
+                                                               after the last one it took first.
 Completion FIFO full                                           Advancing block-acks, drops and host headers wait;
                                                                everything else goes on.
 Register read of a counter in the cycle it counts              Returns the value before the count.

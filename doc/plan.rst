@@ -228,9 +228,9 @@ Window tracker
 --------------
 
 The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle and
-writes them in its second, so the arbiter admits one operation every other cycle. The order of priority is
-claims and drops, burst ends, block-acks and releases from the three event receivers in link order, and table
-accesses from the control block. A table request (address, data and kind) crosses from the control block in the
+writes them in its second, so the arbiter admits one operation every other cycle. Claims and drops come first
+and burst ends second, each in link order, then block-acks and releases from the three event receivers in
+turn (see `Event order`_), and table accesses from the control block last. A table request (address, data and kind) crosses from the control block in the
 west through a register in the east, one beside the tracker and one beside the station maps, which adds one
 cycle to every table access. The register drops the request in the cycle of its completion, because the control
 block lowers its request only a cycle later. The window start, owner and retry count of every queue are also
@@ -279,6 +279,40 @@ While a retry burst runs on a TID, a block-ack frees MPDUs only up to the start 
 sending and adds the rest to the MPDUs still to free, which the burst's end releases. A new burst sends MPDUs
 past the last SN sent, which only its burst end adds to the MPDUs in flight, so a block-ack never frees a cell
 that a new burst can still read.
+
+Event order
+^^^^^^^^^^^
+
+The three event receivers take turns. After a block-ack or release of link L is admitted, link L + 1 (mod 3)
+is served first, then L + 2, then L. Claims stay ahead of every event because the wake latency needs them
+first (R3), and claims and burst ends are few, so only the receivers rotate. The turn is a register of three
+ready-decoded masks, each naming the receivers ranked ahead of one receiver. It is loaded from the lookup
+registers rather than from the grant, which keeps the grant's load unchanged. Nothing is admitted in a lookup
+cycle, so the new turn is in place for the next admission. A receiver's grant gains one AND term per other
+receiver and nothing else, so the admit path is no deeper than with link order.
+
+A receiver's first operation waits behind at most one operation of each other receiver. Every grant ahead of
+it passes the turn to a link between the one granted and it, and a link whose operation is still in the loop
+is not a candidate. This gives the bound that the interface states, from the edge that accepts a block-ack
+to the edge that raises its kind 2 completion on ``m_axis_cpl_tvalid``, when no claim, drop or burst end
+waits, no other operation of the TID is in the loop, and both completion FIFOs can take the completion.
+
+==========================================================  ======
+Step                                                        Cycles
+==========================================================  ======
+Event register to the receiver's output register            1
+Lookup admitted just before it is offered (no admission)    1
+One operation of each of the two other receivers            4
+Lookup, read and write registers                            3
+Registers of the cycle after the write, completion output   2
+Window completion FIFO, completion port register            2
+Total                                                       13
+==========================================================  ======
+
+Without the two waits the total is 8 cycles. Each claim, drop or burst end admitted while the operation waits
+adds at most two cycles, and an operation behind others of its own link waits for those first. With link
+order, a flood of block-acks on links 0 and 1 kept link 2 out for as long as it lasted, because each of them
+is offered again four cycles after its last admission and they alternate in the two free slots.
 
 Release loop path
 ^^^^^^^^^^^^^^^^^

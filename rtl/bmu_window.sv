@@ -76,7 +76,7 @@ module bmu_window (
   localparam logic [2:0] OP_READ    = 3'd5;
   localparam logic [2:0] OP_WRITE   = 3'd6;
 
-  // Sources in priority order: claim registers, burst ends, event operations, table
+  // Sources: claim registers and burst ends in link order, event operations in turn, table last
   localparam int SOURCES = 10;
   localparam int SRC_END = 3;
   localparam int SRC_OP  = 6;
@@ -120,6 +120,15 @@ module bmu_window (
     result = result | (result << 32);
     result = result | (result << 64);
     return result;
+  endfunction
+
+  // Event receivers ranked ahead of each receiver when the given link has the first turn
+  function automatic logic [2:0][2:0] event_rank(input logic [1:0] first);
+    logic [2:0][2:0] ahead;
+    for (int link = 0; link < 3; link++)
+      for (int other = 0; other < 3; other++)
+        ahead[link][other] = ((other + 3 - int'(first)) % 3) < ((link + 3 - int'(first)) % 3);
+    return ahead;
   endfunction
 
   // Index of the first set bit, found per group of eight and then across the groups
@@ -238,6 +247,7 @@ module bmu_window (
   logic [SOURCES-1:0] candidate;
   logic [SOURCES-1:0] in_pipe;
   logic [SOURCES-1:0] grant;
+  logic [2:0][2:0]   event_ahead;
   logic [SOURCES-1:0][2:0] source_kind;
   logic [SOURCES-1:0][1:0] source_link;
   bmu_pkg::queue_t [SOURCES-1:0] source_queue;
@@ -570,8 +580,22 @@ module bmu_window (
     candidate[SRC_TAB] = tab_valid & ~tab_done & ~table_settle & ~(r_valid & (r_queue == tab_queue))
                        & ~(w_valid & (w_queue == tab_queue));
     candidate = candidate & ~in_pipe & ~hold & {SOURCES{init_done & ~l_valid}};
-    for (int i = 0; i < SOURCES; i++)
+    for (int i = 0; i < SRC_OP; i++)
       grant[i] = candidate[i] & ~|(candidate & ((SOURCES'(1) << i) - SOURCES'(1)));
+    for (int link = 0; link < 3; link++)
+      grant[SRC_OP + link] = candidate[SRC_OP + link] & ~|candidate[SRC_OP-1:0]
+                           & ~|(candidate[SRC_OP +: 3] & event_ahead[link]);
+    grant[SRC_TAB] = candidate[SRC_TAB] & ~|candidate[SRC_TAB-1:0];
+  end
+
+  // Pass the turn to the link after the event operation admitted last. The turn follows the lookup
+  // cycle rather than the grant, to keep the grant's load unchanged; the lookup cycle admits nothing,
+  // so the new turn is in place for the next admission.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      event_ahead <= event_rank(2'd0);
+    else if (l_valid && (l_kind == OP_ACK || l_kind == OP_RELEASE))
+      event_ahead <= event_rank((l_link == 2'd2) ? 2'd0 : l_link + 2'd1);
   end
 
   assign admit = |candidate;

@@ -879,6 +879,7 @@
     settle_links();
 
     receivers_full();
+    event_turn();
     set_all_mac(MAC_ALL);
     wait_drained("blockack");
     reg_read(ADDR_COUNT_BA_OUTSIDE, value);
@@ -994,6 +995,101 @@
       ev_watch_link[queues[l]] = -1;
     expect_counter(ADDR_COUNT_BA_OUTSIDE, int'(outside_before), "receivers full");
     expect_counter(ADDR_COUNT_BA_IGNORED, int'(ignored_before), "receivers full");
+  endtask
+
+  // Edges from the acceptance of one block-ack on a link to its window completion on the completion port
+  task automatic event_latency(int link, int station, int tid, int sn, output int latency);
+    logic [95:0] word = event_word(3, station, tid, sn, 64'd1);
+    longint accepted = -1;
+    int waited = 0;
+    latency = -1;
+    block_ack(link, station, tid, sn, 64'd1);
+    while (waited < 2000) begin
+      step(1);
+      waited++;
+      if (accepted < 0 && ev_tvalid[link] && ev_tready[link] && ev_tdata[link] == word)
+        accepted = cycle + 1;
+      if (accepted >= 0 && cpl_tvalid && cpl_tdata[3:0] == 4'd2 && cpl_tdata[12:8] == 5'(station)
+          && cpl_tdata[15:13] == 3'(tid) && cpl_tdata[27:16] == 12'(sn_add(sn, 1))) begin
+        latency = int'(cycle - accepted);
+        break;
+      end
+    end
+    if (latency < 0)
+      model.error($sformatf("event turn: no completion for the block-ack of SN %0d on link %0d", sn, link));
+  endtask
+
+  // Event receivers in turn: one link's block-acks against a flood of block-acks on the others, each
+  // completion within EVENT_TURN_BOUND edges of its acceptance. Each flooding link names its own TID of
+  // station 31, which no link owns, so the flood is ignored and counted and writes no completion ahead of
+  // the one measured. One TID for two floods would not do, because the tracker admits no lookup of a TID
+  // whose operation is still in the loop.
+  localparam int EVENT_TURN_BOUND = 13;
+  localparam int EVENT_TURN_SAMPLES = 8;
+
+  task automatic event_turn();
+    int victims[4] = '{1, 2, 0, 1};
+    int floods[4][2] = '{'{0, -1}, '{0, 1}, '{1, 2}, '{0, 2}};
+    int flood_events = 0;
+    int worst_all = 0;
+    logic [63:0] ignored_before;
+    reg_read(ADDR_COUNT_BA_IGNORED, ignored_before);
+
+    foreach (victims[round]) begin
+      int link = victims[round];
+      int station = 20 + round;
+      int tid = 5;
+      int q = station * 8 + tid;
+      int worst = 0;
+      int contended = 0;
+
+      // Eight one-cell MPDUs in flight on the measured link, station dozing so that no burst claims the TID
+      wake(link, station);
+      send_next(station, tid, 40, EVENT_TURN_SAMPLES);
+      wait_host_idle();
+      wait_sent(q, sn_add(model.queues[q].window_start, EVENT_TURN_SAMPLES));
+      doze(link, station);
+      settle_links();
+
+      // Flood the other links, then acknowledge one MPDU at a time
+      foreach (floods[round][i])
+        if (floods[round][i] >= 0)
+          for (int n = 0; n < 64; n++) begin
+            block_ack(floods[round][i], 31, floods[round][i], 0, '1);
+            flood_events++;
+          end
+      step(8);
+      for (int sample = 0; sample < EVENT_TURN_SAMPLES; sample++) begin
+        int latency;
+        step($urandom_range(0, 3));
+        event_latency(link, station, tid, model.queues[q].window_start, latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency > 8)
+          contended++;
+        if (latency > EVENT_TURN_BOUND) begin
+          model.error($sformatf("event turn: link %0d block-ack completed %0d edges after acceptance, bound %0d",
+                                link, latency, EVENT_TURN_BOUND));
+          break;
+        end
+        if ((floods[round][0] >= 0 && events_waiting(floods[round][0]) == 0)
+            || (floods[round][1] >= 0 && events_waiting(floods[round][1]) == 0)) begin
+          model.error($sformatf("event turn: a flood ran dry in round %0d", round));
+          break;
+        end
+      end
+      $display("[%0d] event turn: link %0d against floods on links %0d %0d, worst %0d edges, %0d of %0d samples waited",
+               cycle, link, floods[round][0], floods[round][1], worst, contended, EVENT_TURN_SAMPLES);
+      if (contended == 0)
+        model.error($sformatf("event turn: no block-ack on link %0d waited behind the flood", link));
+      if (worst > worst_all)
+        worst_all = worst;
+      wait_events_sent();
+      settle_links();
+    end
+
+    $display("[%0d] event turn: worst %0d edges against a bound of %0d", cycle, worst_all, EVENT_TURN_BOUND);
+    expect_counter(ADDR_COUNT_BA_IGNORED, int'(ignored_before) + flood_events, "event turn flood");
   endtask
 
   // Reset in mid-traffic, with an access in the first cycle after the ports open (R7)
