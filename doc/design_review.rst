@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -85,4 +85,9 @@ R19     low       A link's TX and event pins share one third of   TX and events 
                   the east edge under one region constraint, so   link's third, in proportion to their pin        route-4's placement, passes on a global
                   the pin placer may interleave them, against     counts (flow/pins.tcl).                         placement of commit 60d5090's netlist with the
                   the plan's order of TX, then events.                                                            new pin script
+R20     medium    Event receivers served in link order: a flood   Receivers served in turn after claims and       Testbench ``blockack``, event-turn part: worst
+                  of block-acks on links 0 and 1 keeps link 2's   burst ends, the turn loaded from the lookup     11 edges against the bound of 13 (pass); 253
+                  block-acks out of the window tracker while it   registers (plan, Event order); 13 cycles from   edges for link 2 with link order (fail).
+                  lasts, and the pipeline model shows link 1      acceptance to completion (interface).           Pipeline model, invariant "events admitted
+                  waiting behind link 0 without bound.                                                            within the bound"
 ======  ========  ==============================================  ==============================================  ==============================================
