@@ -788,6 +788,17 @@ ruleset l: Link do
     end;
   end;
 
+  -- The reader sees only whether its link is stopped, so the stop of another
+  -- TID's burst whose end still waits in the link's other record can end
+  -- this burst at its next MPDU boundary.
+  rule "context stopped by the link's other record"
+    (context[l].state = CTX_CLAIM | context[l].state = CTX_ACTIVE) & !context[l].stop
+  ==>
+  begin
+    cover "burst stopped by the link's other record" context[l].state = CTX_ACTIVE;
+    context[l].stop := true;
+  end;
+
   rule "window tracker records burst end"
     context[l].state = CTX_END
   ==>

@@ -1,7 +1,8 @@
 -- bmu steering, release loop and linker pipeline
 
 -- One firing of "clock edge" is one clk_core cycle. Its parameters are the
--- inputs that arrive at the edge (host, at most one link event, TX room).
+-- inputs that arrive at the edge (host, at most one link event, TX room, and
+-- a step of the burst of another TID in link SECOND_LINK's second record).
 -- Every unit computes its next state from the registers as they stand (c)
 -- into n, and the edge commits n.
 --
@@ -17,6 +18,10 @@ const
   MPDU_CELLS: 2;
   NONE: LINKS;
   EVENTS: 3 + 2 * WIN;
+  -- the link whose second record can hold a burst of another TID, and
+  -- whether it does; with it the model runs past five minutes
+  SECOND_LINK: 0;
+  SECOND_RECORD: false;
 
 type
   Link: 0..LINKS-1;
@@ -31,6 +36,9 @@ type
   EventChoice: 0..EVENTS;
   LinkEvent: 0..LINKS * EVENTS;
   HostChoice: 0..3;
+  -- none, end a burst of the other TID, or let its stop reach this TID's
+  -- context on the same link
+  OtherChoice: 0..2;
 
   Pointer: record
     valid: boolean;
@@ -59,7 +67,9 @@ type
     mask: Mask;
   end;
 
-  OpKind: enum { OP_CLAIM, OP_END, OP_BA, OP_RELEASE, OP_OTHER };
+  -- OP_OTHER is an event of another TID, OP_SIDE the burst end of the other
+  -- TID
+  OpKind: enum { OP_CLAIM, OP_END, OP_BA, OP_RELEASE, OP_OTHER, OP_SIDE };
 
   WindowRow: record
     start: SeqNum;
@@ -77,6 +87,7 @@ type
   end;
 
   ContextState: enum { CTX_IDLE, CTX_CHOSEN, CTX_ACTIVE, CTX_ENDING };
+
 
   -- sn is the MPDU being read, or between MPDUs the next one
   Context: record
@@ -130,6 +141,9 @@ type
     loopWrite: boolean;
     op: LoopOp;
     eventTurn: Link;
+    -- burst end of the other TID waiting for the loop
+    otherEnd: boolean;
+
 
     -- links
     event: array [Link] of Event;
@@ -295,6 +309,30 @@ begin
   return (v - 1) % EVENTS + 1;
 end;
 
+-- A burst of the other TID ends on a link whose reader this TID leaves
+-- free, and the stop of the ended burst reaches this TID's context chosen
+-- on the same link. The other burst takes no time on the reader.
+function otherValid(var s: State; v: OtherChoice): boolean;
+begin
+  switch v
+  case 0: return true;
+  case 1:
+    return SECOND_RECORD & !s.otherEnd
+      & (s.context[SECOND_LINK].state = CTX_IDLE | s.context[SECOND_LINK].state = CTX_ENDING);
+  else
+    return s.otherEnd & s.context[SECOND_LINK].state = CTX_CHOSEN & !s.context[SECOND_LINK].stop;
+  end;
+end;
+
+procedure applyOther(var s: State; v: OtherChoice);
+begin
+  if v = 1 then
+    s.otherEnd := true;
+  elsif v = 2 then
+    s.context[SECOND_LINK].stop := true;
+  end;
+end;
+
 -- TX staging room for one more cell this cycle
 function roomValid(var s: State; room: boolean): boolean;
 begin
@@ -313,6 +351,11 @@ procedure clearContext(var n: State; l: Link);
 begin
   undefine n.context[l];
   n.context[l].state := CTX_IDLE;
+end;
+
+function isOperation(e: Event): boolean;
+begin
+  return e.kind = EV_BA | e.kind = EV_RELEASE | e.kind = EV_OTHER;
 end;
 
 -- write cycle of the release loop
@@ -394,7 +437,7 @@ begin
       n.retryReady := r.start != c.nextSend;
     end;
 
-  case OP_OTHER:
+  case OP_OTHER, OP_SIDE:
 
   case OP_RELEASE:
     if r.owner = l then
@@ -417,11 +460,13 @@ begin
   undefine n.op;
 end;
 
--- read cycle: claims, then burst ends, then events round robin
-procedure loopArbiter(var c: State; var n: State; var admitted: boolean);
+-- read cycle: claims, then burst ends, both in link order, then events in turn
+procedure loopArbiter(var c: State; var n: State; var admitted: boolean; var eventTaken: boolean;
+                      var eventLink: Link);
 var chosen: boolean; l: Link;
 begin
   chosen := false;
+  eventTaken := false;
   for l: Link do
     if !chosen & c.context[l].state != CTX_IDLE & c.context[l].claimRequest then
       chosen := true;
@@ -435,12 +480,19 @@ begin
       chosen := true;
       n.op.kind := OP_END;
       n.op.link := l;
+    elsif !chosen & c.otherEnd & l = SECOND_LINK then
+      chosen := true;
+      n.op.kind := OP_SIDE;
+      n.op.link := l;
+      n.otherEnd := false;
     end;
   end;
   for k: Link do
     l := (c.eventTurn + k) % LINKS;
-    if !chosen & (c.event[l].kind = EV_BA | c.event[l].kind = EV_RELEASE | c.event[l].kind = EV_OTHER) then
+    if !chosen & isOperation(c.event[l]) then
       chosen := true;
+      eventTaken := true;
+      eventLink := l;
       n.eventTurn := (l + 1) % LINKS;
       n.op.link := l;
       if c.event[l].kind = EV_BA then
@@ -519,7 +571,8 @@ begin
       if x.stop | !c.awake[l]
          | (x.retry & x.sn = c.nextSend)
          | (!x.retry & !x.dequeueWait & (c.complete = 0 | dist(c.startShadow, c.nextSend) = WIN)) then
-        if !x.dequeueWait then
+        -- the link's earlier burst end goes to the loop first
+        if !x.dequeueWait & !(c.otherEnd & l = SECOND_LINK) then
           x.state := CTX_ENDING;
         end;
       elsif x.retry & !x.first & !x.claimed then
@@ -776,13 +829,15 @@ begin
   n.startShadow := 0;
 end;
 
-ruleset host: HostChoice; event: LinkEvent; room: boolean do
+ruleset host: HostChoice; event: LinkEvent; room: boolean; side: OtherChoice do
 rule "clock edge"
   hostValid(cur, host) & roomValid(cur, room)
   & (event = 0 | eventValid(cur, eventLink(event), eventOf(event)))
+  & otherValid(cur, side)
 ==>
 var c: State; n: State; admitted: boolean; loopBusy: boolean; started: boolean; anyStart: boolean;
     freeInc: CellCount; freeDec: CellCount; completeInc: CellCount;
+    eventTaken: boolean; taken: Link;
 begin
   -- inputs arriving at this edge
   c := cur;
@@ -790,6 +845,7 @@ begin
   if event != 0 then
     applyEvent(c, eventLink(event), eventOf(event));
   end;
+  applyOther(c, side);
 
   n := c;
   freeInc := 0;
@@ -812,14 +868,34 @@ begin
 
   -- release loop
   admitted := false;
+  eventTaken := false;
   if c.loopWrite then
     loopWriteCycle(c, n, freeInc);
   else
-    loopArbiter(c, n, admitted);
+    loopArbiter(c, n, admitted, eventTaken, taken);
   end;
 
+  -- An event that has the turn is never passed by another link's event, and
+  -- every event admitted passes the turn to the next link. A waiting event
+  -- therefore sees at most one event of the other link admitted ahead of it,
+  -- and with two edges per loop operation it waits at most three edges that
+  -- claims and burst ends leave free.
+  if eventTaken then
+    for l: Link do
+      if l != taken & isOperation(c.event[l]) then
+        assert c.eventTurn != l "event passed while it has the turn";
+        cover "an event waits behind the other link's event" true;
+      end;
+    end;
+    assert n.eventTurn = (taken + 1) % LINKS "turn not passed on";
+  end;
+  cover "this TID runs while the other TID's burst end waits"
+    !SECOND_RECORD | (c.otherEnd & c.context[SECOND_LINK].state = CTX_ACTIVE);
+  cover "stop of the other record reaches this TID's context" !SECOND_RECORD | side = 2;
+
   -- steering sees the loop busy with this TID in either cycle
-  loopBusy := (c.loopWrite & c.op.kind != OP_OTHER) | (admitted & n.op.kind != OP_OTHER);
+  loopBusy := (c.loopWrite & c.op.kind != OP_OTHER & c.op.kind != OP_SIDE)
+              | (admitted & n.op.kind != OP_OTHER & n.op.kind != OP_SIDE);
   steering(c, n, loopBusy);
 
   -- readers
@@ -886,6 +962,7 @@ begin
   cur.complete := 0;
   cur.loopWrite := false;
   cur.eventTurn := 0;
+  cur.otherEnd := false;
 
   for l: Link do
     cur.event[l].kind := EV_NONE;
