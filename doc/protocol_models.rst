@@ -17,14 +17,13 @@ plan as first written gave a different rule, or none, the model was run once
 with the plan's version, and the counterexample it found is listed under
 `Findings`_.
 
-The models differ from the present text of the specification in three
+The models differ from the present text of the specification in two
 places. They advance the next SN to send as each new MPDU starts, where the
 specification adds a new burst's MPDUs to those in flight at its burst end,
 so in the models a block-ack during a new burst can acknowledge the burst's
 earlier MPDUs and the release split applies to new bursts as well as
-retries. They serve the event receivers round robin, where the specification
-uses link order (see `Findings`_). Their event queues hold one entry, where
-the specification gives each receiver a FIFO of four.
+retries. Their event queues hold one entry, where the specification gives
+each receiver a FIFO of four.
 
 Running the models
 ------------------
@@ -43,9 +42,15 @@ of a ``.m`` file such as a modified copy under ``build/``.
 ``make model`` is not part of CI. Run it after every change to the rules in
 the specification, and change the models in the same commit.
 
-The figures below come from one run of ``formal/run_models.sh`` on the shared
-15-core machine while other jobs were running, so the times vary with the
-load.
+The figures below come from runs at commit 876a16d on the shared 15-core
+machine with a load average of about 11, so the times vary with the load.
+The message model ran under ``formal/run_models.sh``. The pipeline model
+passed the script's limit of 300 s there, and its verifier, built by the
+script, was then run alone with a limit of 900 s. Its state count is the
+one recorded before the event-order check and the second record were added
+(169 s on a quieter machine), because the check adds no state and the
+second record is off, so the time is the load's. ``make model`` reports the
+pipeline model as failed (over 300 s) on a machine this busy.
 
 .. list-table::
    :header-rows: 1
@@ -56,15 +61,19 @@ load.
      - Time
      - Result
    * - bmu_messages
-     - 2,787,010
-     - 16,840,238
-     - 140 s
+     - 4,016,419
+     - 24,993,724
+     - 216 s
      - no error, every cover reached, liveness holds
    * - bmu_pipeline
      - 3,916,431
      - 34,584,713
-     - 169 s
-     - no error, every cover reached
+     - 322 s
+     - no error, every cover reached (the two of the second record
+       vacuously)
+
+The message model had 2,787,010 states before the stop rule of the second
+record was added.
 
 Message model
 -------------
@@ -100,7 +109,8 @@ The model has one station and one TID on two links. Its actors are these:
    * - Read contexts
      - Read one cell per step and check each cell against the MPDU they
        expect. A retry walks from the in-flight head and skips acknowledged
-       MPDUs, and a new burst reads from the pending head.
+       MPDUs, and a new burst reads from the pending head. A context can be
+       stopped at any step by the stop of the link's other burst record.
    * - Window tracker
      - Records claims and burst ends, merges block-acks under the range and
        window mask, advances the window start, splits the release into cells
@@ -167,10 +177,11 @@ it saves a factor of up to eight in states. Links and cells are symmetric
        release work and no linked cell. Together with the check that every
        state has an enabled rule, this is the deadlock check.
 
-Thirteen covers show that the model reaches the cases that matter, for
+Fourteen covers show that the model reaches the cases that matter, for
 example a stale block-ack bit behind the window, a release held back for a
-read context, a retry that skips an acknowledged MPDU, a drop, and a discard
-of an MPDU that arrives out of sequence.
+read context, a retry that skips an acknowledged MPDU, a drop, a discard of
+an MPDU that arrives out of sequence, and a burst stopped by the link's other
+record.
 
 The message model leaves out the following:
 
@@ -215,7 +226,7 @@ them at once.
        cycle.
    * - Release loop
      - When idle, admits one operation (claims, then burst ends, then events
-       from the receivers in round robin) and reads the window row, checking
+       from the receivers in turn) and reads the window row, checking
        it against the shadows. In the next cycle it writes the row and both
        shadows. One operation is admitted every other cycle. Events for
        other TIDs take loop cycles without touching this TID. The RTL writes
@@ -231,6 +242,13 @@ them at once.
      - Applies one enqueue, one dequeue and one release in each two-cycle
        slot, from the values at the start of the slot, by the case table
        below.
+   * - Second burst record
+     - Off unless ``SECOND_RECORD`` is set (see `Second burst record`_). A
+       burst of another TID ends on link 0 when its reader is free, also
+       while this TID's burst end on link 0 still waits. Its burst end goes
+       to the loop ahead of events, this TID can be chosen for link 0 while it
+       waits, and its stop can reach this TID's context chosen on link 0. A
+       link's later burst end waits until the earlier one is admitted.
 
 The pointer memories are explicit. The next-pointer word of a cell holds its
 successor and its last-cell flag, and it is written only when a cell is
@@ -315,13 +333,24 @@ The checks are these:
      - The release never frees the pending part or a cell that a context
        points at, and every frame-store read and every pointer read is of a
        cell in use with the contents the context expects.
+   * - Event order
+     - An event that has the turn is never passed by an event of the other
+       link, and every admission passes the turn to the next link. A waiting
+       event therefore sees at most one event of the other link admitted
+       ahead of it, and it waits at most three edges that claims and burst
+       ends leave free: the write of the operation admitted before it
+       arrived, then the admission and write of the other link's event.
 
 Covers show each same-queue case of the table: enqueue and release with the
 pending part empty, and enqueue, dequeue and release in one slot with a
 pending part of one cell and of more than one. They also show the release of
 the tail and a dequeue that reaches the tail in an enqueue's slot, a release
 that meets the last free cell, a choice held back by the loop, and a second
-link that loses a same-cycle choice.
+link that loses a same-cycle choice, and an event that waits behind the
+other link's event. Two covers belong to the second record, a burst of this
+TID running while the other record's end waits and the other record's stop
+reaching this TID's context. They count as reached when ``SECOND_RECORD`` is
+off, so in the default run they show nothing.
 
 The pipeline model leaves out the following:
 
@@ -342,11 +371,34 @@ three pointer lookups within one slot's single reserved read cycle, and the
 writer held to half rate by two links draining with a staging depth of 2.
 The wake run and the sustained workload run must cover them.
 
-Neither model has the design's second burst record per link. The RTL lets a link hold a claim, or a burst
-waiting to start, on a second TID while the end of its previous burst is still in the release loop, and the
-models give each link one claim or context. Ownership and the freeing rules are unchanged by it, but the
-models have not been run with it, so the cases it adds (two records of one link, a block-ack that finds its
-record by queue, the stop flag shared by both records) rest on the testbench and the RTL's assertions alone.
+Second burst record
+-------------------
+
+The design gives each link two burst records, so that a link can be chosen
+for a TID while the end of its previous burst still waits in the release
+loop. Both models hold one TID, and the two records of a link never hold the
+same TID, so the second record enters them as a burst of another TID. The
+stop flag that the reader sees is shared by both records, so the other
+burst's stop can end this TID's burst.
+
+The message model has no timing. It lets the other record's stop reach a
+context at any step, which covers a stop left over from an ending burst as
+well as one that arrives during the burst, and it runs with this rule.
+
+In the pipeline model the other TID's burst ends on link 0, waits for the
+loop ahead of events, and lets this TID be chosen for link 0 in the
+meantime, whose context its stop can reach when it is chosen. With
+``SECOND_RECORD`` set the run passed five minutes: 3.2 million states were
+explored in 297 s with no error found, and it was stopped, so this is not a
+result. A run with the other burst's stop allowed at any time, and one with
+a burst of the other TID on either link, were stopped at five minutes in the
+same way. The file is committed with ``SECOND_RECORD`` off, and the default
+run therefore leaves out the second record. What remains for it is the
+message model's stop rule, the testbench and the RTL's assertions.
+
+Even with ``SECOND_RECORD`` set, the pipeline model leaves out the other
+TID's claim, its time on the reader, a second burst on link 1, and the
+lookup of a record by queue in the loop.
 
 Findings
 --------
@@ -425,8 +477,9 @@ model passes with a late dequeue and this rule (4,375,265 states).
 Event order in the arbiter. With the event receivers served in fixed link
 order, a block-ack on link 1 waited while link 0's events took every
 admission, through a full wrap of the model's sequence numbers. The
-specification's other rules kept this safe, but the wait has no bound, so
-the model serves the event receivers round robin after claims and burst ends.
+specification's other rules kept this safe, but the wait has no bound. The
+specification and the RTL now serve the event receivers in turn after claims
+and burst ends, and the pipeline model checks the bound.
 
 The rules that the models settle for the specification, beyond those already
 in it, are these:
@@ -499,6 +552,10 @@ testbench case:
      - Block-ack an MPDU within a few cycles of its last TX beat while the
        other links' dequeues occupy the linker, and check that the next
        pending MPDU is sent intact.
+   * - Event order in the arbiter
+     - Flood two links (or one) with ignored block-acks and check that every
+       block-ack of the remaining link has its completion within the bound of
+       the interface (run ``blockack``, event-turn part).
 
 Checking the checks
 -------------------
@@ -534,3 +591,6 @@ each copy failed. The copies are not kept.
    * - bmu_pipeline
      - Count written by the enqueue and the release separately
      - invariant "no cell lost or leaked" failed (68,994 states)
+   * - bmu_pipeline
+     - Events admitted in link order, turn still kept
+     - assertion "event passed while it has the turn" failed (393 states)
