@@ -388,13 +388,28 @@ well as one that arrives during the burst, and it runs with this rule.
 In the pipeline model the other TID's burst ends on link 0, waits for the
 loop ahead of events, and lets this TID be chosen for link 0 in the
 meantime, whose context its stop can reach when it is chosen. With
-``SECOND_RECORD`` set the run passed five minutes: 3.2 million states were
-explored in 297 s with no error found, and it was stopped, so this is not a
-result. A run with the other burst's stop allowed at any time, and one with
-a burst of the other TID on either link, were stopped at five minutes in the
-same way. The file is committed with ``SECOND_RECORD`` off, and the default
-run therefore leaves out the second record. What remains for it is the
-message model's stop rule, the testbench and the RTL's assertions.
+``SECOND_RECORD`` set the run takes longer than five minutes, so the file is
+committed with it off and ``make model`` leaves the second record out. A copy
+under ``build/`` with it set was run once at commit 876a16d, with the
+verifier built as the script builds it and a limit of 1,200 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - bmu_pipeline, ``SECOND_RECORD`` set
+     - 9,484,367
+     - 109,047,000
+     - 805 s
+     - no error, every cover reached, the two of the second record included
+
+Two larger versions were stopped at five minutes without a result, one that
+let the other burst's stop reach this TID's context at any time and one with
+a burst of the other TID on either link and its claim.
 
 Even with ``SECOND_RECORD`` set, the pipeline model leaves out the other
 TID's claim, its time on the reader, a second burst on link 1, and the
