@@ -88,6 +88,6 @@ R19     low       A link's TX and event pins share one third of   TX and events 
 R20     medium    Event receivers served in link order: a flood   Receivers served in turn after claims and       Testbench ``blockack``, event-turn part: worst
                   of block-acks on links 0 and 1 keeps link 2's   burst ends, the turn loaded from the lookup     11 edges against the bound of 13 (pass); 253
                   block-acks out of the window tracker while it   registers (plan, Event order); 13 cycles from   edges for link 2 with link order (fail).
-                  lasts, and the pipeline model shows link 1      acceptance to completion (interface).           Pipeline model, invariant "events admitted
-                  waiting behind link 0 without bound.                                                            within the bound"
+                  lasts, and the pipeline model shows link 1      acceptance to completion (interface).           Pipeline model, event-order check (pass; fails
+                  waiting behind link 0 without bound.                                                            with link order)
 ======  ========  ==============================================  ==============================================  ==============================================
