@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, and R21 to R25 from the closure runs of route-6, route-7, eco-2 and closure-1. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -95,4 +95,29 @@ R20     medium    Event receivers served in link order: a flood   Receivers serv
                   block-acks out of the window tracker while it   registers (plan, Event order); 13 cycles from   edges for link 2 with link order (fail).
                   lasts, and the pipeline model shows link 1      acceptance to completion (interface).           Pipeline model, event-order check (pass; fails
                   waiting behind link 0 without bound.                                                            with link order)
+R21     medium    The window tracker's 256 row clock gates drive  Open. Tried in closure-1: gates cloned by       Run closure-1 (tree stage before repair:
+                  25 registers each, placed by bit across the     register cluster (worse skew, the builder puts  -159.3 ps setup as placed, -535.0 ps with
+                  tracker, so every gate stands at one centre     gates on its hard-sink tree), enable muxes      clones at 60 um); open
+                  (route-6: 51 in a 10 um square) and the tree    (die over 74,000 um2), rows in tiles (placed
+                  builder clocks the gates about 280 ps ahead of  setup -243.8 ps).
+                  the registers that drive their enables.
+R22     medium    Chains stitched by location before the tree     Chains stitched after the tree in its order,    Run closure-1, trial A2 (shift session delay
+                  link flops on different branches, and with 5%   from the root, nearest child first              cells); scan-chain check on its database
+                  OCV the shift session needs 17,142 scan-input   (flow/scan_stitch.tcl).
+                  delay cells (route-6).
+R23     medium    The read register and the register after it     Both registers held in bit order in a band      Run closure-1, trial C (global-route overflow
+                  lie in the south row's collar channels of       across the middle of the spine through global   against trial A2)
+                  banks 4 and 5, so the north banks' read data    placement (flow/place.tcl).
+                  cross the spine at the east bank, where global
+                  routing overflows.
+R24     medium    Func hold repair after the tree inserts 7,250   Open: the cause is the tree builder's separate  Run closure-1, trial A (tree stage); open
+                  buffers at 2,560 endpoints, most where the      tree for gates and macros (R21).
+                  capturing register is behind a clock gate
+                  whose branch ends after the launching
+                  register's free branch.
+R25     medium    A post-route repair's detailed routing stops    The nets of every cell abutting a new or        Not run yet: the ECO stage has not run since
+                  with DRT-1231 on a pin that the repair did not  resized cell are rerouted too, and on DRT-1231  the change
+                  touch, beside a new delay cell (eco-2).         the named cell's nets lose their wires and
+                                                                  routing starts again, at most three times
+                                                                  (flow/eco.tcl).
 ======  ========  ==============================================  ==============================================  ==============================================

@@ -1,0 +1,73 @@
+closure-1: clock gates, scan order and the read registers, judged up to global routing
+======================================================================================
+
+These trials start from the placement of route-7's netlist (commit cc0589c's flow, rerun on this machine to
+``3_place.odb``: 3_1_place 2,185 s and placed setup -57.7 ps after repair on 8 threads) and take one cause each
+through the clock tree and, where it got that far, global routing. Every trial ran on 5 to 7 threads beside
+other jobs, so its times are not comparable with route-7's.
+
+Chains stitched after the tree (trial A)
+----------------------------------------
+
+route-6 and route-7 stitched the chains by location before the tree, and the shift session then put 17,142
+delay cells on scan inputs whose capturing flop is clocked later than the launching one. ``flow/scan_stitch.tcl``
+now runs after the tree stage and walks the tree: from the root, each node's children are visited nearest
+first, and a leaf's flops in a nearest-neighbour order, so that a link's two flops share their clock path down
+to one leaf or to neighbouring leaves of one branch. The walk is cut into 16 chains of 1,750 and 1,751 flops
+and each chain is matched to its scan ports by its place along the south edge::
+
+   chains: 6576 clock tree nodes above the flops, 1 roots
+   chains: chain 2 length 1750 first u_window.g_group\[3\].g_row\[12\].ready$_DFF_P_ ... span 39398 um
+   chains: chain 7 length 1750 first u_reader.g_context\[0\].u_context.deq_cell\[0\]$_DFFE_PP_ ... span 3654 um
+   chains: lengths 1750 to 1751, order in build/flow/scan_chains.txt
+
+The chains through the window rows are long (27.7 to 39.4 mm of link wire, against 3.6 to 14.0 mm for the
+rest), because each row's clock gate drives 25 registers that lie by bit across the whole tracker, so the tree
+order there jumps across it. The delay-cell count of the shift session on these chains is given below with
+trial A2.
+
+Clock gates cloned by register cluster (trial B)
+------------------------------------------------
+
+Every clock gate placed by the placer sits where its enable and its registers pull it. The window tracker's
+256 row gates all stood in the north row's collar channel of bank 2 (x 183 to 189 um, y 162 to 180 um on this
+placement), and their registers lie by bit over x 210 to 289 um. ``flow/clock_gates.tcl`` clones each gate
+for every cluster of its registers that spans more than a limit and places each gate at the middle of its
+own registers:
+
+=====================  ==============  ==================================================================
+Limit                  Clones          Result
+=====================  ==============  ==================================================================
+24 um                  5,533           tree stage stopped: detailed placement failed on 51 window-row
+                                       registers after the macro clock buffers (DPL-0036)
+60 um                  2,089           tree built; before repair func setup -535.0 ps (TNS -504.9 ns),
+                                       hold -96.7 ps at 2,833 endpoints; frame-store macro inputs -96 ps
+none (trial A)         0               before repair func setup -159.3 ps (TNS -42.1 ns), hold -65.0 ps;
+                                       2,560 hold endpoints, 7,250 hold buffers
+=====================  ==============  ==================================================================
+
+The tree builder put all 3,020 gates on the tree it builds for hard sinks (``Clock net "clk" for macros has
+3020 sinks``), which it clocks ahead of the registers' tree, so the cloned gates made the skew worse, not
+better. The stage is kept as a trial (``FLOW_CTS_FROM=3_3_gates``) and the flow builds its tree on the placed
+database. The same split explains why the row gates are clocked about 280 ps ahead of the registers that
+drive their enables, and why func hold repair needs thousands of buffers: at 2,560 endpoints the capture is
+behind a gate whose branch ends later than the free branch of the launching flop. Neither is fixed.
+
+Two other fixes for the row gates were weighed. Rows that load through enable muxes, with no row gate,
+synthesized to 137,259 cells and 37,509 um2 (1,293 um2 more), and the floorplan then needs a core of 330.48 x
+220.32 um, a die of 75,210 um2, over the locked 74,000. Rows set out in tiles of 5.4 x 4.1 um with their gate
+in the middle, held through the second global placement in the same run as the read registers below, pushed the wake steering out of its place and left
+placed setup at -243.8 ps after repair (worst ``u_wake.g_map[2].scan_station``), against -57.7 ps. Neither
+was kept.
+
+Read registers in the spine (trial C)
+-------------------------------------
+
+On route-7's placement the frame store's read register (``east_data``, 256 flops) lay at x 132 to 189 um,
+y 20 to 41 um, and the register after it (``fs_data``) at x 178 to 277 um, y 19 to 42 um: in the south row's
+collar channels of banks 4 and 5 and east of them. The north banks' read data then cross the spine at the
+east bank to reach them, where route-6's and route-7's global routing overflowed. ``flow/place.tcl`` now sets
+each register out in bit order in a band 24 um tall across the middle of the spine after the first global
+placement, and holds it there through the second: ``east_data`` from the store's centre to its east bank
+(x 134.1 to 208.3 um), ``fs_data`` east of the bank (x 212.3 to 248.3 um). Regions in the placer diverged on
+these groups (GPL-0307), so the cells are held by placement status.
