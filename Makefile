@@ -9,11 +9,12 @@ KIT_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
 MACROS := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram7_256x32 fakeram_32x46
 RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help lint bench mutants coverage function early check-floorplan model model-check depths ci signoff
+.PHONY: help lint bench mutants coverage function early check-floorplan model model-check depths ci signoff ir-trial
 
 help:
 	@echo "targets: lint bench mutants function synth floorplan scan pdn place early check-floorplan"
 	@echo "         chains cts clock-report groute route eco final gds images model model-check depths ci signoff"
+	@echo "         ir-trial (IR_DB, IR_SET, IR_NAME, IR_NETS)"
 
 include flow/flow.mk
 
@@ -72,6 +73,13 @@ depths:
 # What CI runs
 ci:
 	bash scripts/ci.sh
+
+# Rebuild the grid on a placed database and solve the static drop; IR_SET changes values of flow/pdn.tcl
+IR_DB ?= $(FLOW_BUILD)/3_place.odb
+IR_THREADS ?= 2
+ir-trial:
+	@mkdir -p build/ir
+	IR_DB=$(IR_DB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(IR_THREADS) -exit scripts/ir_trial.tcl
 
 # Every check, from a clean checkout
 # The flow is built to GDS and the floorplan check runs first.
