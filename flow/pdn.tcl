@@ -19,13 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # M5 straps
 # Each strap is centred on an M7 track outside the reservation (x = 0.016 + 0.064 k with k mod 3 = 1), so the
-# single-column via stack up to M8 lands its M7 pad on a free track. VDD and VSS stand two reserved-track
-# periods (0.384 um) apart and the pitch is 28 periods (5.376 um), so every strap keeps the same residue.
-# The straps are 0.216 um wide, because they run 30 um between M8 straps (0.24 um is not a legal width).
+# single-column via stack up to M8 lands its M7 pad on a free track. VDD and VSS stand one reserved-track
+# period (0.192 um) apart and the pitch is 28 periods (5.376 um), so every strap keeps the same residue.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_lx [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set strap_width 0.216
+set strap_width 0.12
 set strap_periods 28
 set first_track [expr {ceil(($core_lx + 1.0 - 0.016 - 0.064) / 0.192) * 0.192 + 0.016 + 0.064}]
 set strap_step [expr {ceil(($strap_width + 0.072) / 0.192 - 1e-6) * 0.192}]
@@ -36,7 +35,7 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr {$strap_s
 # The M9 straps are the supply pins and come every 10 um, which costs no signal track. Their offset puts a
 # VDD and a VSS strap over the station maps and the linker column, where the local grids below meet them.
 set m8_width 1.6
-set m8_pitch 30.0
+set m8_pitch 20.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $m8_pitch -offset 4.0
 set m9_width 1.6
 set m9_pitch 10.0
@@ -64,11 +63,11 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # Local grids over the small macros
 # Each small macro draws its power through a few of its own rails, and a station map is only 6 um wide, so the
 # core grid fed it through one or two stacks (106 mV of drop, runs/ir-1.rst). Each small macro gets M5 straps
-# every 1.152 um on free M7 tracks and M8 straps of its own, joined to the M9 straps above it.
-# Keep the local straps as wide as the core's. With 0.12 um straps on a database without a grid, pdngen
-# dropped every local stack (PDN-0195) and left the small macros unconnected.
-set local_width 0.216
-set local_periods 6
+# every 0.768 um on free M7 tracks and M8 straps of its own, joined to the M9 straps above it.
+# Keep the local straps as wide as the core's. With 0.12 um local straps beside 0.216 um core straps, pdngen
+# dropped every local stack on a database without a grid (PDN-0195) and left the small macros unconnected.
+set local_width 0.12
+set local_periods 4
 set local_m8_width 1.2
 set local_m8_pitch 5.6
 set local_rows 4
