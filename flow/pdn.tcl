@@ -2,8 +2,6 @@
 
 read_db build/flow/2_2_scan.odb
 
-# Define the grid
-set grid_definition {
 # Connect supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -92,13 +90,11 @@ foreach master {fakeram_32x46 fakeregfile_128x64 fakeregfile_64x64 fakeram_256x6
   add_pdn_connect -grid $master -layers {M5 M8} -max_columns 1 -max_rows $local_rows -ongrid {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid $master -layers {M8 M9} -cut_pitch 0.114
 }
-}
 
 # Build the grid with the M7 reservation lifted
 # With the reservation in place pdngen finds no room for any stack up to M8 and stops (PDN-0179), so the
 # blockages are taken off for pdngen and put back unchanged. The floorplan check shows that no via pad lands
 # on or beside a reserved track.
-eval $grid_definition
 set m7 [[ord::get_db_tech] findLayer M7]
 set reservation {}
 foreach obstruction [$block getObstructions] {
@@ -108,10 +104,7 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
-
 pdngen
-
-# Restore the reservation
 foreach rect $reservation {
   odb::dbObstruction_create $block $m7 {*}$rect
 }

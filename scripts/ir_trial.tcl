@@ -27,7 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 set stream [open $grid_script]
 set text [read $stream]
 close $stream
-set start [string first "# Define the grid" $text]
+set start [string first "# Connect supplies" $text]
 set end [string first "# Check both nets" $text]
 if {$start < 0 || $end < 0} { error "ir-trial: $grid_script has no grid body between its markers" }
 set body [string range $text $start [expr {$end - 1}]]
