@@ -39,6 +39,8 @@ foreach change $changes {
 }
 
 # Rebuild the grid
+# A rebuild over an earlier grid kept local stacks that a build from scratch dropped (runs/ir-1.rst), so run
+# the grid stage as well before you commit a change of strap widths.
 set clock [clock seconds]
 pdngen -ripup
 pdngen -reset
@@ -56,7 +58,7 @@ set ohms {
 dict for {layer value} $ohms { [$tech findLayer $layer] setResistance $value }
 
 # Share the power
-# Macros draw their locked power plus a Liberty part; the standard cells share the rest by area.
+# Each macro draws its locked power plus a Liberty part, and the standard cells share the rest by area.
 set locked {}
 set limit ""
 set stream [open signoff/bmu.limits.toml]
