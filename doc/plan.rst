@@ -477,11 +477,49 @@ North     ``clk_core``, ``rst_core_n``, centred
 ========  =========================================================================================
 
 Signals use M1 to M7. Every third M7 track over the whole block is kept free for the SoC's radio control bus,
-as routing blockages alone, which the global router also counts. The power grid has M1 and M2 followpins, M5
-straps that also reach the macros' M4 rails, and a mesh on M8 and M9 with the block's supply pins on M9. M7
-carries no strap, and the via stacks from M5 to M8 are single-column and land only on the block's own M7
-tracks, so no reserved track carries a via. Static IR drop is judged with every macro active at 6 mW for each
-256x128 and 3 mW for each other macro.
+as routing blockages alone, which the global router also counts. M8 and M9 carry only the power grid.
+
+Power grid
+----------
+
+The grid has M1 and M2 followpins, M5 straps, M8 straps and M9 straps that are the block's supply pins. M7
+carries no strap. Every via stack from M5 to M8 is one cut wide and lands its M7 pad on one of the block's own
+tracks, so no reserved track carries a via. Each stack is four cuts tall at each via level, because a taller
+stack closes more M6 tracks (one for about every 0.064 um of pad).
+
+=====================  ==========================================================================================
+Part                   Drawn
+=====================  ==========================================================================================
+Core M5 straps         0.12 um, VDD and VSS 0.192 um apart, every 5.376 um, on free M7 tracks
+Core M8 straps         1.6 um, every 20 um
+M9 straps (pins)       1.6 um, every 10 um, a VDD and a VSS strap over the station maps and the linker column
+Frame-store macros     core M5 straps drop onto the macros' M4 rails
+Other nine macros      local grid over each macro: M5 straps of 0.12 um every 0.768 um and M8 straps of 1.2 um
+                       every 5.6 um, stacked to each other and joined to the M9 straps above
+=====================  ==========================================================================================
+
+Static drop is judged with every macro active at its locked power (6 mW for each 256x128 and 3 mW for each
+other macro) on top of its Liberty power, and at most 3% of 0.7 V (21 mV) per rail. The solver holds every
+M9 pin at the supply, and each macro draws its current through its own M4 rails, so a small macro's current is
+concentrated where its few rails meet the grid. Take a station map (5.8 mW, 8.3 mA in 6.1 x 11.2 um) as the
+worst case and split the 21 mV as follows:
+
+================  ======  ====================================================================================
+Part              Budget  Sized so
+================  ======  ====================================================================================
+M8 to M9          3 mV    1.2 um M8 (0.33 ohm/um) runs at most 4 um to the M9 strap over the column
+Stacks            7 mV    a 4-cut stack is 7.05 ohm (V5 11.8, V6 and V7 8.2 ohm a cut), and 16 stacks a map
+                          give 0.44 ohm, 3.7 mV when they share evenly
+M5                5 mV    eight 0.12 um straps (3.86 ohm/um) a map, at most 2.8 um from an M8 strap
+Rails and margin  6 mV    macro rails, followpins, and an unevenly shared current
+================  ======  ====================================================================================
+
+A frame-store macro (8.8 mW, 12.6 mA) is 16.7 um wide and crossed by three core M5 straps and four M8
+straps, so about 12 stacks carry its current. The standard cells draw 0.2 to 0.4 mA a stack. The trials
+solved the whole grid with OpenROAD's solver on a placed database (``runs/ir-1.rst``, commit 519514f), and
+the chosen grid left 12.2 mV on VDD (a frame-store macro) and 13.0 mV on VSS (a station map).
+``make ir-trial`` repeats such a trial. IR_SET changes any value that ``flow/pdn.tcl`` sets, for example
+``make ir-trial IR_SET="m8_pitch=20.0 local_rows=8"``, and IR_DB names the placed or routed database.
 
 Rules
 -----

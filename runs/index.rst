@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+ir-1         519514f     grid (12)        n/a          n/a           n/a          not run     not run   --      --          ``ir-1.rst``
 eco-2        96218a9     ECO (10)         -103.2       -14.5         -6.1         n/a         not run   --      --          ``eco-2.rst``
 route-7      f4f1e87     sign-off (11)    -175.5       -69.3         -62.1        3,435       909       --      --          ``route-7.rst``
 route-6      1e7a229     sign-off (9)     -181.2       -61.1         -94.4        3,496       265 (6)   43,834  160,048     ``route-6.rst``
@@ -36,7 +37,8 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
-(10) eco-2: on route-6's routed database, after repair and before rerouting, with global-route estimates on
+(12) ir-1: grid trials on a placed database with OpenROAD's solver; the chosen grid drops 1.75% on VDD and
+1.86% on VSS (route-7's check: 15.148% and 11.56%). No later stage ran on it. (10) eco-2: on route-6's routed database, after repair and before rerouting, with global-route estimates on
 the changed nets; its detailed routing stopped on a pin without access (DRT-1231). (9) route-6: on the extracted parasitics of the final database (``signoff``'s slack check and the flow's
 reports agree); overflow after the global-route stage's second route; violations left by the detailed router
 after its capped fifth round; area and cells at the end of global routing, before fill; sign-off of every
