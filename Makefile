@@ -78,3 +78,24 @@ ci:
 signoff: $(FLOW_BUILD)/6_final.gds
 	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --out build/signoff/bmu; \
 	  status=$$?; bash scripts/own_checks.sh || status=1; exit $$status
+
+# Hand-off views from the final database, into build/handoff
+# Nothing here rebuilds the flow: FLOW_FINAL names the database, and its netlists, GDS and SPEF are taken from
+# beside it under the same stage name. HANDOFF_RUN names the run in the manifest.
+FLOW_FINAL ?= build/flow/6_final.odb
+HANDOFF_RUN ?= unnamed
+.PHONY: handoff check-handoff check-handoff-faults pin-order
+handoff:
+	FLOW_FINAL=$(FLOW_FINAL) HANDOFF_RUN=$(HANDOFF_RUN) bash scripts/handoff.sh
+
+# Link pin order for the MACs, committed in doc/ and held to the placed pins by the floorplan check
+pin-order:
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -exit -python scripts/link_pin_order.py $(FLOW_FINAL) \
+	  doc/link_pin_order.csv $(HANDOFF_RUN)
+
+# The views against each other, and the same check on damaged copies
+check-handoff:
+	bash scripts/check_handoff.sh build/handoff
+
+check-handoff-faults:
+	bash scripts/check_handoff_faults.sh build/handoff build/flow/2_1_floorplan.odb build/flow/3_place.odb

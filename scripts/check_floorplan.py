@@ -17,6 +17,7 @@ M7_PITCH_UM = 0.064
 M7_OFFSET_UM = 0.016
 SLVT_LIMIT = 32.0
 TAP_MASTER = "TAPCELL_ASAP7_75t_R"
+PIN_ORDER = "doc/link_pin_order.csv"
 
 failures = []
 
@@ -282,6 +283,50 @@ def check_pins(block, dbu, tech):
     report("clock and reset centred", not far, f"{far}" if far else f"within 5 um of x = {centre:.2f} um")
 
 
+# Link pins on the east edge from north to south, as (link, group, name, direction, layer, y)
+def link_pins(block, dbu):
+    pins = []
+    for bterm in block.getBTerms():
+        match = re.match(r"(m_axis_tx|s_axis_ev)([012])_", bterm.getName())
+        if not match or not bterm.getBPins():
+            continue
+        box = bterm.getBPins()[0].getBoxes()[0]
+        centre = (box.yMin() + box.yMax()) / 2 / dbu
+        group = "tx" if match.group(1) == "m_axis_tx" else "event"
+        pins.append((int(match.group(2)), group, plain(bterm.getName()), bterm.getIoType().lower(),
+                     box.getTechLayer().getName(), round(centre, 4)))
+    return sorted(pins, key=lambda pin: (-pin[5], pin[2]))
+
+
+def read_pin_order(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or line.startswith("link,") or not line.strip():
+                continue
+            fields = line.strip().split(",")
+            rows.append((int(fields[0]), fields[1], fields[2], fields[3], fields[4], float(fields[5])))
+    return rows
+
+
+def check_pin_order(block, dbu, path):
+    if not Path(path).is_file():
+        report("link pin order", False, f"{path} is missing")
+        return
+    committed = read_pin_order(path)
+    placed = link_pins(block, dbu)
+    differ = []
+    for index, (first, second) in enumerate(zip(committed, placed)):
+        if first[:5] != second[:5] or abs(first[5] - second[5]) > 0.0005:
+            differ.append(f"row {index + 1}: {path} has {first[2]} {first[4]} y = {first[5]}, "
+                          f"placed {second[2]} {second[4]} y = {second[5]}")
+    if len(committed) != len(placed):
+        differ.append(f"{len(committed)} rows against {len(placed)} placed link pins")
+    report("link pin order", bool(placed) and not differ,
+           f"{len(differ)} differences, first {differ[:2]}" if differ else
+           f"{len(placed)} link pins as in {path}")
+
+
 def check_reservation(block, dbu, tech):
     die = box_um(block.getDieArea(), dbu)
     m7 = tech.findLayer("M7")
@@ -373,10 +418,11 @@ def check_settings(flow):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb FLOW_DIR")
+    if len(sys.argv) not in (4, 5):
+        print("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb FLOW_DIR [PIN_ORDER.csv]")
         sys.exit(2)
-    floorplan, placed, flow = sys.argv[1:]
+    floorplan, placed, flow = sys.argv[1:4]
+    pin_order = sys.argv[4] if len(sys.argv) == 5 else str(Path(__file__).resolve().parent.parent / PIN_ORDER)
 
     print(f"check: floorplan database {floorplan}")
     check_floorplan_database(floorplan)
@@ -387,6 +433,7 @@ def main():
     macros = check_macros(block, dbu)
     check_keepouts(block, dbu, macros)
     check_pins(block, dbu, tech)
+    check_pin_order(block, dbu, pin_order)
     check_reservation(block, dbu, tech)
     check_threshold_mix(block)
 
