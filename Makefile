@@ -86,12 +86,12 @@ FLOW_FINAL ?= build/flow/6_final.odb
 HANDOFF_RUN ?= unnamed
 .PHONY: handoff check-handoff check-handoff-faults pin-order
 handoff:
-	FLOW_FINAL=$(FLOW_FINAL) HANDOFF_RUN=$(HANDOFF_RUN) bash scripts/handoff.sh
+	FLOW_FINAL=$(FLOW_FINAL) HANDOFF_RUN="$(HANDOFF_RUN)" bash scripts/handoff.sh
 
 # Link pin order for the MACs, committed in doc/ and held to the placed pins by the floorplan check
 pin-order:
 	FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -exit -python scripts/link_pin_order.py $(FLOW_FINAL) \
-	  doc/link_pin_order.csv $(HANDOFF_RUN)
+	  doc/link_pin_order.csv "$(HANDOFF_RUN)"
 
 # The views against each other, and the same check on damaged copies
 check-handoff:
