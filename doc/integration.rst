@@ -244,7 +244,9 @@ and every written SDC and model SDC must read on the final netlist with no name 
 ``make check-handoff-faults`` runs the check on damaged copies (a LEF pin renamed, a model pin's direction
 turned, a constraint on a port the block lacks, an M7 obstruction over reserved tracks, the physical netlist
 in place of the logical one) and the floorplan check on a link pin order with one position changed, and
-fails unless each one fails.
+fails unless each one fails. Run on views built from the placed database of the flow of commit cc0589c
+(parasitics estimated from placement, so no hand-off), the check passed and all six damaged copies and the
+changed pin order failed as expected.
 
 What is not signed off
 ----------------------

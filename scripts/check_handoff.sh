@@ -30,6 +30,24 @@ else
   echo "check: PASS constraints on the netlist: ${read} files read, no name that matches nothing"
 fi
 
+# Each timing model in a timer of its own
+# Two models of one cell in one session are taken as corners of each other and compared arc by arc.
+models=0
+for model in "${out}"/lib/*.lib; do
+  [[ -f ${model} ]] || continue
+  models=$((models + 1))
+  log=${out}/logs/read_$(basename "${model}" .lib).log
+  printf 'read_liberty %s\nputs "model read: [get_full_name [get_lib_cells */bmu]]"\n' "${model}" > "${log%.log}.tcl"
+  sta -no_init -exit "${log%.log}.tcl" > "${log}" 2>&1
+  if [[ $? -ne 0 ]] || grep -qiE "error|warning" "${log}" || ! grep -q "^model read: .*bmu" "${log}"; then
+    echo "check: FAIL model $(basename "${model}") reads with a message, see ${log}"
+    grep -iE "error|warning" "${log}" | head -2
+    status=1
+  fi
+done
+echo "check: $([[ ${models} -gt 0 ]] && echo PASS || echo FAIL) models read by the timer: ${models}"
+[[ ${models} -gt 0 ]] || status=1
+
 if [[ ${status} -ne 0 ]]; then
   echo "check handoff: FAIL"
 else

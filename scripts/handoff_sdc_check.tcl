@@ -35,8 +35,3 @@ foreach file $files {
 }
 puts "sdc check: [llength $files] files read"
 
-# Read each timing model as a library
-foreach model [lsort [glob -nocomplain $out/lib/*.lib]] {
-  read_liberty $model
-  puts "sdc check: model $model read"
-}
