@@ -43,6 +43,18 @@ set summary [format "setup WNS %s ps TNS %s ps, hold WNS %s ps TNS %s ps" \
 # Write the timing model
 # The SDC of this task has no driving cell on the clock port, which write_timing_model would add to every arc.
 if {$task eq "model"} {
+  write_sdc -no_timestamp $out/logs/model_${mode}_$corner.sdc
+  set handle [open $out/logs/model_${mode}_$corner.sdc]
+  set written [split [read $handle] "\n"]
+  close $handle
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_full_name $source]
+      if {[lsearch -glob $written "set_driving_cell *\\\[get_ports {$port}\\\]"] >= 0} {
+        error "handoff: the clock port $port has a driving cell in the model constraints"
+      }
+    }
+  }
   write_timing_model -library_name bmu_${mode}_$corner -cell_name bmu $out/lib/bmu_${mode}_$corner.lib
   puts "handoff: model $mode $corner written, $summary"
   exit
