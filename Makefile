@@ -14,6 +14,7 @@ RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("des
 help:
 	@echo "targets: lint bench mutants function synth floorplan scan pdn place early check-floorplan"
 	@echo "         chains cts clock-report groute route eco final gds images model model-check depths ci signoff"
+	@echo "         handoff check-handoff check-handoff-faults pin-order"
 
 include flow/flow.mk
 
