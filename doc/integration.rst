@@ -6,7 +6,7 @@ macros, memory BIST and scan, run from one 1.0 GHz core clock. You place it as a
 that ``make handoff`` writes, and you connect it to the host NoC on its west edge, to the three link MACs on
 its east edge, to the chip's test controller on its south edge and to the clock and reset on its north edge.
 The ports, formats and registers are specified in the interface document, and the structure behind them in
-the plan. This guide gives what you need at the chip level.
+the plan.
 
 The block is not signed off (section What is not signed off). Every figure below names the run that gave it.
 
@@ -55,7 +55,7 @@ South   ``test_*``                                                    36     M5 
 North   ``clk_core`` at x = 165.804 um, ``rst_core_n`` 1.92 um east   2      M5      centred
 ======  ============================================================  =====  ======  ========================
 
-Signal pins are 0.024 um wide and 0.084 um deep on M4 and M5 tracks (0.048 um pitch). ``clk_core`` and
+The east span is that of the placed database of the flow of commit cc0589c. Signal pins are 0.024 um wide and 0.084 um deep on M4 and M5 tracks (0.048 um pitch). ``clk_core`` and
 ``rst_core_n`` are 0.4 um deep. The pin placer chooses each pin's slot within its edge region, so the order
 within a group follows the placement and not the bit order.
 
