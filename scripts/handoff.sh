@@ -26,13 +26,17 @@ mkdir -p "${out}"/{layout,netlist,lib,sdc,spef,reports,logs,model_sdc}
 echo "handoff: views of ${odb} into ${out}"
 
 # Copy one flow product, or note it missing
+# Every product is written after the database, so one older than it belongs to an earlier run.
 copy() {
-  if [[ -f $1 ]]; then
-    cp "$1" "$2"
-    echo "handoff: copied $1"
-  else
+  if [[ ! -f $1 ]]; then
     echo "handoff: FAIL $1 is missing"
     missing+=("$1")
+  elif [[ $1 != "${odb}" && $1 -ot ${odb} ]]; then
+    echo "handoff: FAIL $1 is older than ${odb}"
+    failed+=("stale $1")
+  else
+    cp "$1" "$2"
+    echo "handoff: copied $1"
   fi
 }
 
@@ -54,6 +58,9 @@ grep '^abstract:' "${out}/logs/abstract.log"
 if [[ ${spef} == placement ]]; then
   echo "handoff: FAIL no SPEF, parasitics estimated from placement for the timing sessions only"
   missing+=("${from}/${stage}.spef")
+elif [[ -f ${spef} && ${spef} -ot ${odb} ]]; then
+  echo "handoff: FAIL ${spef} is older than ${odb}"
+  failed+=("stale ${spef}")
 elif [[ -f ${spef} ]]; then
   gzip -c "${spef}" > "${out}/spef/bmu_SS.spef.gz"
   cp "${out}/spef/bmu_SS.spef.gz" "${out}/spef/bmu_TT.spef.gz"
