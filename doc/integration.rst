@@ -218,7 +218,7 @@ File                                 Contents
                                      obstructions that leave the reserved M7 tracks free
 ``netlist/bmu.v``                    final netlist without fill, tap and decap cells
 ``netlist/bmu_physical.v``           final netlist with every cell
-``lib/bmu_MODE_CORNER.lib``          timing model of func and shift at SS, TT and FF
+``lib/bmu_MODE_CORNER.lib``          timing model of each mode at SS, TT and FF
 ``spef/bmu_CORNER.spef.gz``          parasitics at SS, TT and FF
 ``sdc/bmu_MODE_CORNER.sdc``          each mode's constraints as read on the final database (``write_sdc``)
 ``reports/MODE_CORNER.rpt``          timing of every mode at every corner
@@ -230,9 +230,10 @@ Each timing model is written in a session of its own with one corner loaded, bec
 the fast view takes the slow delays and hides hold. It is written from the mode's constraints with no
 driving cell on the clock port, because the model would otherwise add that cell's delay to every arc. The
 arcs carry the block's own derates (5% on cells and nets, 10% on the macros, which have a typical view
-only), so do not derate the ``bmu`` cell again. The supplies are ``pg_pin`` groups. There is no mbist model:
-every port is registered, the mode differs from func only in the collars inside the block and in
-``test_mbist_en``, which both models take as constant, so you time the MBIST mode with the func model.
+only), so do not derate the ``bmu`` cell again. The supplies are ``pg_pin`` groups. Each mode has its own
+model, and you time each of your modes with the matching one. The mbist model has the same arcs as the func
+model but not the same values: at TT on the placed database of the flow of commit cc0589c, 22 of the 1,562
+arcs differed by more than 1 ps, all of them hold checks at event data inputs.
 
 ASAP7 has one set of extraction rules, so the three SPEF files carry the same extraction. The reports and
 the written SDC come from the committed constraints in one session for each mode and corner.
