@@ -233,7 +233,8 @@ arcs carry the block's own derates (5% on cells and nets, 10% on the macros, whi
 only), so do not derate the ``bmu`` cell again. The supplies are ``pg_pin`` groups. Each mode has its own
 model, and you time each of your modes with the matching one. The mbist model has the same arcs as the func
 model but not the same values: at TT on the placed database of the flow of commit cc0589c, 22 of the 1,562
-arcs differed by more than 1 ps, all of them hold checks at event data inputs.
+arcs differed by more than 1 ps, all of them setup and hold checks at the event kind bits
+(``s_axis_evN_tdata[3:0]``).
 
 ASAP7 has one set of extraction rules, so the three SPEF files carry the same extraction. The reports and
 the written SDC come from the committed constraints in one session for each mode and corner.
