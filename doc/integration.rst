@@ -55,14 +55,15 @@ South   ``test_*``                                                    36     M5 
 North   ``clk_core`` at x = 165.804 um, ``rst_core_n`` 1.92 um east   2      M5      centred
 ======  ============================================================  =====  ======  ========================
 
-The east span is that of the placed database of the flow of commit cc0589c. Signal pins are 0.024 um wide and 0.084 um deep on M4 and M5 tracks (0.048 um pitch). ``clk_core`` and
-``rst_core_n`` are 0.4 um deep. The pin placer chooses each pin's slot within its edge region, so the order
-within a group follows the placement and not the bit order.
+The east span is the one that ``flow/pins.tcl`` gives on the 327.24 x 218.16 um core. Signal pins are 0.024 um wide and 0.084 um deep on M4 and M5 tracks (0.048 um pitch). ``clk_core`` and
+``rst_core_n`` are 0.4 um deep. On the west and south edges the pin placer chooses each pin's slot within its
+edge region, so their order follows the placement. The link pins on the east edge have fixed places: each
+group is sorted by name, bits in ascending order, and spread from north to south at an equal step.
 
 The link MACs must match the east-edge pins slot for slot. ``doc/link_pin_order.csv`` lists every TX and
 event pin of the three links from north to south with its layer, its y position and the step to the pin
 north of it, and its header gives the M4 pitch, width and spacing and each group's span. Adjacent link pins
-stand 0.096 um apart (two M4 tracks), with wider gaps where a group's region has spare tracks. The file is
+stand 0.144 um apart (three M4 tracks) in every group. The file is
 written by ``make pin-order`` from a database, and the floorplan check (``make check-floorplan``) fails when
 the placed pins no longer match it.
 

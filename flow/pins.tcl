@@ -18,7 +18,9 @@ set_io_pin_constraint -region bottom:* -pin_names [get_ports {test_*}]
 
 # Link pins east, link 0 at the north, one third of the edge below the window macros for each link
 # Within a link's third the TX pins lie north of the event pins, each group in a share of the third as large as
-# its share of the pins.
+# its share of the pins. The link MACs abut this edge, so every link pin has a fixed place: the pins of a group
+# are sorted by name (bits in ascending order) and spread from north to south on M4 tracks at an equal step,
+# whatever the placement (doc/link_pin_order.csv lists them).
 set link_top $die_uy
 foreach name {u_window.u_bitmap.u_macro u_window.u_state.u_macro} {
   set inst [$block findInst $name]
@@ -27,13 +29,28 @@ foreach name {u_window.u_bitmap.u_macro u_window.u_state.u_macro} {
   }
 }
 set third [expr {$link_top / 3}]
+set track 0.048
+set track_offset 0.012
+proc place_link_group {names top bottom} {
+  global die_ux track track_offset
+  set names [lsort -dictionary $names]
+  set step [expr {floor(($top - $bottom) / [llength $names] / $track) * $track}]
+  if {$step < 2 * $track} {
+    error "pins: [llength $names] pins do not fit between y = $bottom and $top um"
+  }
+  set y [expr {floor(($top - $step / 2 - $track_offset) / $track) * $track + $track_offset}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $die_ux $y] -pin_size {0.084 0.024} -force_to_die_boundary
+    set y [expr {$y - $step}]
+  }
+}
 foreach link {0 1 2} {
   set top [expr {$link_top - $link * $third}]
   set bottom [expr {$top - $third}]
-  set tx_pins [get_ports m_axis_tx${link}_*]
-  set event_pins [get_ports s_axis_ev${link}_*]
+  set tx_pins [lmap port [get_ports m_axis_tx${link}_*] {get_property $port name}]
+  set event_pins [lmap port [get_ports s_axis_ev${link}_*] {get_property $port name}]
   set split [expr {$top - $third * [llength $tx_pins] / double([llength $tx_pins] + [llength $event_pins])}]
-  set_io_pin_constraint -region right:[format %.3f-%.3f $split $top] -pin_names $tx_pins
-  set_io_pin_constraint -region right:[format %.3f-%.3f $bottom $split] -pin_names $event_pins
+  place_link_group $tx_pins $top $split
+  place_link_group $event_pins $split $bottom
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
