@@ -50,7 +50,7 @@ Edge    Pins                                                          Count  Lay
 ======  ============================================================  =====  ======  ========================
 West    ``s_axis_host_*``, ``m_axis_cpl_*``                           358    M4      along the edge
 East    links 0, 1 and 2 from north to south, in each link the TX     735    M4      below the window macros,
-        pins north of the event pins                                                y = 2.0 to 121.4 um
+        pins north of the event pins                                                 y = 3.8 to 134.1 um
 South   ``test_*``                                                    36     M5      along the edge
 North   ``clk_core`` at x = 165.804 um, ``rst_core_n`` 1.92 um east   2      M5      centred
 ======  ============================================================  =====  ======  ========================

@@ -53,17 +53,17 @@ MBIST fail groups
 Each macro model inverts bit 0 of row 0 on reads when ``+macro_fault`` names its type, so every instance of
 that type fails. Exactly the type's group must fail and every other group pass.
 
-=====================  =========  ========  ===========================  =================================
-Macro type             Instances  Group     RTL run                      Synthesized netlist (1_synth.v)
-=====================  =========  ========  ===========================  =================================
-none                   21         none      ``mbist``                    pass, 121 s
-``fakeram_256x128``    12         0001      extra bench                  pass, 121 s
-``fakeregfile_128x64`` 3          0010      extra bench                  pass, 117 s
-``fakeregfile_64x64``  1          0010      extra bench                  pass, 113 s
-``fakeram_256x64``     1          0100      extra bench                  pass, 115 s
-``fakeram7_256x32``    1          0100      ``design.json``              pass, 112 s
-``fakeram_32x46``      3          1000      extra bench                  pass, 114 s
-=====================  =========  ========  ===========================  =================================
+=======================  =========  ========  ===========================  =================================
+Macro type               Instances  Group     RTL run                      Synthesized netlist (1_synth.v)
+=======================  =========  ========  ===========================  =================================
+none                     21         none      ``mbist``                    pass, 121 s
+``fakeram_256x128``      12         0001      extra bench                  pass, 121 s
+``fakeregfile_128x64``   3          0010      extra bench                  pass, 117 s
+``fakeregfile_64x64``    1          0010      extra bench                  pass, 113 s
+``fakeram_256x64``       1          0100      extra bench                  pass, 115 s
+``fakeram7_256x32``      1          0100      ``design.json``              pass, 112 s
+``fakeram_32x46``        3          1000      extra bench                  pass, 114 s
+=======================  =========  ========  ===========================  =================================
 
 ``scripts/mbist_faults.sh NETLIST`` (``make mbist-faults NETLIST=...``) runs the same cases on a netlist in
 Icarus with the kit's cell models and ``tb/gate/mbist_fault_tb.v``, three at a time (``MBIST_JOBS``). The

@@ -35,27 +35,27 @@ grids at 0.12 um M5 straps (T1 and T2 with 0.12 um core straps and M8 every 20 u
 4bf76b0 and T9 that of commit 519514f, which draws T1's grid. Every trial from T1 has the M9 straps every
 10 um at an offset of 9.24 um.
 
-====  ===========================================  ===============  ===============  =====  ===========  ======
-Run   Grid                                         VDD drop         VSS drop         M5     M6 cuts      M7
-                                                                                     tracks (stacks)     cuts
-====  ===========================================  ===============  ===============  =====  ===========  ======
-T0    as built (M8 and M9 every 20 um)             15.137% (106.0)  11.542% (80.8)   486    6,710        1,952
-                                                   station map 1    station map 1           (1,342)
-T1    local grids, M5 every 0.768 um (chosen)      1.746% (12.2)    1.855% (13.0)    577    11,595       3,738
-                                                   frame store      station map 0           (2,319)
-T2    local grids, M5 every 1.536 um               1.904% (13.3)    3.284% (23.0)    525    9,165        2,856
-                                                   station map 1    station map 0           (1,833)
-T3    T2, core M5 0.216 um, M8 every 30 um         2.011% (14.1)    3.284% (23.0)    760    7,380        2,608
-                                                   frame store      station map 0           (1,476)
-T4    T1, core M5 0.216 um, M8 every 30 um         2.011% (14.1)    1.990% (13.9)    812    9,815        3,492
-                                                   frame store      frame store             (1,963)
-T5    T4, local M5 every 1.152 um                  2.011% (14.1)    2.476% (17.3)    777    8,130        2,884
-                                                   frame store      station map 0           (1,626)
-T6    T5, local M5 0.216 um                        2.011% (14.1)    2.189% (15.3)    814    8,180        2,888
-                                                   frame store      station map 0           (1,636)
-T9    T1 from ``flow/pdn.tcl``                     1.746% (12.2)    1.855% (13.0)    577    11,595       3,738
-                                                   frame store      station map 0           (2,319)
-====  ===========================================  ===============  ===============  =====  ===========  ======
+====  ===========================================  ===============  ===============  ======  ===========  ======
+Run   Grid                                         VDD drop         VSS drop         M5      M6 cuts      M7
+                                                                                     tracks  (stacks)     cuts
+====  ===========================================  ===============  ===============  ======  ===========  ======
+T0    as built (M8 and M9 every 20 um)             15.137% (106.0)  11.542% (80.8)   486     6,710        1,952
+                                                   station map 1    station map 1            (1,342)
+T1    local grids, M5 every 0.768 um (chosen)      1.746% (12.2)    1.855% (13.0)    577     11,595       3,738
+                                                   frame store      station map 0            (2,319)
+T2    local grids, M5 every 1.536 um               1.904% (13.3)    3.284% (23.0)    525     9,165        2,856
+                                                   station map 1    station map 0            (1,833)
+T3    T2, core M5 0.216 um, M8 every 30 um         2.011% (14.1)    3.284% (23.0)    760     7,380        2,608
+                                                   frame store      station map 0            (1,476)
+T4    T1, core M5 0.216 um, M8 every 30 um         2.011% (14.1)    1.990% (13.9)    812     9,815        3,492
+                                                   frame store      frame store              (1,963)
+T5    T4, local M5 every 1.152 um                  2.011% (14.1)    2.476% (17.3)    777     8,130        2,884
+                                                   frame store      station map 0            (1,626)
+T6    T5, local M5 0.216 um                        2.011% (14.1)    2.189% (15.3)    814     8,180        2,888
+                                                   frame store      station map 0            (1,636)
+T9    T1 from ``flow/pdn.tcl``                     1.746% (12.2)    1.855% (13.0)    577     11,595       3,738
+                                                   frame store      station map 0            (2,319)
+====  ===========================================  ===============  ===============  ======  ===========  ======
 
 Drops are in percent of 0.7 V with mV in parentheses. "frame store" is
 ``u_frame_store.g_bank[2].u_half_lo`` (VDD) or ``g_bank[2].u_half_hi`` (VSS), and station map N is
