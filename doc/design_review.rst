@@ -105,11 +105,12 @@ R22     medium    Chains stitched by location before the tree     Chains stitche
                   link flops on different branches, and with 5%   from the root, nearest child first              cells); scan-chain check on its database
                   OCV the shift session needs 17,142 scan-input   (flow/scan_stitch.tcl).
                   delay cells (route-6).
-R23     medium    The read register and the register after it     Both registers held in bit order in a band      Run closure-1, trial C (global-route overflow
-                  lie in the south row's collar channels of       across the middle of the spine through global   against trial A2)
-                  banks 4 and 5, so the north banks' read data    placement (flow/place.tcl).
-                  cross the spine at the east bank, where global
-                  routing overflows.
+R23     medium    The spine at the frame store's east bank        Open. Holding the frame store's read registers  Run closure-1, global route on placements
+                  overflows at global routing (route-7: 3,435     in the spine was tried and did not lower the    (trial C); open
+                  tracks). The nets there join the window rows,   overflow (1,173 against 1,170 on a placement);
+                  the reader contexts, the linker's per-queue     the selects' logic needs room or a split.
+                  flags and the window's queue registers to
+                  their queue selects.
 R24     medium    Func hold repair after the tree inserts 7,250   Open: the cause is the tree builder's separate  Run closure-1, trial A (tree stage); open
                   buffers at 2,560 endpoints, most where the      tree for gates and macros (R21).
                   capturing register is behind a clock gate

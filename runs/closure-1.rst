@@ -70,4 +70,26 @@ east bank to reach them, where route-6's and route-7's global routing overflowed
 each register out in bit order in a band 24 um tall across the middle of the spine after the first global
 placement, and holds it there through the second: ``east_data`` from the store's centre to its east bank
 (x 134.1 to 208.3 um), ``fs_data`` east of the bank (x 212.3 to 248.3 um). Regions in the placer diverged on
-these groups (GPL-0307), so the cells are held by placement status.
+these groups (GPL-0307), so the cells were held by placement status. The placement repaired to -61.7 ps of
+setup (route-7's netlist as placed here: -57.7 ps).
+
+A global route of each placement before its MBIST repair (3 extra rounds, the flow's layers and adjustments,
+``-allow_congestion``, 3 threads, the same script for both) gave no gain:
+
+======================  ================  ===============  ======================================
+Placement               Congested gcells  Overflow (sum)   Overflow in the spine at the east bank
+                                                           (x 175 to 215 um, y 86 to 137 um)
+======================  ================  ===============  ======================================
+as route-7              933               1,170            539
+read registers held     914               1,173            628
+======================  ================  ===============  ======================================
+
+The nets through the hot gcells were then traced on route-7's placement: 2,662 distinct nets cross the
+congested gcells of that square. Of the 400 most frequent, 333 join only unnamed gates. Walking up to four
+gates from each of those 400 nets to the nearest registers finds the window rows (255 of them), the reader
+contexts (193), the linker's per-queue flags (``g_complete`` 178, ``partial`` 160, ``busy`` 153,
+``pending`` 80, ``deq_upper`` and ``deq_lower``), and the window tracker's queue registers (``claim_queue``
+126, ``burst_queue`` 121, ``w_queue`` 113, ``rel_queue`` 92). The hot square is where the window tracker's,
+the linker's and the reader's 256-entry per-queue state meet their queue selects, not the frame store's read
+data. The read registers' placement was taken out of the flow again. A fix must give that logic more room or
+split its selects, and has not been tried.

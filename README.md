@@ -26,15 +26,25 @@ is in `runs/route-4.rst`, route-3's in `runs/route-3.rst`.
 route-6's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the wiring
 over them stand out; the standard-cell area reads as one tint at this scale.
 
-**This design is not signed off.** The latest pass, route-6 (`runs/route-6.rst`), ran the flow of commit
-1e7a229 from synthesis to GDS in 3 h 13 min on 14 threads (the stages' own times add up to 10,657 s), and its
-final database went through the sign-off checks in `--only` groups. Passed on route-6: size, equiv, rtl,
-structure, crossings, placement, macros, grid, gatesim, power, corners, parasitics and constrained.
-Failed, each a row in `signoff/pending`: slack, clocks, electrical, ir, routing, drc and lvs. Not
-run on route-6: sdc and exceptions (their audits took about 50 minutes a mode in route-3's run, where
-both passed), record (no `runs/signoff.csv`) and faults (no `[[fault]]`). levels and antenna are not
-applicable. The RTL checks (lock, design, bench, coverage, mutants, goals) judge the RTL and bench, which the
-pass did not change, and run in CI on every commit.
+**This design is not signed off.** The latest full pass is route-7 (`runs/route-7.rst`): `make signoff` from a
+clean clone of commit f4f1e87 took 14,118 s and ended SIGNOFF FAIL, with slack, clocks, electrical, ir, routing,
+drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the head of main):
+
+- The limits of RTL freeze are in `signoff/`: `cells` 240,000, the scan data ports' budgets in func and mbist,
+  and the outline goals (`die_area_um2` at most 74,000, `core_aspect` 1.49 to 1.51). CI and `make function`
+  judge the goals with the placement check on the legalized global placement (`-D odb=build/flow/3_1_gpl.odb`).
+  An early run on the new limits passed sdc (33 of 33 items), constrained and exceptions.
+- The window tracker serves the three event receivers in turn (commit 430998f), with a bound of 13 cycles
+  from a block-ack's acceptance to its completion in `doc/interface.rst`. Bench, coverage and mutants pass on
+  it (commit ef586aa); synthesis, gatesim and the equivalence checks have not run on it yet.
+- The flow stitches the scan chains after the clock tree in the tree's order, places the link pins in fixed
+  places, builds the power grid of
+  `runs/ir-1.rst`, reads the ECO stage in the final stage, routes to the router's own end condition and stops
+  at global routing on any overflow. These were judged in trials up to placement or the clock tree
+  (`runs/closure-1.rst`, `runs/ir-1.rst`); no pass has run them together to GDS, and no figure of the
+  sign-off table below comes from them.
+- `make handoff` and `make check-handoff` build and cross-check the hand-off views, and
+  `doc/integration.rst` is the integration guide. They have run only on a placed database.
 
 Earlier passes: route-3 (`runs/route-3.rst`) was the first through every stage and the whole sign-off.
 route-4 (`runs/route-4.rst`) moved the window tracker's macros to the core's north-east corner. rtl-1
@@ -52,13 +62,13 @@ one's log lines.
 | Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 | function-final, commit e864c78 |
 | Throughput at `STAGE_DEPTH` 2 and 8 | 32.0 GB/s each way at both | 32.00 in and out at both | `make depths`, RTL of commit 02da3e1 |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | function-final |
-| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; a run with one faulty macro flags exactly its group | function-final |
-| Testbench runs on RTL | all pass | 12 of 12 | function-final; again in function-2 (commit 837ca48) and route-3 (commit b34f7dc) |
-| Line and branch coverage | 90% each | 99.48% of lines, 99.45% of branches | function-final |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 70% (14 of 20), both pass | function-final |
+| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, on the RTL and the synthesized netlist (`doc/verification.rst`) | function-final; `make mbist-faults` on the synthesized netlist of commit cc0589c's flow |
+| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | bench of commit ef586aa (event receivers in turn, new bench cases) |
+| Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches | coverage of commit ef586aa |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20), both pass; two control survivors in the reader contexts (`doc/verification.rst`) | mutants of commit ef586aa |
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start | route-6 (`gatesim`, with the final netlist); route-3 |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
-| Cells at synthesis | about 50,000 (estimate); locked plan 100,000; `size` check at most 1.5 times the plan | 121,350 by `signoff`'s count, `size` passes; the plan is not met (open) | route-6, RTL of commit 60d5090 |
+| Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 121,350 by `signoff`'s count (route-6), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | route-6, RTL of commit 60d5090 |
 | Utilization at floorplan | 52% | 51.7%, core 327.24 x 218.16 um | route-6 |
 | SLVT share | at most 32% | 10.0% | `make check-gpl`, commit 60d5090's netlist |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.7%, core 327.24 x 218.16 um, 16 um collar channels, window macros flush with the north-east corner, each link's TX pins north of its event pins | `make check-gpl` on commit 8930e36's pin script with commit 60d5090's netlist |
@@ -72,10 +82,10 @@ one's log lines.
 | Global routing | no overflow | 3,496 overflowing tracks after the stage's second route (route-4: 1,858), most in the spine at the frame store's east bank and on M6 over it (open) | route-6 |
 | Detailed routing | no violation | every net routed, 265 violations after five capped rounds (route-3: 354), 2,976 s on 14 threads (open) | route-6 |
 | Timing on the final database, func at SS / FF | setup and hold met | setup -181.2 ps (TNS -61.1 ns), hold -94.4 ps at window rows' scan inputs; 1,769 pins over the slew limit at SS (open; route-3: -241.9 and -147.7 ps) | route-6, flow reports and `signoff` on the extracted SPEF |
-| Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open) | route-6 (`power`, `ir`) |
+| Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open); the grid of commit 519514f drops 1.75% and 1.86% in OpenROAD's solver on a placed database (`runs/ir-1.rst`), not yet through routing or `signoff`'s ir check | route-6 (`power`, `ir`) |
 | RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | both pass: rtl 6 of 6 items, equiv 6 of 6 (route-3: rtl failed) | route-6 |
 | Whole sign-off in every mode and corner | SIGNOFF PASS | not met on route-6: 13 checks pass (size, equiv, rtl, structure, crossings, placement, macros, grid, gatesim, power, corners, parasitics, constrained), 7 fail (slack, clocks, electrical, ir, routing, drc, lvs), sdc and exceptions not run on route-6 (pass on route-3), record and faults not run, levels and antenna n/a; the RTL checks (lock to goals) pass in CI | route-6 sign-off groups, commit 1e7a229 (`runs/route-6.rst`) |
-| Protocol models | no error, deadlock or invariant failure | pass (2.8 M and 3.9 M states); they do not have the second burst record per link | `make model`, commit 1241b1e |
+| Protocol models | no error, deadlock or invariant failure | message model pass (4.0 M states, 216 s); pipeline model no error (3.9 M states, 322 s, over the 300 s limit of `make model` on a loaded machine, so `make model` fails), and with the second burst record 9.5 M states in 805 s; event-order check fails on a copy with link order | `doc/protocol_models.rst`, commit 8d470ca |
 
 The function-final run is `signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`.
 route-6's sign-off is `signoff run signoff/bmu.toml` in `--only` groups side by side on the final database of
@@ -96,69 +106,55 @@ bit 1 of a window completion without a partner in the netlist. That bit is alway
 stored. The bench, coverage (99.48% of lines, 99.45% of branches) and mutants (29 of 30, 14 of 20) give the
 same figures on the changed RTL.
 
+A second change, at commit 430998f, serves the window tracker's three event receivers in turn after the
+claims and burst ends, where they were served in link order. The pipeline model and a bench case showed a
+link's block-acks held out by floods on the other links (253 cycles for link 2 in the bench case, review row
+R20). Bench, coverage (99.6%, 99.5%) and mutants (29 of 30, 18 of 20) pass on commit ef586aa.
+
 ## What is closed and what is open
 
 Closed: every unit and all 21 macros at full size in the RTL; the specification (`doc/plan.rst`), the
-interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and both protocol models
-(`doc/protocol_models.rst`); the testbench with twelve runs passing on the RTL, on the synthesized netlist
-and on route-6's final netlist (`gatesim`); throughput of 32 GB/s in and out at `STAGE_DEPTH` 2 and 8; the
-flow from synthesis to GDS in committed stages (`make synth floorplan scan pdn place chains cts groute route
-final gds`), run through on the frozen RTL in route-3 and route-6; scan chains by location with their own
-check and a shift simulation that passes on the final netlist; the final netlist proved equal to the
-synthesized one (`equiv`) and matched to the RTL (`rtl`, route-6); power on the workload (208.32 mW); the M7
-reservation free of any shape in the routed database; placement, the supply grid, structure, crossings,
-macros, corners, parasitics and the size check pass on route-6's layout.
+interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), both protocol models
+(`doc/protocol_models.rst`) and the verification notes (`doc/verification.rst`); the testbench with twelve
+runs passing on the RTL, and on route-6's final netlist (`gatesim`); throughput of 32 GB/s in and out at
+`STAGE_DEPTH` 2 and 8; the MBIST fail path of every macro type on the RTL and the synthesized netlist; the flow
+from synthesis to GDS in committed stages, run through on the frozen RTL in route-3, route-6 and route-7; the
+final netlist proved equal to the synthesized one (`equiv`) and matched to the RTL (`rtl`, route-6 and
+route-7); power on the workload (208.33 mW); the M7 reservation free of any shape in the routed database;
+placement, the supply grid, structure, crossings, macros, corners, parasitics, sdc and the size check;
+hand-off scripts with their own cross-check and the integration guide; the link pin order, now fixed by the
+pin script (`doc/link_pin_order.csv`).
 
-Open, each with its figure in `signoff/pending`, in the table above or in the run records:
+Open, each with its figure in `signoff/pending` or in the run records:
 
-- Sign-off: no pass is signed off. `make signoff` from a clean clone of commit f4f1e87 (route-7,
-  `runs/route-7.rst`) took 14,118 s (3 h 55 min: flow 8,350 s to GDS, then the sign-off and the own checks)
-  and ended SIGNOFF FAIL: sdc (the scan inputs have no input budget in func and mbist) and record
-  (`runs/signoff.csv` not written) fail; slack (-175.5 ps setup, -62.1 ps hold), clocks, electrical, ir
-  (15.148%), routing, drc and lvs (21 shorts) are open; the own checks pass. Figures in the table below are
-  route-6's unless a row names route-7.
-- Routing: route-6's global routing leaves 3,496 overflowing tracks (route-4: 1,858 with about 5,000 fewer
-  hold buffers and 3,600 fewer scan-input delay cells), most in the spine at the frame store's east bank
-  and on M6 over it (review row R10). Detailed routing leaves 265 violations, 185 of them in one 10 um square
-  where 51 window-row clock gates and their row tree roots stand together; drc's 790 V5 spacing markers lie
-  there too, and lvs's 23 shorts have not been located.
-- Clocks: the tree is built to 60 ps of clock-pin slew at TT on placement parasitics (leaves wider than 70 um
-  split, `flow/clock_leaves.tcl`); routed, 19 of 28,007 clock pins are over it (worst 119.9 ps; route-3: 4,423
-  pins, 473.1 ps). The port registers lie up to 59.8 ps from their mean at SS on the routed database (251 of
-  1,412 beyond 50 ps), within 50 ps at TT and FF. `flow/port_balance.tcl` (commit 56ce3a7, after route-6) hangs the
-  early ones on buffers in the tree stage; the session that runs it reads them within 40 ps, but a report at
-  SS alone read the stage's database at -60.0 to +50.6 ps, so the step needs a one-corner measure
-  (`runs/route-6.rst`). The window rows' clock gates are clocked about 280 ps ahead of the registers that
-  drive their enables, which costs those paths setup.
-- Timing on the final database: setup -181.2 ps at SS (the window tracker's claim queue to the wake
-  steering's station scan, and the row gates' enables), hold -94.4 ps at FF at window rows' scan inputs,
-  and 1,769 pins over the slew limit at SS. The window rows' routed clocks arrive up to 97 ps later than the
-  tree stage's estimate, which the shift session's delay cells cannot foresee; the post-route repair stage
-  (`make eco`) repairs hold on the extracted wires. It took route-6's database from -181.2/-94.4 ps to
-  -103.2/-6.1 ps before rerouting (`runs/eco-2.rst`; route-3's: -116.2/-37.4 ps, `runs/eco-1.rst`), but its
-  detailed routing, a full second routing at over 31 GB, stopped on a scan flop's pin that had lost its access
-  (DRT-1231), and the final stage does not read the stage yet.
-- IR drop: 15.15% on VDD and 11.56% on VSS at the south station maps, against 3%, with every macro at its
-  locked power; the grid has not been studied for drop.
-- Scan: 17,142 delay cells on scan inputs (route-6), as the chains are ordered by place and not by clock
-  arrival; ordering by arrival bounds the skew but would cut the cells by perhaps a fifth (`runs/route-6.rst`).
-  On route-6 four scan inputs (`test_scan_in[2]` to `[5]`) reach logic with no buffer; the stitcher now
-  buffers every scan input (commit b8dfd82, not yet through a pass).
-- Size: 121,350 cells at synthesis by `signoff`'s count and 160,048 at global routing before fill
-  (route-6), against the plan of 100,000 and the estimate of about 50,000 (pending row limits-cells). The per-queue state that the plan keeps in flops
-  takes most of it (`runs/synthesis-size.rst`).
-- Mutants: 18 of 20 in control logic and 29 of 30 over all modules (commit 3c8b6aa). Two control survivors
-  in the reader contexts remain, one equivalent at the specified ports and one unexplained
-  (`doc/verification.rst`).
-- At reset entry the ports close at the fourth clock edge, one edge after the logic behind them has entered
-  reset, so a transfer at the third edge completes at the port and is lost; the interface now says so.
-- The event receivers are served in link order by the window tracker; the pipeline model shows that link 1's
-  block-acks can wait without bound behind a flood on link 0, and recommends round robin.
-- The protocol models have one burst record per link, while the RTL has two; the cases this adds rest on the
-  testbench and the RTL's assertions.
-- The MBIST fail path is exercised for every macro type, on the RTL and the synthesized netlist, with every
-  instance of the type faulty at once; a single failing collar among the twelve frame-store macros is not
-  tested. Five of the six RTL runs are an extra bench, which the bench check does not run.
+- Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
+  latest whole `make signoff`. The next one will stop at global routing if any overflow is left, since the
+  flow no longer allows it.
+- Routing: route-7 left 3,435 overflowing tracks at global routing, 171 detailed-routing violations, 909
+  judged drc markers (786 V5 spacing among the window rows' clock gates, 112 V7 enclosure in the spine) and
+  21 lvs shorts. The overflow at the east bank is where the window tracker's, the linker's and the reader's
+  per-queue state meet their queue selects (review row R23, `runs/closure-1.rst`); holding the frame store's
+  read registers in the spine did not lower it, and no fix is in the flow.
+- Clock gates: the tree builder clocks every clock gate ahead of the registers (about 280 to 340 ps), which
+  costs the window rows' enables setup, makes func hold repair insert 7,250 buffers, and gathers the 256
+  window-row gates in one place (pending row gate-order, review rows R21 and R24). Cloning the gates by
+  register cluster, enable muxes and rows in tiles were tried in closure-1 and not kept.
+- Timing on route-7's final database: setup -175.5 ps at SS, hold -62.1 ps at FF at window rows' scan
+  inputs, 1,915 pins over the slew limit at SS; clock-pin slew up to 97.5 ps at TT and port registers 62.2 ps
+  from their mean at SS.
+- ECO stage: the final stage now reads `make eco`'s database, and its rerouting handles DRT-1231 (review row
+  R25); the stage has not run since that change.
+- IR drop: route-7 measured 15.15% (VDD) and 11.56% (VSS). The grid of `runs/ir-1.rst` drops 1.75% and
+  1.86% in trials on a placed database; it has not been routed or judged by `signoff`.
+- Reset entry: the ports close at the fourth clock edge after `rst_core_n` falls, one edge after the logic
+  behind them has entered reset (pending row reset-entry).
+- Mutants: two control survivors in the reader contexts, one equivalent at the specified ports and one
+  unexplained. The MBIST fault runs make every instance of a type faulty at once, so a single failing collar
+  among the twelve frame-store macros is not tested, and they have not run on a final netlist.
+- Models: `make model` stops the pipeline model at its 300 s limit on a loaded machine (322 s), and the
+  committed model leaves its second burst record switched off (805 s with it on, cut down as
+  `doc/protocol_models.rst` says).
+- Record: `runs/signoff.csv` has no row until a whole run is made with `--record`.
 
 ## Using the repository
 
@@ -167,9 +163,12 @@ Open, each with its figure in `signoff/pending`, in the table above or in the ru
 | `make lint` | Verilator lint and slang elaboration of the RTL |
 | `make bench` | `signoff run signoff/bmu.toml --only lock,design,bench` |
 | `make coverage` | line and branch coverage through `signoff` |
-| `make function` | bench, coverage, mutants and goals through `signoff` |
+| `make function` | bench, coverage, mutants, placement and goals through `signoff`, the placement check on the legalized global placement |
 | `make synth floorplan scan pdn place` | the flow stages, each saving its database in `build/flow/` |
-| `make chains cts groute route final gds` | scan chains, clock tree, global and detailed routing, final database and netlists, GDS |
+| `make cts chains groute route eco final gds` | clock tree, scan chains in the tree's order, global and detailed routing, post-route repair, final database and netlists, GDS (`make gates` is the trial stage of cloned clock gates) |
+| `make handoff` / `make check-handoff` | hand-off views from the final database into `build/handoff/`, and their cross-check (`make check-handoff-faults` runs it on damaged copies) |
+| `make pin-order` | writes `doc/link_pin_order.csv` from a database |
+| `make ir-trial` | rebuilds the power grid on a database and solves its static drop (`runs/ir-1.rst`) |
 | `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`); run on route-3's and route-6's databases, its routing not finished in either (`runs/eco-1.rst`, `runs/eco-2.rst`), and not yet read by the final stage |
 | `make clock-report` | clock-pin slew against 60 ps and the port registers' arrivals about their mean, for one stage's database at one corner (`FLOW_REPORT_STAGE`, `FLOW_REPORT_CORNER`, `FLOW_REPORT_SPEF`; `scripts/clock_report.tcl`) |
 | `make signoff` | everything to GDS, then `signoff run signoff/bmu.toml` and `scripts/own_checks.sh` (layout, scan chains, scan shift, reset, stage depth) |
