@@ -101,9 +101,9 @@ R21     medium    The window tracker's 256 row clock gates drive  Open. Tried in
                   (route-6: 51 in a 10 um square) and the tree    (die over 74,000 um2), rows in tiles (placed
                   builder clocks the gates about 280 ps ahead of  setup -243.8 ps).
                   the registers that drive their enables.
-R22     medium    Chains stitched by location before the tree     Chains stitched after the tree in its order,    Run closure-1, trial A2 (shift session delay
-                  link flops on different branches, and with 5%   from the root, nearest child first              cells); scan-chain check on its database
-                  OCV the shift session needs 17,142 scan-input   (flow/scan_stitch.tcl).
+R22     medium    Chains stitched by location before the tree     Chains stitched after the tree in its order,    Run closure-1, trial A2: 86 delay cells in the
+                  link flops on different branches, and with 5%   from the root, nearest child first              shift session against 17,142 (placement
+                  OCV the shift session needs 17,142 scan-input   (flow/scan_stitch.tcl).                         parasitics); routed hold not measured
                   delay cells (route-6).
 R23     medium    The spine at the frame store's east bank        Open. Holding the frame store's read registers  Run closure-1, global route on placements
                   overflows at global routing (route-7: 3,435     in the spine was tried and did not lower the    (trial C); open

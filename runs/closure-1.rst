@@ -23,8 +23,20 @@ and each chain is matched to its scan ports by its place along the south edge::
 
 The chains through the window rows are long (27.7 to 39.4 mm of link wire, against 3.6 to 14.0 mm for the
 rest), because each row's clock gate drives 25 registers that lie by bit across the whole tracker, so the tree
-order there jumps across it. The delay-cell count of the shift session on these chains is given below with
-trial A2.
+order there jumps across it.
+
+On these chains the shift session (trial A2, the same tree and chains, the mode sessions of the flow) found
+hold at -2.5 ps before its repair, and after buffering the test enables put delay cells on 86 scan inputs in
+four rounds, against 17,142 cells on 9,282 inputs in route-6::
+
+   timing: 4_2_cts_mbist shift setup slow WNS 453.4 ps TNS 0.0 ps, hold fast WNS -2.5 ps TNS -2.5 ps
+   scan_hold: round 1, 78 scan inputs below 10.0 ps, worst -18.7 ps
+   scan_hold: 86 delay cells (BUFx2_ASAP7_75t_R) inserted, 0 scan inputs still below the margin
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+
+The shift session's own hold repair then needed 9 buffers at 22 endpoints. Hold with clock reconvergence
+pessimism removed is what these sessions report (OpenSTA removes it by default); the routed hold at the scan
+inputs has not been measured on these chains.
 
 Clock gates cloned by register cluster (trial B)
 ------------------------------------------------
