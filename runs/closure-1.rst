@@ -34,9 +34,23 @@ four rounds, against 17,142 cells on 9,282 inputs in route-6::
    scan_hold: 86 delay cells (BUFx2_ASAP7_75t_R) inserted, 0 scan inputs still below the margin
    [INFO RSZ-0032] Inserted 9 hold buffers.
 
-The shift session's own hold repair then needed 9 buffers at 22 endpoints. Hold with clock reconvergence
-pessimism removed is what these sessions report (OpenSTA removes it by default); the routed hold at the scan
-inputs has not been measured on these chains.
+The shift session's own hold repair then needed 9 buffers at 22 endpoints. After the mode sessions the tree
+stage's database read func setup -44.7 ps and hold -3.2 ps (route-7: -49.9 and -8.8 ps), shift +453.2 and
++10.0 ps.
+
+Global routing of trial A2 went the other way. Its first route left 7,734 overflowing tracks (M4 3,662, M6
+2,384, M2 1,103, M5 370, M7 195, M3 20), where route-6's first route left 3,616::
+
+   Total          8946046       3460064           38.68%            19 / 12 / 7734
+   timing: 5_1_grt_routed func setup slow WNS -163.6 ps TNS -51375.8 ps, hold fast WNS -103.5 ps TNS -3209.6 ps
+
+The tree order costs wire where the clock gates' registers are scattered: the four chains through the window
+rows carry 27.7 to 39.4 mm of link wire each, about 140 mm together, against 3.6 to 14.0 mm for each of the
+others, and all of it lies in the window tracker's area. The 17,142 delay cells that the new order saves did
+not make up for it. The order stays in the flow, because the hold that it removes is real and its wire follows
+from the row gates' scatter (review rows R21 and R22), but the overflow is the worse for it until the rows'
+gating is fixed. Hold with clock reconvergence pessimism removed is what these sessions report (OpenSTA
+removes it by default); the routed hold at the scan inputs has not been measured on these chains.
 
 Clock gates cloned by register cluster (trial B)
 ------------------------------------------------
