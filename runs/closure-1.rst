@@ -44,6 +44,13 @@ Global routing of trial A2 went the other way. Its first route left 7,734 overfl
    Total          8946046       3460064           38.68%            19 / 12 / 7734
    timing: 5_1_grt_routed func setup slow WNS -163.6 ps TNS -51375.8 ps, hold fast WNS -103.5 ps TNS -3209.6 ps
 
+.. image:: ../doc/images/congestion-closure1.png
+
+The map (``make congestion-map`` on trial A2's tree-stage database with the first route's last report,
+``5_1_congestion-4.rpt``: 3,601 congested gcells, 5,440 tracks over, worst 8) keeps route-6's hot square in the
+spine at the east bank and on M4 and M6 over that bank, and adds a scatter over the window tracker in the
+north-east, which route-6's map did not have.
+
 The tree order costs wire where the clock gates' registers are scattered: the four chains through the window
 rows carry 27.7 to 39.4 mm of link wire each, about 140 mm together, against 3.6 to 14.0 mm for each of the
 others, and all of it lies in the window tracker's area. The 17,142 delay cells that the new order saves did
