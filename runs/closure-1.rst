@@ -46,7 +46,7 @@ Global routing of trial A2 went the other way. Its first route left 7,734 overfl
 
 .. image:: ../doc/images/congestion-closure1.png
 
-The map (``make congestion-map`` on trial A2's tree-stage database with the first route's last report,
+The map (``scripts/congestion_map.py`` on trial A2's tree-stage database with the first route's last report,
 ``5_1_congestion-4.rpt``: 3,601 congested gcells, 5,440 tracks over, worst 8) keeps route-6's hot square in the
 spine at the east bank and on M4 and M6 over that bank, and adds a scatter over the window tracker in the
 north-east, which route-6's map did not have.
