@@ -88,7 +88,7 @@ one's log lines.
 | Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open); the grid of commit 519514f drops 1.75% and 1.86% in OpenROAD's solver on a placed database (`runs/ir-1.rst`), not yet through routing or `signoff`'s ir check | route-6 (`power`, `ir`) |
 | RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | both pass: rtl 6 of 6 items, equiv 6 of 6 (route-3: rtl failed) | route-6 |
 | Whole sign-off in every mode and corner | SIGNOFF PASS | not met on route-6: 13 checks pass (size, equiv, rtl, structure, crossings, placement, macros, grid, gatesim, power, corners, parasitics, constrained), 7 fail (slack, clocks, electrical, ir, routing, drc, lvs), sdc and exceptions not run on route-6 (pass on route-3), record and faults not run, levels and antenna n/a; the RTL checks (lock to goals) pass in CI | route-6 sign-off groups, commit 1e7a229 (`runs/route-6.rst`) |
-| Protocol models | no error, deadlock or invariant failure | message model pass (4.0 M states, 216 s); pipeline model no error (3.9 M states, 322 s, over the 300 s limit of `make model` on a loaded machine, so `make model` fails), and with the second burst record 9.5 M states in 805 s; event-order check fails on a copy with link order | `doc/protocol_models.rst`, commit 8d470ca |
+| Protocol models | no error, deadlock or invariant failure | message model pass (4.0 M states, 216 s); pipeline model no error (3.9 M states; `make model` passed both in 220 s and 299 s against its 300 s limit on commit 3fa97c0 with one other flow running, and the pipeline model took 322 s on a busier machine), and with the second burst record 9.5 M states in 805 s; event-order check fails on a copy with link order | `doc/protocol_models.rst`, commit 8d470ca |
 
 The function-final run is `signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`.
 route-6's sign-off is `signoff run signoff/bmu.toml` in `--only` groups side by side on the final database of
@@ -154,8 +154,8 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - Mutants: two control survivors in the reader contexts, one equivalent at the specified ports and one
   unexplained. The MBIST fault runs make every instance of a type faulty at once, so a single failing collar
   among the twelve frame-store macros is not tested, and they have not run on a final netlist.
-- Models: `make model` stops the pipeline model at its 300 s limit on a loaded machine (322 s), and the
-  committed model leaves its second burst record switched off (805 s with it on, cut down as
+- Models: the pipeline model fits its 300 s limit by one second (299 s, commit 3fa97c0; 322 s on a busier
+  machine), and the committed model leaves its second burst record switched off (805 s with it on, cut down as
   `doc/protocol_models.rst` says).
 - Record: `runs/signoff.csv` has no row until a whole run is made with `--record`.
 
