@@ -38,13 +38,13 @@ drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the 
   from a block-ack's acceptance to its completion in `doc/interface.rst`. Bench, coverage and mutants pass on
   it (commit ef586aa); synthesis, gatesim and the equivalence checks have not run on it yet.
 - The flow stitches the scan chains after the clock tree in the tree's order, places the link pins in fixed
-  places, builds the power grid of
-  `runs/ir-1.rst`, reads the ECO stage in the final stage, routes to the router's own end condition and stops
-  at global routing on any overflow. These were judged in trials up to placement or the clock tree
-  (`runs/closure-1.rst`, `runs/ir-1.rst`): on route-7's placement the tree-ordered chains needed 86 scan-input
-  delay cells in the shift session, where route-6's needed 17,142, but its first global route overflowed by
-  7,734 tracks (route-6: 3,616), because the chains through the scattered window rows carry about 140 mm of wire; no pass has run them together to GDS, and no figure of the
-  sign-off table below comes from them.
+  places, builds the power grid of `runs/ir-1.rst`, reads the ECO stage in the final stage, routes to the
+  router's own end condition and stops at global routing on any overflow. These were judged in trials up to
+  global routing (`runs/closure-1.rst`, `runs/ir-1.rst`). On route-7's placement the tree-ordered chains
+  needed 86 scan-input delay cells in the shift session, where route-6's needed 17,142, but the first global
+  route overflowed by 7,734 tracks (route-6: 3,616), because the chains through the scattered window rows
+  carry about 140 mm of wire. No pass has run these changes together to GDS, and no figure of the sign-off
+  rows below comes from them.
 - `make handoff` and `make check-handoff` build and cross-check the hand-off views, and
   `doc/integration.rst` is the integration guide. They have run only on a placed database.
 
