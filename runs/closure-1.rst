@@ -53,8 +53,8 @@ north-east, which route-6's map did not have.
 
 The tree order costs wire where the clock gates' registers are scattered: the four chains through the window
 rows carry 27.7 to 39.4 mm of link wire each, about 140 mm together, against 3.6 to 14.0 mm for each of the
-others, and all of it lies in the window tracker's area. The 17,142 delay cells that the new order saves did
-not make up for it. The order stays in the flow, because the hold that it removes is real and its wire follows
+others, and all of it lies in the window tracker's area. The design had 143,773 cells at global routing,
+against route-6's 160,048, so the delay cells that the new order saves did not make up for the wire. The order stays in the flow, because the hold that it removes is real and its wire follows
 from the row gates' scatter (review rows R21 and R22), but the overflow is the worse for it until the rows'
 gating is fixed. Hold with clock reconvergence pessimism removed is what these sessions report (OpenSTA
 removes it by default); the routed hold at the scan inputs has not been measured on these chains.
