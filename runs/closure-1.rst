@@ -51,6 +51,13 @@ The map (``scripts/congestion_map.py`` on trial A2's tree-stage database with th
 spine at the east bank and on M4 and M6 over that bank, and adds a scatter over the window tracker in the
 north-east, which route-6's map did not have.
 
+After the stage's repair (411 hold buffers) and second route, 7,527 tracks were left, and func read
+-169.7 ps of setup and -116.5 ps of hold on the routes (route-7 at the same point: 3,435 tracks, -122.6 and
+-52.4 ps)::
+
+   Total          8946128       3459875           38.67%            18 / 11 / 7527
+   timing: 5_1_grt func setup slow WNS -169.7 ps TNS -37071.7 ps, hold fast WNS -116.5 ps TNS -2469.4 ps
+
 The tree order costs wire where the clock gates' registers are scattered: the four chains through the window
 rows carry 27.7 to 39.4 mm of link wire each, about 140 mm together, against 3.6 to 14.0 mm for each of the
 others, and all of it lies in the window tracker's area. The design had 143,773 cells at global routing,

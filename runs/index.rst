@@ -9,7 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
-closure-1    c5b34cb     clock tree (13)  -70.8        -7.6          +9.3         see (13)    not run   --      --          ``closure-1.rst``
+closure-1    c5b34cb     global route     -169.7       -37.1         -116.5       7,527 (13)  not run   --      --          ``closure-1.rst``
 ir-1         519514f     grid (12)        n/a          n/a           n/a          not run     not run   --      --          ``ir-1.rst``
 eco-2        96218a9     ECO (10)         -103.2       -14.5         -6.1         n/a         not run   --      --          ``eco-2.rst``
 route-7      f4f1e87     sign-off (11)    -175.5       -69.3         -62.1        3,435       909       --      --          ``route-7.rst``
@@ -38,8 +38,8 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
-(13) closure-1: trials on route-7's netlist as placed on this machine; the figures are trial A's tree stage after
-its func repair, before the chains were stitched on it. Global routes of two placements before repair left 1,170 and
+(13) closure-1: trials on route-7's netlist as placed on this machine; the figures are trial A2's global route
+(chains in the tree's order), after the stage's repair and second route. Global routes of two placements before repair left 1,170 and
 1,173 tracks of overflow (read registers free and held in the spine).
 (12) ir-1: grid trials on a placed database with OpenROAD's solver; the chosen grid drops 1.75% on VDD and
 1.86% on VSS (route-7's check: 15.148% and 11.56%). No later stage ran on it. (10) eco-2: on route-6's routed database, after repair and before rerouting, with global-route estimates on

@@ -42,8 +42,8 @@ drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the 
   router's own end condition and stops at global routing on any overflow. These were judged in trials up to
   global routing (`runs/closure-1.rst`, `runs/ir-1.rst`). On route-7's placement the tree-ordered chains
   needed 86 scan-input delay cells in the shift session, where route-6's needed 17,142, but the first global
-  route overflowed by 7,734 tracks (route-6: 3,616), because the chains through the scattered window rows
-  carry about 140 mm of wire. No pass has run these changes together to GDS, and no figure of the sign-off
+  route overflowed by 7,734 tracks and 7,527 after repair (route-6: 3,616 and 3,496), because the chains
+  through the scattered window rows carry about 140 mm of wire. No pass has run these changes together to GDS, and no figure of the sign-off
   rows below comes from them.
 - `make handoff` and `make check-handoff` build and cross-check the hand-off views, and
   `doc/integration.rst` is the integration guide. They have run only on a placed database.
