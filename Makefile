@@ -87,9 +87,11 @@ ir-trial:
 	IR_DB=$(IR_DB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(IR_THREADS) -exit scripts/ir_trial.tcl
 
 # Every check, from a clean checkout
-# The flow is built to GDS and the floorplan check runs first.
+# The flow is built to GDS and the floorplan check runs first. SIGNOFF_ARGS=--record writes the run's figures
+# to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/6_final.gds
-	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) --out build/signoff/bmu; \
+	signoff run signoff/bmu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/bmu; \
 	  status=$$?; bash scripts/own_checks.sh || status=1; exit $$status
 
 # Hand-off views from the final database, into build/handoff

@@ -54,6 +54,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # unshared clock path route-6 needed 17,142 delay cells on the scan inputs. Stitched here, in the tree's own
 # order, a link's two flops share their clock path down to the same leaf, or to a neighbouring leaf of the
 # same branch. Each tree node's children are visited in a nearest-neighbour walk from where the chain stands.
+# A clock gate whose flops lie more than gate_span um apart (half-perimeter) is left out of the walk, and
+# its flops are taken afterwards in columns of column_width um, south to north and back. A window row's gate
+# drives 25 registers that lie by bit across the whole tracker, and a walk through each gate in turn
+# (closure-1, trial A2) gave the four chains through the rows 27.7 to 39.4 mm of link wire each. The rows'
+# gates hang at the same depth of one tree, so their flops' clocks differ little from row to row.
+set gate_span 30.0
+set column_width 10.0
 proc clock_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -132,7 +139,7 @@ proc node_centre {node} {
 
 # Walk a node's children from the chain's position, nearest first, and append its flops to the order
 proc walk {node} {
-  global children order here
+  global children order here deferred
   set left {}
   foreach child [dict get $children $node] {
     if {[lindex $child 0] eq "flop"} {
@@ -159,18 +166,71 @@ proc walk {node} {
     if {[lindex $child 0] eq "flop"} {
       lappend order [lindex $child 3]
       set here [lrange $child 1 2]
+    } elseif {[wide_gate [lindex $child 1]]} {
+      lappend deferred {*}[node_flops [lindex $child 1]]
     } else {
       walk [lindex $child 1]
     }
   }
 }
 
+# Find the flops below a node, and whether the node is a clock gate whose flops lie far apart
+proc node_flops {node} {
+  global children
+  set found {}
+  foreach child [dict get $children $node] {
+    if {[lindex $child 0] eq "flop"} {
+      lappend found $child
+    } else {
+      lappend found {*}[node_flops [lindex $child 1]]
+    }
+  }
+  return $found
+}
+
+proc wide_gate {node} {
+  global block gate_limit
+  if {[string match port:* $node]} {
+    return 0
+  }
+  if {![string match ICG* [[[$block findInst $node] getMaster] getName]]} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach flop [node_flops $node] {
+    lappend xs [lindex $flop 1]
+    lappend ys [lindex $flop 2]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span > $gate_limit}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set gate_limit [expr {$gate_span * $dbu}]
 set core [$block getCoreArea]
 set here [list [$core xMin] [$core yMin]]
 set order {}
+set deferred {}
 foreach root $roots {
   walk $root
 }
+
+# Take the wide gates' flops in columns
+set column_dbu [expr {$column_width * $dbu}]
+set keyed {}
+foreach flop $deferred {
+  lassign $flop kind x y inst
+  set column [expr {int(($x - [$core xMin]) / $column_dbu)}]
+  lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+}
+set keyed [lsort -integer -index 1 $keyed]
+set keyed [lsort -integer -index 0 $keyed]
+foreach entry $keyed {
+  lappend order [lindex $entry 2]
+}
+puts "chains: [llength $deferred] flops of clock gates wider than $gate_span um taken by column"
 if {[llength $order] != $flop_count} {
   error "chains: the tree walk reached [llength $order] of $flop_count scan flops"
 }
