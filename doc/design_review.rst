@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model, and R21 to R25 from the closure runs of route-6, route-7, eco-2 and closure-1. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, and R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -97,20 +97,24 @@ R20     medium    Event receivers served in link order: a flood   Receivers serv
                   waiting behind link 0 without bound.                                                            with link order)
 R21     medium    The window tracker's 256 row clock gates drive  Open. Tried in closure-1: gates cloned by       Run closure-1 (tree stage before repair:
                   25 registers each, placed by bit across the     register cluster (worse skew, the builder puts  -159.3 ps setup as placed, -535.0 ps with
-                  tracker, so every gate stands at one centre     gates on its hard-sink tree), enable muxes      clones at 60 um); open
-                  (route-6: 51 in a 10 um square) and the tree    (die over 74,000 um2), rows in tiles (placed
-                  builder clocks the gates about 280 ps ahead of  setup -243.8 ps).
-                  the registers that drive their enables.
-R22     medium    Chains stitched by location before the tree     Chains stitched after the tree in its order,    Run closure-1, trial A2: 86 delay cells in the
-                  link flops on different branches, and with 5%   from the root, nearest child first              shift session against 17,142 (placement
-                  OCV the shift session needs 17,142 scan-input   (flow/scan_stitch.tcl).                         parasitics); routed hold not measured
-                  delay cells (route-6).
+                  tracker, so every gate stands at one centre     gates on its hard-sink tree), enable muxes      clones at 60 um); run closure-2 (tree
+                  (route-6: 51 in a 10 um square) and the tree    (die over 74,000 um2), rows in tiles (placed    options; about 135 ps of skew at SS among
+                  builder clocks the gates about 280 ps ahead of  setup -243.8 ps). In closure-2 the builder's    the flops in the rows' area); open
+                  the registers that drive their enables.         level balancing changed nothing and its
+                                                                  insertion delay off made the skew worse.
+R22     medium    Chains stitched by location before the tree     Chains stitched after the tree in its order,    Run closure-1, trial A2: 86 delay cells but
+                  link flops on different branches, and with 5%   from the root, nearest child first; a clock     222.7 mm of link wire. Run closure-2: 90.6 mm
+                  OCV the shift session needs 17,142 scan-input   gate whose flops lie over 30 um apart is left   and 9,574 delay cells; routed hold
+                  delay cells (route-6). In the tree's order the  out of the walk and its flops are taken by      not measured; open while the tree's skew
+                  chains follow each window row's gate across     10 um columns (flow/scan_stitch.tcl).           stands (R21)
+                  the tracker (closure-1: 222.7 mm of wire).
 R23     medium    The spine at the frame store's east bank        Open. Holding the frame store's read registers  Run closure-1, global route on placements
-                  overflows at global routing (route-7: 3,435     in the spine was tried and did not lower the    (trial C); open
-                  tracks). The nets there join the window rows,   overflow (1,173 against 1,170 on a placement);
-                  the reader contexts, the linker's per-queue     the selects' logic needs room or a split.
-                  flags and the window's queue registers to
-                  their queue selects.
+                  overflows at global routing (route-7: 3,435     in the spine was tried and did not lower the    (trial C); run closure-2, 1,608 tracks
+                  tracks). The nets there join the window rows,   overflow (1,173 against 1,170 on a placement);  after the first route; open
+                  the reader contexts, the linker's per-queue     the selects' logic needs room or a split. In
+                  flags and the window's queue registers to       closure-2 the window rows' gated clocks and
+                  their queue selects.                            enables cross there too, where the rows'
+                                                                  registers reach west of the tracker.
 R24     medium    Func hold repair after the tree inserts 7,250   Open: the cause is the tree builder's separate  Run closure-1, trial A (tree stage); open
                   buffers at 2,560 endpoints, most where the      tree for gates and macros (R21).
                   capturing register is behind a clock gate

@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+closure-2    77fc13c     global route     -117.9       -22.2         -88.1        1,422 (14)  not run   43,179  --          ``closure-2.rst``
 closure-1    c5b34cb     global route     -169.7       -37.1         -116.5       7,527 (13)  not run   --      --          ``closure-1.rst``
 ir-1         519514f     grid (12)        n/a          n/a           n/a          not run     not run   --      --          ``ir-1.rst``
 eco-2        96218a9     ECO (10)         -103.2       -14.5         -6.1         n/a         not run   --      --          ``eco-2.rst``
@@ -38,6 +39,9 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
+(14) closure-2: the RTL of commit 7a5a05a with the flow of commit 77fc13c; the stage stopped on 1,608 tracks after
+its first route, and the figures are from a trial of the stage that allowed the overflow, after its repair and second
+route; area at the end of global routing.
 (13) closure-1: trials on route-7's netlist as placed on this machine; the figures are trial A2's global route
 (chains in the tree's order), after the stage's repair and second route. Global routes of two placements before repair left 1,170 and
 1,173 tracks of overflow (read registers free and held in the spine).

@@ -37,14 +37,17 @@ drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the 
 - The window tracker serves the three event receivers in turn (commit 430998f), with a bound of 13 cycles
   from a block-ack's acceptance to its completion in `doc/interface.rst`. Bench, coverage and mutants pass on
   it (commit ef586aa); synthesis, gatesim and the equivalence checks have not run on it yet.
-- The flow stitches the scan chains after the clock tree in the tree's order, places the link pins in fixed
-  places, builds the power grid of `runs/ir-1.rst`, reads the ECO stage in the final stage, routes to the
-  router's own end condition and stops at global routing on any overflow. These were judged in trials up to
-  global routing (`runs/closure-1.rst`, `runs/ir-1.rst`). On route-7's placement the tree-ordered chains
-  needed 86 scan-input delay cells in the shift session, where route-6's needed 17,142, but the first global
-  route overflowed by 7,734 tracks and 7,527 after repair (route-6: 3,616 and 3,496), because the chains
-  through the scattered window rows carry about 140 mm of wire. No pass has run these changes together to GDS, and no figure of the sign-off
-  rows below comes from them.
+- The flow stitches the scan chains after the clock tree: compact branches in the tree's order, and the flops
+  of clock gates wider than 30 um by column. It places the link pins in fixed places, builds the power grid
+  of `runs/ir-1.rst`, reads the ECO stage in the final stage, routes to the router's own end condition and
+  stops at global routing on any overflow.
+- closure-2 (`runs/closure-2.rst`) took the RTL of commit 7a5a05a with the flow of commit 77fc13c through the
+  clock tree and global routing: placed func setup -21.4 ps, 4_cts func -41.3 ps setup and -8.1 ps hold,
+  9,574 scan-input delay cells (route-6: 17,142) on 90.6 mm of chain wire, and 1,608 overflowing tracks after
+  the first global route (route-6: 3,616), so the stage stopped; a trial that allowed the overflow left 1,422
+  after the stage's repair and second route (route-7: 3,435), with func at -117.9 ps setup and -88.1 ps hold. The overflow stands in the spine at the frame
+  store's east bank and over its north macro, where the window rows' registers reach west of the tracker.
+  No pass has run these changes to GDS, and no figure of the sign-off rows below comes from them.
 - `make handoff` and `make check-handoff` build and cross-check the hand-off views, and
   `doc/integration.rst` is the integration guide. They have run only on a placed database.
 
@@ -82,7 +85,7 @@ one's log lines.
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 28,156 bits compared, none wrong (755 s in Icarus) | route-6's final netlist |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-6's final netlist |
 | Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built, leaves wider than 70 um split (1,298); after the mode sessions func setup -49.9 ps and hold -7.6 ps, mbist -49.9 and -7.6 ps, shift +436.6 and +9.2 ps on placement parasitics; no clock pin over 60 ps at SS, TT or FF on placement parasitics (worst 54.6 ps at TT); routed, 19 of 28,007 over 60 ps at TT (worst 119.9 ps; route-3: 4,423, 473.1 ps); port registers -72.4 to +48.8 ps about their mean at SS (190 of 1,415 beyond 50 ps), within 50 ps at TT and FF; 7,547 + 38 + 3 hold buffers and 17,142 scan-input delay cells | route-6, commit 1e7a229, `make clock-report` on `4_cts.odb` |
-| Global routing | no overflow | 3,496 overflowing tracks after the stage's second route (route-4: 1,858), most in the spine at the frame store's east bank and on M6 over it (open) | route-6 |
+| Global routing | no overflow | 1,608 overflowing tracks after the first route with the tree built, so the stage stopped (route-6: 3,616; 3,496 after its second route), in the spine at the frame store's east bank and over its north macro (open) | closure-2, commit 77fc13c's flow; route-6 |
 | Detailed routing | no violation | every net routed, 265 violations after five capped rounds (route-3: 354), 2,976 s on 14 threads (open) | route-6 |
 | Timing on the final database, func at SS / FF | setup and hold met | setup -181.2 ps (TNS -61.1 ns), hold -94.4 ps at window rows' scan inputs; 1,769 pins over the slew limit at SS (open; route-3: -241.9 and -147.7 ps) | route-6, flow reports and `signoff` on the extracted SPEF |
 | Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open); the grid of commit 519514f drops 1.75% and 1.86% in OpenROAD's solver on a placed database (`runs/ir-1.rst`), not yet through routing or `signoff`'s ir check | route-6 (`power`, `ir`) |
@@ -133,15 +136,16 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
   latest whole `make signoff`. The next one will stop at global routing if any overflow is left, since the
   flow no longer allows it.
-- Routing: route-7 left 3,435 overflowing tracks at global routing, 171 detailed-routing violations, 909
-  judged drc markers (786 V5 spacing among the window rows' clock gates, 112 V7 enclosure in the spine) and
-  21 lvs shorts. The overflow at the east bank is where the window tracker's, the linker's and the reader's
-  per-queue state meet their queue selects (review row R23, `runs/closure-1.rst`); holding the frame store's
-  read registers in the spine did not lower it, and no fix is in the flow.
-- Clock gates: the tree builder clocks every clock gate ahead of the registers (about 280 to 340 ps), which
-  costs the window rows' enables setup, makes func hold repair insert 7,250 buffers, and gathers the 256
-  window-row gates in one place (pending row gate-order, review rows R21 and R24). Cloning the gates by
-  register cluster, enable muxes and rows in tiles were tried in closure-1 and not kept.
+- Routing: closure-2's first global route left 1,608 overflowing tracks (route-7: 3,435 after repair), in the
+  spine at the frame store's east bank and over its north macro, among the window rows' gated clocks, their
+  gates' enables and unnamed logic (review row R23, `runs/closure-2.rst`); no fix is in the flow. route-7 left
+  171 detailed-routing violations, 909 judged drc markers (786 V5 spacing among the window rows' clock gates,
+  112 V7 enclosure in the spine) and 21 lvs shorts.
+- Clock gates and skew: the tree builder clocks every clock gate ahead of the registers (about 280 to 340
+  ps), which costs the window rows' enables setup and makes func hold repair insert 7,250 buffers, and the
+  flops in the window rows' area are clocked over about 135 ps at SS (pending rows gate-order and scan-hold,
+  review rows R21, R22 and R24). Cloning the gates by register cluster, enable muxes and rows in tiles were
+  tried in closure-1, and the builder's level balancing and insertion-delay options in closure-2; none kept.
 - Timing on route-7's final database: setup -175.5 ps at SS, hold -62.1 ps at FF at window rows' scan
   inputs, 1,915 pins over the slew limit at SS; clock-pin slew up to 97.5 ps at TT and port registers 62.2 ps
   from their mean at SS.
@@ -172,7 +176,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
 | `make handoff` / `make check-handoff` | hand-off views from the final database into `build/handoff/`, and their cross-check (`make check-handoff-faults` runs it on damaged copies) |
 | `make pin-order` | writes `doc/link_pin_order.csv` from a database |
 | `make ir-trial` | rebuilds the power grid on a database and solves its static drop (`runs/ir-1.rst`) |
-| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`); run on route-3's and route-6's databases, its routing not finished in either (`runs/eco-1.rst`, `runs/eco-2.rst`), and not yet read by the final stage |
+| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`), which the final stage reads; run on route-3's and route-6's databases, its routing not finished in either (`runs/eco-1.rst`, `runs/eco-2.rst`), and not run since |
 | `make clock-report` | clock-pin slew against 60 ps and the port registers' arrivals about their mean, for one stage's database at one corner (`FLOW_REPORT_STAGE`, `FLOW_REPORT_CORNER`, `FLOW_REPORT_SPEF`; `scripts/clock_report.tcl`) |
 | `make signoff` | everything to GDS, then `signoff run signoff/bmu.toml` and `scripts/own_checks.sh` (layout, scan chains, scan shift, reset, stage depth) |
 | `make placed-image images` | the placed picture, and the routed picture and congestion map |
@@ -189,11 +193,12 @@ Open, each with its figure in `signoff/pending` or in the run records:
 | `make ci` | what CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. Each stage reruns only when the content of its inputs or
-settings changes. The settings that bound a pass, each a make variable with route-3's value as its default:
-`FLOW_SETUP_MAX_ITER` (400) caps the setup repair of the mbist and shift sessions, `FLOW_GRT_ITERATIONS` (3)
-sets the global router's extra rounds, `FLOW_GRT_ALLOW_CONGESTION` (1) goes on to detailed routing with the
-overflow they leave, and `FLOW_DROUTE_END_ITER` (4) caps the detailed router's rounds (empty runs the router's
-default).
+settings changes. The settings that bound a pass, each a make variable with its default:
+`FLOW_SETUP_MAX_ITER` (400) caps the setup repair of the tree stage and the mbist and shift sessions,
+`FLOW_GRT_ITERATIONS` (3) sets the global router's extra rounds, `FLOW_GRT_ALLOW_CONGESTION` (0; 1 for a
+trial) goes on to detailed routing with the overflow they leave, and `FLOW_DROUTE_END_ITER` (empty, the
+router's own end; a number for a trial) caps the detailed router's rounds. `make signoff SIGNOFF_ARGS=--record`
+writes the run's figures to `runs/signoff.csv`.
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
 `/opt/orfs` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3
