@@ -92,6 +92,14 @@ module bmu #(
   assign centre_rst_n = centre_reset_pipe[1];
   assign east_rst_n = east_reset_pipe[1];
 
+  // Reset the ports' ready and valid registers from the first stage, so that they are low at the edge where
+  // the logic behind them enters reset and a transfer at that edge cannot be lost.
+  logic west_port_rst_n;
+  logic east_port_rst_n;
+
+  assign west_port_rst_n = west_reset_pipe[0] && west_reset_pipe[1];
+  assign east_port_rst_n = east_reset_pipe[0] && east_reset_pipe[1];
+
   // Mode and port opening
   logic mbist_mode;
   logic ports_open;
@@ -296,6 +304,7 @@ module bmu #(
   bmu_ingress u_ingress (
     .clk                (clk),
     .rst_n              (west_rst_n),
+    .port_rst_n         (west_port_rst_n),
     .test_scan_en       (test_scan_en),
     .ports_open         (ports_opening),
     .mbist_mode         (mbist_mode),
@@ -343,6 +352,7 @@ module bmu #(
   bmu_csr u_csr (
     .clk               (clk),
     .rst_n             (west_rst_n),
+    .port_rst_n        (west_port_rst_n),
     .test_scan_en      (test_scan_en),
     .mbist_mode        (mbist_mode),
     .init_done         (ports_open),
@@ -695,6 +705,7 @@ module bmu #(
     ) u_egress (
       .clk              (clk),
       .rst_n            (east_rst_n),
+      .port_rst_n       (east_port_rst_n),
       .test_scan_en     (test_scan_en),
       .ports_open       (links_open),
       .fs_valid         (fs_valid),
@@ -712,6 +723,7 @@ module bmu #(
     bmu_event_rx u_event_rx (
       .clk              (clk),
       .rst_n            (east_rst_n),
+      .port_rst_n       (east_port_rst_n),
       .test_scan_en     (test_scan_en),
       .ports_open       (ports_opening),
       .mbist_mode       (test_mbist_en),

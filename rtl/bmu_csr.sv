@@ -3,6 +3,7 @@
 module bmu_csr (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                test_scan_en,
   input  logic                mbist_mode,
   input  logic                init_done,
@@ -488,15 +489,19 @@ module bmu_csr (
   assign window_pop = out_load && pick_window;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n)
       m_axis_cpl_tvalid <= 1'b0;
+    else if (fifo_pop || window_pop)
+      m_axis_cpl_tvalid <= 1'b1;
+    else if (m_axis_cpl_tready)
+      m_axis_cpl_tvalid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       in_message <= 1'b0;
       window_turn <= 1'b0;
     end else begin
-      if (fifo_pop || window_pop)
-        m_axis_cpl_tvalid <= 1'b1;
-      else if (m_axis_cpl_tready)
-        m_axis_cpl_tvalid <= 1'b0;
       if (fifo_pop)
         in_message <= !fifo_head_entry[64];
       if (fifo_pop && fifo_head_entry[64])

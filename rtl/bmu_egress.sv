@@ -6,6 +6,7 @@ module bmu_egress #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                test_scan_en,
   input  logic                ports_open,
 
@@ -208,19 +209,21 @@ module bmu_egress #(
   assign skid_load = half_valid && m_axis_tx_tvalid && !m_axis_tx_tready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n)
       m_axis_tx_tvalid <= 1'b0;
+    else if (half_valid || skid_valid)
+      m_axis_tx_tvalid <= 1'b1;
+    else if (m_axis_tx_tready)
+      m_axis_tx_tvalid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       skid_valid <= 1'b0;
-    end else begin
-      if (half_valid || skid_valid)
-        m_axis_tx_tvalid <= 1'b1;
-      else if (m_axis_tx_tready)
-        m_axis_tx_tvalid <= 1'b0;
-      if (skid_load)
-        skid_valid <= 1'b1;
-      else if (m_axis_tx_tready)
-        skid_valid <= 1'b0;
-    end
+    else if (skid_load)
+      skid_valid <= 1'b1;
+    else if (m_axis_tx_tready)
+      skid_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module bmu_event_rx (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             test_scan_en,
   input  logic             ports_open,
   input  logic             mbist_mode,
@@ -187,7 +188,7 @@ module bmu_event_rx (
   assign promised = 4'(count_next) + 4'(accept_op);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       s_axis_ev_tready <= 1'b0;
     else
       s_axis_ev_tready <= ports_open & ~mbist_mode & (promised < 4'd4);

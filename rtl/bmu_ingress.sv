@@ -3,6 +3,7 @@
 module bmu_ingress (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                test_scan_en,
   input  logic                ports_open,
   input  logic                mbist_mode,
@@ -132,15 +133,20 @@ module bmu_ingress (
       in_head <= '0;
       in_tail <= '0;
       in_count <= '0;
-      s_axis_host_tready <= 1'b0;
     end else begin
       if (in_push)
         in_tail <= !in_tail;
       if (in_pop)
         in_head <= !in_head;
       in_count <= in_count_next;
-      s_axis_host_tready <= ports_open && (in_count_next != 2'(INPUT_DEPTH));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      s_axis_host_tready <= 1'b0;
+    else
+      s_axis_host_tready <= ports_open && (in_count_next != 2'(INPUT_DEPTH));
   end
 
   for (genvar i = 0; i < INPUT_DEPTH; i++) begin : g_input

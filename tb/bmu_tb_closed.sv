@@ -1,10 +1,9 @@
   // Closed ports through reset and initialization
 
-  // The reset reaches the port logic through the synchronizer's asynchronous clear and the two-stage
-  // reset pipeline, and the ready and valid registers follow one edge later. The ports are therefore
-  // closed from the fourth rising edge after rst_core_n falls, and a transfer at one of the three edges
-  // before is lost with everything else the block holds.
-  localparam int CLOSE_EDGES = 4;
+  // The logic behind the ports enters reset at the third rising edge after rst_core_n falls, so every
+  // port must be closed from that edge. A transfer at one of the two edges before is lost with everything
+  // else the block holds.
+  localparam int CLOSE_EDGES = 3;
 
   int     closed_edge = 0;
   bit     closed_release = 0;
@@ -102,13 +101,22 @@
     longint cycles_before = closed_cycles;
     for (int round = 0; round < 2; round++) begin
       set_all_mac(MAC_ALL);
+
+      // Stall two register reads at the completion port, so its valid is high as the reset enters
+      cpl_hold = 1;
+      for (int i = 0; i < 2; i++)
+        push(register_packet(0, ADDR_STATUS, '0, take_tag()));
+
       for (int s = 0; s < 3; s++) begin
         wake(s, 9 + s);
         send_next(9 + s, round, 1500, 3);
       end
       step(200 + 37 * round);
       $display("[%0d] reset offered: reset %0d with sources offering, %0d cells held", cycle, round, model.held);
+      if (!cpl_tvalid)
+        model.error("reset offered: no completion waiting at the port as the reset enters");
       offer_through_reset(10 + 5 * round);
+      cpl_hold = 0;
       first_cycle_access(round);
       gen_sync();
       wait_drained("reset offered");
