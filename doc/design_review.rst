@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model, and R21 to R25 from the closure runs of route-6, route-7, eco-2 and closure-1. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2 and closure-1, and R26 from the testbench's port monitor. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -36,7 +36,7 @@ R6      high      A dozing station's MPDUs fill the store, the    Discard what d
 R7      high      After a reset in mid-traffic or after MBIST,    One initialization of every table after reset,  Testbench ``reset`` (pass): four resets in
                   stale tables are read.                          ports closed until it ends; modes change only   mid-traffic, two with every source offering
                                                                   in reset.                                       through reset and initialization, no transfer
-                                                                                                                  from the fourth reset edge until the ports
+                                                                                                                  from the third reset edge until the ports
                                                                                                                   open, an access in the opening cycle. ``mbist``
                                                                                                                   with each macro type faulty in turn, on the
                                                                                                                   RTL and the synthesized netlist (pass;
@@ -121,4 +121,9 @@ R25     medium    A post-route repair's detailed routing stops    The nets of ev
                   touch, beside a new delay cell (eco-2).         the named cell's nets lose their wires and
                                                                   routing starts again, at most three times
                                                                   (flow/eco.tcl).
+R26     medium    The ports close at the fourth edge after        The ports' ready and valid registers are reset  Testbench ``reset`` and the port monitor of
+                  ``rst_core_n`` falls, one edge after the logic  from the first stage of the reset pipeline, so  every run, closed from the third edge (pass).
+                  behind them enters reset, so a transfer at the  they are low from the third edge (interface,    The monitor fails the old RTL at that edge in
+                  third edge completes at the port and is lost.   Reset and initialization).                      ``reset`` and ``mbist``, and a completion port
+                                                                                                                  that closes late in ``reset``.
 ======  ========  ==============================================  ==============================================  ==============================================

@@ -49,11 +49,13 @@ All streams follow AXI4-Stream: a beat moves in a cycle in which both ``tvalid``
 Reset and initialization
 ------------------------
 
-From the fourth rising ``clk_core`` edge after ``rst_core_n`` falls, and through the table initialization after
-the reset, every ``tready`` output is low and every ``tvalid`` output is low. The reset reaches the port
-registers through the synchronizer's asynchronous clear, the two-stage reset pipeline and the registered
-``tready`` and ``tvalid``, so a transfer can still complete at one of the first three edges. Such a transfer
-is lost with everything else the block holds, and you must resend it after the ports open. The block has one clock domain in functional use, so a reset always resets the whole
+From the third rising ``clk_core`` edge after ``rst_core_n`` falls, and through the table initialization after
+the reset, every ``tready`` output is low and every ``tvalid`` output is low. The logic behind the ports enters
+reset at that edge, after the synchronizer's asynchronous clear and the two-stage reset pipeline, and the ready
+and valid registers are reset from the first stage of that pipeline. A transfer can still complete at one of
+the first two edges. Such a transfer is lost with everything else the block holds, and you must resend it after
+the ports open. Because ``rst_core_n`` is asynchronous, a fall within the setup window of an edge can be seen
+one edge later. The block has one clock domain in functional use, so a reset always resets the whole
 block. Reset returns every register to its reset value, empties every queue, FIFO and read context, and
 then initialization writes every table: the free list holds all 384 cells, every queue is empty, every window
 start and expected SN is 0 with no owner, every station dozes on every link, and every station map allows

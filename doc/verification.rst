@@ -13,9 +13,10 @@ Runs and the cases added to them
 =======================  ==========================================================================
 Run                      Case
 =======================  ==========================================================================
-``reset``                Four resets in mid-traffic. In the last two, a register read, a wake on
-                         every link and every ``tready`` are offered in every cycle of the reset and
-                         the initialization, and an access is made in the cycle the ports open.
+``reset``                Four resets in mid-traffic. In the last two, two register reads wait at
+                         the completion port as the reset enters, a register read, a wake on every
+                         link and every ``tready`` are offered in every cycle of the reset and the
+                         initialization, and an access is made in the cycle the ports open.
 ``admission``            Station limit against cells freed while a header waits (below).
 ``samequeue``            Every queue: two one-cell MPDUs on each of the 256 TIDs, drained over the
                          three links, a window start write on every idle queue, and a second round
@@ -28,12 +29,16 @@ Closed ports in reset
 ---------------------
 
 A monitor in every run (``tb/bmu_tb_closed.sv``) requires every ``tready`` and ``tvalid`` output to be low,
-and no transfer to complete, from the fourth rising edge after ``rst_core_n`` falls until the host port
-opens. The reset run offers transfers in each of those cycles, so a port that accepted one would fail it.
-Transfers at the first three edges of a reset are counted and printed, not failed, because the interface
-allows them. Set to close at the third edge, the monitor fails the reset run at that edge on every port
-but the completion port (``tready`` and TX ``tvalid`` still high, event and TX transfers completing), which
-is how the fourth edge was found.
+and no transfer to complete, from the third rising edge after ``rst_core_n`` falls until the host port opens.
+That is the edge at which the logic behind the ports enters reset. The reset run offers transfers in each of
+those cycles. Before each of its last two resets it also stalls two register reads at the completion port, so
+that a completion beat is waiting as the reset enters, and the run fails if none is. Transfers at the first
+two edges of a reset are counted and printed, not failed, because the interface allows them.
+
+The monitor was seen to fail twice. On the RTL of commit 7a5a05a, which closed the ports at the fourth edge,
+the ``reset`` and ``mbist`` runs fail at the third edge (``tready`` and TX ``tvalid`` still high, event and TX
+transfers completing). With only the completion port's ``tvalid`` reset one edge late, the ``reset`` run fails
+at the third edge of both offered resets.
 
 Station limit after a free
 --------------------------
