@@ -114,6 +114,13 @@ claims and burst ends, where they were served in link order. The pipeline model 
 link's block-acks held out by floods on the other links (253 cycles for link 2 in the bench case, review row
 R20). Bench, coverage (99.6%, 99.5%) and mutants (29 of 30, 18 of 20) pass on commit ef586aa.
 
+A third change, at commit ff032be, resets every port's ready and valid registers from the first stage of the
+reset pipeline. They closed one edge after the logic behind them entered reset, so a transfer at that edge was
+lost, and the testbench's port monitor, closed from the third edge, fails the earlier RTL there (review row
+R26). Bench, coverage (99.6%, 99.5%) and mutants (29 of 30, 18 of 20) give the same figures on commit ff032be.
+Synthesis (`make synth`, Yosys's count) gives 121,653 cells and 36,224.4 um2 against 121,638 cells and
+36,206.5 um2 on the RTL of commit 7a5a05a, with the same 28,016 flops.
+
 ## What is closed and what is open
 
 Closed: every unit and all 21 macros at full size in the RTL; the specification (`doc/plan.rst`), the
@@ -149,8 +156,6 @@ Open, each with its figure in `signoff/pending` or in the run records:
   R25); the stage has not run since that change.
 - IR drop: route-7 measured 15.15% (VDD) and 11.56% (VSS). The grid of `runs/ir-1.rst` drops 1.75% and
   1.86% in trials on a placed database; it has not been routed or judged by `signoff`.
-- Reset entry: the ports close at the fourth clock edge after `rst_core_n` falls, one edge after the logic
-  behind them has entered reset (pending row reset-entry).
 - Mutants: two control survivors in the reader contexts, one equivalent at the specified ports and one
   unexplained. The MBIST fault runs make every instance of a type faulty at once, so a single failing collar
   among the twelve frame-store macros is not tested, and they have not run on a final netlist.
