@@ -157,6 +157,22 @@ after the SRAM clocks are hung and ports balanced  526.2 to 614.1     533.3 to 6
 The builder leaves about 65 ps. The leaf split and the SRAM feeds add about 35 ps, and the last row adds as
 much again, though part of that step may be the difference between the two sessions, which was not separated.
 
+Clock-pin slew and port registers
+---------------------------------
+
+``make clock-report FLOW_REPORT_STAGE=4_cts`` at TT and at SS, each corner alone, on placement parasitics:
+
+======  ================================================  ==============================================
+Corner  Clock pins over 60 ps                             Port registers about their mean (1,419)
+======  ================================================  ==============================================
+TT      2 of 28,968, worst 72.6 ps (frame store's read    -45.2 to +43.7 ps, none beyond 50 ps
+        gate), then 71.7 ps (window bitmap gate)
+SS      4, worst 78.1 ps                                  -55.8 to +51.8 ps, 60 beyond 50 ps
+======  ================================================  ==============================================
+
+route-7 read 62.2 ps at SS (384 of 1,412 beyond 50 ps) and 20 pins over 60 ps at TT on its routed database.
+The routed figures of this tree have not been measured.
+
 Not run
 -------
 
