@@ -154,6 +154,7 @@ module mbist_fault_tb;
   initial begin
     fault_macro = "none";
     void'($value$plusargs("macro_fault=%s", fault_macro));
+    void'($value$plusargs("macro_fault_at=%s", fault_macro));
     expect_fail = 4'd0;
     if (!$value$plusargs("expect_fail=%b", expect_fail))
       $display("mbist fault: no +expect_fail given, expecting no group to fail");

@@ -18,11 +18,23 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
-  // Invert bit 0 of row 0 on reads when +macro_fault names this macro, so a BIST run sees a failing collar
-  reg fault_on = 1'b0;
+  // Invert bit 0 of row 0 on reads when +macro_fault names this macro, so a BIST run sees a failing collar.
+  // +macro_fault_at makes only the instance whose path contains its text faulty (g_bank[3].u_half_hi).
+  reg    fault_on = 1'b0;
+  string fault_at;
+  string path;
 
-  initial
+  initial begin
     fault_on = $test$plusargs("macro_fault=fakeram_256x128");
+    if ($value$plusargs("macro_fault_at=%s", fault_at)) begin
+      path = $sformatf("%m");
+      for (int i = 0; i + fault_at.len() <= path.len(); i++)
+        if (path.substr(i, i + fault_at.len() - 1) == fault_at)
+          fault_on = 1'b1;
+      if (fault_on)
+        $display("macro fault: %s faulty", path);
+    end
+  end
 
   always @(posedge clk) begin
     if (ce_in) begin
