@@ -17,6 +17,12 @@ Run                      Case
                          the completion port as the reset enters, a register read, a wake on every
                          link and every ``tready`` are offered in every cycle of the reset and the
                          initialization, and an access is made in the cycle the ports open.
+                         Then four resets whose fall lies at a rising edge, 1 ps after one, 0.4 of a
+                         period after one and 1 ps before the next, each with every source offering.
+                         Every reset of the run but the first, the one with scan mode raised inside
+                         it included, is followed by an access in the cycle the ports open.
+``mbist``                An access in the cycle the host port opens in MBIST mode, and another after
+                         the mode is left through reset.
 ``admission``            Station limit against cells freed while a header waits (below).
 ``samequeue``            Every queue: two one-cell MPDUs on each of the 256 TIDs, drained over the
                          three links, a window start write on every idle queue, and a second round
@@ -40,6 +46,34 @@ the ``reset`` and ``mbist`` runs fail at the third edge (``tready`` and TX ``tva
 transfers completing). With only the completion port's ``tvalid`` reset one edge late, the ``reset`` run fails
 at the third edge of both offered resets.
 
+The monitor counts edges from the time of the fall, which the bench records as it drives ``rst_core_n`` low,
+not from the value it samples at the edge. A fall at the very time of a rising edge is not counted at that
+edge. The interface lets a fall in an edge's setup window be seen one edge later, and the RTL sees such a
+fall one edge later, since the synchronizer's clear takes effect after the reset pipeline has sampled at that
+edge. Counting from the recorded time keeps the monitor independent of the order in which the simulator runs
+the two events. With that edge counted, the ``reset`` run fails at the reset whose fall lies at an edge, with
+every ``tready`` and two TX ``tvalid`` outputs still high and transfers completing at the third counted edge,
+and passes the other three.
+
+The first cycle after reset is checked after every reset of the ``reset`` run but the first of the
+simulation, at the entry into MBIST mode, and in the ``mbist`` run without a faulty macro after leaving the
+mode. A register read, and in functional mode a wake on every link, is queued while the ports are closed,
+and each must be accepted in the cycle the host port opens. In MBIST mode only the host port opens, so only
+the read is offered. The runs show the ports open 262 cycles after the first edge with reset released in
+functional mode, and 6 cycles after it in MBIST mode, where the 256 table rows are skipped. With the
+MBIST-mode read expected one cycle after the port opens, the ``mbist`` run fails at the entry into the mode
+(the read is accepted at cycle 38, the cycle the port opens).
+
+Not checked, and why:
+
+- The setup window itself. Both the RTL and the gate-level runs have no delays, so a fall 1 ps before an edge
+  is seen at that edge. Only the fall at the edge's own time step stands in for a late one.
+- Ports while ``test_mode`` is high. The interface specifies none in scan mode, so the bench raises
+  ``test_mode`` only inside a reset, with ``test_clk`` still, and checks that no port opens while the reset is
+  held, that the ports open 262 cycles after the release and that the first access is accepted. Scan shift
+  runs on netlists (``scripts/scan_shift_sim.sh``).
+- A reset shorter than two cycles, which the plan rules out.
+
 Station limit after a free
 --------------------------
 
@@ -56,7 +90,10 @@ MBIST fail groups
 -----------------
 
 Each macro model inverts bit 0 of row 0 on reads when ``+macro_fault`` names its type, so every instance of
-that type fails. Exactly the type's group must fail and every other group pass.
+that type fails. Exactly the type's group must fail and every other group pass. The frame store's model also
+takes ``+macro_fault_at``, which makes only the instance whose path contains its text faulty (for example
+``g_bank[2].u_half_hi.``) and prints that instance's path, so one failing collar among the twelve can be
+tested alone.
 
 =======================  =========  ========  ===========================  =================================
 Macro type               Instances  Group     RTL run                      Synthesized netlist (1_synth.v)
@@ -102,10 +139,32 @@ Two control survivors remain:
   inside those cycles would tell the two apart, and the scoreboard refuses such a block-ack as timing
   dependent.
 - 99 loads link 0's dequeue cell and continuing flag in every cycle instead of when the dequeue is issued.
-  It can differ only while link 0's dequeue request waits in the linker, which takes one request a cycle in
-  rotating order, and the context has moved on meanwhile. No run shows a difference. A trial segment with
-  forty one-beat MPDUs on each link, woken in the same cycle, ran cycle for cycle alike with and without the
-  mutant and was not kept. The mutant is neither proved equivalent nor caught.
+  The two differ only for a continuing dequeue that the linker takes two or more cycles after its issue,
+  because the context moves to the next MPDU's first cell in the cycle after the issue. The linker then
+  writes the queue's pending head from that cell, and clears its pending flag when nothing else waits in the
+  queue. The burst's next dequeue writes both again from its own cell, and the last one always carries the
+  right cell, because the context holds its cell until the burst ends. No lookup reads the queue in between,
+  since the window tracker keeps the TID claimed until the burst end, which follows the last dequeue. An
+  enqueue in between can write the pending head, and the next dequeue overwrites that too. The mutant is
+  therefore equivalent at the ports, although the linker's pending flag is wrong for a few cycles.
+  A copy of the RTL of commit ff032be with the mutant in link 0's context, and a probe beside it that
+  compares each entry the linker takes with the one issued, shows this on the bench (not kept). The workload
+  run has one such dequeue, of queue 7 with cell 214 and no continuing flag in place of cell 274 with the
+  flag, and the linker's assertion "dequeue on queue 7 with an empty pending part" fires at the next dequeue
+  of that queue. The random run has one more, on queue 170 with more work queued, and no assertion. Run to
+  their ends, both pass, and their port traces (every host beat, event, TX MPDU and completion with its
+  cycle, 10,887 and 8,261 lines) are the same line for line with and without the mutant. The mutants check
+  reads the RTL without its assertions, so it cannot see the flag either. The mutant is not proved
+  equivalent: the two designs' linker tables differ for those cycles, which the matched-signal induction of
+  ``formal/cpl_data_proof.sh`` cannot express, so the claim rests on the argument above and on these runs.
 
-Survivor 2 of the draw over all modules forces the completion output register to load in every
-``out_load`` cycle. It was not analysed further.
+Survivor 2 of the draw over all modules loads the completion data register in every ``out_load`` cycle, so
+``m_axis_cpl_tdata`` takes the completion FIFO's head entry also in cycles in which no message is ready. Such a
+load always leaves ``m_axis_cpl_tvalid`` low, and AXI4-Stream leaves ``tdata`` undefined while ``tvalid`` is
+low, so the mutant is equivalent at the ports as specified. ``formal/cpl_data_proof.sh`` proves it in Yosys. It
+matches ``bmu_csr`` against a copy with the mutant, compares the data output only while ``tvalid`` is high and
+every other signal in every cycle, and proves all 2,398 matched signals by induction from equal states (8 s,
+commit af6419f). The kit's clock gate is read as the AND of clock and enables, so the enable of every gated
+register is among the proved signals. The completion port is driven straight from these registers, so the
+proof holds at the block's port. With ``--load-while-stalled`` the copy also loads while a beat waits at the
+port, the 64 data bits stay unproven and the script fails.

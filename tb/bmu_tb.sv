@@ -118,7 +118,8 @@ module bmu_tb;
   bit          cpl_previous_stall = 0;
 
   // reset observation
-  bit     prev_rst_n = 0;
+  bit      prev_rst_n = 0;
+  realtime reset_fall_time = -1.0;
   longint reset_assert_cycle = 0;
   longint reset_release_cycle = 0;
   longint ports_open_cycle = 0;
@@ -845,6 +846,7 @@ module bmu_tb;
     @(negedge clk_core);
     #(period_ns * 0.3);
     rst_core_n = 1'b0;
+    reset_fall_time = $realtime;
     test_mbist_en = mbist;
     step(hold);
     #(period_ns * 0.1);
@@ -982,6 +984,7 @@ module bmu_tb;
     if (trace_on)
       $display("TRACE T %s", test_name);
     rst_core_n = 1'b0;
+    reset_fall_time = $realtime;
     step(10);
     rst_core_n = 1'b1;
     run_test();

@@ -2,7 +2,8 @@
 
   // The logic behind the ports enters reset at the third rising edge after rst_core_n falls, so every
   // port must be closed from that edge. A transfer at one of the two edges before is lost with everything
-  // else the block holds.
+  // else the block holds. A fall at the very time of an edge may be seen one edge later, so that edge is
+  // not counted, whatever order the simulator runs the two events in.
   localparam int CLOSE_EDGES = 3;
 
   int     closed_edge = 0;
@@ -14,7 +15,9 @@
 
   always @(posedge clk_core) begin
     bit closed;
-    if (!rst_core_n) begin
+    bit in_reset;
+    in_reset = !rst_core_n && (reset_fall_time != $realtime);
+    if (in_reset) begin
       if (closed_release || closed_edge == 0)
         closed_edge = 0;
       closed_release = 0;
@@ -30,7 +33,7 @@
         closed_edge = 0;
     end
 
-    if (!rst_core_n && !closed) begin
+    if (in_reset && !closed) begin
       if (host_tvalid && host_tready)
         entry_transfers++;
       for (int l = 0; l < LINKS; l++)
@@ -66,12 +69,20 @@
   end
 
   // Keep a register read, a wake on every link and every ready offered through a reset. The bench
-  // drops its own valids at each edge in reset, so they are raised again at each falling edge.
-  task automatic offer_through_reset(int hold);
+  // drops its own valids at each edge in reset, so they are raised again at each falling edge. With a
+  // phase, reset falls that fraction of a period after a rising edge, at the edge itself for 0.
+  task automatic offer_through_reset(int hold, real phase = -1.0);
     host_packet p = register_packet(0, ADDR_STATUS, '0, 0);
-    @(negedge clk_core);
-    #(period_ns * 0.3);
+    if (phase < 0.0) begin
+      @(negedge clk_core);
+      #(period_ns * 0.3);
+    end else begin
+      @(posedge clk_core);
+      if (phase > 0.0)
+        #(period_ns * phase);
+    end
     rst_core_n = 1'b0;
+    reset_fall_time = $realtime;
     for (int i = 0; i < hold; i++) begin
       @(negedge clk_core);
       host_tdata = p.beats[0];
@@ -128,4 +139,25 @@
     if (closed_offers - offers_before < 500)
       model.error("reset offered: the host port was not offered a beat through the closed cycles");
     check_free("reset offered");
+  endtask
+
+  // Reset with its fall at a rising edge, just after one, inside the cycle and just before the next, each
+  // in mid-traffic with every source offering, then an access in the cycle the ports open
+  task automatic reset_phases();
+    real phases[4] = '{0.0, 0.001, 0.4, 0.999};
+    for (int i = 0; i < 4; i++) begin
+      set_all_mac(MAC_ALL);
+      for (int s = 0; s < 3; s++) begin
+        wake(s, 12 + s);
+        send_next(12 + s, i, 700, 2);
+      end
+      step(150 + 7 * i);
+      $display("[%0d] reset phases: reset falls %0.3f of a period after a rising edge, %0d cells held", cycle,
+               phases[i], model.held);
+      offer_through_reset(6, phases[i]);
+      first_cycle_access(2 + i);
+      gen_sync();
+      wait_drained("reset phases");
+    end
+    check_free("reset phases");
   endtask

@@ -388,7 +388,7 @@
                expect_fail);
     end
     do_reset(1);
-    wait_open();
+    first_cycle_access(0, 0);
 
     // Only register packets pass in MBIST mode
     reg_read(ADDR_STATUS, value);
@@ -423,7 +423,7 @@
 
     // Leave through reset and run traffic
     do_reset(0);
-    wait_open();
+    first_cycle_access(1);
     reg_read(ADDR_STATUS, value);
     set_all_mac(MAC_ALL);
     for (int l = 0; l < LINKS; l++)
@@ -1093,11 +1093,13 @@
   endtask
 
   // Reset in mid-traffic, with an access in the first cycle after the ports open (R7)
-  task automatic first_cycle_access(int round);
+  // In MBIST mode the event ports stay closed, so only the host port's read is offered
+  task automatic first_cycle_access(int round, bit links = 1);
     // queue a register read and three wakes while the ports are still closed
     push(register_packet(0, ADDR_STATUS, '0, take_tag()));
-    for (int l = 0; l < LINKS; l++)
-      wake(l, l + 3 * round);
+    if (links)
+      for (int l = 0; l < LINKS; l++)
+        wake(l, l + 3 * round);
     host_accept_after_reset = -1;
     for (int l = 0; l < LINKS; l++)
       ev_accept_after_reset[l] = -1;
@@ -1105,9 +1107,10 @@
     step(2);
     if (host_accept_after_reset != ports_open_cycle)
       model.error($sformatf("register read accepted at %0d, ports opened at %0d", host_accept_after_reset, ports_open_cycle));
-    for (int l = 0; l < LINKS; l++)
-      if (ev_accept_after_reset[l] != ports_open_cycle)
-        model.error($sformatf("link %0d wake accepted at %0d, ports opened at %0d", l, ev_accept_after_reset[l], ports_open_cycle));
+    if (links)
+      for (int l = 0; l < LINKS; l++)
+        if (ev_accept_after_reset[l] != ports_open_cycle)
+          model.error($sformatf("link %0d wake accepted at %0d, ports opened at %0d", l, ev_accept_after_reset[l], ports_open_cycle));
   endtask
 
   task automatic test_reset();
@@ -1158,6 +1161,7 @@
     @(negedge clk_core);
     #(period_ns * 0.3);
     rst_core_n = 1'b0;
+    reset_fall_time = $realtime;
     step(4);
     test_mode = 1'b1;
     step(300);
@@ -1165,7 +1169,7 @@
     step(10);
     #(period_ns * 0.1);
     rst_core_n = 1'b1;
-    wait_open();
+    first_cycle_access(6);
     gen_sync();
     for (int l = 0; l < LINKS; l++) begin
       wake(l, l);
@@ -1174,6 +1178,7 @@
     wait_drained("reset after scan mode");
     check_free("reset after scan mode");
     reset_offered();
+    reset_phases();
   endtask
 
   // Admission, discards and the register path (R6, R12, R14)
