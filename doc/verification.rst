@@ -108,10 +108,30 @@ none                     21         none      ``mbist``                    pass,
 =======================  =========  ========  ===========================  =================================
 
 ``scripts/mbist_faults.sh NETLIST`` (``make mbist-faults NETLIST=...``) runs the same cases on a netlist in
-Icarus with the kit's cell models and ``tb/gate/mbist_fault_tb.v``, three at a time (``MBIST_JOBS``). The
-netlist column is from commit c7df245 on the synthesized netlist of the flow run then in progress, with
-every run reading ``MBIST_STATUS`` at 2,568 cycles. With ``--wrong-group`` every faulty case expects the
-next group; on that netlist the six faulty cases failed, the clean one passed and the script exited 1.
+Icarus with the kit's cell models and ``tb/gate/mbist_fault_tb.v``, three at a time (``MBIST_JOBS``).
+``scripts/mbist_faults.sh rtl`` runs them on the RTL in Verilator, because Icarus does not read the RTL's
+struct literals. The netlist column above is from commit c7df245 on the synthesized netlist of the flow run
+then in progress, with every run reading ``MBIST_STATUS`` at 2,568 cycles. With ``--wrong-group`` every
+faulty case expects the next group; on that netlist the six faulty cases failed, the clean one passed and the
+script exited 1.
+
+The script also runs one case for each frame-store macro, with only that macro faulty. Such a case passes
+when the in-band read of ``MBIST_STATUS`` shows exactly group 0001 failing and the model reports exactly one
+faulty instance.
+
+=========  ======================  ========  ===========================  ================================
+Bank       Faulty macro            Group     RTL                          Synthesized netlist
+=========  ======================  ========  ===========================  ================================
+0 to 5     ``u_half_lo`` alone     0001      pass, each of the six        pass, each of the six, 123-134 s
+0 to 5     ``u_half_hi`` alone     0001      pass, each of the six        pass, each of the six, 124-138 s
+=========  ======================  ========  ===========================  ================================
+
+Both columns come from commit 2561072, every run reading ``MBIST_STATUS`` as ``0a080012`` (2,568 cycles,
+group 0001). The netlist is Yosys's synthesis of that RTL by the flow's synthesis script (121,653 cells), on
+which the seven type cases passed again (113 to 126 s). On the RTL, ``--wrong-group`` failed all 18 faulty
+cases and passed the clean one, and the script exited 1. With a text that matches both macros of bank 1, the
+model reports two faulty instances, which fails a bank case. The netlist was not run with
+``--wrong-group``.
 
 Mutants
 -------

@@ -1092,8 +1092,8 @@
     expect_counter(ADDR_COUNT_BA_IGNORED, int'(ignored_before) + flood_events, "event turn flood");
   endtask
 
-  // Reset in mid-traffic, with an access in the first cycle after the ports open (R7)
-  // In MBIST mode the event ports stay closed, so only the host port's read is offered
+  // Reset in mid-traffic, with an access in the first cycle after the ports open (R7). Without links, as in
+  // MBIST mode where the event ports stay closed, only the host port's read is offered.
   task automatic first_cycle_access(int round, bit links = 1);
     // queue a register read and three wakes while the ports are still closed
     push(register_packet(0, ADDR_STATUS, '0, take_tag()));
