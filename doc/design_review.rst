@@ -35,12 +35,18 @@ R6      high      A dozing station's MPDUs fill the store, the    Discard what d
                   behind it.
 R7      high      After a reset in mid-traffic or after MBIST,    One initialization of every table after reset,  Testbench ``reset`` (pass): four resets in
                   stale tables are read.                          ports closed until it ends; modes change only   mid-traffic, two with every source offering
-                                                                  in reset.                                       through reset and initialization, no transfer
-                                                                                                                  from the third reset edge until the ports
-                                                                                                                  open, an access in the opening cycle. ``mbist``
-                                                                                                                  with each macro type faulty in turn, on the
-                                                                                                                  RTL and the synthesized netlist (pass;
-                                                                                                                  ``doc/verification.rst``)
+                                                                  in reset.                                       through reset and initialization, four with
+                                                                                                                  the fall at a rising edge, 1 ps after, inside
+                                                                                                                  the cycle and 1 ps before the next, no
+                                                                                                                  transfer from the third reset edge until the
+                                                                                                                  ports open, and an access in the opening cycle
+                                                                                                                  after every reset, the one with scan mode
+                                                                                                                  inside it included. ``mbist`` (pass): an
+                                                                                                                  access in the opening cycle in and after MBIST
+                                                                                                                  mode, each macro type faulty in turn and each
+                                                                                                                  frame-store macro faulty alone, on the RTL and
+                                                                                                                  the synthesized netlist
+                                                                                                                  (``doc/verification.rst``)
 R8      medium    Completion back-pressure stalls the loop and a  Window completion FIFO, only completing         Testbench ``wake``, back-pressure part, and
                   wake reaches TX near edge 35.                   operations wait; block-ack FIFO per receiver.   ``blockack``, receivers filled at full event
                                                                                                                   rate and behind a held completion stream

@@ -119,19 +119,19 @@ The script also runs one case for each frame-store macro, with only that macro f
 when the in-band read of ``MBIST_STATUS`` shows exactly group 0001 failing and the model reports exactly one
 faulty instance.
 
-=========  ======================  ========  ===========================  ================================
-Bank       Faulty macro            Group     RTL                          Synthesized netlist
-=========  ======================  ========  ===========================  ================================
-0 to 5     ``u_half_lo`` alone     0001      pass, each of the six        pass, each of the six, 123-134 s
-0 to 5     ``u_half_hi`` alone     0001      pass, each of the six        pass, each of the six, 124-138 s
-=========  ======================  ========  ===========================  ================================
+=========  ======================  ========  ======================  =====================================
+Bank       Faulty macro            Group     RTL                     Synthesized netlist
+=========  ======================  ========  ======================  =====================================
+0 to 5     ``u_half_lo`` alone     0001      pass, each of the six   pass, each of the six, 123 to 134 s
+0 to 5     ``u_half_hi`` alone     0001      pass, each of the six   pass, each of the six, 124 to 138 s
+=========  ======================  ========  ======================  =====================================
 
 Both columns come from commit 2561072, every run reading ``MBIST_STATUS`` as ``0a080012`` (2,568 cycles,
-group 0001). The netlist is Yosys's synthesis of that RTL by the flow's synthesis script (121,653 cells), on
-which the seven type cases passed again (113 to 126 s). On the RTL, ``--wrong-group`` failed all 18 faulty
-cases and passed the clean one, and the script exited 1. With a text that matches both macros of bank 1, the
-model reports two faulty instances, which fails a bank case. The netlist was not run with
-``--wrong-group``.
+group 0001). The netlist is the Yosys step of the flow's synthesis on that RTL (ORFS's ``1_2_yosys.v``, which
+``make synth`` copies to ``1_synth.v``), 121,653 cells, and the seven type cases passed on it again (113 to
+126 s). On the RTL, ``--wrong-group`` failed all 18 faulty cases and passed the clean one, and the script
+exited 1. With a text that matches both macros of bank 1, the model reports two faulty instances, which fails
+a bank case. The netlist was not run with ``--wrong-group``.
 
 Mutants
 -------
@@ -167,6 +167,7 @@ Two control survivors remain:
   since the window tracker keeps the TID claimed until the burst end, which follows the last dequeue. An
   enqueue in between can write the pending head, and the next dequeue overwrites that too. The mutant is
   therefore equivalent at the ports, although the linker's pending flag is wrong for a few cycles.
+
   A copy of the RTL of commit ff032be with the mutant in link 0's context, and a probe beside it that
   compares each entry the linker takes with the one issued, shows this on the bench (not kept). The workload
   run has one such dequeue, of queue 7 with cell 214 and no continuing flag in place of cell 274 with the
@@ -175,7 +176,7 @@ Two control survivors remain:
   their ends, both pass, and their port traces (every host beat, event, TX MPDU and completion with its
   cycle, 10,887 and 8,261 lines) are the same line for line with and without the mutant. The mutants check
   reads the RTL without its assertions, so it cannot see the flag either. The mutant is not proved
-  equivalent: the two designs' linker tables differ for those cycles, which the matched-signal induction of
+  equivalent. The two designs' linker tables differ for those cycles, which the matched-signal induction of
   ``formal/cpl_data_proof.sh`` cannot express, so the claim rests on the argument above and on these runs.
 
 Survivor 2 of the draw over all modules loads the completion data register in every ``out_load`` cycle, so
