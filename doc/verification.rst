@@ -145,7 +145,22 @@ Commit         All             Control          Control survivors
 76cc438        29 of 30        14 of 20 (70%)   93 ingress, 94 and 99 reader context, 98 window shadow row,
                                                 102 and 109 linker queue flags
 3c8b6aa        29 of 30        18 of 20 (90%)   94 and 99 reader context
+36b5485        29 of 30        18 of 20 (90%)   94 and 99 reader context
 =============  ==============  ===============  ==============================================================
+
+The row of commit 36b5485 comes from ``signoff run signoff/bmu.toml -j 3 --only
+lock,design,bench,coverage,mutants``, with the reset and MBIST cases above in the bench. That run gave:
+
+========  ==================================================================================  =======
+Check     Result                                                                              Time
+========  ==================================================================================  =======
+bench     pass, 16 of 16 items, 30.8 s of RTL simulation                                      445 s
+coverage  pass, 100% of 2,330 lines and of 1,092 branches with the extra bench, 99.6% and      454 s
+          99.5% by the runs of ``design.json`` alone
+mutants   pass, 29 of 30 over all modules (96.7%) and 18 of 20 in control logic (90%)         1,444 s
+========  ==================================================================================  =======
+
+Survivor 2 remains a survivor in that check, which does not read the proof below.
 
 The station-limit case catches 93 (a waiting header's station count not lowered) in the admission run. The
 every-queue case catches 98 (the shadow row of queue 217 loaded every cycle), 102 (queue 226's flags never
