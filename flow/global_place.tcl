@@ -78,6 +78,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 buffer_ports
+set gate_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match ICG* [$master getName]]} {
+      lappend gate_masters [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $gate_masters -left 2 -right 2
 set density 0.60
 global_placement -skip_io -density $density
 source flow/pins.tcl

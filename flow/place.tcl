@@ -13,6 +13,19 @@ set_global_routing_layer_adjustment M7 0.0
 # Buffer the ports
 buffer_ports
 
+# Pad the clock gates
+# The row gates share their clock and their enables' decoder, so the placer packs them together, where their
+# pins crowded the router (route-7's V5 spacing markers). Two sites each side keep them apart.
+set gate_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match ICG* [$master getName]]} {
+      lappend gate_masters [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $gate_masters -left 2 -right 2
+
 # Place the cells, then the pins next to their logic
 # Timing-driven global placement is left out, because its rebuffering pass does not finish on this netlist.
 set density 0.60
