@@ -116,11 +116,13 @@ R22     medium    Chains stitched by location before the tree     Chains stitche
                   the tracker (closure-1: 222.7 mm of wire).
 R23     medium    The spine at the frame store's east bank        Open. Holding the frame store's read registers  Run closure-1, global route on placements
                   overflows at global routing (route-7: 3,435     in the spine was tried and did not lower the    (trial C); run closure-2, 1,608 tracks
-                  tracks). The nets there join the window rows,   overflow (1,173 against 1,170 on a placement);  after the first route; open
-                  the reader contexts, the linker's per-queue     the selects' logic needs room or a split. In
-                  flags and the window's queue registers to       closure-2 the window rows' gated clocks and
-                  their queue selects.                            enables cross there too, where the rows'
-                                                                  registers reach west of the tracker.
+                  tracks). The nets there join the window rows,   overflow (1,173 against 1,170 on a placement).  after the first route; run closure-3, 800
+                  the reader contexts, the linker's per-queue     In closure-2 the window rows' gated clocks and  tracks; open
+                  flags and the window's queue registers to       enables crossed there, where the rows'
+                  their queue selects.                            registers spilled out of a full east strip.
+                                                                  The west strip is now 10 um narrower, so the
+                                                                  rows fit east of the linker column. The
+                                                                  linker's own nets are the largest group left.
 R24     medium    Func hold repair after the tree inserts 7,250   Open: the cause is the tree builder's separate  Run closure-1, trial A (tree stage); open
                   buffers at 2,560 endpoints, most where the      tree for gates and macros (R21).
                   capturing register is behind a clock gate

@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+closure-3    b59c44a     global route     -49.0        -1.6          -29.7        800 (15)    not run   --      --          ``closure-3.rst``
 closure-2    77fc13c     global route     -117.9       -22.2         -88.1        1,422 (14)  not run   43,179  --          ``closure-2.rst``
 closure-1    c5b34cb     global route     -169.7       -37.1         -116.5       7,527 (13)  not run   --      --          ``closure-1.rst``
 ir-1         519514f     grid (12)        n/a          n/a           n/a          not run     not run   --      --          ``ir-1.rst``
@@ -39,6 +40,8 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
+(15) closure-3: the RTL of commit ff032be with the floorplan of commit b59c44a; the stage stopped on 800 tracks
+after the first route, and the timing columns are the tree stage's after the mbist and shift sessions.
 (14) closure-2: the RTL of commit 7a5a05a with the flow of commit 77fc13c; the stage stopped on 1,608 tracks after
 its first route, and the figures are from a trial of the stage that allowed the overflow, after its repair and second
 route; area at the end of global routing.

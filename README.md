@@ -12,14 +12,13 @@ The picture is the placed database of run route-6 (`make placed-image`): the fra
 macros in the middle, the linker's column and the station maps east of them, the window tracker's two macros
 in the north-east corner, and the cells' rows in blue around them.
 
-![Global-route overflow](doc/images/congestion-route6.png)
+![Global-route overflow](doc/images/congestion-closure3.png)
 
-The overflow that route-6's global-route stage left after its second route (3,496 tracks, three extra
-rounds, the tree built), yellow for one track and red for ten, drawn over the macros by
-`scripts/congestion_map.py`. Most of it lies in the spine between the frame store's rows at its east bank,
-where the write lanes and read data turn towards the linker's column, and on M6 over that bank's macros
-(`runs/route-6.rst`). route-4's map (1,858 tracks, before the scan-input and hold cells of this pass grew)
-is in `runs/route-4.rst`, route-3's in `runs/route-3.rst`.
+The overflow that closure-3's first global route left with the tree built (800 tracks, against 1,608 in
+closure-2 and 3,616 in route-6), yellow for one track and red for ten, drawn over the macros by
+`scripts/congestion_map.py`. What is left lies in the spine at the frame store's east bank and under the
+north east-bank macro, among the linker's nets and the window rows' (`runs/closure-3.rst`). Earlier maps are
+in `runs/closure-2.rst`, `runs/route-6.rst`, `runs/route-4.rst` and `runs/route-3.rst`.
 
 ![Routed layout](doc/images/routed-route6.png)
 
@@ -49,8 +48,19 @@ drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the 
   store's east bank and over its north macro, where the window rows' registers reach west of the tracker.
   No pass has run these changes to GDS, and no figure of the sign-off rows below comes from them.
 - The ports now close at the edge where their logic enters reset (commit ff032be, review row R26). This RTL
-  has passed the bench, coverage and mutants, but closure-2 ran on the RTL before it, and no flow stage past
-  placement has run on it.
+  has passed the bench, coverage and mutants, and closure-3 took it to global routing; gatesim and the
+  equivalence checks have not run on it.
+- closure-3 (`runs/closure-3.rst`) took the RTL of commit ff032be with the floorplan of commit b59c44a through
+  the clock tree and the first global route. The west strip is 10 um narrower (47.8 um), because the window
+  rows spilled out of the full east strip into the spine while the west strip was a third full. The
+  placement's own trial route fell from 1,803 to 73 overflowing tracks, placed func setup is +0.1 ps, and the
+  first global route with the tree built left 800 tracks (closure-2: 1,608), so the stage stopped. The tree
+  stage reads func -49.0 ps setup and -29.7 ps hold, with 9,379 scan-input delay cells.
+- Verification gaps closed on the RTL (commit 27cb802): survivor 2 of the mutants draw is proved equivalent
+  at the completion port (`formal/cpl_data_proof.sh`), each of the twelve frame-store macros made faulty alone
+  fails exactly its group on the RTL and on a synthesis of it, and the bench resets at four phases of the
+  clock and accesses the ports in the first cycle after the scan-mode reset and around MBIST mode (bench 16 of
+  16, coverage 99.6% and 99.5%, mutants 29 of 30 and 18 of 20 on commit 36b5485).
 - `make handoff` and `make check-handoff` build and cross-check the hand-off views, and
   `doc/integration.rst` is the integration guide. They have run only on a placed database.
 
@@ -70,10 +80,10 @@ one's log lines.
 | Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 | function-final, commit e864c78 |
 | Throughput at `STAGE_DEPTH` 2 and 8 | 32.0 GB/s each way at both | 32.00 in and out at both | `make depths`, RTL of commit 02da3e1 |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | function-final |
-| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, on the RTL and the synthesized netlist (`doc/verification.rst`) | function-final; `make mbist-faults` on the synthesized netlist of commit cc0589c's flow |
+| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, on the RTL and the synthesized netlist, and so does each frame-store macro faulty alone (19 of 19 cases, `doc/verification.rst`) | function-final; `make mbist-faults` on the synthesized netlist of commit cc0589c's flow; `scripts/mbist_faults.sh` at commit 2561072 |
 | Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | bench of commit ef586aa (event receivers in turn, new bench cases) |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches | coverage of commit ef586aa |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20), both pass; two control survivors in the reader contexts (`doc/verification.rst`) | mutants of commit ef586aa |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20), both pass; two control survivors in the reader contexts, and survivor 2 of the draw over all modules proved equivalent at the completion port (`doc/verification.rst`) | mutants of commit ef586aa |
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start | route-6 (`gatesim`, with the final netlist); route-3 |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 121,350 by `signoff`'s count (route-6), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | route-6, RTL of commit 60d5090 |
@@ -88,7 +98,7 @@ one's log lines.
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 28,156 bits compared, none wrong (755 s in Icarus) | route-6's final netlist |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-6's final netlist |
 | Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built, leaves wider than 70 um split (1,298); after the mode sessions func setup -49.9 ps and hold -7.6 ps, mbist -49.9 and -7.6 ps, shift +436.6 and +9.2 ps on placement parasitics; no clock pin over 60 ps at SS, TT or FF on placement parasitics (worst 54.6 ps at TT); routed, 19 of 28,007 over 60 ps at TT (worst 119.9 ps; route-3: 4,423, 473.1 ps); port registers -72.4 to +48.8 ps about their mean at SS (190 of 1,415 beyond 50 ps), within 50 ps at TT and FF; 7,547 + 38 + 3 hold buffers and 17,142 scan-input delay cells | route-6, commit 1e7a229, `make clock-report` on `4_cts.odb` |
-| Global routing | no overflow | 1,608 overflowing tracks after the first route with the tree built, so the stage stopped (route-6: 3,616; 3,496 after its second route), in the spine at the frame store's east bank and over its north macro (open) | closure-2, commit 77fc13c's flow; route-6 |
+| Global routing | no overflow | 800 overflowing tracks after the first route with the tree built, so the stage stopped (closure-2: 1,608; route-6: 3,616), in the spine at the frame store's east bank and under its north macro (open) | closure-3, commit b59c44a's flow; closure-2; route-6 |
 | Detailed routing | no violation | every net routed, 265 violations after five capped rounds (route-3: 354), 2,976 s on 14 threads (open) | route-6 |
 | Timing on the final database, func at SS / FF | setup and hold met | setup -181.2 ps (TNS -61.1 ns), hold -94.4 ps at window rows' scan inputs; 1,769 pins over the slew limit at SS (open; route-3: -241.9 and -147.7 ps) | route-6, flow reports and `signoff` on the extracted SPEF |
 | Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open); the grid of commit 519514f drops 1.75% and 1.86% in OpenROAD's solver on a placed database (`runs/ir-1.rst`), not yet through routing or `signoff`'s ir check | route-6 (`power`, `ir`) |
@@ -146,9 +156,9 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
   latest whole `make signoff`. The next one will stop at global routing if any overflow is left, since the
   flow no longer allows it.
-- Routing: closure-2's first global route left 1,608 overflowing tracks (route-7: 3,435 after repair), in the
-  spine at the frame store's east bank and over its north macro, among the window rows' gated clocks, their
-  gates' enables and unnamed logic (review row R23, `runs/closure-2.rst`); no fix is in the flow. route-7 left
+- Routing: closure-3's first global route left 800 overflowing tracks (closure-2: 1,608; route-7: 3,435
+  after repair), in the spine at the frame store's east bank, among the linker's nets and the window rows'
+  (review row R23, `runs/closure-3.rst`). The narrower west strip halved it; the rest has no fix yet. route-7 left
   171 detailed-routing violations, 909 judged drc markers (786 V5 spacing among the window rows' clock gates,
   112 V7 enclosure in the spine) and 21 lvs shorts.
 - Clock gates and skew: the tree builder clocks every clock gate ahead of the registers (about 280 to 340
@@ -163,9 +173,10 @@ Open, each with its figure in `signoff/pending` or in the run records:
   R25); the stage has not run since that change.
 - IR drop: route-7 measured 15.15% (VDD) and 11.56% (VSS). The grid of `runs/ir-1.rst` drops 1.75% and
   1.86% in trials on a placed database; it has not been routed or judged by `signoff`.
-- Mutants: two control survivors in the reader contexts, one equivalent at the specified ports and one
-  unexplained. The MBIST fault runs make every instance of a type faulty at once, so a single failing collar
-  among the twelve frame-store macros is not tested, and they have not run on a final netlist.
+- Mutants: two control survivors in the reader contexts. 94 is equivalent at the ports as specified; 99 is
+  reached by two bench runs with port traces identical to the RTL's, and is neither caught nor proved
+  (`doc/verification.rst`). The single-macro MBIST cases are not in `signoff`'s bench, and no MBIST fault run
+  has used a final netlist.
 - Models: the pipeline model fits its 300 s limit by one second (299 s, commit 3fa97c0; 322 s on a busier
   machine), and the committed model leaves its second burst record switched off (805 s with it on, cut down as
   `doc/protocol_models.rst` says).
