@@ -80,5 +80,15 @@ Not run
 -------
 
 The global routing repair, detailed routing, the ECO and final stages and the sign-off were not run, because
-the flow starts detailed routing only from a clean global route. The func hold of -29.7 ps on the tree stage
-after the shift session is not traced (closure-2: -8.1 ps).
+the flow starts detailed routing only from a clean global route.
+
+The func hold of -29.7 ps on the tree stage (closure-2: -8.1 ps) is at the first flop of chain 13, from its
+scan-in port. The port's input delay counts from the tree's mean arrival (250.5 ps at FF), while the flop is
+clocked at 311.4 ps. The func sessions leave every scan input to the shift session, which times them against
+test_clk only, so no session repairs this path in func mode. No fix has been made::
+
+   Startpoint: test_scan_in[13] (input port clocked by clk_core)
+   Endpoint: u_ingress.g_expected[10].row[0]$_DFF_P_
+    12.4  286.8 v u_ingress.g_expected[10].row[0]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+   311.4  311.4   clock network delay (propagated)
+   -29.7   slack (VIOLATED)
