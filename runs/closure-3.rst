@@ -60,6 +60,16 @@ The stage stopped on the first route's overflow, as the flow requires::
    Total          8915166       3061699           34.34%            12 /  4 / 800
    [ERROR GRT-0116] Global routing finished with congestion.
 
+Run again as a trial with ``FLOW_GRT_ALLOW_CONGESTION=1`` (2,012 s on 6 threads), the stage's repair (476 buffers
+on 245 nets for slew, 497 for hold) and second route left 824 tracks (closure-2's trial: 1,422) on a design of
+42,923 um2 (60%)::
+
+   Total          8915180       3062689           34.35%            11 /  2 / 824
+   timing: 5_1_grt func setup slow WNS -94.6 ps TNS -10533.8 ps, hold fast WNS -55.5 ps TNS -5967.5 ps
+   timing: 5_1_grt shift setup slow WNS 425.7 ps TNS 0.0 ps, hold fast WNS 7.3 ps TNS 0.0 ps
+
+closure-2's trial read func -117.9 ps setup and -88.1 ps hold there.
+
 Stage times were 1,579 s for the tree, 2,228 s for the mbist session and 972 s for the shift session.
 
 .. image:: ../doc/images/congestion-closure3.png
