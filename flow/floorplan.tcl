@@ -110,10 +110,12 @@ proc build_floorplan {height} {
 
   # West strip, with the west units' share of the free area
   # The flop share gave 57.8 um, which left the strip a third full while the window rows spilled out of the full
-  # east strip into the spine (runs/closure-3.rst). The west units hold 19% of the placed cell area, which
-  # gives 45.5 um, so the strip is made one M9 pitch (10 um) narrower. A whole pitch keeps the linker column and
-  # the station maps under the M9 straps that their local grids meet (flow/pdn.tcl).
-  set west_strip [on_site [expr {$west_share * ($width * $height - $macro_area) / $height - 10.0}]]
+  # east strip into the spine (runs/closure-3.rst). At 47.8 um its north and south ends still held almost no
+  # cells, while the linker's queue counters and some window rows spilled west through the spine's east end,
+  # where the overflow stayed (runs/closure-4.rst). The strip is made two M9 pitches (20 um) narrower than the
+  # flop share. Whole pitches keep the linker column and the station maps under the M9 straps that their local
+  # grids meet (flow/pdn.tcl).
+  set west_strip [on_site [expr {$west_share * ($width * $height - $macro_area) / $height - 20.0}]]
 
   # Frame store banks
   set ram_width 16.72

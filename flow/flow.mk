@@ -168,8 +168,10 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.digest
 # BMU_PARASITICS=global_routing.
 # FLOW_GRT_ITERATIONS sets the router's extra rounds. Any overflow that they leave stops the stage, because
 # detailed routing starts only from a clean global route; FLOW_GRT_ALLOW_CONGESTION=1 goes on with it, for a
-# trial that needs a routed database (flow/global_route.tcl).
-FLOW_GRT_ITERATIONS ?= 3
+# trial that needs a routed database (flow/global_route.tcl). On closure-4's tree stage three rounds left 600
+# tracks over the south frame-store row, and the first route reached none after 12 of 30 rounds, in 21 minutes
+# on 8 threads (runs/closure-4.rst). The router stops its rounds once no overflow is left.
+FLOW_GRT_ITERATIONS ?= 30
 FLOW_GRT_ALLOW_CONGESTION ?= 0
 groute: $(FLOW_BUILD)/5_1_grt.odb
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/groute.digest
