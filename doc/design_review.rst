@@ -114,15 +114,18 @@ R22     medium    Chains stitched by location before the tree     Chains stitche
                   delay cells (route-6). In the tree's order the  out of the walk and its flops are taken by      not measured; open while the tree's skew
                   chains follow each window row's gate across     10 um columns (flow/scan_stitch.tcl).           stands (R21)
                   the tracker (closure-1: 222.7 mm of wire).
-R23     medium    The spine at the frame store's east bank        Open. Holding the frame store's read registers  Run closure-1, global route on placements
-                  overflows at global routing (route-7: 3,435     in the spine was tried and did not lower the    (trial C); run closure-2, 1,608 tracks
-                  tracks). The nets there join the window rows,   overflow (1,173 against 1,170 on a placement).  after the first route; run closure-3, 800
-                  the reader contexts, the linker's per-queue     In closure-2 the window rows' gated clocks and  tracks; open
-                  flags and the window's queue registers to       enables crossed there, where the rows'
-                  their queue selects.                            registers spilled out of a full east strip.
-                                                                  The west strip is now 10 um narrower, so the
-                                                                  rows fit east of the linker column. The
-                                                                  linker's own nets are the largest group left.
+R23     medium    The spine at the frame store's east bank        Closed at global routing. Holding the frame     Run closure-1, global route on placements
+                  overflows at global routing (route-7: 3,435     store's read registers in the spine was tried   (trial C); run closure-2, 1,608 tracks after
+                  tracks). The nets there join the window rows,   and did not lower the overflow (1,173 against   the first route; run closure-3, 800 tracks;
+                  the reader contexts, the linker's per-queue     1,170 on a placement). In closure-2 the window  run closure-4, none after the first and second
+                  flags and the window's queue registers to       rows' gated clocks and enables crossed there,   routes (600 with three rounds)
+                  their queue selects.                            where the rows' registers spilled out of a
+                                                                  full east strip; in closure-3 the linker's
+                                                                  queue counters did. The west strip is now 20
+                                                                  um narrower than the flop share, so both fit
+                                                                  east of the linker column, and the router has
+                                                                  30 rounds. The south frame-store row is the
+                                                                  tightest place left.
 R24     medium    Func hold repair after the tree inserts 7,250   Open: the cause is the tree builder's separate  Run closure-1, trial A (tree stage); open
                   buffers at 2,560 endpoints, most where the      tree for gates and macros (R21).
                   capturing register is behind a clock gate

@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+closure-4    aa7c9b0     global route     -149.8       -18.2         -84.4        0 (16)      not run   43,206  --          ``closure-4.rst``
 closure-3    b59c44a     global route     -49.0        -1.6          -29.7        800 (15)    not run   --      --          ``closure-3.rst``
 closure-2    77fc13c     global route     -117.9       -22.2         -88.1        1,422 (14)  not run   43,179  --          ``closure-2.rst``
 closure-1    c5b34cb     global route     -169.7       -37.1         -116.5       7,527 (13)  not run   --      --          ``closure-1.rst``
@@ -40,6 +41,9 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
+(16) closure-4: the RTL of commit ff032be with the flow of commit aa7c9b0; overflow after the global-route stage's
+second route (none after the first either; 600 with three rounds); timing on global-route parasitics at the
+end of that stage, the hold at scan inputs in func mode; area at the end of global routing.
 (15) closure-3: the RTL of commit ff032be with the floorplan of commit b59c44a; the stage stopped on 800 tracks
 after the first route, and the timing columns are the tree stage's after the mbist and shift sessions.
 (14) closure-2: the RTL of commit 7a5a05a with the flow of commit 77fc13c; the stage stopped on 1,608 tracks after

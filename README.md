@@ -12,13 +12,15 @@ The picture is the placed database of run route-6 (`make placed-image`): the fra
 macros in the middle, the linker's column and the station maps east of them, the window tracker's two macros
 in the north-east corner, and the cells' rows in blue around them.
 
-![Global-route overflow](doc/images/congestion-closure3.png)
+![Global-route overflow](doc/images/congestion-closure4-3rounds.png)
 
-The overflow that closure-3's first global route left with the tree built (800 tracks, against 1,608 in
-closure-2 and 3,616 in route-6), yellow for one track and red for ten, drawn over the macros by
-`scripts/congestion_map.py`. What is left lies in the spine at the frame store's east bank and under the
-north east-bank macro, among the linker's nets and the window rows' (`runs/closure-3.rst`). Earlier maps are
-in `runs/closure-2.rst`, `runs/route-6.rst`, `runs/route-4.rst` and `runs/route-3.rst`.
+The overflow that closure-4's first global route left with the tree built when the router had three extra
+rounds (600 tracks, against 800 in closure-3, 1,608 in closure-2 and 3,616 in route-6), yellow for one track
+and red for ten, drawn over the macros by `scripts/congestion_map.py`. It lies over the south frame-store row,
+where M6 carries the read path to the link egress in the south-east and the banks' write data. With the
+router's 30 rounds, which the flow now allows, the same route ends with none (`runs/closure-4.rst`). Earlier
+maps are in `runs/closure-3.rst`, `runs/closure-2.rst`, `runs/route-6.rst`, `runs/route-4.rst` and
+`runs/route-3.rst`.
 
 ![Routed layout](doc/images/routed-route6.png)
 
@@ -56,6 +58,14 @@ drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the 
   placement's own trial route fell from 1,803 to 73 overflowing tracks, placed func setup is +0.1 ps, and the
   first global route with the tree built left 800 tracks (closure-2: 1,608), so the stage stopped. The tree
   stage reads func -49.0 ps setup and -29.7 ps hold, with 9,379 scan-input delay cells.
+- closure-4 (`runs/closure-4.rst`, flow of commit aa7c9b0) took the same RTL with the west strip two M9 pitches narrower (37.8 um),
+  the chains' first flops timed in the func and mbist sessions, and 30 router rounds, through global routing.
+  The spine's east end no longer overflows. The tree stage reads func -66.9 ps setup and +1.8 ps hold (the
+  scan-in ports' hold now repaired), mbist -51.5 ps, shift +415.3 ps and +10.0 ps, with 8,889 scan-input delay
+  cells. The first global route with the tree built ends with no overflow after 12 rounds.
+  After the stage's repair (437 slew buffers, 1,642 hold buffers) the second route ends with none too. On the
+  routes func reads -149.8 ps setup and -84.4 ps hold (at scan inputs, which the shift session reads at
+  -1.8 ps), area 43,206 um2 (61%). Detailed routing has not run on it.
 - Verification gaps closed on the RTL (commit 27cb802): survivor 2 of the mutants draw is proved equivalent
   at the completion port (`formal/cpl_data_proof.sh`), each of the twelve frame-store macros made faulty alone
   fails exactly its group on the RTL and on a synthesis of it, and the bench resets at four phases of the
@@ -98,7 +108,7 @@ one's log lines.
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 28,156 bits compared, none wrong (755 s in Icarus) | route-6's final netlist |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-6's final netlist |
 | Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built, leaves wider than 70 um split (1,298); after the mode sessions func setup -49.9 ps and hold -7.6 ps, mbist -49.9 and -7.6 ps, shift +436.6 and +9.2 ps on placement parasitics; no clock pin over 60 ps at SS, TT or FF on placement parasitics (worst 54.6 ps at TT); routed, 19 of 28,007 over 60 ps at TT (worst 119.9 ps; route-3: 4,423, 473.1 ps); port registers -72.4 to +48.8 ps about their mean at SS (190 of 1,415 beyond 50 ps), within 50 ps at TT and FF; 7,547 + 38 + 3 hold buffers and 17,142 scan-input delay cells | route-6, commit 1e7a229, `make clock-report` on `4_cts.odb` |
-| Global routing | no overflow | 800 overflowing tracks after the first route with the tree built, so the stage stopped (closure-2: 1,608; route-6: 3,616), in the spine at the frame store's east bank and under its north macro (open) | closure-3, commit b59c44a's flow; closure-2; route-6 |
+| Global routing | no overflow | none after the first route with the tree built (12 rounds) and none after the stage's repair and second route (15 rounds); with three rounds 600 tracks over the south frame-store row (closure-3: 800; closure-2: 1,608; route-6: 3,616) | closure-4 (`runs/closure-4.rst`); closure-3; closure-2; route-6 |
 | Detailed routing | no violation | every net routed, 265 violations after five capped rounds (route-3: 354), 2,976 s on 14 threads (open) | route-6 |
 | Timing on the final database, func at SS / FF | setup and hold met | setup -181.2 ps (TNS -61.1 ns), hold -94.4 ps at window rows' scan inputs; 1,769 pins over the slew limit at SS (open; route-3: -241.9 and -147.7 ps) | route-6, flow reports and `signoff` on the extracted SPEF |
 | Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open); the grid of commit 519514f drops 1.75% and 1.86% in OpenROAD's solver on a placed database (`runs/ir-1.rst`), not yet through routing or `signoff`'s ir check | route-6 (`power`, `ir`) |
@@ -154,13 +164,11 @@ pin script (`doc/link_pin_order.csv`).
 Open, each with its figure in `signoff/pending` or in the run records:
 
 - Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
-  latest whole `make signoff`. The next one will stop at global routing if any overflow is left, since the
-  flow no longer allows it.
-- Routing: closure-3's first global route left 800 overflowing tracks (closure-2: 1,608; route-7: 3,435
-  after repair), in the spine at the frame store's east bank, among the linker's nets and the window rows'
-  (review row R23, `runs/closure-3.rst`). The narrower west strip halved it; the rest has no fix yet. route-7 left
-  171 detailed-routing violations, 909 judged drc markers (786 V5 spacing among the window rows' clock gates,
-  112 V7 enclosure in the spine) and 21 lvs shorts.
+  latest whole `make signoff`. The flow stops at global routing if any overflow is left.
+- Routing: closure-4's global route ends with no overflow (review row R23, `runs/closure-4.rst`); the south
+  frame-store row is its tightest place (600 tracks with three rounds). route-7 left 171 detailed-routing
+  violations, 909 judged drc markers (786 V5 spacing among the window rows' clock gates, 112 V7 enclosure in
+  the spine) and 21 lvs shorts; detailed routing has not run since.
 - Clock gates and skew: the tree builder clocks every clock gate ahead of the registers (about 280 to 340
   ps), which costs the window rows' enables setup and makes func hold repair insert 7,250 buffers, and the
   flops in the window rows' area are clocked over about 135 ps at SS (pending rows gate-order and scan-hold,
