@@ -96,7 +96,7 @@ $(FLOW_BUILD)/tree.digest: $(FLOW_TREE_INPUTS) flow-force
 $(FLOW_BUILD)/cts.digest: $(FLOW_CTS_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_CTS_INPUTS),$(FLOW_SETUP_MAX_ITER))
 $(FLOW_BUILD)/groute.digest: $(FLOW_GROUTE_INPUTS) flow-force
-	$(call flow_digest,$(FLOW_GROUTE_INPUTS),$(FLOW_GRT_ITERATIONS) $(FLOW_GRT_ALLOW_CONGESTION))
+	$(call flow_digest,$(FLOW_GROUTE_INPUTS),$(FLOW_GRT_ITERATIONS) $(FLOW_GRT_ALLOW_CONGESTION) $(FLOW_SETUP_MAX_ITER))
 $(FLOW_BUILD)/droute.digest: $(FLOW_DROUTE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_DROUTE_INPUTS),$(FLOW_DROUTE_END_ITER))
 $(FLOW_BUILD)/eco.digest: $(FLOW_ECO_INPUTS) flow-force
@@ -150,7 +150,7 @@ $(FLOW_BUILD)/4_1_chains.odb: $(FLOW_BUILD)/chains.digest
 	@grep '^chains: \(lengths\|.*tree nodes\)' $(FLOW_LOGS)/4_1_chains.log
 
 # Clock tree with the functional repair, then a repair session for each other mode
-# FLOW_SETUP_MAX_ITER caps the setup repair of the tree stage and of the mbist and shift sessions.
+# FLOW_SETUP_MAX_ITER caps the setup repair of the tree stage, of the mbist and shift sessions and of global routing.
 FLOW_SETUP_MAX_ITER ?= 400
 cts: $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/tree.digest
@@ -175,7 +175,7 @@ FLOW_GRT_ITERATIONS ?= 30
 FLOW_GRT_ALLOW_CONGESTION ?= 0
 groute: $(FLOW_BUILD)/5_1_grt.odb
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/groute.digest
-	$(call flow_stage,5_1_grt,BMU_GRT_ITERATIONS=$(FLOW_GRT_ITERATIONS) BMU_GRT_ALLOW_CONGESTION=$(FLOW_GRT_ALLOW_CONGESTION) \
+	$(call flow_stage,5_1_grt,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_GRT_ITERATIONS=$(FLOW_GRT_ITERATIONS) BMU_GRT_ALLOW_CONGESTION=$(FLOW_GRT_ALLOW_CONGESTION) \
 	  $(OPENROAD_RUN) flow/global_route.tcl)
 	@grep -h 'GRT-0096\|^Total \|GRT-0018\|^timing:' $(FLOW_LOGS)/5_1_grt.log
 	$(call flow_reports,5_1_grt,global_routing)
