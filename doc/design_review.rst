@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, and R26 from the testbench's port monitor. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, and R27 from closure-5. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -141,4 +141,9 @@ R26     medium    The ports close at the fourth edge after        The ports' rea
                   behind them enters reset, so a transfer at the  they are low from the third edge (interface,    The monitor fails the old RTL at that edge in
                   third edge completes at the port and is lost.   Reset and initialization).                      ``reset`` and ``mbist``, and a completion port
                                                                                                                   that closes late in ``reset``.
+R27     medium    The global-route stage repairs setup and hold   Open. Repair on the routed wires with only the  Run closure-5 (global-route stage and its
+                  on its first route's wires and then routes the  changed nets rerouted (the ECO stage, R25). An  trial); open
+                  whole design again: on closure-5's routes       incremental route in place of the second route
+                  setup went from -44.2 to -191.9 ps and hold     crashed in the legalization (closure-5's
+                  from +10.0 to -79.2 ps.                         trial).
 ======  ========  ==============================================  ==============================================  ==============================================

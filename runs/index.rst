@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+closure-5    5372dbe     detailed route   -191.9       -6.9          -79.2        0 (17)      0 (17)    43,576  157,017     ``closure-5.rst``
 closure-4    aa7c9b0     global route     -149.8       -18.2         -84.4        0 (16)      not run   43,206  --          ``closure-4.rst``
 closure-3    b59c44a     global route     -49.0        -1.6          -29.7        800 (15)    not run   --      --          ``closure-3.rst``
 closure-2    77fc13c     global route     -117.9       -22.2         -88.1        1,422 (14)  not run   43,179  --          ``closure-2.rst``
@@ -41,6 +42,10 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
+(17) closure-5: the RTL of commit ff032be with the flow of commit 5372dbe; timing on global-route parasitics at
+the end of the global-route stage (after its second route), before detailed routing; overflow after both routes;
+DRC is the detailed router's violations (and the routing check's rules item), as no GDS was made; area and
+cells at the end of global routing, before fill.
 (16) closure-4: the RTL of commit ff032be with the flow of commit aa7c9b0; overflow after the global-route stage's
 second route (none after the first either; 600 with three rounds); timing on global-route parasitics at the
 end of that stage, the hold at scan inputs in func mode; area at the end of global routing.

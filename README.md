@@ -66,6 +66,16 @@ drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the 
   After the stage's repair (437 slew buffers, 1,642 hold buffers) the second route ends with none too. On the
   routes func reads -149.8 ps setup and -84.4 ps hold (at scan inputs, which the shift session reads at
   -1.8 ps), area 43,206 um2 (61%). Detailed routing has not run on it.
+- closure-5 (`runs/closure-5.rst`, flow of commit 5372dbe) rebuilt the same RTL from synthesis; every figure up
+  to the tree stage equals closure-4's. The global-route stage now repairs setup on the first route (from
+  -122.0 to -44.2 ps) and puts 4,982 delay cells on scan inputs in func (from -74.2 ps to none below the 10 ps
+  margin), then hold (1,651 buffers, +10.0 ps); after its second whole route func reads -191.9 ps setup (TNS
+  -6.9 ns) and -79.2 ps hold (TNS -11.3 ns), with no overflow after either route. Detailed routing to the
+  router's own end condition then ended with **no violation** (round 20, 3,320 s on 12 threads, peak 28.3 GB),
+  and `signoff`'s routing check passes every item on that database (0 opens of 159,650 nets, 0 shorts, 0 rule
+  violations). A trial that replaced the second route by an incremental one crashed in the legalization. The
+  synthesized netlist of this RTL passes `gatesim`'s twelve runs from every start (the final netlist's part was
+  not built). The ECO stage, the final stage, the GDS and the whole sign-off have not run on it.
 - Verification gaps closed on the RTL (commit 27cb802): survivor 2 of the mutants draw is proved equivalent
   at the completion port (`formal/cpl_data_proof.sh`), each of the twelve frame-store macros made faulty alone
   fails exactly its group on the RTL and on a synthesis of it, and the bench resets at four phases of the
@@ -94,7 +104,7 @@ one's log lines.
 | Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | bench of commit ef586aa (event receivers in turn, new bench cases) |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches | coverage of commit ef586aa |
 | Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20), both pass; two control survivors in the reader contexts, and survivor 2 of the draw over all modules proved equivalent at the completion port (`doc/verification.rst`) | mutants of commit ef586aa |
-| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start | route-6 (`gatesim`, with the final netlist); route-3 |
+| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start; on the RTL of ff032be, 12 of 12 runs from each start | route-6 (`gatesim`, with the final netlist); route-3; closure-5 (`gatesim` on the synthesized netlist alone) |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 121,350 by `signoff`'s count (route-6), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | route-6, RTL of commit 60d5090 |
 | Utilization at floorplan | 52% | 51.7%, core 327.24 x 218.16 um | route-6 |
@@ -108,8 +118,8 @@ one's log lines.
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 28,156 bits compared, none wrong (755 s in Icarus) | route-6's final netlist |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-6's final netlist |
 | Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built, leaves wider than 70 um split (1,298); after the mode sessions func setup -49.9 ps and hold -7.6 ps, mbist -49.9 and -7.6 ps, shift +436.6 and +9.2 ps on placement parasitics; no clock pin over 60 ps at SS, TT or FF on placement parasitics (worst 54.6 ps at TT); routed, 19 of 28,007 over 60 ps at TT (worst 119.9 ps; route-3: 4,423, 473.1 ps); port registers -72.4 to +48.8 ps about their mean at SS (190 of 1,415 beyond 50 ps), within 50 ps at TT and FF; 7,547 + 38 + 3 hold buffers and 17,142 scan-input delay cells | route-6, commit 1e7a229, `make clock-report` on `4_cts.odb` |
-| Global routing | no overflow | none after the first route with the tree built (12 rounds) and none after the stage's repair and second route (15 rounds); with three rounds 600 tracks over the south frame-store row (closure-3: 800; closure-2: 1,608; route-6: 3,616) | closure-4 (`runs/closure-4.rst`); closure-3; closure-2; route-6 |
-| Detailed routing | no violation | every net routed, 265 violations after five capped rounds (route-3: 354), 2,976 s on 14 threads (open) | route-6 |
+| Global routing | no overflow | none after the first route with the tree built and none after the stage's repair and second route (closure-5, closure-4: 12 and 15 rounds); with three rounds 600 tracks over the south frame-store row (closure-3: 800; closure-2: 1,608; route-6: 3,616) | closure-5 (`runs/closure-5.rst`); closure-4 (`runs/closure-4.rst`); closure-3; closure-2; route-6 |
+| Detailed routing | no violation | no violation, to the router's own end condition (round 20), 3,320 s on 12 threads; `signoff`'s routing check passes every item on that database, before the ECO stage (route-6: 265 violations after five capped rounds) | closure-5, commit 5372dbe (`runs/closure-5.rst`); route-6 |
 | Timing on the final database, func at SS / FF | setup and hold met | setup -181.2 ps (TNS -61.1 ns), hold -94.4 ps at window rows' scan inputs; 1,769 pins over the slew limit at SS (open; route-3: -241.9 and -147.7 ps) | route-6, flow reports and `signoff` on the extracted SPEF |
 | Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open); the grid of commit 519514f drops 1.75% and 1.86% in OpenROAD's solver on a placed database (`runs/ir-1.rst`), not yet through routing or `signoff`'s ir check | route-6 (`power`, `ir`) |
 | RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | both pass: rtl 6 of 6 items, equiv 6 of 6 (route-3: rtl failed) | route-6 |
@@ -165,10 +175,14 @@ Open, each with its figure in `signoff/pending` or in the run records:
 
 - Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
   latest whole `make signoff`. The flow stops at global routing if any overflow is left.
-- Routing: closure-4's global route ends with no overflow (review row R23, `runs/closure-4.rst`); the south
-  frame-store row is its tightest place (600 tracks with three rounds). route-7 left 171 detailed-routing
-  violations, 909 judged drc markers (786 V5 spacing among the window rows' clock gates, 112 V7 enclosure in
-  the spine) and 21 lvs shorts; detailed routing has not run since.
+- Routing: closure-4's and closure-5's global routes end with no overflow (review row R23); the south
+  frame-store row is the tightest place (600 tracks with three rounds). closure-5's detailed routing ends with
+  no violation and passes the routing check (pending row bmu:routing removed), before the ECO stage. route-7
+  left 909 judged drc markers (786 V5 spacing among the window rows' clock gates, 112 V7 enclosure in the
+  spine) and 21 lvs shorts; no GDS has been made since, so drc and lvs are open.
+- Timing on the global routes: the stage's repairs (setup -44.2 ps, hold +10.0 ps on the first route's wires)
+  do not survive its second whole route (-191.9 ps and -79.2 ps, closure-5); repair on the routed wires is the
+  ECO stage's.
 - Clock gates and skew: the tree builder clocks every clock gate ahead of the registers (about 280 to 340
   ps), which costs the window rows' enables setup and makes func hold repair insert 7,250 buffers, and the
   flops in the window rows' area are clocked over about 135 ps at SS (pending rows gate-order and scan-hold,
