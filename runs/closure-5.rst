@@ -157,7 +157,29 @@ above M7 or supply above M9); it fails only on the pending row, which is therefo
 database before the ECO stage: the ECO stage's rerouting, the final stage, the GDS and so the drc and lvs
 checks have not run on it.
 
-SLACK_PARAGRAPH
+``signoff run signoff/bmu.toml -D odb=build/flow/5_2_route.odb --only slack,clocks,electrical,parasitics,corners
+-j 4`` on the same database, with ``signoff``'s own extraction (parasitics 3 of 3, corners 14 of 14 pass)::
+
+   OPEN  electrical   10 of 19 items passed, 1293 s
+   OPEN  slack        49 of 60 items passed, 1297 s
+         fail setup/func/SS: -0.21723 ns (at least 0), u_frame_store.lane1_slot[3]$_SDFF_PN0_/QN to u_frame_store.g_bank[5].write_data[156]$_DFF_P_/D; 707 of 59256 endpoints miss, by 20.09 ns in all
+         fail hold/func/SS: -0.046014 ns (at least 0), u_window.g_group[7].g_row[17].count[4]$_DFF_P_/QN to u_window.g_group[0].g_row[1].count[5]$_DFF_P_/SI; 58 of 59256 endpoints miss, by 0.8026 ns in all
+         fail hold/func/TT: -0.073117 ns (at least 0), ... 295 of 59256 endpoints miss, by 4.715 ns in all
+         fail hold/func/FF: -0.08981 ns (at least 0), ... 878 of 59256 endpoints miss, by 14.05 ns in all
+         fail slew/func/SS: 2925 pins over; worst _150651_/B 0.8508 ns (at most 0.32), _150050_/B 0.8154 ns (at most 0.32)
+         fail slew/func/TT: 98 pins over; worst _150651_/B 0.839 ns (at most 0.32)
+         fail slew/func/FF: 79 pins over; worst _150651_/B 0.8347 ns (at most 0.32)
+
+mbist reads the same worst setup (705 endpoints) and hold; shift meets setup and reads the same hold at the
+same scan input. Before the ECO stage, then: setup -217.2 ps at SS (route-7's final database: -175.5 ps, 1,830
+endpoints), hold -89.8 ps at FF at a window-row scan input (route-7: -62.1 ps, 1,039 endpoints), and 2,925
+pins over the slew limit at SS (route-7: 1,915). The worst slew is on one net, ``net2072``: a BUFx16f
+(``wire2072``) drives three NAND2 inputs whose pins span 95 um from east to west
+(x = 67.9 to 163.2 um, y = 50.1 to 53.3 um); why repair left it was not traced. These are the ECO stage's
+inputs; it has not run on them.
+
+The clocks check of the same run had not ended 40 minutes after the others when this record was written, and
+no figure of it is given here.
 
 Not run
 -------

@@ -190,7 +190,8 @@ Open, each with its figure in `signoff/pending` or in the run records:
   tried in closure-1, and the builder's level balancing and insertion-delay options in closure-2; none kept.
 - Timing on route-7's final database: setup -175.5 ps at SS, hold -62.1 ps at FF at window rows' scan
   inputs, 1,915 pins over the slew limit at SS; clock-pin slew up to 97.5 ps at TT and port registers 62.2 ps
-  from their mean at SS.
+  from their mean at SS. On closure-5's detailed routing, before the ECO stage, `signoff` reads setup
+  -217.2 ps at SS, hold -89.8 ps at FF at window-row scan inputs and 2,925 pins over the slew limit at SS.
 - ECO stage: the final stage now reads `make eco`'s database, and its rerouting handles DRT-1231 (review row
   R25); the stage has not run since that change.
 - IR drop: route-7 measured 15.15% (VDD) and 11.56% (VSS). The grid of `runs/ir-1.rst` drops 1.75% and
