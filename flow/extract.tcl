@@ -3,7 +3,8 @@
 read_db build/flow/$::env(BMU_FROM).odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Extract
+# Extract, with the kit's via resistance (flow/via_rc.tcl)
+source flow/via_rc.tcl
 # The session writes no database, because extraction rewrites every net's wire and drops the router's patches
 # (route-3's routed database went from 20.9 to 9.2 million wire entries).
 define_process_corner -ext_model_index 0 X

@@ -32,7 +32,8 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 }
 write_def build/flow/6_final.def
 
-# Extract
+# Extract, with the kit's via resistance (flow/via_rc.tcl)
+source flow/via_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/flow/6_final.spef

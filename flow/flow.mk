@@ -41,8 +41,8 @@ FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clock_l
 FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_chains.odb flow/repair_mode.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
-FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
-FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(FLOW_CLOCKED)
+FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/via_rc.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
+FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
 # Write a stage's input digest, touching it only when the digest changes
