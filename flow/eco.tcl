@@ -109,16 +109,31 @@ repair_timing -setup -skip_last_gasp -repair_tns $setup_tns_percent {*}$setup_op
 step_done "setup repair"
 
 # Count the cells that repair added, resized and removed
+# A swap between threshold-voltage flavours of one cell (the kit's _R, _L and _SL) keeps the cell's outline and
+# pins: the kit's LEFs differ only in the implant layer of the obstruction. Such a cell stays in place with its
+# wires and its neighbours' wires, and is counted apart.
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+  return $family
+}
 set added {}
 set resized {}
+set vt_swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists master_before($name)]} {
     lappend added $inst
   } elseif {$master_before($name) ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+    if {[vt_family $master_before($name)] eq [vt_family [[$inst getMaster] getName]]} {
+      set master_before($name) [[$inst getMaster] getName]
+      incr vt_swapped
+    } else {
+      lappend resized $inst
+    }
   }
 }
+puts "eco: $vt_swapped cells changed flavour only and keep their wires"
+
 set removed 0
 foreach name [array names master_before] {
   if {[$block findInst $name] eq "NULL"} {
@@ -219,7 +234,15 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets touched, $destroyed routed wires destroyed"
-global_route -end_incremental -congestion_report_file build/flow/reports/$::env(BMU_TO)_congestion.rpt
+# Let the incremental route end with overflow
+# The nets left alone keep their detailed wires, which fill the gcells beyond the capacity that the layer
+# adjustment leaves to the global router (likely, not measured), so the changed nets may not find a path
+# without overflow. Without this setting the router keeps rerouting the nets that cross the congestion while
+# overflow is left, and can stop with GRT-0232; a first try of this stage on closure-5's routes had not left
+# that step after 55 minutes. The detailed router resolves what overflow is left; the congestion report below
+# records it.
+grt::set_allow_congestion 1
+global_route -end_incremental -allow_congestion -congestion_report_file build/flow/reports/$::env(BMU_TO)_congestion.rpt
 step_done "incremental global route"
 
 report_mode $::env(BMU_TO)_repaired
