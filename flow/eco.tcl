@@ -247,67 +247,8 @@ step_done "incremental global route"
 
 report_mode $::env(BMU_TO)_repaired
 
-# Write the database unrouted unless BMU_ROUTE is set
-if {![info exists ::env(BMU_ROUTE)] || !$::env(BMU_ROUTE)} {
-  write_db build/flow/$::env(BMU_TO).odb
-  step_done "write"
-  exit
-}
-
-# Fill
-# Fill goes in before routing, as in flow/detail_route.tcl, so that the router sees the decaps' M1 shapes.
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${master}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-step_done "fill"
-
-# Route the nets without wires
-# BMU_DROUTE_END_ITER caps the router's repair rounds, as in flow/detail_route.tcl.
-set route_limit {}
-if {[info exists ::env(BMU_DROUTE_END_ITER)] && $::env(BMU_DROUTE_END_ITER) ne ""} {
-  set route_limit [list -droute_end_iter $::env(BMU_DROUTE_END_ITER)]
-  puts "eco: repair rounds capped at $::env(BMU_DROUTE_END_ITER)"
-}
-# Route again when a pin has lost its access
-# DRT-1231 names the pin. Its cell's nets lose their wires and the router starts again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc build/flow/reports/$::env(BMU_TO)_drc.rpt \
-      -output_maze build/flow/reports/$::env(BMU_TO)_maze.log -drc_report_iter_step 5 -verbose 1 {*}$route_limit} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {
-    error "eco: detailed routing stopped: $message"
-  }
-  set inst [$block findInst [string map {\\ {}} $pin_inst]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $pin_inst]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: DRT-1231 names $pin_inst, which is not in the database"
-  }
-  puts "eco: $pin_inst/$pin_name has no access point, attempt $attempt: its cell's nets are rerouted"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-if {![design_is_routed]} {
-  error "eco: some nets are not routed"
-}
-set stream [open build/flow/reports/$::env(BMU_TO)_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $stream]]
-close $stream
-puts "eco: $violations routing violations left"
-step_done "detailed route"
-
-report_design_area
+# Write the repaired database, with the changed nets' guides
+# flow/eco_route.tcl places fill and routes it in a session of its own, which make starts again when a pin has
+# lost its access (DRT-1231).
 write_db build/flow/$::env(BMU_TO).odb
 step_done "write"

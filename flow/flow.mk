@@ -41,7 +41,7 @@ FLOW_TREE_INPUTS := $(FLOW_BUILD)/$(FLOW_CTS_FROM).odb flow/cts.tcl flow/clock_l
 FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_chains.odb flow/repair_mode.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
-FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/via_rc.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
+FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/via_rc.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
@@ -192,17 +192,19 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/droute.digest
 	@grep -h 'Total wire length =' $(FLOW_LOGS)/5_2_route.log | tail -1
 
 # Post-route repair on the extracted wires
-# The func session repairs slew, hold (delay cells on the scan inputs first) and setup, and routes the nets that
-# it changed. Extraction runs in a session of its own, because it drops the router's patches from the
+# The func session repairs slew, hold (delay cells on the scan inputs first) and setup, and writes the repaired
+# database with the changed nets' guides; a session of its own routes it (flow/eco_route.sh restarts it when a
+# pin has lost its access). Extraction runs in a session of its own, because it drops the router's patches from the
 # database it works on. The final stage reads the repaired database. The rerouting needs over 31 GB
 # (runs/eco-2.rst), so the stage must not run beside another detailed routing.
 eco: $(FLOW_BUILD)/5_3_eco.odb
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest
 	$(call flow_stage,5_3_extract,BMU_FROM=5_2_route $(OPENROAD_RUN) flow/extract.tcl)
 	$(call flow_stage,5_3_eco,BMU_SETUP_MAX_ITER=$(FLOW_SETUP_MAX_ITER) BMU_MODES=func BMU_FROM=5_2_route \
-	  BMU_TO=5_3_eco BMU_ROUTE=1 $(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \
-	  $(OPENROAD_RUN) flow/eco.tcl)
-	@grep -h '^eco: .*\(cells added\|violations left\)\|^timing:' $(FLOW_LOGS)/5_3_eco.log
+	  BMU_TO=5_3_eco_repaired $(OPENROAD_RUN) flow/eco.tcl)
+	@grep -h '^eco: .*cells added\|^timing:' $(FLOW_LOGS)/5_3_eco.log
+	BMU_FROM=5_3_eco_repaired BMU_TO=5_3_eco $(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \
+	  flow/eco_route.sh $(FLOW_LOGS)/5_3_eco_route $(OPENROAD_RUN) flow/eco_route.tcl
 
 # Final database, netlists and parasitics, timed in every mode
 final: $(FLOW_BUILD)/6_final.odb

@@ -1,0 +1,34 @@
+#!/bin/bash
+# bmu ECO routing with restarts: runs flow/eco_route.tcl until it routes, at most four times.
+# When the router stops with DRT-1231 (a pin without an access point), the pin's cell is added to
+# BMU_ACCESS_CELLS and the session starts again from the repaired database, so that the cell's nets are routed
+# afresh with the changed nets. Any other failure, or a DRT-1231 that names a cell already listed, stops it.
+# Usage: flow/eco_route.sh LOG_STEM OPENROAD_COMMAND...
+set -u
+stem=$1
+shift
+cells=""
+for attempt in 1 2 3 4; do
+  log=${stem}_$attempt.log
+  echo "flow: 5_3_eco_route, attempt $attempt${cells:+, with the nets of$cells}"
+  start=$(date +%s)
+  if BMU_ACCESS_CELLS="$cells" "$@" > "$log" 2>&1; then
+    echo "5_3_eco_route $(( $(date +%s) - start )) s (attempt $attempt)" | tee -a "$(dirname "$stem")/runtimes.txt"
+    grep -h '^eco_route: ' "$log"
+    exit 0
+  fi
+  pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | tail -1 | awk '{print $2}' | tr -d '\\')
+  if [ -z "$pin" ]; then
+    tail -20 "$log"
+    echo "flow: 5_3_eco_route failed, see $log"
+    exit 1
+  fi
+  cell=${pin%/*}
+  case " $cells " in
+    *" $cell "*) echo "flow: 5_3_eco_route: $pin has no access point again, see $log"; exit 1 ;;
+  esac
+  echo "flow: 5_3_eco_route: $pin has no access point (DRT-1231), attempt $attempt"
+  cells="$cells $cell"
+done
+echo "flow: 5_3_eco_route did not route in four attempts"
+exit 1
