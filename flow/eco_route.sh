@@ -3,7 +3,7 @@
 # When the router stops with DRT-1231 (a pin without an access point), the pin's cell is added to
 # BMU_ACCESS_CELLS and the session starts again from the repaired database, so that the cell's nets are routed
 # afresh with the changed nets. Any other failure, or a DRT-1231 that names a cell already listed, stops it.
-# Usage: flow/eco_route.sh LOG_STEM OPENROAD_COMMAND...
+# Usage: flow/eco_route.sh LOG_STEM [VAR=VALUE...] OPENROAD_COMMAND... (run through env)
 set -u
 stem=$1
 shift
@@ -12,7 +12,7 @@ for attempt in 1 2 3 4; do
   log=${stem}_$attempt.log
   echo "flow: 5_3_eco_route, attempt $attempt${cells:+, with the nets of$cells}"
   start=$(date +%s)
-  if BMU_ACCESS_CELLS="$cells" "$@" > "$log" 2>&1; then
+  if env BMU_ACCESS_CELLS="$cells" "$@" > "$log" 2>&1; then
     echo "5_3_eco_route $(( $(date +%s) - start )) s (attempt $attempt)" | tee -a "$(dirname "$stem")/runtimes.txt"
     grep -h '^eco_route: ' "$log"
     exit 0
