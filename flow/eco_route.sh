@@ -1,13 +1,13 @@
 #!/bin/bash
 # bmu ECO routing with restarts: runs flow/eco_route.tcl until it routes, at most four times.
 # When the router stops with DRT-1231 (a pin without an access point), the pin's cell is added to
-# BMU_ACCESS_CELLS and the session starts again from the repaired database, so that the cell's nets are routed
+# BMU_ACCESS_CELLS (which may name cells from the start) and the session starts again from the repaired database, so that the cell's nets are routed
 # afresh with the changed nets. Any other failure, or a DRT-1231 that names a cell already listed, stops it.
 # Usage: flow/eco_route.sh LOG_STEM [VAR=VALUE...] OPENROAD_COMMAND... (run through env)
 set -u
 stem=$1
 shift
-cells=""
+cells=${BMU_ACCESS_CELLS:-}
 for attempt in 1 2 3 4; do
   log=${stem}_$attempt.log
   echo "flow: 5_3_eco_route, attempt $attempt${cells:+, with the nets of$cells}"
@@ -17,7 +17,7 @@ for attempt in 1 2 3 4; do
     grep -h '^eco_route: ' "$log"
     exit 0
   fi
-  pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | tail -1 | awk '{print $2}' | tr -d '\\')
+  pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | tail -1 | awk '{print $2}')
   if [ -z "$pin" ]; then
     tail -20 "$log"
     echo "flow: 5_3_eco_route failed, see $log"

@@ -11,9 +11,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # stops there on nets that the repair did not touch (runs/eco-2.rst); every net on those cells loses its wire
 # and is routed again with the changed nets.
 set destroyed 0
-if {[info exists ::env(BMU_ACCESS_CELLS)]} {
-  foreach name $::env(BMU_ACCESS_CELLS) {
+if {[info exists ::env(BMU_ACCESS_CELLS)] && [string trim $::env(BMU_ACCESS_CELLS)] ne ""} {
+  # The names are split on white space, not read as a Tcl list, because the router prints each name as the
+  # database holds it, with its brackets escaped by backslashes.
+  set names [regexp -all -inline {\S+} $::env(BMU_ACCESS_CELLS)]
+  foreach name $names {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco_route: DRT-1231 named $name, which is not in the database"
     }
@@ -25,7 +31,7 @@ if {[info exists ::env(BMU_ACCESS_CELLS)]} {
       }
     }
   }
-  puts "eco_route: [llength $::env(BMU_ACCESS_CELLS)] cells from earlier attempts, $destroyed wires destroyed"
+  puts "eco_route: [llength $names] cells from earlier attempts, $destroyed wires destroyed"
 }
 
 # Fill
