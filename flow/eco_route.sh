@@ -10,14 +10,14 @@ shift
 cells=${BMU_ACCESS_CELLS:-}
 for attempt in 1 2 3 4; do
   log=${stem}_$attempt.log
-  echo "flow: 5_3_eco_route, attempt $attempt${cells:+, with the nets of$cells}"
+  echo "flow: 5_3_eco_route, attempt $attempt${cells:+, with the nets of $cells}"
   start=$(date +%s)
   if env BMU_ACCESS_CELLS="$cells" "$@" > "$log" 2>&1; then
     echo "5_3_eco_route $(( $(date +%s) - start )) s (attempt $attempt)" | tee -a "$(dirname "$stem")/runtimes.txt"
     grep -h '^eco_route: ' "$log"
     exit 0
   fi
-  pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | tail -1 | awk '{print $2}')
+  pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | tail -1 | awk '{print $3}')
   if [ -z "$pin" ]; then
     tail -20 "$log"
     echo "flow: 5_3_eco_route failed, see $log"

@@ -34,6 +34,21 @@ if {[info exists ::env(BMU_ACCESS_CELLS)] && [string trim $::env(BMU_ACCESS_CELL
   puts "eco_route: [llength $names] cells from earlier attempts, $destroyed wires destroyed"
 }
 
+# Destroy every other signal wire
+# The router's first round routes every net from its guides even when most keep their wires (runs/eco-2.rst,
+# runs/closure-6.rst), and with the wires kept it stopped twice in closure-6 with DRT-1231 on the scan enable
+# of a flop whose nets had not changed, once in its third round. With every signal wire destroyed, the
+# design is routed from the guides as in the detailed-routing stage: the untouched nets' guides are the
+# global-route stage's, the changed nets' the incremental route's.
+set all_destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr all_destroyed
+  }
+}
+puts "eco_route: every other signal wire destroyed ($all_destroyed)"
+
 # Fill
 # Fill goes in before routing, as in flow/detail_route.tcl, so that the router sees the decaps' M1 shapes.
 set fill_cells {}
