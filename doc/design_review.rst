@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, and R27 from closure-5. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, and R27 from closure-5 (R25 and R27 updated by closure-6). The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -131,19 +131,22 @@ R24     medium    Func hold repair after the tree inserts 7,250   Open: the caus
                   capturing register is behind a clock gate
                   whose branch ends after the launching
                   register's free branch.
-R25     medium    A post-route repair's detailed routing stops    The nets of every cell abutting a new or        Not run yet: the ECO stage has not run since
-                  with DRT-1231 on a pin that the repair did not  resized cell are rerouted too, and on DRT-1231  the change
-                  touch, beside a new delay cell (eco-2).         the named cell's nets lose their wires and
-                                                                  routing starts again, at most three times
-                                                                  (flow/eco.tcl).
+R25     medium    A post-route repair's detailed routing stops    The routing has a session of its own, which     Run closure-6: with the wires kept the router
+                  with DRT-1231 on a pin that the repair did not  routes the whole design from the guides with    stopped on DRT-1231 twice (a slot flop's and
+                  touch, beside a new delay cell (eco-2).         every signal wire destroyed                     a CSR flop's scan enable, the second with no
+                                                                  (flow/eco_route.tcl); flow/eco_route.sh starts  net touched); the whole-design routing was
+                                                                  it again with the named cell's nets unrouted    at 454 violations after round 11 when the
+                                                                  on DRT-1231, at most four times.                record was written; open
 R26     medium    The ports close at the fourth edge after        The ports' ready and valid registers are reset  Testbench ``reset`` and the port monitor of
                   ``rst_core_n`` falls, one edge after the logic  from the first stage of the reset pipeline, so  every run, closed from the third edge (pass).
                   behind them enters reset, so a transfer at the  they are low from the third edge (interface,    The monitor fails the old RTL at that edge in
                   third edge completes at the port and is lost.   Reset and initialization).                      ``reset`` and ``mbist``, and a completion port
                                                                                                                   that closes late in ``reset``.
-R27     medium    The global-route stage repairs setup and hold   Open. Repair on the routed wires with only the  Run closure-5 (global-route stage and its
-                  on its first route's wires and then routes the  changed nets rerouted (the ECO stage, R25). An  trial); open
-                  whole design again: on closure-5's routes       incremental route in place of the second route
-                  setup went from -44.2 to -191.9 ps and hold     crashed in the legalization (closure-5's
-                  from +10.0 to -79.2 ps.                         trial).
+R27     medium    The global-route stage repairs setup and hold   Open. Repair on the routed wires (the ECO       Run closure-5 (global-route stage and its
+                  on its first route's wires and then routes the  stage, R25): on closure-5's detailed routes it  trial); run closure-6 (ECO repair on the
+                  whole design again: on closure-5's routes       takes setup from -217.2 to -101.9 ps and hold   extracted wires, before rerouting); open
+                  setup went from -44.2 to -191.9 ps and hold     from -89.8 to -0.3 ps before rerouting. An
+                  from +10.0 to -79.2 ps.                         incremental route in place of the second route
+                                                                  crashed in the legalization (closure-5's
+                                                                  trial).
 ======  ========  ==============================================  ==============================================  ==============================================

@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+closure-6    626a0a9     ECO (18)         -101.9       -6.4          -0.3         see (18)    see (18)  --      --          ``closure-6.rst``
 closure-5    5372dbe     detailed route   -191.9       -6.9          -79.2        0 (17)      0 (17)    43,576  157,017     ``closure-5.rst``
 closure-4    aa7c9b0     global route     -149.8       -18.2         -84.4        0 (16)      not run   43,206  --          ``closure-4.rst``
 closure-3    b59c44a     global route     -49.0        -1.6          -29.7        800 (15)    not run   --      --          ``closure-3.rst``
@@ -42,6 +43,10 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
+(18) closure-6: closure-5's routed database through the ECO stage's repair (flow of commit 626a0a9); timing on
+the extracted wires for untouched nets and estimates for the 18,800 changed ones, before rerouting; the
+incremental route ended with overflow (not reported); the routing of the repaired database had 454 violations
+after round 11 and was still running when the record was written.
 (17) closure-5: the RTL of commit ff032be with the flow of commit 5372dbe; timing on global-route parasitics at
 the end of the global-route stage (after its second route), before detailed routing; overflow after both routes;
 DRC is the detailed router's violations (and the routing check's rules item), as no GDS was made; area and

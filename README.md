@@ -29,7 +29,8 @@ over them stand out; the standard-cell area reads as one tint at this scale.
 
 **This design is not signed off.** The latest full pass is route-7 (`runs/route-7.rst`): `make signoff` from a
 clean clone of commit f4f1e87 took 14,118 s and ended SIGNOFF FAIL, with slack, clocks, electrical, ir, routing,
-drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the head of main):
+drc and lvs open and sdc and record failing. No whole `make signoff` has run since. Since then (commits 76cc438
+to the head of main):
 
 - The limits of RTL freeze are in `signoff/`: `cells` 240,000, the scan data ports' budgets in func and mbist,
   and the outline goals (`die_area_um2` at most 74,000, `core_aspect` 1.49 to 1.51). CI and `make function`
@@ -76,6 +77,16 @@ drc and lvs open and sdc and record failing. Since then (commits 76cc438 to the 
   violations). A trial that replaced the second route by an incremental one crashed in the legalization. The
   synthesized netlist of this RTL passes `gatesim`'s twelve runs from every start (the final netlist's part was
   not built). The ECO stage, the final stage, the GDS and the whole sign-off have not run on it.
+- closure-6 (`runs/closure-6.rst`, flow of commit 626a0a9) ran the ECO stage on closure-5's detailed routing.
+  The flow's extraction now gives vias the kit's resistance, and its SPEF of that routing equals `signoff`'s
+  byte for byte (but for the date), so the stage's first timing equals `signoff`'s slack check (-217.2 ps
+  setup at SS, -89.8 ps hold at FF, 2,925 slew pins). On the extracted wires, before rerouting, its repairs
+  reach -101.9 ps setup (TNS -6.4 ns), -0.3 ps hold and 199 slew pins, with 3,562 scan-input delay cells,
+  375 slew buffers and 88 hold buffers. With the untouched wires kept the router stopped twice on DRT-1231 at
+  flops' scan enables, so the routing session now routes the whole design from the guides; that routing had
+  454 violations after round 11 and had not ended when the record was written, so the final stage, the GDS
+  and the sign-off have not run on it. The function checks (lock, design, bench, coverage, mutants, size) pass
+  on the same RTL beside it.
 - Verification gaps closed on the RTL (commit 27cb802): survivor 2 of the mutants draw is proved equivalent
   at the completion port (`formal/cpl_data_proof.sh`), each of the twelve frame-store macros made faulty alone
   fails exactly its group on the RTL and on a synthesis of it, and the bench resets at four phases of the
@@ -192,8 +203,10 @@ Open, each with its figure in `signoff/pending` or in the run records:
   inputs, 1,915 pins over the slew limit at SS; clock-pin slew up to 97.5 ps at TT and port registers 62.2 ps
   from their mean at SS. On closure-5's detailed routing, before the ECO stage, `signoff` reads setup
   -217.2 ps at SS, hold -89.8 ps at FF at window-row scan inputs and 2,925 pins over the slew limit at SS.
-- ECO stage: the final stage now reads `make eco`'s database, and its rerouting handles DRT-1231 (review row
-  R25); the stage has not run since that change.
+- ECO stage: the final stage reads `make eco`'s database. closure-6's repair on the extracted wires reaches
+  -101.9 ps setup and -0.3 ps hold before rerouting; its routing of the whole design from the guides converges
+  more slowly than the detailed-routing stage's (454 violations after round 11) and had not ended (review
+  rows R25 and R27).
 - IR drop: route-7 measured 15.15% (VDD) and 11.56% (VSS). The grid of `runs/ir-1.rst` drops 1.75% and
   1.86% in trials on a placed database; it has not been routed or judged by `signoff`.
 - Mutants: two control survivors in the reader contexts. 94 is equivalent at the ports as specified; 99 is
