@@ -135,7 +135,7 @@ R25     medium    A post-route repair's detailed routing stops    The routing ha
                   with DRT-1231 on a pin that the repair did not  routes the whole design from the guides with    stopped on DRT-1231 twice (a slot flop's and
                   touch, beside a new delay cell (eco-2).         every signal wire destroyed                     a CSR flop's scan enable, the second with no
                                                                   (flow/eco_route.tcl); flow/eco_route.sh starts  net touched); the whole-design routing was
-                                                                  it again with the named cell's nets unrouted    at 454 violations after round 11 when the
+                                                                  it again with the named cell's nets unrouted    at 290 violations after round 14 when the
                                                                   on DRT-1231, at most four times.                record was written; open
 R26     medium    The ports close at the fourth edge after        The ports' ready and valid registers are reset  Testbench ``reset`` and the port monitor of
                   ``rst_core_n`` falls, one edge after the logic  from the first stage of the reset pipeline, so  every run, closed from the third edge (pass).

@@ -89,14 +89,15 @@ guides are the global-route stage's, the changed nets' the incremental route's (
 That session (14 threads, pin access 4 minutes, 141,595 wires destroyed) gave these violation counts after
 each round::
 
-   round   0       1       2       3      4      5      6     7     8     9     10    11
-           86,888  22,265  18,445  2,877  1,565  1,165  913   808   778   599   468   454
+   round   0       1       2       3      4      5      6     7     8     9     10    11    12    13    14
+           86,888  22,265  18,445  2,877  1,565  1,165  913   808   778   599   468   454   427   300   290
 
 against closure-5's detailed routing from the clean global route (``5_2_route``): 79,554 after round 0,
 1,060 after round 3 and 1 from round 9. The changed nets' guides come from an incremental route that ended
 with overflow, and the violations fall more slowly; where they stand was not traced.
 
-At the time of this record the session was still routing, after about 80 minutes, so the routed ECO
+At the time of this record the session was still routing, after about 100 minutes (rounds 12 to 14 took
+about 6 minutes each), so the routed ECO
 database, the final stage, the GDS and the sign-off of this run had not been made. Their figures are not in
 this record.
 

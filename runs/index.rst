@@ -45,8 +45,8 @@ place-1      see record  placement        -270.4       -935.7        +4.7       
 
 (18) closure-6: closure-5's routed database through the ECO stage's repair (flow of commit 626a0a9); timing on
 the extracted wires for untouched nets and estimates for the 18,800 changed ones, before rerouting; the
-incremental route ended with overflow (not reported); the routing of the repaired database had 454 violations
-after round 11 and was still running when the record was written.
+incremental route ended with overflow (not reported); the routing of the repaired database had 290 violations
+after round 14 and was still running when the record was written.
 (17) closure-5: the RTL of commit ff032be with the flow of commit 5372dbe; timing on global-route parasitics at
 the end of the global-route stage (after its second route), before detailed routing; overflow after both routes;
 DRC is the detailed router's violations (and the routing check's rules item), as no GDS was made; area and

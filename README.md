@@ -84,7 +84,7 @@ to the head of main):
   reach -101.9 ps setup (TNS -6.4 ns), -0.3 ps hold and 199 slew pins, with 3,562 scan-input delay cells,
   375 slew buffers and 88 hold buffers. With the untouched wires kept the router stopped twice on DRT-1231 at
   flops' scan enables, so the routing session now routes the whole design from the guides; that routing had
-  454 violations after round 11 and had not ended when the record was written, so the final stage, the GDS
+  290 violations after round 14 and had not ended when the record was written, so the final stage, the GDS
   and the sign-off have not run on it. The function checks (lock, design, bench, coverage, mutants, size) pass
   on the same RTL beside it.
 - Verification gaps closed on the RTL (commit 27cb802): survivor 2 of the mutants draw is proved equivalent
@@ -205,7 +205,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
   -217.2 ps at SS, hold -89.8 ps at FF at window-row scan inputs and 2,925 pins over the slew limit at SS.
 - ECO stage: the final stage reads `make eco`'s database. closure-6's repair on the extracted wires reaches
   -101.9 ps setup and -0.3 ps hold before rerouting; its routing of the whole design from the guides converges
-  more slowly than the detailed-routing stage's (454 violations after round 11) and had not ended (review
+  more slowly than the detailed-routing stage's (290 violations after round 14) and had not ended (review
   rows R25 and R27).
 - IR drop: route-7 measured 15.15% (VDD) and 11.56% (VSS). The grid of `runs/ir-1.rst` drops 1.75% and
   1.86% in trials on a placed database; it has not been routed or judged by `signoff`.
