@@ -1,7 +1,7 @@
 # SHEEPBERRY-BMU block limits, from the specification
 kind = "block"
 kit = "asap7"
-# Twice the planned size. The plan is corrected at RTL freeze to about 120,000 cells at STAGE_DEPTH 2,
+# Twice the planned size. The plan is corrected at RTL freeze to about 120,000 cells,
 # because the specification keeps the per-TID window, sequence and queue state in flops; the first
 # estimate was about 50,000.
 cells = 240000
