@@ -66,7 +66,7 @@ model:
 model-check:
 	$(PYTHON_EXE) scripts/model_check.py
 
-# Throughput at STAGE_DEPTH 2 and 8
+# Throughput at STAGE_DEPTH 2, 4 and 8
 depths:
 	bash scripts/check_stage_depth.sh
 

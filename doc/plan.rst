@@ -21,7 +21,7 @@ Cells                    384 cells of 128 bytes (four 256-bit beats), 48 KB
 Cell id                  ``{pair[6:0], class[1:0]}``, class 0 to 2
 Window                   64 MPDUs per queue, SN modulo 4096
 Links                    3, each with a 128-bit TX port and a 96-bit event port
-``STAGE_DEPTH``          egress staging per link in 256-bit beats, 2 to 8, chosen at synthesis
+``STAGE_DEPTH``          egress staging per link in 256-bit beats, 4 as built, 2 to 8 accepted
 =======================  ==============================================================================
 
 Normal operation

@@ -1,7 +1,7 @@
 // Multi-link power-save buffer manager
 
 module bmu #(
-  parameter int STAGE_DEPTH = 2
+  parameter int STAGE_DEPTH = 4
 ) (
   input  logic           clk_core,
   input  logic           rst_core_n,

@@ -1,10 +1,10 @@
 #!/bin/bash
-# Workload throughput at staging depths 2 and 8
+# Workload throughput at staging depths 2, 4 and 8
 
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
-depths=${*:-"2 8"}
+depths=${*:-"2 4 8"}
 minimum=32.0
 kit=/opt/orfs/flow/platforms/asap7/verilog/stdcell
 status=0

@@ -244,7 +244,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
 | `scripts/reset_x_sim.sh NETLIST` | four-state reset simulation: no control output unknown after reset (`--no-reset` must fail) |
 | `make model` | the two rumur protocol models (outside CI; needs the Debian package `rumur`) |
 | `make model-check` | replays a traced bench run through the Python reference model |
-| `make depths` | the workload at `STAGE_DEPTH` 2 and 8 |
+| `make depths` | the workload at `STAGE_DEPTH` 2, 4 and 8 |
 | `make ci` | what CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. Each stage reruns only when the content of its inputs or
