@@ -125,15 +125,15 @@ Ports                                                           Modes        Inp
 ``s_axis_host_*``, ``m_axis_cpl_*``                             func, mbist  0 to 500 ps  0 to 500 ps
 ``m_axis_txN_*``, ``s_axis_evN_*``                              func, mbist  0 to 400 ps  0 to 400 ps
 ``test_scan_in``, ``test_scan_out``                             func, mbist  0 to 450 ps  0 to 450 ps
-``test_scan_in``, ``test_scan_en``, ``test_mode``,              shift        0 to 4.5 ns  0 to 4.5 ns
-``test_mbist_en``, ``test_scan_out``
+``test_scan_in``, ``test_scan_en``, ``test_scan_out``           shift        0 to 4.5 ns  0 to 4.5 ns
 ``rst_core_n``                                                  func, mbist  1.0 ns       none
 ==============================================================  ===========  ===========  ===========
 
 ``rst_core_n`` is bounded to 1.0 ns from the pin and has no hold relation to ``clk_core``, because the
 synchronizer retimes its release. In shift mode the host and link ports carry no data. Their paths are bounded to 1.0 ns without a hold
-relation to ``test_clk``. In func and mbist, ``test_mode``, ``test_scan_en`` and ``test_mbist_en`` are held
-constant and have no budget.
+relation to ``test_clk``. ``test_mode`` and ``test_mbist_en`` are static in every mode, and ``test_scan_en`` in
+func and mbist, so they have no budget there. In shift, the rise of ``test_scan_en`` before the first shift edge
+and its fall after the last are timed at every scan flop and clock gate against ``test_clk``.
 
 Test modes
 ----------
@@ -164,9 +164,8 @@ Chains    Length (flops)  Run
 ========  ==============  ==========================================================================
 
 To shift, hold ``test_mode`` and ``test_scan_en`` high and clock ``test_clk`` at up to 100 MHz. A shift
-simulation of all 16 chains on route-6's final netlist at 100 MHz passed. Only shift is timed; a capture
-cycle (``test_scan_en`` low under ``test_clk``) is not one of the block's modes (section What is not signed
-off).
+simulation of all 16 chains on route-6's final netlist at 100 MHz passed. The shift mode's constraints leave
+``test_scan_en`` free, so a capture cycle (``test_scan_en`` low under ``test_clk``) is timed with the shift.
 
 MBIST
 ^^^^^
@@ -276,7 +275,8 @@ Scan hold                 window rows' scan inputs miss hold on the routed clock
 Beyond those items, keep in mind the following:
 
 - The macros have a typical Liberty view only, so every delay through them is an estimate at SS and FF.
-- A capture cycle under ``test_clk`` is not timed by any mode.
+- The scan enable's timing in shift, and the capture paths at ``test_clk``, have not yet been judged on a
+  routed database.
 - The timing models, SPEF and reports are only as good as the database they were written from, which carries
   the open items above. The manifest names that database.
 - ``make check-handoff`` compares the views with each other. It does not compare a model's delays with a

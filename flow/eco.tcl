@@ -90,8 +90,7 @@ step_done "repair_design"
 
 # Repair hold at FF
 # The scan inputs get delay cells of their own (flow/scan_hold.tcl) and are left out of repair_timing. They are
-# placed in func, because with the test enable held at 1 in shift, OpenSTA passes no clock edge through a clock
-# gate, and the window rows' flops are timed only in the other modes (runs/route-3.rst).
+# placed on func's timing, the only mode of this session.
 scan_hold_delay $scan_hold_cell $hold_margin $scan_hold_rounds
 leave_scan_inputs_to_shift
 repair_timing -hold -hold_margin $hold_margin

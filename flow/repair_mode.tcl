@@ -24,9 +24,9 @@ if {$mode ne "shift"} {
 }
 
 # Free the test enables while shifting
-# test_scan_en, test_mbist_en and test_mode are held by case analysis in every mode, so no other session
-# buffers their nets. Freed here, the three nets are buffered and the scan and capture paths both get hold
-# repair at test_clk. test_mode selects the clock mux, and only test_clk is defined in this mode, so freeing it
+# test_mbist_en and test_mode are held by case analysis in every mode, and test_scan_en in func and mbist, so
+# no other session buffers their nets. Freed here, the three nets are buffered, and the scan enable's rise and
+# fall, the scan paths and the capture paths all get setup and hold repair at test_clk. test_mode selects the clock mux, and only test_clk is defined in this mode, so freeing it
 # changes no clock. test_clk's own wire from its south pin to the mux is a clock net, which repair_design
 # leaves alone: repair_clock_nets buffers it (route-1 read 514 ps of slew at the mux's test_clk pin).
 if {$mode eq "shift"} {
