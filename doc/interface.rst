@@ -62,10 +62,13 @@ start and expected SN is 0 with no owner, every station dozes on every link, and
 all eight TIDs. ``STATUS.init_done`` rises in the cycle in which the ports open, and an access in that cycle is
 accepted. The ports open 262 cycles after the first rising ``clk_core`` edge at which ``rst_core_n`` is seen
 high: three cycles in the reset synchronizer, two in the reset pipeline, 256 table rows, and one cycle to
-register the opening.
+register the opening. Counting that edge as edge 0, ``tready`` rises after edge 261 and the first transfer
+completes at edge 262.
 
 With ``test_mbist_en`` high, the initialization is skipped, the host port opens after the reset pipeline and
-accepts register packets only, and the event and TX ports stay closed. You read the MBIST result, then
+accepts register packets only, and the event and TX ports stay closed. ``STATUS.init_done`` reads 1 once the
+host port opens. ``STATION_MAP`` and ``WINDOW_START`` accesses complete with status 1 and change nothing, and
+``STATION_LIMIT`` is read and written as in functional mode. You read the MBIST result, then
 leave the mode through reset, which initializes the tables again.
 
 Host packets
@@ -128,7 +131,7 @@ sent once its station's first 12-cell MPDU has been acknowledged and freed.
 
 An admitted MPDU advances the TID's expected SN by one. An MPDU that is not admitted is taken off the stream
 at one beat per cycle, nothing of it is stored, the expected SN does not move, and an error completion
-(kind 1) gives the reason. The host therefore resends the same SN, and a queue never holds a gap in its
+(kind 1) gives the reason. When several rules fail, the reason is the first in the order 5, 4, 3, 1, 2. The host therefore resends the same SN, and a queue never holds a gap in its
 sequence numbers. The expected SN of a TID is 0 after reset and is set with ``WINDOW_START``.
 
 Back-pressure. ``s_axis_host_tready`` falls only while the ingress write buffer is full, while the completion
@@ -147,7 +150,8 @@ tag         ``[63:48]``   returned in the completion
 data        ``[127:64]``  write data (register write only)
 ==========  ============  ==========================================================
 
-A register packet is one beat with ``tlast`` high. A longer one is discarded with an error completion.
+A register packet is one beat with ``tlast`` high. A longer one is discarded with a kind 6 completion (type
+seen 2 or 3).
 Every register write is answered by a write completion (kind 4) and every register read by a read response
 (kind 5), in the order the packets arrived.
 
@@ -171,7 +175,8 @@ Kind  Message              Beats     Fields of beat 0 (beyond kind ``[3:0]``)
 ====  ===================  ========  =======================================================================
 
 Discard reasons: 1 not enough free cells, 2 station cell limit, 3 SN is not the expected SN, 4 bad length or
-framing, 5 MBIST mode. Register status: 0 done, 1 no such register, 2 table busy (``WINDOW_START`` on a TID
+framing, 5 MBIST mode. The count of a kind 3 completion covers every SN that the window start moved past,
+acknowledged ones included. Register status: 0 done, 1 no such register, 2 table busy (``WINDOW_START`` on a TID
 with cells queued or in flight).
 
 Completions wait in two FIFOs of 8 beats, one for the ingress and register responses and one for the window
@@ -271,6 +276,7 @@ counted in ``COUNT_BA_IGNORED``.
 Retry and drop
 ^^^^^^^^^^^^^^
 
+An armed retry gives one retry burst. A further retry burst needs another block-ack with holes or a release.
 Each retry burst raises the TID's retry count by one. When a retry would take the count past
 ``CONFIG.retry_limit``, the TID's unacknowledged MPDUs in flight are dropped instead: they are freed, the window
 start moves past them, the owner is cleared and a kind 3 completion reports them. The retry count returns to 0
@@ -305,8 +311,11 @@ Register                Address     Access  Fields
                                             start and expected SN; status 2 unless the queue is empty
 ======================  ==========  ======  ==============================================================
 
-Counters saturate and reset to 0. A write to a read-only register, or an access to an unmapped address,
-completes with status 1 and changes nothing.
+Counters are 32 bits, in ``[31:0]``, saturate at 2^32 - 1 and reset to 0. A write to a read-only register,
+or an access to an unmapped address, completes with status 1 and changes nothing. A read of
+``MBIST_CONTROL`` completes with status 1, and a write outside MBIST mode completes with status 0 and has no
+effect. A start written while a run is busy is ignored, and one written after ``done`` starts a new run. The
+expected SN written with ``WINDOW_START`` applies to every MPDU behind the write in the host stream.
 
 Where requests meet
 -------------------
@@ -335,4 +344,9 @@ Events of one TID on two links in one cycle                    The window tracke
 Completion FIFO full                                           Advancing block-acks, drops and host headers wait;
                                                                everything else goes on.
 Register read of a counter in the cycle it counts              Returns the value before the count.
+Register access under event traffic                            Waits without a bound. A ``WINDOW_START`` access
+                                                               waits while the window tracker has block-acks or
+                                                               releases to take, and a ``STATION_MAP`` write
+                                                               waits while its link takes a wake in every cycle.
+                                                               Register packets behind either wait too.
 =============================================================  ===================================================

@@ -250,7 +250,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
 The test command is `make ci`, which `.ci/run` calls. Each stage reruns only when the content of its inputs or
 settings changes. The settings that bound a pass, each a make variable with its default:
 `FLOW_SETUP_MAX_ITER` (400) caps the setup repair of the tree stage and the mbist and shift sessions,
-`FLOW_GRT_ITERATIONS` (3) sets the global router's extra rounds, `FLOW_GRT_ALLOW_CONGESTION` (0; 1 for a
+`FLOW_GRT_ITERATIONS` (30) sets the global router's extra rounds, `FLOW_GRT_ALLOW_CONGESTION` (0; 1 for a
 trial) goes on to detailed routing with the overflow they leave, and `FLOW_DROUTE_END_ITER` (empty, the
 router's own end; a number for a trial) caps the detailed router's rounds. `make signoff SIGNOFF_ARGS=--record`
 writes the run's figures to `runs/signoff.csv`.
