@@ -68,7 +68,9 @@ set grid 2.16
 set margin 2.16
 set site 0.054
 set aspect 1.5
-set target_utilization 0.52
+# At STAGE_DEPTH 4 a target of 0.52 gave a core one grid step taller and wider, a die of 75,211 um2 against
+# the 74,000 um2 goal, and a west strip that moved the linker column and the station maps off their M9 straps.
+set target_utilization 0.53
 
 # Macro arrangement
 # Each frame-store bank is a mirrored macro, a collar channel and an unmirrored macro, so both pin edges face the
@@ -113,9 +115,11 @@ proc build_floorplan {height} {
   # east strip into the spine (runs/closure-3.rst). At 47.8 um its north and south ends still held almost no
   # cells, while the linker's queue counters and some window rows spilled west through the spine's east end,
   # where the overflow stayed (runs/closure-4.rst). The strip is made two M9 pitches (20 um) narrower than the
-  # flop share. Whole pitches keep the linker column and the station maps under the M9 straps that their local
-  # grids meet (flow/pdn.tcl).
-  set west_strip [on_site [expr {$west_share * ($width * $height - $macro_area) / $height - 20.0}]]
+  # flop share, then rounded to 37.8 um plus whole M9 pitches. At 37.8 um the linker column and the station maps
+  # lie under the M9 straps that their local grids meet (flow/pdn.tcl). At 34.67 um, the share at STAGE_DEPTH 4,
+  # pdngen left the station maps unconnected.
+  set share_strip [expr {$west_share * ($width * $height - $macro_area) / $height - 20.0}]
+  set west_strip [on_site [expr {37.8 + 10.0 * round(($share_strip - 37.8) / 10.0)}]]
 
   # Frame store banks
   set ram_width 16.72
