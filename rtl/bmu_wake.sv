@@ -281,7 +281,7 @@ module bmu_wake (
         table_look[link] <= table_go;
         table_read[link] <= table_go & ~request_write;
         if (scan_go)
-          scan_above <= ~prefix_or(scan_hot);
+          scan_above <= prefix_or(scan_hot) << 1;
         scan_last <= scan_go;
       end
     end

@@ -356,6 +356,7 @@
       doze(link, 26);
       doze(other, 18);
     end
+    test_wake_cases();
     check_free("wake");
     $display("FIGURE wake_to_tx_cycles %0d", wake_worst);
   endtask
