@@ -229,8 +229,10 @@ the next MPDU boundary after a doze, a release or a block-ack that moved past th
 finishes a burst chooses again while the station is still awake.
 
 The first TX beat for a wake whose station has work leaves within 10 cycles of the wake's acceptance, also
-when all three links accept a wake in the same cycle. A doze during a burst stops it at the next MPDU
-boundary.
+when all three links accept a wake in the same cycle. The exception is a station whose only work is a retry of
+a TID whose acknowledged MPDUs are still being freed. That retry waits until the linker has freed those cells
+and any it was freeing before them, two cycles a cell for at most 384 cells, and its first TX beat comes that
+much later. A doze during a burst stops it at the next MPDU boundary.
 
 Block-ack
 ^^^^^^^^^
@@ -275,7 +277,8 @@ Each retry burst raises the TID's retry count by one. When a retry would take th
 ``CONFIG.retry_limit``, the TID's unacknowledged MPDUs in flight are dropped instead: they are freed, the window
 start moves past them, the owner is cleared and a kind 3 completion reports them. The retry count returns to 0
 whenever the window start moves. A retry is offered only when the cells of every MPDU before the window
-start have been freed, so that a retry never starts from a cell that is being freed.
+start have been freed, so that a retry never starts from a cell that is being freed. New MPDUs of the
+TID are sent meanwhile.
 
 Registers
 ---------

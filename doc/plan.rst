@@ -45,12 +45,13 @@ cell, and an enqueue writes exactly one next-pointer entry (the link from the ol
 IH sits in the tails word and that for PH in the heads word.
 
 Waking. A wake event on link L marks the station awake on L, and the wake steering reads L's station map row.
-It chooses a TID that the map allows on L, that has work, whose owner is nobody or L, that is not already
-chosen (its claim-pending flag), and that has no release work waiting in the linker. Retry work comes before
-new work. The choice sets the claim-pending flag in the same cycle, so the claim cannot fail, and the window
-tracker records the claim (owner = L) with top priority. An idle link also scans the stations that are awake
-on it and have work, one map row per free map cycle, so that MPDUs that arrive for an awake station are sent
-without another wake.
+It chooses a TID that the map allows on L, that has work, whose owner is nobody or L and that is not already
+chosen (its claim-pending flag). Retry work comes before new work. A retry is offered only once the linker has
+no release work waiting for the TID, because a retry burst starts at IH. New work starts at PH, which a
+release never moves, so it is offered while the TID's acknowledged cells are still being freed. The choice
+sets the claim-pending flag in the same cycle, so the claim cannot fail, and the window tracker records the
+claim (owner = L) with top priority. An idle link also scans the stations that are awake on it and have work,
+one map row per free map cycle, so that MPDUs that arrive for an awake station are sent without another wake.
 
 Reading. The link reader has one read context per link. A new burst starts at PH and sends complete MPDUs,
 taking each from the queue's complete count as it starts it. A retry burst starts at IH, which is then the

@@ -131,11 +131,13 @@ module bmu_wake (
     end
   end
 
-  // Form the work of every queue that no link has chosen and no release holds. A retry flag implies
-  // MPDUs in flight, which the window tracker checks.
+  // Form the work of every queue that no link has chosen. A retry waits for the release of the
+  // queue's acknowledged cells, because it starts at the in-flight head. New work starts at the
+  // pending head, which a release never moves, so it does not wait. A retry flag implies MPDUs in
+  // flight, which the window tracker checks.
   for (genvar q = 0; q < 256; q++) begin : g_queue
     assign queue_retry[q] = retry_ready[q] & ~tid_busy[q] & ~rel_busy[q];
-    assign queue_new[q] = new_work[q] & ~window_full[q] & ~tid_busy[q] & ~rel_busy[q];
+    assign queue_new[q] = new_work[q] & ~window_full[q] & ~tid_busy[q];
   end
 
   for (genvar s = 0; s < 32; s++) begin : g_station

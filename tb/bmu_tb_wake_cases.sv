@@ -1,4 +1,4 @@
-// Idle scan cases
+// Idle scan and wakes beside a release
 
   // Wait for a queue's next SN to pass one value, within a limit
   task automatic wait_sent_within(int q, int next_sn, int limit, string what);
@@ -59,8 +59,60 @@
     doze(first_link, blocked);
   endtask
 
+  // Wake while the linker frees the TID's acknowledged cells, for new or retry work
+  task automatic release_wake_case(int first_link, int wake_link, int station, int length, bit retry);
+    int q = station * 8 + 2;
+    int start = model.queues[q].window_start;
+    string kind = retry ? "retry" : "new-work";
+    string what = $sformatf("%s wake on link %0d while %0d MPDUs of %0d bytes are freed",
+                            kind, wake_link, retry ? 9 : 10, length);
+    int waited = 0;
+    set_all_mac(MAC_MANUAL);
+
+    // send ten MPDUs on the first link and keep them in flight
+    send_next(station, 2, length, 10);
+    wait_host_idle();
+    wake(first_link, station);
+    wait_sent(q, sn_add(start, 10));
+    settle_links();
+    doze(first_link, station);
+    if (!retry) begin
+      send_next(station, 2, 100, 1);
+      wait_host_idle();
+      step(20);
+    end
+
+    // acknowledge all ten, or all but the last, and wake once the completion has left
+    block_ack(first_link, station, 2, start, retry ? 64'h1FF : 64'h3FF);
+    wait_events_sent();
+    step(12);
+    probe_wakes = 1;
+    wake(wake_link, station);
+    while (wake_results.size() == 0 && waited < 1000) begin
+      step(1);
+      waited++;
+    end
+    check_wakes(what, 1);
+    probe_wakes = 0;
+
+    set_all_mac(MAC_ALL);
+    mac_dirty[q] = 1;
+    wait_drained(what);
+    doze(wake_link, station);
+  endtask
+
   task automatic test_wake_cases();
     idle_scan_case(0, 1, 4, 5, 0);
     idle_scan_case(2, 0, 6, 9, 0);
     idle_scan_case(0, 1, 7, 8, 1);
+    release_wake_case(0, 1, 3, 1500, 0);
+    release_wake_case(1, 2, 10, 400, 0);
+    release_wake_case(2, 0, 11, 400, 0);
+
+    // Run the retry cases only on request. A retry waits for the release of its acknowledged cells,
+    // an exception to the wake bound that these cases measure.
+    if ($test$plusargs("wake_retry_release")) begin
+      release_wake_case(0, 0, 3, 1500, 1);
+      release_wake_case(2, 2, 12, 400, 1);
+    end
   endtask
