@@ -1458,6 +1458,7 @@
     reg_read(ADDR_COUNT_DISCARDS, value);
     check_free("admission");
     limit_after_free();
+    admission_behind_abort();
   endtask
 
   // Counterexamples of the protocol models, each at the ports
