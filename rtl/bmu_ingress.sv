@@ -314,17 +314,22 @@ module bmu_ingress (
   // The beat leaving the decision stage may change the tables in the capture cycle. These
   // terms assume that it leaves, which holds whenever the capture is enabled.
   logic commit_candidate;
+  logic abort_candidate;
   logic limit_candidate;
   logic sn_bump;
   logic sn_forward;
   logic limit_forward;
+  logic count_forward;
+  logic [8:0] count_sum;
 
   assign commit_candidate = s2_valid && active && !dropping && (remaining_beats == 8'd1) && s2_last;
+  assign abort_candidate = s2_valid && active && !dropping && ((remaining_beats == 8'd1) != s2_last);
   assign limit_candidate = s2_valid && !active && !dropping && s2_last && (s2_data[3:0] == 4'd2)
                            && (s2_data[18:16] == 3'd0) && (s2_data[31:24] == 8'h04);
   assign sn_bump = commit_candidate && (mpdu_queue == lookup_queue);
   assign sn_forward = sn_set_valid && (sn_set_queue == lookup_queue);
   assign limit_forward = limit_candidate && (s2_data[23:19] == lookup_station);
+  assign count_forward = abort_candidate && (mpdu_queue[7:3] == lookup_station);
 
   // Capture the lookups, and keep those of a waiting header current
   always_ff @(posedge clk) begin
@@ -335,7 +340,7 @@ module bmu_ingress (
         s2_sn_ok <= lookup_expected == lookup_sn_less;
       else
         s2_sn_ok <= lookup_expected == lookup_sn;
-      s2_count <= lookup_count;
+      s2_count <= count_forward ? count_sum : lookup_count;
       s2_limit <= limit_forward ? s2_data[72:64] : lookup_limit;
       s2_payload <= lookup_payload;
       s2_cells <= 6'((9'(lookup_payload) + 9'd4) >> 2);
@@ -695,7 +700,6 @@ module bmu_ingress (
   logic [4:0]  count_station;
   logic [31:0] count_select;
   logic [8:0]  count_value;
-  logic [8:0]  count_sum;
   logic [8:0]  freed_sum;
   logic        freed_at_count;
 
@@ -840,10 +844,13 @@ module bmu_ingress (
     end
   end
 
-  // Cells open to new MPDUs
+  // Cells open to new MPDUs. An abort hands the MPDU's cells back to the spares at this edge, and
+  // the header behind it is judged in the next cycle, so count them as open already.
   always_ff @(posedge clk) begin
     if (!rst_n)
       avail <= '0;
+    else if (abort_now)
+      avail <= 10'(free_cells) + 10'(fill_pointer - commit_pointer);
     else
       avail <= 10'(free_cells) + 10'(spare) - 10'(remaining_cells);
   end
