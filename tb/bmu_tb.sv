@@ -922,6 +922,7 @@ module bmu_tb;
   `include "bmu_tb_limit.sv"
   `include "bmu_tb_sweep.sv"
   `include "bmu_tb_wake_cases.sv"
+  `include "bmu_tb_admission_cases.sv"
 
   // Watchdog
   longint watchdog_cycles;
