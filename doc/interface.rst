@@ -135,7 +135,9 @@ at one beat per cycle, nothing of it is stored, the expected SN does not move, a
 sequence numbers. The expected SN of a TID is 0 after reset and is set with ``WINDOW_START``.
 
 Back-pressure. ``s_axis_host_tready`` falls only while the ingress write buffer is full, while the completion
-FIFO has no free entry for the ingress (at a header), or during reset and initialization. A register packet
+FIFO has no free entry for the ingress (at a header), while an admitted MPDU waits a few cycles for a cell that
+the free list has just received (possible only with fewer than three free cells), or during reset and
+initialization. A register packet
 therefore never waits behind an MPDU that does not fit.
 
 Register packets
