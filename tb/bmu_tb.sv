@@ -921,6 +921,7 @@ module bmu_tb;
   `include "bmu_tb_closed.sv"
   `include "bmu_tb_limit.sv"
   `include "bmu_tb_sweep.sv"
+  `include "bmu_tb_write_cases.sv"
 
   // Watchdog
   longint watchdog_cycles;

@@ -135,6 +135,7 @@
     wake(2, 2);
     wait_drained("workload");
     check_free("workload");
+    write_full_rate();
   endtask
 
   // Wake latency: three links in one cycle, and one station on two links a cycle apart (R3, R16, R8)
