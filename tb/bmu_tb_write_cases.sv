@@ -5,7 +5,7 @@
   // cycles after its last TX beat. Acknowledgment order scrambles the free list, so consecutive cells
   // share a class and the host's beats meet three links reading one bank in step. tready must stay high
   // whenever no completion is waiting, and nothing may be discarded.
-  int write_case_cycles = 6000;
+  int write_case_cycles = 10000;
 
   task automatic write_full_rate();
     int mpdu = 0;
@@ -29,9 +29,9 @@
     $display("[%0d] write full rate: 24 stations awake, host at one beat a cycle for %0d cycles", cycle,
              write_case_cycles);
 
-    start = cycle;
+    start = cycle + 1;
     beats_before = host_beats_total;
-    while (cycle - start < write_case_cycles) begin
+    while (cycle < start + write_case_cycles) begin
       // Keep the host stream full
       while (host_queue.size() < 2) begin
         int length = (mpdu % 2 == 0) ? 1 + $urandom % 16 : 1500 + $urandom % 501;
