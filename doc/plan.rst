@@ -89,7 +89,7 @@ Ingress writer          ``bmu_ingress``         west     Input register, header 
                                                          station cell counts and limits), cell cutting
 Control                 ``bmu_csr``             west     Registers, table access, MBIST control and status,
                                                          completion stream
-Frame store             ``bmu_frame_store``     centre   Six banks of two macros with collars, four-beat write buffer
+Frame store             ``bmu_frame_store``     centre   Six banks of two macros with collars, six-beat write buffer
                                                          with two write lanes, a write register per bank, bank
                                                          arbitration, one read register after the bank select,
                                                          read spine to the east register
@@ -109,8 +109,9 @@ Wrappers                ``bmu_sram_*``,                  One SRAM wrapper per ma
                         ``bmu_reset_sync``
 ======================  ======================  =======  ==============================================================
 
-The write buffer sits in the frame store and not in the ingress, because its picks follow the state of the bank
-write registers cycle by cycle, and the lanes from its slots to those registers must stay within one cycle.
+The write buffer sits in the frame store and not in the ingress, because its slots are released by the loads
+of the bank write registers cycle by cycle, and the lanes from its slots to those registers must stay within
+one cycle.
 
 Memories
 --------
@@ -384,23 +385,31 @@ Frame store and egress credit
 
 Each bank does one access a cycle, and the read has priority. Writes reach the banks through two register
 stages, so that no path runs from the choice of a beat over the long lane wires to the macros. In the first
-cycle the write buffer, which holds four beats, picks any two of them for different banks whose bank registers
-are empty and not being loaded, oldest first, and registers the picks. The picked slots are free again in the
-next cycle. In the second cycle two write lanes carry the picked beats from their slots to a write register
-beside each bank's macros. A bank register writes its beat in the first cycle in which the read does not take
-the bank and holds it until then. The read request reaches only the bank pins and the hold of the bank
-registers, and the pick does not wait for it.
+cycle the write buffer, which holds six beats, picks two of its beats that are not on a lane, for different
+banks, oldest first, and registers the picks. In the second cycle two write lanes carry the picked beats from
+their slots to a write register beside each bank's macros. A bank register writes its beat in every cycle in
+which the read does not take the bank. It takes the lane's beat when it is empty or writes in that cycle. When
+the read holds a full register, the lane's beat stays in its slot and can be picked again in the next cycle.
+A slot is free once its beat is in a bank register. The pick reads neither the bank registers nor the read
+request, which reaches only the bank pins, the bank registers' hold and load enables and the release of the
+two lane slots.
 
-A read blocks one bank a cycle, so at most one beat waits in a bank register, and beats for the other banks pass
-it. This matters with two links draining in step: with ``STAGE_DEPTH`` 2 they alternate, the read stays on each
-bank for two cycles, and an in-order writer would trail it at one beat every two cycles.
+A bank therefore writes in every cycle in which the read leaves it free and a beat for it has been in the
+buffer for two cycles, and beats for the other banks pass a beat that waits. A beat is written at the
+earliest in the third cycle after the one in which it enters the buffer, and it holds its slot for at least
+two cycles, so at one beat a cycle two slots hold beats on their way. The other slots take the beats that wait
+while the read holds their bank. Over any run of cycles the host sends at most half of its beats to one bank,
+plus one, and each link reads at most half of its beats from one bank, plus one, because the shortest MPDU
+has two beats, consecutive beats of a cell lie in consecutive banks and a bank can repeat only across a cell
+boundary. One bank is therefore asked for at most one access a cycle, plus four, over any run. The hardest
+case is the host writing two banks alternately (two-beat MPDUs in cells of one class) while the three links
+read the same two banks in step, three cycles on each, which keeps both banks busy in every cycle. Of the six
+slots at most five are taken in this case and in the patterns that stray from it (links out of step, gaps
+between reads, single-beat cell tails), so ``wr_ready`` stays high and the host keeps one beat a cycle
+whatever the links read.
 
-A beat is written at the earliest in the third cycle after the one in which it enters the buffer, and a bank
-takes a new beat at most every third cycle, because its register must be empty when the beat is picked.
-Consecutive beats of a cell go to consecutive banks, so only beats near a cell boundary wait for a bank, and
-the buffer absorbs the wait at the host's one beat a cycle. A cell is enqueued once none of its beats is on the
-write port, in the buffer, on a lane or in a bank register, two cycles later than with the banks written
-straight from the buffer.
+A cell is enqueued once none of its beats is on the write port, in the buffer or in a bank register, two
+cycles later than with the banks written straight from the buffer.
 
 The reader issues a read for link L only when L's staging has a free entry, counting reads in flight. From a
 staging pop to the refilled entry the loop is four cycles, so a depth of 2 keeps one link at its full half beat

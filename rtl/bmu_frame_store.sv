@@ -46,7 +46,8 @@ module bmu_frame_store (
   import bmu_pkg::*;
 
   localparam int BANKS = 6;
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 6;
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
   typedef struct packed {
     cell_t      id;
@@ -126,7 +127,10 @@ module bmu_frame_store (
   logic [BANKS-1:0]            write_valid;
   logic [BANKS-1:0]            write_held;
   logic [BANKS-1:0]            write_load;
-  logic [BANKS-1:0]            bank_taken;
+  logic [BANKS-1:0]            write_room;
+  logic                        lane0_loaded;
+  logic                        lane1_loaded;
+  logic [SLOTS-1:0]            slot_loaded;
   logic [SLOTS-1:0]            eligible;
   logic [SLOTS-1:0]            lane0_pick;
   logic [SLOTS-1:0]            lane1_pick;
@@ -144,7 +148,7 @@ module bmu_frame_store (
   logic [255:0]                lane0_data;
   logic [255:0]                lane1_data;
   logic [SLOTS-1:0]            slot_valid_next;
-  logic [2:0]                  slot_count_next;
+  logic [COUNT_BITS-1:0]       slot_count_next;
 
   assign push = wr_valid && wr_ready;
   assign push_place = beat_place(wr_cell[1:0], wr_beat);
@@ -163,13 +167,11 @@ module bmu_frame_store (
   // A bank write register keeps its beat while the read takes the bank
   assign write_held = write_valid & read_bank;
 
-  // Pick the oldest beat whose bank register is empty and is not being loaded. The pick ignores whether a
-  // full register writes in this cycle, which keeps the read request out of the pick.
-  assign bank_taken = write_valid | write_load;
-
+  // Pick the oldest beat that is not on a lane. The pick ignores the bank registers, which keeps the read
+  // request out of it; a beat that finds its register held stays in its slot and is picked again.
   always_comb begin
     for (int i = 0; i < SLOTS; i++)
-      eligible[i] = slot_valid[i] && ((slot_bank[i] & bank_taken) == '0);
+      eligible[i] = slot_valid[i] && !lane0_slot[i] && !lane1_slot[i];
     for (int i = 0; i < SLOTS; i++) begin
       lane0_pick[i] = eligible[i];
       for (int j = 0; j < SLOTS; j++)
@@ -198,8 +200,7 @@ module bmu_frame_store (
         lane1_bank = lane1_bank | slot_bank[i];
   end
 
-  // Register the picks. A picked slot is free from the next cycle, and a beat pushed into it then is
-  // captured only at the end of that cycle, so the lanes still read the picked beat.
+  // Register the picks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane0_slot <= '0;
@@ -236,14 +237,19 @@ module bmu_frame_store (
     end
   end
 
-  assign write_load = lane0_target | lane1_target;
+  // Load a bank register that is empty or writes in this cycle
+  assign write_room = ~write_valid | ~read_bank;
+  assign write_load = (lane0_target | lane1_target) & write_room;
+  assign lane0_loaded = (lane0_target & write_room) != '0;
+  assign lane1_loaded = (lane1_target & write_room) != '0;
+  assign slot_loaded = (lane0_loaded ? lane0_slot : '0) | (lane1_loaded ? lane1_slot : '0);
 
-  // Track slot occupancy
+  // Free a slot once its beat is in a bank register
   always_comb begin
-    slot_valid_next = (slot_valid & ~lane0_pick & ~lane1_pick) | push_slot;
+    slot_valid_next = (slot_valid & ~slot_loaded) | push_slot;
     slot_count_next = '0;
     for (int i = 0; i < SLOTS; i++)
-      slot_count_next = slot_count_next + 3'(slot_valid_next[i]);
+      slot_count_next = slot_count_next + COUNT_BITS'(slot_valid_next[i]);
   end
 
   always_ff @(posedge clk) begin
@@ -252,7 +258,7 @@ module bmu_frame_store (
       wr_ready <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
-      wr_ready <= slot_count_next < 3'(SLOTS);
+      wr_ready <= slot_count_next < COUNT_BITS'(SLOTS);
     end
   end
 
@@ -381,7 +387,7 @@ module bmu_frame_store (
   always_comb begin
     assert ((lane0_bank & lane1_bank) == '0) else $error("write lanes share a bank");
     assert ((bank_write & read_bank) == '0) else $error("write meets the read bank");
-    assert ((write_load & write_valid) == '0) else $error("write register loaded while it holds a beat");
+    assert ((write_load & write_valid & read_bank) == '0) else $error("write register loaded while the read holds it");
   end
 
   // Select the bank that was read
@@ -467,11 +473,11 @@ module bmu_frame_store (
 
   assign head = pend[pend_head];
 
-  // A cell waits while any of its beats is on its way in, buffered, on a lane or in a bank register
+  // A cell waits while any of its beats is on its way in, buffered or in a bank register
   always_comb begin
     head_writing = wr_valid && (wr_cell == head.id);
     for (int i = 0; i < SLOTS; i++)
-      if ((slot_valid[i] || lane0_slot[i] || lane1_slot[i]) && (slot_cell[i] == head.id))
+      if (slot_valid[i] && (slot_cell[i] == head.id))
         head_writing = 1'b1;
     for (int b = 0; b < BANKS; b++)
       if (write_valid[b] && (write_cell[b] == head.id))
