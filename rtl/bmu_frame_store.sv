@@ -47,7 +47,6 @@ module bmu_frame_store (
 
   localparam int BANKS = 6;
   localparam int SLOTS = 6;
-  localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
   typedef struct packed {
     cell_t      id;
@@ -148,7 +147,6 @@ module bmu_frame_store (
   logic [255:0]                lane0_data;
   logic [255:0]                lane1_data;
   logic [SLOTS-1:0]            slot_valid_next;
-  logic [COUNT_BITS-1:0]       slot_count_next;
 
   assign push = wr_valid && wr_ready;
   assign push_place = beat_place(wr_cell[1:0], wr_beat);
@@ -245,12 +243,7 @@ module bmu_frame_store (
   assign slot_loaded = (lane0_loaded ? lane0_slot : '0) | (lane1_loaded ? lane1_slot : '0);
 
   // Free a slot once its beat is in a bank register
-  always_comb begin
-    slot_valid_next = (slot_valid & ~slot_loaded) | push_slot;
-    slot_count_next = '0;
-    for (int i = 0; i < SLOTS; i++)
-      slot_count_next = slot_count_next + COUNT_BITS'(slot_valid_next[i]);
-  end
+  assign slot_valid_next = (slot_valid & ~slot_loaded) | push_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,7 +251,7 @@ module bmu_frame_store (
       wr_ready <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
-      wr_ready <= slot_count_next < COUNT_BITS'(SLOTS);
+      wr_ready <= !(&slot_valid_next);
     end
   end
 
