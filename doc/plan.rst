@@ -403,10 +403,10 @@ plus one, and each link reads at most half of its beats from one bank, plus one,
 has two beats, consecutive beats of a cell lie in consecutive banks and a bank can repeat only across a cell
 boundary. One bank is therefore asked for at most one access a cycle, plus four, over any run. The hardest
 case is the host writing two banks alternately (two-beat MPDUs in cells of one class) while the three links
-read the same two banks in step, three cycles on each, which keeps both banks busy in every cycle. Of the six
-slots at most five are taken in this case and in the patterns that stray from it (links out of step, gaps
-between reads, single-beat cell tails), so ``wr_ready`` stays high and the host keeps one beat a cycle
-whatever the links read.
+read the same two banks in step, three cycles on each, which keeps both banks busy in every cycle. A cycle
+model of the write path takes at most five of the six slots in this case and in the patterns that stray from
+it (links out of step, gaps between reads, single-beat cell tails), so ``wr_ready`` stays high and the host
+keeps one beat a cycle whatever the links read.
 
 A cell is enqueued once none of its beats is on the write port, in the buffer or in a bank register, two
 cycles later than with the banks written straight from the buffer.
