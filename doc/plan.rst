@@ -406,7 +406,9 @@ case is the host writing two banks alternately (two-beat MPDUs in cells of one c
 read the same two banks in step, three cycles on each, which keeps both banks busy in every cycle. A cycle
 model of the write path takes at most five of the six slots in this case and in the patterns that stray from
 it (links out of step, gaps between reads, single-beat cell tails), so ``wr_ready`` stays high and the host
-keeps one beat a cycle whatever the links read.
+keeps one beat a cycle. Note that while a pattern keeps two banks busy in every cycle, a beat whose register
+is held each time its lane arrives can be passed by younger beats for its bank, which delays the enqueue of
+its cell for as long as the pattern lasts. In mixed traffic the model saw no beat wait longer than 15 cycles.
 
 A cell is enqueued once none of its beats is on the write port, in the buffer or in a bank register, two
 cycles later than with the banks written straight from the buffer.
