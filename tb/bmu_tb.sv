@@ -923,6 +923,7 @@ module bmu_tb;
   `include "bmu_tb_sweep.sv"
   `include "bmu_tb_wake_cases.sv"
   `include "bmu_tb_admission_cases.sv"
+  `include "bmu_tb_write_cases.sv"
 
   // Watchdog
   longint watchdog_cycles;
