@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, and R27 from closure-5 (R25 and R27 updated by closure-6). The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, R27 from closure-5 (R25 and R27 updated by closure-6), and R28 to R33 from a check of the block's ports and constraints against the requirements and the interface. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -149,4 +149,27 @@ R27     medium    The global-route stage repairs setup and hold   Open. Repair o
                   from +10.0 to -79.2 ps.                         incremental route in place of the second route
                                                                   crashed in the legalization (closure-5's
                                                                   trial).
+R28     high      An idle link's scan always returns to the       The scan moves on to the stations above the     Testbench ``wake``, idle-scan part, three
+                  lowest-numbered awake station with work, so a   one it looked up last (plan, Waking).           pairs of links and a map that leaves the TID
+                  station above one whose only TID this link may                                                  out: fails before the fix (not sent in 100
+                  not take is never served without another wake.                                                  cycles), passes after (23 cycles).
+R29     medium    A wake waits for the release of the TID's       New work is offered during the release, since   Testbench ``wake``, release part: new work
+                  acknowledged cells, two cycles a cell (248      it starts at PH, which a release never moves.   fails before the fix (246 cycles), passes
+                  cycles after ten 1,500-byte MPDUs), against     A retry still waits, because it starts at IH    after (8). Retry work open: 222 cycles with
+                  the 10-cycle wake bound.                        (rule 11, R13).                                 ``+wake_retry_release`` (pending row wake-
+                                                                                                                  retry-release).
+R30     medium    The MPDU right behind one whose ``tlast`` came  At an abort the free-cell count and the         Testbench ``admission``, abort part: fails
+                  early is judged while the aborted MPDU's cells  station count are taken from the values the     before the fix (reason 1, then reason 2 on the
+                  still count as promised, and is refused for     abort leaves.                                   same station), passes after at depths 2, 4 and
+                  free cells or for its station's limit.                                                          8.
+R31     medium    Three links reading one bank in consecutive     A bank register takes a new beat in the cycle   Testbench ``workload``, full-rate part: fails
+                  cycles, while the host's beats go to two banks  it writes, and the write buffer holds six       before the fix at depths 2, 4 and 8, passes
+                  in turn, fill the four-beat write buffer and    beats (plan, Frame store).                      after (10,000 beats in 10,000 cycles). A beat
+                  drop ``tready`` with no completion waiting                                                      can be passed by younger ones for its bank
+                  (31.99 GB/s).                                                                                   while two banks stay busy (plan).
+R32     low       The block was built at ``STAGE_DEPTH`` 2, not   ``STAGE_DEPTH`` defaults to 4; the stage-depth  ``make depths``; layout and sign-off at 4 not
+                  the planned 4.                                  script runs 2, 4 and 8.                         yet run.
+R33     medium    The shift mode held ``test_scan_en`` at 1, so   The shift constraints leave it free, with its   Shift timing of the placed database (an
+                  its rise and fall were never timed at the scan  45% budget against ``test_clk``.                unbuffered enable reads -1,623 ps before the
+                  enables and clock-gate test enables.                                                            shift session buffers it); routed figure open.
 ======  ========  ==============================================  ==============================================  ==============================================

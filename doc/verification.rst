@@ -23,7 +23,23 @@ Run                      Case
                          it included, is followed by an access in the cycle the ports open.
 ``mbist``                An access in the cycle the host port opens in MBIST mode, and another after
                          the mode is left through reset.
-``admission``            Station limit against cells freed while a header waits (below).
+``admission``            Station limit against cells freed while a header waits (below). An MPDU
+                         sent in the cycle after one whose ``tlast`` came early (on its 51st or
+                         2nd beat), with 20 cells free, for another station and for the same
+                         station at its cell limit, and the same with ``tlast`` late and with two
+                         idle cycles between. Each second MPDU must be admitted.
+``wake``                 Idle scan: station 1's MPDU on link 1 while the lower-numbered awake
+                         station's only work is a TID owned by link 0, or left out of link 1's
+                         map, for three pairs of links. A wake on a link while the TID's
+                         acknowledged cells are still being freed, on three pairs of links, must
+                         reach TX in 10 cycles. The same wake for retry work runs only with
+                         ``+wake_retry_release``, which no bench run sets, because the block misses
+                         the bound there (222 cycles, pending row wake-retry-release).
+``workload``             Ends with the host at one beat a cycle for 10,000 cycles, MPDUs of 24
+                         stations in turn (1 to 16 and 1,500 to 2,000 bytes), station s awake on
+                         link s mod 3 only, each MPDU acknowledged 40 cycles after its last TX beat.
+                         ``tready`` must not fall while no completion waits, and nothing may be
+                         discarded.
 ``samequeue``            Every queue: two one-cell MPDUs on each of the 256 TIDs, drained over the
                          three links, a window start write on every idle queue, and a second round
                          from the new SNs.
