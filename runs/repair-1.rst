@@ -1,0 +1,99 @@
+repair-1: repairs at the ports and in the constraints, the planned staging depth, and their layout
+==================================================================================================
+
+A check of the block's ports and constraints against the requirements and the interface found four faults in
+the RTL, a staging depth below the plan and a scan enable that no mode timed (review rows R28 to R33). This
+run repairs them in one RTL and constraint change (commit 667683e, with the floorplan of commit aa1f62f) and
+starts its layout from synthesis. Each RTL repair has a testbench case that fails on the RTL before it and
+passes after it. The layout figures below are on 12 threads, with the function checks running beside it.
+
+The repairs
+-----------
+
+=====  ==========================================  ====================================================  ===========================
+Row    Fault                                       Repair                                                Commits
+=====  ==========================================  ====================================================  ===========================
+R28    The idle scan's pointer kept the stations   ``scan_above <= prefix_or(scan_hot) << 1``: the next  3036f14
+       below the one it had looked up, so it       pick is the first awake station above the last one
+       always came back to the lowest awake        looked up, else the first of all.
+       station with work.
+R29    Both kinds of work waited for the release   New work no longer waits: it starts at PH, which a    a50b8b6
+       of the TID's acknowledged cells.            release never moves. A retry still waits.
+R30    ``avail`` and the station count of the      On an abort ``avail`` is loaded from ``free_cells``   e02bd4b
+       header behind an abort still held the       and the ring's uncommitted part, and the header of
+       aborted MPDU's cells for one cycle.         the same station takes the count being written.
+R31    A bank register took a new beat at most     The register takes a lane's beat in the cycle it      1f19c2d, ce14302
+       every third cycle, so three reads of one    writes; a slot is freed once its beat is in a bank
+       bank in turn filled the four-beat buffer.   register; the buffer holds six beats.
+R32    ``STAGE_DEPTH`` defaulted to 2.             Default 4; ``make depths`` runs 2, 4 and 8.           9b65aa7
+R33    Shift mode held ``test_scan_en`` at 1.      No case analysis on it in shift; its 0 to 4.5 ns      4828041
+                                                   budget against ``test_clk`` applies.
+=====  ==========================================  ====================================================  ===========================
+
+The testbench cases, on the RTL before and after each repair (``STAGE_DEPTH`` 4 unless noted; the cases
+fail and pass the same way at 2 and 8):
+
+=====================================================  ==============================================  ========================
+Case (run)                                             Before                                          After
+=====================================================  ==============================================  ========================
+Idle scan, three pairs of links and a map without the  not sent within 100 cycles                      sent 23 cycles after the
+TID (``wake``)                                                                                         host's last beat
+New work during a release, three pairs of links        first TX beat 246, 85 and 85 cycles after the   8 cycles each
+(``wake``)                                             wake
+Retry work during a release (``wake``, only with       222 and 77 cycles                               222 and 77 cycles (miss)
+``+wake_retry_release``)
+MPDU behind an early ``tlast``, five cases             refused with reason 1, and with reason 2 on     admitted in each
+(``admission``)                                        the same station
+Host at one beat a cycle, three links reading one      ``tready`` low with no completion waiting (1,   10,000 beats in 10,000
+bank in turn, 10,000 cycles (``workload``)             1 and 3 refusals at depths 4, 2 and 8)          cycles at 2, 4 and 8
+=====================================================  ==============================================  ========================
+
+The retry case is the one repair that could not be made. A retry burst starts at IH, which the release moves
+forward two cycles a cell. Offering the retry during the release was built and run: the burst started inside
+an acknowledged MPDU (``TX header type 2``) and the egress asserted. Walking from IH to the window start
+needs one next-pointer read a cell and must stay ahead of the release, and skip pointers to each MPDU's first
+cell need a write a MPDU that the next-pointer ports have no cycle for; both were worked through on paper and
+not built. Only a table of each in-flight SN's first cell (64 x 9 bits a TID) would find the cell at once, and
+that is a new memory. The interface states the exception, and the pending row wake-retry-release holds it.
+
+Checks on the repaired RTL
+--------------------------
+
+``signoff run signoff/bmu.toml`` in ``--only`` groups on the RTL of commit 667683e::
+
+   PASS  bench        16 of 16 items passed, 129 s
+   figures: bench_host_in_gbps=32 bench_link_out_gbps=32 bench_wake_to_tx_cycles=10 bench_mbist_cycles=2568
+   PASS  coverage     8 of 8 items passed, 436 s
+   PASS  mutants      2 of 2 items passed, 1099 s
+   figures: lines 99.91%, branches 99.91%, mutants 93.3% (28 of 30), control 95.0% (19 of 20)
+   PASS  size         2 of 2 items passed, 39 s
+           note: the design has 115819 of the 240000 cells planned
+   ERROR gatesim      12 of 13 items passed, 418 s
+           error final/build: files.odb: there is no file build/flow/6_final.odb
+
+Every bench run passes on the synthesized netlist from each start; the final netlist's part could not run,
+because no final database exists yet. The mutants check drew one new survivor, number 6, in the write
+buffer's bank decode (``rtl/bmu_frame_store.sv`` line 84, ``bank == 3'(b)`` with bit 0 of the constant
+inverted); survivors 2 and 99 are those of earlier runs. ``make depths``: 32.00 GB/s in and out at
+``STAGE_DEPTH`` 2, 4 and 8. ``make lint`` passes.
+
+Floorplan at the planned depth
+------------------------------
+
+At ``STAGE_DEPTH`` 4 synthesis gives 18,458 um2 of cells (Yosys: 128,840 cells) and 30,182 flops. The floorplan's
+target of 52% then gave a core one 2.16 um step taller and wider, a die of 75,211 um2 against the 74,000 um2
+goal, and ``pdn`` stopped::
+
+   [WARNING PSM-0039] Unconnected instance u_wake.g_map\[2\].u_map.u_macro/VDD at location (220.338um, 7.584um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The west strip follows the ingress's and control block's share of the flops, which fell from 22.9% to 22.4%,
+and the narrower strip moved the linker column and the station maps off the M9 straps that their local grids
+meet. The target is now 53%, which keeps the outline of RTL freeze (core 327.24 x 218.16 um, die 73,765 um2,
+53.1% full), and the west strip is rounded to 37.8 um plus whole M9 pitches (commit aa1f62f). ``pdn`` then
+passes (``All shapes on net VDD are connected``).
+
+Layout
+------
+
+LAYOUT

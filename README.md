@@ -29,8 +29,30 @@ over them stand out; the standard-cell area reads as one tint at this scale.
 
 **This design is not signed off.** The latest full pass is route-7 (`runs/route-7.rst`): `make signoff` from a
 clean clone of commit f4f1e87 took 14,118 s and ended SIGNOFF FAIL, with slack, clocks, electrical, ir, routing,
-drc and lvs open and sdc and record failing. No whole `make signoff` has run since. Since then (commits 76cc438
-to the head of main):
+drc and lvs open and sdc and record failing. No whole `make signoff` has run since.
+
+The head of main carries repairs of the RTL and constraints that no layout has yet taken to the end
+(`runs/repair-1.rst`, flow and RTL of commit 667683e):
+
+- An idle link's scan now moves on to the stations above the last one it looked up (review row R28), a wake
+  finds new work while the TID's acknowledged cells are still being freed (R29), the MPDU right behind one
+  whose `tlast` came early is judged without the aborted MPDU's cells (R30), and the frame store's write
+  buffer holds six beats and refills a bank register in the cycle it writes, so the host keeps one beat a
+  cycle while three links read one bank in turn (R31). Each has a testbench case that fails on the RTL
+  before the repair and passes after it (`doc/verification.rst`).
+- A wake whose only work is a retry of a TID whose acknowledged cells are still being freed misses the
+  10-cycle bound (222 cycles in the bench case; pending row wake-retry-release, interface section Wake and
+  doze), after three mends were tried.
+- `STAGE_DEPTH` is 4, as planned (R32), and the floorplan keeps the 74,000 um2 die goal at that depth
+  (utilization target 0.53, core 327.24 x 218.16 um, 53.1%).
+- The shift mode no longer holds `test_scan_en` by case analysis, so its rise and fall are timed at every scan
+  enable and clock-gate test enable within its 45% budget (R33).
+- On this RTL: bench 16 of 16, coverage 99.9% of lines and 99.9% of branches, mutants 28 of 30 and 19 of 20
+  (survivor 6, new in the frame store's write buffer, is open), size 115,819 cells by `signoff`'s count
+  (Yosys: 128,840), 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 (`make depths`), and the synthesized
+  netlist passes `gatesim`'s twelve runs from every start (the final netlist's part is not built).
+
+Before these repairs (commits 76cc438 to 926bde1):
 
 - The limits of RTL freeze are in `signoff/`: `cells` 240,000, the scan data ports' budgets in func and mbist,
   and the outline goals (`die_area_um2` at most 74,000, `core_aspect` 1.49 to 1.51). CI and `make function`
@@ -107,18 +129,18 @@ one's log lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00 | function-final, commit e864c78 |
-| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 | function-final, commit e864c78 |
-| Throughput at `STAGE_DEPTH` 2 and 8 | 32.0 GB/s each way at both | 32.00 in and out at both | `make depths`, RTL of commit 02da3e1 |
-| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 | function-final |
+| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00; the full-rate case (host at one beat a cycle while three links read one bank in turn) 10,000 beats in 10,000 cycles | bench of commit 667683e (repair-1) |
+| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 | bench of commit 667683e (repair-1) |
+| Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each; the block is built at 4 | `make depths`, RTL of commit 667683e (repair-1) |
+| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | bench of commit 667683e; `+test=wake +wake_retry_release` (repair-1) |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, on the RTL and the synthesized netlist, and so does each frame-store macro faulty alone (19 of 19 cases, `doc/verification.rst`) | function-final; `make mbist-faults` on the synthesized netlist of commit cc0589c's flow; `scripts/mbist_faults.sh` at commit 2561072 |
-| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | bench of commit ef586aa (event receivers in turn, new bench cases) |
-| Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches | coverage of commit ef586aa |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20), both pass; two control survivors in the reader contexts, and survivor 2 of the draw over all modules proved equivalent at the completion port (`doc/verification.rst`) | mutants of commit ef586aa |
-| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start; on the RTL of ff032be, 12 of 12 runs from each start | route-6 (`gatesim`, with the final netlist); route-3; closure-5 (`gatesim` on the synthesized netlist alone) |
+| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | bench of commit 667683e (repair-1) |
+| Line and branch coverage | 90% each | 99.9% of lines, 99.9% of branches | coverage of commit 667683e (repair-1) |
+| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20), both pass; survivors: 2 in the control block's completion output (proved equivalent at the completion port on earlier RTL, `doc/verification.rst`), 6 in the frame store's new write buffer (open), 99 in the reader contexts | mutants of commit 667683e (repair-1) |
+| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start; on the RTL of ff032be and of 667683e, 12 of 12 runs from each start | route-6 (`gatesim`, with the final netlist); route-3; closure-5 and repair-1 (`gatesim` on the synthesized netlist alone) |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
-| Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 121,350 by `signoff`'s count (route-6), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | route-6, RTL of commit 60d5090 |
-| Utilization at floorplan | 52% | 51.7%, core 327.24 x 218.16 um | route-6 |
+| Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 115,819 by `signoff`'s count at `STAGE_DEPTH` 4 (repair-1, RTL of commit 667683e; route-6 at 2: 121,350), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | route-6, RTL of commit 60d5090 |
+| Utilization at floorplan | 52% at the start | 53.1%: the outline of RTL freeze (core 327.24 x 218.16 um, sized at 52% for the frozen RTL) holds the RTL at `STAGE_DEPTH` 4; at 52% the die would be 75,211 um2, over the 74,000 um2 goal | repair-1, RTL of commit 667683e |
 | Outline (`die_area_um2`, `core_aspect`) | at most 74,000 um2; 1.49 to 1.51 | 73,765 um2; 1.50 (core 327.24 x 218.16 um) | CI run of commit b1ccf41 (placement and goals on the legalized global placement) |
 | SLVT share | at most 32% | 10.0% | `make check-gpl`, commit 60d5090's netlist |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.7%, core 327.24 x 218.16 um, 16 um collar channels, window macros flush with the north-east corner, each link's TX pins north of its event pins | `make check-gpl` on commit 8930e36's pin script with commit 60d5090's netlist |
@@ -174,7 +196,7 @@ Closed: every unit and all 21 macros at full size in the RTL; the specification 
 interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), both protocol models
 (`doc/protocol_models.rst`) and the verification notes (`doc/verification.rst`); the testbench with twelve
 runs passing on the RTL, and on route-6's final netlist (`gatesim`); throughput of 32 GB/s in and out at
-`STAGE_DEPTH` 2 and 8; the MBIST fail path of every macro type on the RTL and the synthesized netlist; the flow
+`STAGE_DEPTH` 2, 4 and 8; the MBIST fail path of every macro type on the RTL and the synthesized netlist; the flow
 from synthesis to GDS in committed stages, run through on the frozen RTL in route-3, route-6 and route-7; the
 final netlist proved equal to the synthesized one (`equiv`) and matched to the RTL (`rtl`, route-6 and
 route-7); power on the workload (208.33 mW); the M7 reservation free of any shape in the routed database;
@@ -183,6 +205,16 @@ hand-off scripts with their own cross-check and the integration guide; the link 
 pin script (`doc/link_pin_order.csv`).
 
 Open, each with its figure in `signoff/pending` or in the run records:
+
+- Repairs of commit 667683e (repair-1): the layout of this RTL has not reached the final stage, so every
+  layout and sign-off figure in the table comes from the earlier RTL at `STAGE_DEPTH` 2. The scan enable's
+  timing in shift has not been judged on a routed database, and the ECO stage repairs func only.
+- Wake bound: missed for a retry whose acknowledged cells are still being freed (pending row
+  wake-retry-release).
+- Write buffer: while a pattern keeps two banks busy in every cycle, a waiting beat can be passed by younger
+  beats for its bank (up to 362 cycles in a cycle model's synthetic worst case, 15 in mixed traffic); a wait
+  that long would hold the commit of its cell and could fill the ingress's queue of committed MPDUs. This has
+  not been seen in the RTL. Mutant survivor 6 lies in this buffer.
 
 - Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
   latest whole `make signoff`. The flow stops at global routing if any overflow is left.
