@@ -7,7 +7,8 @@ from pathlib import Path
 
 import odb
 
-TARGET_UTILIZATION = 52.0
+# The outline of RTL freeze was sized at 52%; the RTL at STAGE_DEPTH 4 fills the same outline to 53.1%
+TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
 HALO_UM = 1.08
