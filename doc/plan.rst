@@ -405,7 +405,7 @@ has two beats, consecutive beats of a cell lie in consecutive banks and a bank c
 boundary. One bank is therefore asked for at most one access a cycle, plus four, over any run. The hardest
 case is the host writing two banks alternately (two-beat MPDUs in cells of one class) while the three links
 read the same two banks in step, three cycles on each, which keeps both banks busy in every cycle. A cycle
-model of the write path takes at most five of the six slots in this case and in the patterns that stray from
+model of the write path (``scripts/write_buffer_model.py``) takes at most five of the six slots in this case and in the patterns that stray from
 it (links out of step, gaps between reads, single-beat cell tails), so ``wr_ready`` stays high and the host
 keeps one beat a cycle. Note that while a pattern keeps two banks busy in every cycle, a beat whose register
 is held each time its lane arrives can be passed by younger beats for its bank, which delays the enqueue of

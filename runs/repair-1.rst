@@ -56,6 +56,17 @@ cell need a write a MPDU that the next-pointer ports have no cycle for; both wer
 not built. Only a table of each in-flight SN's first cell (64 x 9 bits a TID) would find the cell at once, and
 that is a new memory. The interface states the exception, and the pending row wake-retry-release holds it.
 
+The write buffer's size comes from ``scripts/write_buffer_model.py``, a cycle model of the write path (393 s
+in Python). Each line gives, for a host and link pattern, the most host stalls in one run and the most slots
+held; ``abab`` is the host writing two banks alternately while the links read the same banks in step::
+
+   old 4 exact abab/abab:1996/4 mix/mix:8/4 adv/adv:321/4 abab/adv:1295/4 adv/abab:1179/4
+   new 5 exact abab/abab:73/5 mix/mix:0/4 adv/adv:0/4 abab/adv:1/5 adv/abab:1/5
+   new 6 exact abab/abab:0/5 mix/mix:0/4 adv/adv:0/4 abab/adv:0/5 adv/abab:0/5
+   6 total stalls 0 worst run 0 max occupancy 5
+
+The model is a search over patterns, not a proof that six slots always suffice.
+
 Checks on the repaired RTL
 --------------------------
 

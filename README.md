@@ -212,9 +212,8 @@ Open, each with its figure in `signoff/pending` or in the run records:
 - Wake bound: missed for a retry whose acknowledged cells are still being freed (pending row
   wake-retry-release).
 - Write buffer: while a pattern keeps two banks busy in every cycle, a waiting beat can be passed by younger
-  beats for its bank (up to 362 cycles in a cycle model's synthetic worst case, 15 in mixed traffic); a wait
-  that long would hold the commit of its cell and could fill the ingress's queue of committed MPDUs. This has
-  not been seen in the RTL. Mutant survivor 6 lies in this buffer.
+  beats for its bank (plan, Frame store); a long wait would hold the commit of its cell and could fill the
+  ingress's queue of committed MPDUs. This has not been seen in the RTL. Mutant survivor 6 lies in this buffer.
 
 - Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
   latest whole `make signoff`. The flow stops at global routing if any overflow is left.
