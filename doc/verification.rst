@@ -39,7 +39,11 @@ Run                      Case
                          stations in turn (1 to 16 and 1,500 to 2,000 bytes), station s awake on
                          link s mod 3 only, each MPDU acknowledged 40 cycles after its last TX beat.
                          ``tready`` must not fall while no completion waits, and nothing may be
-                         discarded.
+                         discarded. Then, from reset and with every cell taken once, the host
+                         writes banks 2 and 3 alternately (two-beat MPDUs in class-2 cells) while
+                         the three links read the same banks in step. This takes five of the six
+                         write buffer slots (seen with a probe on the bench, not kept), and the
+                         fifth slot takes beats for both banks.
 ``samequeue``            Every queue: two one-cell MPDUs on each of the 256 TIDs, drained over the
                          three links, a window start write on every idle queue, and a second round
                          from the new SNs.

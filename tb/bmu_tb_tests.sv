@@ -136,6 +136,7 @@
     wait_drained("workload");
     check_free("workload");
     write_full_rate();
+    store_two_bank_stress();
   endtask
 
   // Wake latency: three links in one cycle, and one station on two links a cycle apart (R3, R16, R8)
