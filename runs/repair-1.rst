@@ -88,6 +88,20 @@ buffer's bank decode (``rtl/bmu_frame_store.sv`` line 84, ``bank == 3'(b)`` with
 inverted); survivors 2 and 99 are those of earlier runs. ``make depths``: 32.00 GB/s in and out at
 ``STAGE_DEPTH`` 2, 4 and 8. ``make lint`` passes.
 
+Mutant 6 touches only slot 4's bank mask: a bank-3 beat pushed into slot 4 gets no bank and is never written,
+and a bank-2 beat gets banks 2 and 3. Slot 4 is used only with five beats in the buffer, which no bench run
+reached (at most three slots held in the runs probed). A two-bank stress case at the end of the workload run
+takes every cell, frees only class-2 cells, and has the host write banks 2 and 3 alternately while three
+links read the same banks in step; it fills five slots, fails with mutant 6 on (``host stream did not
+drain``) and passes on the RTL. The case depends on the free list's order after reset. With it (commit
+2814e62)::
+
+   PASS  bench        16 of 16 items passed, 356 s
+   PASS  coverage     8 of 8 items passed, 581 s
+   PASS  mutants      2 of 2 items passed, 1199 s
+   figures: lines 100%, branches 100% (99.6% and 99.5% by the design's own bench), mutants 96.7% (29 of 30),
+   control 95.0% (19 of 20), rtl_simulation_s=27.856
+
 Floorplan at the planned depth
 ------------------------------
 

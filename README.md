@@ -47,8 +47,9 @@ The head of main carries repairs of the RTL and constraints that no layout has y
   (utilization target 0.53, core 327.24 x 218.16 um, 53.1%).
 - The shift mode no longer holds `test_scan_en` by case analysis, so its rise and fall are timed at every scan
   enable and clock-gate test enable within its 45% budget (R33).
-- On this RTL: bench 16 of 16, coverage 99.9% of lines and 99.9% of branches, mutants 28 of 30 and 19 of 20
-  (survivor 6, new in the frame store's write buffer, is open), size 115,819 cells by `signoff`'s count
+- On this RTL (commit 2814e62): bench 16 of 16, coverage 100% of lines and of branches (99.6% and 99.5% by the
+  design's own bench), mutants 29 of 30 and 19 of 20; survivor 6 of an earlier draw, in the write buffer's
+  bank decode, is caught by a two-bank stress case added to the workload run. Size 115,819 cells by `signoff`'s count
   (Yosys: 128,840), 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 (`make depths`), and the synthesized
   netlist passes `gatesim`'s twelve runs from every start (the final netlist's part is not built).
 
@@ -135,8 +136,8 @@ one's log lines.
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | bench of commit 667683e; `+test=wake +wake_retry_release` (repair-1) |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, on the RTL and the synthesized netlist, and so does each frame-store macro faulty alone (19 of 19 cases, `doc/verification.rst`) | function-final; `make mbist-faults` on the synthesized netlist of commit cc0589c's flow; `scripts/mbist_faults.sh` at commit 2561072 |
 | Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | bench of commit 667683e (repair-1) |
-| Line and branch coverage | 90% each | 99.9% of lines, 99.9% of branches | coverage of commit 667683e (repair-1) |
-| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20), both pass; survivors: 2 in the control block's completion output (proved equivalent at the completion port on earlier RTL, `doc/verification.rst`), 6 in the frame store's new write buffer (open), 99 in the reader contexts | mutants of commit 667683e (repair-1) |
+| Line and branch coverage | 90% each | 100% of lines and of branches (99.6% and 99.5% by the design's own bench) | coverage of commit 2814e62 (repair-1) |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20), both pass; survivors 2 in the control block's completion output (proved equivalent at the completion port, `doc/verification.rst`) and 99 in the reader contexts | mutants of commit 2814e62 (repair-1) |
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start; on the RTL of ff032be and of 667683e, 12 of 12 runs from each start | route-6 (`gatesim`, with the final netlist); route-3; closure-5 and repair-1 (`gatesim` on the synthesized netlist alone) |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 115,819 by `signoff`'s count at `STAGE_DEPTH` 4 (repair-1, RTL of commit 667683e; route-6 at 2: 121,350), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | route-6, RTL of commit 60d5090 |
@@ -213,7 +214,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
   wake-retry-release).
 - Write buffer: while a pattern keeps two banks busy in every cycle, a waiting beat can be passed by younger
   beats for its bank (plan, Frame store); a long wait would hold the commit of its cell and could fill the
-  ingress's queue of committed MPDUs. This has not been seen in the RTL. Mutant survivor 6 lies in this buffer.
+  ingress's queue of committed MPDUs. This has not been seen in the RTL.
 
 - Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
   latest whole `make signoff`. The flow stops at global routing if any overflow is left.
