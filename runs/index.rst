@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+repair-1     667683e     groute (19)      -295.1       -35.5         -159.4       0           --        --      164,581     ``repair-1.rst``
 closure-6    626a0a9     ECO (18)         -101.9       -6.4          -0.3         see (18)    see (18)  --      --          ``closure-6.rst``
 closure-5    5372dbe     detailed route   -191.9       -6.9          -79.2        0 (17)      0 (17)    43,576  157,017     ``closure-5.rst``
 closure-4    aa7c9b0     global route     -149.8       -18.2         -84.4        0 (16)      not run   43,206  --          ``closure-4.rst``
@@ -42,6 +43,9 @@ place-3      9e80346     placement        -333.7       -1,245.6      +4.7       
 place-2      f68da6b     placement        -254.7       -885.9        +4.6         not run     not run   39,500  see record  ``place-2.rst``
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+
+(19) repair-1: the repaired RTL at ``STAGE_DEPTH`` 4 from synthesis through the global-route stage, func on the
+stage's second global route; cells after the stage's detailed placement. Detailed routing had not ended.
 
 (18) closure-6: closure-5's routed database through the ECO stage's repair (flow of commit 626a0a9); timing on
 the extracted wires for untouched nets and estimates for the 18,800 changed ones, before rerouting; the

@@ -121,4 +121,48 @@ passes (``All shapes on net VDD are connected``).
 Layout
 ------
 
-LAYOUT
+``make droute FLOW_THREADS=12`` from synthesis, on the RTL and flow of commit 667683e (the commits after it
+change documents, the testbench and a check script only). Stage times with the function checks and other
+simulations beside it: synthesis 344 s, floorplan to supply grid 141 s, placement 1,807 s, tree 339 s, mbist
+session 2,080 s, shift session 581 s, global-route stage 6,103 s.
+
+==================  ==================  ==================  ==================  ====================================
+Stage               func setup / hold   mbist setup / hold  shift setup / hold  Note
+                    (ps)                (ps)                (ps)
+==================  ==================  ==================  ==================  ====================================
+3_place             -44.6 / -2.0        -44.6 / +4.5        -1,588.5 / -2.0     ideal clocks; ``test_scan_en`` not
+                                                                                yet buffered
+4_cts               -77.2 / +3.3        -57.2 / +3.3        +448.6 / +3.3       shift session: 2,982 buffers on 53
+                                                                                nets, 10,335 scan-input delay cells
+5_1_grt, 1st route  -806.3 / -79.3      --                  --                  before the stage's slew repair
+5_1_grt             -295.1 / -159.4     -295.1 / -159.4     +430.1 / -159.4     after the second whole route
+==================  ==================  ==================  ==================  ====================================
+
+Placed func setup is -44.6 ps (closure-4: -4.3 ps at ``STAGE_DEPTH`` 2). Its worst path runs from a station
+map's read port through the wake steering to ``u_window.burst_active[5]``.
+
+With ``test_scan_en`` free, the placed shift timing reads its unbuffered net (the worst path ends at a clock
+gate's test enable, ``g_link[2].u_egress.u_skid_gate.u_icg``, with 5.6 ns on the port's net). The shift session
+then buffers it, and on the tree stage's database the worst path from ``test_scan_en`` meets setup by
++1,062.2 ps (to ``u_reader.g_context[0].u_context.acked[20]``); on the global routes, +779.2 ps.
+
+Global routing ends with no overflow after both routes (first route 27 min 49 s, second 19 min 37 s)::
+
+   Total          8902762       3400473           38.20%             0 /  0 /  0
+
+The stage's repairs on the first route: 968 slew buffers on 550 nets (setup from -806.3 ps to the repair's
+start), setup repair capped at 400 iterations to -95.1 ps (1,260 cells resized, 88 buffers), 5,654
+scan-input delay cells in nine rounds (-85.1 ps to none below 10 ps) and 934 hold buffers. After the second
+whole route func reads -295.1 ps setup and -159.4 ps hold (closure-5, at ``STAGE_DEPTH`` 2 with the earlier
+write buffer: -191.9 and -79.2 ps). The worst setup path is new: from ``u_frame_store.lane0_slot[4]`` through
+the lane's slot mux to ``u_frame_store.g_bank[2].write_data[64]``, where one stage after a ``BUFx16f``
+repeater takes 654.5 ps on the lane wire across the store, and the capture clock is 88 ps earlier than the
+launch. The six-slot buffer puts a six-way mux in front of that wire. The worst hold endpoint is a window row's
+flop (``u_window.g_group[3].g_row[5].count[0]``), as in earlier runs (pending row scan-hold). The second whole
+route losing the first route's repairs is review row R27.
+
+Not done in this run: detailed routing started after the stage and had not ended when this record was
+written; the ECO stage, the final stage, the GDS and the whole sign-off have not run on this RTL, so no
+sign-off figure comes from it. ``gatesim``'s final-netlist part, ``equiv`` and ``rtl`` need the final
+netlist. The ECO stage repairs func only, so the scan enable's routed hold in shift is not repaired after
+routing.

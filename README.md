@@ -53,6 +53,12 @@ The head of main carries repairs of the RTL and constraints that no layout has y
   (Yosys: 128,840), 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 (`make depths`), and the synthesized
   netlist passes `gatesim`'s twelve runs from every start (the final netlist's part is not built).
 
+- The layout of this RTL (repair-1, 12 threads) reached the global-route stage: no overflow after either
+  route; after the second whole route func reads -295.1 ps setup (TNS -35.5 ns) and -159.4 ps hold at FF, and
+  shift +430.1 ps setup, with the worst path from `test_scan_en` at +779.2 ps. The worst setup path is new,
+  on the write buffer's lane wire to bank 2 (654.5 ps in one stage). Detailed routing, the ECO stage, the
+  final stage, the GDS and the sign-off have not run on it.
+
 Before these repairs (commits 76cc438 to 926bde1):
 
 - The limits of RTL freeze are in `signoff/`: `cells` 240,000, the scan data ports' budgets in func and mbist,
