@@ -217,7 +217,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
   layout and sign-off figure in the table comes from the earlier RTL at `STAGE_DEPTH` 2. The scan enable's
   shift timing is measured on the global routes only (setup +779.2 ps), not on detailed routes or by
   `signoff`, and the ECO stage repairs func only. The global-route stage ends at -295.1 ps setup, worst on the
-  write buffer's lane wire to bank 2, which the six-slot buffer lengthened.
+  write buffer's lane wire to bank 2, behind the six-slot buffer's slot mux.
 - Wake bound: missed for a retry whose acknowledged cells are still being freed (pending row
   wake-retry-release).
 - Write buffer: while a pattern keeps two banks busy in every cycle, a waiting beat can be passed by younger
