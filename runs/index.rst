@@ -45,7 +45,7 @@ place-1      see record  placement        -270.4       -935.7        +4.7       
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
 (19) repair-1: the repaired RTL at ``STAGE_DEPTH`` 4 from synthesis through the global-route stage, func on the
-stage's second global route; cells after the stage's detailed placement. Detailed routing had not ended.
+stage's second global route; cells after the stage's detailed placement. Detailed routing was stopped in round 2.
 
 (18) closure-6: closure-5's routed database through the ECO stage's repair (flow of commit 626a0a9); timing on
 the extracted wires for untouched nets and estimates for the 18,800 changed ones, before rerouting; the

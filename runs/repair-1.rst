@@ -161,8 +161,23 @@ launch. The six-slot buffer puts a six-way mux in front of that wire. The worst 
 flop (``u_window.g_group[3].g_row[5].count[0]``), as in earlier runs (pending row scan-hold). The second whole
 route losing the first route's repairs is review row R27.
 
-Not done in this run: detailed routing started after the stage and had not ended when this record was
-written; the ECO stage, the final stage, the GDS and the whole sign-off have not run on this RTL, so no
-sign-off figure comes from it. ``gatesim``'s final-netlist part, ``equiv`` and ``rtl`` need the final
-netlist. The ECO stage repairs func only, so the scan enable's routed hold in shift is not repaired after
-routing.
+Detailed routing started after the stage on 12 threads (peak 29 GB in round 0) and was stopped in its third
+round, 43 minutes in, to end the session::
+
+   [INFO DRT-0199]   Number of violations = 85848.
+   [INFO DRT-0199]   Number of violations = 20220.
+
+(closure-5 from its clean global route: 79,554 after round 0). A shift timing session on the global routes
+that reports the scan enable's hold paths had not printed after 40 minutes and was stopped too. The scan
+enable's hold on the global routes is therefore bounded only by the shift mode's worst hold, -159.4 ps, whose
+path runs between two window-row flops.
+
+Not run on this RTL: the end of detailed routing, the ECO stage, the final stage, the GDS and the whole
+sign-off, so no sign-off figure comes from it; ``gatesim``'s final-netlist part, ``equiv`` and ``rtl``, which
+need the final netlist. The ECO stage repairs func only, so the scan enable's routed hold in shift would not
+be repaired after routing.
+
+CI's checks were run on this content before landing, on the legalized global placement of the same build:
+``make lint`` passes, the floorplan check meets every target (utilization 53.1% against 53%), the function
+group (lock, design, bench, coverage, mutants, placement, goals) passes with die 73,765 um2 and aspect 1.50,
+and the early run passes sdc (33 of 33), constrained and exceptions.
