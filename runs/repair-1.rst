@@ -162,7 +162,7 @@ flop (``u_window.g_group[3].g_row[5].count[0]``), as in earlier runs (pending ro
 route losing the first route's repairs is review row R27.
 
 Detailed routing started after the stage on 12 threads (peak 29 GB in round 0) and was stopped in its third
-round, 43 minutes in, to end the session::
+round, 43 minutes in, so that the machine was free for the landing checks::
 
    [INFO DRT-0199]   Number of violations = 85848.
    [INFO DRT-0199]   Number of violations = 20220.
