@@ -1,6 +1,8 @@
 # bmu final database, netlists and parasitics
 
-read_db build/flow/5_3_eco.odb
+# BMU_FROM names the database: the ECO stage's (5_3_eco), or the detailed-routing stage's (5_2_route) for a
+# run without post-route repair (flow/flow.mk, FLOW_FINAL_FROM).
+read_db build/flow/$::env(BMU_FROM).odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Connect the supplies of every cell added since the grid

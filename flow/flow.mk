@@ -42,7 +42,8 @@ FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_chains.odb flow/repair_mode.tcl flow/scan_h
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/via_rc.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
-FLOW_FINAL_INPUTS := $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
+FLOW_FINAL_FROM ?= 5_3_eco
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
 # Write a stage's input digest, touching it only when the digest changes
@@ -102,7 +103,7 @@ $(FLOW_BUILD)/droute.digest: $(FLOW_DROUTE_INPUTS) flow-force
 $(FLOW_BUILD)/eco.digest: $(FLOW_ECO_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_ECO_INPUTS),$(FLOW_SETUP_MAX_ITER) $(FLOW_DROUTE_END_ITER))
 $(FLOW_BUILD)/final.digest: $(FLOW_FINAL_INPUTS) flow-force
-	$(call flow_digest,$(FLOW_FINAL_INPUTS))
+	$(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_FROM))
 $(FLOW_BUILD)/gds.digest: $(FLOW_GDS_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_GDS_INPUTS))
 
@@ -207,9 +208,12 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest
 	  flow/eco_route.sh $(FLOW_LOGS)/5_3_eco_route $(OPENROAD_RUN) flow/eco_route.tcl
 
 # Final database, netlists and parasitics, timed in every mode
+# The final stage reads the ECO stage's database. FLOW_FINAL_FROM=5_2_route makes it read the detailed-routing
+# stage's database instead, with no post-route repair, for a run that has no time for the ECO stage's second
+# whole routing (runs/repair-1.rst).
 final: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest
-	$(call flow_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
+	$(call flow_stage,6_final,BMU_FROM=$(FLOW_FINAL_FROM) $(OPENROAD_RUN) flow/final.tcl)
 	$(call flow_reports,6_final,extracted)
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
 
