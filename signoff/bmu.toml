@@ -136,6 +136,19 @@ names = [
 ]
 reason = "An event beat's bits 15 to 12 and 31 to 28 belong to no field of any event kind and are ignored (interface, Events). The host stream's tkeep is not used, because the header's length field is authoritative (interface, Ports)."
 
+# The functional inputs in shift mode
+# With test_scan_en free in the shift SDC, a capture cycle (test_scan_en low under test_clk) reaches the scan
+# flops' D pins from the host and link ports, which that SDC bounds to 1.0 ns without a hold relation, so the
+# check counts them as asynchronous to test_clk there.
+[[crossing]]
+scheme = "other"
+from = ["s_axis_host_tvalid", "s_axis_host_tdata", "s_axis_host_tlast", "m_axis_cpl_tready",
+  "s_axis_ev0_tvalid", "s_axis_ev1_tvalid", "s_axis_ev2_tvalid",
+  "s_axis_ev0_tdata", "s_axis_ev1_tdata", "s_axis_ev2_tdata",
+  "m_axis_tx0_tready", "m_axis_tx1_tready", "m_axis_tx2_tready"]
+modes = ["shift"]
+reason = "In shift mode the host and link ports carry no data (Integration, Port budgets): the tester holds them static through the shift and the capture cycle, so a capture takes from them a value that the pattern fixes, not one launched by another clock. Their paths are bounded to 1.0 ns in the shift SDC without a hold relation. Not verified by the check; holding them is the test program's part."
+
 # The reset synchronizer
 [[crossing]]
 scheme = "reset"
