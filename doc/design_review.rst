@@ -167,9 +167,11 @@ R31     medium    Three links reading one bank in consecutive     A bank registe
                   in turn, fill the four-beat write buffer and    beats (plan, Frame store).                      after (10,000 beats in 10,000 cycles). A beat
                   drop ``tready`` with no completion waiting                                                      can be passed by younger ones for its bank
                   (31.99 GB/s).                                                                                   while two banks stay busy (plan).
-R32     low       The block was built at ``STAGE_DEPTH`` 2, not   ``STAGE_DEPTH`` defaults to 4; the stage-depth  ``make depths``; layout and sign-off at 4 not
-                  the planned 4.                                  script runs 2, 4 and 8.                         yet run.
-R33     medium    The shift mode held ``test_scan_en`` at 1, so   The shift constraints leave it free, with its   Shift timing of the placed database (an
-                  its rise and fall were never timed at the scan  45% budget against ``test_clk``.                unbuffered enable reads -1,623 ps before the
-                  enables and clock-gate test enables.                                                            shift session buffers it); routed figure open.
+R32     low       The block was built at ``STAGE_DEPTH`` 2, not   ``STAGE_DEPTH`` defaults to 4; the stage-depth  ``make depths``; run repair-1: laid out and
+                  the planned 4.                                  script runs 2, 4 and 8.                         signed off at 4 (SIGNOFF FAIL, open items as
+                                                                                                                  listed in the pending list).
+R33     medium    The shift mode held ``test_scan_en`` at 1, so   The shift constraints leave it free, with its   Run repair-1, ``scripts/scan_enable_timing.tcl``
+                  its rise and fall were never timed at the scan  45% budget against ``test_clk``; the host and   on the final database: setup +900.5 ps, hold
+                  enables and clock-gate test enables.            link ports that a capture cycle then reaches    +22.3 ps at scan flops, +977.2 / +127.9 ps at
+                                                                  are listed as held static in shift.             clock gates; ``crossings`` passes (rerun).
 ======  ========  ==============================================  ==============================================  ==============================================

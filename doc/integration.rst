@@ -156,16 +156,17 @@ Every flop but the reset synchronizer's is a scan flop, stitched into 16 chains 
 placement. Chain i runs from ``test_scan_in[i]`` to ``test_scan_out[i]``. The last flop of each chain drives
 its output through a gate with ``test_mode``, so the outputs stay low in functional use.
 
-========  ==============  ==========================================================================
-Chains    Length (flops)  Run
-========  ==============  ==========================================================================
-0 to 3    1,751           route-6, 28,004 chain flops in all; the stage gives the first
-4 to 15   1,750           (flops mod 16) chains one flop more
-========  ==============  ==========================================================================
+==========  ==============  ========================================================================
+Chains      Length (flops)  Run
+==========  ==============  ========================================================================
+1, 10, 15   1,887           repair-1, 30,179 chain flops in all; the stage gives (flops mod 16)
+others      1,886           chains one flop more
+==========  ==============  ========================================================================
 
 To shift, hold ``test_mode`` and ``test_scan_en`` high and clock ``test_clk`` at up to 100 MHz. A shift
-simulation of all 16 chains on route-6's final netlist at 100 MHz passed. The shift mode's constraints leave
-``test_scan_en`` free, so a capture cycle (``test_scan_en`` low under ``test_clk``) is timed with the shift.
+simulation of all 16 chains on repair-1's final netlist at 100 MHz passed (30,333 bits, none wrong). The
+shift mode's constraints leave ``test_scan_en`` free, so a capture cycle (``test_scan_en`` low under
+``test_clk``) is timed with the shift.
 
 MBIST
 ^^^^^
@@ -253,30 +254,33 @@ changed pin order failed as expected.
 What is not signed off
 ----------------------
 
-No pass of the block is signed off. ``make signoff`` on route-7 (commit f4f1e87) ended ``SIGNOFF FAIL``, and
-each open item stands in the project's pending list with its figure:
+No pass of the block is signed off. The whole sign-off of repair-1 (RTL of commit 667683e, final database
+from the detailed routes without the ECO stage) ended ``SIGNOFF FAIL``, and each open item stands in the
+project's pending list with its figure:
 
 ========================  ==================================================================================
-Item                      State on route-7 (route-6 where noted)
+Item                      State on repair-1
 ========================  ==================================================================================
-Setup and hold            setup -175.5 ps at SS in func and mbist, hold -62.1 ps at FF at window rows'
-                          scan inputs
-Clocks                    20 clock pins over 60 ps of slew at TT; port registers up to 62.2 ps from their
+Setup and hold            setup -270.9 ps at SS in func and mbist (the idle scan's station pick, then the
+                          write buffer's lane to bank 2), hold -129.8 ps at FF at window rows' scan inputs
+Clocks                    15 clock pins over 60 ps of slew at TT; port registers up to 89.7 ps from their
                           mean at SS against 50 ps
-Electrical                1,915 pins over the 320 ps slew limit at SS
-IR drop                   15.148% on VDD and 11.56% on VSS against 3%
-Routing, DRC, LVS         171 routing violations, DRC markers in three rules, 21 shorts in the GDS
-Constraints               the scan inputs had no input budget in func and mbist in route-7's limits; the
-                          limits now give them 0 to 45% of the period, not yet through a sign-off run
-Global routing overflow   3,435 tracks (route-7)
+Electrical                2,736 pins over the 320 ps slew limit at SS
+DRC                       834 V5 spacing and 147 V7 enclosure markers
 Scan hold                 window rows' scan inputs miss hold on the routed clocks
 ========================  ==================================================================================
+
+Routing (no violation), LVS (0 shorts, 0 opens), static IR drop (1.76% on VDD, 1.85% on VSS), power,
+the SDC, constraint and exception checks, gatesim on the final netlist and both equivalence checks pass on
+that database.
 
 Beyond those items, keep in mind the following:
 
 - The macros have a typical Liberty view only, so every delay through them is an estimate at SS and FF.
-- The scan enable's timing in shift, and the capture paths at ``test_clk``, have not yet been judged on a
-  routed database.
+- In shift mode the scan enable's rise and fall meet setup and hold at every scan flop and clock gate on
+  repair-1's extracted wires (setup +900.5 ps, hold +22.3 ps at the scan flops). The capture paths from the
+  host and link ports are bounded to 1.0 ns without a hold relation and are taken as held static by the
+  tester (an entry in the project's crossing list, which the crossing check does not verify).
 - The timing models, SPEF and reports are only as good as the database they were written from, which carries
   the open items above. The manifest names that database.
 - ``make check-handoff`` compares the views with each other. It does not compare a model's delays with a

@@ -153,6 +153,10 @@ group 0001). The netlist is the Yosys step of the flow's synthesis on that RTL (
 exited 1. With a text that matches both macros of bank 1, the model reports two faulty instances, which fails
 a bank case. The netlist was not run with ``--wrong-group``.
 
+On repair-1's final netlist (``6_final.v``, RTL of commit 667683e, placed, routed and stitched) all 19 cases
+pass, every faulty case reading exactly its group, about 70 s a case. That netlist was not run with
+``--wrong-group``.
+
 Mutants
 -------
 

@@ -9,7 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
-repair-1     667683e     groute (19)      -295.1       -35.5         -159.4       0           --        --      164,581     ``repair-1.rst``
+repair-1     667683e     sign-off (19)    -270.9       -65.6         -129.8       0           981       44,946  164,581     ``repair-1.rst``
 closure-6    626a0a9     ECO (18)         -101.9       -6.4          -0.3         see (18)    see (18)  --      --          ``closure-6.rst``
 closure-5    5372dbe     detailed route   -191.9       -6.9          -79.2        0 (17)      0 (17)    43,576  157,017     ``closure-5.rst``
 closure-4    aa7c9b0     global route     -149.8       -18.2         -84.4        0 (16)      not run   43,206  --          ``closure-4.rst``
@@ -44,8 +44,11 @@ place-2      f68da6b     placement        -254.7       -885.9        +4.6       
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
 
-(19) repair-1: the repaired RTL at ``STAGE_DEPTH`` 4 from synthesis through the global-route stage, func on the
-stage's second global route; cells after the stage's detailed placement. Detailed routing was stopped in round 2.
+(19) repair-1: the repaired RTL at ``STAGE_DEPTH`` 4 from synthesis to GDS (flow of commit 66aa7ad, the final
+stage reading the detailed routes without the ECO stage) and a whole ``signoff run --record``: SIGNOFF FAIL,
+slack, clocks, electrical and drc open; func timing and DRC markers from ``signoff`` on the extracted final
+database; detailed routing ended with no violation; standard cells without fill, taps and decaps. At the
+global-route stage: -295.1 ps setup, -159.4 ps hold.
 
 (18) closure-6: closure-5's routed database through the ECO stage's repair (flow of commit 626a0a9); timing on
 the extracted wires for untouched nets and estimates for the 18,800 changed ones, before rerouting; the

@@ -161,23 +161,152 @@ launch. The six-slot buffer puts a six-way mux in front of that wire. The worst 
 flop (``u_window.g_group[3].g_row[5].count[0]``), as in earlier runs (pending row scan-hold). The second whole
 route losing the first route's repairs is review row R27.
 
-Detailed routing started after the stage on 12 threads (peak 29 GB in round 0) and was stopped in its third
-round, 43 minutes in, so that the machine was free for the landing checks::
+Detailed routing
+----------------
 
-   [INFO DRT-0199]   Number of violations = 85848.
-   [INFO DRT-0199]   Number of violations = 20220.
+``make droute FLOW_THREADS=12`` in a later session, from the same build (the digests of synthesis to global
+routing were unchanged, so only the routing stage ran), with nothing else running: 3,681 s, peak 29.6 GB.
+Violations after each of the router's reports::
 
-(closure-5 from its clean global route: 79,554 after round 0). A shift timing session on the global routes
-that reports the scan enable's hold paths had not printed after 40 minutes and was stopped too. The scan
-enable's hold on the global routes is therefore bounded only by the shift mode's worst hold, -159.4 ps, whose
-path runs between two window-row flops.
+   85,848   20,220   17,772   886   32   20   18   10   10   0
 
-Not run on this RTL: the end of detailed routing, the ECO stage, the final stage, the GDS and the whole
-sign-off, so no sign-off figure comes from it; ``gatesim``'s final-netlist part, ``equiv`` and ``rtl``, which
-need the final netlist. The ECO stage repairs func only, so the scan enable's routed hold in shift would not
-be repaired after routing.
+(closure-5: 79,554 after round 0, none from round 9). Wire length 1,984,488 um.
 
-CI's checks were run on this content before landing, on the legalized global placement of the same build:
-``make lint`` passes, the floorplan check meets every target (utilization 53.1% against 53%), the function
-group (lock, design, bench, coverage, mutants, placement, goals) passes with die 73,765 um2 and aspect 1.50,
-and the early run passes sdc (33 of 33), constrained and exceptions.
+The final database without the ECO stage
+----------------------------------------
+
+The ECO stage routes the whole design again from its guides after its repair (closure-6: 290 violations
+after 14 rounds and about 100 minutes, not ended), which did not fit the session beside a whole sign-off.
+The final stage now takes ``FLOW_FINAL_FROM`` (commit 66aa7ad), and this run read the detailed-routing
+stage's database with it::
+
+   make signoff FLOW_FINAL_FROM=5_2_route FLOW_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record
+
+The final stage took 108 s (design area 44,946 um2, 63% of the core) and the GDS 26 s. The flow's timing on
+the extracted wires::
+
+   timing: 6_final func setup slow WNS -270.9 ps TNS -65000.3 ps, hold fast WNS -129.8 ps TNS -35185.2 ps
+   timing: 6_final mbist setup slow WNS -270.9 ps TNS -62275.1 ps, hold fast WNS -129.8 ps TNS -35508.9 ps
+   timing: 6_final shift setup slow WNS 440.0 ps TNS 0.0 ps, hold fast WNS -129.8 ps TNS -33618.4 ps
+
+The worst setup path now runs from ``u_window.claim_queue[18]`` to ``u_wake.g_map[0].scan_station[3]``, the
+idle scan's station pick (a 39 fF load on an ``OR5x1`` takes 145 ps with a 440 ps slew, and the next
+``AND4x1`` 180 ps); the lane wire to bank 2 comes next at -262.8 ps. Setup repair is capped at 400 iterations
+in every stage.
+
+Sign-off
+--------
+
+``signoff run signoff/bmu.toml -j 8 --record`` on that database (5,923 s), with no other flow beside it but
+the ECO trial below::
+
+   SIGNOFF FAIL bmu (not signed off): 21 passed; failed: crossings, ir, lvs, record; open: drc, slack, clocks, electrical
+
+===========  ========  ==================================================================================
+Check        Verdict   Figure or first failure
+===========  ========  ==================================================================================
+slack        open      setup -270.9 ps at SS in func and mbist (1,127 of 63,596 endpoints in func, 65.6 ns
+                       in all), -28.6 ps at TT (2 endpoints, the lane to bank 2); hold -95.4 ps at SS,
+                       -114.2 at TT, -129.8 at FF in every mode (1,928 endpoints at FF in func), worst at
+                       window-row scan inputs; shift setup met
+electrical   open      1 of 19: 2,736 pins over 320 ps at SS, 317 at TT, 274 at FF in every mode (worst
+                       1.192 ns at ``_156271_/A2``); 1 to 2 pins over their capacitance limit (worst 25.89
+                       fF against 23.04)
+clocks       open      6 of 15: 15 clock pins over 60 ps at TT (worst 108.9 ps,
+                       ``u_window.g_group[5].g_row[24].ready``); port registers up to 89.7 ps from their
+                       mean at SS against 50 (711 of 1,416)
+drc          open      3 of 5: 834 V5 spacing at about (256.2, 169.4) um, 147 V7 enclosure by M7
+lvs          fail      7 of 8: 0 shorts, 0 opens of 167,216 nets, every layout item passes; the eighth item
+                       failed only because the pending row ``bmu:lvs`` still stood, with nothing under it
+ir           fail      2 of 3: VDD 1.762% (12.3 mV, at a frame-store macro), VSS 1.849% (12.9 mV, at a station
+                       map), both within 3%; the third item failed only on the stale pending row ``bmu:ir``
+crossings    fail      6 of 7: in shift, 2,290 paths from the host and link ports to test_clk flops had no
+                       entry (below)
+record       fail      ``runs/signoff.csv`` written by this run; the item failed only on the stale pending
+                       row ``bmu:record``
+routing      pass      6 of 6
+power        pass      209.6 mW on the workload at TT, 100% of 590,389 pins annotated
+others       pass      lock, size (115,819 of 240,000 cells), structure, design, equiv (6 of 6), bench (16 of
+                       16), coverage, mutants, placement, rtl (6 of 6), gatesim (24 of 24: every run on the
+                       synthesized and the final netlist from each start), grid, parasitics, corners, macros,
+                       exceptions, sdc (33 of 33), constrained (26 of 26), goals (7 of 7)
+===========  ========  ==================================================================================
+
+Figures of the run (``runs/signoff.csv``)::
+
+   bench_host_in_gbps=32 bench_link_out_gbps=32 bench_wake_to_tx_cycles=10 bench_mbist_cycles=2568
+   synth_cells=1.2884e+05 die_area_um2=73765 core_area_um2=71391 cell_area_um2=25472 wire_length_um=1.9845e+06
+   power_mw=209.57 period_ns=1 setup_slack_ns=-0.27093 hold_slack_ns=-0.12984 timed_endpoints=2.2338e+05
+   exceptions=16 excepted_endpoints=3824 max_delays_ns=1 core_aspect=1.5
+
+The supply grid of ir-1 (local grids over the small macros, M9 every 10 um), in the flow since commit
+519514f, is routed here for the first time and meets the 3% limit; route-7's grid dropped 15.15%. The rows
+``bmu:ir``, ``bmu:lvs`` and ``bmu:record`` were removed from ``signoff/pending``.
+
+The crossings in shift mode are new with repair R33: with ``test_scan_en`` free in shift, a capture cycle
+reaches the scan flops' D pins from the host and link ports, which the shift SDC bounds to 1.0 ns without a
+hold relation, so the check counts them as asynchronous to ``test_clk``. The 2,290 paths start at 13 ports
+(``s_axis_host_tvalid``, ``_tdata``, ``_tlast``, ``m_axis_cpl_tready``, each link's event ``tvalid`` and
+``tdata`` and TX ``tready``). ``signoff/bmu.toml`` now lists them in one entry for shift mode, scheme
+``other``, on the integration guide's rule that the ports carry no data in shift. The check takes such an
+entry on its reason alone and does not verify it.
+
+With the three rows removed and the crossing entry added, ``signoff run signoff/bmu.toml -j 3 --only
+crossings,ir,lvs,record --record`` on the same database, in a folder of its own::
+
+   PASS  crossings    8 of 8 items passed, 180 s
+   PASS  lvs          7 of 7 items passed, 258 s
+   PASS  ir           2 of 2 items passed, 1036 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: the checks that ran gave no figure
+
+The record check cannot judge a run of checks that give no figure; ``runs/signoff.csv`` holds the whole run's
+figures. With these, the open checks on this database are slack, clocks, electrical and drc.
+
+The project's own checks (``scripts/own_checks.sh``) after the whole run: layout (every floorplan and M7 item,
+SLVT 11.4% of 164,581 standard cells), scan chains (16 chains of 1,886 or 1,887 flops, chains 1, 10 and 15 the
+longer), the scan shift simulation of all 16 chains on the final netlist (30,333 bits compared, none wrong,
+787 s in Icarus), the four-state reset run (12 control outputs known for 400 cycles) and the stage-depth
+workloads at ``STAGE_DEPTH`` 2, 4 and 8 (32.00 GB/s in and out at each, 2,432 s): 5 passed, 0 failed.
+
+``scripts/mbist_faults.sh build/flow/6_final.v`` on the final netlist: 19 of 19 cases pass (no fault, each
+macro type faulty in turn, each frame-store macro faulty alone; exactly the expected group fails in each),
+about 70 s a case in Icarus, three at a time.
+
+The scan enable on the routed wires
+-----------------------------------
+
+``scripts/scan_enable_timing.tcl`` times ``test_scan_en`` in shift mode on ``6_final`` with its SPEF, from the
+30,179 scan-flop SE pins and 939 clock-gate SE pins back to the port (a report from the port itself does not
+end in OpenSTA, since the port reaches the clock gates' test enables)::
+
+   scan_enable: 6_final flops setup slow WNS 900.5 ps at u_reader.g_context[0].u_context.acked[20]$_DFF_P_/SE,
+                hold fast WNS 22.3 ps at u_ingress.g_expected[19].row[3]$_DFF_P_/SE
+   scan_enable: 6_final gates setup slow WNS 977.2 ps at u_reader.g_context[0].u_context.u_acked_gate.u_icg/SE,
+                hold fast WNS 127.9 ps at u_ingress.g_expected[25].u_gate.u_icg/SE
+
+Both edges of the scan enable meet their checks against ``test_clk`` with its 0 to 4.5 ns budget. The figures
+are from the committed script's run on ``6_final``. On the floorplan's database, whose flops are not yet scan
+flops, it stops with ``scan_enable: found 0 scan-flop SE pins``. ``signoff``'s slack check in shift
+mode covers these endpoints too: shift setup is met and its hold misses are the window-row scan inputs above.
+
+The ECO stage beside the sign-off
+---------------------------------
+
+``make eco FLOW_THREADS=6`` ran in a copy of the build (a work tree of commit 66aa7ad) beside the sign-off.
+Extraction took 100 s, the repair session 1,477 s on the extracted wires::
+
+   eco: func 9820 cells added, 187 resized, 0 removed
+   eco: 1473 cells changed flavour only and keep their wires
+   eco: 16788 neighbouring cells have their nets rerouted
+   eco: 41211 nets touched, 31391 routed wires destroyed
+   timing: 5_3_eco_repaired_repaired func setup slow WNS -139.1 ps TNS -26521.8 ps, hold fast WNS -18.4 ps TNS -134.0 ps
+   eco: 5_3_eco_repaired_repaired func 424 pins over the slew limit at SS
+
+(figures on the extracted wires for untouched nets and estimates for changed ones, so they guide and do not
+sign off). Its routing session was stopped once so as not to overlap the sign-off's heaviest checks, started
+again on 12 threads when only one timing audit was left, and was killed by the kernel for lack of memory in
+its first round (28.8 GB, 76,573 violations at 30% of round 0), with the sign-off's last checks beside it. The repaired database is kept in that copy of the build; routing it, the final stage and a sign-off
+on it are open.
+
+Not run on this RTL: the ECO stage's routing and anything after it.

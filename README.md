@@ -22,17 +22,24 @@ router's 30 rounds, which the flow now allows, the same route ends with none (`r
 maps are in `runs/closure-3.rst`, `runs/closure-2.rst`, `runs/route-6.rst`, `runs/route-4.rst` and
 `runs/route-3.rst`.
 
-![Routed layout](doc/images/routed-route6.png)
+![Routed layout](doc/images/routed-repair1.png)
 
-route-6's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the wiring
-over them stand out; the standard-cell area reads as one tint at this scale.
+repair-1's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the
+wiring over them stand out; the standard-cell area reads as one tint at this scale. route-6's is
+`doc/images/routed-route6.png`.
 
-**This design is not signed off.** The latest full pass is route-7 (`runs/route-7.rst`): `make signoff` from a
-clean clone of commit f4f1e87 took 14,118 s and ended SIGNOFF FAIL, with slack, clocks, electrical, ir, routing,
-drc and lvs open and sdc and record failing. No whole `make signoff` has run since.
+**This design is not signed off.** The latest whole sign-off is repair-1's (`runs/repair-1.rst`): `signoff
+run signoff/bmu.toml -j 8 --record` on the final database of the RTL of commit 667683e, built by the flow of
+commit 66aa7ad with `FLOW_FINAL_FROM=5_2_route` (the detailed routes, without the ECO stage). It ended SIGNOFF
+FAIL: 21 checks pass, slack, clocks, electrical and drc are open under their `signoff/pending` rows, and lvs,
+ir, record and crossings failed. lvs, ir and record failed only on pending rows that nothing failed under any
+more (0 shorts, 0 opens; drop 1.76% on VDD and 1.85% on VSS; the record written), and those rows are gone.
+crossings failed on 2,290 shift-mode paths from the host and link ports, new with the free scan enable, which
+`signoff/bmu.toml` now lists (scheme other, shift only). A rerun of crossings, ir and lvs alone on the same
+database then passed all three (`--only crossings,ir,lvs,record`; its record item cannot judge checks that
+give no figure).
 
-The head of main carries repairs of the RTL and constraints that no layout has yet taken to the end
-(`runs/repair-1.rst`, flow and RTL of commit 667683e):
+The repairs in that run (review rows R28 to R33):
 
 - An idle link's scan now moves on to the stations above the last one it looked up (review row R28), a wake
   finds new work while the TID's acknowledged cells are still being freed (R29), the MPDU right behind one
@@ -45,19 +52,20 @@ The head of main carries repairs of the RTL and constraints that no layout has y
   doze), after three mends were tried.
 - `STAGE_DEPTH` is 4, as planned (R32), and the floorplan keeps the 74,000 um2 die goal at that depth
   (utilization target 0.53, core 327.24 x 218.16 um, 53.1%).
-- The shift mode no longer holds `test_scan_en` by case analysis, so its rise and fall are timed at every scan
-  enable and clock-gate test enable within its 45% budget (R33).
-- On this RTL (commit 2814e62): bench 16 of 16, coverage 100% of lines and of branches (99.6% and 99.5% by the
-  design's own bench), mutants 29 of 30 and 19 of 20; survivor 6 of an earlier draw, in the write buffer's
-  bank decode, is caught by a two-bank stress case added to the workload run. Size 115,819 cells by `signoff`'s count
-  (Yosys: 128,840), 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 (`make depths`), and the synthesized
-  netlist passes `gatesim`'s twelve runs from every start (the final netlist's part is not built).
-
-- The layout of this RTL (repair-1, 12 threads) reached the global-route stage: no overflow after either
-  route; after the second whole route func reads -295.1 ps setup (TNS -35.5 ns) and -159.4 ps hold at FF, and
-  shift +430.1 ps setup, with the worst path from `test_scan_en` at +779.2 ps. The worst setup path is new,
-  on the write buffer's lane wire to bank 2 (654.5 ps in one stage). Detailed routing, the ECO stage, the
-  final stage, the GDS and the sign-off have not run on it.
+- The shift mode no longer holds `test_scan_en` by case analysis (R33). On the routed, extracted database
+  its paths meet setup by 900.5 ps and hold by 22.3 ps at the scan flops and by 977.2 ps and 127.9 ps at the
+  clock gates' test enables (`scripts/scan_enable_timing.tcl`).
+- Bench 16 of 16, coverage 100% of lines and of branches (99.6% and 99.5% by the design's own bench), mutants
+  29 of 30 and 19 of 20; survivor 6 of an earlier draw, in the write buffer's bank decode, is caught by a
+  two-bank stress case added to the workload run. 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8
+  (`make depths`). gatesim passes every run on the synthesized and the final netlist from each start, and
+  equiv and rtl pass on the final netlist.
+- Layout: no overflow after either global route; detailed routing ends with no violation (3,681 s on 12
+  threads); on the final database func reads -270.9 ps setup at SS (worst the idle scan's station pick, then
+  the write buffer's lane wire to bank 2) and -129.8 ps hold at FF at window-row scan inputs, with 2,736 pins
+  over the slew limit at SS. The ECO stage's repair on those wires reaches -139.1 ps setup, -18.4 ps hold and
+  424 slew pins before rerouting; its rerouting did not finish in the session, so no sign-off figure includes
+  it.
 
 Before these repairs (commits 76cc438 to 926bde1):
 
@@ -140,30 +148,31 @@ one's log lines.
 | Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 | bench of commit 667683e (repair-1) |
 | Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each; the block is built at 4 | `make depths`, RTL of commit 667683e (repair-1) |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | bench of commit 667683e; `+test=wake +wake_retry_release` (repair-1) |
-| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, on the RTL and the synthesized netlist, and so does each frame-store macro faulty alone (19 of 19 cases, `doc/verification.rst`) | function-final; `make mbist-faults` on the synthesized netlist of commit cc0589c's flow; `scripts/mbist_faults.sh` at commit 2561072 |
+| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-1's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-1 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-1's final netlist (19 passed, Icarus, about 70 s a case) |
 | Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | bench of commit 667683e (repair-1) |
 | Line and branch coverage | 90% each | 100% of lines and of branches (99.6% and 99.5% by the design's own bench) | coverage of commit 2814e62 (repair-1) |
 | Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20), both pass; survivors 2 in the control block's completion output (proved equivalent at the completion port, `doc/verification.rst`) and 99 in the reader contexts | mutants of commit 2814e62 (repair-1) |
-| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start; on the RTL of ff032be and of 667683e, 12 of 12 runs from each start | route-6 (`gatesim`, with the final netlist); route-3; closure-5 and repair-1 (`gatesim` on the synthesized netlist alone) |
-| Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items), the scan outputs now gated in functional mode (route-3: 0 of 12 on the final netlist) | route-6 (`gatesim`), commit 1e7a229 |
+| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start (12 of 12 runs on the RTL of 667683e) | repair-1 sign-off (`gatesim`) |
+| Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items) | repair-1 sign-off (`gatesim`), RTL of commit 667683e |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 115,819 by `signoff`'s count at `STAGE_DEPTH` 4 (repair-1, RTL of commit 667683e; route-6 at 2: 121,350), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | route-6, RTL of commit 60d5090 |
 | Utilization at floorplan | 52% at the start | 53.1%: the outline of RTL freeze (core 327.24 x 218.16 um, sized at 52% for the frozen RTL) holds the RTL at `STAGE_DEPTH` 4; at 52% the die would be 75,211 um2, over the 74,000 um2 goal | repair-1, RTL of commit 667683e |
 | Outline (`die_area_um2`, `core_aspect`) | at most 74,000 um2; 1.49 to 1.51 | 73,765 um2; 1.50 (core 327.24 x 218.16 um) | CI run of commit b1ccf41 (placement and goals on the legalized global placement) |
-| SLVT share | at most 32% | 10.0% | `make check-gpl`, commit 60d5090's netlist |
+| SLVT share | at most 32% | 11.4% of the standard cells on the final database (18,774 of 164,581) | repair-1, `scripts/check_layout.py` in `scripts/own_checks.sh` |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.7%, core 327.24 x 218.16 um, 16 um collar channels, window macros flush with the north-east corner, each link's TX pins north of its event pins | `make check-gpl` on commit 8930e36's pin script with commit 60d5090's netlist |
-| Early sign-off (SDC, constraints, exceptions, taps) in every mode | pass | PASS: placement, sdc, constrained and exceptions (SIGNOFF PARTIAL) | early on route-5's gpl database, commit 60d5090 |
-| Placed setup WNS at SS, func | at least -50 ps | -32.4 ps (route-5, same netlist: -31.9 ps; route-4 on route-3's netlist: 0.0 ps) | route-6, commit 1e7a229 |
-| Placed setup WNS at SS, mbist | at least -50 ps | 0.0 ps | route-6 |
-| Scan chains | 16, lengths within 5% | 16 of 1,750 to 1,751 flops; `scripts/check_scan_chains.py` passes on the final database | route-6 |
-| Scan shift simulation, every chain | pass | PASS, 16 chains, 28,156 bits compared, none wrong (755 s in Icarus) | route-6's final netlist |
-| Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | route-6's final netlist |
-| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built, leaves wider than 70 um split (1,298); after the mode sessions func setup -49.9 ps and hold -7.6 ps, mbist -49.9 and -7.6 ps, shift +436.6 and +9.2 ps on placement parasitics; no clock pin over 60 ps at SS, TT or FF on placement parasitics (worst 54.6 ps at TT); routed, 19 of 28,007 over 60 ps at TT (worst 119.9 ps; route-3: 4,423, 473.1 ps); port registers -72.4 to +48.8 ps about their mean at SS (190 of 1,415 beyond 50 ps), within 50 ps at TT and FF; 7,547 + 38 + 3 hold buffers and 17,142 scan-input delay cells | route-6, commit 1e7a229, `make clock-report` on `4_cts.odb` |
-| Global routing | no overflow | none after the first route with the tree built and none after the stage's repair and second route (closure-5, closure-4: 12 and 15 rounds); with three rounds 600 tracks over the south frame-store row (closure-3: 800; closure-2: 1,608; route-6: 3,616) | closure-5 (`runs/closure-5.rst`); closure-4 (`runs/closure-4.rst`); closure-3; closure-2; route-6 |
-| Detailed routing | no violation | no violation, to the router's own end condition (round 20), 3,320 s on 12 threads; `signoff`'s routing check passes every item on that database, before the ECO stage (route-6: 265 violations after five capped rounds) | closure-5, commit 5372dbe (`runs/closure-5.rst`); route-6 |
-| Timing on the final database, func at SS / FF | setup and hold met | setup -181.2 ps (TNS -61.1 ns), hold -94.4 ps at window rows' scan inputs; 1,769 pins over the slew limit at SS (open; route-3: -241.9 and -147.7 ps) | route-6, flow reports and `signoff` on the extracted SPEF |
-| Power and static IR drop, every macro active | drop at most 3% per rail | 208.32 mW on the workload (`power` passes); drop VDD 15.15% (106 mV), VSS 11.56% (80.9 mV), worst at a station map on the south edge (open); the grid of commit 519514f drops 1.75% and 1.86% in OpenROAD's solver on a placed database (`runs/ir-1.rst`), not yet through routing or `signoff`'s ir check | route-6 (`power`, `ir`) |
-| RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | both pass: rtl 6 of 6 items, equiv 6 of 6 (route-3: rtl failed) | route-6 |
-| Whole sign-off in every mode and corner | SIGNOFF PASS | not met on route-6: 13 checks pass (size, equiv, rtl, structure, crossings, placement, macros, grid, gatesim, power, corners, parasitics, constrained), 7 fail (slack, clocks, electrical, ir, routing, drc, lvs), sdc and exceptions not run on route-6 (pass on route-3), record and faults not run, levels and antenna n/a; the RTL checks (lock to goals) pass in CI | route-6 sign-off groups, commit 1e7a229 (`runs/route-6.rst`) |
+| SDC, constraints and exceptions in every mode | pass | PASS: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 on the final database | repair-1 sign-off |
+| Placed setup WNS at SS, func | at least -50 ps | -44.6 ps (route-6 at `STAGE_DEPTH` 2: -32.4 ps) | repair-1, `3_place` |
+| Placed setup WNS at SS, mbist | at least -50 ps | -44.6 ps | repair-1, `3_place` |
+| Scan chains | 16, lengths within 5% | 16 of 1,886 to 1,887 flops (30,179 in all); `scripts/check_scan_chains.py` passes on the final database | repair-1, `scripts/own_checks.sh` |
+| Scan shift simulation, every chain | pass | PASS, 16 chains, 30,333 bits compared, none wrong (787 s in Icarus) | repair-1's final netlist |
+| Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | repair-1's final netlist |
+| Scan enable in shift (test ports within 45% of `test_clk`) | setup and hold met at every scan enable and clock-gate test enable | setup +900.5 ps and hold +22.3 ps at the scan flops, +977.2 ps and +127.9 ps at the clock gates, on extracted wires | repair-1's final database, `scripts/scan_enable_timing.tcl` |
+| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built; on the final database 15 of 30,182 clock pins over 60 ps at TT (worst 108.9 ps); port registers up to 89.7 ps from their mean at SS (711 of 1,416 beyond 50 ps), 83.6 ps at TT, 81.1 ps at FF (open); 10,335 scan-input delay cells at the tree stage and 5,654 at global routing | repair-1 sign-off (`clocks`) |
+| Global routing | no overflow | none after the first route with the tree built and none after the stage's repair and second route (repair-1, closure-5, closure-4) | repair-1 (`runs/repair-1.rst`) |
+| Detailed routing | no violation | no violation, to the router's own end condition, 3,681 s on 12 threads; `signoff`'s routing check passes 6 of 6 on the final database, and lvs finds 0 shorts and 0 opens of 167,216 nets | repair-1 |
+| Timing on the final database, func at SS / FF | setup and hold met | setup -270.9 ps at SS (1,127 endpoints, 65.6 ns in all), hold -129.8 ps at FF (1,928 endpoints) at window-row scan inputs; 2,736 pins over the slew limit at SS (open); the final stage read the detailed routes without the ECO stage | repair-1 sign-off (`slack`, `electrical`) |
+| Power and static IR drop, every macro active | drop at most 3% per rail | 209.6 mW on the workload (`power` passes); drop VDD 1.762% (12.3 mV), VSS 1.849% (12.9 mV): met with the grid of `runs/ir-1.rst` (route-7's grid: 15.15% and 11.56%) | repair-1 sign-off (`power`, `ir`) |
+| RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | both pass: rtl 6 of 6 items, equiv 6 of 6 | repair-1 sign-off |
+| Whole sign-off in every mode and corner | SIGNOFF PASS | not met: SIGNOFF FAIL, 21 checks pass; slack, clocks, electrical and drc open (981 judged drc markers: 834 V5 spacing, 147 V7 enclosure); lvs, ir and record failed only on stale pending rows (removed); crossings failed on the shift-mode port paths, now listed; a rerun of crossings, ir and lvs then passed all three | repair-1, `signoff run signoff/bmu.toml -j 8 --record` (`runs/repair-1.rst`) |
 | Protocol models | no error, deadlock or invariant failure | message model pass (4.0 M states, 216 s); pipeline model no error (3.9 M states; `make model` passed both in 220 s and 299 s against its 300 s limit on commit 3fa97c0 with one other flow running, and the pipeline model took 322 s on a busier machine), and with the second burst record 9.5 M states in 805 s; event-order check fails on a copy with link order | `doc/protocol_models.rst`, commit 8d470ca |
 
 The function-final run is `signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`.
@@ -202,61 +211,54 @@ Synthesis (`make synth`, Yosys's count) gives 121,653 cells and 36,224.4 um2 aga
 Closed: every unit and all 21 macros at full size in the RTL; the specification (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), both protocol models
 (`doc/protocol_models.rst`) and the verification notes (`doc/verification.rst`); the testbench with twelve
-runs passing on the RTL, and on route-6's final netlist (`gatesim`); throughput of 32 GB/s in and out at
-`STAGE_DEPTH` 2, 4 and 8; the MBIST fail path of every macro type on the RTL and the synthesized netlist; the flow
-from synthesis to GDS in committed stages, run through on the frozen RTL in route-3, route-6 and route-7; the
-final netlist proved equal to the synthesized one (`equiv`) and matched to the RTL (`rtl`, route-6 and
-route-7); power on the workload (208.33 mW); the M7 reservation free of any shape in the routed database;
-placement, the supply grid, structure, crossings, macros, corners, parasitics, sdc and the size check;
-hand-off scripts with their own cross-check and the integration guide; the link pin order, now fixed by the
-pin script (`doc/link_pin_order.csv`).
+runs passing on the RTL, and on repair-1's synthesized and final netlists (`gatesim`); throughput of 32 GB/s
+in and out at `STAGE_DEPTH` 2, 4 and 8; the MBIST fail path of every macro type on the RTL, the synthesized
+netlist and repair-1's final netlist; the flow from synthesis to GDS in committed stages, run through in
+route-3, route-6, route-7 and repair-1; on repair-1's final database: `equiv` and `rtl`, routing with no
+violation, LVS with no short or open, static IR drop within 3% on both rails, power on the workload (209.6
+mW), crossings, sdc, constraints, exceptions, placement, the supply grid, structure, macros, corners,
+parasitics and the size check; the scan enable's shift timing on extracted wires; the M7 reservation free of
+any shape in the routed database; hand-off scripts with their own cross-check and the integration guide; the
+link pin order, fixed by the pin script (`doc/link_pin_order.csv`).
 
-Open, each with its figure in `signoff/pending` or in the run records:
+Open, each with its figure in `signoff/pending` or in the run records (figures from repair-1, RTL of commit
+667683e, flow of commit 66aa7ad, `runs/repair-1.rst`):
 
-- Repairs of commit 667683e (repair-1): the layout of this RTL has not reached the final stage, so every
-  layout and sign-off figure in the table comes from the earlier RTL at `STAGE_DEPTH` 2. The scan enable's
-  shift timing is measured on the global routes only (setup +779.2 ps), not on detailed routes or by
-  `signoff`, and the ECO stage repairs func only. The global-route stage ends at -295.1 ps setup, worst on the
-  write buffer's lane wire to bank 2, behind the six-slot buffer's slot mux.
+- Sign-off: no pass is signed off. repair-1's whole run ends SIGNOFF FAIL on slack, clocks, electrical and
+  drc, all open under their pending rows.
+- Timing on the final database: setup -270.9 ps at SS in func and mbist (worst the idle scan's station pick
+  from the window tracker's claim queue, then the write buffer's lane wire to bank 2, behind the six-slot
+  buffer's slot mux), hold -129.8 ps at FF at window-row scan inputs (pending row scan-hold), 2,736 pins over
+  the slew limit at SS. Setup repair is capped at 400 iterations in every stage.
+- ECO stage: not in repair-1's final database. Its repair on those extracted wires reaches -139.1 ps setup,
+  -18.4 ps hold and 424 slew pins before rerouting; its rerouting of the whole design from the guides did not
+  finish in the session (killed for lack of memory beside the sign-off). closure-6's took over 100 minutes
+  and had 290 violations after round 14 (review rows R25 and R27).
+- Timing on the global routes: the stage's repairs on the first route do not survive its second whole route
+  (repair-1: -95.1 ps setup after repair, -295.1 ps after the second route; review row R27).
+- Clock gates and skew: the tree builder clocks every clock gate ahead of the registers (about 280 to 340
+  ps, closure-1), which costs the window rows' enables setup and makes func hold repair insert thousands of
+  buffers (pending rows gate-order and scan-hold, review rows R21, R22 and R24). Cloning the gates by register
+  cluster, enable muxes and rows in tiles were tried in closure-1, and the builder's level balancing and
+  insertion-delay options in closure-2; none kept. On repair-1, 15 clock pins exceed 60 ps of slew at TT and
+  port registers lie up to 89.7 ps from their mean at SS (pending row bmu:clocks).
+- DRC: 834 V5 spacing markers among the window rows' clock gates and 147 V7 enclosure markers (pending row
+  bmu:drc).
 - Wake bound: missed for a retry whose acknowledged cells are still being freed (pending row
   wake-retry-release).
 - Write buffer: while a pattern keeps two banks busy in every cycle, a waiting beat can be passed by younger
   beats for its bank (plan, Frame store); a long wait would hold the commit of its cell and could fill the
   ingress's queue of committed MPDUs. This has not been seen in the RTL.
-
-- Sign-off: no pass is signed off, and none has run on the head of main. route-7 (commit f4f1e87) is the
-  latest whole `make signoff`. The flow stops at global routing if any overflow is left.
-- Routing: closure-4's and closure-5's global routes end with no overflow (review row R23); the south
-  frame-store row is the tightest place (600 tracks with three rounds). closure-5's detailed routing ends with
-  no violation and passes the routing check (pending row bmu:routing removed), before the ECO stage. route-7
-  left 909 judged drc markers (786 V5 spacing among the window rows' clock gates, 112 V7 enclosure in the
-  spine) and 21 lvs shorts; no GDS has been made since, so drc and lvs are open.
-- Timing on the global routes: the stage's repairs (setup -44.2 ps, hold +10.0 ps on the first route's wires)
-  do not survive its second whole route (-191.9 ps and -79.2 ps, closure-5); repair on the routed wires is the
-  ECO stage's.
-- Clock gates and skew: the tree builder clocks every clock gate ahead of the registers (about 280 to 340
-  ps), which costs the window rows' enables setup and makes func hold repair insert 7,250 buffers, and the
-  flops in the window rows' area are clocked over about 135 ps at SS (pending rows gate-order and scan-hold,
-  review rows R21, R22 and R24). Cloning the gates by register cluster, enable muxes and rows in tiles were
-  tried in closure-1, and the builder's level balancing and insertion-delay options in closure-2; none kept.
-- Timing on route-7's final database: setup -175.5 ps at SS, hold -62.1 ps at FF at window rows' scan
-  inputs, 1,915 pins over the slew limit at SS; clock-pin slew up to 97.5 ps at TT and port registers 62.2 ps
-  from their mean at SS. On closure-5's detailed routing, before the ECO stage, `signoff` reads setup
-  -217.2 ps at SS, hold -89.8 ps at FF at window-row scan inputs and 2,925 pins over the slew limit at SS.
-- ECO stage: the final stage reads `make eco`'s database. closure-6's repair on the extracted wires reaches
-  -101.9 ps setup and -0.3 ps hold before rerouting; its routing of the whole design from the guides converges
-  more slowly than the detailed-routing stage's (290 violations after round 14) and had not ended (review
-  rows R25 and R27).
-- IR drop: route-7 measured 15.15% (VDD) and 11.56% (VSS). The grid of `runs/ir-1.rst` drops 1.75% and
-  1.86% in trials on a placed database; it has not been routed or judged by `signoff`.
+- Shift-mode capture: the host and link ports reach the scan flops in a capture cycle; they are listed as
+  held static by the tester (scheme other in `signoff/bmu.toml`), which the crossing check takes on its
+  reason and does not verify.
 - Mutants: two control survivors in the reader contexts. 94 is equivalent at the ports as specified; 99 is
   reached by two bench runs with port traces identical to the RTL's, and is neither caught nor proved
-  (`doc/verification.rst`). The single-macro MBIST cases are not in `signoff`'s bench, and no MBIST fault run
-  has used a final netlist.
+  (`doc/verification.rst`). The single-macro MBIST cases are not in `signoff`'s bench; they run in
+  `scripts/mbist_faults.sh` (19 of 19 on repair-1's final netlist).
 - Models: the pipeline model fits its 300 s limit by one second (299 s, commit 3fa97c0; 322 s on a busier
   machine), and the committed model leaves its second burst record switched off (805 s with it on, cut down as
   `doc/protocol_models.rst` says).
-- Record: `runs/signoff.csv` has no row until a whole run is made with `--record`.
 
 ## Using the repository
 
@@ -271,7 +273,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
 | `make handoff` / `make check-handoff` | hand-off views from the final database into `build/handoff/`, and their cross-check (`make check-handoff-faults` runs it on damaged copies) |
 | `make pin-order` | writes `doc/link_pin_order.csv` from a database |
 | `make ir-trial` | rebuilds the power grid on a database and solves its static drop (`runs/ir-1.rst`) |
-| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`), which the final stage reads; run on route-3's and route-6's databases, its routing not finished in either (`runs/eco-1.rst`, `runs/eco-2.rst`), and not run since |
+| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`), which the final stage reads (`FLOW_FINAL_FROM=5_2_route` makes it read the detailed routes instead); its routing has not finished in any run (`runs/eco-1.rst`, `runs/eco-2.rst`, `runs/closure-6.rst`, `runs/repair-1.rst`) |
 | `make clock-report` | clock-pin slew against 60 ps and the port registers' arrivals about their mean, for one stage's database at one corner (`FLOW_REPORT_STAGE`, `FLOW_REPORT_CORNER`, `FLOW_REPORT_SPEF`; `scripts/clock_report.tcl`) |
 | `make signoff` | everything to GDS, then `signoff run signoff/bmu.toml` and `scripts/own_checks.sh` (layout, scan chains, scan shift, reset, stage depth) |
 | `make placed-image images` | the placed picture, and the routed picture and congestion map |
@@ -281,6 +283,7 @@ Open, each with its figure in `signoff/pending` or in the run records:
 | `openroad -no_init -threads 4 -exit -python scripts/check_layout.py FLOORPLAN.odb FINAL.odb` | holds the routed database to the floorplan targets, including every shape on the reserved M7 tracks (`--placed` for a placed one). `scripts/check_layout_faults.sh` runs it on faulty copies |
 | `scripts/scan_shift_sim.sh NETLIST CHAINS` | shifts a pattern through all 16 chains of a netlist at 100 MHz in Icarus and compares it (`--swap` must fail) |
 | `scripts/mbist_faults.sh NETLIST` | MBIST with each macro type faulty in turn, on a netlist in Icarus: exactly its group must fail (`make mbist-faults`; `--wrong-group` must fail) |
+| `BMU_STAGE=6_final openroad -no_init -threads 2 -exit scripts/scan_enable_timing.tcl` | setup and hold of `test_scan_en` in shift at every scan flop's and clock gate's SE pin, on a stage's database and SPEF |
 | `scripts/reset_x_sim.sh NETLIST` | four-state reset simulation: no control output unknown after reset (`--no-reset` must fail) |
 | `make model` | the two rumur protocol models (outside CI; needs the Debian package `rumur`) |
 | `make model-check` | replays a traced bench run through the Python reference model |
