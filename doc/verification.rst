@@ -154,8 +154,8 @@ exited 1. With a text that matches both macros of bank 1, the model reports two 
 a bank case. The netlist was not run with ``--wrong-group``.
 
 On repair-1's final netlist (``6_final.v``, RTL of commit 667683e, placed, routed and stitched) all 19 cases
-pass, every faulty case reading exactly its group, about 70 s a case. That netlist was not run with
-``--wrong-group``.
+pass, every faulty case reading exactly its group, about 70 s a case. With ``--wrong-group`` on that netlist
+the 18 faulty cases failed, the clean one passed and the script exited 1.
 
 Mutants
 -------

@@ -271,7 +271,8 @@ workloads at ``STAGE_DEPTH`` 2, 4 and 8 (32.00 GB/s in and out at each, 2,432 s)
 
 ``scripts/mbist_faults.sh build/flow/6_final.v`` on the final netlist: 19 of 19 cases pass (no fault, each
 macro type faulty in turn, each frame-store macro faulty alone; exactly the expected group fails in each),
-about 70 s a case in Icarus, three at a time.
+about 70 s a case in Icarus, three at a time. With ``--wrong-group`` (every faulty case expecting the next
+group) the 18 faulty cases failed, the clean one passed and the script exited 1.
 
 The scan enable on the routed wires
 -----------------------------------
@@ -306,7 +307,17 @@ Extraction took 100 s, the repair session 1,477 s on the extracted wires::
 (figures on the extracted wires for untouched nets and estimates for changed ones, so they guide and do not
 sign off). Its routing session was stopped once so as not to overlap the sign-off's heaviest checks, started
 again on 12 threads when only one timing audit was left, and was killed by the kernel for lack of memory in
-its first round (28.8 GB, 76,573 violations at 30% of round 0), with the sign-off's last checks beside it. The repaired database is kept in that copy of the build; routing it, the final stage and a sign-off
-on it are open.
+its first round (28.8 GB, 76,573 violations at 30% of round 0), with the sign-off's last checks beside it.
+A third start on 12 threads, beside the own checks only, gave these counts after its first rounds, about 13
+minutes a round after 22 minutes of pin access and round 0::
+
+   round   0        1        2
+           97,287   25,392   21,113
+
+(closure-6: 86,888, 22,265 and 18,445). At that pace its fourteenth round would have come after the session's
+landing time, so it was stopped in round 3 to free the machine for the landing checks. The repaired database
+(``5_3_eco_repaired.odb``) is kept in that copy of the build; routing it, the final stage and a sign-off on it
+are open, and so is why the routing from the repaired guides converges more slowly than from the
+global-route stage's (review rows R25 and R27).
 
 Not run on this RTL: the ECO stage's routing and anything after it.
