@@ -170,7 +170,7 @@ Violations after each of the router's reports::
 
    85,848   20,220   17,772   886   32   20   18   10   10   0
 
-(closure-5: 79,554 after round 0, none from round 9). Wire length 1,984,488 um.
+(closure-5: 79,554 after round 0, 1 from round 9, none at its end in round 20). Wire length 1,984,488 um.
 
 The final database without the ECO stage
 ----------------------------------------
@@ -198,7 +198,7 @@ Sign-off
 --------
 
 ``signoff run signoff/bmu.toml -j 8 --record`` on that database (5,923 s), with no other flow beside it but
-the ECO trial below::
+the ECO trial and the scan enable's timing session below::
 
    SIGNOFF FAIL bmu (not signed off): 21 passed; failed: crossings, ir, lvs, record; open: drc, slack, clocks, electrical
 
