@@ -210,8 +210,10 @@ slack        open      setup -270.9 ps at SS in func and mbist (1,127 of 63,596 
                        -114.2 at TT, -129.8 at FF in every mode (1,928 endpoints at FF in func), worst at
                        window-row scan inputs; shift setup met
 electrical   open      1 of 19: 2,736 pins over 320 ps at SS, 317 at TT, 274 at FF in every mode (worst
-                       1.192 ns at ``_156271_/A2``); 1 to 2 pins over their capacitance limit (worst 25.89
-                       fF against 23.04)
+                       1.192 ns at ``_156271_/A2``, on ``net2081``: a ``BUFx16f`` repeater driving three
+                       ``OA21x2`` inputs spread over 94 x 29 um across the north frame-store row, read
+                       from the database); 1 to 2 pins over their capacitance limit (worst 25.89 fF
+                       against 23.04)
 clocks       open      6 of 15: 15 clock pins over 60 ps at TT (worst 108.9 ps,
                        ``u_window.g_group[5].g_row[24].ready``); port registers up to 89.7 ps from their
                        mean at SS against 50 (711 of 1,416)
