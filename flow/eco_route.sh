@@ -8,27 +8,28 @@ set -u
 stem=$1
 shift
 cells=${BMU_ACCESS_CELLS:-}
+stage=$(basename "$stem")
 for attempt in 1 2 3 4; do
   log=${stem}_$attempt.log
-  echo "flow: 5_3_eco_route, attempt $attempt${cells:+, with the nets of $cells}"
+  echo "flow: ${stage}, attempt $attempt${cells:+, with the nets of $cells}"
   start=$(date +%s)
   if env BMU_ACCESS_CELLS="$cells" "$@" > "$log" 2>&1; then
-    echo "5_3_eco_route $(( $(date +%s) - start )) s (attempt $attempt)" | tee -a "$(dirname "$stem")/runtimes.txt"
+    echo "${stage} $(( $(date +%s) - start )) s (attempt $attempt)" | tee -a "$(dirname "$stem")/runtimes.txt"
     grep -h '^eco_route: ' "$log"
     exit 0
   fi
   pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | tail -1 | awk '{print $3}')
   if [ -z "$pin" ]; then
     tail -20 "$log"
-    echo "flow: 5_3_eco_route failed, see $log"
+    echo "flow: ${stage} failed, see $log"
     exit 1
   fi
   cell=${pin%/*}
   case " $cells " in
-    *" $cell "*) echo "flow: 5_3_eco_route: $pin has no access point again, see $log"; exit 1 ;;
+    *" $cell "*) echo "flow: ${stage}: $pin has no access point again, see $log"; exit 1 ;;
   esac
-  echo "flow: 5_3_eco_route: $pin has no access point (DRT-1231), attempt $attempt"
+  echo "flow: ${stage}: $pin has no access point (DRT-1231), attempt $attempt"
   cells="$cells $cell"
 done
-echo "flow: 5_3_eco_route did not route in four attempts"
+echo "flow: ${stage} did not route in four attempts"
 exit 1

@@ -12,10 +12,23 @@ FLOW_SDC := constraints/bmu_func.sdc constraints/bmu_mbist.sdc constraints/bmu_s
 # ORFS synthesis
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs NUM_CORES=$(FLOW_THREADS) \
+FLOW_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(1)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(2) NUM_CORES=$(FLOW_THREADS) \
   "DONT_USE_CELLS=$(FLOW_DONT_USE)"
-FLOW_ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/bmu/base
+
+# Layout base
+# FLOW_BASE names the revision whose RTL is laid out from synthesis to detailed routing. The patch stage then
+# brings the routed database to the checkout's RTL: flow/patch.tcl replaces the input logic of the registers
+# in flow/patch_registers.txt with the logic that synthesis of the checkout's RTL gives them. The base's RTL is
+# taken from git into build/flow/base, with the checkout's synthesis settings. With FLOW_BASE empty, every
+# stage builds the checkout's RTL and the patch stage passes the routed database on unchanged.
+FLOW_BASE ?= 667683e
+ifeq ($(FLOW_BASE),)
+FLOW_BASE_ROOT := .
+else
+FLOW_BASE_ROOT := $(FLOW_BUILD)/base
+endif
+FLOW_SYNTH_SETTINGS := flow/config.mk flow/synth_keep.tcl constraints/bmu_func.sdc
 
 # Clock gates and scan chains
 # The tree is built on the placed database, and flow/scan_stitch.tcl stitches the chains in the tree's order.
@@ -42,7 +55,10 @@ FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_chains.odb flow/repair_mode.tcl flow/scan_h
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/via_rc.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
-FLOW_FINAL_FROM ?= 5_3_eco
+FLOW_PATCH_FROM ?= 5_2_route
+FLOW_PATCH_INPUTS := $(FLOW_BUILD)/$(FLOW_PATCH_FROM).odb $(FLOW_BUILD)/1_synth_final.v flow/patch.tcl flow/patch_registers.txt \
+  scripts/patch_cone.py flow/eco_route.tcl flow/eco_route.sh
+FLOW_FINAL_FROM ?= 5_4_patch
 FLOW_FINAL_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
@@ -78,8 +94,23 @@ endef
 
 flow-force:
 
+# The base's digest is taken inside build/flow/base, so that it names the same files as the checkout's would.
 $(FLOW_BUILD)/synth.digest: $(FLOW_SYNTH_INPUTS) flow-force
+ifeq ($(FLOW_BASE),)
 	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))
+else
+	@mkdir -p $(FLOW_LOGS)
+	@rm -rf $(FLOW_BASE_ROOT) && mkdir -p $(FLOW_BASE_ROOT)/flow $(FLOW_BASE_ROOT)/constraints
+	@git archive $(FLOW_BASE) design.json rtl | tar -x -C $(FLOW_BASE_ROOT) \
+	  || { echo "flow: revision $(FLOW_BASE) is not in this checkout's history"; exit 1; }
+	@cp flow/config.mk flow/synth_keep.tcl $(FLOW_BASE_ROOT)/flow && cp constraints/bmu_func.sdc $(FLOW_BASE_ROOT)/constraints
+	@cd $(FLOW_BASE_ROOT) && { sha256sum design.json \
+	  $$($(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  $(FLOW_SYNTH_SETTINGS); echo '$(FLOW_DONT_USE)'; } | sha256sum > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of synth (base $(FLOW_BASE)) changed"; fi
+endif
+$(FLOW_BUILD)/synth_final.digest: $(FLOW_SYNTH_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE) $(FLOW_BASE))
 $(FLOW_BUILD)/floorplan.digest: $(FLOW_FLOORPLAN_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_FLOORPLAN_INPUTS))
 $(FLOW_BUILD)/scan.digest: $(FLOW_SCAN_INPUTS) flow-force
@@ -102,6 +133,8 @@ $(FLOW_BUILD)/droute.digest: $(FLOW_DROUTE_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_DROUTE_INPUTS),$(FLOW_DROUTE_END_ITER))
 $(FLOW_BUILD)/eco.digest: $(FLOW_ECO_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_ECO_INPUTS),$(FLOW_SETUP_MAX_ITER) $(FLOW_DROUTE_END_ITER))
+$(FLOW_BUILD)/patch.digest: $(FLOW_PATCH_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_PATCH_INPUTS),$(FLOW_BASE) $(FLOW_PATCH_FROM) $(FLOW_DROUTE_END_ITER))
 $(FLOW_BUILD)/final.digest: $(FLOW_FINAL_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_FROM))
 $(FLOW_BUILD)/gds.digest: $(FLOW_GDS_INPUTS) flow-force
@@ -109,9 +142,21 @@ $(FLOW_BUILD)/gds.digest: $(FLOW_GDS_INPUTS) flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.digest
-	$(call flow_stage,1_synth,$(FLOW_ORFS) clean_synth synth)
-	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+	$(call flow_stage,1_synth,$(call FLOW_ORFS_RUN,$(FLOW_BASE_ROOT),orfs) clean_synth synth)
+	cp $(FLOW_BUILD)/orfs/results/asap7/bmu/base/1_2_yosys.v $@
 	@grep -E '^ +[0-9]+ +\S+ +cells$$|Chip area' $(FLOW_BUILD)/orfs/reports/asap7/bmu/base/synth_stat.txt
+
+# Netlist of the checkout's RTL, which the final database implements
+.PHONY: synth-final
+synth-final: $(FLOW_BUILD)/1_synth_final.v
+$(FLOW_BUILD)/1_synth_final.v: $(FLOW_BUILD)/synth_final.digest $(if $(FLOW_BASE),,$(FLOW_BUILD)/1_synth.v)
+ifeq ($(FLOW_BASE),)
+	cp $(FLOW_BUILD)/1_synth.v $@
+else
+	$(call flow_stage,1_synth_final,$(call FLOW_ORFS_RUN,.,orfs_final) clean_synth synth)
+	cp $(FLOW_BUILD)/orfs_final/results/asap7/bmu/base/1_2_yosys.v $@
+	@grep -E '^ +[0-9]+ +\S+ +cells$$|Chip area' $(FLOW_BUILD)/orfs_final/reports/asap7/bmu/base/synth_stat.txt
+endif
 
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 $(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/floorplan.digest
@@ -207,10 +252,29 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest
 	BMU_FROM=5_3_eco_repaired BMU_TO=5_3_eco $(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \
 	  flow/eco_route.sh $(FLOW_LOGS)/5_3_eco_route $(OPENROAD_RUN) flow/eco_route.tcl
 
+# Patch to the checkout's RTL
+# The new logic of the registers in flow/patch_registers.txt is copied from the checkout's netlist into the
+# routed database in place of the old, legalized with every other cell locked and routed globally
+# (flow/patch.tcl); the design is then routed again in detail as the ECO stage does. FLOW_PATCH_FROM names the
+# routed database. With FLOW_BASE empty the database is passed on unchanged.
+.PHONY: patch
+patch: $(FLOW_BUILD)/5_4_patch.odb
+$(FLOW_BUILD)/5_4_patch.odb: $(FLOW_BUILD)/patch.digest
+ifeq ($(FLOW_BASE),)
+	cp $(FLOW_BUILD)/$(FLOW_PATCH_FROM).odb $@
+else
+	$(PYTHON_EXE) scripts/patch_cone.py $(FLOW_BUILD)/1_synth_final.v flow/patch_registers.txt $(FLOW_BUILD)/5_4_cone.txt \
+	  $(filter-out %/asap7_tech_1x_201209.lef,$(FLOW_LEFS))
+	$(call flow_stage,5_4_patch,BMU_FROM=$(FLOW_PATCH_FROM) BMU_TO=5_4_patch_placed BMU_CONE=$(FLOW_BUILD)/5_4_cone.txt \
+	  $(OPENROAD_RUN) flow/patch.tcl)
+	@grep -h '^patch: ' $(FLOW_LOGS)/5_4_patch.log
+	BMU_FROM=5_4_patch_placed BMU_TO=5_4_patch $(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \
+	  flow/eco_route.sh $(FLOW_LOGS)/5_4_patch_route $(OPENROAD_RUN) flow/eco_route.tcl
+endif
+
 # Final database, netlists and parasitics, timed in every mode
-# The final stage reads the ECO stage's database. FLOW_FINAL_FROM=5_2_route makes it read the detailed-routing
-# stage's database instead, with no post-route repair, for a run that has no time for the ECO stage's second
-# whole routing (runs/repair-1.rst).
+# The final stage reads the patch stage's database. FLOW_FINAL_FROM=5_3_eco makes it read the ECO stage's,
+# and FLOW_FINAL_FROM=5_2_route the detailed-routing stage's, with no post-route repair (runs/repair-1.rst).
 final: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest
 	$(call flow_stage,6_final,BMU_FROM=$(FLOW_FINAL_FROM) $(OPENROAD_RUN) flow/final.tcl)

@@ -38,11 +38,12 @@ signoff_run() {
 
 mkdir -p build/ci
 check lint make lint
-check flow make FLOW_THREADS="${cores}" gpl
+# CI lays out the checkout's RTL itself (FLOW_BASE empty), so it needs no revision from the history
+check flow make FLOW_BASE= FLOW_THREADS="${cores}" gpl synth-final
 check function signoff_run build/ci/function --only lock,design,bench,coverage,mutants,placement,goals \
   -D odb=build/flow/3_1_gpl.odb
 check early signoff_run build/ci/early --early build/flow/3_1_gpl.odb
-check floorplan make FLOW_THREADS="${cores}" check-gpl
+check floorplan make FLOW_BASE= FLOW_THREADS="${cores}" check-gpl
 
 echo "ci: failed checks: ${failed_names[*]:-none}"
 echo "${passed} passed, ${failed} failed"

@@ -11,8 +11,9 @@ patience = 3
 odb = "build/flow/6_final.odb"
 
 # Netlist and layout
+# The synthesized netlist is the checkout's RTL, which the patch stage brings the routed base to (flow/flow.mk).
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/1_synth_final.v"
 odb = "$odb"
 gds = "build/flow/6_final.gds"
 
