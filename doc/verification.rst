@@ -43,7 +43,12 @@ Run                      Case
                          writes banks 2 and 3 alternately (two-beat MPDUs in class-2 cells) while
                          the three links read the same banks in step. This takes five of the six
                          write buffer slots (seen with a probe on the bench, not kept), and the
-                         fifth slot takes beats for both banks.
+                         fifth slot takes beats for both banks. Last, three times from reset, the
+                         host sends 64 two-beat MPDUs into class-1 cells (banks 4 and 5 in turn),
+                         its first header taken at the edge at which the three links take wakes of
+                         stations whose MPDUs sit in class-1 cells, or 1 or 2 cycles later.
+                         ``tready`` must stay high while no completion waits, 128 beats in 128
+                         cycles.
 ``samequeue``            Every queue: two one-cell MPDUs on each of the 256 TIDs, drained over the
                          three links, a window start write on every idle queue, and a second round
                          from the new SNs.

@@ -130,6 +130,7 @@ module bmu_frame_store (
   logic                        lane0_loaded;
   logic                        lane1_loaded;
   logic [SLOTS-1:0]            slot_loaded;
+  logic [SLOTS-1:0]            bank_waits;
   logic [SLOTS-1:0]            eligible;
   logic [SLOTS-1:0]            lane0_pick;
   logic [SLOTS-1:0]            lane1_pick;
@@ -165,11 +166,22 @@ module bmu_frame_store (
   // A bank write register keeps its beat while the read takes the bank
   assign write_held = write_valid & read_bank;
 
-  // Pick the oldest beat that is not on a lane. The pick ignores the bank registers, which keeps the read
-  // request out of it; a beat that finds its register held stays in its slot and is picked again.
+  // Each bank takes its beats in age order: a beat waits while an older beat for its bank is buffered
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      bank_waits[i] = 1'b0;
+      for (int j = 0; j < SLOTS; j++)
+        if (j != i && slot_valid[j] && slot_older[j][i] && ((slot_bank[j] & slot_bank[i]) != '0))
+          bank_waits[i] = 1'b1;
+    end
+  end
+
+  // Pick the oldest beat that is not on a lane and is the oldest for its bank. The pick ignores the bank
+  // registers, which keeps the read request out of it; a beat that finds its register held stays in its slot
+  // and is picked again, and no younger beat for its bank passes it.
   always_comb begin
     for (int i = 0; i < SLOTS; i++)
-      eligible[i] = slot_valid[i] && !lane0_slot[i] && !lane1_slot[i];
+      eligible[i] = slot_valid[i] && !lane0_slot[i] && !lane1_slot[i] && !bank_waits[i];
     for (int i = 0; i < SLOTS; i++) begin
       lane0_pick[i] = eligible[i];
       for (int j = 0; j < SLOTS; j++)

@@ -137,6 +137,7 @@
     check_free("workload");
     write_full_rate();
     store_two_bank_stress();
+    store_bank_order_cases();
   endtask
 
   // Wake latency: three links in one cycle, and one station on two links a cycle apart (R3, R16, R8)
