@@ -340,9 +340,10 @@ Station map write against a wake lookup of the same row        The lookup wins t
                                                                next free cycle. A lookup after the write's
                                                                completion is sent sees the new map.
 Frame-store write against a read of the same bank              The read wins; the write waits in the write buffer
-                                                               for a cycle in which the bank is not read, which
-                                                               costs the host nothing at 32 GB/s with all three
-                                                               links reading.
+                                                               for a cycle in which the bank is not read, and no
+                                                               later write to the bank passes it. This costs the
+                                                               host nothing at 32 GB/s with all three links
+                                                               reading.
 Block-ack or release against a running burst of the TID        The burst finishes the MPDU it is sending; cells of
                                                                that MPDU and later ones are freed at the burst's end.
 Two block-acks of one TID on one link                          Taken in arrival order.

@@ -387,7 +387,8 @@ Frame store and egress credit
 Each bank does one access a cycle, and the read has priority. Writes reach the banks through two register
 stages, so that no path runs from the choice of a beat over the long lane wires to the macros. In the first
 cycle the write buffer, which holds six beats, picks two of its beats that are not on a lane, for different
-banks, oldest first, and registers the picks. In the second cycle two write lanes carry the picked beats from
+banks, oldest first, and registers the picks. A beat can be picked only while no older beat for its bank is
+buffered, so each bank takes its beats in the order they arrived. In the second cycle two write lanes carry the picked beats from
 their slots to a write register beside each bank's macros. A bank register writes its beat in every cycle in
 which the read does not take the bank. It takes the lane's beat when it is empty or writes in that cycle. When
 the read holds a full register, the lane's beat stays in its slot and can be picked again in the next cycle.
@@ -407,9 +408,9 @@ case is the host writing two banks alternately (two-beat MPDUs in cells of one c
 read the same two banks in step, three cycles on each, which keeps both banks busy in every cycle. A cycle
 model of the write path (``scripts/write_buffer_model.py``) takes at most five of the six slots in this case and in the patterns that stray from
 it (links out of step, gaps between reads, single-beat cell tails), so ``wr_ready`` stays high and the host
-keeps one beat a cycle. Note that while a pattern keeps two banks busy in every cycle, a beat whose register
-is held each time its lane arrives can be passed by younger beats for its bank, which delays the enqueue of
-its cell for as long as the pattern lasts. In mixed traffic the model saw no beat wait longer than 15 cycles.
+keeps one beat a cycle. A beat whose register is held when its lane arrives is picked again two cycles
+later, and because no younger beat for its bank can fill the register in between, it waits only for cycles in
+which the read holds its bank.
 
 A cell is enqueued once none of its beats is on the write port, in the buffer or in a bank register, two
 cycles later than with the banks written straight from the buffer.
