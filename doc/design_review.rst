@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, R27 from closure-5 (R25 and R27 updated by closure-6), and R28 to R33 from a check of the block's ports and constraints against the requirements and the interface. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, R27 from closure-5 (R25 and R27 updated by closure-6), R28 to R33 from a check of the block's ports and constraints against the requirements and the interface, and R34 from a second such check after repair-1. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -164,9 +164,9 @@ R30     medium    The MPDU right behind one whose ``tlast`` came  At an abort th
                   free cells or for its station's limit.                                                          8.
 R31     medium    Three links reading one bank in consecutive     A bank register takes a new beat in the cycle   Testbench ``workload``, full-rate part: fails
                   cycles, while the host's beats go to two banks  it writes, and the write buffer holds six       before the fix at depths 2, 4 and 8, passes
-                  in turn, fill the four-beat write buffer and    beats (plan, Frame store).                      after (10,000 beats in 10,000 cycles). A beat
-                  drop ``tready`` with no completion waiting                                                      can be passed by younger ones for its bank
-                  (31.99 GB/s).                                                                                   while two banks stay busy (plan).
+                  in turn, fill the four-beat write buffer and    beats (plan, Frame store).                      after (10,000 beats in 10,000 cycles).
+                  drop ``tready`` with no completion waiting
+                  (31.99 GB/s).
 R32     low       The block was built at ``STAGE_DEPTH`` 2, not   ``STAGE_DEPTH`` defaults to 4; the stage-depth  ``make depths``; run repair-1: laid out and
                   the planned 4.                                  script runs 2, 4 and 8.                         signed off at 4 (SIGNOFF FAIL, open items as
                                                                                                                   listed in the pending list).
@@ -174,4 +174,10 @@ R33     medium    The shift mode held ``test_scan_en`` at 1, so   The shift cons
                   its rise and fall were never timed at the scan  45% budget against ``test_clk``; the host and   on the final database: setup +900.5 ps, hold
                   enables and clock-gate test enables.            link ports that a capture cycle then reaches    +22.3 ps at scan flops, +977.2 / +127.9 ps at
                                                                   are listed as held static in shift.             clock gates; ``crossings`` passes (rerun).
+R34     medium    The host writes banks 4 and 5 in turn while    A beat can be picked only while no older beat   Testbench ``workload``, bank-order part, host
+                  the three links read the same banks. A beat     for its bank is buffered, so each bank takes    0, 1 and 2 cycles after the wakes: fails
+                  whose bank register is held each time its lane  its beats in the order they arrived (plan,      before the fix at depths 2, 4 and 8 (8 or 9
+                  arrives is passed by younger beats for its      Frame store).                                   refusals, 128 beats in 136 or 137 cycles),
+                  bank, its cell's commit waits and ``tready``                                                    passes after (128 in 128). Run repair-2:
+                  falls with no completion waiting.                                                               patched into repair-1's routed database.
 ======  ========  ==============================================  ==============================================  ==============================================

@@ -111,6 +111,26 @@ behind a read, depends on the completion path's depth, so 2 to 7 reads are tried
 must show the late admission (5 reads on the RTL). The reference model accepts either outcome for a header
 whose verdict depends on when its station's cells are freed, and follows what the ports show.
 
+Write-buffer order
+------------------
+
+The bank-order case at the end of the ``workload`` run takes every cell once from reset, so that the free
+list hands out cells in order and every class-1 cell holds an MPDU of stations 2 to 5. Station 2's 64 MPDUs
+are then sent and acknowledged on link 0, which leaves only class-1 cells free. Links 0 to 2 take wakes of
+stations 3, 4 and 5 at one edge, and the host's 64 two-beat MPDUs for dozing stations follow 0, 1 or 2
+cycles later, so that every host beat goes to bank 4 or 5 in turn while the three links read the same two
+banks. The case checks the three offsets it sets, and fails if ``tready`` falls while no completion waits
+or if the 128 beats take more than 128 cycles.
+
+On the RTL of commit 667683e, before the repair, the three offsets gave 128 beats in
+137, 136 and 137 cycles, with 9, 8 and 9 refusals, at ``STAGE_DEPTH`` 2, 4 and 8. After it, 128 beats in 128
+cycles at each offset and depth.
+
+The case does not look inside the block, so it cannot show that the beats meet in the write buffer as
+described. It depends on the free list's order after reset and on the cycle at which each burst starts, and
+a change to either could let it pass without reaching the hazard. The bench's link model acknowledges
+station 2's MPDUs with one block-ack after the burst, not one per MPDU. Offsets of 3 to 5 cycles are not run.
+
 MBIST fail groups
 -----------------
 
