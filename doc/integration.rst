@@ -159,12 +159,12 @@ its output through a gate with ``test_mode``, so the outputs stay low in functio
 ==========  ==============  ========================================================================
 Chains      Length (flops)  Run
 ==========  ==============  ========================================================================
-1, 10, 15   1,887           repair-1, 30,179 chain flops in all; the stage gives (flops mod 16)
+1, 10, 15   1,887           repair-2, 30,179 chain flops in all; the stage gives (flops mod 16)
 others      1,886           chains one flop more
 ==========  ==============  ========================================================================
 
 To shift, hold ``test_mode`` and ``test_scan_en`` high and clock ``test_clk`` at up to 100 MHz. A shift
-simulation of all 16 chains on repair-1's final netlist at 100 MHz passed (30,333 bits, none wrong). The
+simulation of all 16 chains on repair-2's final netlist at 100 MHz passed (30,333 bits, none wrong). The
 shift mode's constraints leave ``test_scan_en`` free, so a capture cycle (``test_scan_en`` low under
 ``test_clk``) is timed with the shift.
 
@@ -254,18 +254,19 @@ changed pin order failed as expected.
 What is not signed off
 ----------------------
 
-No pass of the block is signed off. The whole sign-off of repair-1 (RTL of commit 667683e, final database
-from the detailed routes without the ECO stage) ended ``SIGNOFF FAIL``, and each open item stands in the
-project's pending list with its figure:
+No pass of the block is signed off. The whole sign-off of repair-2 (RTL of commit f66d545, patched into
+repair-1's routed database and routed again, without the ECO stage) ended ``SIGNOFF OPEN``, and each open
+item stands in the project's pending list with its figure:
 
 ========================  ==================================================================================
-Item                      State on repair-1
+Item                      State on repair-2
 ========================  ==================================================================================
-Setup and hold            setup -270.9 ps at SS in func and mbist (the idle scan's station pick, then the
-                          write buffer's lane to bank 2), hold -129.8 ps at FF at window rows' scan inputs
-Clocks                    15 clock pins over 60 ps of slew at TT; port registers up to 89.7 ps from their
+Setup and hold            setup -277.9 ps at SS in func and mbist (the write buffer's lane to bank 2, then
+                          the write buffer's pick for lane 1), hold -133.3 ps at FF at window rows' scan
+                          inputs
+Clocks                    17 clock pins over 60 ps of slew at TT; port registers up to 86.6 ps from their
                           mean at SS against 50 ps
-Electrical                2,736 pins over the 320 ps slew limit at SS
+Electrical                2,748 pins over the 320 ps slew limit at SS
 DRC                       834 V5 spacing and 147 V7 enclosure markers
 Scan hold                 window rows' scan inputs miss hold on the routed clocks
 ========================  ==================================================================================
@@ -278,7 +279,7 @@ Beyond those items, keep in mind the following:
 
 - The macros have a typical Liberty view only, so every delay through them is an estimate at SS and FF.
 - In shift mode the scan enable's rise and fall meet setup and hold at every scan flop and clock gate on
-  repair-1's extracted wires (setup +900.5 ps, hold +22.3 ps at the scan flops). The capture paths from the
+  repair-2's extracted wires (setup +904.2 ps, hold +23.1 ps at the scan flops). The capture paths from the
   host and link ports are bounded to 1.0 ns without a hold relation and are taken as held static by the
   tester (an entry in the project's crossing list, which the crossing check does not verify).
 - The timing models, SPEF and reports are only as good as the database they were written from, which carries

@@ -181,6 +181,8 @@ a bank case. The netlist was not run with ``--wrong-group``.
 On repair-1's final netlist (``6_final.v``, RTL of commit 667683e, placed, routed and stitched) all 19 cases
 pass, every faulty case reading exactly its group, about 70 s a case. With ``--wrong-group`` on that netlist
 the 18 faulty cases failed, the clean one passed and the script exited 1.
+On repair-2's final netlist (RTL of commit f66d545) all 19 cases pass again, 62 to 91 s a case (9.5 minutes,
+three at a time); ``--wrong-group`` was not run on it.
 
 Mutants
 -------

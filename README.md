@@ -22,24 +22,38 @@ router's 30 rounds, which the flow now allows, the same route ends with none (`r
 maps are in `runs/closure-3.rst`, `runs/closure-2.rst`, `runs/route-6.rst`, `runs/route-4.rst` and
 `runs/route-3.rst`.
 
-![Routed layout](doc/images/routed-repair1.png)
+![Routed layout](doc/images/routed-repair2.png)
 
-repair-1's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the
-wiring over them stand out; the standard-cell area reads as one tint at this scale. route-6's is
-`doc/images/routed-route6.png`.
+repair-2's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`: the macros' pins and the
+wiring over them stand out; the standard-cell area reads as one tint at this scale. repair-1's is
+`doc/images/routed-repair1.png` and route-6's `doc/images/routed-route6.png`.
 
-**This design is not signed off.** The latest whole sign-off is repair-1's (`runs/repair-1.rst`): `signoff
-run signoff/bmu.toml -j 8 --record` on the final database of the RTL of commit 667683e, built by the flow of
-commit 66aa7ad with `FLOW_FINAL_FROM=5_2_route` (the detailed routes, without the ECO stage). It ended SIGNOFF
-FAIL: 21 checks pass, slack, clocks, electrical and drc are open under their `signoff/pending` rows, and lvs,
-ir, record and crossings failed. lvs, ir and record failed only on pending rows that nothing failed under any
-more (0 shorts, 0 opens; drop 1.76% on VDD and 1.85% on VSS; the record written), and those rows are gone.
-crossings failed on 2,290 shift-mode paths from the host and link ports, new with the free scan enable, which
-`signoff/bmu.toml` now lists (scheme other, shift only). A rerun of crossings, ir and lvs alone on the same
-database then passed all three (`--only crossings,ir,lvs,record`; its record item cannot judge checks that
-give no figure).
+**This design is not signed off.** The latest whole sign-off is repair-2's (`runs/repair-2.rst`): `signoff
+run signoff/bmu.toml -j 8 --record` on the final database of the RTL of commit f66d545, built by the flow of
+commit 5f214a6: repair-1's routed database (RTL of commit 667683e, flow of commit 66aa7ad, through detailed
+routing) with the repaired write-buffer pick patched in and the design routed again in detail, without the
+ECO stage. It ended SIGNOFF OPEN: 24 checks pass, and slack, clocks, electrical and drc fail, each under its
+row in `signoff/pending`; nothing failed outside that list.
 
-The repairs in that run (review rows R28 to R33):
+The repair in that run (review row R34):
+
+- Each frame-store bank now takes its write-buffer beats in the order they arrived: a beat can be picked
+  only while no older beat for its bank is buffered. Before, a beat whose bank register the read held each
+  time its lane arrived was passed by younger beats for its bank, its cell's commit waited and the host was
+  refused with no completion waiting. The workload run's bank-order case (host writing banks 4 and 5 in turn
+  while three links read them, the host 0, 1 and 2 cycles after the wakes) gave 128 beats in 136 or 137
+  cycles on the RTL before and 128 in 128 after, at `STAGE_DEPTH` 2, 4 and 8.
+- The patch stage (`make patch`, `flow/patch.tcl`) replaced the input logic of the pick's 24 registers with
+  the synthesized logic of the repaired RTL (403 cells in, 175 out) and the design was routed again with no
+  violation (4,160 s on 12 threads). `equiv` passes on the patched database and fails on the unpatched one at
+  exactly those 24 registers.
+- The repaired pick misses setup on lane 1's 12 pick registers by up to 199.5 ps at SS (repair-1: +30.3 ps at
+  least); the design's worst path, the lane wire to bank 2, is unchanged in kind (-277.9 ps).
+- Bench 16 of 16, coverage, mutants, gatesim (24 of 24), equiv and rtl pass on the repaired RTL and its
+  netlists; 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8; own checks 5 of 5; MBIST faults 19 of 19 on
+  the final netlist.
+
+The repairs of repair-1 (`runs/repair-1.rst`, review rows R28 to R33; the figures in this list are repair-1's):
 
 - An idle link's scan now moves on to the stations above the last one it looked up (review row R28), a wake
   finds new work while the TID's acknowledged cells are still being freed (R29), the MPDU right behind one
@@ -144,35 +158,35 @@ one's log lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00; the full-rate case (host at one beat a cycle while three links read one bank in turn) 10,000 beats in 10,000 cycles | bench of commit 667683e (repair-1) |
-| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 | bench of commit 667683e (repair-1) |
-| Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each; the block is built at 4 | `make depths`, RTL of commit 667683e (repair-1) |
-| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | bench of commit 667683e; `+test=wake +wake_retry_release` (repair-1) |
-| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-1's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-1 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-1's final netlist (19 passed, Icarus, about 70 s a case) |
-| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | bench of commit 667683e (repair-1) |
-| Line and branch coverage | 90% each | 100% of lines and of branches (99.6% and 99.5% by the design's own bench) | coverage of commit 2814e62 (repair-1) |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20), both pass; survivors 2 in the control block's completion output (proved equivalent at the completion port, `doc/verification.rst`) and 99 in the reader contexts | mutants of commit 2814e62 (repair-1) |
-| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start (12 of 12 runs on the RTL of 667683e) | repair-1 sign-off (`gatesim`) |
-| Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items) | repair-1 sign-off (`gatesim`), RTL of commit 667683e |
-| Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 115,819 by `signoff`'s count at `STAGE_DEPTH` 4 (repair-1, RTL of commit 667683e; route-6 at 2: 121,350), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | route-6, RTL of commit 60d5090 |
+| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00; the full-rate case (host at one beat a cycle while three links read one bank in turn) 10,000 beats in 10,000 cycles; the bank-order case (host writing banks 4 and 5 in turn while three links read them) 128 beats in 128 cycles at each of three offsets | repair-2 sign-off (`bench`), RTL of commit f66d545 |
+| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 | repair-2 sign-off (`bench`) |
+| Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each; the block is built at 4 | repair-2, `scripts/own_checks.sh` (stage depth), RTL of commit f66d545 |
+| Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | repair-2 sign-off (`bench`); `+test=wake +wake_retry_release` (repair-1) |
+| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-2's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-2 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-2's final netlist (19 passed, Icarus, 62 to 91 s a case) |
+| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | repair-2 sign-off (`bench`), RTL of commit f66d545 |
+| Line and branch coverage | 90% each | 99.91% of lines (2,331 of 2,333) and 99.91% of branches (1,096 of 1,097); not covered: lane 1's age comparison in the write buffer's pick | repair-2 sign-off (`coverage`) |
+| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20), both pass; survivors 2 in the control block's completion output (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's bank decode (caught on repair-1's RTL, survives the bank-order repair) and 99 in the reader contexts | repair-2 sign-off (`mutants`) |
+| Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start (12 of 12 runs on the RTL of f66d545) | repair-2 sign-off (`gatesim`) |
+| Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items) | repair-2 sign-off (`gatesim`), RTL of commit f66d545 |
+| Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 116,773 by `signoff`'s count at `STAGE_DEPTH` 4 (repair-2, RTL of commit f66d545; repair-1: 115,819; route-6 at 2: 121,350), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | repair-2 sign-off (`size`) |
 | Utilization at floorplan | 52% at the start | 53.1%: the outline of RTL freeze (core 327.24 x 218.16 um, sized at 52% for the frozen RTL) holds the RTL at `STAGE_DEPTH` 4; at 52% the die would be 75,211 um2, over the 74,000 um2 goal | repair-1, RTL of commit 667683e |
 | Outline (`die_area_um2`, `core_aspect`) | at most 74,000 um2; 1.49 to 1.51 | 73,765 um2; 1.50 (core 327.24 x 218.16 um) | CI run of commit b1ccf41 (placement and goals on the legalized global placement) |
-| SLVT share | at most 32% | 11.4% of the standard cells on the final database (18,774 of 164,581) | repair-1, `scripts/check_layout.py` in `scripts/own_checks.sh` |
+| SLVT share | at most 32% | 11.4% of the standard cells on the final database (18,853 of 164,809) | repair-2, `scripts/check_layout.py` in `scripts/own_checks.sh` |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met; utilization 51.7%, core 327.24 x 218.16 um, 16 um collar channels, window macros flush with the north-east corner, each link's TX pins north of its event pins | `make check-gpl` on commit 8930e36's pin script with commit 60d5090's netlist |
-| SDC, constraints and exceptions in every mode | pass | PASS: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 on the final database | repair-1 sign-off |
+| SDC, constraints and exceptions in every mode | pass | PASS: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 on the final database | repair-2 sign-off |
 | Placed setup WNS at SS, func | at least -50 ps | -44.6 ps (route-6 at `STAGE_DEPTH` 2: -32.4 ps) | repair-1, `3_place` |
 | Placed setup WNS at SS, mbist | at least -50 ps | -44.6 ps | repair-1, `3_place` |
-| Scan chains | 16, lengths within 5% | 16 of 1,886 to 1,887 flops (30,179 in all); `scripts/check_scan_chains.py` passes on the final database | repair-1, `scripts/own_checks.sh` |
-| Scan shift simulation, every chain | pass | PASS, 16 chains, 30,333 bits compared, none wrong (787 s in Icarus) | repair-1's final netlist |
-| Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | repair-1's final netlist |
-| Scan enable in shift (test ports within 45% of `test_clk`) | setup and hold met at every scan enable and clock-gate test enable | setup +900.5 ps and hold +22.3 ps at the scan flops, +977.2 ps and +127.9 ps at the clock gates, on extracted wires | repair-1's final database, `scripts/scan_enable_timing.tcl` |
-| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built; on the final database 15 of 30,182 clock pins over 60 ps at TT (worst 108.9 ps); port registers up to 89.7 ps from their mean at SS (711 of 1,416 beyond 50 ps), 83.6 ps at TT, 81.1 ps at FF (open); 10,335 scan-input delay cells at the tree stage and 5,654 at global routing | repair-1 sign-off (`clocks`) |
+| Scan chains | 16, lengths within 5% | 16 of 1,886 to 1,887 flops (30,179 in all); `scripts/check_scan_chains.py` passes on the final database | repair-2, `scripts/own_checks.sh` |
+| Scan shift simulation, every chain | pass | PASS, 16 chains, 30,333 bits compared, none wrong (888 s in Icarus) | repair-2's final netlist |
+| Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | repair-2's final netlist |
+| Scan enable in shift (test ports within 45% of `test_clk`) | setup and hold met at every scan enable and clock-gate test enable | setup +904.2 ps and hold +23.1 ps at the scan flops, +979.7 ps and +128.0 ps at the clock gates, on extracted wires | repair-2's final database, `scripts/scan_enable_timing.tcl` |
+| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built; on the final database 17 of 30,182 clock pins over 60 ps at TT (worst 110.1 ps); port registers up to 86.6 ps from their mean at SS (706 of 1,416 beyond 50 ps), 80.6 ps at TT, 78.2 ps at FF (open); 10,335 scan-input delay cells at the tree stage and 5,654 at global routing | repair-2 sign-off (`clocks`); tree of repair-1 |
 | Global routing | no overflow | none after the first route with the tree built and none after the stage's repair and second route (repair-1, closure-5, closure-4) | repair-1 (`runs/repair-1.rst`) |
-| Detailed routing | no violation | no violation, to the router's own end condition, 3,681 s on 12 threads; `signoff`'s routing check passes 6 of 6 on the final database, and lvs finds 0 shorts and 0 opens of 167,216 nets | repair-1 |
-| Timing on the final database, func at SS / FF | setup and hold met | setup -270.9 ps at SS (1,127 endpoints, 65.6 ns in all), hold -129.8 ps at FF (1,928 endpoints) at window-row scan inputs; 2,736 pins over the slew limit at SS (open); the final stage read the detailed routes without the ECO stage | repair-1 sign-off (`slack`, `electrical`) |
-| Power and static IR drop, every macro active | drop at most 3% per rail | 209.6 mW on the workload (`power` passes); drop VDD 1.762% (12.3 mV), VSS 1.849% (12.9 mV): met with the grid of `runs/ir-1.rst` (route-7's grid: 15.15% and 11.56%) | repair-1 sign-off (`power`, `ir`) |
-| RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | both pass: rtl 6 of 6 items, equiv 6 of 6 | repair-1 sign-off |
-| Whole sign-off in every mode and corner | SIGNOFF PASS | not met: SIGNOFF FAIL, 21 checks pass; slack, clocks, electrical and drc open (981 judged drc markers: 834 V5 spacing, 147 V7 enclosure); lvs, ir and record failed only on stale pending rows (removed); crossings failed on the shift-mode port paths, now listed; a rerun of crossings, ir and lvs then passed all three | repair-1, `signoff run signoff/bmu.toml -j 8 --record` (`runs/repair-1.rst`) |
+| Detailed routing | no violation | no violation, to the router's own end condition: repair-1 3,681 s on 12 threads, and repair-2's routing of the patched database 4,160 s; `signoff`'s routing check passes 6 of 6 on the final database, and lvs finds 0 shorts and 0 opens of 167,444 nets | repair-2 |
+| Timing on the final database, func at SS / FF | setup and hold met | setup -277.9 ps at SS (1,172 endpoints, 68.4 ns in all; worst the write buffer's lane wire to bank 2, then lane 1's pick at -199.5 ps), hold -133.3 ps at FF (1,900 endpoints) at window-row scan inputs; 2,748 pins over the slew limit at SS (open); no ECO stage | repair-2 sign-off (`slack`, `electrical`) |
+| Power and static IR drop, every macro active | drop at most 3% per rail | 206.7 mW on the workload (`power` passes); drop VDD 1.759% (12.3 mV), VSS 1.849% (12.9 mV): met with the grid of `runs/ir-1.rst` (route-7's grid: 15.15% and 11.56%) | repair-2 sign-off (`power`, `ir`) |
+| RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | both pass: rtl 6 of 6 items, equiv 6 of 6; equiv fails on the unpatched database at exactly the 24 pick registers | repair-2 sign-off; `signoff run --only equiv` on both databases (`runs/repair-2.rst`) |
+| Whole sign-off in every mode and corner | SIGNOFF PASS | not met: SIGNOFF OPEN, 24 checks pass; slack, clocks, electrical and drc open (981 judged drc markers: 834 V5 spacing, 147 V7 enclosure), nothing failed outside the pending list | repair-2, `signoff run signoff/bmu.toml -j 8 --record` (`runs/repair-2.rst`) |
 | Protocol models | no error, deadlock or invariant failure | message model pass (4.0 M states, 216 s); pipeline model no error (3.9 M states; `make model` passed both in 220 s and 299 s against its 300 s limit on commit 3fa97c0 with one other flow running, and the pipeline model took 322 s on a busier machine), and with the second burst record 9.5 M states in 805 s; event-order check fails on a copy with link order | `doc/protocol_models.rst`, commit 8d470ca |
 
 The function-final run is `signoff run signoff/bmu.toml --only lock,design,bench,coverage,mutants,goals`.
@@ -211,51 +225,59 @@ Synthesis (`make synth`, Yosys's count) gives 121,653 cells and 36,224.4 um2 aga
 Closed: every unit and all 21 macros at full size in the RTL; the specification (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), both protocol models
 (`doc/protocol_models.rst`) and the verification notes (`doc/verification.rst`); the testbench with twelve
-runs passing on the RTL, and on repair-1's synthesized and final netlists (`gatesim`); throughput of 32 GB/s
-in and out at `STAGE_DEPTH` 2, 4 and 8; the MBIST fail path of every macro type on the RTL, the synthesized
-netlist and repair-1's final netlist; the flow from synthesis to GDS in committed stages, run through in
-route-3, route-6, route-7 and repair-1; on repair-1's final database: `equiv` and `rtl`, routing with no
-violation, LVS with no short or open, static IR drop within 3% on both rails, power on the workload (209.6
+runs passing on the RTL, and on repair-2's synthesized and final netlists (`gatesim`); throughput of 32 GB/s
+in and out at `STAGE_DEPTH` 2, 4 and 8, and the host at one beat a cycle in the write buffer's hardest case;
+the MBIST fail path of every macro type on the RTL, the synthesized netlist and repair-2's final netlist; the
+flow from synthesis to GDS in committed stages, run through in route-3, route-6, route-7 and repair-1, and
+with the patch stage in repair-2; on repair-2's final database: `equiv` and `rtl`, routing with no
+violation, LVS with no short or open, static IR drop within 3% on both rails, power on the workload (206.7
 mW), crossings, sdc, constraints, exceptions, placement, the supply grid, structure, macros, corners,
 parasitics and the size check; the scan enable's shift timing on extracted wires; the M7 reservation free of
 any shape in the routed database; hand-off scripts with their own cross-check and the integration guide; the
 link pin order, fixed by the pin script (`doc/link_pin_order.csv`).
 
-Open, each with its figure in `signoff/pending` or in the run records (figures from repair-1, RTL of commit
-667683e, flow of commit 66aa7ad, `runs/repair-1.rst`):
+Open, each with its figure in `signoff/pending` or in the run records (figures from repair-2: RTL of commit
+f66d545 patched into repair-1's routed database by the flow of commit 5f214a6, `runs/repair-2.rst`):
 
-- Sign-off: no pass is signed off. repair-1's whole run ends SIGNOFF FAIL on slack, clocks, electrical and
-  drc, all open under their pending rows.
-- Timing on the final database: setup -270.9 ps at SS in func and mbist (worst the idle scan's station pick
-  from the window tracker's claim queue, then the write buffer's lane wire to bank 2, behind the six-slot
-  buffer's slot mux), hold -129.8 ps at FF at window-row scan inputs (pending row scan-hold), 2,736 pins over
-  the slew limit at SS. Setup repair is capped at 400 iterations in every stage.
-- ECO stage: not in repair-1's final database. Its repair on those extracted wires reaches -139.1 ps setup,
-  -18.4 ps hold and 424 slew pins before rerouting; its rerouting of the whole design from the guides did not
-  finish in the session (killed for lack of memory beside the sign-off). closure-6's took over 100 minutes
-  and had 290 violations after round 14 (review rows R25 and R27).
+- Sign-off: no pass is signed off. repair-2's whole run ends SIGNOFF OPEN on slack, clocks, electrical and
+  drc, all under their pending rows.
+- Timing on the final database: setup -277.9 ps at SS in func and mbist (worst the write buffer's lane wire
+  to bank 2, behind the six-slot buffer's slot mux, then lane 1's pick), hold -133.3 ps at FF at window-row
+  scan inputs (pending row scan-hold), 2,748 pins over the slew limit at SS. Setup repair is capped at 400
+  iterations in every stage, and the patch stage repairs nothing.
+- ECO stage: in no final database. On repair-1's extracted wires its repair reaches -139.1 ps setup, -18.4 ps
+  hold and 424 slew pins before rerouting; its rerouting of the whole design from the guides did not finish
+  in that session (killed for lack of memory beside the sign-off). closure-6's took over 100 minutes and had
+  290 violations after round 14 (review rows R25 and R27). Its scripts stay in the tree and last ran at
+  commit 66aa7ad.
 - Timing on the global routes: the stage's repairs on the first route do not survive its second whole route
   (repair-1: -95.1 ps setup after repair, -295.1 ps after the second route; review row R27).
 - Clock gates and skew: the tree builder clocks every clock gate ahead of the registers (about 280 to 340
   ps, closure-1), which costs the window rows' enables setup and makes func hold repair insert thousands of
   buffers (pending rows gate-order and scan-hold, review rows R21, R22 and R24). Cloning the gates by register
   cluster, enable muxes and rows in tiles were tried in closure-1, and the builder's level balancing and
-  insertion-delay options in closure-2; none kept. On repair-1, 15 clock pins exceed 60 ps of slew at TT and
-  port registers lie up to 89.7 ps from their mean at SS (pending row bmu:clocks).
-- DRC: 834 V5 spacing markers among the window rows' clock gates and 147 V7 enclosure markers (pending row
-  bmu:drc).
+  insertion-delay options in closure-2; none kept. On repair-2, 17 clock pins exceed 60 ps of slew at TT and
+  port registers lie up to 86.6 ps from their mean at SS (pending row bmu:clocks).
+- DRC: 834 V5 spacing markers among the window rows' clock gates and 147 V7 enclosure markers, the same on
+  repair-1 and repair-2 (pending row bmu:drc).
 - Wake bound: missed for a retry whose acknowledged cells are still being freed (pending row
   wake-retry-release).
-- Write buffer: while a pattern keeps two banks busy in every cycle, a waiting beat can be passed by younger
-  beats for its bank (plan, Frame store); a long wait would hold the commit of its cell and could fill the
-  ingress's queue of committed MPDUs. This has not been seen in the RTL.
+- Write-buffer pick: since the bank-order repair, lane 1's pick misses setup by 146.4 to 199.5 ps at SS at
+  its 12 registers (`runs/repair-2.rst`). The patch's cells come from synthesis without timing repair, and
+  the same-bank test lies in front of the whole pick. With each bank's beats picked in age order, the beats
+  that may be picked lie in different banks, so lane 1's test against lane 0's bank could be dropped; that is
+  reasoning, not built or timed.
+- Bank-order case: it depends on the free list's order after reset and on the cycle each burst starts, and
+  does not look inside the block (`doc/verification.rst`, section Write-buffer order).
 - Shift-mode capture: the host and link ports reach the scan flops in a capture cycle; they are listed as
   held static by the tester (scheme other in `signoff/bmu.toml`), which the crossing check takes on its
   reason and does not verify.
-- Mutants: two control survivors in the reader contexts. 94 is equivalent at the ports as specified; 99 is
-  reached by two bench runs with port traces identical to the RTL's, and is neither caught nor proved
-  (`doc/verification.rst`). The single-macro MBIST cases are not in `signoff`'s bench; they run in
-  `scripts/mbist_faults.sh` (19 of 19 on repair-1's final netlist).
+- Mutants: control survivor 99 in the reader contexts is reached by two bench runs with port traces identical
+  to the RTL's, and is neither caught nor proved (`doc/verification.rst`); 94 of an earlier draw is
+  equivalent at the ports as specified. Survivor 6, in the write buffer's bank decode (slot 4's bank mask),
+  was caught on repair-1's RTL by the two-bank stress case and survives the bank-order repair, under which
+  that case no longer reaches slot 4 (`runs/repair-2.rst`). The single-macro MBIST cases are not in
+  `signoff`'s bench; they run in `scripts/mbist_faults.sh` (19 of 19 on repair-2's final netlist).
 - Models: the pipeline model fits its 300 s limit by one second (299 s, commit 3fa97c0; 322 s on a busier
   machine), and the committed model leaves its second burst record switched off (805 s with it on, cut down as
   `doc/protocol_models.rst` says).
@@ -269,11 +291,13 @@ Open, each with its figure in `signoff/pending` or in the run records (figures f
 | `make coverage` | line and branch coverage through `signoff` |
 | `make function` | bench, coverage, mutants, placement and goals through `signoff`, the placement check on the legalized global placement |
 | `make synth floorplan scan pdn place` | the flow stages, each saving its database in `build/flow/` |
-| `make cts chains groute route eco final gds` | clock tree, scan chains in the tree's order, global and detailed routing, post-route repair, final database and netlists, GDS (`make gates` is the trial stage of cloned clock gates) |
+| `make cts chains groute route patch final gds` | clock tree, scan chains in the tree's order, global and detailed routing, the patch to the checkout's RTL, final database and netlists, GDS (`make gates` is the trial stage of cloned clock gates) |
+| `make synth-final` | synthesis of the checkout's RTL into `build/flow/1_synth_final.v`, the netlist that `signoff` reads and the patch stage copies from |
+| `make patch` | replaces the input logic of the registers in `flow/patch_registers.txt` in the routed database with the checkout's (`flow/patch.tcl`, `scripts/patch_cone.py`), then routes the design in detail (`build/flow/5_4_patch.odb`); with `FLOW_BASE` empty it passes the routed database on |
 | `make handoff` / `make check-handoff` | hand-off views from the final database into `build/handoff/`, and their cross-check (`make check-handoff-faults` runs it on damaged copies) |
 | `make pin-order` | writes `doc/link_pin_order.csv` from a database |
 | `make ir-trial` | rebuilds the power grid on a database and solves its static drop (`runs/ir-1.rst`) |
-| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`), which the final stage reads (`FLOW_FINAL_FROM=5_2_route` makes it read the detailed routes instead); its routing has not finished in any run (`runs/eco-1.rst`, `runs/eco-2.rst`, `runs/closure-6.rst`, `runs/repair-1.rst`) |
+| `make eco` | post-route repair of the routed database on its extracted wires, with the changed nets routed (`build/flow/5_3_eco.odb`), read by the final stage with `FLOW_FINAL_FROM=5_3_eco`; last run on repair-1's routes with the flow of commit 66aa7ad, and its routing has not finished in any run (`runs/eco-1.rst`, `runs/eco-2.rst`, `runs/closure-6.rst`, `runs/repair-1.rst`) |
 | `make clock-report` | clock-pin slew against 60 ps and the port registers' arrivals about their mean, for one stage's database at one corner (`FLOW_REPORT_STAGE`, `FLOW_REPORT_CORNER`, `FLOW_REPORT_SPEF`; `scripts/clock_report.tcl`) |
 | `make signoff` | everything to GDS, then `signoff run signoff/bmu.toml` and `scripts/own_checks.sh` (layout, scan chains, scan shift, reset, stage depth) |
 | `make placed-image images` | the placed picture, and the routed picture and congestion map |
@@ -295,8 +319,12 @@ settings changes. The settings that bound a pass, each a make variable with its 
 `FLOW_SETUP_MAX_ITER` (400) caps the setup repair of the tree stage and the mbist and shift sessions,
 `FLOW_GRT_ITERATIONS` (30) sets the global router's extra rounds, `FLOW_GRT_ALLOW_CONGESTION` (0; 1 for a
 trial) goes on to detailed routing with the overflow they leave, and `FLOW_DROUTE_END_ITER` (empty, the
-router's own end; a number for a trial) caps the detailed router's rounds. `make signoff SIGNOFF_ARGS=--record`
-writes the run's figures to `runs/signoff.csv`.
+router's own end; a number for a trial) caps the detailed router's rounds. `FLOW_BASE` (667683e) names the
+revision whose RTL the stages from synthesis to detailed routing build; the patch stage then brings that
+routed database to the checkout's RTL, and the final stage reads the patch stage's database
+(`FLOW_FINAL_FROM`, 5_4_patch). The base's RTL is taken from git, so a clone needs that commit in its
+history. With `FLOW_BASE` empty, as in CI, every stage builds the checkout's RTL and the patch stage passes
+the database on. `make signoff SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`.
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
 `/opt/orfs` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3
