@@ -406,9 +406,10 @@ has two beats, consecutive beats of a cell lie in consecutive banks and a bank c
 boundary. One bank is therefore asked for at most one access a cycle, plus four, over any run. The hardest
 case is the host writing two banks alternately (two-beat MPDUs in cells of one class) while the three links
 read the same two banks in step, three cycles on each, which keeps both banks busy in every cycle. A cycle
-model of the write path (``scripts/write_buffer_model.py``) takes at most five of the six slots in this case and in the patterns that stray from
-it (links out of step, gaps between reads, single-beat cell tails), so ``wr_ready`` stays high and the host
-keeps one beat a cycle. A beat whose register is held when its lane arrives is picked again two cycles
+model of the write path (``scripts/write_buffer_model.py``), which models the pick without the age order per
+bank, takes at most five of the six slots in this case and in the patterns that stray from it (links out of
+step, gaps between reads, single-beat cell tails), so ``wr_ready`` stays high and the host keeps one beat a
+cycle. The model has not been run with the age order per bank. A beat whose register is held when its lane arrives is picked again two cycles
 later, and because no younger beat for its bank can fill the register in between, it waits only for cycles in
 which the read holds its bank.
 
