@@ -37,6 +37,8 @@
     // Write banks 2 and 3 alternately while stations 0 to 2 read them on all three links
     $display("[%0d] two-bank stress: host and links on banks 2 and 3", cycle);
     errors_before = model.errors;
+    // Lead with three three-beat MPDUs so that the fifth slot is first taken by a bank-3 beat
+    send_next(6, 0, 33, 3);
     send_next(6, 0, 1, 24);
     step(4);
     for (int l = 0; l < LINKS; l++)
