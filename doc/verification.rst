@@ -43,8 +43,8 @@ Run                      Case
                          writes banks 2 and 3 alternately (two-beat MPDUs in class-2 cells) while
                          the three links read the same banks in step, after three three-beat
                          MPDUs (banks 2, 3 and 4) so that the fifth slot first takes a bank-3 beat.
-                         This takes all six write buffer slots (seen with a probe on the bench, not
-                         kept), and the fifth slot takes beats for both banks. Last, three times from reset, the
+                         This fills at least five of the six write buffer slots, and the fifth
+                         slot takes beats for both banks (seen with a probe on the bench, not kept). Last, three times from reset, the
                          host sends 64 two-beat MPDUs into class-1 cells (banks 4 and 5 in turn),
                          its first header taken at the edge at which the three links take wakes of
                          stations whose MPDUs sit in class-1 cells, or 1 or 2 cycles later.
