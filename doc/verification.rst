@@ -198,7 +198,18 @@ Commit         All             Control          Control survivors
                                                 102 and 109 linker queue flags
 3c8b6aa        29 of 30        18 of 20 (90%)   94 and 99 reader context
 36b5485        29 of 30        18 of 20 (90%)   94 and 99 reader context
+f66d545        28 of 30        19 of 20 (95%)   99 reader context
+e01d8b9        29 of 30        19 of 20 (95%)   99 reader context
 =============  ==============  ===============  ==============================================================
+
+The last two rows draw from the RTL of the write buffer's six slots and bank order, so their draw differs
+from the rows above. In the row of commit f66d545 (repair-2's whole sign-off) mutant 6 survives besides 2: it
+inverts bit 0 of a constant in the bank decode, which touches only slot 4's bank mask. Under the bank-order
+pick the first beat into slot 4 was always for bank 2, and a bank-2 beat that is also written to bank 3 is
+overwritten there by the real bank-3 beat. The two-bank stress case now leads with three three-beat MPDUs,
+so that the first beat into slot 4 is for bank 3, which the mutant never writes. The kill depends on the
+host's offset after the links' wakes: on a scratch copy with the mutant the case failed at offsets 0, 4 (the
+one in the bench) and 5 of 0 to 6 tried.
 
 The row of commit 36b5485 comes from ``signoff run signoff/bmu.toml -j 3 --only
 lock,design,bench,coverage,mutants``, with the reset and MBIST cases above in the bench. That run gave:

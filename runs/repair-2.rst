@@ -148,8 +148,10 @@ routing      pass      6 of 6, 0 violations, 1,988,018 um
 power        pass      206.7 mW on the workload at TT (repair-1: 209.6 mW, on a workload run that the
                        bank-order case has since lengthened from 27 to 36 us)
 coverage     pass      lines 99.91% (2,331 of 2,333), branches 99.91% (1,096 of 1,097); not covered: the
-                       age comparison of lane 1's pick (``rtl/bmu_frame_store.sv`` lines 204 and 205)
-mutants      pass      28 of 30 (93.3%), control 19 of 20 (95%); survivors 2 and 6, and 99 in control
+                       age comparison of lane 1's pick (``rtl/bmu_frame_store.sv`` lines 204 and 205);
+                       100% after the stress case's lead (below)
+mutants      pass      28 of 30 (93.3%), control 19 of 20 (95%); survivors 2 and 6, and 99 in control;
+                       mutant 6 caught after the stress case's lead (below)
 others       pass      lock, size (116,773 of 240,000 cells), structure, design, equiv (6 of 6), bench (16 of
                        16), placement, rtl (6 of 6), gatesim (24 of 24), grid, parasitics, corners, macros
                        (27 of 27), exceptions, sdc (33 of 33), constrained (26 of 26), goals (7 of 7)
@@ -162,10 +164,25 @@ Figures of the run (``runs/signoff.csv``)::
 
 Two results are new with the repair. The coverage check finds lane 1's age comparison no longer taken by any
 run: with each bank's beats in age order, the beats that may be picked lie in different banks, and no run
-has three of them at once, so lane 1 never has two candidates to order. Mutant 6 (bit 0 of a constant in
-the bank decode at ``rtl/bmu_frame_store.sv`` line 84, which touches only slot 4's bank mask) survives
-again: on repair-1's RTL the two-bank stress case filled five slots and caught it, and under the new pick
-that case takes fewer. Both checks pass their limits; both weaknesses are listed in the README.
+has three of them at once, so lane 1 never has two candidates to order. Mutant 6 (bit 0 of
+a constant in the bank decode at ``rtl/bmu_frame_store.sv`` line 84, which touches only slot 4's bank mask)
+survives again, though both checks pass their limits. A probe in a scratch copy of the frame store (not
+kept) showed that the two-bank stress case still fills the buffer, but under the new pick the first beat
+into slot 4 is always for bank 2. With the mutant that beat gets banks 2 and 3, every later beat for either
+bank waits behind it, and the real bank-3 beat overwrites the extra write, so the ports show nothing. The
+stress case now leads with three three-beat MPDUs (banks 2, 3 and 4), after which the first beat into slot 4
+is for bank 3: with the mutant on a scratch copy it is never written and the case fails (``host stream did
+not drain``), on the RTL it passes (commit e01d8b9). ``signoff run signoff/bmu.toml -j 8 --only
+lock,design,bench,coverage,mutants`` on that commit, with CI beside it::
+
+   PASS  bench        16 of 16 items passed, 175 s
+   PASS  coverage     8 of 8 items passed, 267 s
+   PASS  mutants      2 of 2 items passed, 589 s
+
+Mutants are 29 of 30 (96.7%) and 19 of 20 in control (95%), survivors 2 and 99 as on repair-1, so mutant 6 is
+caught again. Coverage is back to 100% of lines and of branches (99.6% and 99.5% by the design's own bench):
+the lead also gives lane 1 two candidates to order. The whole sign-off above ran the testbench before the
+lead; gatesim has not run with it.
 
 The own checks (``scripts/own_checks.sh``, 3,825 s beside the sign-off): layout (every floorplan and M7 item,
 SLVT 11.4%, 18,853 of 164,809 standard cells), scan chains (16 of 1,886 or 1,887 flops), the scan shift

@@ -50,7 +50,8 @@ The repair in that run (review row R34):
 - The repaired pick misses setup on lane 1's 12 pick registers by up to 199.5 ps at SS (repair-1: +30.3 ps at
   least); the design's worst path, the lane wire to bank 2, is unchanged in kind (-277.9 ps).
 - Bench 16 of 16, coverage, mutants, gatesim (24 of 24), equiv and rtl pass on the repaired RTL and its
-  netlists; 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8; own checks 5 of 5; MBIST faults 19 of 19 on
+  netlists (the testbench's stress case since extended so that a bank-decode mutant that survived the repair
+  is caught again: coverage 100%, mutants 29 of 30; gatesim has not run with that change); 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8; own checks 5 of 5; MBIST faults 19 of 19 on
   the final netlist.
 
 The repairs of repair-1 (`runs/repair-1.rst`, review rows R28 to R33; the figures in this list are repair-1's):
@@ -163,9 +164,9 @@ one's log lines.
 | Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each; the block is built at 4 | repair-2, `scripts/own_checks.sh` (stage depth), RTL of commit f66d545 |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | repair-2 sign-off (`bench`); `+test=wake +wake_retry_release` (repair-1) |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-2's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-2 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-2's final netlist (19 passed, Icarus, 62 to 91 s a case) |
-| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | repair-2 sign-off (`bench`), RTL of commit f66d545 |
-| Line and branch coverage | 90% each | 99.91% of lines (2,331 of 2,333) and 99.91% of branches (1,096 of 1,097); not covered: lane 1's age comparison in the write buffer's pick | repair-2 sign-off (`coverage`) |
-| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20), both pass; survivors 2 in the control block's completion output (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's bank decode (caught on repair-1's RTL, survives the bank-order repair) and 99 in the reader contexts | repair-2 sign-off (`mutants`) |
+| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | repair-2 sign-off (`bench`, RTL of commit f66d545) and commit e01d8b9's bench |
+| Line and branch coverage | 90% each | 100% of lines and of branches (99.6% and 99.5% by the design's own bench); 99.91% of each in repair-2's whole sign-off, before the stress case's lead, with lane 1's age comparison not reached | `signoff run --only lock,design,bench,coverage,mutants` on commit e01d8b9 (repair-2) |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20), both pass; survivors 2 in the control block's completion output (proved equivalent at the completion port, `doc/verification.rst`) and 99 in the reader contexts; survivor 6 of repair-2's whole sign-off (28 of 30) is caught since commit e01d8b9 | `signoff run --only lock,design,bench,coverage,mutants` on commit e01d8b9 (repair-2) |
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start (12 of 12 runs on the RTL of f66d545) | repair-2 sign-off (`gatesim`) |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items) | repair-2 sign-off (`gatesim`), RTL of commit f66d545 |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 116,773 by `signoff`'s count at `STAGE_DEPTH` 4 (repair-2, RTL of commit f66d545; repair-1: 115,819; route-6 at 2: 121,350), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | repair-2 sign-off (`size`) |
@@ -268,15 +269,16 @@ f66d545 patched into repair-1's routed database by the flow of commit 5f214a6, `
   that may be picked lie in different banks, so lane 1's test against lane 0's bank could be dropped; that is
   reasoning, not built or timed.
 - Bank-order case: it depends on the free list's order after reset and on the cycle each burst starts, and
-  does not look inside the block (`doc/verification.rst`, section Write-buffer order).
+  does not look inside the block (`doc/verification.rst`, section Write-buffer order). The stress case's kill
+  of mutant 6 depends on the host's offset in the same way (section Mutants).
 - Shift-mode capture: the host and link ports reach the scan flops in a capture cycle; they are listed as
   held static by the tester (scheme other in `signoff/bmu.toml`), which the crossing check takes on its
   reason and does not verify.
 - Mutants: control survivor 99 in the reader contexts is reached by two bench runs with port traces identical
   to the RTL's, and is neither caught nor proved (`doc/verification.rst`); 94 of an earlier draw is
-  equivalent at the ports as specified. Survivor 6, in the write buffer's bank decode (slot 4's bank mask),
-  was caught on repair-1's RTL by the two-bank stress case and survives the bank-order repair, under which
-  that case no longer reaches slot 4 (`runs/repair-2.rst`). The single-macro MBIST cases are not in
+  equivalent at the ports as specified. Survivor 6, in the write buffer's bank decode, survived the
+  bank-order repair in repair-2's sign-off and is caught again since the two-bank stress case leads with
+  three three-beat MPDUs (commit e01d8b9, `runs/repair-2.rst`). The single-macro MBIST cases are not in
   `signoff`'s bench; they run in `scripts/mbist_faults.sh` (19 of 19 on repair-2's final netlist).
 - Models: the pipeline model fits its 300 s limit by one second (299 s, commit 3fa97c0; 322 s on a busier
   machine), and the committed model leaves its second burst record switched off (805 s with it on, cut down as
