@@ -37,7 +37,7 @@ repaired RTL is patched into repair-1's routed database instead. ``FLOW_BASE`` (
 revision that the stages from synthesis to detailed routing build. Its RTL is taken from git with the
 checkout's synthesis settings, and the stage digests name the same files as before, so repair-1's databases
 stand. The checkout's RTL is synthesized on its own (``1_synth_final.v``, 130,045 Yosys cells against the
-base's 128,863, since ABC maps the whole flat netlist anew), and ``scripts/patch_cone.py`` traces the input
+base's 128,863; the whole flat netlist is mapped again, and where the other cells differ was not traced), and ``scripts/patch_cone.py`` traces the input
 logic of the 24 registers in ``flow/patch_registers.txt`` (``lane0_slot``, ``lane1_slot``, ``lane0_target``,
 ``lane1_target``) back to registers: 403 cells with 85 nets at the edge, against 203 cells in the base's
 netlist. ``flow/patch.tcl`` then works on repair-1's detailed routes::
@@ -53,10 +53,12 @@ The new cells are placed at the mean of their placed neighbours' pins and legali
 locked (largest move 3.4 um). The old logic is removed from the registers' D pins backwards while its
 outputs drive nothing, so old cells that also drive other logic stay.
 
-Before routing, ``signoff``'s ``equiv`` check compared the patched, unrouted database with the checkout's
-synthesized netlist, and the unpatched base with the same netlist::
+Before routing, ``signoff``'s ``equiv`` check compared a patched, unrouted database with the checkout's
+synthesized netlist, and the unpatched base with the same netlist. The patched one came from a trial session
+of ``flow/patch.tcl`` with the same logic file, run by hand just before the stage's make rule ran it
+(the same 403 cells added and 175 removed)::
 
-   patched (5_4_patch_placed)   PASS  equiv   6 of 6 items passed, 184 s
+   patched (trial)              PASS  equiv   6 of 6 items passed, 184 s
    base (5_2_route)             FAIL  equiv   4 of 6 items passed, 255 s
          fail registers: 24 of 30182 registers' next states differ from the synthesised netlist:
          u_frame_store.lane0_slot[0], ... and 19 more
@@ -111,7 +113,7 @@ on the lane wire). Two causes add up: the same-bank test lies in front of the wh
 already waits for lane 0's pick and bank, and the patch's cells come from synthesis unrepaired, since the
 patch stage runs no timing repair. Neither has been mended. Because each bank now takes its beats in age
 order, the buffered beats that may be picked all lie in different banks, so lane 1's test against lane 0's
-bank can no longer fail and could be dropped from the pick. That would cut lane 1's path to the depth of
+bank can never exclude a beat and could be dropped from the pick. That would cut lane 1's path to the depth of
 lane 0's; it is reasoning only, not built or timed.
 
 Sign-off
@@ -164,7 +166,7 @@ Figures of the run (``runs/signoff.csv``)::
 
 Two results are new with the repair. The coverage check finds lane 1's age comparison no longer taken by any
 run: with each bank's beats in age order, the beats that may be picked lie in different banks, and no run
-has three of them at once, so lane 1 never has two candidates to order. Mutant 6 (bit 0 of
+had three of them at once, so lane 1 never had two candidates to order. Mutant 6 (bit 0 of
 a constant in the bank decode at ``rtl/bmu_frame_store.sv`` line 84, which touches only slot 4's bank mask)
 survives again, though both checks pass their limits. A probe in a scratch copy of the frame store (not
 kept) showed that the two-bank stress case still fills the buffer, but under the new pick the first beat
@@ -181,7 +183,7 @@ lock,design,bench,coverage,mutants`` on that commit, with CI beside it::
 
 Mutants are 29 of 30 (96.7%) and 19 of 20 in control (95%), survivors 2 and 99 as on repair-1, so mutant 6 is
 caught again. Coverage is back to 100% of lines and of branches (99.6% and 99.5% by the design's own bench):
-the lead also gives lane 1 two candidates to order. The whole sign-off above ran the testbench before the
+with the lead, the runs reach lane 1's age comparison again. The whole sign-off above ran the testbench before the
 lead; gatesim has not run with it.
 
 The own checks (``scripts/own_checks.sh``, 3,825 s beside the sign-off): layout (every floorplan and M7 item,
