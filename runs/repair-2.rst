@@ -204,5 +204,8 @@ CI (``.ci/run``) on a clean clone of commit eba2312, with ``CI_CORES=4`` beside 
 (the checkout's RTL laid out to global placement with ``FLOW_BASE`` empty, and ``synth-final``), function
 (bench, coverage, mutants, placement, goals), early and floorplan passed, 2,382 s.
 
+CI again on a clean clone of commit 27af6bb (the stress case's lead; the commits after it change documents
+only), with ``CI_CORES=6``: all five checks passed, 1,949 s.
+
 Not run on this database: the ECO stage, hand-off views (``make handoff``), and ``--wrong-group`` of the MBIST
 fault cases.
