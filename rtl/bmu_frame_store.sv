@@ -134,7 +134,14 @@ module bmu_frame_store (
   logic [SLOTS-1:0]            eligible;
   logic [SLOTS-1:0]            lane0_pick;
   logic [SLOTS-1:0]            lane1_pick;
-  logic [SLOTS-1:0]            lane1_eligible;
+  logic                        lane0_keep;
+  logic                        lane1_keep;
+  logic [SLOTS-1:0]            behind0;
+  logic [SLOTS-1:0]            behind1;
+  logic [SLOTS-1:0]            beside0_pick;
+  logic [SLOTS-1:0]            beside1_pick;
+  logic [BANKS-1:0]            beside0_bank;
+  logic [BANKS-1:0]            beside1_bank;
   logic [BANKS-1:0]            lane0_bank;
   logic [BANKS-1:0]            lane1_bank;
   logic [SLOTS-1:0]            lane0_slot;
@@ -148,6 +155,33 @@ module bmu_frame_store (
   logic [255:0]                lane0_data;
   logic [255:0]                lane1_data;
   logic [SLOTS-1:0]            slot_valid_next;
+
+  // Oldest and second oldest of a set of slots
+  function automatic logic [SLOTS-1:0] oldest(input logic [SLOTS-1:0] members);
+    logic [SLOTS-1:0] result;
+    for (int i = 0; i < SLOTS; i++) begin
+      result[i] = members[i];
+      for (int j = 0; j < SLOTS; j++)
+        if (j != i && members[j] && slot_older[j][i])
+          result[i] = 1'b0;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] second_oldest(input logic [SLOTS-1:0] members);
+    logic [SLOTS-1:0] result;
+    for (int i = 0; i < SLOTS; i++) begin
+      result[i] = 1'b0;
+      for (int j = 0; j < SLOTS; j++)
+        if (j != i && members[j] && slot_older[j][i])
+          result[i] = members[i];
+      for (int j = 0; j < SLOTS; j++)
+        for (int k = j + 1; k < SLOTS; k++)
+          if (j != i && k != i && members[j] && slot_older[j][i] && members[k] && slot_older[k][i])
+            result[i] = 1'b0;
+    end
+    return result;
+  endfunction
 
   assign push = wr_valid && wr_ready;
   assign push_place = beat_place(wr_cell[1:0], wr_beat);
@@ -166,51 +200,50 @@ module bmu_frame_store (
   // A bank write register keeps its beat while the read takes the bank
   assign write_held = write_valid & read_bank;
 
-  // Each bank takes its beats in age order: a beat waits while an older beat for its bank is buffered
+  // Each bank takes its beats in age order: a beat waits while an older beat for its bank is buffered and not on
+  // a lane. A lane keeps its beat until the bank register loads it, so a beat picked behind one on a lane
+  // follows it in the next cycle.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       bank_waits[i] = 1'b0;
       for (int j = 0; j < SLOTS; j++)
-        if (j != i && slot_valid[j] && slot_older[j][i] && ((slot_bank[j] & slot_bank[i]) != '0))
+        if (j != i && slot_valid[j] && !lane0_slot[j] && !lane1_slot[j] && slot_older[j][i]
+            && ((slot_bank[j] & slot_bank[i]) != '0))
           bank_waits[i] = 1'b1;
-    end
-  end
-
-  // Pick the oldest beat that is not on a lane and is the oldest for its bank. The pick ignores the bank
-  // registers, which keeps the read request out of it; a beat that finds its register held stays in its slot
-  // and is picked again, and no younger beat for its bank passes it.
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++)
       eligible[i] = slot_valid[i] && !lane0_slot[i] && !lane1_slot[i] && !bank_waits[i];
-    for (int i = 0; i < SLOTS; i++) begin
-      lane0_pick[i] = eligible[i];
-      for (int j = 0; j < SLOTS; j++)
-        if (j != i && eligible[j] && slot_older[j][i])
-          lane0_pick[i] = 1'b0;
+      behind0[i] = (slot_bank[i] & lane0_target) != '0;
+      behind1[i] = (slot_bank[i] & lane1_target) != '0;
     end
   end
 
-  // Pick the next oldest beat in another bank
+  // Pick for each case of the lanes at once, so that the read request only selects among the picks. Eligible
+  // beats lie in different banks, so the second oldest needs no bank test. A free lane beside a lane that keeps
+  // its beat takes the oldest beat that is not for the kept beat's bank.
   always_comb begin
+    lane0_pick = oldest(eligible);
+    lane1_pick = second_oldest(eligible);
+    beside0_pick = oldest(eligible & ~behind0);
+    beside1_pick = oldest(eligible & ~behind1);
     lane0_bank = '0;
-    for (int i = 0; i < SLOTS; i++)
+    lane1_bank = '0;
+    beside0_bank = '0;
+    beside1_bank = '0;
+    for (int i = 0; i < SLOTS; i++) begin
       if (lane0_pick[i])
         lane0_bank = lane0_bank | slot_bank[i];
-    for (int i = 0; i < SLOTS; i++)
-      lane1_eligible[i] = eligible[i] && !lane0_pick[i] && ((slot_bank[i] & lane0_bank) == '0);
-    for (int i = 0; i < SLOTS; i++) begin
-      lane1_pick[i] = lane1_eligible[i];
-      for (int j = 0; j < SLOTS; j++)
-        if (j != i && lane1_eligible[j] && slot_older[j][i])
-          lane1_pick[i] = 1'b0;
-    end
-    lane1_bank = '0;
-    for (int i = 0; i < SLOTS; i++)
       if (lane1_pick[i])
         lane1_bank = lane1_bank | slot_bank[i];
+      if (beside0_pick[i])
+        beside0_bank = beside0_bank | slot_bank[i];
+      if (beside1_pick[i])
+        beside1_bank = beside1_bank | slot_bank[i];
+    end
   end
 
-  // Register the picks
+  // Keep a lane's beat until its bank register loads it
+  assign lane0_keep = (lane0_target & ~write_room) != '0;
+  assign lane1_keep = (lane1_target & ~write_room) != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane0_slot <= '0;
@@ -218,10 +251,23 @@ module bmu_frame_store (
       lane0_target <= '0;
       lane1_target <= '0;
     end else begin
-      lane0_slot <= lane0_pick;
-      lane1_slot <= lane1_pick;
-      lane0_target <= lane0_bank;
-      lane1_target <= lane1_bank;
+      case ({lane1_keep, lane0_keep})
+        2'b00: begin
+          lane0_slot <= lane0_pick;
+          lane0_target <= lane0_bank;
+          lane1_slot <= lane1_pick;
+          lane1_target <= lane1_bank;
+        end
+        2'b01: begin
+          lane1_slot <= beside0_pick;
+          lane1_target <= beside0_bank;
+        end
+        2'b10: begin
+          lane0_slot <= beside1_pick;
+          lane0_target <= beside1_bank;
+        end
+        default: ;
+      endcase
     end
   end
 
@@ -390,7 +436,7 @@ module bmu_frame_store (
 
   // One read or two writes never share a bank
   always_comb begin
-    assert ((lane0_bank & lane1_bank) == '0) else $error("write lanes share a bank");
+    assert ((lane0_target & lane1_target) == '0) else $error("write lanes share a bank");
     assert ((bank_write & read_bank) == '0) else $error("write meets the read bank");
     assert ((write_load & write_valid & read_bank) == '0) else $error("write register loaded while the read holds it");
   end
