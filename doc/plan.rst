@@ -386,32 +386,34 @@ Frame store and egress credit
 
 Each bank does one access a cycle, and the read has priority. Writes reach the banks through two register
 stages, so that no path runs from the choice of a beat over the long lane wires to the macros. In the first
-cycle the write buffer, which holds six beats, picks two of its beats that are not on a lane, for different
-banks, oldest first, and registers the picks. A beat can be picked only while no older beat for its bank is
-buffered, so each bank takes its beats in the order they arrived. In the second cycle two write lanes carry the picked beats from
-their slots to a write register beside each bank's macros. A bank register writes its beat in every cycle in
-which the read does not take the bank. It takes the lane's beat when it is empty or writes in that cycle. When
-the read holds a full register, the lane's beat stays in its slot and can be picked again in the next cycle.
-A slot is free once its beat is in a bank register. The pick reads neither the bank registers nor the read
-request, which reaches only the bank pins, the bank registers' hold and load enables and the release of the
-two lane slots.
+cycle the write buffer, which holds six beats, picks its two oldest beats that are not on a lane and
+registers the picks. A beat can be picked only while every older beat for its bank is on a lane, so each bank
+takes its beats in the order they arrived and the two picks are for different banks. In the second cycle two
+write lanes carry the picked beats from their slots to a write register beside each bank's macros. A bank
+register writes its beat in every cycle in which the read does not take the bank. It takes the lane's beat
+when it is empty or writes in that cycle. When the read holds a full register, the lane keeps its beat for
+the next cycle, and the other lane takes the oldest beat that is not for that bank. A slot is free once its
+beat is in a bank register. The picks for each case of the lanes (both free, lane 0 keeping, lane 1 keeping)
+are made side by side from registers, so the read request reaches only the bank pins, the bank registers'
+hold and load enables, the lanes' select between the picks and the release of the two lane slots.
 
 A bank therefore writes in every cycle in which the read leaves it free and a beat for it has been in the
-buffer for two cycles, and beats for the other banks pass a beat that waits. A beat is written at the
-earliest in the third cycle after the one in which it enters the buffer, and it holds its slot for at least
-two cycles, so at one beat a cycle two slots hold beats on their way. The other slots take the beats that wait
-while the read holds their bank. Over any run of cycles the host sends at most half of its beats to one bank,
-plus one, and each link reads at most half of its beats from one bank, plus one, because the shortest MPDU
-has two beats, consecutive beats of a cell lie in consecutive banks and a bank can repeat only across a cell
-boundary. One bank is therefore asked for at most one access a cycle, plus four, over any run. The hardest
-case is the host writing two banks alternately (two-beat MPDUs in cells of one class) while the three links
-read the same two banks in step, three cycles on each, which keeps both banks busy in every cycle. A cycle
-model of the write path (``scripts/write_buffer_model.py``), which models the pick without the age order per
-bank, takes at most five of the six slots in this case and in the patterns that stray from it (links out of
-step, gaps between reads, single-beat cell tails), so ``wr_ready`` stays high and the host keeps one beat a
-cycle. The model has not been run with the age order per bank. A beat whose register is held when its lane arrives is picked again two cycles
-later, and because no younger beat for its bank can fill the register in between, it waits only for cycles in
-which the read holds its bank.
+buffer for two cycles, the cycle after another of its writes included, and beats for the other banks pass a
+beat that waits. A beat is written at the earliest in the third cycle after the one in which it enters the
+buffer, and it holds its slot for at least two cycles, so at one beat a cycle two slots hold beats on their
+way. The other slots take the beats that wait while the read holds their bank. Over any run of cycles the
+host sends at most half of its beats to one bank, plus one, and each link reads at most half of its beats
+from one bank, plus one, because the shortest MPDU has two beats, consecutive beats of a cell lie in
+consecutive banks and a bank can repeat only across a cell boundary. One bank is therefore asked for at most
+one access a cycle, plus four, over any run. The hardest cases are the host writing two banks alternately
+(two-beat MPDUs in cells of one class) while the three links read the same two banks in step, three cycles on
+each, and the same host stream while the links read long MPDUs in step, three cycles on each of four banks.
+A cycle model of the write path (``scripts/write_buffer_model.py``, which models this pick and the one before
+it) takes at most four of the six slots in these cases and in random patterns that stray from them (links out
+of step, gaps between reads, single-beat cell tails, streams biased to one bank), so ``wr_ready`` stays high
+and the host keeps one beat a cycle. With the pick before it, where a beat waited for every older beat of its
+bank to be written, a bank took a beat from the buffer only every other cycle and the model refuses the host
+in both cases.
 
 A cell is enqueued once none of its beats is on the write port, in the buffer or in a bank register, two
 cycles later than with the banks written straight from the buffer.

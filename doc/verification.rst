@@ -49,7 +49,10 @@ Run                      Case
                          its first header taken at the edge at which the three links take wakes of
                          stations whose MPDUs sit in class-1 cells, or 1 or 2 cycles later.
                          ``tready`` must stay high while no completion waits, 128 beats in 128
-                         cycles.
+                         cycles. Three more times from reset the same host stream (56 MPDUs) meets
+                         the three links reading long class-1 MPDUs in step, three cycles on each
+                         of banks 0, 1, 4 and 5: 112 beats in 112 cycles (section Write-buffer
+                         order).
 ``samequeue``            Every queue: two one-cell MPDUs on each of the 256 TIDs, drained over the
                          three links, a window start write on every idle queue, and a second round
                          from the new SNs.
@@ -123,14 +126,22 @@ cycles later, so that every host beat goes to bank 4 or 5 in turn while the thre
 banks. The case checks the three offsets it sets, and fails if ``tready`` falls while no completion waits
 or if the 128 beats take more than 128 cycles.
 
-On the RTL of commit 667683e, before the repair, the three offsets gave 128 beats in
-137, 136 and 137 cycles, with 9, 8 and 9 refusals, at ``STAGE_DEPTH`` 2, 4 and 8. After it, 128 beats in 128
-cycles at each offset and depth.
+On the RTL of commit 667683e the three offsets gave 128 beats in 137, 136 and 137 cycles, with 9, 8 and 9
+refusals, at ``STAGE_DEPTH`` 2, 4 and 8, and on the RTL of commit aaa06a5 128 beats in 128 cycles.
 
-The case does not look inside the block, so it cannot show that the beats meet in the write buffer as
-described. It depends on the free list's order after reset and on the cycle at which each burst starts, and
-a change to either could let it pass without reaching the hazard. The bench's link model acknowledges
-station 2's MPDUs with one block-ack after the burst, not one per MPDU. Offsets of 3 to 5 cycles are not run.
+The bank-runs case that follows fills the store the same way with station 2 in every class-1 cell, returns
+those 128 cells, and stores two 1,500-byte MPDUs for each of stations 3, 4 and 5, whose cells are all class 1.
+The three links then read these long MPDUs in step, three cycles on each of banks 0, 1, 4 and 5, while the
+host's 56 two-beat MPDUs go to banks 4 and 5 in turn, 0, 1 or 2 cycles after the wakes. It fails on the same
+terms over 112 beats. On the RTL of commit aaa06a5 it gave 112 beats in 129 cycles with 17 refusals at offsets
+0 and 1 (``STAGE_DEPTH`` 2, 4 and 8), because a bank then took a buffered beat only every other cycle. On the
+RTL of commit a158ed8 both cases give every beat in one cycle at each offset and depth.
+
+The cases do not look inside the block, so they cannot show that the beats meet in the write buffer as
+described. They depend on the free list's order after reset and on the cycle at which each burst starts, and
+a change to either could let them pass without reaching the hazard. The bench's link model acknowledges
+station 2's MPDUs with one block-ack after the burst, not one per MPDU. Offsets of 3 to 5 cycles are not run;
+the write path's cycle model (plan, Frame store) runs offsets 0 to 5.
 
 MBIST fail groups
 -----------------

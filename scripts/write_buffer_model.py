@@ -1,5 +1,6 @@
 # Cycle model of the frame store's write path
 
+import collections
 import random
 import sys
 
@@ -10,14 +11,24 @@ def place(k, j):
     return x % 6
 
 class Store:
-    """Write path of one frame store: mode 'old' frees a slot at the pick, 'new' once its beat is in a bank register"""
+    """Write path of one frame store. Modes: 'old' frees a slot at the pick, 'new' once its beat is in a bank
+    register, 'age' as 'new' with each bank's beats picked in arrival order, 'keep' as 'age' with a lane holding
+    its beat until the bank register loads it"""
     def __init__(self, slots, mode, ready='exact'):
         self.S = slots; self.mode = mode; self.ready = ready
         self.valid = [0] * slots; self.bank = [0] * slots; self.age = [0] * slots
-        self.lane = []          # list of (slot, bank) registered picks
-        self.v = [0] * BANKS    # write register valid
+        self.lane = [None, None]        # (slot, bank) on lanes 0 and 1
+        self.v = [0] * BANKS            # write register valid
+        self.reg = [0] * BANKS          # age of the beat in the write register
+        self.arrivals = [collections.deque() for _ in range(BANKS)]
+        self.ordered = mode in ('age', 'keep')
         self.wr_ready = 1
         self.t = 0; self.maxocc = 0; self.writes = 0
+
+    def waits(self, i, skip):
+        # an older buffered beat for the same bank, outside skip
+        return any(self.valid[j] and j != i and j not in skip and self.bank[j] == self.bank[i]
+                   and self.age[j] < self.age[i] for j in range(self.S))
 
     def step(self, read_bank, push_bank):
         """read_bank: bank read this cycle or None; push_bank: bank of host beat offered (None = no beat)
@@ -25,23 +36,32 @@ class Store:
         S = self.S
         r = [0] * BANKS
         if read_bank is not None: r[read_bank] = 1
+
         # bank writes
         for b in range(BANKS):
-            if self.v[b] and not r[b]: self.writes += 1
-            assert not (self.v[b] and r[b] and False)
-        on_lane = set(s for s, b in self.lane)
-        tgt = {b: s for s, b in self.lane}
+            if self.v[b] and not r[b]:
+                self.writes += 1
+                if self.ordered:
+                    assert self.reg[b] == self.arrivals[b].popleft(), f'bank {b} written out of arrival order'
+        lanes = [x for x in self.lane if x is not None]
+        on_lane = set(s for s, b in lanes)
+        tgt = {b: s for s, b in lanes}
+        if self.ordered:
+            assert len(tgt) == len(lanes), 'two lanes carry beats for one bank'
+
         # lane loads
+        room = [not self.v[b] or not r[b] for b in range(BANKS)]
         freed = set(); newv = [self.v[b] and r[b] for b in range(BANKS)]
         if self.mode == 'old':
-            for s, b in self.lane:
+            for s, b in lanes:
                 assert not self.v[b]
                 newv[b] = 1
         else:
-            for s, b in self.lane:
-                if (not self.v[b]) or (not r[b]):
-                    newv[b] = 1; freed.add(s)
-        # pick
+            for s, b in lanes:
+                if room[b]:
+                    newv[b] = 1; freed.add(s); self.reg[b] = self.age[s]
+
+        # eligible beats
         elig = []
         for i in range(S):
             if not self.valid[i]: continue
@@ -49,13 +69,33 @@ class Store:
                 if self.v[self.bank[i]] or self.bank[i] in tgt: continue
             else:
                 if i in on_lane: continue
+            if self.mode == 'age' and self.waits(i, ()): continue
+            if self.mode == 'keep' and self.waits(i, on_lane): continue
             elig.append(i)
         elig.sort(key=lambda i: self.age[i])
+        if self.ordered:
+            assert len(set(self.bank[i] for i in elig)) == len(elig), 'two eligible beats for one bank'
+
+        # pick
         picks = []
         for i in elig:
             if len(picks) == 2: break
             if any(self.bank[i] == self.bank[j] for j in picks): continue
             picks.append(i)
+        nlane = [(i, self.bank[i]) for i in picks] + [None] * (2 - len(picks))
+
+        # keep a lane's beat until its register loads it
+        if self.mode == 'keep':
+            keep = [x is not None and not room[x[1]] for x in self.lane]
+            def beside(kept):
+                return next(((i, self.bank[i]) for i in elig if self.bank[i] != kept[1]), None)
+            if keep[0] and keep[1]:
+                nlane = list(self.lane)
+            elif keep[0]:
+                nlane = [self.lane[0], beside(self.lane[0])]
+            elif keep[1]:
+                nlane = [beside(self.lane[1]), self.lane[1]]
+
         # slot occupancy
         nvalid = list(self.valid)
         if self.mode == 'old':
@@ -68,9 +108,10 @@ class Store:
             assert free
             i = free[0]
             nvalid[i] = 1; self.bank[i] = push_bank; self.age[i] = self.t
+            self.arrivals[push_bank].append(self.t)
             accepted = True
         self.valid = nvalid
-        self.lane = [(i, self.bank[i]) for i in picks]
+        self.lane = nlane
         self.v = newv
         occ = sum(nvalid)
         if self.ready == 'exact':
@@ -141,6 +182,20 @@ def run(slots, mode, hk, lk, cycles, seed, ready='exact', idle_pct=0, phase=0):
             stalls += 1
     return stalls, st.maxocc
 
+def run_step(slots, mode, link_banks, offset, cycles, beats=112):
+    """three links in step, each bank of link_banks read three cycles in a row; the host writes two-beat
+    class-1 MPDUs from cycle offset on. Also returns the stalls before the host's first beats are taken"""
+    st = Store(slots, mode)
+    stalls = 0; early = 0; taken = 0
+    for c in range(cycles):
+        rb = link_banks[(c // 3) % len(link_banks)]
+        push = place(1, taken % 2) if c >= offset else None
+        if st.step(rb, push): taken += 1
+        elif push is not None:
+            stalls += 1
+            if taken < beats: early += 1
+    return stalls, st.maxocc, early
+
 def mpdu_cells(rng, hot):
     # an MPDU as a list of (class, beats); biased to put beats on bank 4 (class 1)
     kind = rng.randrange(6)
@@ -158,9 +213,9 @@ def stream(rng, hot):
         for k, n in mpdu_cells(rng, hot):
             for j in range(n): yield place(k, j)
 
-def run_biased(slots, cycles, seed, idle_pct, lockstep):
+def run_biased(slots, cycles, seed, idle_pct, lockstep, mode='new'):
     rng = random.Random(seed)
-    st = Store(slots, 'new', 'exact')
+    st = Store(slots, mode, 'exact')
     hot = 1
     host = stream(rng, hot)
     links = [stream(rng, hot) for _ in range(3)]
@@ -179,26 +234,50 @@ def run_biased(slots, cycles, seed, idle_pct, lockstep):
 
 
 if __name__ == '__main__':
-    for mode in ['old', 'new']:
-        for slots in [4, 5, 6]:
-            for ready in ['exact', 'cons']:
-                res = []
-                for hk, lk in [('abab', 'abab'), ('mix', 'mix'), ('adv', 'adv'), ('abab', 'adv'), ('adv', 'abab')]:
-                    worst = 0; wo = 0
-                    for seed in range(40):
-                        for idle in [0, 10, 30]:
-                            for ph in [0, 1]:
-                                s, o = run(slots, mode, hk, lk, 3000, seed, ready, idle, ph)
-                                worst = max(worst, s); wo = max(wo, o)
-                    res.append(f'{hk}/{lk}:{worst}/{wo}')
-                print(mode, slots, ready, ' '.join(res)); sys.stdout.flush()
+    slots = 6
+    modes = ['new', 'age', 'keep']
+    print(f'{slots} slots, most host stalls in one run / most slots held')
+    print(f'{"pattern":<16}' + ''.join(f'{m:>10}' for m in modes)); sys.stdout.flush()
 
-    # Biased streams that put most beats on one bank, new write path only
-    for slots in [5, 6, 7]:
-        tot = 0; worst = 0; mo = 0
-        for seed in range(300):
+    # random host and link patterns
+    for hk, lk in [('abab', 'abab'), ('mix', 'mix'), ('adv', 'adv'), ('abab', 'adv'), ('adv', 'abab')]:
+        row = []
+        for mode in modes:
+            worst = 0; wo = 0
+            for seed in range(20):
+                for idle in [0, 10, 30]:
+                    for ph in [0, 1]:
+                        s, o = run(slots, mode, hk, lk, 3000, seed, 'exact', idle, ph)
+                        worst = max(worst, s); wo = max(wo, o)
+            row.append(f'{worst}/{wo}')
+        print(f'{hk + "/" + lk:<16}' + ''.join(f'{x:>10}' for x in row)); sys.stdout.flush()
+
+    # streams that put most beats on bank 4
+    row = []
+    for mode in modes:
+        worst = 0; wo = 0
+        for seed in range(100):
             for idle in [0, 5, 20]:
                 for ls in [1, 0]:
-                    s, o = run_biased(slots, 2000, seed, idle, ls)
-                    tot += s; worst = max(worst, s); mo = max(mo, o)
-        print(slots, 'total stalls', tot, 'worst run', worst, 'max occupancy', mo); sys.stdout.flush()
+                    s, o = run_biased(slots, 2000, seed, idle, ls, mode)
+                    worst = max(worst, s); wo = max(wo, o)
+        row.append(f'{worst}/{wo}')
+    print(f'{"biased":<16}' + ''.join(f'{x:>10}' for x in row)); sys.stdout.flush()
+
+    # links in step, host 0 to 5 cycles after the reads
+    early = {}
+    for name, banks in [('abab in step', [4, 5]), ('runs', [4, 5, 0, 1])]:
+        row = []
+        for mode in modes:
+            worst = 0; wo = 0; first = []
+            for offset in range(6):
+                s, o, e = run_step(slots, mode, banks, offset, 3000)
+                worst = max(worst, s); wo = max(wo, o); first.append(e)
+            row.append(f'{worst}/{wo}')
+            early[name, mode] = first
+        print(f'{name:<16}' + ''.join(f'{x:>10}' for x in row)); sys.stdout.flush()
+
+    # stalls in the first 112 host beats of the in-step runs, by host offset
+    print('runs, stalls in the first 112 beats at offsets 0..5:')
+    for mode in modes:
+        print(f'  {mode:<6}', ' '.join(str(e) for e in early['runs', mode]))
