@@ -231,8 +231,8 @@ Window tracker
 
 The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle and
 writes them in its second, so the arbiter admits one operation every other cycle. Claims and drops come first
-and burst ends second, each in link order, then block-acks and releases from the three event receivers in
-turn (see `Event order`_), and table accesses from the control block last. A table request (address, data and kind) crosses from the control block in the
+in link order, burst ends second with the links in turn, then block-acks and releases from the three event
+receivers in turn (see `Event order`_), and table accesses from the control block last. A table request (address, data and kind) crosses from the control block in the
 west through a register in the east, one beside the tracker and one beside the station maps, which adds one
 cycle to every table access. The register drops the request in the cycle of its completion, because the control
 block lowers its request only a cycle later. The window start, owner and retry count of every queue are also
@@ -286,12 +286,17 @@ Event order
 ^^^^^^^^^^^
 
 The three event receivers take turns. After a block-ack or release of link L is admitted, link L + 1 (mod 3)
-is served first, then L + 2, then L. Claims stay ahead of every event because the wake latency needs them
-first (R3), and claims and burst ends are few, so only the receivers rotate. The turn is a register of three
-ready-decoded masks, each naming the receivers ranked ahead of one receiver. It is loaded from the lookup
-registers rather than from the grant, which keeps the grant's load unchanged. Nothing is admitted in a lookup
-cycle, so the new turn is in place for the next admission. A receiver's grant gains one AND term per other
-receiver and nothing else, so the admit path is no deeper than with link order.
+is served first, then L + 2, then L. The burst ends of the three links take turns in the same way, with a turn
+of their own that passes after each admitted burst end. Two links that change one-MPDU bursts every eight
+cycles offer a claim and a burst end each per burst, which fills every admission, so in link order the third
+link's burst end would wait until they ran out of work. Claims stay ahead of burst ends and events in link
+order because the wake latency needs them first (R3). A link claims only into a free burst record, and only a
+burst end frees one, so claims cannot keep a burst end out for long. Each turn is a register of three
+ready-decoded masks, each naming the links ranked ahead of one link. It is loaded from the lookup registers
+rather than from the grant, which keeps the grant's load unchanged. Nothing is admitted in a lookup cycle, so
+the new turn is in place for the next admission. A burst end's or receiver's grant gains one AND term per
+other link and nothing else, so the admit path is no deeper than with link order, and the claim grants and the
+direct admission of a claim are unchanged.
 
 A receiver's first operation waits behind at most one operation of each other receiver. Every grant ahead of
 it passes the turn to a link between the one granted and it, and a link whose operation is still in the loop

@@ -35,6 +35,10 @@ Run                      Case
                          reach TX in 10 cycles. The same wake for retry work runs only with
                          ``+wake_retry_release``, which no bench run sets, because the block misses
                          the bound there (222 cycles, pending row wake-retry-release).
+                         Then, from reset, links 0 and 1 take wakes of 14 stations each, one a
+                         cycle, with one 60-byte MPDU on every TID, while link 2 serves station
+                         28 alone. Link 2 must send its eight MPDUs within 120 cycles of the wake,
+                         with TX ``tvalid`` low for at most 12 cycles between two of them.
 ``workload``             Ends with the host at one beat a cycle for 10,000 cycles, MPDUs of 24
                          stations in turn (1 to 16 and 1,500 to 2,000 bytes), station s awake on
                          link s mod 3 only, each MPDU acknowledged 40 cycles after its last TX beat.

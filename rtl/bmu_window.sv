@@ -76,7 +76,7 @@ module bmu_window (
   localparam logic [2:0] OP_READ    = 3'd5;
   localparam logic [2:0] OP_WRITE   = 3'd6;
 
-  // Sources: claim registers and burst ends in link order, event operations in turn, table last
+  // Sources: claim registers in link order, burst ends and event operations in turn, table last
   localparam int SOURCES = 10;
   localparam int SRC_END = 3;
   localparam int SRC_OP  = 6;
@@ -247,6 +247,7 @@ module bmu_window (
   logic [SOURCES-1:0] candidate;
   logic [SOURCES-1:0] in_pipe;
   logic [SOURCES-1:0] grant;
+  logic [2:0][2:0]   end_ahead;
   logic [2:0][2:0]   event_ahead;
   logic [SOURCES-1:0][2:0] source_kind;
   logic [SOURCES-1:0][1:0] source_link;
@@ -580,17 +581,27 @@ module bmu_window (
     candidate[SRC_TAB] = tab_valid & ~tab_done & ~table_settle & ~(r_valid & (r_queue == tab_queue))
                        & ~(w_valid & (w_queue == tab_queue));
     candidate = candidate & ~in_pipe & ~hold & {SOURCES{init_done & ~l_valid}};
-    for (int i = 0; i < SRC_OP; i++)
+    for (int i = 0; i < SRC_END; i++)
       grant[i] = candidate[i] & ~|(candidate & ((SOURCES'(1) << i) - SOURCES'(1)));
-    for (int link = 0; link < 3; link++)
+    for (int link = 0; link < 3; link++) begin
+      grant[SRC_END + link] = candidate[SRC_END + link] & ~|candidate[SRC_END-1:0]
+                            & ~|(candidate[SRC_END +: 3] & end_ahead[link]);
       grant[SRC_OP + link] = candidate[SRC_OP + link] & ~|candidate[SRC_OP-1:0]
                            & ~|(candidate[SRC_OP +: 3] & event_ahead[link]);
+    end
     grant[SRC_TAB] = candidate[SRC_TAB] & ~|candidate[SRC_TAB-1:0];
   end
 
-  // Pass the turn to the link after the event operation admitted last. The turn follows the lookup
-  // cycle rather than the grant, to keep the grant's load unchanged; the lookup cycle admits nothing,
-  // so the new turn is in place for the next admission.
+  // Pass each turn to the link after the burst end or event operation admitted last. A turn follows
+  // the lookup cycle rather than the grant, to keep the grant's load unchanged; the lookup cycle admits
+  // nothing, so the new turn is in place for the next admission.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      end_ahead <= event_rank(2'd0);
+    else if (l_valid && l_kind == OP_END)
+      end_ahead <= event_rank((l_link == 2'd2) ? 2'd0 : l_link + 2'd1);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       event_ahead <= event_rank(2'd0);

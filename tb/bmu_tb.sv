@@ -926,6 +926,7 @@ module bmu_tb;
   `include "bmu_tb_write_cases.sv"
   `include "bmu_tb_store_cases.sv"
   `include "bmu_tb_order_cases.sv"
+  `include "bmu_tb_turn_cases.sv"
 
   // Watchdog
   longint watchdog_cycles;

@@ -360,6 +360,7 @@
       doze(other, 18);
     end
     test_wake_cases();
+    burst_end_turns();
     check_free("wake");
     $display("FIGURE wake_to_tx_cycles %0d", wake_worst);
   endtask
