@@ -56,10 +56,11 @@ FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/via_rc.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
 FLOW_PATCH_FROM ?= 5_2_route
-FLOW_PATCH_INPUTS := $(FLOW_BUILD)/$(FLOW_PATCH_FROM).odb $(FLOW_BUILD)/1_synth_final.v flow/patch.tcl flow/patch_registers.txt \
-  scripts/patch_cone.py flow/eco_route.tcl flow/eco_route.sh
+FLOW_PATCH_INPUTS := $(FLOW_BUILD)/$(FLOW_PATCH_FROM).odb $(FLOW_BUILD)/1_synth_final.v $(FLOW_BUILD)/scan_chains.txt \
+  flow/patch.tcl flow/patch_registers.txt scripts/patch_cone.py flow/eco_route.tcl flow/eco_route.sh
 FLOW_FINAL_FROM ?= 5_4_patch
-FLOW_FINAL_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
+FLOW_FINAL_CHAINS = $(FLOW_BUILD)/$(if $(filter 5_4_patch,$(FLOW_FINAL_FROM)),5_4_patch_scan_chains.txt,scan_chains.txt)
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb $(FLOW_FINAL_CHAINS) flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
 # Write a stage's input digest, touching it only when the digest changes
@@ -262,11 +263,12 @@ patch: $(FLOW_BUILD)/5_4_patch.odb
 $(FLOW_BUILD)/5_4_patch.odb: $(FLOW_BUILD)/patch.digest
 ifeq ($(FLOW_BASE),)
 	cp $(FLOW_BUILD)/$(FLOW_PATCH_FROM).odb $@
+	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/5_4_patch_scan_chains.txt
 else
 	$(PYTHON_EXE) scripts/patch_cone.py $(FLOW_BUILD)/1_synth_final.v flow/patch_registers.txt $(FLOW_BUILD)/5_4_cone.txt \
 	  $(filter-out %/asap7_tech_1x_201209.lef,$(FLOW_LEFS))
 	$(call flow_stage,5_4_patch,BMU_FROM=$(FLOW_PATCH_FROM) BMU_TO=5_4_patch_placed BMU_CONE=$(FLOW_BUILD)/5_4_cone.txt \
-	  $(OPENROAD_RUN) flow/patch.tcl)
+	  BMU_CHAINS=$(FLOW_BUILD)/5_4_patch_scan_chains.txt $(OPENROAD_RUN) flow/patch.tcl)
 	@grep -h '^patch: ' $(FLOW_LOGS)/5_4_patch.log
 	BMU_FROM=5_4_patch_placed BMU_TO=5_4_patch $(if $(FLOW_DROUTE_END_ITER),BMU_DROUTE_END_ITER=$(FLOW_DROUTE_END_ITER)) \
 	  flow/eco_route.sh $(FLOW_LOGS)/5_4_patch_route $(OPENROAD_RUN) flow/eco_route.tcl
@@ -278,6 +280,7 @@ endif
 final: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest
 	$(call flow_stage,6_final,BMU_FROM=$(FLOW_FINAL_FROM) $(OPENROAD_RUN) flow/final.tcl)
+	cp $(FLOW_FINAL_CHAINS) $(FLOW_BUILD)/6_final_scan_chains.txt
 	$(call flow_reports,6_final,extracted)
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
 

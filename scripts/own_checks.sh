@@ -27,13 +27,13 @@ check() {
 }
 
 # Each input must exist, or its checks fail
-for file in ${build}/2_1_floorplan.odb ${build}/6_final.odb ${build}/6_final.v ${build}/scan_chains.txt; do
+for file in ${build}/2_1_floorplan.odb ${build}/6_final.odb ${build}/6_final.v ${build}/6_final_scan_chains.txt; do
   [[ -f ${file} ]] || echo "own checks: ${file} is missing"
 done
 
 check layout "${openroad_run[@]}" -python scripts/check_layout.py ${build}/2_1_floorplan.odb ${build}/6_final.odb
-check scan-chains "${openroad_run[@]}" -python scripts/check_scan_chains.py ${build}/6_final.odb ${build}/scan_chains.txt
-check scan-shift bash scripts/scan_shift_sim.sh ${build}/6_final.v ${build}/scan_chains.txt
+check scan-chains "${openroad_run[@]}" -python scripts/check_scan_chains.py ${build}/6_final.odb ${build}/6_final_scan_chains.txt
+check scan-shift bash scripts/scan_shift_sim.sh ${build}/6_final.v ${build}/6_final_scan_chains.txt
 check reset-x bash scripts/reset_x_sim.sh ${build}/6_final.v
 check stage-depth bash scripts/check_stage_depth.sh
 

@@ -4,8 +4,11 @@
 usage: patch_cone.py NETLIST REGISTERS OUT LEF...
 
 REGISTERS holds one regular expression a line (# starts a comment), matched against whole instance names.
-Every register that matches has its D input's logic traced back to registers, macros and ports. OUT lists
-the cells of that logic, their nets and the registers' pins at its edge, for flow/patch.tcl to rebuild.
+Every register that matches has its D input's logic traced back to registers, macros and ports. A line
+'fanout REGEX' also takes every register whose D input's logic reads a matching register. OUT lists the
+cells of that logic, their nets, the registers' pins at its edge, and for each register its master and the
+registers that share its clock, nearest name first, for flow/patch.tcl to rebuild and to clock a register
+that the database does not hold.
 """
 
 import re
@@ -58,6 +61,13 @@ def read_netlist(path):
     return cells
 
 
+def common_prefix(first, second):
+    length = 0
+    while length < min(len(first), len(second)) and first[length] == second[length]:
+        length += 1
+    return first[:length]
+
+
 def main():
     if len(sys.argv) < 5:
         sys.exit(__doc__)
@@ -79,14 +89,52 @@ def main():
                 driver[net] = (name, pin)
 
     patterns = []
+    fanout_patterns = []
     with open(registers_file) as stream:
         for line in stream:
             line = line.split("#", 1)[0].strip()
-            if line:
-                patterns.append(re.compile(line))
-    targets = sorted(name for name in cells if any(p.fullmatch(name) for p in patterns))
+            words = line.split()
+            if len(words) == 2 and words[0] == "fanout":
+                fanout_patterns.append(re.compile(words[1]))
+            elif len(words) == 1:
+                patterns.append(re.compile(words[0]))
+            elif words:
+                sys.exit(f"patch_cone: unparsed line in {registers_file}: {line}")
+    targets = set(name for name in cells if any(p.fullmatch(name) for p in patterns + fanout_patterns))
     if not targets:
         sys.exit("patch_cone: no register matches")
+
+    # Follow each fanout register's outputs through logic to the registers that read them
+    loads = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if directions[master].get(pin) == "INPUT":
+                loads.setdefault(net, []).append((name, pin))
+    sources = [name for name in cells if any(p.fullmatch(name) for p in fanout_patterns)]
+    pending = [net for name in sources for pin, net in cells[name][1].items()
+               if directions[cells[name][0]].get(pin) == "OUTPUT"]
+    seen = set()
+    reached = 0
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if SEQUENTIAL.match(master):
+                if pin != "D":
+                    sys.exit(f"patch_cone: {name} pin {pin} reads a fanout register, which the patch cannot rebuild")
+                if name not in targets:
+                    reached += 1
+                targets.add(name)
+                continue
+            for output_pin, output_net in pins.items():
+                if directions[master].get(output_pin) == "OUTPUT":
+                    pending.append(output_net)
+    if fanout_patterns:
+        print(f"patch_cone: {len(sources)} fanout registers reach {reached} more", flush=True)
+    targets = sorted(targets)
     for name in targets:
         if not SEQUENTIAL.match(cells[name][0]) or "D" not in cells[name][1]:
             sys.exit(f"patch_cone: {name} is not a register with a D input")
@@ -133,6 +181,15 @@ def main():
                 out.write(f"pin {name} {pin} {net_id[net]}\n")
         for name in targets:
             out.write(f"target {name} D {net_id[cells[name][1]['D']]}\n")
+        for name in targets:
+            master, pins = cells[name]
+            clock = pins.get("CLK")
+            peers = sorted((other for other, (other_master, other_pins) in cells.items()
+                            if other != name and other not in targets and SEQUENTIAL.match(other_master)
+                            and other_pins.get("CLK") == clock and "D" in other_pins),
+                           key=lambda other: (-len(common_prefix(name, other)), other))[:20]
+            outputs = [pin for pin in pins if directions[master].get(pin) == "OUTPUT"]
+            out.write(f"register {name} {master} {','.join(outputs)} {' '.join(peers)}\n")
 
     print(f"patch_cone: {len(cone)} cells, {len(seen)} nets, {len(boundary)} at the edge, written to {out_file}")
 
