@@ -1,6 +1,6 @@
 # bmu final database, netlists and parasitics
 
-# BMU_FROM names the database: the patch stage's (5_4_patch), the ECO stage's (5_3_eco) or the
+# BMU_FROM names the database: the patch stage's with its cells in SLVT (5_5_vt), the ECO stage's (5_3_eco) or the
 # detailed-routing stage's (5_2_route), as flow/flow.mk's FLOW_FINAL_FROM sets it.
 read_db build/flow/$::env(BMU_FROM).odb
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -55,11 +55,12 @@ FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_chains.odb flow/repair_mode.tcl flow/scan_h
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/via_rc.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
-FLOW_PATCH_FROM ?= 5_2_route
+FLOW_PATCH_FROM ?= 5_1_grt
 FLOW_PATCH_INPUTS := $(FLOW_BUILD)/$(FLOW_PATCH_FROM).odb $(FLOW_BUILD)/1_synth_final.v $(FLOW_BUILD)/scan_chains.txt \
   flow/patch.tcl flow/patch_registers.txt scripts/patch_cone.py flow/eco_route.tcl flow/eco_route.sh
-FLOW_FINAL_FROM ?= 5_4_patch
-FLOW_FINAL_CHAINS = $(FLOW_BUILD)/$(if $(filter 5_4_patch,$(FLOW_FINAL_FROM)),5_4_patch_scan_chains.txt,scan_chains.txt)
+FLOW_VT_INPUTS := $(FLOW_BUILD)/5_4_patch.odb flow/patch_vt.tcl
+FLOW_FINAL_FROM ?= 5_5_vt
+FLOW_FINAL_CHAINS = $(FLOW_BUILD)/$(if $(filter 5_4_patch 5_5_vt,$(FLOW_FINAL_FROM)),5_4_patch_scan_chains.txt,scan_chains.txt)
 FLOW_FINAL_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb $(FLOW_FINAL_CHAINS) flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
 
@@ -136,6 +137,8 @@ $(FLOW_BUILD)/eco.digest: $(FLOW_ECO_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_ECO_INPUTS),$(FLOW_SETUP_MAX_ITER) $(FLOW_DROUTE_END_ITER))
 $(FLOW_BUILD)/patch.digest: $(FLOW_PATCH_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_PATCH_INPUTS),$(FLOW_BASE) $(FLOW_PATCH_FROM) $(FLOW_DROUTE_END_ITER))
+$(FLOW_BUILD)/vt.digest: $(FLOW_VT_INPUTS) flow-force
+	$(call flow_digest,$(FLOW_VT_INPUTS))
 $(FLOW_BUILD)/final.digest: $(FLOW_FINAL_INPUTS) flow-force
 	$(call flow_digest,$(FLOW_FINAL_INPUTS),$(FLOW_FINAL_FROM))
 $(FLOW_BUILD)/gds.digest: $(FLOW_GDS_INPUTS) flow-force
@@ -255,9 +258,10 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.digest
 
 # Patch to the checkout's RTL
 # The new logic of the registers in flow/patch_registers.txt is copied from the checkout's netlist into the
-# routed database in place of the old, legalized with every other cell locked and routed globally
-# (flow/patch.tcl); the design is then routed again in detail as the ECO stage does. FLOW_PATCH_FROM names the
-# routed database. With FLOW_BASE empty the database is passed on unchanged.
+# base's database in place of the old, legalized with every other cell locked and routed globally
+# (flow/patch.tcl); the design is then routed in detail as the ECO stage does. FLOW_PATCH_FROM names the
+# database: the global route's, since on the detailed routes the new logic's global route overflowed around
+# the frame store (runs/repair-3.rst). With FLOW_BASE empty the database is passed on unchanged.
 .PHONY: patch
 patch: $(FLOW_BUILD)/5_4_patch.odb
 $(FLOW_BUILD)/5_4_patch.odb: $(FLOW_BUILD)/patch.digest
@@ -274,8 +278,15 @@ else
 	  flow/eco_route.sh $(FLOW_LOGS)/5_4_patch_route $(OPENROAD_RUN) flow/eco_route.tcl
 endif
 
+# Patch cells in SLVT, on the routes
+.PHONY: vt
+vt: $(FLOW_BUILD)/5_5_vt.odb
+$(FLOW_BUILD)/5_5_vt.odb: $(FLOW_BUILD)/vt.digest
+	$(call flow_stage,5_5_vt,BMU_FROM=5_4_patch BMU_TO=5_5_vt $(OPENROAD_RUN) flow/patch_vt.tcl)
+	@grep -h '^patch_vt: ' $(FLOW_LOGS)/5_5_vt.log
+
 # Final database, netlists and parasitics, timed in every mode
-# The final stage reads the patch stage's database. FLOW_FINAL_FROM=5_3_eco makes it read the ECO stage's,
+# The final stage reads the patch stage's database with its cells in SLVT. FLOW_FINAL_FROM=5_3_eco makes it read the ECO stage's,
 # and FLOW_FINAL_FROM=5_2_route the detailed-routing stage's, with no post-route repair (runs/repair-1.rst).
 final: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest
