@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, R27 from closure-5 (R25 and R27 updated by closure-6), R28 to R33 from a check of the block's ports and constraints against the requirements and the interface, and R34 from a second such check after repair-1. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, R27 from closure-5 (R25 and R27 updated by closure-6), R28 to R33 from a check of the block's ports and constraints against the requirements and the interface, R34 from a second such check after repair-1, and R35 to R37 from a third after repair-2. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -174,10 +174,27 @@ R33     medium    The shift mode held ``test_scan_en`` at 1, so   The shift cons
                   its rise and fall were never timed at the scan  45% budget against ``test_clk``; the host and   on the final database: setup +900.5 ps, hold
                   enables and clock-gate test enables.            link ports that a capture cycle then reaches    +22.3 ps at scan flops, +977.2 / +127.9 ps at
                                                                   are listed as held static in shift.             clock gates; ``crossings`` passes (rerun).
-R34     medium    The host writes banks 4 and 5 in turn while    A beat can be picked only while no older beat   Testbench ``workload``, bank-order part, host
-                  the three links read the same banks. A beat     for its bank is buffered, so each bank takes    0, 1 and 2 cycles after the wakes: fails
-                  whose bank register is held each time its lane  its beats in the order they arrived (plan,      before the fix at depths 2, 4 and 8 (8 or 9
-                  arrives is passed by younger beats for its      Frame store).                                   refusals, 128 beats in 136 or 137 cycles),
+R34     medium    The host writes banks 4 and 5 in turn while     Each bank takes its beats in the order they     Testbench ``workload``, bank-order part, host
+                  the three links read the same banks. A beat     arrived (plan, Frame store). R35 changed the    0, 1 and 2 cycles after the wakes: fails
+                  whose bank register is held each time its lane  pick that keeps this order.                     before the fix at depths 2, 4 and 8 (8 or 9
+                  arrives is passed by younger beats for its                                                      refusals, 128 beats in 136 or 137 cycles),
                   bank, its cell's commit waits and ``tready``                                                    passes after (128 in 128). Run repair-2:
                   falls with no completion waiting.                                                               patched into repair-1's routed database.
+R35     high      The host writes banks 4 and 5 in turn while     A lane keeps its beat until the bank register   Testbench ``workload``, bank-runs part, host
+                  the three links read long MPDUs in step, three  loads it, and a beat can be picked while every  0, 1 and 2 cycles after the wakes: fails on
+                  cycles on each of banks 0, 1, 4 and 5. With     older beat for its bank is on a lane, so a      the RTL of aaa06a5 at depths 2, 4 and 8 (112
+                  R34's order a bank took a buffered beat only    bank takes a beat in every free cycle (plan,    beats in 129 cycles, 17 refusals at host 0
+                  every other cycle, the buffer filled and        Frame store).                                   and 1), passes after (112 in 112); the write
+                  ``tready`` fell with no completion waiting.                                                     path's cycle model (pass). Run repair-3.
+R36     medium    Links 0 and 1 change one-MPDU bursts every few  Burst ends take turns among the links, with a   Testbench ``wake``, burst-end turn part: link
+                  cycles. The window tracker took burst ends in   turn of their own that passes after each        2's eighth MPDU 146 edges after the wakes and
+                  link order, so link 2's burst end waited, its   admitted burst end (plan, Event order).         TX idle up to 14 cycles between MPDUs before
+                  context stayed in its drain state and its                                                       (depths 2, 4, 8), 98 or 99 edges and 5 or 6
+                  bursts stretched.                                                                               cycles after. Run repair-3.
+R37     medium    The three links change short bursts at once.    Not fixed. Each burst needs a claim and a       Not covered. Open (README, open items).
+                  The tracker admits one operation every other    burst end in the tracker, and a context is
+                  cycle and a context holds its drain state       free only after its last dequeue is done.
+                  until its last dequeue is done, so the store
+                  idles while the links change bursts of a few
+                  beats.
 ======  ========  ==============================================  ==============================================  ==============================================

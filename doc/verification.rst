@@ -46,9 +46,8 @@ Run                      Case
                          discarded. Then, from reset and with every cell taken once, the host
                          writes banks 2 and 3 alternately (two-beat MPDUs in class-2 cells) while
                          the three links read the same banks in step, after three three-beat
-                         MPDUs (banks 2, 3 and 4) so that the fifth slot first takes a bank-3 beat.
-                         This fills at least five of the six write buffer slots, and the fifth
-                         slot takes beats for both banks (seen with a probe on the bench, not kept). Last, three times from reset, the
+                         MPDUs (banks 2, 3 and 4). Under the current pick no run of the bench
+                         puts a beat in the fifth or sixth slot (section Mutants). Last, three times from reset, the
                          host sends 64 two-beat MPDUs into class-1 cells (banks 4 and 5 in turn),
                          its first header taken at the edge at which the three links take wakes of
                          stations whose MPDUs sit in class-1 cells, or 1 or 2 cycles later.
@@ -215,16 +214,51 @@ Commit         All             Control          Control survivors
 36b5485        29 of 30        18 of 20 (90%)   94 and 99 reader context
 f66d545        28 of 30        19 of 20 (95%)   99 reader context
 e01d8b9        29 of 30        19 of 20 (95%)   99 reader context
+d0ebdd7        28 of 30        18 of 20 (90%)   94 and 99 reader context
 =============  ==============  ===============  ==============================================================
 
 The last two rows draw from the RTL of the write buffer's six slots and bank order, so their draw differs
 from the rows above. In the row of commit f66d545 (repair-2's whole sign-off) mutant 6 survives besides 2: it
 inverts bit 0 of a constant in the bank decode, which touches only slot 4's bank mask. Under the bank-order
 pick the first beat into slot 4 was always for bank 2, and a bank-2 beat that is also written to bank 3 is
-overwritten there by the real bank-3 beat. The two-bank stress case now leads with three three-beat MPDUs,
-so that the first beat into slot 4 is for bank 3, which the mutant never writes. The kill depends on the
-host's offset after the links' wakes: on a scratch copy with the mutant the case failed at offsets 0, 4 (the
-one in the bench) and 5 of 0 to 6 tried.
+overwritten there by the real bank-3 beat. The two-bank stress case leads with three three-beat MPDUs, so
+that the first beat into slot 4 was for bank 3, which the mutant never writes.
+
+Under the pick of commit a158ed8, in which a lane keeps its beat until the bank register loads it, the bench
+no longer reaches slots 4 and 5. On a scratch copy the mutant was applied to each slot and bank (bank b's
+decode compares with b xor 1). Every variant on slots 0 to 3 fails the ``workload`` run, and every variant on
+slots 4 and 5 passes the eleven runs tried (all but the MBIST fault run). The write path's cycle model holds
+at most three beats when the three links read one bank pair in step, three cycles on each bank, at host
+offsets 0 to 5. Mutant 6 therefore survives whenever the draw puts it on slot 4 or 5.
+
+The row of commit d0ebdd7 (both repairs of repair-3, ``signoff run signoff/bmu.toml -j 4 --only
+lock,design,bench,coverage,mutants``, 870 s for the mutants) has survivors 2 and 6 over all modules and 94
+and 99 in control. Mutant 94 holds ``ctx_retry`` at 1 in link 1's ``end_early``, so that a new burst's last
+MPDU is dequeued at its end rather than while its last cell is read. A case in which each link in turn serves
+one station alone, with one or two 60-byte MPDUs on every TID, gave the same TX timing with and without the
+mutant on a scratch copy (70 and 104 edges for link 1), so the case was not kept and mutant 94 stands as a
+survivor that no run tells apart.
+
+Runs outside the sign-off bench
+-------------------------------
+
+The sign-off bench runs each test once, at ``STAGE_DEPTH`` 4 with seed 1. Other seeds and depths, run by
+hand on the RTL of commits aaa06a5 and a158ed8 with identical results, fail:
+
+=====================  ======================================================================================
+Run                    First error
+=====================  ======================================================================================
+``random``, seeds 2,   ``new burst while retry work waits`` (seed 2: link 1, queue 170, SN 18, at edge 7339;
+3, 4, 6, 7             seeds 3, 4, 6 and 7 alike on other queues); seeds 5, 8, 9 and 10 passed on d0ebdd7
+``random``, depth 2    the same error, link 1, queue 192, SN 22, at edge 6021
+and 8                  (depth 2) and link 0, queue 169, SN 30, at edge 9686 (depth 8)
+``protocol``, depth 8  ``retry burst not stopped after the event`` (link 0, queue 155, SN 29, at edge 10360)
+``blockack``, depth 2  ``event turn: no block-ack on link 1 waited behind the flood``
+=====================  ======================================================================================
+
+The first two are disagreements between the block and the reference model on when a retry must come before
+new work; which of the two is wrong has not been traced. The last is a timing assumption of the event-turn
+case, which at depth 2 no longer builds the queue it checks. These are listed as open in the README.
 
 The row of commit 36b5485 comes from ``signoff run signoff/bmu.toml -j 3 --only
 lock,design,bench,coverage,mutants``, with the reset and MBIST cases above in the bench. That run gave:
