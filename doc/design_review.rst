@@ -183,8 +183,8 @@ R34     medium    The host writes banks 4 and 5 in turn while     Each bank take
 R35     high      The host writes banks 4 and 5 in turn while     A lane keeps its beat until the bank register   Testbench ``workload``, bank-runs part, host
                   the three links read long MPDUs in step, three  loads it, and a beat can be picked while every  0, 1 and 2 cycles after the wakes: fails on
                   cycles on each of banks 0, 1, 4 and 5. With     older beat for its bank is on a lane, so a      the RTL of aaa06a5 at depths 2, 4 and 8 (112
-                  R34's order a bank took a buffered beat only    bank takes a beat in every free cycle (plan,    beats in 129 cycles, 17 refusals at host 0
-                  every other cycle, the buffer filled and        Frame store).                                   and 1), passes after (112 in 112); the write
+                  R34's order a bank took a buffered beat only    bank takes a beat in every free cycle (plan,    beats in 129 cycles, 17 refusals at each
+                  every other cycle, the buffer filled and        Frame store).                                   offset), passes after (112 in 112); the write
                   ``tready`` fell with no completion waiting.                                                     path's cycle model (pass). Run repair-3.
 R36     medium    Links 0 and 1 change one-MPDU bursts every few  Burst ends take turns among the links, with a   Testbench ``wake``, burst-end turn part: link
                   cycles. The window tracker took burst ends in   turn of their own that passes after each        2's eighth MPDU 146 edges after the wakes and

@@ -136,8 +136,8 @@ The bank-runs case that follows fills the store the same way with station 2 in e
 those 128 cells, and stores two 1,500-byte MPDUs for each of stations 3, 4 and 5, whose cells are all class 1.
 The three links then read these long MPDUs in step, three cycles on each of banks 0, 1, 4 and 5, while the
 host's 56 two-beat MPDUs go to banks 4 and 5 in turn, 0, 1 or 2 cycles after the wakes. It fails on the same
-terms over 112 beats. On the RTL of commit aaa06a5 it gave 112 beats in 129 cycles with 17 refusals at offsets
-0 and 1 (``STAGE_DEPTH`` 2, 4 and 8), because a bank then took a buffered beat only every other cycle. On the
+terms over 112 beats. On the RTL of commit aaa06a5 it gave 112 beats in 129 cycles with 17 refusals at each
+offset (``STAGE_DEPTH`` 2, 4 and 8), because a bank then took a buffered beat only every other cycle. On the
 RTL of commit a158ed8 both cases give every beat in one cycle at each offset and depth.
 
 The cases do not look inside the block, so they cannot show that the beats meet in the write buffer as
