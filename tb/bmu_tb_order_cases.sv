@@ -102,10 +102,13 @@
     drain_order_case(what);
   endtask
 
-  // The same host stream while the three links read long MPDUs in step, three cycles on each of banks 0, 1, 4
-  // and 5. Each bank is then read in three cycles of twelve and must write the host's beats in the other nine.
-  task automatic store_bank_runs(int delay);
-    string what = $sformatf("bank runs, host %0d cycles after the wakes", delay);
+  // The same host stream while the three links read class-1 MPDUs in step. Long MPDUs read each of banks 0, 1,
+  // 4 and 5 three cycles in a row, so each bank must write the host's beats in nine cycles of twelve. Five-beat
+  // MPDUs (100 bytes, a one-beat second cell) read bank 4 six cycles in a row, so that its beats pile up behind
+  // the held bank register.
+  task automatic store_bank_runs(int delay, int bytes = 1500);
+    string what = $sformatf("bank runs, %0d-byte reads, host %0d cycles after the wakes", bytes, delay);
+    int cells_each = (bytes + 32 + 127) / 128;
     int station_of_group[] = new[CELLS / 3];
     longint beats_before;
 
@@ -114,9 +117,9 @@
     fill_by_class(what, station_of_group);
     return_station2(what, CELLS / 3);
 
-    // Twelve class-1 cells for each long MPDU, 56 cells left
-    for (int i = 0; i < 6; i++)
-      send_next(3 + i % 3, 0, 1500);
+    // 72 class-1 cells for stations 3 to 5 in turn, 56 cells left
+    for (int i = 0; i < 72 / cells_each; i++)
+      send_next(3 + i % 3, 0, bytes);
     wait_host_idle();
     step(20);
     expect_free_cells($sformatf("%s, long MPDUs stored", what), 56);
@@ -137,4 +140,6 @@
       store_bank_order(delay);
     for (int delay = 0; delay < 3; delay++)
       store_bank_runs(delay);
+    for (int delay = 0; delay < 3; delay++)
+      store_bank_runs(delay, 100);
   endtask
