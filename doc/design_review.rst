@@ -185,12 +185,13 @@ R35     high      The host writes banks 4 and 5 in turn while     A lane keeps i
                   cycles on each of banks 0, 1, 4 and 5. With     older beat for its bank is on a lane, so a      the RTL of aaa06a5 at depths 2, 4 and 8 (112
                   R34's order a bank took a buffered beat only    bank takes a beat in every free cycle (plan,    beats in 129 cycles, 17 refusals at each
                   every other cycle, the buffer filled and        Frame store).                                   offset), passes after (112 in 112); the write
-                  ``tready`` fell with no completion waiting.                                                     path's cycle model (pass). Run repair-3.
+                  ``tready`` fell with no completion waiting.                                                     path's cycle model (pass). Not laid out:
+                                                                                                                  repair-3's patch did not route.
 R36     medium    Links 0 and 1 change one-MPDU bursts every few  Burst ends take turns among the links, with a   Testbench ``wake``, burst-end turn part: link
                   cycles. The window tracker took burst ends in   turn of their own that passes after each        2's eighth MPDU 146 edges after the wakes and
                   link order, so link 2's burst end waited, its   admitted burst end (plan, Event order).         TX idle up to 14 cycles between MPDUs before
                   context stayed in its drain state and its                                                       (depths 2, 4, 8), 98 or 99 edges and 5 or 6
-                  bursts stretched.                                                                               cycles after. Run repair-3.
+                  bursts stretched.                                                                               cycles after. Not laid out (repair-3).
 R37     medium    The three links change short bursts at once.    Not fixed. Each burst needs a claim and a       Not covered. Open (README, open items).
                   The tracker admits one operation every other    burst end in the tracker, and a context is
                   cycle and a context holds its drain state       free only after its last dequeue is done.

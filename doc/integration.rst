@@ -277,6 +277,11 @@ that database.
 
 Beyond those items, keep in mind the following:
 
+- The RTL has changed since that database: the write buffer's lanes keep their beats and the window tracker's
+  burst ends take turns (review rows R35 and R36). This RTL has not been laid out, so no hand-off view
+  describes it. The frame store still idles for some cycles when the links change bursts of a few beats
+  (review row R37).
+
 - The macros have a typical Liberty view only, so every delay through them is an estimate at SS and FF.
 - In shift mode the scan enable's rise and fall meet setup and hold at every scan flop and clock gate on
   repair-2's extracted wires (setup +904.2 ps, hold +23.1 ps at the scan flops). The capture paths from the

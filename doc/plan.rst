@@ -70,7 +70,10 @@ boundary. The start, its lookup and its delivery wait beside the context. The bu
 its own once the last dequeue is done, and the context starts the waiting burst in the same cycle. Between two
 bursts a link therefore waits neither for the window tracker to write the burst end nor for a new choice and
 lookup. This matters because a link takes at most half a beat a cycle, so two links that change bursts at the
-same time leave the frame store idle.
+same time leave the frame store idle. A context is free for the waiting burst only once its last read has been
+granted and its last dequeue is done, and the window tracker takes a claim and a burst end for every burst at
+one operation every other cycle, so links that change bursts of a few beats, or all change at once, still
+leave the store idle for some cycles (review row R37, not fixed).
 
 Egress. Each egress stages ``STAGE_DEPTH`` beats, splits each 256-bit beat into two 128-bit TX beats and puts
 the retry count into the TX header.
@@ -439,7 +442,7 @@ Throughput
 ----------
 
 With all three links draining, one 256-bit beat enters and one leaves the frame store every cycle, 32 GB/s each
-way. The testbench measures both on a sustained workload of mixed short and long MPDUs as
+way, as long as the links' bursts are longer than their changes take (see Burst changes). The testbench measures both on a sustained workload of mixed short and long MPDUs as
 ``FIGURE host_in_gbps`` and ``FIGURE link_out_gbps``, counting frame-store beats, the worst wake latency seen as
 ``FIGURE wake_to_tx_cycles``, and the BIST run as ``FIGURE mbist_cycles``.
 

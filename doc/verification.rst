@@ -54,8 +54,8 @@ Run                      Case
                          ``tready`` must stay high while no completion waits, 128 beats in 128
                          cycles. Three more times from reset the same host stream (56 MPDUs) meets
                          the three links reading long class-1 MPDUs in step, three cycles on each
-                         of banks 0, 1, 4 and 5: 112 beats in 112 cycles (section Write-buffer
-                         order).
+                         of banks 0, 1, 4 and 5, and then five-beat MPDUs that read bank 4 six
+                         cycles in a row: 112 beats in 112 cycles (section Write-buffer order).
 ``samequeue``            Every queue: two one-cell MPDUs on each of the 256 TIDs, drained over the
                          three links, a window start write on every idle queue, and a second round
                          from the new SNs.
@@ -140,6 +140,14 @@ terms over 112 beats. On the RTL of commit aaa06a5 it gave 112 beats in 129 cycl
 offset (``STAGE_DEPTH`` 2, 4 and 8), because a bank then took a buffered beat only every other cycle. On the
 RTL of commit a158ed8 both cases give every beat in one cycle at each offset and depth.
 
+The bank-runs case then runs three more times with 100-byte MPDUs for stations 3 to 5 (five beats, a
+one-beat second cell), whose tails make the links read bank 4 six cycles in a row at each MPDU boundary. Beats
+for bank 4 then pile up behind the held bank register, and one waits behind an older beat that is not on a
+lane, which no other run reaches. On the RTL of commit a158ed8 it gives 112 beats in 112 cycles at each offset
+(``STAGE_DEPTH`` 4); it was not run on the RTL before. With it, ``signoff run signoff/bmu.toml -j 6 --only
+lock,design,bench,coverage`` on commit dec5dd4 leaves two points of the pick uncovered: three eligible beats
+at once, so that the second pick must pass over one, and both lanes keeping their beats in one cycle.
+
 The cases do not look inside the block, so they cannot show that the beats meet in the write buffer as
 described. They depend on the free list's order after reset and on the cycle at which each burst starts, and
 a change to either could let them pass without reaching the hazard. The bench's link model acknowledges
@@ -215,6 +223,7 @@ Commit         All             Control          Control survivors
 f66d545        28 of 30        19 of 20 (95%)   99 reader context
 e01d8b9        29 of 30        19 of 20 (95%)   99 reader context
 d0ebdd7        28 of 30        18 of 20 (90%)   94 and 99 reader context
+dec5dd4        28 of 30        18 of 20 (90%)   94 and 99 reader context
 =============  ==============  ===============  ==============================================================
 
 The last two rows draw from the RTL of the write buffer's six slots and bank order, so their draw differs

@@ -20,9 +20,11 @@ FLOW_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=
 # FLOW_BASE names the revision whose RTL is laid out from synthesis to detailed routing. The patch stage then
 # brings the routed database to the checkout's RTL: flow/patch.tcl replaces the input logic of the registers
 # in flow/patch_registers.txt with the logic that synthesis of the checkout's RTL gives them. The base's RTL is
-# taken from git into build/flow/base, with the checkout's synthesis settings. With FLOW_BASE empty, every
-# stage builds the checkout's RTL and the patch stage passes the routed database on unchanged.
-FLOW_BASE ?= 667683e
+# taken from git into build/flow/base, with the checkout's synthesis settings. With FLOW_BASE empty, the
+# default, every stage builds the checkout's RTL and the patch stage passes the routed database on unchanged.
+# repair-2 was laid out with FLOW_BASE=667683e; repair-3's patch of 1,869 cells into that base did not route
+# (runs/repair-3.rst), so the checkout's RTL is laid out from synthesis.
+FLOW_BASE ?=
 ifeq ($(FLOW_BASE),)
 FLOW_BASE_ROOT := .
 else
@@ -55,7 +57,7 @@ FLOW_CTS_INPUTS := $(FLOW_BUILD)/4_1_chains.odb flow/repair_mode.tcl flow/scan_h
 FLOW_GROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/repair_mode.tcl $(FLOW_CLOCKED)
 FLOW_DROUTE_INPUTS := $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/extract.tcl flow/via_rc.tcl flow/scan_hold.tcl $(FLOW_CLOCKED)
-FLOW_PATCH_FROM ?= 5_1_grt
+FLOW_PATCH_FROM ?= $(if $(FLOW_BASE),5_1_grt,5_2_route)
 FLOW_PATCH_INPUTS := $(FLOW_BUILD)/$(FLOW_PATCH_FROM).odb $(FLOW_BUILD)/1_synth_final.v $(FLOW_BUILD)/scan_chains.txt \
   flow/patch.tcl flow/patch_registers.txt scripts/patch_cone.py flow/eco_route.tcl flow/eco_route.sh
 FLOW_VT_INPUTS := $(FLOW_BUILD)/5_4_patch.odb flow/patch_vt.tcl

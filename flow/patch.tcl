@@ -343,13 +343,14 @@ if {$unplaced > 0} {
 
 # Legalize the new cells only
 # Every other cell is locked while detailed_placement runs, so that its wires stay valid. The new cells keep
-# three sites free on each side, because packed together they overflowed the global route.
+# eight sites free on each side: packed closer (three sites) they left over 14,000 violations in the detailed
+# route's sixth round, all in the new logic's two clusters.
 set new_names [dict create]
 foreach inst [concat [dict values $added] $added_registers] {
   dict set new_names [$inst getName] 1
 }
 proc legalize_new_cells {} {
-  set_placement_padding -instances [get_cells patch_*] -left 3 -right 3
+  set_placement_padding -instances [get_cells patch_*] -left 8 -right 8
   set locked {}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_names [$inst getName]]} {

@@ -28,14 +28,47 @@ repair-2's GDS, drawn with the kit's layer colours by `scripts/layout_image.py`:
 wiring over them stand out; the standard-cell area reads as one tint at this scale. repair-1's is
 `doc/images/routed-repair1.png` and route-6's `doc/images/routed-route6.png`.
 
-**This design is not signed off.** The latest whole sign-off is repair-2's (`runs/repair-2.rst`): `signoff
-run signoff/bmu.toml -j 8 --record` on the final database of the RTL of commit f66d545, built by the flow of
-commit 5f214a6: repair-1's routed database (RTL of commit 667683e, flow of commit 66aa7ad, through detailed
-routing) with the repaired write-buffer pick patched in and the design routed again in detail, without the
-ECO stage. It ended SIGNOFF OPEN: 24 checks pass, and slack, clocks, electrical and drc fail, each under its
-row in `signoff/pending`; nothing failed outside that list.
+**This design is not signed off, and the RTL at this commit has not been laid out.** The latest whole
+sign-off is repair-2's (`runs/repair-2.rst`): `signoff run signoff/bmu.toml -j 8 --record` on the final
+database of the RTL of commit f66d545, built by the flow of commit 5f214a6: repair-1's routed database (RTL
+of commit 667683e, flow of commit 66aa7ad, through detailed routing) with the repaired write-buffer pick
+patched in and the design routed again in detail, without the ECO stage. It ended SIGNOFF OPEN: 24 checks
+pass, and slack, clocks, electrical and drc fail, each under its row in `signoff/pending`; nothing failed
+outside that list. Every layout figure in this README is from that database unless a row says otherwise.
 
-The repair in that run (review row R34):
+The repairs since (repair-3, `runs/repair-3.rst`, review rows R35 to R37), in the RTL only:
+
+- The write buffer's lanes keep their beats (R35, commit a158ed8). A lane whose bank register the read holds
+  keeps its beat for the next cycle, and a beat can be picked while every older beat for its bank is on a
+  lane, so a bank takes a buffered beat in every cycle the read leaves it free, in the order the beats
+  arrived. Under repair-2's pick a bank took one only every other cycle. The workload run's bank-runs case
+  (host writing banks 4 and 5 in turn while the three links read long MPDUs in step, three cycles on each of
+  banks 0, 1, 4 and 5, host 0, 1 and 2 cycles after the wakes) gave 112 beats in 129 cycles with 17
+  refusals on the RTL of commit aaa06a5 and 112 in 112 after, at `STAGE_DEPTH` 2, 4 and 8; repair-2's
+  bank-order case still gives 128 in 128. The write path's cycle model (`scripts/write_buffer_model.py`) now
+  models both picks: with this one it refuses the host in no pattern and holds at most four of the six slots.
+- Burst ends take turns in the window tracker (R36, commit d6be29a), with a turn register of their own
+  (`end_ahead`) that passes after each admitted burst end, as the event receivers' does. The wake run's
+  burst-end turn case (links 0 and 1 changing one-MPDU bursts every few cycles while link 2 serves one
+  station) gave link 2's eighth MPDU 146 or 147 edges after the wakes, with its TX idle up to 14 cycles,
+  before, and 98 or 99 edges with at most 6 idle cycles after, at `STAGE_DEPTH` 2, 4 and 8. The bench does
+  not reproduce an 882-cycle stop of link 2 reported at the ports for the same input, and the case's bounds
+  (120 edges, 12 cycles) were set between the figures before and after.
+- Not repaired: the frame store idles for some cycles when the links change bursts of a few beats, or all
+  change at once (R37), because the tracker takes a claim and a burst end for every burst at one operation
+  every other cycle and a context is free for its next burst only after its last dequeue.
+- `signoff run signoff/bmu.toml -j 6 --only lock,design,bench,coverage,mutants` on this RTL and testbench
+  (commit dec5dd4, which adds bank runs with five-beat MPDUs that read bank 4 six cycles in a row): bench 16
+  of 16, coverage 99.87% of lines and 99.82% of branches, mutants 28 of 30 and 18 of 20 (survivors 2, 6, 94
+  and 99). `make lint` passes. gatesim, equiv, rtl and every layout check have not run on it.
+- Layout: patched into repair-1's databases, the repairs took 1,869 cells (620 removed). On the global
+  route's database the patch routed globally with no overflow, but detailed routing still had 14,380
+  violations after six rounds, packed around the two clusters of new cells, and was stopped; spread wider,
+  the new cells' wires cost up to -670.9 ps. The flow now builds the checkout's RTL from synthesis by default
+  (`FLOW_BASE` empty); that run had not reached detailed routing when this commit was made, and no figure here
+  comes from it.
+
+The repair in repair-2 (review row R34; its figures are repair-2's):
 
 - Each frame-store bank now takes its write-buffer beats in the order they arrived: a beat can be picked
   only while no older beat for its bank is buffered. Before, a beat whose bank register the read held each
@@ -159,14 +192,14 @@ one's log lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00; the full-rate case (host at one beat a cycle while three links read one bank in turn) 10,000 beats in 10,000 cycles; the bank-order case (host writing banks 4 and 5 in turn while three links read them) 128 beats in 128 cycles at each of three offsets | repair-2 sign-off (`bench`), RTL of commit f66d545 |
-| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 | repair-2 sign-off (`bench`) |
+| Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00; the full-rate case (host at one beat a cycle while three links read one bank in turn) 10,000 beats in 10,000 cycles; the bank-order case (host writing banks 4 and 5 in turn while three links read them) 128 beats in 128 cycles and the bank-runs case (the same host stream while the links read long MPDUs, three cycles on each bank) 112 in 112 (also with five-beat MPDUs that read bank 4 six cycles in a row), at each of three offsets | `signoff run --only lock,design,bench,coverage,mutants` on commit dec5dd4 (repair-3); the cases also by hand at `STAGE_DEPTH` 2 and 8 |
+| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 on the workload; not met while the links change bursts of a few beats (review row R37, not measured by a test) | repair-3 function run (`bench`), RTL of commit d0ebdd7 |
 | Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each; the block is built at 4 | repair-2, `scripts/own_checks.sh` (stage depth), RTL of commit f66d545 |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | repair-2 sign-off (`bench`); `+test=wake +wake_retry_release` (repair-1) |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-2's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-2 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-2's final netlist (19 passed, Icarus, 62 to 91 s a case) |
-| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench | repair-2 sign-off (`bench`, RTL of commit f66d545) and commit e01d8b9's bench |
-| Line and branch coverage | 90% each | 100% of lines and of branches (99.6% and 99.5% by the design's own bench); 99.91% of each in repair-2's whole sign-off, before the stress case's lead, with lane 1's age comparison not reached | `signoff run --only lock,design,bench,coverage,mutants` on commit e01d8b9 (repair-2) |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20), both pass; survivors 2 in the control block's completion output (proved equivalent at the completion port, `doc/verification.rst`) and 99 in the reader contexts; survivor 6 of repair-2's whole sign-off (28 of 30) is caught since commit e01d8b9 | `signoff run --only lock,design,bench,coverage,mutants` on commit e01d8b9 (repair-2) |
+| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench; other seeds of `random` and other depths of `random`, `protocol` and `blockack` fail (open) | repair-3 function runs on commits d0ebdd7 and dec5dd4; the other seeds and depths by hand |
+| Line and branch coverage | 90% each | 99.87% of lines (2,363 of 2,366) and 99.82% of branches (1,108 of 1,110), 99.5% and 99.4% by the design's own bench; not reached: three eligible write-buffer beats at once, and both lanes keeping their beats | `signoff run --only lock,design,bench,coverage,mutants` on commit dec5dd4 (repair-3) |
+| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), both pass; survivors 2 (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's slot-4 bank decode, which no run reaches, and 94 and 99 in the reader contexts | `signoff run --only lock,design,bench,coverage,mutants` on commits d0ebdd7 and dec5dd4 (repair-3), the same survivors in both |
 | Gate-level bench on the synthesized netlist | every run passes from three random starts and all ones | every run passes from each start (12 of 12 runs on the RTL of f66d545) | repair-2 sign-off (`gatesim`) |
 | Gate-level bench on the final netlist | every run passes from three random starts and all ones | PASS: every run passes on the synthesized and the final netlist, from three random starts and all ones (24 of 24 items) | repair-2 sign-off (`gatesim`), RTL of commit f66d545 |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | 116,773 by `signoff`'s count at `STAGE_DEPTH` 4 (repair-2, RTL of commit f66d545; repair-1: 115,819; route-6 at 2: 121,350), `size` passes; the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | repair-2 sign-off (`size`) |
@@ -227,7 +260,8 @@ Closed: every unit and all 21 macros at full size in the RTL; the specification 
 interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), both protocol models
 (`doc/protocol_models.rst`) and the verification notes (`doc/verification.rst`); the testbench with twelve
 runs passing on the RTL, and on repair-2's synthesized and final netlists (`gatesim`); throughput of 32 GB/s
-in and out at `STAGE_DEPTH` 2, 4 and 8, and the host at one beat a cycle in the write buffer's hardest case;
+in and out at `STAGE_DEPTH` 2, 4 and 8 on the workload, and the host at one beat a cycle in the write
+buffer's hardest cases (bank order and bank runs);
 the MBIST fail path of every macro type on the RTL, the synthesized netlist and repair-2's final netlist; the
 flow from synthesis to GDS in committed stages, run through in route-3, route-6, route-7 and repair-1, and
 with the patch stage in repair-2; on repair-2's final database: `equiv` and `rtl`, routing with no
@@ -241,11 +275,11 @@ Open, each with its figure in `signoff/pending` or in the run records (figures f
 f66d545 patched into repair-1's routed database by the flow of commit 5f214a6, `runs/repair-2.rst`):
 
 - Sign-off: no pass is signed off. repair-2's whole run ends SIGNOFF OPEN on slack, clocks, electrical and
-  drc, all under their pending rows.
+  drc, all under their pending rows; none of the layout checks has run on the RTL of repair-3.
 - Timing on the final database: setup -277.9 ps at SS in func and mbist (worst the write buffer's lane wire
   to bank 2, behind the six-slot buffer's slot mux, then lane 1's pick), hold -133.3 ps at FF at window-row
   scan inputs (pending row scan-hold), 2,748 pins over the slew limit at SS. Setup repair is capped at 400
-  iterations in every stage, and the patch stage repairs nothing.
+  iterations in every stage, and the patch stage repairs only its own cells' slew and capacitance.
 - ECO stage: in no final database. On repair-1's extracted wires its repair reaches -139.1 ps setup, -18.4 ps
   hold and 424 slew pins before rerouting; its rerouting of the whole design from the guides did not finish
   in that session (killed for lack of memory beside the sign-off). closure-6's took over 100 minutes and had
@@ -263,23 +297,30 @@ f66d545 patched into repair-1's routed database by the flow of commit 5f214a6, `
   repair-1 and repair-2 (pending row bmu:drc).
 - Wake bound: missed for a retry whose acknowledged cells are still being freed (pending row
   wake-retry-release).
-- Write-buffer pick: since the bank-order repair, lane 1's pick misses setup by 146.4 to 199.5 ps at SS at
-  its 12 registers (`runs/repair-2.rst`). The patch's cells come from synthesis without timing repair, and
-  the same-bank test lies in front of the whole pick. With each bank's beats picked in age order, the beats
-  that may be picked lie in different banks, so lane 1's test against lane 0's bank could be dropped; that is
-  reasoning, not built or timed.
-- Bank-order case: it depends on the free list's order after reset and on the cycle each burst starts, and
-  does not look inside the block (`doc/verification.rst`, section Write-buffer order). The stress case's kill
-  of mutant 6 depends on the host's offset in the same way (section Mutants).
+- Layout of this RTL: none. repair-3's patch into repair-1's databases did not route (`runs/repair-3.rst`),
+  and the run from synthesis with `FLOW_BASE` empty had not finished. So the repaired pick's and the
+  burst-end turn's timing are known only from the patch stage's global-route estimate (-178.7 ps at SS at
+  the tracker's lookup registers; the lane registers above that), and gatesim, equiv and rtl have not run on
+  this RTL's netlists. On repair-2's database lane 1's former pick missed setup by up to 199.5 ps at SS.
+- Burst changes: the frame store idles for some cycles when the links change bursts of a few beats (review
+  row R37), against the requirement of one beat a cycle out; not repaired and not covered by a test.
+- Write-order and burst-end cases: they depend on the free list's order after reset and on the cycle each
+  burst starts, and do not look inside the block (`doc/verification.rst`, section Write-buffer order). The
+  burst-end case's bounds come from the figures before and after the repair, and the bench does not reproduce
+  the 882-cycle stop reported at the ports.
+- Runs outside the sign-off bench fail on the RTL before and after these repairs alike: `random` at seeds 2,
+  3, 4, 6 and 7 and at `STAGE_DEPTH` 2 and 8 (a new burst while retry work waits), `protocol` at 8 (a retry
+  burst not stopped after the event) and `blockack` at 2 (the event-turn case's flood no longer builds); not
+  traced (`doc/verification.rst`, section Runs outside the sign-off bench).
 - Shift-mode capture: the host and link ports reach the scan flops in a capture cycle; they are listed as
   held static by the tester (scheme other in `signoff/bmu.toml`), which the crossing check takes on its
   reason and does not verify.
-- Mutants: control survivor 99 in the reader contexts is reached by two bench runs with port traces identical
-  to the RTL's, and is neither caught nor proved (`doc/verification.rst`); 94 of an earlier draw is
-  equivalent at the ports as specified. Survivor 6, in the write buffer's bank decode, survived the
-  bank-order repair in repair-2's sign-off and is caught again since the two-bank stress case leads with
-  three three-beat MPDUs (commit e01d8b9, `runs/repair-2.rst`). The single-macro MBIST cases are not in
-  `signoff`'s bench; they run in `scripts/mbist_faults.sh` (19 of 19 on repair-2's final netlist).
+- Mutants: on this RTL survivors 2 (proved equivalent at the completion port), 6, 94 and 99. Mutant 6, in the
+  write buffer's bank decode, lands on slot 4, and under the lanes that keep their beats no run puts a beat
+  in slot 4 or 5 (each slot and bank tried on a scratch copy). Control survivors 94 and 99 in the reader
+  contexts change a burst's last dequeue, and no run tells them apart at the ports (`doc/verification.rst`,
+  section Mutants). The single-macro MBIST cases are not in `signoff`'s bench; they run in
+  `scripts/mbist_faults.sh` (19 of 19 on repair-2's final netlist).
 - Models: the pipeline model fits its 300 s limit by one second (299 s, commit 3fa97c0; 322 s on a busier
   machine), and the committed model leaves its second burst record switched off (805 s with it on, cut down as
   `doc/protocol_models.rst` says).
@@ -293,9 +334,10 @@ f66d545 patched into repair-1's routed database by the flow of commit 5f214a6, `
 | `make coverage` | line and branch coverage through `signoff` |
 | `make function` | bench, coverage, mutants, placement and goals through `signoff`, the placement check on the legalized global placement |
 | `make synth floorplan scan pdn place` | the flow stages, each saving its database in `build/flow/` |
-| `make cts chains groute route patch final gds` | clock tree, scan chains in the tree's order, global and detailed routing, the patch to the checkout's RTL, final database and netlists, GDS (`make gates` is the trial stage of cloned clock gates) |
+| `make cts chains groute route patch vt final gds` | clock tree, scan chains in the tree's order, global and detailed routing, the patch to the checkout's RTL, final database and netlists, GDS (`make gates` is the trial stage of cloned clock gates) |
 | `make synth-final` | synthesis of the checkout's RTL into `build/flow/1_synth_final.v`, the netlist that `signoff` reads and the patch stage copies from |
-| `make patch` | replaces the input logic of the registers in `flow/patch_registers.txt` in the routed database with the checkout's (`flow/patch.tcl`, `scripts/patch_cone.py`), then routes the design in detail (`build/flow/5_4_patch.odb`); with `FLOW_BASE` empty it passes the routed database on |
+| `make patch` | with `FLOW_BASE` set to an earlier revision, replaces the input logic of the registers in `flow/patch_registers.txt` (and of every register that reads a `fanout` register) in that revision's global-route database with the checkout's, adds registers the database lacks on a scan chain (`flow/patch.tcl`, `scripts/patch_cone.py`), then routes the design in detail (`build/flow/5_4_patch.odb`); with `FLOW_BASE` empty, the default, it passes the routed database on |
+| `make vt` | gives the patch's cells their SLVT twins on the routed database (`flow/patch_vt.tcl`, `build/flow/5_5_vt.odb`), which the final stage reads |
 | `make handoff` / `make check-handoff` | hand-off views from the final database into `build/handoff/`, and their cross-check (`make check-handoff-faults` runs it on damaged copies) |
 | `make pin-order` | writes `doc/link_pin_order.csv` from a database |
 | `make ir-trial` | rebuilds the power grid on a database and solves its static drop (`runs/ir-1.rst`) |
