@@ -143,8 +143,9 @@ RTL of commit a158ed8 both cases give every beat in one cycle at each offset and
 The bank-runs case then runs three more times with 100-byte MPDUs for stations 3 to 5 (five beats, a
 one-beat second cell), whose tails make the links read bank 4 six cycles in a row at each MPDU boundary. Beats
 for bank 4 then pile up behind the held bank register, and one waits behind an older beat that is not on a
-lane, which no other run reaches. On the RTL of commit a158ed8 it gives 112 beats in 112 cycles at each offset
-(``STAGE_DEPTH`` 4); it was not run on the RTL before. With it, ``signoff run signoff/bmu.toml -j 6 --only
+lane, which no other run reaches. On the repaired RTL (commit dec5dd4) it gives 112 beats in 112 cycles at
+each offset at ``STAGE_DEPTH`` 4, and the workload run passes at 2 and 8 (``make depths``); it was not run on
+the RTL before. With it, ``signoff run signoff/bmu.toml -j 6 --only
 lock,design,bench,coverage`` on commit dec5dd4 leaves two points of the pick uncovered: three eligible beats
 at once, so that the second pick must pass over one, and both lanes keeping their beats in one cycle.
 

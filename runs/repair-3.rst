@@ -109,8 +109,13 @@ other cells' fixed places leave no room to spread; spread wider, their wires bec
 The patch stage keeps what these tries taught: it starts from the global route's database, places new cells
 by their drivers and loads, repairs their slew, and a new stage gives the patch's cells their SLVT twins on the
 routed design (commits d0ebdd7 and d14fe7c). At this size the patch is not the way: ``FLOW_BASE`` is now empty
-by default, so every stage builds the checkout's RTL. That run was started from synthesis at the end of the
-session, and it had not reached detailed routing when the session closed, so no figure below comes from it.
+by default, so every stage builds the checkout's RTL. That run was started from synthesis (commit 14d1016's
+flow) and was at its global route when this record was written. Its placement reads::
+
+   timing: 3_place func setup slow WNS -26.1 ps TNS -40.5 ps, hold fast WNS -2.1 ps TNS -533.9 ps
+
+(repair-1: -44.6 ps), worst at the linker's next-pointer macro address, not in the repaired logic. No other
+figure of this record comes from it.
 
 What stands
 -----------
@@ -130,7 +135,11 @@ of this record passes the function checks::
 
 Coverage is 99.79% of lines and 99.73% of branches on d0ebdd7 and 99.87% and 99.82% on dec5dd4; mutants
 are 28 of 30 and 18 of 20 on both, with survivors 2, 6, 94 and 99 (verification document, section Mutants).
-``make lint`` passes. gatesim, equiv, rtl and every layout check have not run on it. Review row R37 and the
+``make lint`` passes. ``make depths`` on dec5dd4: 32.00 GB/s in and out at ``STAGE_DEPTH`` 2, 4 and 8, every
+case of the workload run passing. gatesim, equiv, rtl and every layout check have not run on it.
+
+CI (``.ci/run``) on clean clones passed: commit 695d5e8 with ``CI_CORES=3`` beside the patch tries, and commit
+14d1016 (2,294 s, ``CI_CORES=3``) beside the run from synthesis. Review row R37 and the
 timing of the new pick and turn on a routed design are open.
 
 Other seeds and depths of three bench runs fail on the RTL before these repairs and after them alike

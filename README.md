@@ -60,13 +60,14 @@ The repairs since (repair-3, `runs/repair-3.rst`, review rows R35 to R37), in th
 - `signoff run signoff/bmu.toml -j 6 --only lock,design,bench,coverage,mutants` on this RTL and testbench
   (commit dec5dd4, which adds bank runs with five-beat MPDUs that read bank 4 six cycles in a row): bench 16
   of 16, coverage 99.87% of lines and 99.82% of branches, mutants 28 of 30 and 18 of 20 (survivors 2, 6, 94
-  and 99). `make lint` passes. gatesim, equiv, rtl and every layout check have not run on it.
+  and 99). `make lint` passes, and `make depths` gives 32.00 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 with
+  every case of the workload run passing. gatesim, equiv, rtl and every layout check have not run on it.
 - Layout: patched into repair-1's databases, the repairs took 1,869 cells (620 removed). On the global
   route's database the patch routed globally with no overflow, but detailed routing still had 14,380
   violations after six rounds, packed around the two clusters of new cells, and was stopped; spread wider,
   the new cells' wires cost up to -670.9 ps. The flow now builds the checkout's RTL from synthesis by default
-  (`FLOW_BASE` empty); that run had not reached detailed routing when this commit was made, and no figure here
-  comes from it.
+  (`FLOW_BASE` empty); that run was at its global route when this commit was made (placed func setup -26.1 ps
+  at SS, against repair-1's -44.6 ps), and no other figure here comes from it.
 
 The repair in repair-2 (review row R34; its figures are repair-2's):
 
@@ -194,7 +195,7 @@ one's log lines.
 |---|---|---|---|
 | Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00; the full-rate case (host at one beat a cycle while three links read one bank in turn) 10,000 beats in 10,000 cycles; the bank-order case (host writing banks 4 and 5 in turn while three links read them) 128 beats in 128 cycles and the bank-runs case (the same host stream while the links read long MPDUs, three cycles on each bank) 112 in 112 (also with five-beat MPDUs that read bank 4 six cycles in a row), at each of three offsets | `signoff run --only lock,design,bench,coverage,mutants` on commit dec5dd4 (repair-3); the cases also by hand at `STAGE_DEPTH` 2 and 8 |
 | Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 on the workload; not met while the links change bursts of a few beats (review row R37, not measured by a test) | repair-3 function run (`bench`), RTL of commit d0ebdd7 |
-| Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each; the block is built at 4 | repair-2, `scripts/own_checks.sh` (stage depth), RTL of commit f66d545 |
+| Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each, and the workload run's write-order cases pass at each; the block is built at 4 | `make depths` on commit dec5dd4 (repair-3) |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | repair-2 sign-off (`bench`); `+test=wake +wake_retry_release` (repair-1) |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-2's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-2 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-2's final netlist (19 passed, Icarus, 62 to 91 s a case) |
 | Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench; other seeds of `random` and other depths of `random`, `protocol` and `blockack` fail (open) | repair-3 function runs on commits d0ebdd7 and dec5dd4; the other seeds and depths by hand |
