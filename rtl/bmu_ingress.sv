@@ -845,12 +845,13 @@ module bmu_ingress (
   end
 
   // Cells open to new MPDUs. An abort hands the MPDU's cells back to the spares at this edge, and
-  // the header behind it is judged in the next cycle, so count them as open already.
+  // the header behind it is judged in the next cycle, so count them as open already. The spares are
+  // the difference of two ring pointers, taken in the pointers' seven bits before it is widened.
   always_ff @(posedge clk) begin
     if (!rst_n)
       avail <= '0;
     else if (abort_now)
-      avail <= 10'(free_cells) + 10'(fill_pointer - commit_pointer);
+      avail <= 10'(free_cells) + 10'(7'(fill_pointer - commit_pointer));
     else
       avail <= 10'(free_cells) + 10'(spare) - 10'(remaining_cells);
   end
