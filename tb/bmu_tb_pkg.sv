@@ -340,6 +340,7 @@ package bmu_tb_pkg;
 
     // statistics
     int mpdus_admitted;
+    longint cells_admitted;  // cells of every MPDU stored since reset: the ingress's commit pointer, unwrapped
     int mpdus_sent;
     int mpdus_retried;
     int mpdus_acked;
@@ -387,6 +388,7 @@ package bmu_tb_pkg;
       for (int q = 0; q < QUEUES; q++)
         queues[q].reset();
       held = 0;
+      cells_admitted = 0;
       promised_total = 0;
       limit_open = null;
       undecided_cells = 0;
@@ -740,6 +742,7 @@ package bmu_tb_pkg;
       qs.items[item.sn] = item;
       qs.expected_sn = sn_add(qs.expected_sn, 1);
       mpdus_admitted++;
+      cells_admitted += item.cells;
       limit_admitted_late++;
     endfunction
 
@@ -793,6 +796,7 @@ package bmu_tb_pkg;
           qs.items[item.sn] = item;
           qs.expected_sn = sn_add(qs.expected_sn, 1);
           mpdus_admitted++;
+          cells_admitted += item.cells;
           return;
         end
         expect_discard(item, verdict);

@@ -1464,6 +1464,7 @@
     check_free("admission");
     limit_after_free();
     admission_behind_abort();
+    admission_at_ring_wrap();
   endtask
 
   // Counterexamples of the protocol models, each at the ports
