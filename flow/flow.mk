@@ -17,13 +17,13 @@ FLOW_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=
   "DONT_USE_CELLS=$(FLOW_DONT_USE)"
 
 # Layout base
-# FLOW_BASE names the revision whose RTL is laid out from synthesis to detailed routing. The patch stage then
-# brings the routed database to the checkout's RTL: flow/patch.tcl replaces the input logic of the registers
-# in flow/patch_registers.txt with the logic that synthesis of the checkout's RTL gives them. The base's RTL is
-# taken from git into build/flow/base, with the checkout's synthesis settings. With FLOW_BASE empty, the
-# default, every stage builds the checkout's RTL and the patch stage passes the routed database on unchanged.
-# repair-2 was laid out with FLOW_BASE=667683e; repair-3's patch of 1,869 cells into that base did not route
-# (runs/repair-3.rst), so the checkout's RTL is laid out from synthesis.
+# With FLOW_BASE empty, the default, every stage builds the checkout's RTL and the final stage reads the
+# detailed routes. FLOW_BASE names an earlier revision whose RTL is laid out from synthesis to routing
+# instead; the patch and vt stages then bring that database to the checkout's RTL (flow/patch.tcl replaces the
+# input logic of the registers in flow/patch_registers.txt with the logic that synthesis of the checkout's RTL
+# gives them) and the final stage reads theirs. The base's RTL is taken from git into build/flow/base, with the
+# checkout's synthesis settings. The patch stage is outside the default build; it last ran at commit 14d1016
+# (runs/repair-3.rst).
 FLOW_BASE ?=
 ifeq ($(FLOW_BASE),)
 FLOW_BASE_ROOT := .
@@ -61,7 +61,9 @@ FLOW_PATCH_FROM ?= $(if $(FLOW_BASE),5_1_grt,5_2_route)
 FLOW_PATCH_INPUTS := $(FLOW_BUILD)/$(FLOW_PATCH_FROM).odb $(FLOW_BUILD)/1_synth_final.v $(FLOW_BUILD)/scan_chains.txt \
   flow/patch.tcl flow/patch_registers.txt scripts/patch_cone.py flow/eco_route.tcl flow/eco_route.sh
 FLOW_VT_INPUTS := $(FLOW_BUILD)/5_4_patch.odb flow/patch_vt.tcl
-FLOW_FINAL_FROM ?= 5_5_vt
+# With FLOW_BASE empty the final stage reads the detailed routes; with a base it reads the patched database
+# with the patch's cells in SLVT
+FLOW_FINAL_FROM ?= $(if $(FLOW_BASE),5_5_vt,5_2_route)
 FLOW_FINAL_CHAINS = $(FLOW_BUILD)/$(if $(filter 5_4_patch 5_5_vt,$(FLOW_FINAL_FROM)),5_4_patch_scan_chains.txt,scan_chains.txt)
 FLOW_FINAL_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb $(FLOW_FINAL_CHAINS) flow/final.tcl flow/via_rc.tcl $(FLOW_CLOCKED)
 FLOW_GDS_INPUTS := $(FLOW_BUILD)/6_final.odb
@@ -288,8 +290,9 @@ $(FLOW_BUILD)/5_5_vt.odb: $(FLOW_BUILD)/vt.digest
 	@grep -h '^patch_vt: ' $(FLOW_LOGS)/5_5_vt.log
 
 # Final database, netlists and parasitics, timed in every mode
-# The final stage reads the patch stage's database with its cells in SLVT. FLOW_FINAL_FROM=5_3_eco makes it read the ECO stage's,
-# and FLOW_FINAL_FROM=5_2_route the detailed-routing stage's, with no post-route repair (runs/repair-1.rst).
+# The final stage reads the detailed routes (FLOW_FINAL_FROM, 5_2_route), or with FLOW_BASE set the patch stage's
+# database with its cells in SLVT (5_5_vt). FLOW_FINAL_FROM=5_3_eco makes it read the ECO stage's, which is
+# outside the default build and last ran at commit 66aa7ad (runs/repair-1.rst).
 final: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.digest
 	$(call flow_stage,6_final,BMU_FROM=$(FLOW_FINAL_FROM) $(OPENROAD_RUN) flow/final.tcl)
