@@ -28,6 +28,16 @@ Run                      Case
                          2nd beat), with 20 cells free, for another station and for the same
                          station at its cell limit, and the same with ``tlast`` late and with two
                          idle cycles between. Each second MPDU must be admitted.
+                         Last, six times from a quiet store with every station dozing, one-cell
+                         MPDUs sent and acknowledged bring the cells stored since reset to a
+                         multiple of 128, and one-cell MPDUs of stations 0 to 23 fill the store
+                         to 130, 129, 2, 1, 130 and 128 free cells, so the ring's commit pointer
+                         stands just below its wrap. A 96-byte MPDU whose ``tlast`` comes one
+                         beat early is then followed back to back by a 33-cell MPDU (130, 129
+                         and 128 free: admitted), a 3- or 2-cell MPDU (2 and 1 free: discarded
+                         with reason 1) and a ``STATUS`` read, which must be answered with the
+                         free cells; in the fifth the read comes before the MPDU (review row
+                         R38).
 ``wake``                 Idle scan: station 1's MPDU on link 1 while the lower-numbered awake
                          station's only work is a TID owned by link 0, or left out of link 1's
                          map, for three pairs of links. A wake on a link while the TID's
@@ -39,6 +49,12 @@ Run                      Case
                          cycle, with one 60-byte MPDU on every TID, while link 2 serves station
                          28 alone. Link 2 must send its eight MPDUs within 120 cycles of the wake,
                          with TX ``tvalid`` low for at most 12 cycles between two of them.
+                         Only with ``+burst_changes``, which no bench run sets because the block
+                         misses it (review row R37, pending row burst-changes): twice from reset,
+                         with 100-byte and then 60-byte MPDUs, one on each TID of stations 3, 4
+                         and 5, woken on links 0, 1 and 2 at one edge; the middle half of the store
+                         beats, counted at every second TX beat of an MPDU and at its last, must
+                         leave at one a cycle.
 ``workload``             Ends with the host at one beat a cycle for 10,000 cycles, MPDUs of 24
                          stations in turn (1 to 16 and 1,500 to 2,000 bytes), station s awake on
                          link s mod 3 only, each MPDU acknowledged 40 cycles after its last TX beat.

@@ -361,6 +361,13 @@
     end
     test_wake_cases();
     burst_end_turns();
+
+    // Run the burst-change rate only on request: the block misses it with 60-byte MPDUs (review row R37,
+    // pending row burst-changes); 100-byte MPDUs are its control.
+    if ($test$plusargs("burst_changes")) begin
+      burst_change_rate(100);
+      burst_change_rate(60);
+    end
     check_free("wake");
     $display("FIGURE wake_to_tx_cycles %0d", wake_worst);
   endtask

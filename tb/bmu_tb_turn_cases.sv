@@ -89,3 +89,64 @@
     wait_cells_returned(what);
     expect_free_cells($sformatf("%s, drained", what), CELLS);
   endtask
+
+  // Frame-store rate while the three links change short bursts together (review row R37). From reset,
+  // one `length`-byte MPDU on each TID of stations 3, 4 and 5, TID by TID, then links 0, 1 and 2 take
+  // the wakes of stations 3, 4 and 5 at one edge. Each 256-bit store beat leaves as two 128-bit TX beats,
+  // or one at an MPDU's end, so a store beat is counted at every second TX beat of an MPDU and at its
+  // last. The middle half of the store beats must leave at one a cycle (32 GB/s).
+  task automatic burst_change_rate(int length);
+    string what = $sformatf("burst changes, %0d-byte MPDUs", length);
+    longint beat_cycle[$];
+    int index[LINKS];
+    int quiet = 0;
+    int waited = 0;
+    int first;
+    int last;
+    int beats;
+    longint span;
+
+    do_reset(0);
+    wait_open();
+    set_all_mac(MAC_ALL);
+    for (int t = 0; t < 8; t++)
+      for (int s = 3; s <= 5; s++)
+        send_next(s, t, length);
+    wait_host_idle();
+    step(20);
+    for (int l = 0; l < LINKS; l++) begin
+      index[l] = 0;
+      wake(l, 3 + l);
+    end
+
+    // Time every store beat until the links have been quiet for 200 cycles
+    while (quiet < 200 && waited < 5000) begin
+      bit any = 0;
+      for (int l = 0; l < LINKS; l++)
+        if (tx_tvalid[l] && tx_tready[l]) begin
+          if (index[l] % 2 == 1 || tx_tlast[l])
+            beat_cycle.push_back(cycle);
+          index[l] = tx_tlast[l] ? 0 : index[l] + 1;
+          any = 1;
+        end
+      quiet = (any || beat_cycle.size() == 0) ? 0 : quiet + 1;
+      step(1);
+      waited++;
+    end
+
+    // The middle half of the store beats
+    first = beat_cycle.size() / 4;
+    last = beat_cycle.size() - 1 - beat_cycle.size() / 4;
+    beats = last - first + 1;
+    span = (beat_cycle.size() > 0) ? beat_cycle[last] - beat_cycle[first] + 1 : 0;
+    $display("[%0d] %s: %0d store beats, the middle %0d in %0d cycles (%.1f GB/s)", cycle, what,
+             beat_cycle.size(), beats, span, (span > 0) ? 32.0 * beats / span : 0.0);
+    if (beat_cycle.size() < 4 || span > beats)
+      model.error($sformatf("%s: the middle %0d store beats took %0d cycles", what, beats, span));
+    wait_drained(what, 4000);
+    for (int l = 0; l < LINKS; l++)
+      doze(l, 3 + l);
+    wait_events_sent();
+    wait_cells_returned(what);
+    expect_free_cells($sformatf("%s, drained", what), CELLS);
+  endtask
