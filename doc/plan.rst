@@ -441,8 +441,10 @@ single output register.
 Throughput
 ----------
 
-With all three links draining, one 256-bit beat enters and one leaves the frame store every cycle, 32 GB/s each
-way, as long as the links' bursts are longer than their changes take (see Burst changes). The testbench measures both on a sustained workload of mixed short and long MPDUs as
+The requirement is one 256-bit beat into and one out of the frame store every cycle, 32 GB/s each way. With all
+three links draining, the design meets it on the workload, and misses it while the three links change short
+bursts together (Burst changes; review row R37, not fixed): with 60-byte MPDUs on three stations woken at one
+edge, the middle 36 store beats take 47 cycles. The testbench measures both ways on a sustained workload of mixed short and long MPDUs as
 ``FIGURE host_in_gbps`` and ``FIGURE link_out_gbps``, counting frame-store beats, the worst wake latency seen as
 ``FIGURE wake_to_tx_cycles``, and the BIST run as ``FIGURE mbist_cycles``.
 

@@ -9,6 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+repair-4     a861bdc     final (22)       -554.2       -57.8         -120.1       0           see (22)  45,542  --          ``repair-4.rst``
 repair-3     d6be29a     patch (21)       -178.7       not run       not run      0           not run   --      --          ``repair-3.rst``
 repair-2     f66d545     sign-off (20)    -277.9       -68.4         -133.3       0           981       44,969  164,809     ``repair-2.rst``
 repair-1     667683e     sign-off (19)    -270.9       -65.6         -129.8       0           981       44,946  164,581     ``repair-1.rst``
@@ -45,6 +46,10 @@ place-3      9e80346     placement        -333.7       -1,245.6      +4.7       
 place-2      f68da6b     placement        -254.7       -885.9        +4.6         not run     not run   39,500  see record  ``place-2.rst``
 place-1      see record  placement        -270.4       -935.7        +4.7         not run     not run   40,629  see record  ``place-1.rst``
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
+
+(22) repair-4: the RTL of commit a861bdc from synthesis to GDS (flow of commit 2d41842, no patch, no ECO stage);
+timing is the final stage's on the extracted wires; detailed routing ended with no violation; the sign-off's
+figures are in the record.
 
 (21) repair-3: the write-lane and burst-end repairs patched into repair-1's global routes (flow of commits
 d0ebdd7 and d14fe7c, 1,869 cells in, 620 out); setup is the stage's own report on global-route parasitics
