@@ -152,5 +152,57 @@ is better (-129.8 ps on repair-1).
 Sign-off
 --------
 
-``signoff run signoff/bmu.toml -j 11 --record`` on the final database was running when this record was
-committed; no sign-off figure of this layout is in it.
+``signoff run signoff/bmu.toml -j 11 --record --out build/signoff/bmu`` on the final database, started with the
+project's own checks, the MBIST fault cases and the scan enable's timing beside it, had not ended when this
+record was committed (after about 90 minutes it was timing the constraint audits one mode and corner at a
+time). The checks that had reported:
+
+===========  ========  ==================================================================================
+Check        Verdict   Figure or first failure
+===========  ========  ==================================================================================
+slack        open      45 of 60: setup -554.2 ps at SS in func and mbist (1,047 of 63,614 endpoints in func,
+                       55.6 ns in all), worst ``lane0_slot[5]`` to ``g_bank[2].write_data[68]``; -296.8 ps
+                       at TT (19 endpoints), -136.6 ps at FF (4); hold -120.1 ps at FF (967 endpoints,
+                       22.1 ns), worst ``g_slot[5].data_q[128]`` to ``g_bank[0].write_data[128]``; -61.8 ps
+                       at TT and -41.7 ps at SS at window-row scan inputs
+electrical   open      1 of 19: 2,986 pins over 320 ps at SS, 293 at TT, 262 at FF in every mode (worst
+                       1.65 ns at ``_155215_/A2``); 3 pins over their capacitance limit (``_131132_/Y``,
+                       26.34 fF against 23.04 at FF)
+drc          open      3 of 5: 837 V5 spacing, 145 V7 enclosure (982; repair-1 981), on 157 of 782 windows
+lvs          pass      7 of 7
+ir           pass      VDD 1.76% (12.3 mV), VSS 1.85% (12.9 mV), against 3%
+others       pass      lock, design, structure, placement, grid, bench (16 of 16), coverage, rtl (6 of 6),
+                       crossings, mutants, power (3 of 3), parasitics, corners (14 of 14), macros (27 of 27)
+===========  ========  ==================================================================================
+
+Not reported when this record was committed: gatesim, size, equiv, routing, clocks, sdc, constrained,
+exceptions, goals, levels, faults and record; ``runs/signoff.csv`` still holds repair-2's figures.
+
+Of the issue's bounds on later layouts (repair-1's figures), hold at FF is met (-120.1 against -129.8 ps) and
+setup (-554.2 against -270.9 ps), slew pins (2,986 against 2,736) and judged DRC markers (982 against 981)
+are not; clock-pin slew and port skew were not reported. The write buffer's pick and the burst-end turn meet
+setup at SS in the sign-off's func SS endpoint list (``timing/func/SS/sta.tsv``): the pick's 24 registers by
+97.6 ps at least (repair-2: -199.5 ps), ``end_ahead`` by 328.5 ps, and the tracker's lookup registers
+(``l_high``, ``l_low``), which read the turn, by 48.5 ps.
+
+The project's own checks on the final database and netlist, run one by one (``scripts/own_checks.sh`` runs
+them with the stage-depth check, which ran as ``make depths`` above): floorplan targets pass
+(``scripts/check_layout.py``: SLVT 18,986 of 172,996 cells, 11.0%; 1,727 reserved M7 tracks free); scan
+chains pass (16 of 1,886 to 1,887 flops, 30,188 in all); scan shift passes (30,324 bits, none wrong, 1,023
+s in Icarus); reset: 12 of 12 control outputs known for 400 cycles. ``scripts/mbist_faults.sh
+build/flow/6_final.v``: 19 of 19 cases pass. ``scripts/scan_enable_timing.tcl`` on ``6_final``::
+
+   scan_enable: 6_final flops setup slow WNS 823.1 ps at u_window.g_group[3].g_row[31].count[0]$_DFF_P_/SE, hold fast WNS 23.4 ps at u_ingress.g_expected[147].row[6]$_DFF_P_/SE
+   scan_enable: 6_final gates setup slow WNS 1369.7 ps at u_window.g_group[6].g_row[3].u_gate.u_icg/SE, hold fast WNS 164.9 ps at u_ingress.g_expected[146].u_gate.u_icg/SE
+
+CI (``.ci/run``) on clean clones passed: commit 2d41842 (3,227 s with ``CI_CORES=3``, beside the layout) and
+commit 8cc908a (2,940 s in its checks, with ``CI_CORES=3``, beside detailed routing).
+
+What stands
+-----------
+
+R38, R35 and R36 are mended and laid out. R37 is not mended and has a case that fails, run on request. The
+layout misses setup by more than repair-1's and, like every layout before it, is not signed off; the ECO
+stage, which could repair the lane wires and the hold on routed wires, was not run (its rerouting has never
+finished in a session).
+

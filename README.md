@@ -10,7 +10,7 @@ acknowledged or released, and retries them on the owning link. It is one flat AS
 
 **This design is not signed off.** The RTL at this commit is the RTL of commit a861bdc, laid out once from
 synthesis to GDS as run repair-4 (`runs/repair-4.rst`) by the flow of commit 2d41842 (`FLOW_BASE` empty, no
-patch, no ECO stage). Its sign-off had not finished when this commit was made, so no sign-off figure here belongs to it: the rows that name the repair-4 sign-off are not yet measured, and the latest whole sign-off is repair-2's (`runs/repair-2.rst`, RTL of commit f66d545, SIGNOFF OPEN on slack, clocks, electrical and drc). The flow's own figures of repair-4 are in the table and in `runs/repair-4.rst`.
+patch, no ECO stage). `signoff run signoff/bmu.toml -j 11 --record --out build/signoff/bmu` on its final database had not ended when this commit was made (after 90 minutes it was still timing the constraint audits): lock, design, structure, placement, grid, bench, coverage, rtl, crossings, mutants, power, parasitics, corners, lvs, ir and macros pass; slack, electrical and drc are open, each under its row in `signoff/pending`; frozen, rebuilt and antenna do not apply; gatesim, size, equiv, routing, clocks, sdc, constrained, exceptions, goals, levels, faults and record had not reported, so no figure of theirs for repair-4 is here and `runs/signoff.csv` holds repair-2's figures. Every other layout and sign-off figure in this README is from repair-4 unless a row names another.
 
 ![Routed layout](doc/images/routed-repair4.png)
 
@@ -42,9 +42,14 @@ Timing and layout against repair-1's figures, which later layouts may not worsen
 
 | Figure | repair-1 | repair-4 |
 |---|---|---|
-| Setup WNS at SS, func (flow's timing on the extracted final database) | -270.9 ps | -554.2 ps |
-| Hold WNS at FF, func | -129.8 ps | -120.1 ps |
-| Detailed-routing violations | 0 | 0 |
+| Setup WNS at SS (func and mbist) | -270.9 ps | -554.2 ps (1,047 endpoints in func), worse |
+| Hold WNS at FF | -129.8 ps | -120.1 ps (967 endpoints) |
+| Pins over the slew limit at SS | 2,736 | 2,986, worse |
+| Clock pins over 60 ps of slew at TT | 15, up to 108.9 ps | not reported at this commit |
+| Port registers from their mean arrival | 89.7 ps | not reported at this commit |
+| Judged DRC markers | 981 | 982 (837 V5 spacing, 145 V7 enclosure), worse |
+
+The write buffer's pick and the burst-end turn meet setup at SS, read from the sign-off's func SS endpoint list: the pick's 24 registers (`lane0_slot`, `lane1_slot`, `lane0_target`, `lane1_target`) by 97.6 ps at least (repair-2: -199.5 ps), the turn's registers (`end_ahead`) by 328.5 ps, and the window tracker's lookup registers that read the turn by 48.5 ps. The worst path is the lane wire from `lane0_slot[5]` to bank 2's write data, as on repair-1 and repair-2, but 283 ps worse; `runs/repair-4.rst` gives its causes. No repair of it was tried, and the issue's bound is not met.
 
 ## Targets and measured results
 
@@ -57,28 +62,28 @@ unless the run column names another.
 | Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 on the workload; **missed** while the three links change short bursts together: 24.5 GB/s (the middle 36 store beats in 47 cycles with 60-byte MPDUs, review row R37, pending row burst-changes) | repair-4 sign-off (`bench`); `+test=wake +burst_changes` at `STAGE_DEPTH` 2, 4 and 8 |
 | Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each, every case of the workload run passing; the block is built at 4 | `make depths` on commit 8cc908a |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | repair-4 sign-off (`bench`); `+test=wake +wake_retry_release` (repair-1) |
-| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails on the RTL (19 of 19 on repair-2's final netlist; not run on repair-4's) | repair-4 sign-off (`bench`); `scripts/mbist_faults.sh` on repair-2's final netlist |
+| MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-4's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-4 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-4's final netlist (19 passed, Icarus) |
 | Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench; other seeds of `random` and other depths of `random`, `protocol` and `blockack` fail (open) | repair-4 sign-off (`bench`); the other seeds and depths by hand (repair-3) |
 | Line and branch coverage | 90% each | 99.87% of lines and 99.82% of branches, 99.5% and 99.4% by the design's own bench; not reached: three eligible write-buffer beats at once (`rtl/bmu_frame_store.sv` line 180), and both lanes keeping their beats (line 269) | `signoff run --only lock,design,bench,coverage,mutants` on commit 8cc908a |
 | Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), both pass; survivors 2 (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's slot-4 bank decode, which no run reaches, and 94 and 99 in the reader contexts | `signoff run --only lock,design,bench,coverage,mutants` on commit 8cc908a |
-| Gate-level bench on the synthesized and the final netlist | every run passes from three random starts and all ones | not run on repair-4's netlists at this commit | repair-4 sign-off (`gatesim`) |
-| Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | not measured on repair-4 at this commit (repair-2: 116,773); the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | repair-4 sign-off (`size`) |
+| Gate-level bench on the synthesized and the final netlist | every run passes from three random starts and all ones | not reported on repair-4's netlists at this commit (repair-2: 24 of 24) | repair-4 sign-off (`gatesim`) |
+| Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | not reported for repair-4 at this commit (repair-2: 116,773); the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | repair-4 sign-off (`size`) |
 | Outline (`die_area_um2`, `core_aspect`) | at most 74,000 um2; 1.49 to 1.51 | 73,765 um2; 1.50 (core 327.24 x 218.16 um, utilization 53.1% at the floorplan) | repair-4 sign-off (`goals`) |
-| SLVT share | at most 32% | not measured on repair-4 at this commit | repair-4, `scripts/check_layout.py` in `scripts/own_checks.sh` |
-| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | not measured on repair-4 at this commit | repair-4, `scripts/own_checks.sh` |
-| SDC, constraints and exceptions in every mode | pass | not measured on repair-4 at this commit | repair-4 sign-off |
+| SLVT share | at most 32% | 11.0% of the standard cells on the final database (18,986 of 172,996) | repair-4, `scripts/check_layout.py` in `scripts/own_checks.sh` |
+| Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met on the routed database: core 327.24 x 218.16 um, 53.1% at the floorplan, pins placed on their sides and in link order, 1,727 reserved M7 tracks blocked and free of any shape | repair-4, `scripts/own_checks.sh` |
+| SDC, constraints and exceptions in every mode | pass | not reported for repair-4 at this commit (repair-2: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3) | repair-4 sign-off |
 | Placed setup WNS at SS, func / mbist | at least -50 ps | -29.9 ps / -17.1 ps | repair-4, `3_place` |
-| Scan chains | 16, lengths within 5% | 16 chains of 1,886 to 1,887 flops (flow's stitching); the check has not run on repair-4 at this commit | repair-4, `scripts/own_checks.sh` |
-| Scan shift simulation, every chain | pass | not run on repair-4 at this commit | repair-4's final netlist, `scripts/own_checks.sh` |
-| Control outputs known after reset (four-state) | none unknown | not run on repair-4 at this commit | repair-4's final netlist, `scripts/own_checks.sh` |
-| Scan enable in shift (test ports within 45% of `test_clk`) | setup and hold met at every scan enable and clock-gate test enable | not run on repair-4 at this commit | repair-4's final database, `scripts/scan_enable_timing.tcl` |
-| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built (`4_cts` func hold +1.4 ps on placement parasitics); clock slew and port skew not measured on repair-4 at this commit | repair-4 sign-off (`clocks`) |
+| Scan chains | 16, lengths within 5% | 16 of 1,886 to 1,887 flops (30,188 in all); `scripts/check_scan_chains.py` passes on the final database | repair-4, `scripts/own_checks.sh` |
+| Scan shift simulation, every chain | pass | PASS, 16 chains, 30,324 bits compared, none wrong (1,023 s in Icarus) | repair-4's final netlist, `scripts/own_checks.sh` |
+| Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | repair-4's final netlist, `scripts/own_checks.sh` |
+| Scan enable in shift (test ports within 45% of `test_clk`) | setup and hold met at every scan enable and clock-gate test enable | setup +823.1 ps and hold +23.4 ps at the scan flops, +1,369.7 ps and +164.9 ps at the clock gates, on extracted wires | repair-4's final database, `scripts/scan_enable_timing.tcl` |
+| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built; the `clocks` check had not reported at this commit (repair-2: 17 clock pins over 60 ps at TT, port registers up to 86.6 ps from their mean at SS). On the routed tree the frame store's registers lie on branches 100 to 300 ps apart (`runs/repair-4.rst`) | repair-4 sign-off (`clocks`) |
 | Global routing | no overflow | none after the first route with the tree built and none after the stage's repair and second route (15 extra rounds) | repair-4, `5_1_grt` |
-| Detailed routing | no violation | no violation, to the router's own end condition (85,455, 19,371, 16,544, 514, 16, 3, 3, 0 after rounds 0 to 7; 3,515 s on 12 threads); `routing` and `lvs` not run on it at this commit | repair-4, `5_2_route` and sign-off (`routing`, `lvs`) |
-| Timing on the final database, func at SS / FF | setup and hold met | flow's timing on the extracted wires: setup -554.2 ps at SS (worst the write buffer's lane wire to bank 2), hold -120.1 ps at FF; no ECO stage. **Worse than repair-1's setup (-270.9 ps)** | repair-4 sign-off (`slack`, `electrical`) |
-| Power and static IR drop, every macro active | drop at most 3% per rail | not measured on repair-4 at this commit | repair-4 sign-off (`power`, `ir`) |
-| RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | not run on repair-4's netlists at this commit | repair-4 sign-off |
-| Whole sign-off in every mode and corner | SIGNOFF PASS | not met; repair-4's sign-off had not finished at this commit | repair-4, `signoff run signoff/bmu.toml --record` |
+| Detailed routing | no violation | no violation, to the router's own end condition (85,455, 19,371, 16,544, 514, 16, 3, 3, 0 after rounds 0 to 7; 3,515 s on 12 threads); `signoff`'s routing check had not reported at this commit; `lvs` passes 7 of 7 (the GDS's metal traced to the cells' pins; the kit has no LVS deck) | repair-4, `5_2_route` and sign-off (`routing`, `lvs`) |
+| Timing on the final database, func at SS / FF | setup and hold met | **not met**: setup -554.2 ps at SS (1,047 of 63,614 endpoints, 55.6 ns in all; worst the write buffer's lane wire to bank 2), -296.8 ps at TT, -136.6 ps at FF; hold -120.1 ps at FF (967 endpoints, at the frame store's bank write data), -61.8 ps at TT and -41.7 ps at SS at window-row scan inputs; 2,986 pins over the slew limit at SS and 3 over their capacitance limit; no ECO stage | repair-4 sign-off (`slack`, `electrical`) |
+| Power and static IR drop, every macro active | drop at most 3% per rail | `power` passes (3 of 3; the total was not copied from the run's report); drop VDD 1.76% (12.3 mV), VSS 1.85% (12.9 mV), `ir` passes | repair-4 sign-off (`power`, `ir`) |
+| RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | `rtl` passes 6 of 6 on the final netlist; `equiv` had not reported at this commit | repair-4 sign-off |
+| Whole sign-off in every mode and corner | SIGNOFF PASS | not met; the run had not ended at this commit: 16 checks pass, slack, electrical and drc open | repair-4, `signoff run signoff/bmu.toml --record` |
 | Protocol models | no error, deadlock or invariant failure | message model pass (4.0 M states, 216 s); pipeline model no error (3.9 M states; `make model` passed both in 220 s and 299 s against its 300 s limit on commit 3fa97c0, and the pipeline model took 322 s on a busier machine), and with the second burst record 9.5 M states in 805 s; event-order check fails on a copy with link order | `doc/protocol_models.rst`, commit 8d470ca |
 
 The other runs are described in `runs/` (`runs/index.rst`).
@@ -98,14 +103,16 @@ interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), bot
 (`doc/protocol_models.rst`) and the verification notes (`doc/verification.rst`); the testbench with twelve
 runs passing on the RTL; throughput of 32 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 on the
 workload, and the host at one beat a cycle in the write buffer's hardest cases (bank order and bank runs); the
-MBIST fail path of every macro type on the RTL and the synthesized netlist; the flow from synthesis to GDS in committed stages, run
-through from synthesis in repair-4; routing of repair-4 with no violation from the router's own count; hand-off scripts with their own cross-check and the
+MBIST fail path of every macro type on the RTL, the synthesized netlist and repair-4's final netlist; the flow from synthesis to GDS in committed stages, run
+through from synthesis in repair-4; on repair-4's final database: `rtl`, LVS with no short or open, static IR drop, power on the workload, crossings, the supply grid, structure, placement, macros, corners and parasitics, and the project's own checks (floorplan targets, scan chains, scan shift, reset, MBIST faults, scan enable timing); hand-off scripts with their own cross-check and the
 integration guide; the link pin order, fixed by the pin script (`doc/link_pin_order.csv`).
 
 Open, each with its figure in `signoff/pending` or in `runs/repair-4.rst`:
 
-- Sign-off: no pass is signed off, and repair-4's sign-off had not finished at this commit.
-- Timing on repair-4's final database (flow's timing on the extracted wires): setup -554.2 ps at SS, worse than repair-1's -270.9 ps; hold -120.1 ps at FF. The causes are in `runs/repair-4.rst`: the lane registers clocked about 100 ps after the banks' write-data registers on the routed clock tree, a repeater driving each lane bit over the frame store to three banks, and hold buffers on the same paths.
+- Sign-off: no pass is signed off. repair-4's run had slack, electrical and drc open when this commit was made, each under its pending row, and gatesim, size, equiv, routing, clocks, sdc, constrained, exceptions, goals, levels, faults and record had not reported.
+- Timing on the final database (pending rows bmu:slack, bmu:electrical, scan-hold): setup -554.2 ps at SS in func and mbist, worse than repair-1's -270.9 ps; hold -120.1 ps at FF; 2,986 pins over the slew limit at SS. On the routed clock tree the frame store's lane and slot registers and its banks' write-data registers lie on branches 100 to 300 ps apart, a repeater carries each lane bit over the frame store to three banks, and the global-route stage's hold repair put delay cells on those paths; the tree stage, which times them on placement parasitics, read -40.1 ps and +1.4 ps (`runs/repair-4.rst`). The global-route stage's repairs on its first route do not survive its second whole route (-54.5 ps after repair, -528.1 ps after the second route; review row R27). Setup repair is capped at 400 iterations in every stage.
+- Clocks (pending row bmu:clocks): the `clocks` check had not reported on repair-4 at this commit; the row holds repair-2's figures (17 clock pins over 60 ps at TT, port registers up to 86.6 ps from their mean at SS).
+- DRC (pending row bmu:drc): 982 judged markers, 837 V5 spacing and 145 V7 enclosure, one more than repair-1's 981; not traced on this layout.
 - Burst changes: the frame store idles while the three links change short bursts together (review row R37,
   pending row burst-changes): with 60-byte MPDUs the middle 36 store beats take 47 cycles (24.5 GB/s) at
   `STAGE_DEPTH` 2, 4 and 8, in the wake run's burst-change case, which runs only with `+burst_changes`.
