@@ -154,8 +154,7 @@ Sign-off
 
 ``signoff run signoff/bmu.toml -j 11 --record --out build/signoff/bmu`` on the final database, started with the
 project's own checks, the MBIST fault cases and the scan enable's timing beside it, had not ended when this
-record was committed (after about 90 minutes it was timing the constraint audits one mode and corner at a
-time). The checks that had reported:
+record was committed (after 106 minutes it was in its routing check). The checks that had reported:
 
 ===========  ========  ==================================================================================
 Check        Verdict   Figure or first failure
@@ -169,18 +168,23 @@ electrical   open      1 of 19: 2,986 pins over 320 ps at SS, 293 at TT, 262 at 
                        1.65 ns at ``_155215_/A2``); 3 pins over their capacitance limit (``_131132_/Y``,
                        26.34 fF against 23.04 at FF)
 drc          open      3 of 5: 837 V5 spacing, 145 V7 enclosure (982; repair-1 981), on 157 of 782 windows
+clocks       open      6 of 15: 31 clock pins over 60 ps at TT (worst 121.0 ps, ``u_window.cpl_entry[120]``);
+                       port registers up to 88.5 ps from their mean at SS (317 of 1,416), 78.6 at TT, 75.1
+                       at FF, worst ``g_link[2].u_event_rx.event_bitmap[38]``
 lvs          pass      7 of 7
 ir           pass      VDD 1.76% (12.3 mV), VSS 1.85% (12.9 mV), against 3%
 others       pass      lock, design, structure, placement, grid, bench (16 of 16), coverage, rtl (6 of 6),
-                       crossings, mutants, power (3 of 3), parasitics, corners (14 of 14), macros (27 of 27)
+                       crossings, mutants, power (3 of 3), parasitics, corners (14 of 14), macros (27 of 27),
+                       sdc (33 of 33), constrained (26 of 26), exceptions (3 of 3)
 ===========  ========  ==================================================================================
 
-Not reported when this record was committed: gatesim, size, equiv, routing, clocks, sdc, constrained,
-exceptions, goals, levels, faults and record; ``runs/signoff.csv`` still holds repair-2's figures.
+Not reported when this record was committed: gatesim, size, equiv, routing, goals, levels, faults and
+record; ``runs/signoff.csv`` still holds repair-2's figures.
 
 Of the issue's bounds on later layouts (repair-1's figures), hold at FF is met (-120.1 against -129.8 ps) and
 setup (-554.2 against -270.9 ps), slew pins (2,986 against 2,736) and judged DRC markers (982 against 981)
-are not; clock-pin slew and port skew were not reported. The write buffer's pick and the burst-end turn meet
+are not, and nor is clock-pin slew (31 pins up to 121.0 ps against 15 up to 108.9 ps); port skew is met
+(88.5 against 89.7 ps). The write buffer's pick and the burst-end turn meet
 setup at SS in the sign-off's func SS endpoint list (``timing/func/SS/sta.tsv``): the pick's 24 registers by
 97.6 ps at least (repair-2: -199.5 ps), ``end_ahead`` by 328.5 ps, and the tracker's lookup registers
 (``l_high``, ``l_low``), which read the turn, by 48.5 ps.

@@ -10,7 +10,7 @@ acknowledged or released, and retries them on the owning link. It is one flat AS
 
 **This design is not signed off.** The RTL at this commit is the RTL of commit a861bdc, laid out once from
 synthesis to GDS as run repair-4 (`runs/repair-4.rst`) by the flow of commit 2d41842 (`FLOW_BASE` empty, no
-patch, no ECO stage). `signoff run signoff/bmu.toml -j 11 --record --out build/signoff/bmu` on its final database had not ended when this commit was made (after 90 minutes it was still timing the constraint audits): lock, design, structure, placement, grid, bench, coverage, rtl, crossings, mutants, power, parasitics, corners, lvs, ir and macros pass; slack, electrical and drc are open, each under its row in `signoff/pending`; frozen, rebuilt and antenna do not apply; gatesim, size, equiv, routing, clocks, sdc, constrained, exceptions, goals, levels, faults and record had not reported, so no figure of theirs for repair-4 is here and `runs/signoff.csv` holds repair-2's figures. Every other layout and sign-off figure in this README is from repair-4 unless a row names another.
+patch, no ECO stage). `signoff run signoff/bmu.toml -j 11 --record --out build/signoff/bmu` on its final database had not ended when this commit was made (after 106 minutes it was in its routing check): lock, design, structure, placement, grid, bench, coverage, rtl, crossings, mutants, power, parasitics, corners, lvs, ir, macros, sdc, constrained and exceptions pass; slack, electrical, drc and clocks are open, each under its row in `signoff/pending`; frozen, rebuilt and antenna do not apply; gatesim, size, equiv, routing, goals, levels, faults and record had not reported, so no figure of theirs for repair-4 is here and `runs/signoff.csv` holds repair-2's figures. Every other layout and sign-off figure in this README is from repair-4 unless a row names another.
 
 ![Routed layout](doc/images/routed-repair4.png)
 
@@ -45,8 +45,8 @@ Timing and layout against repair-1's figures, which later layouts may not worsen
 | Setup WNS at SS (func and mbist) | -270.9 ps | -554.2 ps (1,047 endpoints in func), worse |
 | Hold WNS at FF | -129.8 ps | -120.1 ps (967 endpoints) |
 | Pins over the slew limit at SS | 2,736 | 2,986, worse |
-| Clock pins over 60 ps of slew at TT | 15, up to 108.9 ps | not reported at this commit |
-| Port registers from their mean arrival | 89.7 ps | not reported at this commit |
+| Clock pins over 60 ps of slew at TT | 15, up to 108.9 ps | 31, up to 121.0 ps, worse |
+| Port registers from their mean arrival at SS | 89.7 ps | 88.5 ps (317 of 1,416 beyond 50 ps) |
 | Judged DRC markers | 981 | 982 (837 V5 spacing, 145 V7 enclosure), worse |
 
 The write buffer's pick and the burst-end turn meet setup at SS, read from the sign-off's func SS endpoint list: the pick's 24 registers (`lane0_slot`, `lane1_slot`, `lane0_target`, `lane1_target`) by 97.6 ps at least (repair-2: -199.5 ps), the turn's registers (`end_ahead`) by 328.5 ps, and the window tracker's lookup registers that read the turn by 48.5 ps. The worst path is the lane wire from `lane0_slot[5]` to bank 2's write data, as on repair-1 and repair-2, but 283 ps worse; `runs/repair-4.rst` gives its causes. No repair of it was tried, and the issue's bound is not met.
@@ -71,19 +71,19 @@ unless the run column names another.
 | Outline (`die_area_um2`, `core_aspect`) | at most 74,000 um2; 1.49 to 1.51 | 73,765 um2; 1.50 (core 327.24 x 218.16 um, utilization 53.1% at the floorplan) | repair-4 sign-off (`goals`) |
 | SLVT share | at most 32% | 11.0% of the standard cells on the final database (18,986 of 172,996) | repair-4, `scripts/check_layout.py` in `scripts/own_checks.sh` |
 | Floorplan targets (outline, macros, keep-outs, pins, M7 reservation) | all met | all met on the routed database: core 327.24 x 218.16 um, 53.1% at the floorplan, pins placed on their sides and in link order, 1,727 reserved M7 tracks blocked and free of any shape | repair-4, `scripts/own_checks.sh` |
-| SDC, constraints and exceptions in every mode | pass | not reported for repair-4 at this commit (repair-2: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3) | repair-4 sign-off |
+| SDC, constraints and exceptions in every mode | pass | PASS: sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 on the final database | repair-4 sign-off |
 | Placed setup WNS at SS, func / mbist | at least -50 ps | -29.9 ps / -17.1 ps | repair-4, `3_place` |
 | Scan chains | 16, lengths within 5% | 16 of 1,886 to 1,887 flops (30,188 in all); `scripts/check_scan_chains.py` passes on the final database | repair-4, `scripts/own_checks.sh` |
 | Scan shift simulation, every chain | pass | PASS, 16 chains, 30,324 bits compared, none wrong (1,023 s in Icarus) | repair-4's final netlist, `scripts/own_checks.sh` |
 | Control outputs known after reset (four-state) | none unknown | 12 of 12 known for 400 cycles | repair-4's final netlist, `scripts/own_checks.sh` |
 | Scan enable in shift (test ports within 45% of `test_clk`) | setup and hold met at every scan enable and clock-gate test enable | setup +823.1 ps and hold +23.4 ps at the scan flops, +1,369.7 ps and +164.9 ps at the clock gates, on extracted wires | repair-4's final database, `scripts/scan_enable_timing.tcl` |
-| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built; the `clocks` check had not reported at this commit (repair-2: 17 clock pins over 60 ps at TT, port registers up to 86.6 ps from their mean at SS). On the routed tree the frame store's registers lie on branches 100 to 300 ps apart (`runs/repair-4.rst`) | repair-4 sign-off (`clocks`) |
+| Clock tree | built, hold met; clock-pin slew at most 60 ps at TT; port registers within 50 ps of their mean | built; on the final database 31 of 30,191 clock pins over 60 ps at TT (worst 121.0 ps, `u_window.cpl_entry[120]`); port registers up to 88.5 ps from their mean at SS (317 of 1,416 beyond 50 ps), 78.6 ps at TT, 75.1 ps at FF (open). On the routed tree the frame store's registers lie on branches 100 to 300 ps apart (`runs/repair-4.rst`) | repair-4 sign-off (`clocks`) |
 | Global routing | no overflow | none after the first route with the tree built and none after the stage's repair and second route (15 extra rounds) | repair-4, `5_1_grt` |
 | Detailed routing | no violation | no violation, to the router's own end condition (85,455, 19,371, 16,544, 514, 16, 3, 3, 0 after rounds 0 to 7; 3,515 s on 12 threads); `signoff`'s routing check had not reported at this commit; `lvs` passes 7 of 7 (the GDS's metal traced to the cells' pins; the kit has no LVS deck) | repair-4, `5_2_route` and sign-off (`routing`, `lvs`) |
 | Timing on the final database, func at SS / FF | setup and hold met | **not met**: setup -554.2 ps at SS (1,047 of 63,614 endpoints, 55.6 ns in all; worst the write buffer's lane wire to bank 2), -296.8 ps at TT, -136.6 ps at FF; hold -120.1 ps at FF (967 endpoints, at the frame store's bank write data), -61.8 ps at TT and -41.7 ps at SS at window-row scan inputs; 2,986 pins over the slew limit at SS and 3 over their capacitance limit; no ECO stage | repair-4 sign-off (`slack`, `electrical`) |
 | Power and static IR drop, every macro active | drop at most 3% per rail | `power` passes (3 of 3; the total was not copied from the run's report); drop VDD 1.76% (12.3 mV), VSS 1.85% (12.9 mV), `ir` passes | repair-4 sign-off (`power`, `ir`) |
 | RTL against the final netlist (`rtl`) and the synthesized one (`equiv`) | pass | `rtl` passes 6 of 6 on the final netlist; `equiv` had not reported at this commit | repair-4 sign-off |
-| Whole sign-off in every mode and corner | SIGNOFF PASS | not met; the run had not ended at this commit: 16 checks pass, slack, electrical and drc open | repair-4, `signoff run signoff/bmu.toml --record` |
+| Whole sign-off in every mode and corner | SIGNOFF PASS | not met; the run had not ended at this commit: 19 checks pass, slack, electrical, drc and clocks open | repair-4, `signoff run signoff/bmu.toml --record` |
 | Protocol models | no error, deadlock or invariant failure | message model pass (4.0 M states, 216 s); pipeline model no error (3.9 M states; `make model` passed both in 220 s and 299 s against its 300 s limit on commit 3fa97c0, and the pipeline model took 322 s on a busier machine), and with the second burst record 9.5 M states in 805 s; event-order check fails on a copy with link order | `doc/protocol_models.rst`, commit 8d470ca |
 
 The other runs are described in `runs/` (`runs/index.rst`).
@@ -104,14 +104,14 @@ interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), bot
 runs passing on the RTL; throughput of 32 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 on the
 workload, and the host at one beat a cycle in the write buffer's hardest cases (bank order and bank runs); the
 MBIST fail path of every macro type on the RTL, the synthesized netlist and repair-4's final netlist; the flow from synthesis to GDS in committed stages, run
-through from synthesis in repair-4; on repair-4's final database: `rtl`, LVS with no short or open, static IR drop, power on the workload, crossings, the supply grid, structure, placement, macros, corners and parasitics, and the project's own checks (floorplan targets, scan chains, scan shift, reset, MBIST faults, scan enable timing); hand-off scripts with their own cross-check and the
+through from synthesis in repair-4; on repair-4's final database: `rtl`, LVS with no short or open, static IR drop, power on the workload, crossings, sdc, constraints, exceptions, the supply grid, structure, placement, macros, corners and parasitics, and the project's own checks (floorplan targets, scan chains, scan shift, reset, MBIST faults, scan enable timing); hand-off scripts with their own cross-check and the
 integration guide; the link pin order, fixed by the pin script (`doc/link_pin_order.csv`).
 
 Open, each with its figure in `signoff/pending` or in `runs/repair-4.rst`:
 
-- Sign-off: no pass is signed off. repair-4's run had slack, electrical and drc open when this commit was made, each under its pending row, and gatesim, size, equiv, routing, clocks, sdc, constrained, exceptions, goals, levels, faults and record had not reported.
+- Sign-off: no pass is signed off. repair-4's run had slack, electrical, drc and clocks open when this commit was made, each under its pending row, and gatesim, size, equiv, routing, goals, levels, faults and record had not reported.
 - Timing on the final database (pending rows bmu:slack, bmu:electrical, scan-hold): setup -554.2 ps at SS in func and mbist, worse than repair-1's -270.9 ps; hold -120.1 ps at FF; 2,986 pins over the slew limit at SS. On the routed clock tree the frame store's lane and slot registers and its banks' write-data registers lie on branches 100 to 300 ps apart, a repeater carries each lane bit over the frame store to three banks, and the global-route stage's hold repair put delay cells on those paths; the tree stage, which times them on placement parasitics, read -40.1 ps and +1.4 ps (`runs/repair-4.rst`). The global-route stage's repairs on its first route do not survive its second whole route (-54.5 ps after repair, -528.1 ps after the second route; review row R27). Setup repair is capped at 400 iterations in every stage.
-- Clocks (pending row bmu:clocks): the `clocks` check had not reported on repair-4 at this commit; the row holds repair-2's figures (17 clock pins over 60 ps at TT, port registers up to 86.6 ps from their mean at SS).
+- Clocks (pending row bmu:clocks): 31 clock pins over 60 ps at TT (worst 121.0 ps; repair-1: 15 up to 108.9 ps), port registers up to 88.5 ps from their mean at SS (repair-1: 89.7 ps).
 - DRC (pending row bmu:drc): 982 judged markers, 837 V5 spacing and 145 V7 enclosure, one more than repair-1's 981; not traced on this layout.
 - Burst changes: the frame store idles while the three links change short bursts together (review row R37,
   pending row burst-changes): with 60-byte MPDUs the middle 36 store beats take 47 cycles (24.5 GB/s) at
