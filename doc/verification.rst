@@ -38,6 +38,12 @@ Run                      Case
                          with reason 1) and a ``STATUS`` read, which must be answered with the
                          free cells; in the fifth the read comes before the MPDU (review row
                          R38).
+                         Then, from a quiet store, a 33-cell MPDU of station 9 followed back to back
+                         by 24 two-beat MPDUs of 24 other queues. The long MPDU's cells reach the
+                         frame store only after its ``tlast`` and the linker enqueues one cell every
+                         second cycle, so the short MPDUs are stored while its cells wait, more of
+                         them than the ingress records queues for, and the host waits (below). All
+                         25 must leave on their own queues, whole.
 ``wake``                 Idle scan: station 1's MPDU on link 1 while the lower-numbered awake
                          station's only work is a TID owned by link 0, or left out of link 1's
                          map, for three pairs of links. A wake on a link while the TID's
@@ -264,6 +270,25 @@ MPDU is dequeued at its end rather than while its last cell is read. A case in w
 one station alone, with one or two 60-byte MPDUs on every TID, gave the same TX timing with and without the
 mutant on a scratch copy (70 and 104 edges for link 1), so the case was not kept and mutant 94 stands as a
 survivor that no run tells apart.
+
+Committed-MPDU record
+---------------------
+
+The ingress records the queue of each MPDU whose cells are stored but not yet passed to the frame store, eight
+at most, and holds the host's next ``tlast`` while the record is full. The admission run's last case fills
+it: a 33-cell MPDU, whose cells are handed on at one every second cycle once its ``tlast`` is in, followed by
+24 two-beat MPDUs of other queues. On the RTL at ``STAGE_DEPTH`` 4 the host waits 40 cycles in that case and
+every MPDU leaves on its own queue (quick Verilator build of the admission run, ``BENCH PASS``); the run also
+passes at ``STAGE_DEPTH`` 2 and 8.
+
+The one-line fault that makes the record nine deep (``MPDU_DEPTH`` 9 in ``rtl/bmu_ingress.sv``; the read and
+write pointers stay three bits wide) passes the eleven other runs of ``design.json`` on a scratch copy with
+the fault (quick Verilator builds, ``BENCH PASS`` each). With it the ninth entry overwrites the long
+MPDU's queue while its cells still wait, and the rest of its cells are linked to a short MPDU's queue. On a
+scratch copy with the fault the admission run fails in this case: with assertions compiled the linker's
+assertion "first-cell flag of queue 139 out of step" stops it at edge 55,733; with assertions left out
+(``verilator --no-assert``) the scoreboard reports at the TX ports a header of type 15 on link 2 and MPDUs of
+stations that are not awake on their link, and the run ends in ``BENCH FAIL``.
 
 Runs outside the sign-off bench
 -------------------------------

@@ -204,3 +204,42 @@
     abort_at_ring_wrap("ring wrap, read behind the discard", 254, 4095, 1);
     abort_at_ring_wrap("ring wrap, control with 128 free", 256, 4095);
   endtask
+
+  // Short MPDUs of many queues right behind a long one. The long MPDU's 33 cells become ready for the
+  // frame store only at its tlast, and the linker enqueues one cell every second cycle, so the two-beat
+  // MPDUs that follow are stored while the long MPDU's cells still wait: more MPDUs are stored than the
+  // ingress has recorded queues for, and the host waits for a free record. Each MPDU must leave on its
+  // own queue, whole; the cycles that the host waited are printed.
+  task automatic short_behind_long(string what, int station, int tid, int shorts);
+    longint stall_start;
+    int waited;
+
+    wait_drained($sformatf("%s, start", what));
+    for (int s = 0; s < 32; s++)
+      for (int l = 0; l < LINKS; l++)
+        doze(l, s);
+    wait_events_sent();
+    wait_cells_returned(what);
+
+    // The long MPDU, then the short ones of other queues, with tvalid high throughout
+    stall_start = host_stall_total;
+    send_next(station, tid, 4095);
+    for (int i = 0; i < shorts; i++)
+      send_next((station + 1 + i) % 32, (tid + 1 + i) % 8, 1 + i % 32);
+    wait_host_idle();
+    waited = int'(host_stall_total - stall_start);
+    $display("[%0d] %s: one 33-cell MPDU and %0d two-beat MPDUs stored, host waited %0d cycles",
+             cycle, what, shorts, waited);
+    step(40);
+    expect_free_cells($sformatf("%s, stored", what), CELLS - 33 - shorts);
+
+    // Send them all
+    for (int s = 0; s < 32; s++)
+      wake(s % LINKS, s);
+    wait_drained($sformatf("%s, release", what));
+    for (int s = 0; s < 32; s++)
+      doze(s % LINKS, s);
+    wait_events_sent();
+    wait_cells_returned(what);
+    expect_free_cells($sformatf("%s, cells returned", what), CELLS);
+  endtask

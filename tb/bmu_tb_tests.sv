@@ -1472,6 +1472,7 @@
     limit_after_free();
     admission_behind_abort();
     admission_at_ring_wrap();
+    short_behind_long("short MPDUs behind a long one", 9, 3, 24);
   endtask
 
   // Counterexamples of the protocol models, each at the ports
