@@ -247,10 +247,13 @@ f66d545        28 of 30        19 of 20 (95%)   99 reader context
 e01d8b9        29 of 30        19 of 20 (95%)   99 reader context
 d0ebdd7        28 of 30        18 of 20 (90%)   94 and 99 reader context
 dec5dd4        28 of 30        18 of 20 (90%)   94 and 99 reader context
+29f39ac        28 of 30        18 of 20 (90%)   94 and 99 reader context
 =============  ==============  ===============  ==============================================================
 
-The last two rows draw from the RTL of the write buffer's six slots and bank order, so their draw differs
-from the rows above. In the row of commit f66d545 (repair-2's whole sign-off) mutant 6 survives besides 2: it
+The last three rows draw from the RTL of the write buffer's six slots and bank order, so their draw differs
+from the rows above. The row of commit 29f39ac is CI's function check on a clean checkout (``signoff run
+signoff/bmu.toml -j 8 --only lock,design,bench,coverage,mutants,placement,goals``); its survivors over all
+modules are 2 and 6. In the row of commit f66d545 (repair-2's whole sign-off) mutant 6 survives besides 2: it
 inverts bit 0 of a constant in the bank decode, which touches only slot 4's bank mask. Under the bank-order
 pick the first beat into slot 4 was always for bank 2, and a bank-2 beat that is also written to bank 3 is
 overwritten there by the real bank-3 beat. The two-bank stress case leads with three three-beat MPDUs, so

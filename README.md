@@ -63,9 +63,9 @@ unless the run column names another.
 | Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each, every case of the workload run passing; the block is built at 4 | `make depths` on commit 8cc908a |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | repair-4 sign-off (`bench`); `+test=wake +wake_retry_release` (repair-1) |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-4's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-4 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-4's final netlist (19 passed, Icarus) |
-| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench; other seeds of `random` and other depths of `random`, `protocol` and `blockack` fail (open) | repair-4 sign-off (`bench`); the other seeds and depths by hand (repair-3) |
-| Line and branch coverage | 90% each | 99.87% of lines and 99.82% of branches, 99.5% and 99.4% by the design's own bench; not reached: three eligible write-buffer beats at once (`rtl/bmu_frame_store.sv` line 180), and both lanes keeping their beats (line 269) | `signoff run --only lock,design,bench,coverage,mutants` on commit 8cc908a |
-| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), both pass; survivors 2 (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's slot-4 bank decode, which no run reaches, and 94 and 99 in the reader contexts | `signoff run --only lock,design,bench,coverage,mutants` on commit 8cc908a |
+| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench; again 16 of 16 with the testbench of commit 29f39ac, whose admission run also fills the ingress's record of committed MPDUs' queues (a 33-cell MPDU followed by 24 two-beat MPDUs of other queues; fails with the record one entry deeper, `doc/verification.rst`, section Committed-MPDU record); other seeds of `random` and other depths of `random`, `protocol` and `blockack` fail (open) | repair-4 sign-off (`bench`); the other seeds and depths by hand (repair-3); CI's function check on commit 29f39ac (`bench`) |
+| Line and branch coverage | 90% each | 99.87% of lines and 99.82% of branches, 99.5% and 99.4% by the design's own bench; not reached: three eligible write-buffer beats at once (`rtl/bmu_frame_store.sv` line 180), and both lanes keeping their beats (line 269) | `signoff run --only lock,design,bench,coverage,mutants` on commit 8cc908a; the same figures from CI's function check on commit 29f39ac |
+| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), both pass; survivors 2 (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's slot-4 bank decode, which no run reaches, and 94 and 99 in the reader contexts | `signoff run --only lock,design,bench,coverage,mutants` on commit 8cc908a; the same figures from CI's function check on commit 29f39ac |
 | Gate-level bench on the synthesized and the final netlist | every run passes from three random starts and all ones | not reported on repair-4's netlists at this commit (repair-2: 24 of 24) | repair-4 sign-off (`gatesim`) |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | not reported for repair-4 at this commit (repair-2: 116,773); the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | repair-4 sign-off (`size`) |
 | Outline (`die_area_um2`, `core_aspect`) | at most 74,000 um2; 1.49 to 1.51 | 73,765 um2; 1.50 (core 327.24 x 218.16 um, utilization 53.1% at the floorplan) | repair-4 sign-off (`goals`) |
@@ -101,7 +101,7 @@ case that fails on the RTL before it, and the run records give its figures.
 Closed: every unit and all 21 macros at full size in the RTL; the specification (`doc/plan.rst`), the
 interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), both protocol models
 (`doc/protocol_models.rst`) and the verification notes (`doc/verification.rst`); the testbench with twelve
-runs passing on the RTL; throughput of 32 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 on the
+runs passing on the RTL (commit 29f39ac); throughput of 32 GB/s in and out at `STAGE_DEPTH` 2, 4 and 8 on the
 workload, and the host at one beat a cycle in the write buffer's hardest cases (bank order and bank runs); the
 MBIST fail path of every macro type on the RTL, the synthesized netlist and repair-4's final netlist; the flow from synthesis to GDS in committed stages, run
 through from synthesis in repair-4; on repair-4's final database: `rtl`, LVS with no short or open, static IR drop, power on the workload, crossings, sdc, constraints, exceptions, the supply grid, structure, placement, macros, corners and parasitics, and the project's own checks (floorplan targets, scan chains, scan shift, reset, MBIST faults, scan enable timing); hand-off scripts with their own cross-check and the
