@@ -266,10 +266,12 @@ module bmu #(
   logic [6:0]       bitmap_inflight;
   logic [2:0]       stop;
   logic [2:0]       ctx_active;
+  logic [2:0]       ctx_draining;
   queue_t [2:0]     ctx_queue;
   logic [2:0]       ctx_retry;
   sn_t [2:0]        ctx_sn;
   logic [2:0]       be_valid;
+  logic [2:0]       be_held;
   queue_t [2:0]     be_queue;
   logic [2:0]       be_retry;
   logic [2:0][6:0]  be_sent;
@@ -532,10 +534,12 @@ module bmu #(
     .bitmap_inflight (bitmap_inflight),
     .stop           (stop),
     .ctx_active     (ctx_active),
+    .ctx_draining   (ctx_draining),
     .ctx_queue      (ctx_queue),
     .ctx_retry      (ctx_retry),
     .ctx_sn         (ctx_sn),
     .be_valid       (be_valid),
+    .be_held        (be_held),
     .be_queue       (be_queue),
     .be_retry       (be_retry),
     .be_sent        (be_sent),
@@ -589,10 +593,12 @@ module bmu #(
     .retry_ready      (retry_ready),
     .retry_exhausted  (retry_exhausted),
     .ctx_active       (ctx_active),
+    .ctx_draining     (ctx_draining),
     .ctx_queue        (ctx_queue),
     .ctx_retry        (ctx_retry),
     .ctx_sn           (ctx_sn),
     .be_valid         (be_valid),
+    .be_held          (be_held),
     .be_queue         (be_queue),
     .be_retry         (be_retry),
     .be_sent          (be_sent),

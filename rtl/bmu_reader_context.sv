@@ -44,10 +44,12 @@ module bmu_reader_context
   output logic         deq_continuing,
 
   output logic         ctx_active,
+  output logic         ctx_draining,
   output queue_t       ctx_queue,
   output logic         ctx_retry,
   output sn_t          ctx_sn,
   output logic         be_valid,
+  output logic         be_held,
   output queue_t       be_queue,
   output logic         be_retry,
   output logic [6:0]   be_sent,
@@ -85,6 +87,8 @@ module bmu_reader_context
   logic           ending;
   logic           granted;
   logic [2:0]     deq_outstanding;
+  logic           end_hold;
+  logic [2:0]     end_left;
   logic [6:0]     sent;
 
   // Next burst, started while this one ends
@@ -141,9 +145,10 @@ module bmu_reader_context
   logic           start_mpdu;
 
   // Start a burst when the context is free: the waiting next burst first, else a start of this cycle.
-  // The burst end goes to its own register, so the context is free as soon as its last dequeue is done.
-  assign drain_done = (state == CONTEXT_DRAIN) && !granted && !deq_valid && (deq_outstanding == 3'(deq_done))
-                   && !walk_wait && window_known && !be_valid;
+  // The burst end goes to its own register, where it waits for the burst's dequeues, so the context is
+  // free as soon as its last dequeue is accepted.
+  assign drain_done = (state == CONTEXT_DRAIN) && !granted && !deq_valid && !walk_wait && window_known
+                   && !be_valid && !end_hold;
   assign context_free = (state == CONTEXT_IDLE) || drain_done;
   assign launch_next = context_free && next_valid;
   assign launch_start = context_free && !next_valid && start_valid;
@@ -152,6 +157,8 @@ module bmu_reader_context
   assign launch_queue = next_valid ? next_queue : start_queue;
   assign launch_retry = next_valid ? next_retry : start_retry;
   assign ctx_active = state != CONTEXT_IDLE;
+  assign ctx_draining = state == CONTEXT_DRAIN;
+  assign be_held = end_hold;
 
   // Take the next start once this burst is ending. Its own delivery has arrived by then, because a
   // burst decides its end only once the window is known.
@@ -221,14 +228,28 @@ module bmu_reader_context
   assign end_retry = decide_retry && !skip_next && !send_next;
   assign start_mpdu = continue_new || send_next || skip_next;
 
-  // Burst end once the last read has left the reader and every dequeue is done
+  // Burst end once the last read has left the reader and every dequeue of the burst is done. Dequeues
+  // finish in order, so the first ones done after the context moves on are the ended burst's.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       be_valid <= 1'b0;
-    else if (drain_done)
+      end_hold <= 1'b0;
+    end else if (drain_done) begin
+      be_valid <= (deq_outstanding == 3'(deq_done));
+      end_hold <= (deq_outstanding != 3'(deq_done));
+    end else if (end_hold && deq_done && (end_left == 3'd1)) begin
       be_valid <= 1'b1;
-    else if (be_accept)
+      end_hold <= 1'b0;
+    end else if (be_accept) begin
       be_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_done)
+      end_left <= deq_outstanding - 3'(deq_done);
+    else if (end_hold && deq_done)
+      end_left <= end_left - 3'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -498,8 +519,10 @@ module bmu_reader_context
         else $error("reader: new burst claimed a full window");
       assert (!(bitmap_valid && delivery_retry && bitmap_inflight == 7'd0 && !stop && !(stop_seen && !next_valid)))
         else $error("reader: retry claimed an empty window and was not stopped");
-      assert (!(be_valid && drain_done))
+      assert (!((be_valid || end_hold) && drain_done))
         else $error("reader: burst end while the last one waits");
+      assert (!(end_hold && ((end_left == 3'd0) || (end_left > deq_outstanding))))
+        else $error("reader: burst end waits for dequeues that are not outstanding");
       assert (!(grant && !read_request))
         else $error("reader: read granted without a request");
       assert (!(deq_done && (deq_outstanding == 3'd0)))

@@ -23,10 +23,12 @@ module bmu_window (
   output logic [255:0]           retry_exhausted,
 
   input  logic [2:0]             ctx_active,
+  input  logic [2:0]             ctx_draining,
   input  bmu_pkg::queue_t [2:0]  ctx_queue,
   input  logic [2:0]             ctx_retry,
   input  bmu_pkg::sn_t [2:0]     ctx_sn,
   input  logic [2:0]             be_valid,
+  input  logic [2:0]             be_held,
   input  bmu_pkg::queue_t [2:0]  be_queue,
   input  logic [2:0]             be_retry,
   input  logic [2:0][6:0]        be_sent,
@@ -219,8 +221,6 @@ module bmu_window (
   logic [255:0]      ready_row;
   logic [255:0]      claimed;
   logic [255:0]      blocked;
-  logic              early_valid;
-  bmu_pkg::queue_t   early_queue;
   logic [255:0]      early_hot;
   logic [255:0]      row_hot;
   logic [7:0]        late_addr;
@@ -255,7 +255,6 @@ module bmu_window (
   bmu_pkg::sn_t [SOURCES-1:0] source_sn;
   logic [SOURCES-1:0] source_retry;
   logic              admit;
-  logic              admit_direct;
   logic [3:0]        admit_source;
   logic [2:0]        admit_kind;
   logic [1:0]        admit_link;
@@ -264,9 +263,10 @@ module bmu_window (
   logic              admit_retry;
   logic [15:0]       admit_high;
   logic [15:0]       admit_low;
-  logic [1:0]        direct_link;
-  bmu_pkg::queue_t   direct_queue;
-  logic              direct_retry;
+  logic [SOURCES-1:0] slow;
+  logic [2:0]        ack_early;
+  logic              slow_waiting;
+  logic [2:0][2:0]   end_turn;
 
   logic              l_valid;
   logic [3:0]        l_source;
@@ -279,6 +279,8 @@ module bmu_window (
   logic [15:0]       l_low;
   shadow_t           l_row;
   logic [6:0]        l_inflight;
+  logic [3:0]        l_count;
+  logic              l_slow;
 
   logic              r_valid;
   logic [3:0]        r_source;
@@ -287,7 +289,9 @@ module bmu_window (
   bmu_pkg::queue_t   r_queue;
   bmu_pkg::sn_t      r_sn;
   logic              r_retry;
-  logic              r_looked;
+  logic              r_slow;
+  logic [3:0]        r_count;
+  logic              r_memory_read;
   shadow_t           r_row;
   logic [6:0]        r_inflight;
   logic [11:0]       r_distance;
@@ -303,7 +307,8 @@ module bmu_window (
   bmu_pkg::queue_t   w_queue;
   bmu_pkg::sn_t      w_sn;
   logic              w_retry;
-  logic              w_looked;
+  logic [3:0]        w_count;
+  logic              w_memory_read;
   shadow_t           w_row;
   logic [6:0]        w_inflight;
   logic [11:0]       w_next;
@@ -375,6 +380,7 @@ module bmu_window (
   // Write-cycle terms
   logic              w_fire;
   state_t            state_read;
+  state_t            state_memory;
   logic [63:0]       bitmap_read;
   logic [63:0]       merged;
   logic [63:0]       sentinel;
@@ -529,9 +535,7 @@ module bmu_window (
   // Block the steering on a queue that the loop is working on, from lookup to the cycle after the
   // write, because every shadow of the row is written from registered values one cycle after the
   // memory
-  assign early_valid = l_valid | r_valid;
-  assign early_queue = l_valid ? l_queue : r_queue;
-  assign early_hot = queue_hot(early_queue, early_valid);
+  assign early_hot = queue_hot(l_queue, l_valid) | queue_hot(r_queue, r_valid);
   assign row_hot = queue_hot(w_queue, w_valid);
   assign late_hot = queue_hot(d_queue, d_write);
 
@@ -556,7 +560,7 @@ module bmu_window (
   // Offer no retry while a release for the queue still waits here
   assign retry_ready = ready_row & ~release_waiting;
 
-  // Arbitrate: one operation every other cycle
+  // Arbitrate: one operation a cycle
   always_comb begin
     in_pipe = '0;
     if (l_valid)
@@ -567,25 +571,56 @@ module bmu_window (
       in_pipe[w_source] = 1'b1;
   end
 
-  // An operation that looks up its row waits until the one before has written its shadow row; a
-  // claim reads no shadow row
+  // Only a new burst's claim and burst end take no memory read and push nothing in the cycle after their
+  // write, so only they may follow another operation in the next cycle. Every other operation reads the
+  // row in its read cycle, which the write of an operation one cycle ahead would take.
   always_comb begin
     for (int link = 0; link < 3; link++) begin
-      candidate[link] = claim_valid[link] & ~(r_valid & (r_queue == claim_queue[link]))
-                      & ~(claim_drop[link] & w_valid & (w_queue == claim_queue[link]));
-      candidate[SRC_END + link] = be_valid[link] & ~(r_valid & (r_queue == be_queue[link]))
-                                & ~(w_valid & (w_queue == be_queue[link]));
-      candidate[SRC_OP + link] = op_valid[link] & ~(r_valid & (r_queue == op_queue[link]))
-                               & ~(w_valid & (w_queue == op_queue[link]));
+      slow[link] = claim_drop[link] | claim_retry[link];
+      slow[SRC_END + link] = be_retry[link];
+      slow[SRC_OP + link] = 1'b1;
     end
-    candidate[SRC_TAB] = tab_valid & ~tab_done & ~table_settle & ~(r_valid & (r_queue == tab_queue))
-                       & ~(w_valid & (w_queue == tab_queue));
-    candidate = candidate & ~in_pipe & ~hold & {SOURCES{init_done & ~l_valid}};
+    slow[SRC_TAB] = 1'b1;
+  end
+
+  // Hold a block-ack whose queue's burst has ended at a reader but whose burst end is not yet written,
+  // because the window does not count that burst's MPDUs in flight until then and would take the
+  // block-ack as outside it. A burst end can wait behind a retry burst's end, which waits for room
+  // in the release path.
+  always_comb begin
+    for (int link = 0; link < 3; link++) begin
+      ack_early[link] = 1'b0;
+      for (int other = 0; other < 3; other++)
+        ack_early[link] = ack_early[link]
+                        | ((be_valid[other] | be_held[other]) & (be_queue[other] == op_queue[link]))
+                        | (ctx_draining[other] & (ctx_queue[other] == op_queue[link]));
+      ack_early[link] = ack_early[link] & ~op_release[link];
+    end
+  end
+
+  // An operation waits until any other one on its queue has written its shadow row
+  always_comb begin
+    for (int link = 0; link < 3; link++) begin
+      candidate[link] = claim_valid[link] & ~(l_valid & (l_queue == claim_queue[link]))
+                      & ~(r_valid & (r_queue == claim_queue[link])) & ~(w_valid & (w_queue == claim_queue[link]));
+      candidate[SRC_END + link] = be_valid[link] & ~(l_valid & (l_queue == be_queue[link]))
+                                & ~(r_valid & (r_queue == be_queue[link])) & ~(w_valid & (w_queue == be_queue[link]));
+      candidate[SRC_OP + link] = op_valid[link] & ~ack_early[link] & ~(l_valid & (l_queue == op_queue[link]))
+                               & ~(r_valid & (r_queue == op_queue[link])) & ~(w_valid & (w_queue == op_queue[link]));
+    end
+    candidate[SRC_TAB] = tab_valid & ~tab_done & ~table_settle & ~(l_valid & (l_queue == tab_queue))
+                       & ~(r_valid & (r_queue == tab_queue)) & ~(w_valid & (w_queue == tab_queue));
+    candidate = candidate & ~in_pipe & ~hold & {SOURCES{init_done}};
+
+    // Admit nothing behind a lookup while a slow operation waits, so that it finds the next cycle free
+    slow_waiting = l_valid & |(candidate & slow);
+    candidate = candidate & ~({SOURCES{l_valid}} & (slow | {SOURCES{slow_waiting}}));
+
     for (int i = 0; i < SRC_END; i++)
       grant[i] = candidate[i] & ~|(candidate & ((SOURCES'(1) << i) - SOURCES'(1)));
     for (int link = 0; link < 3; link++) begin
       grant[SRC_END + link] = candidate[SRC_END + link] & ~|candidate[SRC_END-1:0]
-                            & ~|(candidate[SRC_END +: 3] & end_ahead[link]);
+                            & ~|(candidate[SRC_END +: 3] & end_turn[link]);
       grant[SRC_OP + link] = candidate[SRC_OP + link] & ~|candidate[SRC_OP-1:0]
                            & ~|(candidate[SRC_OP +: 3] & event_ahead[link]);
     end
@@ -593,14 +628,16 @@ module bmu_window (
   end
 
   // Pass each turn to the link after the burst end or event operation admitted last. A turn follows
-  // the lookup cycle rather than the grant, to keep the grant's load unchanged; the lookup cycle admits
-  // nothing, so the new turn is in place for the next admission.
+  // the lookup cycle rather than the grant, to keep the grant's load unchanged. A burst end can be
+  // admitted behind another one in its lookup cycle, so that cycle takes the new turn from the lookup.
   always_ff @(posedge clk) begin
     if (!rst_n)
       end_ahead <= event_rank(2'd0);
     else if (l_valid && l_kind == OP_END)
       end_ahead <= event_rank((l_link == 2'd2) ? 2'd0 : l_link + 2'd1);
   end
+
+  assign end_turn = (l_valid && l_kind == OP_END) ? event_rank((l_link == 2'd2) ? 2'd0 : l_link + 2'd1) : end_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -610,21 +647,6 @@ module bmu_window (
   end
 
   assign admit = |candidate;
-
-  // A claim needs no shadow lookup, so it goes straight to the read cycle when that is free. Its
-  // grant depends only on the claim registers, so the read cycle takes it from them directly.
-  assign admit_direct = |(grant[2:0] & ~claim_drop) & ~r_valid;
-
-  always_comb begin
-    direct_link = '0;
-    direct_queue = '0;
-    direct_retry = 1'b0;
-    for (int link = 0; link < 3; link++) begin
-      direct_link = direct_link | ({2{grant[link]}} & 2'(link));
-      direct_queue = direct_queue | ({8{grant[link]}} & claim_queue[link]);
-      direct_retry = direct_retry | (grant[link] & claim_retry[link]);
-    end
-  end
 
   // Operation of each source
   always_comb begin
@@ -682,7 +704,7 @@ module bmu_window (
     if (!rst_n)
       l_valid <= 1'b0;
     else
-      l_valid <= admit & ~admit_direct;
+      l_valid <= admit;
   end
 
   // Pipeline registers load without an enable, because every use is qualified by the stage's valid
@@ -695,6 +717,7 @@ module bmu_window (
     l_retry <= admit_retry;
     l_high <= admit_high;
     l_low <= admit_low;
+    l_slow <= |(grant & slow);
   end
 
   // Select the row with the predecoded queue, so that no queue bit fans out to every row
@@ -702,10 +725,12 @@ module bmu_window (
     logic row_select;
     l_row = '0;
     l_inflight = '0;
+    l_count = '0;
     for (int q = 0; q < 256; q++) begin
       row_select = l_high[q / 16] & l_low[q % 16];
       l_row = l_row | ({$bits(shadow_t){row_select}} & shadow[q]);
       l_inflight = l_inflight | ({7{row_select}} & inflight_row[q]);
+      l_count = l_count | ({4{row_select}} & retry_row[q]);
     end
   end
 
@@ -713,17 +738,16 @@ module bmu_window (
     if (!rst_n)
       r_valid <= 1'b0;
     else
-      r_valid <= l_valid | admit_direct;
+      r_valid <= l_valid;
   end
 
-  // A lookup and a direct admission never meet, because nothing is admitted while the lookup is valid
   always_ff @(posedge clk) begin
-    r_looked <= l_valid;
-    r_source <= l_valid ? l_source : 4'(direct_link);
-    r_kind <= l_valid ? l_kind : OP_CLAIM;
-    r_link <= l_valid ? l_link : direct_link;
-    r_queue <= l_valid ? l_queue : direct_queue;
-    r_retry <= l_valid ? l_retry : direct_retry;
+    r_source <= l_source;
+    r_kind <= l_kind;
+    r_link <= l_link;
+    r_queue <= l_queue;
+    r_retry <= l_retry;
+    r_slow <= l_slow;
   end
 
   // Lookup results
@@ -731,6 +755,7 @@ module bmu_window (
     r_sn <= l_sn;
     r_row <= l_row;
     r_inflight <= l_inflight;
+    r_count <= l_count;
     r_distance <= l_row.wstart - l_sn;
     r_next <= l_row.wstart + 12'(l_inflight);
     r_ctx_hit <= ctx_active[l_link] & ctx_retry[l_link] & (ctx_queue[l_link] == l_queue);
@@ -820,7 +845,8 @@ module bmu_window (
     w_queue <= r_queue;
     w_sn <= r_sn;
     w_retry <= r_retry;
-    w_looked <= r_looked;
+    w_count <= r_count;
+    w_memory_read <= r_memory_read;
     w_row <= r_row;
     w_inflight <= r_inflight;
     w_next <= r_next;
@@ -849,7 +875,13 @@ module bmu_window (
 
   // Write cycle: merge, find the first unacknowledged SN, advance and clear
   assign w_fire = w_valid & ~w_abort;
-  assign state_read = state_t'(state_rdata);
+
+  // Take the row's state from its shadows, which match the state memory
+  assign state_memory = state_t'(state_rdata);
+  assign state_read = '{spare: '0, next: w_next[6:0], retry: w_count, owner: w_row.owner, wstart: w_row.wstart};
+
+  // The read cycle of an operation reads the memory unless an operation ahead of it writes in that cycle
+  assign r_memory_read = r_valid & ~w_valid;
 
   assign merged = bitmap_read | w_acked;
   // Search the first clear bit from the window start over two laps: positions at or above the
@@ -1078,19 +1110,19 @@ module bmu_window (
     end
   end
 
-  // Check every row read against its shadow
+  // Check each lookup against the shadows as written, and the memory against the lookup
   always_ff @(posedge clk) begin
     if (rst_n && w_valid) begin
-      assert (state_read.wstart == shadow[w_queue].wstart) else $error("window: wstart shadow differs for queue %0d", w_queue);
-      assert (state_read.owner == shadow[w_queue].owner) else $error("window: owner shadow differs for queue %0d", w_queue);
-      assert (state_read.retry == retry_row[w_queue]) else $error("window: retry shadow differs for queue %0d", w_queue);
+      assert (state_read.wstart == shadow[w_queue].wstart) else $error("window: wstart lookup of queue %0d is stale", w_queue);
+      assert (state_read.owner == shadow[w_queue].owner) else $error("window: owner lookup of queue %0d is stale", w_queue);
+      assert (state_read.retry == retry_row[w_queue]) else $error("window: retry lookup of queue %0d is stale", w_queue);
       assert (state_read.next == 7'(shadow[w_queue].wstart[6:0] + inflight_row[w_queue]))
-        else $error("window: inflight shadow differs for queue %0d", w_queue);
-      if (w_looked)
-        assert (state_read.wstart == w_row.wstart && state_read.owner == w_row.owner
-                && state_read.next == 7'(w_row.wstart[6:0] + w_inflight))
-          else $error("window: lookup of queue %0d is stale", w_queue);
+        else $error("window: inflight lookup of queue %0d is stale", w_queue);
+      if (w_memory_read)
+        assert (state_memory == state_read) else $error("window: state memory differs from the shadows of queue %0d", w_queue);
     end
+    if (rst_n && r_valid && r_slow)
+      assert (!w_valid) else $error("window: read cycle of queue %0d meets a write", r_queue);
   end
 
   // Burst flags: stop, release during a burst, holds
@@ -1153,8 +1185,8 @@ module bmu_window (
 
   always_ff @(posedge clk) begin
     if (w_valid && w_source == 4'(SRC_TAB)) begin
-      tab_rdata <= {5'd0, 7'(state_read.next - state_read.wstart[6:0]), state_read.retry, 2'd0, state_read.owner,
-                    state_read.wstart};
+      tab_rdata <= {5'd0, 7'(state_memory.next - state_memory.wstart[6:0]), state_memory.retry, 2'd0,
+                    state_memory.owner, state_memory.wstart};
       tab_status <= (w_kind == OP_WRITE && !table_ok) ? 4'd2 : 4'd0;
     end
   end
@@ -1348,8 +1380,10 @@ module bmu_window (
           else $error("window: burst end on link %0d does not match its claim", w_link);
       if (w_fire && w_kind == OP_END && owed[w_link][w_record] != 7'd0)
         assert (w_retry_burst) else $error("window: owed MPDUs without a retry burst");
-      if (w_fire && w_kind == OP_END)
-        assert (!d_valid) else $error("window: burst end meets the cycle after another write");
+      if (w_fire && w_kind == OP_END && w_retry_burst)
+        assert (!d_valid) else $error("window: retry burst end meets the cycle after another write");
+      if (w_valid && w_kind == OP_END)
+        assert (w_retry == w_retry_burst) else $error("window: burst end on link %0d disagrees with its record", w_link);
       if (w_fire && w_kind == OP_CLAIM)
         assert (state_read.owner == 2'd0 || state_read.owner == 2'(w_link) + 2'd1)
           else $error("window: claim of queue %0d owned by another link", w_queue);

@@ -171,6 +171,7 @@ package bmu_tb_pkg;
     bit reported;
     int wait_queue;
     int station;
+    int queue;
   endclass
 
   // Counter increments with their cycles
@@ -452,6 +453,28 @@ package bmu_tb_pkg;
       return cells;
     endfunction
 
+    // The linker may still be freeing the queue's acknowledged cells, which holds its retry back (plan,
+    // Waking); the batches are served in order at two cycles a cell, as undrained() counts them
+    function bit queue_releasing(int q);
+      longint server = -1000;
+      foreach (batches[i]) begin
+        longint start;
+        free_batch b = batches[i];
+        if (!b.reported || b.wait_queue >= 0) begin
+          if (b.queue == q)
+            return 1;
+          continue;
+        end
+        start = b.start + FREE_LATENCY;
+        if (server > start)
+          start = server;
+        server = start + 2 * b.cells;
+        if (b.queue == q && now < server + LAG)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     function void prune_batches();
       longint server = -1000;
       while (batches.size() > 0) begin
@@ -493,6 +516,7 @@ package bmu_tb_pkg;
       b.start = now;
       b.wait_queue = owed ? qs.queue : -1;
       b.station = qs.queue / 8;
+      b.queue = qs.queue;
       for (int i = 0; i < count; i++) begin
         int sn = sn_add(first, i);
         if (!qs.items.exists(sn)) begin
@@ -1424,7 +1448,8 @@ package bmu_tb_pkg;
       if (!continuing) begin
         end_burst(qs);
         check_claim(link, qs, where);
-        if (qs.retry_armed && now - qs.retry_armed_cycle > LAG && qs.window_expects.size() == 0)
+        if (qs.retry_armed && now - qs.retry_armed_cycle > LAG && qs.window_expects.size() == 0
+            && !queue_releasing(qs.queue))
           error($sformatf("%s: new burst while retry work waits since cycle %0d", where, qs.retry_armed_cycle));
         // a block-ack taken after this burst's end may have found its MPDUs unacknowledged
         if (now - qs.event_cycle <= LAG)

@@ -362,12 +362,13 @@
     test_wake_cases();
     burst_end_turns();
 
-    // Run the burst-change rate only on request: the block misses it with 60-byte MPDUs (review row R37,
-    // pending row burst-changes); 100-byte MPDUs are its control.
-    if ($test$plusargs("burst_changes")) begin
-      burst_change_rate(100);
-      burst_change_rate(60);
-    end
+    burst_change_rate(100);
+    burst_change_rate(60);
+    burst_change_mixed();
+
+    // Run two-beat MPDUs only on request: the block misses the rate with them (pending row burst-changes)
+    if ($test$plusargs("burst_changes"))
+      burst_change_rate(20);
     check_free("wake");
     $display("FIGURE wake_to_tx_cycles %0d", wake_worst);
   endtask

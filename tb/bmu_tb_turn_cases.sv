@@ -90,13 +90,11 @@
     expect_free_cells($sformatf("%s, drained", what), CELLS);
   endtask
 
-  // Frame-store rate while the three links change short bursts together (review row R37). From reset,
-  // one `length`-byte MPDU on each TID of stations 3, 4 and 5, TID by TID, then links 0, 1 and 2 take
-  // the wakes of stations 3, 4 and 5 at one edge. Each 256-bit store beat leaves as two 128-bit TX beats,
-  // or one at an MPDU's end, so a store beat is counted at every second TX beat of an MPDU and at its
-  // last. The middle half of the store beats must leave at one a cycle (32 GB/s).
-  task automatic burst_change_rate(int length);
-    string what = $sformatf("burst changes, %0d-byte MPDUs", length);
+  // Time the store beats on the TX ports until the links have been quiet for 200 cycles. Each 256-bit
+  // store beat leaves as two 128-bit TX beats, or one at an MPDU's end, so a store beat is counted at
+  // every second TX beat of an MPDU and at its last. The middle half of the store beats must leave at
+  // one a cycle (32 GB/s).
+  task automatic store_beat_rate(string what);
     longint beat_cycle[$];
     int index[LINKS];
     int quiet = 0;
@@ -106,21 +104,9 @@
     int beats;
     longint span;
 
-    do_reset(0);
-    wait_open();
-    set_all_mac(MAC_ALL);
-    for (int t = 0; t < 8; t++)
-      for (int s = 3; s <= 5; s++)
-        send_next(s, t, length);
-    wait_host_idle();
-    step(20);
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < LINKS; l++)
       index[l] = 0;
-      wake(l, 3 + l);
-    end
-
-    // Time every store beat until the links have been quiet for 200 cycles
-    while (quiet < 200 && waited < 5000) begin
+    while (quiet < 200 && waited < 8000) begin
       bit any = 0;
       for (int l = 0; l < LINKS; l++)
         if (tx_tvalid[l] && tx_tready[l]) begin
@@ -134,7 +120,6 @@
       waited++;
     end
 
-    // The middle half of the store beats
     first = beat_cycle.size() / 4;
     last = beat_cycle.size() - 1 - beat_cycle.size() / 4;
     beats = last - first + 1;
@@ -143,9 +128,59 @@
              beat_cycle.size(), beats, span, (span > 0) ? 32.0 * beats / span : 0.0);
     if (beat_cycle.size() < 4 || span > beats)
       model.error($sformatf("%s: the middle %0d store beats took %0d cycles", what, beats, span));
+  endtask
+
+  // Frame-store rate while the three links change short bursts together (review row R37). From reset,
+  // one `length`-byte MPDU on each TID of stations 3, 4 and 5, TID by TID, then links 0, 1 and 2 take
+  // the wakes of stations 3, 4 and 5 at one edge.
+  task automatic burst_change_rate(int length);
+    string what = $sformatf("burst changes, %0d-byte MPDUs", length);
+
+    do_reset(0);
+    wait_open();
+    set_all_mac(MAC_ALL);
+    for (int t = 0; t < 8; t++)
+      for (int s = 3; s <= 5; s++)
+        send_next(s, t, length);
+    wait_host_idle();
+    step(20);
+    for (int l = 0; l < LINKS; l++)
+      wake(l, 3 + l);
+    store_beat_rate(what);
     wait_drained(what, 4000);
     for (int l = 0; l < LINKS; l++)
       doze(l, 3 + l);
+    wait_events_sent();
+    wait_cells_returned(what);
+    expect_free_cells($sformatf("%s, drained", what), CELLS);
+  endtask
+
+  // The same with 360 cells of MPDUs of 1 to 2,000 bytes on random TIDs of 24 stations, each awake on
+  // all three links, so that bursts of every length end on the three links in every order
+  task automatic burst_change_mixed();
+    string what = "burst changes, mixed lengths";
+    int cells = 0;
+
+    do_reset(0);
+    wait_open();
+    set_all_mac(MAC_ALL);
+    while (cells < 360) begin
+      int length = 1 + $urandom % 2000;
+      if (cells + mpdu_cells(length) > 360)
+        length = 1;
+      send_next($urandom % 24, $urandom % 8, length);
+      cells += mpdu_cells(length);
+    end
+    wait_host_idle();
+    step(20);
+    for (int s = 0; s < 24; s++)
+      for (int l = 0; l < LINKS; l++)
+        wake(l, s);
+    store_beat_rate(what);
+    wait_drained(what, 8000);
+    for (int s = 0; s < 24; s++)
+      for (int l = 0; l < LINKS; l++)
+        doze(l, s);
     wait_events_sent();
     wait_cells_returned(what);
     expect_free_cells($sformatf("%s, drained", what), CELLS);
