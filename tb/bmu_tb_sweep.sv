@@ -35,6 +35,16 @@
     end
     $display("[%0d] every queue: 256 window starts written", cycle);
 
+    // Read every window start back, so that two queues that share a row of the state memory show
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [63:0] value;
+      reg_read(ADDR_WINDOW_START + 8 * q, value);
+      if (value[11:0] != 12'(gen_expected_sn[q]) || value[26:20] != 7'd0)
+        model.error($sformatf("every queue: queue %0d reads window start %0d and %0d in flight, wrote %0d", q,
+                              value[11:0], value[26:20], gen_expected_sn[q]));
+    end
+    $display("[%0d] every queue: 256 window starts read back", cycle);
+
     every_queue_round(1);
     check_free("every queue, round 1");
   endtask
