@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases through it. A second review of the plan found six more cases (R12 to R17). Every one of
 these cases failed on the plan as first written, and the plan was changed as the fix column says. No
 requirement was eased. R18 comes from run route-3, whose global routing failed on the floorplan, and R19 from
-a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, R27 from closure-5 (R25 and R27 updated by closure-6), R28 to R33 from a check of the block's ports and constraints against the requirements and the interface, R34 from a second such check after repair-1, R35 to R37 from a third after repair-2, and R38 from a fourth after repair-3. The last column names the testbench run,
+a review of the floorplan change that fixed R18. R20 comes from the pipeline model, R21 to R25 from the closure runs of route-6, route-7, eco-2, closure-1 and closure-2, R26 from the testbench's port monitor, R27 from closure-5 (R25 and R27 updated by closure-6), R28 to R33 from a check of the block's ports and constraints against the requirements and the interface, R34 from a second such check after repair-1, R35 to R37 from a third after repair-2, R38 from a fourth after repair-3, and R39 from tracing a ``random`` run after R37's fix. The last column names the testbench run,
 model or flow run that covers the case, and its state.
 
 ======  ========  ==============================================  ==============================================  ==============================================
@@ -192,12 +192,13 @@ R36     medium    Links 0 and 1 change one-MPDU bursts every few  Burst ends tak
                   link order, so link 2's burst end waited, its   admitted burst end (plan, Event order).         TX idle up to 14 cycles between MPDUs before
                   context stayed in its drain state and its                                                       (depths 2, 4, 8), 98 or 99 edges and 5 or 6
                   bursts stretched.                                                                               cycles after. Not laid out (repair-3).
-R37     medium    The three links change short bursts at once.    Not fixed. Each burst needs a claim and a       Testbench ``wake``, burst-change part, only
-                  The tracker admits one operation every other    burst end in the tracker, and a context is      with ``+burst_changes``: fails (60-byte
-                  cycle and a context holds its drain state       free only after its last dequeue is done.       MPDUs, the middle 36 store beats in 47
-                  until its last dequeue is done, so the store                                                    cycles at depths 2, 4 and 8; the 100-byte
-                  idles while the links change bursts of a few                                                    control 60 in 60 at 4 and 8, 61 at 2). Open
-                  beats.                                                                                          (pending row burst-changes).
+R37     medium    The three links change short bursts at once.    The tracker takes every row's state from its    Testbench ``wake``, burst-change part: fails
+                  The tracker admitted one operation every other  shadows, so a new burst's claim and burst end   before (60-byte MPDUs, the middle 36 store
+                  cycle and a context held its drain state until  read no memory row and are admitted in any      beats in 47 cycles at depths 2, 4 and 8),
+                  its last dequeue was done, so the store idled   cycle; a context is free once its last dequeue  passes after (36 in 36); 100-byte and mixed-
+                  while the links changed bursts of a few beats.  is accepted, and its burst end waits for the    length cases pass. Two-beat MPDUs still miss
+                                                                  dequeues in its own register (plan, Burst       (24 in 34, pending row burst-changes).
+                                                                  changes and Window tracker).
 R38     high      The MPDU right behind one whose ``tlast`` came  On an abort the spares are the difference of    Testbench ``admission``, ring-wrap part: fails
                   early, when the cell ring's fill pointer has    the ring's fill and commit pointers taken in    before the fix at depths 2, 4 and 8 (a 33-cell
                   wrapped past the commit pointer. The            their own seven bits, then widened; no other    MPDU with 130 free refused with reason 1),
@@ -207,4 +208,12 @@ R38     high      The MPDU right behind one whose ``tlast`` came  On an abort th
                   an MPDU that could not get its cells, after
                   which the host port waited for
                   acknowledgments.
+R39     high      A block-ack arrives after its TID's burst has   A block-ack waits in its receiver while its     Testbench ``random`` with R37's mend alone: fails
+                  ended but before the burst end is written,      TID's burst has ended at a reader (drain        at seed 1 (queue 184, a new burst 141 cycles
+                  which can wait behind a retry burst's end that  state, or its burst end waiting or held) and    after the model armed the retry) and seed 3 (a
+                  waits for room in the release path. The window  the burst end is not written (plan, Window      retry outside the window); with the fix it
+                  did not yet count the burst's MPDUs, took the   tracker).                                       passes at seeds 1 to 10 (depth 4) and at seed
+                  block-ack as outside it, and armed no retry;                                                    1 at depths 2 and 8.
+                  the TID then got new bursts while its holes
+                  were never retried.
 ======  ========  ==============================================  ==============================================  ==============================================

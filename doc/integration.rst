@@ -278,9 +278,10 @@ that database.
 Beyond those items, keep in mind the following:
 
 - The RTL has changed since that database: the write buffer's lanes keep their beats and the window tracker's
-  burst ends take turns (review rows R35 and R36). This RTL has not been laid out, so no hand-off view
-  describes it. The frame store still idles for some cycles when the links change bursts of a few beats
-  (review row R37).
+  burst ends take turns (review rows R35 and R36), the tracker admits a new burst's claim and burst end in any
+  cycle, a context takes its next burst once its last dequeue is accepted, and a block-ack waits while its
+  TID's burst end is not yet written (R37 and R39). No hand-off view describes this RTL. The frame store still
+  idles for some cycles when all three links change bursts of two store beats (MPDUs of 32 bytes or less).
 
 - The macros have a typical Liberty view only, so every delay through them is an estimate at SS and FF.
 - In shift mode the scan enable's rise and fall meet setup and hold at every scan flop and clock gate on

@@ -66,14 +66,17 @@ waking link's first read has strict priority.
 
 Burst changes. A context takes the start of its next burst as soon as it knows that its current burst ends,
 which for a new burst is while the last cell of its last MPDU is read and for a retry burst is at its last MPDU
-boundary. The start, its lookup and its delivery wait beside the context. The burst end goes to a register of
-its own once the last dequeue is done, and the context starts the waiting burst in the same cycle. Between two
-bursts a link therefore waits neither for the window tracker to write the burst end nor for a new choice and
-lookup. This matters because a link takes at most half a beat a cycle, so two links that change bursts at the
-same time leave the frame store idle. A context is free for the waiting burst only once its last read has been
-granted and its last dequeue is done, and the window tracker takes a claim and a burst end for every burst at
-one operation every other cycle, so links that change bursts of a few beats, or all change at once, still
-leave the store idle for some cycles (review row R37, not fixed).
+boundary. The start, its lookup and its delivery wait beside the context. Once the last read has been granted
+and the last dequeue accepted, the burst end goes to a register of its own, where it waits until the burst's
+dequeues are done, and the context starts the waiting burst in the same cycle. Between two bursts a link
+therefore waits neither for its dequeues, nor for the window tracker to write the burst end, nor for a new
+choice and lookup. This matters because a link takes at most half a beat a cycle, so two links that change
+bursts at the same time leave the frame store idle. The window tracker admits a new burst's claim and burst end
+in any cycle (Window tracker), so the three links can change bursts of three store beats or more together
+without idling the store (review row R37). With MPDUs of two store beats (32 bytes or less) on all three links
+the store still idles: a link's next burst is chosen only once the burst end before its current one is
+written, a new burst waits for its claim's delivery before it decides its end, and the linker dequeues one MPDU
+every other cycle, which such bursts on three links would use in full (pending row burst-changes).
 
 Egress. Each egress stages ``STAGE_DEPTH`` beats, splits each 256-bit beat into two 128-bit TX beats and puts
 the retry count into the TX header.
@@ -232,14 +235,20 @@ has its own write cycle, so it can never meet a link write on one port.
 Window tracker
 --------------
 
-The window memories are single-port. An admitted operation reads both rows of its queue in its first cycle and
-writes them in its second, so the arbiter admits one operation every other cycle. Claims and drops come first
+The window memories are single-port. An admitted operation looks up its queue's shadow flops in its first
+cycle, which hold the whole state word, and writes its rows in its third. A block-ack, release, drop, retry
+claim or table access also reads the memory rows in its second cycle, so the arbiter admits it only in a cycle
+that follows one without an admission, and a waiting one keeps every other operation out of the cycle after an
+admission. A new burst's claim and a burst end of a new burst read no memory row and push no release or
+completion, so they are admitted in any cycle, and the three links can claim and end bursts at one operation a
+cycle between them. Claims and drops come first
 in link order, burst ends second with the links in turn, then block-acks and releases from the three event
 receivers in turn (see `Event order`_), and table accesses from the control block last. A table request (address, data and kind) crosses from the control block in the
 west through a register in the east, one beside the tracker and one beside the station maps, which adds one
 cycle to every table access. The register drops the request in the cycle of its completion, because the control
 block lowers its request only a cycle later. The window start, owner and retry count of every queue are also
-held in shadow flops, and an assertion checks every row read against them. The state word holds the next SN to
+held in shadow flops, every operation takes its state word from them, and an assertion checks every memory read
+against them. The state word holds the next SN to
 send rather than the MPDUs in flight, so a block-ack's write cycle only selects the new window start. The count
 of MPDUs in flight, the number released, the release request and the completion are formed one cycle after the
 write from registered values. Every shadow of the row (window start, owner, MPDUs in flight, retry count,
@@ -283,7 +292,10 @@ Table access          read the state word, or set window start (and the expected
 While a retry burst runs on a TID, a block-ack frees MPDUs only up to the start of the MPDU that the burst is
 sending and adds the rest to the MPDUs still to free, which the burst's end releases. A new burst sends MPDUs
 past the last SN sent, which only its burst end adds to the MPDUs in flight, so a block-ack never frees a cell
-that a new burst can still read.
+that a new burst can still read. For the same reason a block-ack waits in its receiver while its TID's burst
+has ended at a reader and the burst end is not yet written, since the window would take the burst's MPDUs as
+outside it and arm no retry. A burst end can wait that long behind a retry burst's end, which waits for room in
+the release path.
 
 Event order
 ^^^^^^^^^^^
@@ -296,10 +308,10 @@ link's burst end would wait until they ran out of work. Claims stay ahead of bur
 order because the wake latency needs them first (R3). A link claims only into a free burst record, and only a
 burst end frees one, so claims cannot keep a burst end out for long. Each turn is a register of three
 ready-decoded masks, each naming the links ranked ahead of one link. It is loaded from the lookup registers
-rather than from the grant, which keeps the grant's load unchanged. Nothing is admitted in a lookup cycle, so
-the new turn is in place for the next admission. A burst end's or receiver's grant gains one AND term per
-other link and nothing else, so the admit path is no deeper than with link order, and the claim grants and the
-direct admission of a claim are unchanged.
+rather than from the grant, which keeps the grant's load unchanged. A burst end can be admitted in the lookup
+cycle of another, so in that cycle the grant takes the new turn straight from the lookup registers. A burst
+end's or receiver's grant gains one AND term per other link and nothing else, so the admit path is no deeper
+than with link order, and the claim grants are unchanged.
 
 A receiver's first operation waits behind at most one operation of each other receiver. Every grant ahead of
 it passes the turn to a link between the one granted and it, and a link whose operation is still in the loop
@@ -442,9 +454,11 @@ Throughput
 ----------
 
 The requirement is one 256-bit beat into and one out of the frame store every cycle, 32 GB/s each way. With all
-three links draining, the design meets it on the workload, and misses it while the three links change short
-bursts together (Burst changes; review row R37, not fixed): with 60-byte MPDUs on three stations woken at one
-edge, the middle 36 store beats take 47 cycles. The testbench measures both ways on a sustained workload of mixed short and long MPDUs as
+three links draining, the design meets it on the workload and while the three links change bursts of three
+store beats or more together (Burst changes): with 60-byte MPDUs on three stations woken at one edge, the middle
+36 store beats take 36 cycles, and with MPDUs of 1 to 2,000 bytes on 24 stations the middle half leaves at one
+beat a cycle. It misses it with MPDUs of two store beats on all three links (the middle 24 store beats in 34
+cycles, pending row burst-changes). The testbench measures both ways on a sustained workload of mixed short and long MPDUs as
 ``FIGURE host_in_gbps`` and ``FIGURE link_out_gbps``, counting frame-store beats, the worst wake latency seen as
 ``FIGURE wake_to_tx_cycles``, and the BIST run as ``FIGURE mbist_cycles``.
 

@@ -25,6 +25,15 @@ earlier MPDUs and the release split applies to new bursts as well as
 retries. Their event queues hold one entry, where the specification gives
 each receiver a FIFO of four.
 
+The pipeline model also keeps the release loop and the read contexts as
+they were before the repair of review rows R37 and R39: it admits one loop
+operation every other cycle, reading the window row before it writes it,
+and a burst end leaves its context only after the last dequeue is applied.
+The RTL now takes the row's state from its shadows, admits a new burst's
+claim and burst end in any cycle, frees a context once its last dequeue is
+accepted, and holds a block-ack while its TID's burst end is not yet
+written. The model has not been changed or run for that repair.
+
 Running the models
 ------------------
 

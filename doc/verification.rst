@@ -55,12 +55,14 @@ Run                      Case
                          cycle, with one 60-byte MPDU on every TID, while link 2 serves station
                          28 alone. Link 2 must send its eight MPDUs within 120 cycles of the wake,
                          with TX ``tvalid`` low for at most 12 cycles between two of them.
-                         Only with ``+burst_changes``, which no bench run sets because the block
-                         misses it (review row R37, pending row burst-changes): twice from reset,
-                         with 100-byte and then 60-byte MPDUs, one on each TID of stations 3, 4
-                         and 5, woken on links 0, 1 and 2 at one edge; the middle half of the store
-                         beats, counted at every second TX beat of an MPDU and at its last, must
-                         leave at one a cycle.
+                         Then twice from reset, with 100-byte and then 60-byte MPDUs, one on each
+                         TID of stations 3, 4 and 5, woken on links 0, 1 and 2 at one edge, and
+                         once with 360 cells of MPDUs of 1 to 2,000 bytes on random TIDs of
+                         stations 0 to 23, each woken on all three links; the middle half of the
+                         store beats, counted at every second TX beat of an MPDU and at its last,
+                         must leave at one a cycle (review row R37). The same with 20-byte MPDUs
+                         runs only with ``+burst_changes``, which no bench run sets, because the
+                         block misses it (pending row burst-changes).
 ``workload``             Ends with the host at one beat a cycle for 10,000 cycles, MPDUs of 24
                          stations in turn (1 to 16 and 1,500 to 2,000 bytes), station s awake on
                          link s mod 3 only, each MPDU acknowledged 40 cycles after its last TX beat.
@@ -248,6 +250,7 @@ e01d8b9        29 of 30        19 of 20 (95%)   99 reader context
 d0ebdd7        28 of 30        18 of 20 (90%)   94 and 99 reader context
 dec5dd4        28 of 30        18 of 20 (90%)   94 and 99 reader context
 29f39ac        28 of 30        18 of 20 (90%)   94 and 99 reader context
+5720429        27 of 30        19 of 20 (95%)   99 reader context
 =============  ==============  ===============  ==============================================================
 
 The last three rows draw from the RTL of the write buffer's six slots and bank order, so their draw differs
@@ -274,6 +277,15 @@ one station alone, with one or two 60-byte MPDUs on every TID, gave the same TX 
 mutant on a scratch copy (70 and 104 edges for link 1), so the case was not kept and mutant 94 stands as a
 survivor that no run tells apart.
 
+The row of commit 5720429 (R37's and R39's repair, ``signoff run signoff/bmu.toml -j 4 --only
+lock,design,bench,coverage,mutants``, 1,333 s for the mutants) draws from the new tracker and contexts. Its
+survivors over all modules are 2, 6 and 20, and in control 99. Mutant 20 holds bit 2 of the state memory's
+functional address at 1 (``rtl/bmu_sram_256x32.sv``, line 26), so queues q and q + 4 share a row. The tracker
+now takes its state word from the shadows, and only a table read and the shadow assertion read the memory, so
+the bench did not see it. The samequeue run reads every window start back after writing all 256 (commit
+819a1bb). On a scratch copy with the mutant, built without assertions, the read of queue 0 returns
+queue 4's start (106 for 102) and the run fails; on the RTL it passes.
+
 Committed-MPDU record
 ---------------------
 
@@ -293,26 +305,54 @@ assertion "first-cell flag of queue 139 out of step" stops it at edge 55,733; wi
 (``verilator --no-assert``) the scoreboard reports at the TX ports a header of type 15 on link 2 and MPDUs of
 stations that are not awake on their link, and the run ends in ``BENCH FAIL``.
 
+Burst changes
+-------------
+
+The wake run's burst-change cases time the store beats on the three TX ports while the links change bursts
+(review row R37). Quick Verilator builds of the wake run, with ``+burst_changes`` so that the 20-byte case runs
+too, on the RTL of commit 4bd215a (before) and commit 5720429 (after), each with the testbench of 5720429:
+
+===============  =======================  =======================  =======================  =======================
+``STAGE_DEPTH``  100-byte MPDUs           60-byte MPDUs            mixed, 1 to 2,000 bytes  20-byte MPDUs
+===============  =======================  =======================  =======================  =======================
+2, before        60 store beats in 61     36 in 47                 687 in 688               24 in 47
+4, before        60 in 60                 36 in 47                 684 in 684               24 in 47
+8, before        60 in 60                 36 in 47                 688 in 688               24 in 47
+2, after         60 in 59                 36 in 36                 684 in 684               24 in 34
+4, after         60 in 59                 36 in 36                 698 in 698               24 in 34
+8, after         60 in 59                 36 in 36                 687 in 687               24 in 34
+===============  =======================  =======================  =======================  =======================
+
+A span one cycle shorter than the beats comes from two links whose counted TX beats fall in one cycle. The
+mixed case fails before only at depth 2, so the 60-byte case is the one that shows the fault at every depth.
+The 20-byte case stays open: with two store beats a burst the links' next bursts are chosen only once the
+burst end before the current one is written, a new burst waits for its claim's delivery before it decides its
+end, and three links would need the linker's whole dequeue rate (pending row burst-changes).
+
 Runs outside the sign-off bench
 -------------------------------
 
-The sign-off bench runs each test once, at ``STAGE_DEPTH`` 4 with seed 1. Other seeds and depths, run by
-hand on the RTL of commits aaa06a5 and a158ed8 with identical results, fail:
+The sign-off bench runs each test once, at ``STAGE_DEPTH`` 4 with seed 1. On the RTL of commit 5720429, quick
+Verilator builds of ``random`` pass at seeds 1 to 10 at depth 4 and at seed 1 at depths 2 and 8, and every other
+run of ``design.json`` passes at depths 2 and 8 except these two:
 
 =====================  ======================================================================================
 Run                    First error
 =====================  ======================================================================================
-``random``, seeds 2,   ``new burst while retry work waits`` (seed 2: link 1, queue 170, SN 18, at edge 7339;
-3, 4, 6, 7             seeds 3, 4, 6 and 7 alike on other queues); seeds 5, 8, 9 and 10 passed on d0ebdd7
-``random``, depth 2    the same error, link 1, queue 192, SN 22, at edge 6021
-and 8                  (depth 2) and link 0, queue 169, SN 30, at edge 9686 (depth 8)
-``protocol``, depth 8  ``retry burst not stopped after the event`` (link 0, queue 155, SN 29, at edge 10360)
+``protocol``, depth 8  ``retry burst not stopped after the event`` (link 0, queue 155, SN 29, at edge 10362)
 ``blockack``, depth 2  ``event turn: no block-ack on link 1 waited behind the flood``
 =====================  ======================================================================================
 
-The first two are disagreements between the block and the reference model on when a retry must come before
-new work; which of the two is wrong has not been traced. The last is a timing assumption of the event-turn
-case, which at depth 2 no longer builds the queue it checks. These are listed as open in the README.
+Before that commit ``random`` failed at seeds 2, 3, 4, 6 and 7 and at depths 2 and 8 with ``new burst while
+retry work waits``. Two causes were traced. The reference model expected a retry even while the linker was
+still freeing the TID's acknowledged cells, during which the block offers only new work (plan, Waking): in
+``random`` at seed 1, queue 184's ``rel_busy`` stayed high from edge 2591 to 2649 and the steering chose new
+work at 2648 (traced on the RTL with R37's fix and without R39's), and the RTL of 5720429 with the model
+unchanged fails there too (edge 2666), as it does at seeds 4, 7 and 10. The model now allows a new burst while a release of
+the TID may still run, by the same serial estimate of the linker's release that bounds the free cells. The
+other was a fault of the block (review row R39). The first of the two runs above is not traced; the second is a
+timing assumption of the event-turn case, which at depth 2 no longer builds the queue it checks. Both are listed
+as open in the README.
 
 The row of commit 36b5485 comes from ``signoff run signoff/bmu.toml -j 3 --only
 lock,design,bench,coverage,mutants``, with the reset and MBIST cases above in the bench. That run gave:

@@ -23,8 +23,15 @@ standard-cell area reads as one tint at this scale.
 
 repair-4's placed database (`make placed-image`), the cells' rows in blue around the macros.
 
-The RTL holds every mend of the review table but R37:
+The RTL holds every mend of the review table:
 
+- The window tracker admits a new burst's claim and burst end in any cycle, taking every row's state from its
+  shadow flops, and a reader context takes its next burst once its last dequeue is accepted (review row R37,
+  commit 5720429). With 60-byte MPDUs on three links the middle 36 store beats now take 36 cycles, 47 before,
+  at `STAGE_DEPTH` 2, 4 and 8. A block-ack waits while its TID's burst has ended but its burst end is not
+  written, which a retry burst's end waiting for the release path could delay; the tracker took such a
+  block-ack as outside the window and armed no retry (R39, same commit). With MPDUs of two store beats on
+  all three links the store still idles (24 store beats in 34 cycles, pending row burst-changes).
 - The MPDU right behind one whose `tlast` came early is judged against the free cells that are there, also
   when the ingress's cell ring has wrapped between its commit and fill pointers (review row R38, commit
   a861bdc): the ring's uncommitted part is the difference of its seven-bit pointers, taken before it is
@@ -34,9 +41,6 @@ The RTL holds every mend of the review table but R37:
 - The write buffer's lanes keep their beats (R35), so the host keeps one beat a cycle while the three links
   read long MPDUs in step, and burst ends take turns among the links (R36). Both were mended in the RTL in
   commits a158ed8 and d6be29a and are laid out for the first time in repair-4.
-- Not mended: the frame store idles while the three links change short bursts together (R37). On request
-  (`+test=wake +burst_changes`) the bench shows it: with 60-byte MPDUs the middle 36 store beats take 47
-  cycles (24.5 GB/s) at `STAGE_DEPTH` 2, 4 and 8 (pending row burst-changes).
 
 Timing and layout against repair-1's figures, which later layouts may not worsen:
 
@@ -59,13 +63,13 @@ unless the run column names another.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Host input (`bench_host_in_gbps`) | at least 32.0 GB/s | 32.00; the full-rate case (host at one beat a cycle while three links read one bank in turn) 10,000 beats in 10,000 cycles; the bank-order case 128 beats in 128 cycles and the bank-runs cases 112 in 112, at each of three offsets | repair-4 sign-off (`bench`) |
-| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 on the workload; **missed** while the three links change short bursts together: 24.5 GB/s (the middle 36 store beats in 47 cycles with 60-byte MPDUs, review row R37, pending row burst-changes) | repair-4 sign-off (`bench`); `+test=wake +burst_changes` at `STAGE_DEPTH` 2, 4 and 8 |
+| Link output (`bench_link_out_gbps`) | at least 32.0 GB/s | 32.00 on the workload; while the three links change bursts together, the middle 36 store beats in 36 cycles with 60-byte MPDUs and the middle half at one a cycle with MPDUs of 1 to 2,000 bytes (review row R37); **missed** with 20-byte MPDUs, the middle 24 store beats in 34 cycles (22.6 GB/s, pending row burst-changes) | `signoff run --only lock,design,bench,coverage,mutants` on commit 5720429 (`bench`); `+test=wake +burst_changes` at `STAGE_DEPTH` 2, 4 and 8 on commit 5720429 (quick builds) |
 | Throughput at `STAGE_DEPTH` 2, 4 and 8 | 32.0 GB/s each way at each; 4 planned | 32.00 in and out at each, every case of the workload run passing; the block is built at 4 | `make depths` on commit 8cc908a |
 | Wake to first TX beat (`bench_wake_to_tx_cycles`) | at most 10 cycles | 10 in the bench; **missed** for a wake whose only work is a retry of a TID whose acknowledged cells are still being freed: 222 cycles in the bench case, up to about 770 by calculation (pending row wake-retry-release) | repair-4 sign-off (`bench`); `+test=wake +wake_retry_release` (repair-1) |
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-4's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-4 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-4's final netlist (19 passed, Icarus) |
-| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench; again 16 of 16 with the testbench of commit 29f39ac, whose admission run also fills the ingress's record of committed MPDUs' queues (a 33-cell MPDU followed by 24 two-beat MPDUs of other queues; fails with the record one entry deeper, `doc/verification.rst`, section Committed-MPDU record); other seeds of `random` and other depths of `random`, `protocol` and `blockack` fail (open) | repair-4 sign-off (`bench`); the other seeds and depths by hand (repair-3); CI's function check on commit 29f39ac (`bench`) |
-| Line and branch coverage | 90% each | 99.87% of lines and 99.82% of branches, 99.5% and 99.4% by the design's own bench; not reached: three eligible write-buffer beats at once (`rtl/bmu_frame_store.sv` line 180), and both lanes keeping their beats (line 269) | `signoff run --only lock,design,bench,coverage,mutants` on commit 8cc908a; the same figures from CI's function check on commit 29f39ac |
-| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20), both pass; survivors 2 (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's slot-4 bank decode, which no run reaches, and 94 and 99 in the reader contexts | `signoff run --only lock,design,bench,coverage,mutants` on commit 8cc908a; the same figures from CI's function check on commit 29f39ac |
+| Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench, on the RTL of commit 5720429; `random` also at seeds 2 to 10 and at `STAGE_DEPTH` 2 and 8; `protocol` at depth 8 and `blockack` at depth 2 fail (open) | `signoff run --only lock,design,bench,coverage,mutants` on commit 5720429 (`bench`); seeds and depths by quick builds |
+| Line and branch coverage | 90% each | 99.87% of lines and 99.82% of branches, 99.5% and 99.4% by the design's own bench; not reached: three eligible write-buffer beats at once (`rtl/bmu_frame_store.sv` line 180), and both lanes keeping their beats (line 269) | `signoff run --only lock,design,bench,coverage,mutants` on commit 5720429 |
+| Mutants caught, all / control | 85% / 70% | 90.0% (27 of 30) / 95% (19 of 20), both pass; survivors 2 (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's slot-4 bank decode, which no run reaches, 20 in the state memory's address, which the samequeue run's read-back of commit 819a1bb kills on a scratch copy, and 99 in the reader contexts | `signoff run --only lock,design,bench,coverage,mutants` on commit 5720429 |
 | Gate-level bench on the synthesized and the final netlist | every run passes from three random starts and all ones | not reported on repair-4's netlists at this commit (repair-2: 24 of 24) | repair-4 sign-off (`gatesim`) |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | not reported for repair-4 at this commit (repair-2: 116,773); the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | repair-4 sign-off (`size`) |
 | Outline (`die_area_um2`, `core_aspect`) | at most 74,000 um2; 1.49 to 1.51 | 73,765 um2; 1.50 (core 327.24 x 218.16 um, utilization 53.1% at the floorplan) | repair-4 sign-off (`goals`) |
@@ -93,7 +97,7 @@ The other runs are described in `runs/` (`runs/index.rst`).
 The RTL was frozen at commit 02da3e1, with line coverage, branch coverage and mutants as in the table. From
 there an RTL change needs a reason from a report, a review or a failing test, named in its commit message, and
 CI runs coverage with the bench and mutants. Each change since has a row in the review table (R20, R26 and
-R28 to R38; the rtl check's stored completion bit of commit 60d5090 in `runs/rtl-1.rst`) with the testbench
+R28 to R39; the rtl check's stored completion bit of commit 60d5090 in `runs/rtl-1.rst`) with the testbench
 case that fails on the RTL before it, and the run records give its figures.
 
 ## What is closed and what is open
@@ -113,11 +117,12 @@ Open, each with its figure in `signoff/pending` or in `runs/repair-4.rst`:
 - Timing on the final database (pending rows bmu:slack, bmu:electrical, scan-hold): setup -554.2 ps at SS in func and mbist, worse than repair-1's -270.9 ps; hold -120.1 ps at FF; 2,986 pins over the slew limit at SS. On the routed clock tree the frame store's lane and slot registers and its banks' write-data registers lie on branches 100 to 300 ps apart, a repeater carries each lane bit over the frame store to three banks, and the global-route stage's hold repair put delay cells on those paths; the tree stage, which times them on placement parasitics, read -40.1 ps and +1.4 ps (`runs/repair-4.rst`). The global-route stage's repairs on its first route do not survive its second whole route (-54.5 ps after repair, -528.1 ps after the second route; review row R27). Setup repair is capped at 400 iterations in every stage.
 - Clocks (pending row bmu:clocks): 31 clock pins over 60 ps at TT (worst 121.0 ps; repair-1: 15 up to 108.9 ps), port registers up to 88.5 ps from their mean at SS (repair-1: 89.7 ps).
 - DRC (pending row bmu:drc): 982 judged markers, 837 V5 spacing and 145 V7 enclosure, one more than repair-1's 981; not traced on this layout.
-- Burst changes: the frame store idles while the three links change short bursts together (review row R37,
-  pending row burst-changes): with 60-byte MPDUs the middle 36 store beats take 47 cycles (24.5 GB/s) at
-  `STAGE_DEPTH` 2, 4 and 8, in the wake run's burst-change case, which runs only with `+burst_changes`.
-  Each burst needs a claim and a burst end in the window tracker, which admits one operation every other
-  cycle, and a context starts its waiting burst only after its last dequeue. Not mended.
+- Burst changes: with MPDUs of two store beats (32 bytes or less) on all three links the frame store still
+  idles (pending row burst-changes): the middle 24 store beats take 34 cycles (22.6 GB/s; 47 before R37's
+  mend) at `STAGE_DEPTH` 2, 4 and 8, in the wake run's 20-byte case, which runs only with `+burst_changes`.
+  A link's next burst is chosen only once the burst end before its current one is written, a new burst
+  waits for its claim's delivery before it decides its end, and such bursts on three links would need the
+  linker's whole dequeue rate. Not mended.
 - Wake bound: missed for a wake whose only work is a retry of a TID whose acknowledged cells are still being
   freed (pending row wake-retry-release; 222 cycles in the bench case run with `+wake_retry_release`).
 - ECO stage: in no final database. Its scripts stay in the tree, outside the default build, and last ran at
@@ -132,17 +137,22 @@ Open, each with its figure in `signoff/pending` or in `runs/repair-4.rst`:
   burst starts, and do not look inside the block (`doc/verification.rst`, section Write-buffer order). The
   burst-end case's bounds (120 edges, 12 cycles) lie between the figures before and after its repair, and
   the bench does not reproduce an 882-cycle stop of link 2 reported at the ports.
-- Runs outside the sign-off bench fail: `random` at seeds 2, 3, 4, 6 and 7 and at `STAGE_DEPTH` 2 and 8 (a
-  new burst while retry work waits), `protocol` at 8 (a retry burst not stopped after the event) and
-  `blockack` at 2 (the event-turn case's flood no longer builds), on the RTL before and after repair-3's
-  mends alike; not traced (`doc/verification.rst`, section Runs outside the sign-off bench).
+- Runs outside the sign-off bench fail: `protocol` at `STAGE_DEPTH` 8 (a retry burst not stopped after the
+  event; not traced) and `blockack` at 2 (the event-turn case's flood no longer builds). `random` passes at
+  seeds 1 to 10 and at depths 2 and 8 on the RTL of commit 5720429 (`doc/verification.rst`, section Runs
+  outside the sign-off bench).
+- Pipeline model: `formal/bmu_pipeline.m` still models the tracker at one operation every other cycle and a
+  burst end after the last dequeue is applied; it has not been changed or run for R37's and R39's mends
+  (`doc/protocol_models.rst`).
 - Shift-mode capture: the host and link ports reach the scan flops in a capture cycle; they are listed as
   held static by the tester (scheme other in `signoff/bmu.toml`), which the crossing check takes on its
   reason and does not verify.
-- Mutants: survivors 2 (proved equivalent at the completion port), 6, 94 and 99. Mutant 6, in the write
+- Mutants: survivors 2 (proved equivalent at the completion port), 6, 20 and 99. Mutant 20 holds a bit of the
+  state memory's address, which only table reads see; the read-back added in commit 819a1bb kills it on a
+  scratch copy and has not yet run in a mutants check. Mutant 6, in the write
   buffer's bank decode, lands on slot 4, and under the lanes that keep their beats no run puts a beat in slot
-  4 or 5. Control survivors 94 and 99 in the reader contexts change a burst's last dequeue, and no run tells
-  them apart at the ports (`doc/verification.rst`, section Mutants). The single-macro MBIST cases are not in
+  4 or 5. Control survivor 99 in the reader contexts changes a burst's last dequeue, and no run tells it apart
+  at the ports (94, alike, is killed in the draw of commit 5720429) (`doc/verification.rst`, section Mutants). The single-macro MBIST cases are not in
   `signoff`'s bench; they run in `scripts/mbist_faults.sh`.
 - Admission test: on the RTL before its mend only the first ring-wrap case fails on its own input; the
   model and the block part there, so the later cases were seen to fail only behind it, except the 2-free
