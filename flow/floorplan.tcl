@@ -70,7 +70,9 @@ set site 0.054
 set aspect 1.5
 # At STAGE_DEPTH 4 a target of 0.52 gave a core one grid step taller and wider, a die of 75,211 um2 against
 # the 74,000 um2 goal, and a west strip that moved the linker column and the station maps off their M9 straps.
-set target_utilization 0.53
+# The window tracker of R37's repair adds 295 um2 of cells, which at 0.53 gave the same larger core (a die of
+# 75,209 um2); at 0.535 the core stays 327.24 x 218.16 um.
+set target_utilization 0.535
 
 # Macro arrangement
 # Each frame-store bank is a mirrored macro, a collar channel and an unmirrored macro, so both pin edges face the

@@ -7,7 +7,7 @@ from pathlib import Path
 
 import odb
 
-# The outline of RTL freeze was sized at 52%; the RTL at STAGE_DEPTH 4 fills the same outline to 53.1%
+# The outline of RTL freeze was sized at 52%; the RTL at STAGE_DEPTH 4 fills the same outline to 53.1 to 53.6%
 TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
