@@ -112,6 +112,10 @@ source flow/clock_leaves.tcl
 set leaf_span 70
 split_wide_leaves $block $tree_buffers $leaf_span
 
+# Rebuild the gated trees with wide branch nets (flow/clock_leaves.tcl)
+set branch_span 50
+rebuild_wide_gated_trees $block $tree_buffers $branch_span 8
+
 # Hang each SRAM clock pin on the register tree
 # Each pin gets a buffer of its own beside the macro. In a trial, hanging the pins on the leaves themselves
 # left the north banks 250 ps late, with up to five macros on one leaf 90 um away.

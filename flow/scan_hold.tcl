@@ -1,7 +1,7 @@
 # bmu hold on the scan inputs by delay cells
 #
-# Sourced by the shift session (flow/repair_mode.tcl) after repair_timing has repaired every other hold
-# miss. On route-2's tree, 8,205 scan inputs were below the 10 ps hold margin, worst -120 ps, most of them
+# Sourced by the shift session (flow/repair_mode.tcl) and the global-route stage, each ahead of its hold
+# repair. On route-2's tree, 8,205 scan inputs were below the 10 ps hold margin, worst -120 ps, most of them
 # links between flops on branches of the tree with different insertion delays. repair_timing -hold had not
 # ended on them after 81 minutes. This procedure puts delay cells in front of each failing SI pin instead:
 # a round inserts one cell at every SI pin whose hold slack, the worst over the session's scenes, is below
