@@ -251,6 +251,7 @@ d0ebdd7        28 of 30        18 of 20 (90%)   94 and 99 reader context
 dec5dd4        28 of 30        18 of 20 (90%)   94 and 99 reader context
 29f39ac        28 of 30        18 of 20 (90%)   94 and 99 reader context
 5720429        27 of 30        19 of 20 (95%)   99 reader context
+3e64d29        28 of 30        19 of 20 (95%)   99 reader context
 =============  ==============  ===============  ==============================================================
 
 The last three rows draw from the RTL of the write buffer's six slots and bank order, so their draw differs
@@ -284,7 +285,9 @@ functional address at 1 (``rtl/bmu_sram_256x32.sv``, line 26), so queues q and q
 now takes its state word from the shadows, and only a table read and the shadow assertion read the memory, so
 the bench did not see it. The samequeue run reads every window start back after writing all 256 (commit
 819a1bb). On a scratch copy with the mutant, built without assertions, the read of queue 0 returns
-queue 4's start (106 for 102) and the run fails; on the RTL it passes.
+queue 4's start (106 for 102) and the run fails; on the RTL it passes. CI's function check on a clean
+checkout of commit 3e64d29 (``-j 4``, 1,133 s for the mutants) kills it, which leaves 2 and 6 over all modules
+and 99 in control.
 
 Committed-MPDU record
 ---------------------

@@ -71,7 +71,7 @@ unless the run column names another.
 | MBIST run (`bench_mbist_cycles`) | at most 12,000 cycles | 2,568, every group passing; with each macro type faulty in turn exactly its group fails, and so does each frame-store macro faulty alone, on the RTL, the synthesized netlist and repair-4's final netlist (19 of 19 cases, `doc/verification.rst`) | repair-4 sign-off (`bench`); `scripts/mbist_faults.sh build/flow/6_final.v` on repair-4's final netlist (19 passed, Icarus) |
 | Testbench runs on RTL | all pass | 12 of 12 runs (16 of 16 bench items), plus five faulty-macro MBIST runs as an extra bench, on the RTL of commit 5720429; `random` also at seeds 2 to 10 and at `STAGE_DEPTH` 2 and 8; `protocol` at depth 8 and `blockack` at depth 2 fail (open) | `signoff run --only lock,design,bench,coverage,mutants` on commit 5720429 (`bench`); seeds and depths by quick builds |
 | Line and branch coverage | 90% each | 99.87% of lines and 99.82% of branches, 99.5% and 99.4% by the design's own bench; not reached: three eligible write-buffer beats at once (`rtl/bmu_frame_store.sv` line 180), and both lanes keeping their beats (line 269) | `signoff run --only lock,design,bench,coverage,mutants` on commit 5720429 |
-| Mutants caught, all / control | 85% / 70% | 90.0% (27 of 30) / 95% (19 of 20), both pass; survivors 2 (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's slot-4 bank decode, which no run reaches, 20 in the state memory's address, which the samequeue run's read-back of commit 819a1bb kills on a scratch copy, and 99 in the reader contexts | `signoff run --only lock,design,bench,coverage,mutants` on commit 5720429 |
+| Mutants caught, all / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20), both pass; survivors 2 (proved equivalent at the completion port, `doc/verification.rst`), 6 in the write buffer's slot-4 bank decode, which no run reaches, and 99 in the reader contexts; mutant 20 of this draw, in the state memory's address, survived commit 5720429's bench and is killed by the samequeue run's read-back of commit 819a1bb | CI's function check on commit 3e64d29 (`mutants`); commit 5720429 by `signoff run --only lock,design,bench,coverage,mutants` |
 | Gate-level bench on the synthesized and the final netlist | every run passes from three random starts and all ones | not reported on repair-4's netlists at this commit (repair-2: 24 of 24) | repair-4 sign-off (`gatesim`) |
 | Cells at synthesis | about 50,000 (estimate); locked plan corrected at RTL freeze to about 120,000 (`cells` 240,000, twice the plan) | not reported for repair-4 at this commit (repair-2: 116,773); the estimate of about 50,000 is not met, because the specification keeps the per-TID window, sequence and queue state in flops | repair-4 sign-off (`size`) |
 | Outline (`die_area_um2`, `core_aspect`) | at most 74,000 um2; 1.49 to 1.51 | 73,765 um2; 1.50 (core 327.24 x 218.16 um, utilization 53.1% at the floorplan) | repair-4 sign-off (`goals`) |
@@ -149,9 +149,7 @@ Open, each with its figure in `signoff/pending` or in `runs/repair-4.rst`:
 - Shift-mode capture: the host and link ports reach the scan flops in a capture cycle; they are listed as
   held static by the tester (scheme other in `signoff/bmu.toml`), which the crossing check takes on its
   reason and does not verify.
-- Mutants: survivors 2 (proved equivalent at the completion port), 6, 20 and 99. Mutant 20 holds a bit of the
-  state memory's address, which only table reads see; the read-back added in commit 819a1bb kills it on a
-  scratch copy and has not yet run in a mutants check. Mutant 6, in the write
+- Mutants: survivors 2 (proved equivalent at the completion port), 6 and 99. Mutant 6, in the write
   buffer's bank decode, lands on slot 4, and under the lanes that keep their beats no run puts a beat in slot
   4 or 5. Control survivor 99 in the reader contexts changes a burst's last dequeue, and no run tells it apart
   at the ports (94, alike, is killed in the draw of commit 5720429) (`doc/verification.rst`, section Mutants). The single-macro MBIST cases are not in
