@@ -70,3 +70,77 @@ On the RTL of 5720429 the eleven runs of ``design.json`` pass at depth 4 with ``
 GB/s in and out; ``random`` passes at seeds 1 to 10, where seeds 2, 3, 4, 6 and 7 failed before; at depths 2
 and 8 every run passes except ``blockack`` at 2 and ``protocol`` at 8, which failed before too. Without R39's
 fix ``random`` fails at seeds 1 and 3, and without the model's change at seeds 1, 4, 7 and 10.
+
+``signoff run signoff/bmu.toml -j 4 --only lock,design,bench,coverage,mutants`` on commit 5720429::
+
+   PASS  bench        16 of 16 items passed, 811 s
+   PASS  coverage     8 of 8 items passed, 845 s
+   PASS  mutants      2 of 2 items passed, 1333 s
+   figures: bench_host_in_gbps=32 bench_link_out_gbps=32 bench_wake_to_tx_cycles=10 bench_mbist_cycles=2568
+
+Coverage is 99.87% of lines and 99.82% of branches, as before. Mutants are 27 of 30 and 19 of 20, with
+survivors 2, 6 and 20 over all modules and 99 in control. Mutant 20 holds bit 2 of the state memory's
+address at 1, which only a table read can see now; the samequeue run reads every window start back (commit
+819a1bb), which fails on a scratch copy with the mutant, and CI's function check on commit 3e64d29 gives 28
+of 30 and 19 of 20. ``signoff run --only gatesim,size,equiv`` on the tree stage's stitched database
+(``-D odb=build/flow/4_1_chains.odb``, the final netlist not being made yet): gatesim 24 of 24, size 2 of 2
+(131,420 cells synthesized), equiv 6 of 6.
+
+The layout
+----------
+
+The RTL of commit 5720429 adds 295 um2 of synthesized cells (18,762 against 18,467 um2), which at the
+floorplan's target of 0.53 took the core one grid step larger each way. CI's function check failed on that
+(``fail die_area_um2: 75209 (at most 74000)``), and the first start of this layout, on that floorplan, was
+stopped in its global-route stage. At a target of 0.535 (commit 8f57542) the core is 327.24 x 218.16 um again,
+53.6% at the floorplan, die 73,765 um2.
+
+The flow of commit 3e64d29 adds two changes from trials on repair-4's RTL and placement. The tree stage
+rebuilds every gated tree that has a net of three or more buffers spanning more than 50 um by bisection, every
+leaf at one depth (28 trees: the frame-store banks, slots, read and east gates, two ingress gates and the
+egress stages). Below bank 0's write gate one branch buffer had driven 10 leaf buffers on a 144 um net that
+the router took 302 um around a macro, and its leaves' outputs spread from 336 to 520 ps at FF on the routes.
+The global-route stage reads the first route's parasitics once, takes placement estimates for the nets that
+its repairs make or change, and routes only those nets afterwards, in place of a second whole route.
+
+``make route final gds FLOW_THREADS=8`` from the floorplan. Stage times::
+
+   2_3_pdn 124 s   3_1_place 1,553 s   3_2_repair_mbist 840 s   4_1_cts 553 s   4_2_repair_mbist 1,967 s
+   4_3_repair_shift 552 s   5_1_grt 1,926 s
+
+The flow's timing, on placement parasitics up to the tree stage and on global-route parasitics in the
+global-route stage::
+
+   timing: 3_place func setup slow WNS -73.3 ps TNS -1219.6 ps, hold fast WNS -2.1 ps TNS -467.6 ps
+   timing: 3_place mbist setup slow WNS -46.4 ps TNS -202.9 ps, hold fast WNS 4.6 ps TNS 0.0 ps
+   timing: 4_1_cts_tree func setup slow WNS -187.3 ps TNS -63364.2 ps, hold fast WNS -82.0 ps TNS -55937.6 ps
+   timing: 4_cts func setup slow WNS -72.8 ps TNS -5756.8 ps, hold fast WNS -3.1 ps TNS -4.6 ps
+   timing: 4_cts mbist setup slow WNS -72.8 ps TNS -5119.9 ps, hold fast WNS -3.1 ps TNS -4.6 ps
+   timing: 5_1_grt_routed func setup slow WNS -257.7 ps TNS -51410.9 ps, hold fast WNS -218.8 ps TNS -39741.3 ps
+   timing: 5_1_grt func setup slow WNS -237.1 ps TNS -24013.8 ps, hold fast WNS -233.6 ps TNS -23526.0 ps
+   timing: 5_1_grt mbist setup slow WNS -237.1 ps TNS -25007.2 ps, hold fast WNS -233.6 ps TNS -23525.8 ps
+
+The placed setup misses the project's -50 ps target: the worst path runs from the linker's enqueue
+registers to the tails memory's write mask through five slew buffers in a row (-73.3 ps), where the first
+start on the larger core read -40.1 ps. The global-route stage took 32 minutes (repair 867 s, incremental
+route 78 s; repair-4's: 2.4 hours on 12 threads) and left no overflow. Its setup repair holds on the
+routes: -237.1 ps against repair-4's -528.1 ps at the same stage. The worst setup paths are the read bus into
+``east_data`` (a repeater driving 51.2 fF, 659 ps of slew at the flop) and the steering's station scan from
+the window tracker's claim flags (-224.8 to -155.9 ps at ``scan_station``), which the tree stage read at
+-72.8 ps. The write lanes into the banks no longer lead. Hold is worse than repair-4's (-121.4 ps): the worst,
+-233.6 ps, is a scan input between two window rows, ``g_row[14].count[4]`` clocked at 292.4 ps and
+``g_row[1].row[5]`` at 594.1 ps at FF. The window rows' gated trees were not rebuilt: their root buffers drive
+eight buffers each over 160 to 185 um of span (half perimeter), up to 792 ps of slew at their inputs
+(``clkbuf_split_927/A``). The stage's ten rounds of scan-input delay cells (6,929 cells) left 50 scan inputs
+below the 10 ps margin. 440 pins are over the slew limit at SS in the stage's report, 114 of them on clock
+buffers.
+
+What stands
+-----------
+
+R37 is mended for bursts of three store beats or more and R39 is mended, both in the sign-off bench; two-beat
+bursts on three links still idle the store (pending row burst-changes). The layout of this RTL has reached
+detailed routing, which was running when this record was written, so no final database, sign-off or final
+figure exists for it, and the issue's bounds (repair-1's figures) are not shown met. Of the figures at the
+global-route stage, setup is better than repair-4's and hold worse. Not tried: rebuilding the window rows'
+gated trees, a scan-input pass on the routes after the incremental route, and repeaters on the read bus.
