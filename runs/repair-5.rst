@@ -135,12 +135,32 @@ eight buffers each over 160 to 185 um of span (half perimeter), up to 792 ps of 
 below the 10 ps margin. 440 pins are over the slew limit at SS in the stage's report, 114 of them on clock
 buffers.
 
+Detailed routing of that database was stopped in its second round (90,666 violations after round 0). The
+stage was run again from the same tree-stage database with up to 30 rounds of scan-input delay cells and a
+second pass of them on the routes of the repaired nets (commit 6e944ff), at 4 threads beside the routing::
+
+   timing: 5_1_grt_routed func setup slow WNS -257.7 ps TNS -51410.9 ps, hold fast WNS -218.8 ps TNS -39741.3 ps
+   scan_hold: 7096 delay cells (BUFx2_ASAP7_75t_R) inserted, 0 scan inputs still below the margin
+   groute: repair 1338 s
+   groute: incremental route 45 s
+   timing: 5_1_grt_first func setup slow WNS -226.5 ps TNS -28031.9 ps, hold fast WNS -171.3 ps TNS -15520.5 ps
+   scan_hold: 1712 delay cells (BUFx2_ASAP7_75t_R) inserted, 0 scan inputs still below the margin
+   groute: second scan-input pass 31 s
+   timing: 5_1_grt func setup slow WNS -226.5 ps TNS -28509.1 ps, hold fast WNS -79.0 ps TNS -3797.9 ps
+
+The first pass needed 22 rounds. On the new routes 534 scan inputs read below the margin again (worst -171.3
+ps), because the pass had judged the nets that the repairs made on placement estimates; the second pass took
+them to none. This database, made at ``FLOW_THREADS=4`` by the committed script (the same commands, with the
+round count then written as a number), is repair-5's global-route database, and detailed routing started from
+it at 8 threads. The stage's mode reports were not run on it.
+
 What stands
 -----------
 
 R37 is mended for bursts of three store beats or more and R39 is mended, both in the sign-off bench; two-beat
 bursts on three links still idle the store (pending row burst-changes). The layout of this RTL has reached
 detailed routing, which was running when this record was written, so no final database, sign-off or final
-figure exists for it, and the issue's bounds (repair-1's figures) are not shown met. Of the figures at the
-global-route stage, setup is better than repair-4's and hold worse. Not tried: rebuilding the window rows'
-gated trees, a scan-input pass on the routes after the incremental route, and repeaters on the read bus.
+figure exists for it, and the issue's bounds (repair-1's figures) are not shown met. At the global-route stage
+setup (-226.5 ps) and hold (-79.0 ps) both read better than repair-4's there (-528.1 and -121.4 ps) and than
+repair-1's final figures, on global-route parasitics. Not tried: rebuilding the window rows' gated trees and
+repeaters on the read bus.

@@ -9,8 +9,8 @@ acknowledged or released, and retries them on the owning link. It is one flat AS
 ## Status
 
 **This design is not signed off.** The RTL at this commit is that of commit 5720429 (review rows R37 and
-R39), whose layout (run repair-5, `runs/repair-5.rst`, flow of commit 3e64d29) has not reached GDS at this
-commit: its global-route stage ended with setup -237.1 ps at SS and hold -233.6 ps at FF on global-route
+R39), whose layout (run repair-5, `runs/repair-5.rst`, flow of commit 6e944ff) has not reached GDS at this
+commit: its global-route stage ended with setup -226.5 ps at SS and hold -79.0 ps at FF on global-route
 parasitics, and its detailed routing was running when this commit was made. The last finished
 layout is run repair-4 (`runs/repair-4.rst`), the RTL of commit a861bdc laid out from synthesis to GDS by the
 flow of commit 2d41842 (`FLOW_BASE` empty, no patch, no ECO stage), and the layout and sign-off figures below
@@ -48,7 +48,7 @@ The RTL holds every mend of the review table:
 
 Timing and layout against repair-1's figures, which later layouts may not worsen. repair-5 has no final
 database yet, so only repair-4's final figures stand here; at the same global-route stage repair-4 read -528.1
-ps setup and -121.4 ps hold, and repair-5 -237.1 ps and -233.6 ps.
+ps setup and -121.4 ps hold, and repair-5 -226.5 ps and -79.0 ps.
 
 | Figure | repair-1 | repair-4 |
 |---|---|---|
@@ -121,7 +121,7 @@ Open, each with its figure in `signoff/pending` or in `runs/repair-4.rst`:
 
 - Sign-off: no pass is signed off. repair-4's run had slack, electrical, drc and clocks open when this commit was made, each under its pending row, and gatesim, size, equiv, routing, goals, levels, faults and record had not reported.
 - Timing on the final database (pending rows bmu:slack, bmu:electrical, scan-hold): setup -554.2 ps at SS in func and mbist, worse than repair-1's -270.9 ps; hold -120.1 ps at FF; 2,986 pins over the slew limit at SS. On the routed clock tree the frame store's lane and slot registers and its banks' write-data registers lie on branches 100 to 300 ps apart, a repeater carries each lane bit over the frame store to three banks, and the global-route stage's hold repair put delay cells on those paths; the tree stage, which times them on placement parasitics, read -40.1 ps and +1.4 ps (`runs/repair-4.rst`). Setup repair is capped at 400 iterations in every stage.
-- Layout of the RTL of commit 5720429 (repair-5, `runs/repair-5.rst`): not finished at this commit, and the issue's bounds (repair-1's figures) are not shown met. The flow of commit 3e64d29 rebuilds the frame store's wide gated clock trees by bisection and lets the global-route stage repair once and route only the changed nets, in 32 minutes (repair-4: 2.4 hours on 12 threads); its setup repair now holds on the routes (-237.1 ps at SS against repair-4's -528.1 ps at that stage), with the worst paths in the read bus into `east_data` and the steering's station scan. Hold reads -233.6 ps at FF at scan inputs between window rows: the window rows' gated trees, which the rebuild leaves alone, hang up to eight buffers on their root nets over 160 to 185 um (up to 792 ps of slew at a buffer input), and the stage's ten rounds of scan-input delay cells left 50 scan inputs below the margin. The placed setup, -73.3 ps, misses the project's -50 ps target (the linker's tails write mask, through five slew buffers in a row).
+- Layout of the RTL of commit 5720429 (repair-5, `runs/repair-5.rst`): not finished at this commit, and the issue's bounds (repair-1's figures) are not shown met. The flow rebuilds the frame store's wide gated clock trees by bisection (commit 3e64d29), lets the global-route stage repair once and route only the changed nets, in 32 minutes on 8 threads (repair-4: 2.4 hours on 12), and gives the scan inputs a second pass of delay cells on the routes (commit 6e944ff). At that stage setup reads -226.5 ps at SS (repair-4: -528.1 ps there), the worst paths in the read bus into `east_data` and the steering's station scan, and hold -79.0 ps at FF (repair-4: -121.4 ps). The window rows' gated trees, which the rebuild leaves alone, hang up to eight buffers on their root nets over 160 to 185 um (up to 792 ps of slew at a buffer input). The placed setup, -73.3 ps, misses the project's -50 ps target (the linker's tails write mask, through five slew buffers in a row).
 - Clocks (pending row bmu:clocks): 31 clock pins over 60 ps at TT (worst 121.0 ps; repair-1: 15 up to 108.9 ps), port registers up to 88.5 ps from their mean at SS (repair-1: 89.7 ps).
 - DRC (pending row bmu:drc): 982 judged markers, 837 V5 spacing and 145 V7 enclosure, one more than repair-1's 981; not traced on this layout.
 - Burst changes: with MPDUs of two store beats (32 bytes or less) on all three links the frame store still
