@@ -152,7 +152,8 @@ The first pass needed 22 rounds. On the new routes 534 scan inputs read below th
 ps), because the pass had judged the nets that the repairs made on placement estimates; the second pass took
 them to none. This database, made at ``FLOW_THREADS=4`` by the committed script (the same commands, with the
 round count then written as a number), is repair-5's global-route database, and detailed routing started from
-it at 8 threads. The stage's mode reports were not run on it.
+it at 8 threads. The stage's mode reports were not run on it. CI (``.ci/run`` on a clean clone, ``CI_CORES=4``,
+beside the routing) passed on commit 6e944ff in 2,488 s.
 
 What stands
 -----------
