@@ -153,7 +153,9 @@ ps), because the pass had judged the nets that the repairs made on placement est
 them to none. This database, made at ``FLOW_THREADS=4`` by the committed script (the same commands, with the
 round count then written as a number), is repair-5's global-route database, and detailed routing started from
 it at 8 threads. The stage's mode reports were not run on it. CI (``.ci/run`` on a clean clone, ``CI_CORES=4``,
-beside the routing) passed on commit 6e944ff in 2,488 s.
+beside the routing) passed on commit 6e944ff in 2,488 s. The detailed router's violations after rounds 0 to 2
+were 92,630, 23,685 and 21,111 (repair-4: 85,455, 19,371 and 16,544), and it was in round 3 when this record
+was last written.
 
 What stands
 -----------
