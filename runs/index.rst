@@ -9,7 +9,7 @@ propagated clocks from the clock tree on.
 Run          Commit      Stage reached    Setup WNS    Setup TNS     Hold WNS     Overflow    DRC       Area    Cells       Record
                                           (ps)         (ns)          (ps)                               (um2)
 ===========  ==========  ===============  ===========  ============  ===========  ==========  ========  ======  ==========  ==============================
-repair-5     5720429     global route     -226.5       -28.5         -79.0        0           not run   --      --          ``repair-5.rst`` (23)
+repair-5     5720429     final (23)       -288.3       -52.9         -56.2        0           not run   --      --          ``repair-5.rst``
 repair-4     a861bdc     final (22)       -554.2       -57.8         -120.1       0           see (22)  45,542  --          ``repair-4.rst``
 repair-3     d6be29a     patch (21)       -178.7       not run       not run      0           not run   --      --          ``repair-3.rst``
 repair-2     f66d545     sign-off (20)    -277.9       -68.4         -133.3       0           981       44,969  164,809     ``repair-2.rst``
@@ -50,8 +50,8 @@ place-1      see record  placement        -270.4       -935.7        +4.7       
 
 (23) repair-5: the RTL of commit 5720429 from synthesis with the flow of commit 6e944ff (gated trees rebuilt by
 bisection, one repair pass on the global routes, an incremental route and a second scan-input pass); timing and
-TNS at the end of the global-route stage on global-route parasitics; detailed routing was running when the
-record was written. With the flow of 3e64d29 the stage had read -237.1 ps and -233.6 ps. A first start on the
+TNS from the final stage on the extracted wires (the flow's own, not sign-off's); detailed routing ended with
+no violation; at the global-route stage -226.5 ps and -79.0 ps, with the flow of 3e64d29 -237.1 and -233.6 ps. A first start on the
 floorplan of target 0.53 (a die of 75,209 um2 against the 74,000 um2 goal) was stopped in its global-route
 stage.
 

@@ -153,17 +153,27 @@ ps), because the pass had judged the nets that the repairs made on placement est
 them to none. This database, made at ``FLOW_THREADS=4`` by the committed script (the same commands, with the
 round count then written as a number), is repair-5's global-route database, and detailed routing started from
 it at 8 threads. The stage's mode reports were not run on it. CI (``.ci/run`` on a clean clone, ``CI_CORES=4``,
-beside the routing) passed on commit 6e944ff in 2,488 s. The detailed router's violations after rounds 0 to 2
-were 92,630, 23,685 and 21,111 (repair-4: 85,455, 19,371 and 16,544), and it was in round 3 when this record
-was last written.
+beside the routing) passed on commit 6e944ff in 2,488 s.
+
+Detailed routing ended with no violation in 5,192 s at 8 threads (92,630, 23,685, 21,111, 1,770, 750, 474,
+366, 260, 153, 81, 22, 11, 11 and 0 after rounds 0 to 13; wire length 2,072,863 um). The final stage (93 s)
+timed the extracted wires::
+
+   timing: 6_final func setup slow WNS -288.3 ps TNS -52922.8 ps, hold fast WNS -56.2 ps TNS -919.0 ps
+   timing: 6_final mbist setup slow WNS -288.3 ps TNS -55540.0 ps, hold fast WNS -56.2 ps TNS -919.0 ps
+   timing: 6_final shift setup slow WNS 474.1 ps TNS 0.0 ps, hold fast WNS -56.2 ps TNS -919.0 ps
+
+These are the flow's own figures, not sign-off's. Setup is 17.4 ps worse than repair-1's -270.9 ps (repair-4:
+-554.2 ps) and hold better than repair-1's -129.8 ps. The GDS was being written when this record was made;
+sign-off, the clock and slew counts and DRC have not been run on this database.
 
 What stands
 -----------
 
 R37 is mended for bursts of three store beats or more and R39 is mended, both in the sign-off bench; two-beat
 bursts on three links still idle the store (pending row burst-changes). The layout of this RTL has reached
-detailed routing, which was running when this record was written, so no final database, sign-off or final
-figure exists for it, and the issue's bounds (repair-1's figures) are not shown met. At the global-route stage
+a final database routed with no violation, but sign-off has not run on it, and on the flow's own final
+timing setup (-288.3 ps at SS) misses repair-1's -270.9 ps while hold (-56.2 ps at FF) is better. At the global-route stage
 setup (-226.5 ps) and hold (-79.0 ps) both read better than repair-4's there (-528.1 and -121.4 ps) and than
 repair-1's final figures, on global-route parasitics. Not tried: rebuilding the window rows' gated trees and
 repeaters on the read bus.

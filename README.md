@@ -10,8 +10,9 @@ acknowledged or released, and retries them on the owning link. It is one flat AS
 
 **This design is not signed off.** The RTL at this commit is that of commit 5720429 (review rows R37 and
 R39), whose layout (run repair-5, `runs/repair-5.rst`, flow of commit 6e944ff) has not reached GDS at this
-commit: its global-route stage ended with setup -226.5 ps at SS and hold -79.0 ps at FF on global-route
-parasitics, and its detailed routing was running when this commit was made. The last finished
+commit: detailed routing ended with no violation, and the final stage's own timing on the extracted wires
+reads setup -288.3 ps at SS (repair-1: -270.9 ps) and hold -56.2 ps at FF (repair-1: -129.8 ps); sign-off has
+not run on it. The last finished
 layout is run repair-4 (`runs/repair-4.rst`), the RTL of commit a861bdc laid out from synthesis to GDS by the
 flow of commit 2d41842 (`FLOW_BASE` empty, no patch, no ECO stage), and the layout and sign-off figures below
 are its own. `signoff run signoff/bmu.toml -j 11 --record --out build/signoff/bmu` on its final database had not ended when this commit was made (after 106 minutes it was in its routing check): lock, design, structure, placement, grid, bench, coverage, rtl, crossings, mutants, power, parasitics, corners, lvs, ir, macros, sdc, constrained and exceptions pass; slack, electrical, drc and clocks are open, each under its row in `signoff/pending`; frozen, rebuilt and antenna do not apply; gatesim, size, equiv, routing, goals, levels, faults and record had not reported, so no figure of theirs for repair-4 is here and `runs/signoff.csv` holds repair-2's figures. Every other layout and sign-off figure in this README is from repair-4 unless a row names another.
